@@ -1,0 +1,424 @@
+Interface of swe_mapper
+=======================
+
+swe_mapper takes displacement traces from the displacement estimator, keeps eight depth
+rows of them in its trace store, correlates every pixel against its lateral neighbours and
+sends one speed, confidence and position word per pixel to the scan converter. This document
+gives everything that is seen at its ports and registers, and at the ports of the correlator
+partition ``swe_correlator``. A testbench can be written from it and from the arithmetic in
+the specification's section "Arithmetic".
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_clk``
+     - in
+     - Core clock, 133.33 MHz (7.5 ns). Every port except the control port is timed on it.
+   * - ``ctrl_clk``
+     - in
+     - Control port clock, 50 MHz (20 ns), asynchronous to ``core_clk``.
+   * - ``core_rst_n``
+     - in
+     - Core domain reset, active low. Asserted asynchronously, released through a
+       two-flop synchronizer in each partition and at the top.
+   * - ``ctrl_rst_n``
+     - in
+     - Control domain reset, active low, asserted asynchronously and released through a
+       two-flop synchronizer.
+
+In scan shift mode both clock ports are driven at 25 MHz, ``scan_en`` and ``test_mode`` are 1,
+and ``test_mode`` bypasses every reset synchronizer.
+
+Handshake rule
+--------------
+
+Every valid/ready interface, at the top and at the partition, works the same way. A beat
+moves in a cycle exactly when valid and ready are both high at the pins at the rising clock
+edge. The receiver drives ready from a register, backed by a two-entry skid buffer, so ready
+may fall one cycle after the receiver fills. The sender drives valid and data straight from
+its output register, and that register takes ready straight from its pin. Once valid is
+high, the sender holds valid and data until the beat moves. Ready is therefore the one input
+of an interface that reaches logic ahead of a register. Every other input is captured in a
+register at the pin and every output comes from a register, so no combinational path runs
+from an input port to an output port.
+
+Input from the displacement estimator
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``in_valid``
+     - in
+     - A beat is offered.
+   * - ``in_ready``
+     - out
+     - The block can take a beat. Registered. Low during core reset, while the control
+       register bit ``enable`` is 0, and while the ring has no free slot for the row.
+   * - ``in_data[63:0]``
+     - in
+     - Four consecutive time samples of one trace, each 16-bit two's complement. Sample
+       ``4j`` of beat ``j`` is in bits 15:0, sample ``4j+3`` in bits 63:48.
+   * - ``in_mark[7:0]``
+     - in
+     - Bits 6:0 give the depth row of the beat (0 to 127). Bit 7 is set on the first beat
+       of a map.
+
+A map is 128 depth rows of 64 lateral lines, each line a trace of 32 samples. A row arrives
+as 512 beats: line 0 to line 63, and within a line eight beats in sample order. Rows arrive
+in order 0 to 127. The first beat of row 0 carries ``in_mark[7] = 1``, and no other beat
+does. The next map may follow the last beat of row 127 without a gap.
+
+Marker errors
+~~~~~~~~~~~~~
+
+The block counts the beats of the map that it is receiving, so it knows the row that the
+next beat must carry. A beat breaks the order when
+
+* bit 7 is 0 and bits 6:0 differ from the expected row (this covers a row of fewer or more
+  than 512 beats, and a skipped or repeated row), or
+* bit 7 is 0 and no map is being received (a beat after row 127 or after an abandoned map
+  that is not a map start), or
+* bit 7 is 1 and bits 6:0 are not 0, or
+* bit 7 is 1 while the previous map is still incomplete (an early map start).
+
+Each case sets its own bit in ``ERRORS`` (see below). The map being received is then
+abandoned. A fully received map that is still being processed is never affected, and all
+of its pixels are sent. Pixels of the abandoned map that were not yet dispatched are never
+dispatched, and results of its pixels that are already in the correlators are discarded,
+so none of its pixels appears on ``out_data`` after the error.
+
+After an error the block takes and discards beats until a beat with ``in_mark[7] = 1`` and
+row 0 is offered. That beat starts a new map. An early map start that is itself well formed
+starts the new map in the same way, after abandoning the old one. Before it takes the first
+beat of the new map, the block holds ``in_ready`` low until every pixel of earlier, fully
+received maps has been sent and the results of every abandoned pixel have left the
+correlators. It then clears every slot of the ring, and the new map starts as after reset.
+The first pixel of the new map carries ``out_data[7] = 1``.
+
+Output to the scan converter
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``out_valid``
+     - out
+     - A pixel is offered. Registered, low during core reset.
+   * - ``out_ready``
+     - in
+     - The scan converter takes the pixel.
+   * - ``out_data[31:0]``
+     - out
+     - Bits 31:16 speed in mm/s, unsigned, saturating at 65535. Bits 15:8 confidence, 255
+       best. Bit 7 first pixel of a map (row 0, line 0). Bit 6 first pixel of a depth row
+       (line 0). Bits 5:0 lateral line.
+
+Pixels leave in raster order, row 0 line 0 first. Every pixel of every row that is
+complete at the block, and whose row below (row ``r+1``, or row 127 for row 127) is complete
+too, is eventually sent, provided ``out_ready`` is eventually high.
+
+Control port
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``reg_req``
+     - in
+     - Request level of a four-phase handshake.
+   * - ``reg_ack``
+     - out
+     - Acknowledge level. Registered.
+   * - ``reg_write``
+     - in
+     - 1 for a write, 0 for a read. Held with ``reg_req``.
+   * - ``reg_addr[15:0]``
+     - in
+     - Byte address. Held with ``reg_req``.
+   * - ``reg_wdata[31:0]``
+     - in
+     - Write data. Held with ``reg_req``.
+   * - ``reg_rdata[31:0]``
+     - out
+     - Read data, valid while ``reg_ack`` is high after a read. Registered.
+
+All control port signals are synchronous to ``ctrl_clk``. An access runs in four phases:
+
+1. The controller drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``.
+   It holds them until ``reg_ack`` rises.
+2. The block performs the access in the core domain and raises ``reg_ack``. For a read,
+   ``reg_rdata`` is valid from the same edge and holds until ``reg_ack`` falls.
+3. The controller lowers ``reg_req``.
+4. The block lowers ``reg_ack``. The controller may raise ``reg_req`` again from the next
+   cycle after it sees ``reg_ack`` low.
+
+An access takes about four ``ctrl_clk`` cycles and five ``core_clk`` cycles from ``reg_req``
+to ``reg_ack`` with both clocks running. Every access is acknowledged, an unmapped one
+included.
+
+Registers
+~~~~~~~~~
+
+Addresses are byte addresses of 32-bit registers. An address that is not in the table (any
+address with bits 1:0 not zero among them) reads 0 and ignores writes. Bits not named in a
+register read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x5357_0108 at 8 lanes
+     - 31:16 0x5357, 15:8 version 0x01, 3:0 ``LAG_LANES`` of the correlators (4 or 8)
+   * - 0x0004
+     - ``CTRL``
+     - RW
+     - 0
+     - 0 ``enable``: 1 lets the block take beats and dispatch pixels
+   * - 0x0008
+     - ``PITCH_RATE``
+     - RW
+     - 3000
+     - 15:0 lateral pitch over slow-time sample period, in mm/s
+   * - 0x000C
+     - ``ENERGY_MIN``
+     - RW
+     - 16
+     - 15:0 window energy threshold, in units of 256 squared 12-bit samples
+   * - 0x0010
+     - ``STATUS``
+     - RO
+     - 0
+     - 6:0 row being dispatched, 8 ``busy`` (a pixel is in flight or waiting), 9
+       ``discarding`` (beats are being discarded after an error), 10 ``draining`` (a map start
+       waits for earlier pixels)
+   * - 0x0014
+     - ``ERRORS``
+     - W1C
+     - 0
+     - 0 ``row_error`` (wrong row number), 1 ``early_start`` (map start before the previous
+       map was complete), 2 ``outside_map`` (beat with no map being received), 3
+       ``start_row`` (map start with a row other than 0)
+   * - 0x0018
+     - ``PIXEL_COUNT``
+     - RO
+     - 0
+     - 31:0 pixels sent on ``out_*``, wrapping
+   * - 0x001C
+     - ``STALL_COUNT``
+     - RO
+     - 0
+     - 31:0 read requests that waited one cycle because another port was granted their
+       bank, summed over the four ports, wrapping
+   * - 0x0020
+     - ``END_LAG_COUNT``
+     - RO
+     - 0
+     - 31:0 offsets dropped because their peak lay at lag -8 or +7, wrapping
+
+``enable`` stops the intake and the dispatcher only. Pixels already dispatched still finish
+and are sent. ``PITCH_RATE`` is read when a pixel's speed is computed, and ``ENERGY_MIN`` when
+a pixel is dispatched, so a write takes effect from the next pixel that reaches that step.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+* A hardware event that sets an ``ERRORS`` bit in the same cycle as a write of 1 to that bit
+  leaves the bit set.
+* A read of a counter in the cycle in which it counts returns the value before the count.
+* Between core and control domains there is one access at a time, so two accesses never
+  meet. A new access can't start before the previous one's ``reg_ack`` has fallen.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``scan_en``
+     - in
+     - 1 shifts every chain. Also the test enable of every clock gate.
+   * - ``test_mode``
+     - in
+     - 1 bypasses every reset synchronizer, so the reset ports reach the flip-flops
+       directly.
+   * - ``scan_in[10:0]``
+     - in
+     - Chain inputs. Chains 0 to 7 run through the partitions (``u_corr0`` chains 0 and 1 on
+       bits 1:0, ``u_corr1`` on bits 3:2 and so on). Chains 8 and 9 are the top's
+       ``core_clk`` chains, chain 10 its ``ctrl_clk`` chain.
+   * - ``scan_out[10:0]``
+     - out
+     - Chain outputs, in the same order.
+
+In functional mode ``scan_en`` and ``test_mode`` must be 0.
+
+Resets
+------
+
+A reset of one domain alone has these effects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``core_rst_n``
+     - 4 cycles of ``core_clk`` (30 ns)
+     - Every core register returns to its reset value: the ring is emptied, maps in
+       progress are lost, the registers take their reset values and ``enable`` is 0.
+       ``in_ready`` and ``out_valid`` are low from the assertion until one cycle after the
+       synchronized release at the earliest. The trace store's contents are kept but are
+       never read before they are written again. A control access that has not been
+       acknowledged when the reset is asserted waits, and is performed once after the core
+       domain leaves reset. ``reg_ack`` can't rise while the core domain is in reset.
+   * - ``ctrl_rst_n``
+     - 4 cycles of ``ctrl_clk`` (80 ns)
+     - The control port returns to idle and ``reg_ack`` falls. The core domain runs on. An
+       access cut by the reset takes effect in full or not at all: a write that the core
+       domain had already seen is written once, and any other is dropped. After the release
+       the port waits until the core domain has ended the cut access before it takes
+       ``reg_req`` again. The registers in the core domain keep their values.
+
+Both resets may be asserted together, and in any order, with the same effects. The
+held address, write flag, write data and read data registers of the control port have no
+reset. They change only under the handshake, so a reset of one domain never changes a value
+that the other domain is sampling.
+
+The partition swe_correlator
+----------------------------
+
+Each of the four instances ``u_corr0`` to ``u_corr3`` has these ports. Every port is registered
+inside the partition next to its pin, ready inputs aside, and follows the handshake rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - ``core_clk``
+   * - ``rst_n``
+     - in
+     - Raw ``core_rst_n``, synchronized inside
+   * - ``job_valid``, ``job_ready``
+     - in, out
+     - A pixel job from the dispatcher
+   * - ``job_line[5:0]``
+     - in
+     - Lateral line of the pixel
+   * - ``job_slot_above[2:0]``, ``job_slot_centre[2:0]``, ``job_slot_below[2:0]``
+     - in
+     - Ring slots of rows ``r-1``, ``r`` and ``r+1``, clamped to rows 0 and 127 at the map's
+       edges
+   * - ``job_energy_min[15:0]``
+     - in
+     - Value of ``ENERGY_MIN`` when the pixel was dispatched
+   * - ``rd_req_valid``, ``rd_req_ready``
+     - out, in
+     - Read request to the crossbar
+   * - ``rd_req_bank[3:0]``
+     - out
+     - Bank index ``{slot, line[5]}``
+   * - ``rd_req_addr[7:0]``
+     - out
+     - Word address ``{line[4:0], word}``, word ``w`` holding samples ``4w`` to ``4w+3``
+   * - ``rd_data_valid``
+     - in
+     - Read data is on ``rd_data``. There is no ready: the partition takes every word.
+   * - ``rd_data[63:0]``
+     - in
+     - Read data, in request order, sample ``4w`` in bits 15:0
+   * - ``res_valid``, ``res_ready``
+     - out, in
+     - One result beat
+   * - ``res_data[31:0]``
+     - out
+     - Bit 31 end-lag flag, bits 30:16 weight (correlation in Q0.15, 0 to 32767), bits
+       15:0 delay in samples, signed, 8 fraction bits
+   * - ``scan_en``, ``test_mode``
+     - in
+     - As at the top
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, out
+     - The partition's two chains
+
+A job produces exactly eight result beats, one for each offset in the order -4, -3, -2, -1,
++1, +2, +3, +4. A partition takes jobs and returns results in order, and may hold one job in
+its skid buffer while it works on another.
+
+The partition may send a read request at most once a cycle. The crossbar returns the word
+six cycles after the request register's edge when no other port wants the bank, and later
+by the cycles that the request waits in arbitration. Words return to each port in request
+order.
+
+Read latency
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Path into it
+   * - 0
+     - partition request register
+     -
+   * - 1
+     - top request register in the port column
+     - partition pin to port column
+   * - 2
+     - SRAM address latch
+     - per-bank round-robin arbitration and address select, across the array
+   * - 3
+     - bank read-data register
+     - SRAM access
+   * - 4
+     - port data register in the port column
+     - 16-to-1 select by the registered grant, across the array
+   * - 5
+     - partition input register
+     - port column to partition pin
+   * - 6
+     - lane sample registers
+     - rounding to 12 bits and fan-out to the lanes
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+Each bank grants one read a cycle among the requests at the heads of the four request
+buffers. The grant is round robin: the port after the one last granted at that bank comes
+first. A request that loses waits at the head of its buffer, and the requests behind it wait
+too, so each port's words stay in order. Each port that loses counts once a cycle in
+``STALL_COUNT``.
+
+The writer owns one bank at a time and only writes to a slot that no pixel refers to, so a
+bank never sees a read and a write in the same cycle.

@@ -1,0 +1,401 @@
+swe_mapper specification
+========================
+
+swe_mapper maps shear-wave speed for the back end of a point-of-care ultrasound processor. It
+takes displacement traces from the displacement estimator, keeps eight depth rows of them in
+a ring of SRAM banks, correlates each pixel's trace against its lateral neighbours in four
+correlator partitions, fits delay against distance, and sends one speed, confidence and
+position word per pixel to the scan converter. It is built in IHP SG13G2 at 133.33 MHz
+(7.5 ns) at the slow corner (1.08 V, 125 C), with about 82,000 cells as placed.
+
+The ports, registers and handshakes are in the interface document. This document gives the
+arithmetic that a reference model must match bit for bit, the rules of the trace store and
+the dispatcher, the units and their internal interfaces, and the clocking. The floorplan,
+power grid and budgets are derived in the floorplan document.
+
+Data flow
+---------
+
+#. The trace writer takes beats on ``in_*``, checks their markers and writes each row into
+   its ring slot, ``slot = row mod 8``.
+#. The job dispatcher hands out the pixels of each row in raster order, round robin over
+   the four correlators, once the row below is complete.
+#. Each correlator reads the nine traces of its pixel in each of three rows through the
+   window crossbar, and returns eight result beats, one for each lateral offset.
+#. The regression takes the beats back in dispatch order, fits delay against offset and
+   sends the pixel on ``out_*``.
+
+Trace store and ring
+--------------------
+
+Sixteen single-port 256 x 64 SRAMs (``RM_IHPSG13_1P_256x64_c2_bm_bist``) hold eight depth
+rows. Row ``r`` lives in ring slot ``r mod 8``. The bank index is ``{slot[2:0], line[5]}``, so
+each slot has a west-half bank (lines 0 to 31) and an east-half bank (lines 32 to 63). The
+word address is ``{line[4:0], word[2:0]}``, and word ``w`` holds samples ``4w`` to ``4w+3``, so a
+trace is eight words. Byte masks are tied to all ones, the BIST inputs are tied inactive and
+``A_DLY`` is tied to 1. Read data is registered in the bank's own read-data register, because
+the SRAM's clock to ``A_DOUT`` is 5.3 ns at the slow corner.
+
+Slots
+~~~~~
+
+Each slot is in one of three states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+     - Leaves when
+   * - ``FREE``
+     - Holds nothing that any pixel still needs
+     - the writer takes the first beat of a row for the slot (``WRITING``)
+   * - ``WRITING``
+     - The writer is filling it
+     - the row's 512th beat is written (``COMPLETE``), or the map is abandoned
+   * - ``COMPLETE``
+     - Holds a whole row of the current or an earlier map
+     - the slot is released (``FREE``)
+
+Each slot also has a count of the pixels, dispatched or waiting to be dispatched, that refer
+to it. When the dispatcher starts row ``r`` it adds 64 to the count of each distinct slot among
+rows ``r-1``, ``r`` and ``r+1`` (clamped to 0 and 127). When the regression has taken the last
+result beat of a pixel, 1 is taken from each distinct slot that the pixel referred to.
+
+A ``COMPLETE`` slot holding row ``j`` is released when its count is zero and the dispatcher
+has started row ``j+2`` of the same map or has finished the map. The complete flag is
+cleared at the release, never when the writer starts to refill the slot. The writer may
+start a row only in a ``FREE`` slot, and it stalls (``in_ready`` low) until the slot is free.
+
+The dispatcher starts row ``r`` only when the slots of rows ``r-1``, ``r`` and ``min(r+1, 127)``
+are ``COMPLETE`` and belong to the map that it is dispatching. With the release rule, a
+``COMPLETE`` slot that is not released always holds the row that the dispatcher expects.
+At most four slots are referenced at a time (rows ``r-1`` to ``r+2`` while row ``r`` finishes and
+row ``r+1`` starts), so four are free for writing ahead and the ring can't deadlock. The next
+map flows in behind the current one without a gap.
+
+Because a slot that is written is ``WRITING`` and a slot that is read is ``COMPLETE``, a bank
+never sees a read and a write in the same cycle.
+
+Abandoned maps
+~~~~~~~~~~~~~~
+
+A marker error (interface document, "Marker errors") abandons the map being written, and
+only that map. If that map is also the one being dispatched, the dispatcher stops at once,
+no more of its pixels are dispatched, and the regression discards the results of those in
+flight. A fully received map that is still being dispatched goes on, and all of its pixels
+are sent.
+
+The writer then discards beats until a map start with row 0 is offered. Before it accepts
+that beat, it waits until every pixel of earlier, fully received maps has been sent and the
+results of every abandoned pixel have been taken. The ring then holds nothing that any
+pixel needs, so every slot is set ``FREE`` with a count of zero, and the new map starts as
+after reset.
+
+Correlator arithmetic
+---------------------
+
+The arithmetic below is exact integer arithmetic. ``>>`` is a logical and ``>>>`` an arithmetic
+shift right, which rounds toward minus infinity. ``bitlen(v)`` is the number of bits of the
+unsigned value ``v`` (0 for 0). ``isqrt(v)`` is the largest integer whose square is at most
+``v``. Division marked ``div`` truncates toward zero.
+
+Samples
+~~~~~~~
+
+Every sample is rounded from 16 to 12 bits as it enters the lanes::
+
+    s12 = clamp((s16 + 8) >>> 4, -2048, 2047)
+
+Windows and sums
+~~~~~~~~~~~~~~~~
+
+A pixel at row ``r`` and line ``l`` uses the rows ``q`` in {above, centre, below}, given by the
+job's slots. ``x_q[n]`` is sample ``n`` of line ``l`` in row ``q``. For offset ``d`` in -4..-1, +1..+4
+the neighbour line is ``m = clamp(l + d, 0, 63)``, and the offset is in the map when
+``0 <= l + d <= 63``. ``y_q[j]`` is sample ``j`` of line ``m`` in row ``q``. Offsets outside the map
+run on the clamped line, so every pixel takes the same time.
+
+For lag ``k`` in -8..+7::
+
+    C(k)  = sum over q, sum over n = 8..23 of x_q[n] * y_q[n + k]
+    Ex    = sum over q, sum over n = 8..23 of x_q[n]^2
+    Ey(k) = sum over q, sum over n = 8..23 of y_q[n + k]^2
+    Et    = sum over q, sum over j = 0..31 of y_q[j]^2
+
+``C`` fits in 29 bits signed, ``Ex``, ``Ey`` and ``Et`` in 28 bits unsigned.
+
+Reduced values
+~~~~~~~~~~~~~~
+
+Each energy is cut to at most 20 bits by an even shift, so that its square root scales by a
+whole number of bits::
+
+    sx = 2 * ceil(max(0, bitlen(Ex) - 20) / 2)
+    se = 2 * ceil(max(0, bitlen(Et) - 20) / 2)
+    Exr    = Ex >> sx
+    Eyr(k) = Ey(k) >> se
+    Cr(k)  = C(k) >>> ((sx + se) / 2)
+    Sx     = isqrt(Exr)
+    Sy(k)  = isqrt(Eyr(k))
+    R(k)   = Sx * Sy(k)
+
+``Exr`` and ``Eyr`` are below ``2^20``, ``Sx`` and ``Sy`` below ``2^10``, and ``Cr`` fits in 22 bits
+signed because ``|C(k)|`` is at most ``sqrt(Ex * Ey(k))``.
+
+Peak search
+~~~~~~~~~~~
+
+The peak is found on reduced-precision values by cross-multiplication, which compares
+``C|C| / Ey`` between lags without a divide::
+
+    Cm(k) = Cr(k) >>> 10          (12 bits signed)
+    Em(k) = Eyr(k) >> 8           (12 bits)
+    P(k)  = Cm(k) * |Cm(k)|
+
+The search runs from ``k = -8`` upward with ``best = -8``. Lag ``k`` replaces ``best`` when
+``P(k) * Em(best) > P(best) * Em(k)``. A tie keeps the lower lag. The result is the peak lag
+``k0``.
+
+Normalized correlation
+~~~~~~~~~~~~~~~~~~~~~~
+
+For a lag ``k``, the normalized correlation in Q1.15 is::
+
+    rho(k) = 0                                           if R(k) = 0
+    rho(k) = sign(Cr(k)) * min(32767, (|Cr(k)| * 2^15) div R(k))   otherwise
+
+Only ``k0`` and its two neighbours are normalized.
+
+Result beat
+~~~~~~~~~~~
+
+With ``T = ENERGY_MIN * 256`` (taken from the job), the beat of offset ``d`` follows the first
+rule that applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Delay (bits 15:0)
+     - Weight (bits 30:16)
+     - End-lag flag (bit 31)
+   * - 1. Offset outside the map
+     - 0
+     - 0
+     - 0
+   * - 2. ``Ex < T`` or ``(Eyr(k0) << se) < T``
+     - ``k0 * 256``
+     - 0
+     - 0
+   * - 3. ``k0 = -8`` or ``k0 = +7``
+     - ``k0 * 256``
+     - 0
+     - 1
+   * - 4. Otherwise
+     - ``k0 * 256 + delta``
+     - ``max(0, rho(k0))``
+     - 0
+
+In rule 4 the peak is interpolated by a parabola through ``rho(k0-1)``, ``rho(k0)`` and
+``rho(k0+1)``, in units of 1/256 sample::
+
+    num = rho(k0-1) - rho(k0+1)
+    den = rho(k0-1) - 2 * rho(k0) + rho(k0+1)
+    delta = 0                                              if den >= 0
+    delta = -sign(num) * min(128, (|num| * 128) div |den|)  otherwise
+
+Both divides are guarded against a zero divisor: ``rho`` by ``R(k) = 0`` and ``delta`` by
+``den >= 0``. So the measurable range is a delay of at most 7 samples at the offset in use.
+
+Cycle budget
+~~~~~~~~~~~~
+
+With 8 lag lanes, one (offset, row) takes 2 passes of 16 cycles, so one offset takes 96
+cycles of accumulation. The peak search, the normalization of three lags and the
+interpolation of one offset overlap the next offset's accumulation. A pixel must take at most
+1,200 cycles in a correlator without read contention, so that four correlators deliver a
+pixel every 300 cycles. With 4 lanes every figure doubles.
+
+Regression arithmetic
+---------------------
+
+The regression takes the eight beats of a pixel. For offset ``d`` it has the delay ``t(d)``
+(signed, 8 fraction bits), the weight ``w(d)`` and the end-lag flag. Every beat with the flag
+set counts once in ``END_LAG_COUNT``, for sent and discarded pixels alike.
+
+Weights
+~~~~~~~
+
+The weights are cut to 8 bits, ``w8(d) = w(d) >> 7``.
+
+Delays that lie outside the lag range can alias to an inner lag, so the offsets ``-1`` and
+``+1`` first predict the slope, and offsets whose predicted delay lies outside lags -7 to +6
+are dropped. ``s2`` is twice the predicted slope in delay units::
+
+    if w8(-1) > 0 and w8(+1) > 0:   s2 = t(+1) - t(-1)
+    else if w8(+1) > 0:              s2 = 2 * t(+1)
+    else if w8(-1) > 0:              s2 = -2 * t(-1)
+    else:                            every w8(d) = 0
+
+    for every d:  if d * s2 < -3584 or d * s2 > 3072 then w8(d) = 0
+
+``n`` is then the number of offsets with ``w8(d) > 0``.
+
+Fit
+~~~
+
+A weighted least-squares line ``t = a + b * d`` is fitted over the offsets::
+
+    S0 = sum w8        S1 = sum w8 * d        S2 = sum w8 * d^2
+    T0 = sum w8 * t    T1 = sum w8 * d * t    T2 = sum w8 * t^2
+    Db = S0 * S2 - S1^2
+    Nb = S0 * T1 - S1 * T0
+    Vn = S0 * T2 - T0^2
+    B  = (|Nb| * 256) div Db
+
+``B`` is the slope's magnitude in samples per line, with 16 fraction bits. ``Db`` fits in 25
+bits, ``Nb`` in 36 bits signed, ``Vn`` in 44 bits and ``B`` in 21 bits.
+
+Speed and confidence
+~~~~~~~~~~~~~~~~~~~~
+
+The first row that applies gives the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Speed
+     - Confidence
+   * - ``n < 2``
+     - 65535
+     - 0
+   * - ``Nb = 0`` or ``B = 0``
+     - 65535
+     - 0
+   * - ``n = 2``
+     - ``min(65535, (PITCH_RATE * 65536) div B)``
+     - 0
+   * - ``n >= 3``
+     - ``min(65535, (PITCH_RATE * 65536) div B)``
+     - ``min(255, (255 * B * |Nb|) div (256 * Vn))``
+
+Confidence is the coefficient of determination of the weighted fit, ``Nb^2 / (Db * Vn)``,
+scaled to 255. A line through two points has no residual, so it says nothing of the fit's
+quality, and two offsets give confidence 0. The regression serves one pixel in at most 200
+cycles.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Contents
+   * - ``swe_mapper``
+     - both
+     - Top level: reset synchronizers and the units below
+   * - ``trace_writer``
+     - core
+     - Input skid buffer, marker checks, bank write port
+   * - ``job_dispatcher``
+     - core
+     - Slot states and counts, jobs to the four correlators, in-flight pixel list
+   * - ``trace_store``
+     - core
+     - Sixteen ``trace_bank`` wrappers with their write and read select
+   * - ``trace_bank``
+     - core
+     - One SRAM, its tied pins and its gated read-data register
+   * - ``window_crossbar``
+     - core
+     - Four request skid buffers, sixteen round-robin arbiters, four port data registers
+   * - ``swe_correlator``
+     - core
+     - The partition (sample buffers, lag lanes, shared squarer, peak search, square root,
+       divider, interpolation, read sequencer, result port)
+   * - ``speed_regression``
+     - core
+     - Four result skid buffers, the fit, one iterative divider, the output register
+   * - ``reg_file``
+     - core
+     - Registers, counters and the core side of the control crossing
+   * - ``ctrl_port``
+     - ctrl
+     - The four-phase control port and the control side of the crossing
+   * - ``skid_buffer``, ``clock_gate``, ``bit_sync``, ``reset_sync``
+     - any
+     - Shared wrappers. ``clock_gate`` holds ``sg13g2_slgcp_1``.
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+Signals are named from the point of view of the unit that drives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Signals
+     - Rule
+   * - ``trace_writer`` to ``trace_store``
+     - ``wr_en``, ``wr_bank[3:0]``, ``wr_addr[7:0]``, ``wr_data[63:0]``
+     - Registered. The SRAM takes the write at the next edge.
+   * - ``window_crossbar`` to ``trace_store``
+     - ``bank_rd_en[15:0]``, ``bank_rd_addr[15:0][7:0]``
+     - Combinational from the request registers through the arbiters, into the SRAM
+       address latch (edge 2)
+   * - ``trace_store`` to ``window_crossbar``
+     - ``bank_rd_data[15:0][63:0]``
+     - From the bank read-data registers (edge 3)
+   * - ``window_crossbar`` to ``reg_file``
+     - ``stall_count_inc[1:0]``
+     - Number of requests that lost their bank this cycle (0 to 3)
+   * - ``job_dispatcher`` to ``speed_regression``
+     - ``tag_valid``, ``tag_corr[1:0]``, ``tag_line[5:0]``, ``tag_row_first``,
+       ``tag_map_first``, ``tag_discard``
+     - The oldest pixel in flight, from registers
+   * - ``speed_regression`` to ``job_dispatcher``
+     - ``pixel_done``
+     - One-cycle pulse: the oldest pixel's last beat is taken, and the pixel is sent or
+       discarded
+   * - ``job_dispatcher`` to ``reg_file``
+     - ``status_row[6:0]``, ``status_busy``, ``status_discarding``, ``status_draining``,
+       ``err_row``, ``err_early_start``, ``err_outside_map``, ``err_start_row``
+     - Error signals are one-cycle pulses, from the writer through the dispatcher's module
+       boundary or directly
+   * - ``reg_file`` to units
+     - ``enable``, ``pitch_rate[15:0]``, ``energy_min[15:0]``
+     - Registered
+   * - ``speed_regression`` to ``reg_file``
+     - ``pixel_sent``, ``end_lag``
+     - One-cycle pulses
+   * - ``ctrl_port`` to ``reg_file``
+     - ``acc_req``, ``acc_write``, ``acc_addr[15:0]``, ``acc_wdata[31:0]``
+     - ``acc_req`` is a level, synchronized in ``reg_file``. The rest are held and change
+       only while ``acc_req`` and ``acc_done`` are both low.
+   * - ``reg_file`` to ``ctrl_port``
+     - ``acc_done``, ``acc_rdata[31:0]``
+     - ``acc_done`` is a level, synchronized in ``ctrl_port``. ``acc_rdata`` is held and
+       changes only while ``acc_req`` is high and ``acc_done`` low.
+
+Clocks, resets and scan
+-----------------------
+
+``core_clk`` clocks everything but the control side of the control port, which runs on
+``ctrl_clk``. The two clocks are asynchronous. Only two kinds of signal cross between them:
+the request and done levels, each through a two-flop synchronizer, and the held words,
+which are qualified by those levels.
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer. The top
+synchronizes ``core_rst_n`` and ``ctrl_rst_n`` once each. Each partition synchronizes the raw
+``core_rst_n`` itself. In scan shift, ``test_mode`` bypasses every reset synchronizer.
+
+Clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``, test enable from ``scan_en``) cover each
+bank's read-data register, the lane accumulators, the sample buffers and the regression's
+divider. Every flip-flop is on a scan chain. Each partition has two chains, and the top has
+two ``core_clk`` chains and one ``ctrl_clk`` chain, so no chain crosses a clock domain and no
+lock-up latch is needed. No chain ends on a synchronizer's first stage.
