@@ -1,0 +1,14 @@
+# mutare-swe build
+
+.PHONY: all
+all: help
+
+.PHONY: help
+help:
+	@echo "Targets are listed in the README."
+
+# Tool-specific rules
+-include tools/flow.mk
+-include tools/partition.mk
+-include tools/top.mk
+-include tools/sim.mk
