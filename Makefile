@@ -12,3 +12,8 @@ help:
 -include tools/partition.mk
 -include tools/top.mk
 -include tools/sim.mk
+
+# Ring protocol models (outside CI)
+.PHONY: model
+model:
+	$(MAKE) -C model/ring model

@@ -94,8 +94,9 @@ next beat must carry. A beat breaks the order when
 Each case sets its own bit in ``ERRORS`` (see below). The map being received is then
 abandoned. A fully received map that is still being processed is never affected, and all
 of its pixels are sent. Pixels of the abandoned map that were not yet dispatched are never
-dispatched, and results of its pixels that are already in the correlators are discarded,
-so none of its pixels appears on ``out_data`` after the error.
+dispatched, and results of its pixels that are already in the correlators are discarded.
+No pixel of the abandoned map appears on ``out_data`` whose last result was taken more than 8
+cycles after the bad beat was taken. Every pixel that is sent is correct.
 
 After an error the block takes and discards beats until a beat with ``in_mark[7] = 1`` and
 row 0 is offered. That beat starts a new map. An early map start that is itself well formed

@@ -68,8 +68,14 @@ cleared at the release, never when the writer starts to refill the slot. The wri
 start a row only in a ``FREE`` slot, and it stalls (``in_ready`` low) until the slot is free.
 
 The dispatcher starts row ``r`` only when the slots of rows ``r-1``, ``r`` and ``min(r+1, 127)``
-are ``COMPLETE`` and belong to the map that it is dispatching. With the release rule, a
-``COMPLETE`` slot that is not released always holds the row that the dispatcher expects.
+are ``COMPLETE``, belong to the map that it is dispatching and are not yet passed. A slot is
+passed once the dispatcher has started the row two below the row that it holds, or has
+dispatched the last pixel of its map. The "not passed" condition matters: without it, a
+``COMPLETE`` slot that is waiting for its last pixels to finish could be taken for a newer
+row whenever more pixels are in flight than the ring has spare slots.
+
+A row start and a pixel done that change the count of one slot in the same cycle both take
+effect. A slot that is ``WRITING`` when its map is abandoned returns to ``FREE``.
 At most four slots are referenced at a time (rows ``r-1`` to ``r+2`` while row ``r`` finishes and
 row ``r+1`` starts), so four are free for writing ahead and the ring can't deadlock. The next
 map flows in behind the current one without a gap.
@@ -81,10 +87,19 @@ Abandoned maps
 ~~~~~~~~~~~~~~
 
 A marker error (interface document, "Marker errors") abandons the map being written, and
-only that map. If that map is also the one being dispatched, the dispatcher stops at once,
-no more of its pixels are dispatched, and the regression discards the results of those in
-flight. A fully received map that is still being dispatched goes on, and all of its pixels
-are sent.
+only that map. If that map is also the one being dispatched, the dispatcher dispatches no
+more of its pixels and marks every pixel of it in the in-flight list for discard. A job that
+is already offered to a correlator stays offered, because valid is never withdrawn, and is
+discarded like the others. A fully received map that is still being dispatched goes on, and
+all of its pixels are sent.
+
+The abandon reaches the dispatcher a fixed number of cycles after the bad beat is taken at
+``in_*``, so it can't act on the exact cycle of the error. A pixel of the abandoned map whose
+last result beat the regression takes before the abandon reaches the in-flight list may still
+be sent, and so may a pixel already in the output register. Every later pixel of the map is
+discarded. The window is at most 8 cycles after the bad beat is taken. Since the writer runs
+at least one row ahead of the dispatcher, such a pixel belongs to a row that was complete
+before the error.
 
 The writer then discards beats until a map start with row 0 is offered. Before it accepts
 that beat, it waits until every pixel of earlier, fully received maps has been sent and the

@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was checked against the requirements before any design work, by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets across the
+boundaries and corners, the clock and power plans, and the design's own hazards. Only faults
+that could be shown with a failing case were kept. The specification carries every fix
+below. A second check was made after the abandon rules, the regression and the partition's
+ports had changed.
+
+Each row names the test or run that covers it. Bench runs are selected with ``+test=NAME``.
+The ring protocol models run with ``make model`` and are described in the ring model notes.
+A row marked open has not been run yet.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 18 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 1
+     - Ready is registered at both ends of a valid/ready boundary, so the sender sees it one
+       cycle late. A read request that loses arbitration in a burst is dropped (7 words come
+       back for 8 requests), every pixel's first result beat is taken twice and its last one
+       dropped, and a pixel repeats on ``out_data`` after ``out_ready`` rises.
+     - serious
+     - One handshake rule for every boundary. The receiver drives ready from a register
+       backed by a two-entry skid buffer, and the sender's output register takes ready
+       straight from its pin.
+     - ``ready_random``, ``workload``
+     - open
+   * - 2
+     - Releasing slot ``w mod 8`` when row ``w-8`` is done fails at every map boundary.
+       Rows 0 to 7 of map m+1 overwrite rows 120 to 127 of map m while they are read. After
+       an abandoned map the writer also fills a slot that correlators still read, so one
+       bank sees a read and a write in one cycle.
+     - serious
+     - Slots are tracked by slot, with a complete flag and a count of referring pixels.
+       A map start after an error waits until the old pixels have drained, then every slot
+       is cleared.
+     - ``two_maps``, ``abandon``, ``input_pause``, ``make model``
+     - models run, bench open
+   * - 3
+     - A peak at lag -8 or +7 has no outer neighbour, and a 4-bit index wraps to the other
+       end. A zero or flat trace gives 0/0 in both divides and reads as full correlation.
+       Offsets of ±4 leave the lag range for slopes of 1.75 samples per line and more,
+       which are common in soft tissue.
+     - serious
+     - An end-lag peak, or a window energy under the threshold, gives weight 0 without
+       interpolation. Both divides are guarded. A status counter counts end-lag drops. Fewer
+       than two weighted offsets give the zero-slope result.
+     - ``edges``
+     - open
+   * - 4
+     - A reset of one domain clears the held address, write data or read data of the
+       control crossing while the other domain samples it, so an arbitrary register takes
+       an arbitrary value.
+     - moderate
+     - The held crossing registers have no reset and change only under the handshake. Only
+       the request and acknowledge levels are reset. A cut access takes effect in full or
+       not at all.
+     - ``resets_mid_traffic``, ``resets_min``, ``registers``
+     - open
+   * - 5
+     - The first outline (4.68 x 1.0 mm) less partitions, SRAMs and 10 um halos leaves
+       about 0.9 mm² for about 0.25 mm² of top cells, so the top starts near 27% against a
+       target of 52%.
+     - serious
+     - The outline follows from an area sum. Each top region is sized from its own logic at
+       52%, and the pin-escape halos and column gaps count as SRAM keep-out.
+     - the floorplan check, the first placement of both levels
+     - open
+   * - 6
+     - A partition of 0.51 x 0.98 mm at 58% leaves 7.7 um² for each non-register cell
+       after about 2,850 scan flops, which is less than the smallest gate.
+     - serious
+     - The partition is sized from its register list and first synthesis, about 0.57 mm²
+       (0.55 x 1.05 mm).
+     - the first placement of both levels
+     - open
+   * - 7
+     - The stock abstract puts a full Metal5 obstruction over each partition, so the outer
+       partitions' wires and the west-edge ports can't cross the inner partitions.
+     - moderate
+     - The partition's abstract carries its real Metal5 shapes. The floorplan check counts
+       the free Metal5 tracks across P1 and P2.
+     - the floorplan check, the first placement of both levels
+     - open
+   * - 8
+     - Metal2 and Metal4 are vertical, so a 70 um channel has about 166 Metal3 and 166
+       Metal5 tracks, less a third for grid vias, against at least 318 wires across the
+       centre column.
+     - moderate
+     - Channels of about 100 um, a Metal5 band over each SRAM row kept free of straps for
+       the crossbar buses, and column gaps of about 50 um.
+     - the floorplan check, the first placement of both levels
+     - open
+   * - 9
+     - A marker error in a new map abandons the map being dispatched. When the previous,
+       complete map is still being dispatched, its unsent rows are lost.
+     - serious
+     - Only the map being written is abandoned. A map start after an error waits until
+       every pixel of earlier complete maps has been sent.
+     - ``error_after_complete``, ``abandon``, ``make model``
+     - models run, bench open
+   * - 10
+     - A fit through exactly two offsets has no residual, so it always reports the best
+       confidence.
+     - moderate
+     - Two weighted offsets give confidence 0.
+     - ``edges``
+     - open
+   * - 11
+     - Delays outside the lag range can peak at an inner lag (aliasing) and enter the fit
+       with full weight.
+     - serious
+     - Offsets -1 and +1 predict the slope, and offsets whose predicted delay lies outside
+       lags -7 to +6 are dropped.
+     - ``edges``
+     - open
+   * - 12
+     - A slot's old complete flag stays set until the writer refills the slot, so the
+       dispatcher can start a row on the old data before the new row arrives.
+     - serious
+     - The complete flag is cleared at release, never at refill.
+     - ``two_maps``, ``make model``
+     - models run, bench open
+   * - 13
+     - The plan holds the energy threshold in a register, but the partition's ports give
+       it no path to the correlators.
+     - serious
+     - Each job carries the register's value at dispatch (``job_energy_min``).
+     - ``registers``, ``edges``
+     - open
+
+Checked without a fault
+-----------------------
+
+A trace is eight words and a bank holds 32 lines. A pixel loads 216 words, under a fifth of
+a port's capacity, and one offset takes 96 cycles. The SRAM's clock to output at the slow
+corner (5.15 to 5.46 ns) leaves about 1.4 ns at read edge 2 to 3, and edges 1 to 2 and 3 to
+4 have about 3 ns to spare. The 4.0 ns partition budgets, the top port budgets, SRAM hold,
+the throughput (1,110 cycles over four correlators) and the bank bandwidth hold. The ring
+works at normal map boundaries once slots are tracked by slot, and rows are clamped
+correctly at the map's edges. The clock gate's test enable is driven by ``scan_en``.
