@@ -138,7 +138,12 @@ For lag ``k`` in -8..+7::
     Ey(k) = sum over q, sum over n = 8..23 of y_q[n + k]^2
     Et    = sum over q, sum over j = 0..31 of y_q[j]^2
 
-``C`` fits in 29 bits signed, ``Ex``, ``Ey`` and ``Et`` in 28 bits unsigned.
+``C`` fits in 29 bits signed, ``Ex`` and ``Ey`` in 28 bits unsigned and ``Et`` in 29 bits
+unsigned (96 samples of -2048 give ``3 * 2^27``, so ``se`` can reach 10).
+
+A correlator reads 204 words for each pixel: words 2 to 5 of the pixel's own trace in each
+of the three rows (samples 8 to 23), and all eight words of each neighbour's trace in each
+row.
 
 Reduced values
 ~~~~~~~~~~~~~~
