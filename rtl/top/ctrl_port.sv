@@ -1,0 +1,128 @@
+// Control port
+module ctrl_port (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        core_rst_n,
+    input  logic        reg_req,
+    output logic        reg_ack,
+    input  logic        reg_write,
+    input  logic [15:0] reg_addr,
+    input  logic [31:0] reg_wdata,
+    output logic [31:0] reg_rdata,
+    output logic        acc_req,
+    output logic        acc_write,
+    output logic [15:0] acc_addr,
+    output logic [31:0] acc_wdata,
+    input  logic        acc_done,
+    input  logic [31:0] acc_rdata
+);
+
+    logic request_seen;
+    logic done_synced;
+    logic start;
+
+    // Capture the request at the pin
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_seen <= 1'b0;
+        end else begin
+            request_seen <= reg_req;
+        end
+    end
+
+    // Synchronize done; only the core reset clears it, so that after a control reset the port
+    // still sees the core end a cut access, and so that reg_ack can't rise while the core is in reset
+    bit_sync u_done_sync (
+        .clk(clk),
+        .rst_n(core_rst_n),
+        .data_in(acc_done),
+        .data_out(done_synced)
+    );
+
+    // Start only when idle and the core has ended the previous access
+    assign start = request_seen & ~acc_req & ~reg_ack & ~done_synced;
+
+    // Hold the access for the core; no reset, so a control reset never changes it under the core
+    always_ff @(posedge clk) begin
+        if (start) begin
+            acc_write <= reg_write;
+            acc_addr <= reg_addr;
+            acc_wdata <= reg_wdata;
+        end
+    end
+
+    // Request, acknowledge and read data
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            acc_req <= 1'b0;
+            reg_ack <= 1'b0;
+            reg_rdata <= 32'd0;
+        end else begin
+            acc_req <= start | (acc_req & ~done_synced & ~reg_ack);
+            reg_ack <= (acc_req & done_synced) | (reg_ack & request_seen);
+            if (acc_req && done_synced) begin
+                reg_rdata <= acc_rdata;
+            end
+        end
+    end
+
+    // Phase 1: a request is taken only from idle, with the crossing clear
+    property request_from_idle;
+        @(posedge clk) disable iff (!rst_n)
+        $rose(acc_req) |-> $past(request_seen && !reg_ack && !done_synced);
+    endproperty
+    assert property (request_from_idle);
+
+    // Phase 2: the request stays until the core is done, then the acknowledge rises
+    property request_until_done;
+        @(posedge clk) disable iff (!rst_n)
+        acc_req && !done_synced |=> acc_req;
+    endproperty
+    assert property (request_until_done);
+
+    property ack_after_done;
+        @(posedge clk) disable iff (!rst_n)
+        $rose(reg_ack) |-> $past(acc_req && done_synced) && !acc_req;
+    endproperty
+    assert property (ack_after_done);
+
+    // Phase 3 and 4: the acknowledge holds while the request does, and falls after it
+    property ack_held;
+        @(posedge clk) disable iff (!rst_n)
+        reg_ack && request_seen |=> reg_ack;
+    endproperty
+    assert property (ack_held);
+
+    property ack_falls;
+        @(posedge clk) disable iff (!rst_n)
+        reg_ack && !request_seen |=> !reg_ack;
+    endproperty
+    assert property (ack_falls);
+
+    property one_phase;
+        @(posedge clk) disable iff (!rst_n)
+        !(acc_req && reg_ack);
+    endproperty
+    assert property (one_phase);
+
+    // Held words change only when idle, and read data holds while acknowledged
+    property access_held;
+        @(posedge clk) disable iff (!rst_n)
+        acc_req || done_synced |=> $stable(acc_write) && $stable(acc_addr) && $stable(acc_wdata);
+    endproperty
+    assert property (access_held);
+
+    property read_data_held;
+        @(posedge clk) disable iff (!rst_n)
+        reg_ack && $past(reg_ack) |-> $stable(reg_rdata);
+    endproperty
+    assert property (read_data_held);
+
+    // No acknowledge rises while the core domain is in reset
+    property ack_needs_core;
+        @(posedge clk) disable iff (!rst_n)
+        $rose(reg_ack) |-> $past(core_rst_n);
+    endproperty
+    assert property (ack_needs_core);
+
+endmodule
