@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/swe_pkg.sv",
     "rtl/common/skid_buffer.sv",
+    "rtl/common/sync_fifo.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/bit_sync.sv",
     "rtl/common/reset_sync.sv",
@@ -33,16 +34,41 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "ctrl_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "ctrl_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ctrl_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ctrl_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "swe_mapper_tb",
-    "files": ["tb/beat_source.sv", "tb/ctrl_master.sv", "tb/pixel_sink.sv", "tb/swe_mapper_tb.sv"],
+    "files": [
+      "tb/beat_source.sv",
+      "tb/ctrl_master.sv",
+      "tb/pixel_sink.sv",
+      "tb/swe_mapper_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -60,9 +86,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/swe_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "swe_correlator"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "swe_correlator"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/swe_mapper/config.mk", "sdc": ["constraints/swe_mapper_func.sdc"]},
-  "goal": {"figure": "cycles_per_pixel_at_8_lanes", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/swe_mapper/config.mk",
+    "sdc": [
+      "constraints/swe_mapper_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cycles_per_pixel_at_8_lanes",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

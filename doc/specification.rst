@@ -306,6 +306,12 @@ scaled to 255. A line through two points has no residual, so it says nothing of 
 quality, and two offsets give confidence 0. The regression serves one pixel in at most 200
 cycles.
 
+The regression takes pixels in dispatch order, but each correlator sends a pixel's beats one
+offset at a time over the whole pixel. Each correlator therefore has a buffer for all eight
+beats of a pixel, with a registered ready, so that a correlator whose pixel is not the oldest
+never waits on ``res_ready``. With two-entry buffers the correlators stalled behind the oldest
+pixel and the block delivered a pixel every 497 cycles instead of 211.
+
 Units
 -----
 
@@ -339,7 +345,8 @@ Units
        divider, interpolation, read sequencer, result port)
    * - ``speed_regression``
      - core
-     - Four result skid buffers, the fit, one iterative divider, the output register
+     - Four result buffers of one pixel (eight beats) each, the fit, one iterative divider,
+       the output register
    * - ``reg_file``
      - core
      - Registers, counters and the core side of the control crossing

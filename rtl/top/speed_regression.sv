@@ -93,20 +93,26 @@ module speed_regression (
     logic              second_bit;
     logic [35:0]       nb_signed;
 
-    // Buffer each correlator's results
+    // Buffer a whole pixel's results for each correlator, so that the correlators behind the
+    // oldest pixel never stall on res_ready. Only the bits that the fit reads are kept.
     for (genvar i = 0; i < 4; i++) begin : g_result
-        skid_buffer #(
-            .WIDTH(32)
-        ) u_skid (
+        logic [20:0] kept;
+
+        sync_fifo #(
+            .WIDTH(21),
+            .DEPTH(8)
+        ) u_results (
             .clk(clk),
             .rst_n(rst_n),
             .in_valid(res_valid[i]),
             .in_ready(res_ready[i]),
-            .in_data(res_data[i]),
+            .in_data({res_data[i][31:23], res_data[i][11:0]}),
             .out_valid(head_valid[i]),
             .out_ready(head_pop[i]),
-            .out_data(head_data[i])
+            .out_data(kept)
         );
+
+        assign head_data[i] = {kept[20:12], 11'd0, kept[11:0]};
     end
 
     // Take beats only from the correlator of the oldest pixel. Skip the cycle of pixel_done, because the
