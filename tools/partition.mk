@@ -1,0 +1,140 @@
+# swe_correlator partition targets
+
+# Set CORR_FROM=floorplan or place to run again from that stage.
+CORR_BUILD := $(PROJECT_ROOT)/build/swe_correlator
+CORR_CONFIG := $(PROJECT_ROOT)/flow/swe_correlator/config.mk
+CORR_RTL ?= $(PROJECT_ROOT)/rtl/common/swe_pkg.sv \
+            $(filter-out %/swe_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv))) \
+            $(sort $(wildcard $(PROJECT_ROOT)/rtl/corr/*.sv))
+CORR_SDC_FUNC := $(PROJECT_ROOT)/constraints/swe_correlator_func.sdc
+CORR_SDC_SHIFT := $(PROJECT_ROOT)/constraints/swe_correlator_shift.sdc
+CORR_NETLIST := $(CORR_BUILD)/synth/swe_correlator.v
+CORR_FLOW := $(CORR_BUILD)/flow
+CORR_RESULTS := $(call orfs_results,swe_correlator,$(CORR_FLOW))
+CORR_REPORTS := $(CORR_BUILD)/reports
+CORR_VIEWS := $(CORR_BUILD)/views
+CORR_FLOORPLAN_INPUTS := $(CORR_CONFIG) $(CORR_SDC_FUNC) \
+    $(addprefix $(PROJECT_ROOT)/flow/swe_correlator/,floorplan.tcl pin_order.txt pdn.tcl fastroute.tcl) \
+    $(addprefix $(PROJECT_ROOT)/flow/common/,tracks.tcl place_pins.tcl scan_swap.tcl)
+CORR_PLACE_INPUTS := $(PROJECT_ROOT)/flow/swe_correlator/first_place.tcl \
+    $(addprefix $(PROJECT_ROOT)/flow/common/,scan_stitch.tcl scan_enable_tree.tcl case_port_buffers.tcl)
+
+.PHONY: partition-synth partition-synth-lanes4 partition-floorplan partition-place partition-views \
+        partition-eqcheck-synth partition-eqcheck-place partition-early ci-partition partition-clean
+
+# Synthesis
+partition-synth: $(CORR_NETLIST)
+
+$(CORR_NETLIST): $(CORR_RTL) $(CORR_SDC_FUNC) $(TOOLS)/synth.tcl $(TOOLS)/flow.mk
+	@echo "partition: synthesis of swe_correlator"
+	@$(call gatesyn_run,swe_correlator,$(CORR_RTL),$(CORR_SDC_FUNC),$(CORR_BUILD)/synth,,rst_n)
+	@grep -h "FLOW-040" $(CORR_BUILD)/synth/synth.log
+
+partition-synth-lanes4: $(CORR_BUILD)/synth_lanes4/swe_correlator.v
+
+$(CORR_BUILD)/synth_lanes4/swe_correlator.v: $(CORR_RTL) $(CORR_SDC_FUNC) $(TOOLS)/synth.tcl $(TOOLS)/flow.mk
+	@echo "partition: synthesis of swe_correlator at LAG_LANES = 4"
+	@$(call gatesyn_run,swe_correlator,$(CORR_RTL),$(CORR_SDC_FUNC),$(CORR_BUILD)/synth_lanes4,LAG_LANES=4,rst_n)
+	@grep -h "FLOW-040" $(CORR_BUILD)/synth_lanes4/synth.log
+
+# Flow inputs: a new netlist starts the flow again from its first stage
+$(CORR_RESULTS)/1_2_yosys.v: $(CORR_NETLIST) $(CORR_SDC_FUNC)
+	@echo "partition: flow starts from the new netlist"
+	@mkdir -p $(CORR_RESULTS)
+	@rm -f $(CORR_RESULTS)/1_synth.odb $(CORR_RESULTS)/1_synth.sdc
+	@cp $(CORR_NETLIST) $@
+	@cp $(CORR_SDC_FUNC) $(CORR_RESULTS)/1_2_yosys.sdc
+
+# Stage inputs that the stock flow does not track
+$(CORR_BUILD)/floorplan.inputs: $(CORR_FLOORPLAN_INPUTS) $(CORR_RESULTS)/1_2_yosys.v
+	@rm -f $(CORR_RESULTS)/2_1_floorplan.odb
+	@touch $@
+
+$(CORR_BUILD)/place.inputs: $(CORR_PLACE_INPUTS) $(CORR_BUILD)/floorplan.inputs
+	@rm -f $(CORR_RESULTS)/3_1_place_gp_skip_io.odb
+	@touch $@
+
+ifneq ($(CORR_FROM),)
+CORR_RESTART := rm -f $(CORR_BUILD)/$(CORR_FROM).inputs
+endif
+
+partition-floorplan: $(CORR_RESULTS)/1_2_yosys.v
+	@$(CORR_RESTART)
+	@$(MAKE) --no-print-directory $(CORR_BUILD)/floorplan.inputs
+	@echo "partition: floorplan"
+	@$(call orfs,$(CORR_CONFIG),$(CORR_FLOW),floorplan) > $(CORR_BUILD)/floorplan.log 2>&1 \
+	    || { tail -30 $(CORR_BUILD)/floorplan.log; exit 1; }
+	@$(call orfs,$(CORR_CONFIG),$(CORR_FLOW),2_floorplan.odb.def) > /dev/null
+	@cp $(CORR_RESULTS)/2_floorplan.odb.def $(CORR_BUILD)/floorplan.def
+	@grep -h "^pin order: \|^scan swap: " $(CORR_BUILD)/floorplan.log || true
+	@echo "partition: floorplan saved as $(CORR_BUILD)/floorplan.def"
+
+partition-place: partition-floorplan
+	@$(MAKE) --no-print-directory $(CORR_BUILD)/place.inputs
+	@echo "partition: placement"
+	@$(call orfs,$(CORR_CONFIG),$(CORR_FLOW),place) > $(CORR_BUILD)/place.log 2>&1 \
+	    || { tail -30 $(CORR_BUILD)/place.log; exit 1; }
+	@$(call orfs,$(CORR_CONFIG),$(CORR_FLOW),3_place.odb.def 3_place.odb.v) > /dev/null
+	@cp $(CORR_RESULTS)/3_place.odb.def $(CORR_BUILD)/placed.def
+	@cp $(CORR_RESULTS)/3_place.odb.v $(CORR_BUILD)/placed.v
+	@grep -h "^scan stitch: chain\|^scan enable tree: [0-9]" $(CORR_BUILD)/place.log || true
+	@echo "partition: placement saved as $(CORR_BUILD)/placed.def"
+	@mkdir -p $(CORR_REPORTS)
+	@echo "partition: timing after placement, slow corner"
+	@$(call laypnr_run,$(PROJECT_ROOT)/flow/common/stage_timing.tcl,$(CORR_REPORTS)/place_timing.log, \
+	    STAGE_ODB=$(CORR_RESULTS)/3_place.odb STAGE_SDC=$(CORR_SDC_FUNC) STAGE_LIB=$(KIT_LIB_slow) \
+	    REPORT_PREFIX=$(CORR_REPORTS)/place)
+	@grep -h "^stage timing" $(CORR_REPORTS)/place_timing.log
+
+# Targets that read the placed database run the placement first, unless CI has just run it
+CORR_PLACED ?= partition-place
+
+# Abstract for the top, from the placed database until the routed one exists. Each Liberty view is
+# written in a session of its own, from constraints without the slow library's driving cells.
+define corr_timing_view
+	@echo "partition: Liberty view, $(1) corner"
+	@$(call laypnr_run,$(PROJECT_ROOT)/flow/common/write_timing_view.tcl,$(CORR_VIEWS)/lib_$(1).log, \
+	    STAGE_ODB=$(CORR_RESULTS)/3_place.odb STAGE_SDC=$(CORR_VIEWS)/swe_correlator_views.sdc \
+	    VIEW_CORNER=$(1) VIEW_LIB=$(KIT_LIB_$(1)) VIEW_OUT=$(CORR_VIEWS)/swe_correlator_$(1).lib)
+
+endef
+
+partition-views: $(CORR_PLACED)
+	@mkdir -p $(CORR_VIEWS)
+	@grep -v "set_driving_cell" $(CORR_SDC_FUNC) > $(CORR_VIEWS)/swe_correlator_views.sdc
+	@echo "partition: LEF abstract"
+	@$(call laypnr_run,$(PROJECT_ROOT)/flow/common/write_abstract.tcl,$(CORR_VIEWS)/lef.log, \
+	    STAGE_ODB=$(CORR_RESULTS)/3_place.odb VIEW_LEF=$(CORR_VIEWS)/swe_correlator.lef \
+	    VIEW_CLOSED_LAYERS="Metal1 Metal2 Metal3 Metal4")
+	$(foreach corner,slow typ fast,$(call corr_timing_view,$(corner)))
+	@ls -l $(CORR_VIEWS)/swe_correlator.lef $(CORR_VIEWS)/swe_correlator_*.lib
+
+# Equivalence, in functional mode: test_mode 0 keeps the reset synchronizers in the reset path
+CORR_EQ_CONSTANTS := test_mode: 0
+
+partition-eqcheck-synth: $(CORR_NETLIST)
+	@$(call eqcheck_run,$(CORR_BUILD)/eqcheck/synth,swe_correlator,$(CORR_NETLIST),$(CORR_BUILD)/synth/stages,0,,$(CORR_RTL),$(CORR_EQ_CONSTANTS))
+
+partition-eqcheck-place: $(CORR_PLACED)
+	@$(call eqcheck_run,$(CORR_BUILD)/eqcheck/place,swe_correlator,$(CORR_BUILD)/placed.v,$(CORR_BUILD)/synth/stages,1,,$(CORR_RTL),$(CORR_EQ_CONSTANTS))
+
+# Early sign-off on the placed DEF
+partition-early: $(CORR_PLACED)
+	@echo "partition: signoff early checks"
+	@$(SIGNOFF) run signoff/swe_correlator.toml --early $(CORR_BUILD)/placed.def --out $(CORR_BUILD)/early
+
+# CI: synthesis, the flow through global placement and its checks, equivalence, early sign-off
+ci-partition:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory partition-place && \
+	echo "partition: checking the flow's logs and reports" && \
+	$(call laypnr_run,$(PROJECT_ROOT)/flow/common/stage_checks.tcl,$(CORR_REPORTS)/place_checks.log, \
+	    STAGE_ODB=$(CORR_RESULTS)/3_place.odb STAGE_SDC=$(CORR_SDC_FUNC) STAGE_LIB=$(KIT_LIB_slow) \
+	    REPORT_PREFIX=$(CORR_REPORTS)/place CHECK_SCAN="2 scan_in scan_out SCD Q *sync*.stage1*") && \
+	sh $(TOOLS)/check_flow.sh $(CORR_BUILD)/synth $(CORR_FLOW)/logs/ihp-sg13g2/swe_correlator/base $(CORR_REPORTS)/place && \
+	$(MAKE) --no-print-directory partition-eqcheck-place CORR_PLACED= && \
+	$(MAKE) --no-print-directory partition-early CORR_PLACED= && \
+	echo "partition: CI passed in $$(( $$(date +%s) - start )) s"
+
+partition-clean:
+	rm -rf $(CORR_BUILD)

@@ -1,0 +1,135 @@
+# swe_mapper top-level targets
+
+# Set TOP_FROM=floorplan or place to run again from that stage.
+TOP_BUILD := $(PROJECT_ROOT)/build/swe_mapper
+TOP_CONFIG := $(PROJECT_ROOT)/flow/swe_mapper/config.mk
+TOP_RTL ?= $(PROJECT_ROOT)/rtl/common/swe_pkg.sv \
+           $(filter-out %/swe_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv))) \
+           $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+TOP_SDC_FUNC := $(PROJECT_ROOT)/constraints/swe_mapper_func.sdc
+TOP_NETLIST := $(TOP_BUILD)/synth/swe_mapper.v
+TOP_FLOW := $(TOP_BUILD)/flow
+TOP_RESULTS := $(call orfs_results,swe_mapper,$(TOP_FLOW))
+TOP_REPORTS := $(TOP_BUILD)/reports
+TOP_SRAM_LIB_slow := $(KIT_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+TOP_PARTITION_LEF ?= $(CORR_VIEWS)/swe_correlator.lef
+TOP_PARTITION_LIB_slow ?= $(CORR_VIEWS)/swe_correlator_slow.lib
+TOP_PARTITION_LIB_fast ?= $(CORR_VIEWS)/swe_correlator_fast.lib
+TOP_ORFS_EXTRA = SWE_BUILD=$(TOP_BUILD) SWE_PARTITION_LEF=$(TOP_PARTITION_LEF) \
+    SWE_PARTITION_LIB_SLOW=$(TOP_PARTITION_LIB_slow) SWE_PARTITION_LIB_FAST=$(TOP_PARTITION_LIB_fast)
+TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) $(TOP_SDC_FUNC) $(TOP_PARTITION_LEF) \
+    $(addprefix $(PROJECT_ROOT)/flow/swe_mapper/,geometry.tcl post_floorplan.tcl pins.tcl \
+        pins_north.txt pins_south.txt pins_west.txt floorplan.tcl pdn.tcl pdn_post.tcl) \
+    $(addprefix $(PROJECT_ROOT)/flow/common/,tracks.tcl scan_swap.tcl)
+TOP_PLACE_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/swe_mapper/,first_place.tcl scan_stitch.tcl place_repair.tcl) \
+    $(PROJECT_ROOT)/flow/common/scan_enable_tree.tcl
+
+.PHONY: top-synth top-floorplan top-place top-timing check-floorplan check-floorplan-fault top-clean
+
+# Synthesis, with the partition as a macro from its Liberty view
+top-synth: $(TOP_NETLIST)
+
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC_FUNC) $(TOP_PARTITION_LIB_slow) $(TOOLS)/synth.tcl
+	@echo "top: synthesis of swe_mapper"
+	@mkdir -p $(TOP_BUILD)/synth
+	@SYNTH_TOP=swe_mapper SYNTH_FILES='$(TOP_RTL)' SYNTH_SDC=$(TOP_SDC_FUNC) SYNTH_OUT=$(TOP_BUILD)/synth \
+	    SYNTH_LIB='$(KIT_LIB_slow) $(TOP_SRAM_LIB_slow) $(TOP_PARTITION_LIB_slow)' \
+	    SYNTH_TECH_LEF=$(KIT_TECH_LEF) SYNTH_CELL_LEF=$(KIT_CELL_LEF) SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	    SYNTH_THREADS=$(NUM_CORES) SWE_SCAN_FREE=1 \
+	    $(GATESYN) --run-record $(TOP_BUILD)/synth/run-record.json $(TOOLS)/synth.tcl \
+	    > $(TOP_BUILD)/synth/synth.log 2>&1 \
+	    || { tail -30 $(TOP_BUILD)/synth/synth.log; echo "synthesis of swe_mapper failed"; exit 1; }
+	@grep -h "FLOW-040" $(TOP_BUILD)/synth/synth.log
+
+# Flow inputs: a new netlist starts the flow again from its first stage
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC_FUNC)
+	@echo "top: flow starts from the new netlist"
+	@mkdir -p $(TOP_RESULTS)
+	@rm -f $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc
+	@cp $(TOP_NETLIST) $@
+	@cp $(TOP_SDC_FUNC) $(TOP_RESULTS)/1_2_yosys.sdc
+
+# Stage inputs that the stock flow does not track
+$(TOP_BUILD)/floorplan.inputs: $(TOP_FLOORPLAN_INPUTS) $(TOP_RESULTS)/1_2_yosys.v
+	@rm -f $(TOP_RESULTS)/2_1_floorplan.odb
+	@touch $@
+
+$(TOP_BUILD)/place.inputs: $(TOP_PLACE_INPUTS) $(TOP_BUILD)/floorplan.inputs
+	@rm -f $(TOP_RESULTS)/3_1_place_gp_skip_io.odb
+	@touch $@
+
+ifneq ($(TOP_FROM),)
+TOP_RESTART := rm -f $(TOP_BUILD)/$(TOP_FROM).inputs
+endif
+
+top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
+	@$(TOP_RESTART)
+	@$(MAKE) --no-print-directory $(TOP_BUILD)/floorplan.inputs
+	@echo "top: floorplan"
+	@$(call orfs,$(TOP_CONFIG),$(TOP_FLOW),floorplan $(TOP_ORFS_EXTRA)) > $(TOP_BUILD)/floorplan.log 2>&1 \
+	    || { tail -30 $(TOP_BUILD)/floorplan.log; exit 1; }
+	@$(call orfs,$(TOP_CONFIG),$(TOP_FLOW),2_floorplan.odb.def $(TOP_ORFS_EXTRA)) > /dev/null
+	@cp $(TOP_RESULTS)/2_floorplan.odb.def $(TOP_BUILD)/floorplan.def
+	@grep -h "^floorplan: \|^pins: \|^pdn: \|^scan swap" $(TOP_BUILD)/floorplan.log | grep -v " at " || true
+	@echo "top: floorplan saved as $(TOP_BUILD)/floorplan.def"
+
+top-place: top-floorplan
+	@$(MAKE) --no-print-directory $(TOP_BUILD)/place.inputs
+	@echo "top: placement"
+	@$(call orfs,$(TOP_CONFIG),$(TOP_FLOW),place $(TOP_ORFS_EXTRA)) > $(TOP_BUILD)/place.log 2>&1 \
+	    || { tail -30 $(TOP_BUILD)/place.log; exit 1; }
+	@$(call orfs,$(TOP_CONFIG),$(TOP_FLOW),3_place.odb.def 3_place.odb.v $(TOP_ORFS_EXTRA)) > /dev/null
+	@cp $(TOP_RESULTS)/3_place.odb.def $(TOP_BUILD)/placed.def
+	@cp $(TOP_RESULTS)/3_place.odb.v $(TOP_BUILD)/placed.v
+	@grep -h "^scan stitch\|^scan enable" $(TOP_BUILD)/place.log || true
+	@echo "top: placement saved as $(TOP_BUILD)/placed.def"
+
+# Timing after placement at the slow corner, with the partition's port paths
+top-timing: top-place
+	@mkdir -p $(TOP_REPORTS)
+	@echo "top: timing after placement, slow corner"
+	@$(call laypnr_run,$(PROJECT_ROOT)/flow/swe_mapper/place_timing.tcl,$(TOP_REPORTS)/place_timing.log, \
+	    STAGE_ODB=$(TOP_RESULTS)/3_place.odb STAGE_SDC=$(TOP_SDC_FUNC) \
+	    STAGE_LIBS='$(KIT_LIB_slow) $(TOP_SRAM_LIB_slow) $(TOP_PARTITION_LIB_slow)' \
+	    REPORT_PREFIX=$(TOP_REPORTS)/place)
+	@grep -h "^place timing" $(TOP_REPORTS)/place_timing.log
+
+# Floorplan and scan check on both levels' placed databases and flow settings
+CHECK_TOP_DB ?= $(TOP_RESULTS)/3_place.odb
+CHECK_PARTITION_DB ?= $(CORR_RESULTS)/3_place.odb
+check_floorplan_run = env CHECK_LEVEL=$(1) CHECK_DB=$(2) CHECK_CONFIG=$(3) \
+    CHECK_PIN_ORDERS='$(addprefix $(PROJECT_ROOT)/flow/swe_mapper/,pins_north.txt pins_south.txt pins_west.txt)' \
+    $(LAYPNR) -exit -no_splash $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+check_floorplan_show = grep -h "^PASS\|^FAIL\|passed,\|^check_floorplan:" $(1) \
+    || { tail -5 $(1); echo "FAIL check_floorplan did not run, see $(1)"; }
+
+check-floorplan:
+	@mkdir -p $(TOP_BUILD)
+	@echo "check-floorplan: partition"
+	@$(call check_floorplan_run,partition,$(CHECK_PARTITION_DB),$(CORR_CONFIG)) > $(TOP_BUILD)/check_partition.log 2>&1; \
+	    partition=$$?; $(call check_floorplan_show,$(TOP_BUILD)/check_partition.log); \
+	echo "check-floorplan: top"; \
+	$(call check_floorplan_run,top,$(CHECK_TOP_DB),$(TOP_CONFIG)) > $(TOP_BUILD)/check_top.log 2>&1; \
+	    top=$$?; $(call check_floorplan_show,$(TOP_BUILD)/check_top.log); \
+	test $$partition -eq 0 -a $$top -eq 0
+
+# The check must fail on a damaged copy of the top's placed database
+check-floorplan-fault:
+	@echo "check-floorplan-fault: damaging a copy of the placed top"
+	@mkdir -p $(TOP_BUILD)/fault
+	@$(call laypnr_run,$(PROJECT_ROOT)/tests/faults/floorplan_damage.tcl,$(TOP_BUILD)/fault/damage.log, \
+	    FAULT_IN=$(CHECK_TOP_DB) FAULT_OUT=$(TOP_BUILD)/fault/damaged.odb)
+	@grep -h "^fault:" $(TOP_BUILD)/fault/damage.log
+	@$(call check_floorplan_run,top,$(TOP_BUILD)/fault/damaged.odb,$(TOP_CONFIG)) > $(TOP_BUILD)/fault/check.log 2>&1; \
+	    status=$$?; grep -h "^FAIL\|passed," $(TOP_BUILD)/fault/check.log; \
+	    if [ $$status -eq 1 ] && grep -q "^FAIL macro_orientation" $(TOP_BUILD)/fault/check.log \
+	        && grep -q "^FAIL pin_sides" $(TOP_BUILD)/fault/check.log; then \
+	        echo "check-floorplan-fault: the check caught the rotated SRAM and the moved pin"; \
+	    else \
+	        echo "check-floorplan-fault: the check missed the damage"; exit 1; \
+	    fi
+
+top-clean:
+	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/flow $(TOP_BUILD)/reports $(TOP_BUILD)/fault \
+	    $(TOP_BUILD)/*.inputs $(TOP_BUILD)/*.def $(TOP_BUILD)/*.log
