@@ -1,0 +1,93 @@
+{
+  "top": "swe_correlator",
+  "files": [
+    "rtl/common/swe_pkg.sv",
+    "rtl/common/skid_buffer.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/bit_sync.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/corr/corr_accumulate_control.sv",
+    "rtl/corr/corr_divider.sv",
+    "rtl/corr/corr_energy.sv",
+    "rtl/corr/corr_isqrt.sv",
+    "rtl/corr/corr_mac_array.sv",
+    "rtl/corr/corr_mac_lane.sv",
+    "rtl/corr/corr_normalize.sv",
+    "rtl/corr/corr_peak_search.sv",
+    "rtl/corr/corr_read_sequencer.sv",
+    "rtl/corr/corr_sample_store.sv",
+    "rtl/corr/swe_correlator.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "swe_mapper_tb",
+    "files": [
+      "rtl/top/trace_bank.sv",
+      "rtl/top/trace_store.sv",
+      "rtl/top/bank_arbiter.sv",
+      "rtl/top/read_select.sv",
+      "rtl/top/window_crossbar.sv",
+      "rtl/top/trace_writer.sv",
+      "rtl/top/job_dispatcher.sv",
+      "rtl/top/regression_divider.sv",
+      "rtl/top/regression_sums.sv",
+      "rtl/top/speed_regression.sv",
+      "rtl/top/reg_file.sv",
+      "rtl/top/ctrl_port.sv",
+      "rtl/top/swe_mapper.sv",
+      "tb/beat_source.sv",
+      "tb/ctrl_master.sv",
+      "tb/pixel_sink.sv",
+      "tb/swe_mapper_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_corr0",
+    "plusargs": [
+      "+test=workload",
+      "+test=ready_random +seed=1",
+      "+test=two_maps",
+      "+test=abandon",
+      "+test=error_after_complete",
+      "+test=edges",
+      "+test=input_pause",
+      "+test=resets_mid_traffic",
+      "+test=resets_min",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/swe_model.py",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/swe_correlator/config.mk",
+    "sdc": [
+      "constraints/swe_correlator_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,183 @@
+Correlator partition floorplan
+==============================
+
+The correlator partition ``swe_correlator`` is hardened once and placed four times at the top:
+P0 and P1 unmirrored west of the bank array, P2 and P3 mirrored about the y axis (MY) east of
+it. Its signal pins all lie on the edge that faces the array, which is the east edge of the
+unmirrored partition. It routes signals on Metal2 to Metal4, takes its supply on TopMetal1
+straps, and leaves Metal5 to the top except for the small via pads of its grid.
+
+Outline
+-------
+
+The outline is the synthesized cell area with the scan flops and the scan enable tree added,
+plus 15% for the clock tree and timing repair, at 58% utilization. The figures come from the
+first synthesis of the full RTL at ``LAG_LANES`` = 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Area (um²)
+     - Basis
+   * - Synthesized cells
+     - 388,390
+     - 22,103 cells, 4,589 of them flops
+   * - Scan flops
+     - 66,586
+     - 4,589 flops, each 14.51 um² larger as its scan twin (``sg13g2_dfrbpq_1`` to
+       ``sg13g2_sdfrbpq_1``)
+   * - Scan enable tree
+     - 6,467
+     - 577 ``sg13g2_buf_2`` and 85 ``sg13g2_buf_4`` for 4,614 loads at a fan-out of 8
+   * - Sum
+     - 461,443
+     -
+   * - With 15% for tree and repair
+     - 530,659
+     -
+   * - Core at 58%
+     - 914,929
+     -
+
+The core is 1050.84 um high (278 rows of 3.78 um), close to the height of the bank array, and
+so 871.20 um wide (1,815 sites of 0.48 um), 915,483 um². The die adds 4.80 um at each side and
+3.78 um at the top and bottom for the pins and the grid's ends, so it is 880.80 by 1058.40 um.
+
+The plan expected about 2,850 flops and an outline of 0.55 by 1.05 mm. The RTL has 4,589 flops,
+mostly in the peak search (1,454, which keeps the sums of all 16 lags and a snapshot of them)
+and the sample store (1,415), so the outline is 0.33 mm wider. Note that the four placements
+then need about 1.3 mm more of the strip than the plan allows.
+
+After placement the cells take 471,047 um², 51% of the core. The clock tree and the repair
+after it are expected to bring this to about 58%.
+
+Pins
+----
+
+Every signal pin is on Metal3 on the east edge, 4.20 um apart (ten Metal3 tracks). The clock
+pin is at the middle of the edge, at y = 529.20 um, and the column runs from y = 63.00 um to
+y = 772.80 um. The order, south to north, is in ``flow/swe_correlator/pin_order.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Reason
+   * - Results
+     - ``res_data[31:0]``, ``res_valid``, ``res_ready``
+     - The regression lies at the south of the array.
+   * - Read data
+     - ``rd_data[63:0]``, ``rd_data_valid``
+     - From the port data registers in the port column.
+   * - Clock, reset, test
+     - ``scan_out[0]``, ``scan_in[0]``, ``test_mode``, ``rst_n``, ``clk``, ``scan_en``,
+       ``scan_in[1]``, ``scan_out[1]``
+     - The clock enters at the middle, so that its tree is balanced across the partition.
+   * - Read requests
+     - ``rd_req_ready``, ``rd_req_valid``, ``rd_req_bank[3:0]``, ``rd_req_addr[7:0]``
+     - Toward the request skid buffers in the port column.
+   * - Jobs
+     - ``job_ready``, ``job_valid``, ``job_line``, ``job_slot_above``, ``job_slot_centre``,
+       ``job_slot_below``, ``job_energy_min``
+     - The dispatcher lies at the north of the array.
+
+Groups are four pitches apart. Each pin has a buffer next to it except the clock, which the
+tree takes, the scan enable, which its own tree takes, and the twelve ``rd_data`` bits that
+rounding never reads (bits 2:0 of each sample). Because P2 and P3 are mirrored about the y axis, the same order
+holds from south to north at every placement, and only the edge changes.
+
+Power grid and layers
+---------------------
+
+The cells take their supply from Metal1 rails, 0.44 um wide, on every row boundary. TopMetal1
+straps, 2.20 um wide, run north to south in pairs of VSS and VDD every 75.60 um, the first VSS
+strap 18.90 um from the core's west edge and each VDD strap 37.80 um east of its VSS strap. The
+straps are the partition's supply pins, and the top joins them from its TopMetal2 straps. Each
+strap meets each rail of its net through a stack of vias, which leaves a pad on each of Metal2
+to Metal5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use in the partition
+     - Seen by the top
+   * - Metal1
+     - rails, cell pins
+     - closed over the core
+   * - Metal2 to Metal4
+     - signal routing, via pads
+     - closed over the core
+   * - Metal3
+     - also the signal pins on the east edge
+     - pins
+   * - Metal5
+     - via pads only, 1.93 by 0.62 um, every 7.56 um under each strap
+     - the pads as drawn
+   * - TopMetal1
+     - supply straps
+     - supply pins
+
+Of the 2,521 Metal5 tracks across the partition's height (0.42 um pitch), 1,684 clear every
+via pad at the layer's width and spacing (0.20 and 0.21 um). The top's wires from P0 and P3 and
+from the west-edge ports cross P1 and P2 on these tracks, so the abstract keeps the pads as
+drawn rather than a Metal5 obstruction.
+
+The partition's share of the static drop is 1.5% of the supply. A rail carries its row's current
+at most 37.8 um to the nearest strap of its net.
+
+Scan
+----
+
+Every flop is swapped for its scan twin after the floorplan and before the grid. After a first
+global placement the flops are stitched into two chains by place: chain 0 takes the southern
+half of the flops and chain 1 the northern half, each starting at the band next to the
+middle of the partition, where its scan pins are, and winding outwards in bands of 15.12 um.
+The stitch replaces the RTL's tie on ``scan_out``. The reset synchronizer's first stage is
+always followed in its chain by its second stage, so no chain ends on it. The scan enable
+drives 4,589 flops and 25 clock gates, and gets a tree of its own that groups loads by place.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Budget
+     - Reason
+   * - ``job_*``, ``rd_req_*``, ``rd_data*``, ``res_*``
+     - both
+     - 4.0 ns input and output delay against the mean clock arrival, 0 ns for hold
+     - Every port is registered at its pin, and in the farthest placement the pin is under
+       0.7 mm of repeated wire from its port-column register at the top.
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - 15.0 ns input and output delay, 0 ns for hold
+     - The chain ends join top-level scan ports on the west edge with no register between,
+       about 4.8 mm away for P3.
+   * - ``scan_in``, ``scan_out``
+     - func
+     - 4.0 ns
+     - They carry nothing in this mode and keep the data ports' budget.
+   * - ``rst_n``
+     - both
+     - ``set_max_delay 7.5 -ignore_clock_latency``, no hold check
+     - The reset is asynchronous. The synchronizer times its release in functional mode, and
+       in shift the tester changes it only with the clock stopped.
+
+Drivers are ``sg13g2_buf_4`` and loads 10 fF at every port. Both modes derate cells and nets
+by 5% early and late, with 250 ps of setup and 50 ps of hold uncertainty.
+
+Views for the top
+-----------------
+
+``make partition-views`` writes the abstract and the timing views into
+``build/swe_correlator/views/``: ``swe_correlator.lef`` and ``swe_correlator_slow.lib``,
+``_typ.lib`` and ``_fast.lib``. Each Liberty view comes from a session with only its corner's
+library, and from the functional constraints without the driving cells, which name the slow
+library. Until the partition is routed, the views come from the placed database, so they have
+ideal clocks and no clock tree latency.

@@ -1,0 +1,66 @@
+# swe_correlator partition flow settings
+
+export DESIGN_NAME = swe_correlator
+export DESIGN_NICKNAME = swe_correlator
+export PLATFORM = ihp-sg13g2
+
+# Inputs: the synthesized netlist, and the functional constraints, which the flow repairs against
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/swe_correlator/synth/swe_correlator.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/swe_correlator_func.sdc
+export FLOW_COMMON = $(PROJECT_ROOT)/flow/common
+PARTITION_FLOW = $(PROJECT_ROOT)/flow/swe_correlator
+
+# Corners
+export CORNERS = slow fast
+
+# Floorplan: outline and grid derived in the partition floorplan document
+CORE_WIDTH ?= 871.20
+CORE_HEIGHT ?= 1050.84
+MARGIN_X = 4.80
+MARGIN_Y = 3.78
+export DIE_AREA := 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(MARGIN_Y)" | bc)
+export CORE_AREA := $(MARGIN_X) $(MARGIN_Y) $(shell echo "$(CORE_WIDTH) + $(MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + $(MARGIN_Y)" | bc)
+export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl
+export FASTROUTE_TCL = $(PARTITION_FLOW)/fastroute.tcl
+export PDN_TCL = $(PARTITION_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(PARTITION_FLOW)/floorplan.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal4
+
+# Pins
+export PIN_ORDER_FILE = $(PARTITION_FLOW)/pin_order.txt
+export PIN_EDGE = east
+export PIN_LAYER = Metal3
+export PIN_PITCH = 4.20
+export PIN_CENTRE = clk
+
+# Scan
+export SCAN_FLOP_MAP = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+export SCAN_DATA_PIN = SCD
+export SCAN_ENABLE_PIN = SCE
+export SCAN_D_PIN = D
+export SCAN_Q_PIN = Q
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_CHAINS = 2
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_SYNC_FIRST = *sync*.stage1*
+export SCAN_BAND = 15.12
+export SCAN_ENABLE_BUFFERS = sg13g2_buf_2 sg13g2_buf_4
+export SCAN_ENABLE_FANOUT = 8
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PARTITION_FLOW)/first_place.tcl
+
+# Placement
+export PLACE_DENSITY = 0.68
+export DONT_BUFFER_PORTS = 0
+export CASE_PORT_BUFFERS = test_mode
+export CASE_PORT_BUFFER_CELL = sg13g2_buf_4
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
+export POST_CTS_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0

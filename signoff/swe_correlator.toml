@@ -1,0 +1,75 @@
+# swe_correlator sign-off
+include = "signoff/swe_correlator.limits.toml"
+design = "designs/swe_correlator.json"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/swe_correlator_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/swe_correlator_shift.sdc"]
+
+# Port budgets
+# The chain ends join top-level scan ports on the west edge of the die with no register between,
+# about 4.8 mm away for the placement at the east end, so the top takes 15 ns of the 40 ns shift
+# period at either end.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 15.0]
+output_ns = [0.0, 15.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+against = "mean"
+
+# Every data port is registered at its pin, and in the farthest placement the pin is under 0.7 mm
+# of repeated wire from its port-column register at the top, so the top takes 4.0 ns of the
+# 7.5 ns period. The chain ends carry nothing in functional mode and get the same budget.
+[[timing.port]]
+name = ["job_*", "rd_req_*", "rd_data*", "res_*", "scan_in*", "scan_out*"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+against = "mean"
+
+# Clock, reset and test pins come from the top's buffers like the data ports
+[[timing.port]]
+name = ["clk", "rst_n", "scan_en", "test_mode"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched into two chains after the first global placement, which also replaces the RTL's tie on scan_out"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["rd_data[0]", "rd_data[1]", "rd_data[2]", "rd_data[16]", "rd_data[17]", "rd_data[18]",
+         "rd_data[32]", "rd_data[33]", "rd_data[34]", "rd_data[48]", "rd_data[49]", "rd_data[50]"]
+reason = "rounding a 16-bit sample to 12 bits, (s16 + 8) >>> 4 with clamping, never reads its three lowest bits"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the raw core reset from the top, asserted asynchronously and released through u_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses u_reset_sync in scan shift, and the tester changes the reset only while the clock is stopped"
+
+# Layout
+[files]
+synth = "build/swe_correlator/synth/swe_correlator.v"
+def = "build/swe_correlator/final/swe_correlator.def"
+gds = "build/swe_correlator/final/swe_correlator.gds"
