@@ -12,7 +12,8 @@ Outline
 
 The outline is the synthesized cell area with the scan flops and the scan enable tree added,
 plus 15% for the clock tree and timing repair, at 58% utilization. The figures come from the
-first synthesis of the full RTL at ``LAG_LANES`` = 8.
+synthesis of the full RTL at ``LAG_LANES`` = 4, the lane count that comes nearest the
+plan's estimate of 17,000 cells (18,878 cells at 4 lanes, 22,103 at 8).
 
 .. list-table::
    :header-rows: 1
@@ -21,35 +22,36 @@ first synthesis of the full RTL at ``LAG_LANES`` = 8.
      - Area (um²)
      - Basis
    * - Synthesized cells
-     - 388,390
-     - 22,103 cells, 4,589 of them flops
+     - 352,286
+     - 18,878 cells, 4,446 of them flops
    * - Scan flops
-     - 66,586
-     - 4,589 flops, each 14.51 um² larger as its scan twin (``sg13g2_dfrbpq_1`` to
+     - 64,511
+     - 4,446 flops, each 14.51 um² larger as its scan twin (``sg13g2_dfrbpq_1`` to
        ``sg13g2_sdfrbpq_1``)
    * - Scan enable tree
-     - 6,467
-     - 577 ``sg13g2_buf_2`` and 85 ``sg13g2_buf_4`` for 4,614 loads at a fan-out of 8
+     - 6,266
+     - scaled from 6,467 um² (577 ``sg13g2_buf_2`` and 85 ``sg13g2_buf_4``) for 4,614 loads at
+       8 lanes to 4,471 loads at a fan-out of 8
    * - Sum
-     - 461,443
+     - 423,063
      -
    * - With 15% for tree and repair
-     - 530,659
+     - 486,522
      -
    * - Core at 58%
-     - 914,929
+     - 838,831
      -
 
 The core is 1050.84 um high (278 rows of 3.78 um), close to the height of the bank array, and
-so 871.20 um wide (1,815 sites of 0.48 um), 915,483 um². The die adds 4.80 um at each side and
-3.78 um at the top and bottom for the pins and the grid's ends, so it is 880.80 by 1058.40 um.
+so 798.24 um wide (1,663 sites of 0.48 um), 838,817 um². The die adds 4.80 um at each side and
+3.78 um at the top and bottom for the pins and the grid's ends, so it is 807.84 by 1058.40 um.
 
-The plan expected about 2,850 flops and an outline of 0.55 by 1.05 mm. The RTL has 4,589 flops,
-mostly in the peak search (1,454, which keeps the sums of all 16 lags and a snapshot of them)
-and the sample store (1,415), so the outline is 0.33 mm wider. Note that the four placements
-then need about 1.3 mm more of the strip than the plan allows.
+The plan expected about 2,850 flops and an outline of 0.55 by 1.05 mm. The RTL has 4,446 flops,
+mostly in the peak search (which keeps the sums of all 16 lags and a snapshot of them) and the
+sample store, so the outline is 0.25 mm wider. Note that the four placements then need about
+1.0 mm more of the strip than the plan allows.
 
-After placement the cells take 471,047 um², 51% of the core. The clock tree and the repair
+After placement the cells take 431,437 um², 51% of the core. The clock tree and the repair
 after it are expected to bring this to about 58%.
 
 Pins
