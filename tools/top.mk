@@ -24,7 +24,7 @@ TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) $(TOP_SDC_FUNC) $(TOP_PARTITION_LEF) \
 TOP_PLACE_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/swe_mapper/,first_place.tcl scan_stitch.tcl place_repair.tcl) \
     $(PROJECT_ROOT)/flow/common/scan_enable_tree.tcl
 
-.PHONY: top-synth top-floorplan top-place top-timing check-floorplan check-floorplan-fault top-clean
+.PHONY: top-synth top-floorplan top-place top-timing top-route-probe check-floorplan check-floorplan-fault top-clean
 
 # Synthesis, with the partition as a macro from its Liberty view
 top-synth: $(TOP_NETLIST)
@@ -133,3 +133,11 @@ check-floorplan-fault:
 top-clean:
 	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/flow $(TOP_BUILD)/reports $(TOP_BUILD)/fault \
 	    $(TOP_BUILD)/*.inputs $(TOP_BUILD)/*.def $(TOP_BUILD)/*.log
+
+# Global route of the placed top, for its congestion
+top-route-probe:
+	@mkdir -p $(TOP_REPORTS)
+	@echo "top: global route of the placement"
+	@$(call laypnr_run,$(PROJECT_ROOT)/flow/swe_mapper/route_probe.tcl,$(TOP_REPORTS)/route_probe.log, \
+	    STAGE_ODB=$(CHECK_TOP_DB) STAGE_THREADS=$(NUM_CORES) REPORT_PREFIX=$(TOP_REPORTS)/route_probe)
+	@grep -h "overflow\|Overflow\|GRT-0096\|GRT-0018" $(TOP_REPORTS)/route_probe.log | tail -12
