@@ -1,0 +1,493 @@
+Top-level floorplan
+===================
+
+swe_mapper is laid out as a strip that runs west to east. The bank array of sixteen SRAMs
+sits in the middle, with a port column at each of its ends. Two correlator partitions stand
+west of the array and two east of it, and each partition turns its pin edge toward the array.
+The displacement estimator abuts the north edge over the centre of the array, the scan
+converter abuts the south edge there, and the control port, clocks, resets and scan come in
+from the west edge.
+
+::
+
+   west                               north: in_*                                     east
+   +------+-+------+--+-------------------------------------------------+--+-+------+-+------+
+   |      | |      |  | W1 bank 0      C1 writer, dispatcher  E1 bank 1  |  | |      | |      |
+   |  P0  | |  P1  |pW| ------------------ channel A -------------------- |pE| |  P2  | |  P3  |
+   |  R0  | |  R0  |  | W2 bank 6      C2 bank 14           E2 bank 7  |  | |  MY  | |  MY  |
+   |      | |      |  | W3 bank 2      C3 bank 12           E3 bank 3  |  | |      | |      |
+   |      | |      |  | ------------------ channel B -------------------- |  | |      | |      |
+   |      | |      |  | W4 bank 8      C4 bank 13           E4 bank 9  |  | |      | |      |
+   |      | |      |  | W5 bank 4      C5 bank 15           E5 bank 5  |  | |      | |      |
+   |      | |      |  | ------------------ channel C -------------------- |  | |      | |      |
+   |      | |      |  | W6 bank 10     C6 regression        E6 bank 11 |  | |      | |      |
+   +------+-+------+--+-------------------------------------------------+--+-+------+-+------+
+   west edge: reg_*, clocks, resets, scan        south: out_*
+
+All the geometry is computed in ``flow/swe_mapper/geometry.tcl`` from the sizes in the SRAM's
+and the partition's LEF files and from the margins in ``flow/swe_mapper/config.mk``. The same
+file gives the outline to make, places the macros, draws the keep-outs and the power grid, and
+``scripts/check_floorplan.tcl`` measures the placed result against it.
+
+Outline
+-------
+
+The strip's length is the sum of its columns and its height is the partition's. Every
+x position is snapped to the 0.48 um site and every y position of the core to the 3.78 um
+row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column, west to east
+     - Width (um)
+     - Reason
+   * - edge margin
+     - 10.08
+     - room for the pin shapes and their vias
+   * - P0, P1
+     - 807.84 each
+     - the partition's outline
+   * - plain channels P0 to P1 and P1 to the port column
+     - 20.0 each
+     - the partition's wires rise to Metal5 here, limit 25 um
+   * - west port column
+     - 120.0
+     - its logic at 52 %, and the top's remaining free area
+   * - SRAM columns W, C and E
+     - 784.48 each
+     - the SRAM's width
+   * - column gaps W to C and C to E
+     - 50.0 each
+     - upright traffic and access to the Metal5 bands
+   * - east port column
+     - 75.0
+     - its logic at 52 %, and the top's remaining free area
+   * - plain channels to P2 and P2 to P3
+     - 20.0 each
+     - as in the west
+   * - P2, P3
+     - 807.84 each
+     - the partition's outline, mirrored
+   * - edge margin
+     - 10.08
+     -
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - die
+     - 5981.28 x 1081.08 um, 5.53 : 1
+   * - core
+     - 10.08 to 5971.20 um by 11.34 to 1069.74 um
+   * - bank array (W to E SRAM column)
+     - 2454.24 x 1058.40 um, the full core height
+   * - partitions
+     - 807.84 x 1058.40 um, the full core height
+
+The partitions set the height, so the die is 1.081 mm tall. Their width of 0.808 mm, against
+the plan's 0.55 mm, makes the strip 5.53 times as long as it is tall, against the plan's
+4.5. The top's own columns add up to 2.65 mm of the 5.98 mm.
+
+Area sum
+--------
+
+The top's logic is placed only in the area that the macros, their keep-outs and the plain
+channels leave free. The bank array fills the core height, so the three channels share what
+six SRAM rows leave of it: (1058.40 - 6 x 118.78) / 3 = 115.24 um each. The two port columns
+are then sized so that the whole free area holds the top's cells at 52 %.
+
+The first synthesis gives 20,147 cells with 3,699 registers and 336,100 um² of cells. At the
+first placement the same logic covers 461,400 um², because every register becomes a scan
+flip-flop (53,700 um²), every tied SRAM pin gets a tie cell of its own, the scan enable tree
+adds 532 buffers, and repair buffers the long wires along the strip. The free area is drawn to
+892,900 um² for 52 %.
+
+.. list-table:: Regions at the first placement
+   :header-rows: 1
+
+   * - Region
+     - Logic
+     - Free area (um²)
+     - Cells placed (um²)
+     - Use
+   * - channel A
+     - read-data registers, arbiters, address muxes and first select stage of banks 0, 1,
+       6, 7 and 14, and the dispatcher's overflow from C1
+     - 173,100
+     - 85,300
+     - 49 %
+   * - channel B
+     - the same for banks 2, 3, 8, 9, 12 and 13
+     - 153,500
+     - 88,400
+     - 58 %
+   * - channel C
+     - the same for banks 4, 5, 10, 11 and 15, and the regression's overflow from C6
+     - 173,100
+     - 84,800
+     - 49 %
+   * - centre slot C1
+     - writer, dispatcher
+     - 93,200
+     - 46,200
+     - 50 %
+   * - centre slot C6
+     - regression, output register
+     - 93,200
+     - 51,900
+     - 56 %
+   * - west port column
+     - request buffers, last select stage and data registers of ports 0 and 1, register
+       file, control port, reset synchronizers
+     - 127,000
+     - 66,000
+     - 52 %
+   * - east port column
+     - request buffers, last select stage and data registers of ports 2 and 3
+     - 79,400
+     - 38,700
+     - 49 %
+   * - total
+     -
+     - 892,900
+     - 461,400
+     - 51.7 %
+
+A channel's free area is its length over the three SRAM columns (3 x 784.48 um) times its
+height less the two 25 um halos. Channels A and C lose only one halo in the C column, where
+a centre slot faces them. The dispatcher and the regression outgrow their one-row slots, and
+the placer spreads them into the channel next to each slot.
+
+Keep-outs
+~~~~~~~~~
+
+These areas take no cells and count with the macros:
+
+* a pin-escape halo of 25 um along the pin edge of every SRAM, the full width of the SRAM,
+* the two column gaps, over the full core height,
+* the four plain channels beside the partitions, over the full core height,
+* the margins between the core edge and the W and E columns above row 1 and below row 6,
+  if the array is shorter than the core. With channels of 115.24 um the array fills the
+  core and these margins vanish.
+
+Bank array
+----------
+
+Each column holds SRAMs in up to six rows. The rows face each other in pairs across three
+channels, and the SRAMs of rows 2 and 3, and of rows 4 and 5, stand back to back. No SRAM is
+rotated, so the SRAMs' Metal4 supply pins stay upright under the Metal5 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Orientation
+     - Pins face
+     - W
+     - C
+     - E
+   * - 1
+     - R0
+     - channel A, down
+     - bank 0 (slot 0)
+     - writer, dispatcher
+     - bank 1 (slot 0)
+   * - 2
+     - MX
+     - channel A, up
+     - bank 6 (slot 3)
+     - bank 14 (slot 7)
+     - bank 7 (slot 3)
+   * - 3
+     - R0
+     - channel B, down
+     - bank 2 (slot 1)
+     - bank 12 (slot 6)
+     - bank 3 (slot 1)
+   * - 4
+     - MX
+     - channel B, up
+     - bank 8 (slot 4)
+     - bank 13 (slot 6)
+     - bank 9 (slot 4)
+   * - 5
+     - R0
+     - channel C, down
+     - bank 4 (slot 2)
+     - bank 15 (slot 7)
+     - bank 5 (slot 2)
+   * - 6
+     - MX
+     - channel C, up
+     - bank 10 (slot 5)
+     - regression, output
+     - bank 11 (slot 5)
+
+A bank index is ``{slot, line[5]}``, so even banks hold lines 0 to 31 of a row and odd banks
+lines 32 to 63. The placement follows three rules.
+
+* The west half of a slot sits in the W column and its east half in the E column at the
+  same row, so the two banks of a row face the same channel. The C column holds slots 6 and 7.
+* The three rows that a pixel reads (r-1, r and r+1) are three consecutive slots. Slots 0
+  to 5 go through the channels in the order A, B, C, A, B, C, so for most rows the three
+  banks that are read at once face three different channels, and the read traffic and the
+  switching of the read-data registers spread over the array.
+* Each channel serves exactly the banks whose pins face it. Channel A serves banks 0, 1, 6,
+  7 and 14, channel B banks 2, 3, 8, 9, 12 and 13, and channel C banks 4, 5, 10, 11 and 15.
+  The crossbar's first select stage is built per channel, so its ``CHANNEL_BANKS`` parameter
+  must give these masks: ``{16'h8C30, 16'h330C, 16'h40C3}`` for channels C, B and A.
+
+Channels and track counts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Metal2 and Metal4 run upright in this kit and Metal1, Metal3 and Metal5 along the strip. Along
+a channel the traffic uses Metal3 in the channel and Metal5 over the channel and over the SRAM
+rows. The via stacks of the power grid, from the TopMetal1 straps down to the Metal1 rails,
+take about a third of the Metal3 and Metal5 tracks in a channel. The tables count the wires
+at the worst cut of each kind from the RTL's buses.
+
+.. list-table:: Wires across an upright cut through a channel, at the edge between the W and C columns
+   :header-rows: 1
+
+   * - Traffic
+     - Wires
+   * - request heads of four ports to the arbiters (address, bank, valid)
+     - 52
+   * - grants back to the request buffers
+     - 4
+   * - registered select of four ports (valid, bank)
+     - 20
+   * - partial read data, ports 0 and 1 westward and ports 2 and 3 eastward
+     - 256
+   * - write bus (enable, bank, address, data)
+     - 77
+   * - a third of the jobs, results and register traffic between C and the west end
+     - 62
+   * - total
+     - 471
+
+.. list-table:: Tracks across the same cut
+   :header-rows: 1
+
+   * - Layer
+     - Tracks
+   * - Metal3 in the 115.24 um channel, 274 less a third
+     - 183
+   * - Metal5 over the channel, 274 less a third
+     - 183
+   * - Metal5 bands over the two SRAM rows that face the channel
+     - 270
+   * - total
+     - 636
+
+By this count the channel cut is 74 % full. The global route of the first placement
+overflows all the same, mostly on upright edges in channel B and the C column, where the
+SRAMs' Metal2 pins, the select logic and the column gaps' traffic meet (see the run
+records), so the counts above are a lower bound on the demand.
+
+.. list-table:: Wires along a column gap, between rows 3 and 4
+   :header-rows: 1
+
+   * - Traffic
+     - Wires
+     - Tracks (Metal2 and Metal4)
+   * - write bus from C1 to channels B and C, pixel tags from the dispatcher to the
+       regression, Metal5 band access
+     - about 110
+     - 2 x 104, less 12 for the grid's via stacks
+
+Metal5 bands
+~~~~~~~~~~~~
+
+Over every SRAM the grid puts two groups of Metal5 straps, each two VDD/VSS pairs of 2 um
+straps at a 16 um pitch. One group lies 6 to 32 um from the pin edge and crosses the ``VDD!``
+pins, which run from the pin edge to 38.8 um. The other lies 4 to 30 um from the far edge and
+crosses the ``VDDARRAY!`` pins, which start at 45.5 um. Both cross the ``VSS!`` pins. Between the
+groups a band of 56.8 um (135 tracks) over every SRAM row stays free for the signals that run
+along the strip.
+
+Partitions and port columns
+---------------------------
+
+P0 and P1 are placed R0 and P2 and P3 MY, so one netlist and one pin order serve all four and
+every pin edge faces the array. The partitions route up to Metal4 and use Metal5 only for the
+via pads of their grid, so the wires of P0 and P3 and the west-edge ports cross the inner
+partitions on Metal5. The floorplan check counts the free Metal5 tracks over P1 and P2
+against the nets that cross them, and requires at least twice as many tracks as nets.
+
+Each port column holds the request skid buffers, the last select stage and the port data
+registers of its two ports. The west column also holds the register file, the control port
+and the reset synchronizers, next to the ``reg_*`` pins.
+
+Pins
+----
+
+The pin order is written per edge in ``flow/swe_mapper/pins_north.txt``, ``pins_south.txt``
+and ``pins_west.txt``. A bus is placed lowest bit first, and each edge's pins are centred on
+their span at a fixed pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Span
+     - Layer
+     - Pitch (um)
+   * - north
+     - ``in_valid``, ``in_ready``, ``in_mark``, ``in_data``
+     - over the C column
+     - Metal4
+     - 10.08
+   * - south
+     - ``out_valid``, ``out_ready``, ``out_data``
+     - over the C column
+     - Metal4
+     - 20.16
+   * - west
+     - ``scan_out``, ``scan_in``, ``scan_en``, ``test_mode``, ``ctrl_rst_n``, ``ctrl_clk``,
+       ``core_clk``, ``core_rst_n``, ``reg_req``, ``reg_write``, ``reg_ack``, ``reg_addr``,
+       ``reg_wdata``, ``reg_rdata``
+     - middle of the core height
+     - Metal5
+     - 8.40
+
+The west pins are on Metal5 because their wires cross P0 and P1 on that layer.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a VDD/VSS pair (um)
+     - Where
+   * - TopMetal2
+     - along the strip
+     - 4.0
+     - 37.8, the nets 18.9 apart
+     - the whole die, pins of the block
+   * - TopMetal1
+     - upright
+     - 2.2
+     - 75.6, the nets 37.8 apart
+     - outside the partitions
+   * - Metal5
+     - along the strip
+     - 2.0
+     - 16.0, two pairs in each of two groups
+     - over each SRAM, crossing its Metal4 supply pins
+   * - Metal1
+     - along the rows
+     - 0.44
+     - rails
+     - under the rows of the top's cells
+
+The partitions' own TopMetal1 straps are their supply pins. A macro grid joins them to the
+TopMetal2 straps with vias wherever the two cross. The core grid keeps its TopMetal1 off the
+partitions through blockages that stand only while ``pdngen`` runs (``pdn.tcl`` and
+``pdn_post.tcl``).
+
+TopMetal2 spacing
+~~~~~~~~~~~~~~~~~
+
+The kit's rule TM2.bR asks 5 um between a TopMetal2 line wider than 5 um and any line that
+runs beside it for over 50 um. Every TopMetal2 line of the top is a 4 um strap and there is no
+ring, so the rule has no line to apply to. The floorplan check still measures every wide
+TopMetal2 line against its neighbours, so that a later change to the grid can't break it
+unseen.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Reason
+   * - ``in_*``, both directions
+     - 2.7 ns against the mean clock arrival
+     - requirement, abutting displacement estimator
+   * - ``out_*``, both directions
+     - 3.0 ns
+     - requirement, abutting scan converter
+   * - ``reg_*``, both directions, on ``ctrl_clk``
+     - 10 ns, 20 fF load
+     - requirement, system controller at the far end of the die
+   * - ``scan_in``, ``scan_out`` in functional mode
+     - 1.0 ns on the clock of their chain
+     - the ports carry nothing, and the far partition's chain end lies 4.3 mm from the west edge
+   * - ``scan_in``, ``scan_out`` and every other port in shift
+     - 10 ns of the 40 ns period
+     - a quarter period each way for the tester's pins and probes
+   * - partition ports
+     - 4.0 ns outside the partition
+     - the plan's reason (under 0.7 mm of wire to the port column) no longer holds for P0
+       and P3, whose pins lie 0.85 mm from their port column across P1 and P2. The first
+       placement still meets the budget with 0.08 ns to spare
+   * - crossings between ``core_clk`` and ``ctrl_clk``, resets
+     - 7.5 ns, set_max_delay with no hold check
+     - one core period keeps the held words settled before the synchronized level
+   * - static IR drop
+     - 1.5 % at the top
+     - half of the 3 % per rail, the partition has the other half
+
+Checking the floorplan
+----------------------
+
+Run ``make check-floorplan`` after placing both levels. It reads the placed databases and the
+flow settings of the partition and of the top and prints one line for each item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Level
+     - Passes when
+   * - utilization
+     - both
+     - cell area over the free area, at the first placement, is within 3 points of 58 %
+       (partition) or 52 % (top)
+   * - routing_layers
+     - both
+     - ``MAX_ROUTING_LAYER`` is Metal4 (partition) or Metal5 (top)
+   * - scan_chains
+     - both
+     - 2 chains in the partition, 11 at the top: chains 0 to 7 reach their partition's
+       ``scan_in`` pin, chains 8 and 9 run on ``core_clk`` and chain 10 on ``ctrl_clk``
+   * - scan_flops
+     - both
+     - every scan flip-flop lies on exactly one chain and no flip-flop lacks scan
+   * - partition_chains
+     - top
+     - every partition's ``scan_out`` reaches its ``scan_out`` port
+   * - pin_sides
+     - both
+     - each top port lies on the edge of its pin order, and the partition's signal pins share
+       one edge
+   * - macro_orientation
+     - top
+     - SRAMs are R0 or MX, partitions R0 in the west half and MY in the east half
+   * - sram_halos
+     - top
+     - the 25 um pin-escape halo of every SRAM is covered by a hard placement blockage and holds
+       no cell
+   * - channels
+     - top
+     - every plain channel beside a partition is at most 25 um wide
+   * - metal5_tracks
+     - top
+     - the free Metal5 tracks over P1 and over P2 are at least twice the nets that cross them
+   * - topmetal2_spacing
+     - top
+     - no TopMetal2 line wider than 5 um runs over 50 um beside another closer than 5 um
+
+``make check-floorplan-fault`` turns one SRAM to R90 and moves ``in_valid`` to the west edge in
+a copy of the placed top, and passes only if the check then fails on both.

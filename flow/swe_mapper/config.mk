@@ -1,0 +1,81 @@
+# swe_mapper flow settings
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = swe_mapper
+export DESIGN_NICKNAME = swe_mapper
+export SWE_FLOW_DIR = $(PROJECT_ROOT)/flow/swe_mapper
+export FLOW_COMMON = $(PROJECT_ROOT)/flow/common
+
+# Inputs
+SWE_BUILD ?= $(PROJECT_ROOT)/build/swe_mapper
+SWE_PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/swe_correlator/views
+export SWE_PARTITION_LEF ?= $(SWE_PARTITION_VIEWS)/swe_correlator.lef
+SWE_PARTITION_LIB_SLOW ?= $(SWE_PARTITION_VIEWS)/swe_correlator_slow.lib
+SWE_PARTITION_LIB_FAST ?= $(SWE_PARTITION_VIEWS)/swe_correlator_fast.lib
+export SYNTH_NETLIST_FILES = $(SWE_BUILD)/synth/swe_mapper.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/swe_mapper_func.sdc
+export SWE_SCAN_FREE = 1
+export SWE_SRAM_LEF = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+export ADDITIONAL_LEFS = $(SWE_SRAM_LEF) $(SWE_PARTITION_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+                         $(SWE_PARTITION_LIB_SLOW)
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                              $(SWE_PARTITION_LIB_FAST)
+export ADDITIONAL_SLOW_LIBS = $(ADDITIONAL_LIBS)
+export CORNERS = slow fast
+
+# Floorplan
+# The outline follows from the macros' sizes and these margins, derived in the floorplan
+# document: plain channels between partitions, column gaps and pin-escape halos of the bank
+# array, channel height, and the widths of the two port columns.
+export SWE_EDGE_MARGIN = 10.08
+export SWE_PLAIN_CHANNEL = 20.0
+export SWE_COLUMN_GAP = 50.0
+export SWE_PIN_HALO = 25.0
+export SWE_CHANNEL_HEIGHT = 115.24
+export SWE_PORT_COLUMN_WEST = 120.0
+export SWE_PORT_COLUMN_EAST = 75.0
+export DIE_AREA = $(shell tclsh $(SWE_FLOW_DIR)/geometry.tcl die)
+export CORE_AREA = $(shell tclsh $(SWE_FLOW_DIR)/geometry.tcl core)
+export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl
+export POST_FLOORPLAN_TCL = $(SWE_FLOW_DIR)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(SWE_FLOW_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO = 0 0
+export PDN_TCL = $(SWE_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(SWE_FLOW_DIR)/pdn_post.tcl
+
+# Scan
+export SCAN_FLOP_MAP = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+export SCAN_DATA_PIN = SCD
+export SCAN_ENABLE_PIN = SCE
+export SCAN_D_PIN = D
+export SCAN_Q_PIN = Q
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_SYNC_FIRST = *stage1*
+export SCAN_BAND = 60.0
+export SCAN_ENABLE_BUFFERS = sg13g2_buf_2 sg13g2_buf_4
+export SCAN_ENABLE_FANOUT = 8
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SWE_FLOW_DIR)/first_place.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export DONT_BUFFER_PORTS = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(SWE_FLOW_DIR)/place_repair.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Clock tree and hold
+# Hold into the SRAMs needs 0.1 ns in hand. The port budgets count from the built tree, so
+# timing is repaired after the constraints are read again there.
+export HOLD_SLACK_MARGIN = 0.1
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
+export POST_CTS_SDC = $(PROJECT_ROOT)/constraints/swe_mapper_func.sdc

@@ -1,0 +1,84 @@
+# swe_mapper sign-off
+include = "signoff/swe_mapper.limits.toml"
+design = "design.json"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/swe_mapper_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/swe_mapper_shift.sdc"]
+
+# Port budgets of the project's own, beside the locked ones
+# In functional mode the scan ports carry nothing, and the far partition's chain end lies
+# 4.3 mm from the west edge, so they keep only 1.0 ns outside the block.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# In shift the tester takes a quarter of the 40 ns period each way for its pins and probes.
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "in_*", "out_*", "reg_*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Macros
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "swe_correlator"
+lef = "build/swe_correlator/views/swe_correlator.lef"
+gds = "build/swe_correlator/views/swe_correlator.gds"
+lib = { slow = "build/swe_correlator/views/swe_correlator_slow.lib", typical = "build/swe_correlator/views/swe_correlator_typ.lib", fast = "build/swe_correlator/views/swe_correlator_fast.lib" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flip-flops are swapped for scan flip-flops after the floorplan and stitched into chains 8 to 10 after global placement, and the partitions' chains are joined to the scan ports there"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.acc_req"]
+reason = "request level of the control port, from ctrl_clk into the core domain through u_regs.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acc_done"]
+reason = "done level of a control access, from the core domain back to ctrl_clk through u_ctrl.u_done_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.acc_write", "u_ctrl.acc_addr", "u_ctrl.acc_wdata"]
+reason = "held from the start of an access until done is seen, and read in the core domain only once the synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.acc_rdata"]
+reason = "held while the request is high, and taken into reg_rdata only once the synchronized done has risen"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ctrl_rst_n"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously and released through the two-flop reset synchronizers at the top and in each partition"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ctrl_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses every reset synchronizer in scan shift, and the tester changes the resets only while the clocks are stopped"
+
+# Layout
+[files]
+synth = "build/swe_mapper/synth/swe_mapper.v"
+def = "build/swe_mapper/final/swe_mapper.def"
+gds = "build/swe_mapper/final/swe_mapper.gds"
