@@ -11,7 +11,8 @@ Outline
 -------
 
 The outline is the synthesized cell area with the scan flops and the scan enable tree added,
-plus 15% for the clock tree and timing repair, at 58% utilization. The figures come from the
+at the starting utilization of 58%. The clock tree and timing repair come on top of that, so
+the routed partition ends near 67%, which Metal2 to Metal4 can still route. The figures come from the
 synthesis of the full RTL at ``LAG_LANES`` = 4, the lane count that comes nearest the
 plan's estimate of 17,000 cells (18,878 cells at 4 lanes, 22,103 at 8).
 
@@ -35,24 +36,21 @@ plan's estimate of 17,000 cells (18,878 cells at 4 lanes, 22,103 at 8).
    * - Sum
      - 423,063
      -
-   * - With 15% for tree and repair
-     - 486,522
-     -
    * - Core at 58%
-     - 838,831
+     - 729,419
      -
 
 The core is 1050.84 um high (278 rows of 3.78 um), close to the height of the bank array, and
-so 798.24 um wide (1,663 sites of 0.48 um), 838,817 um². The die adds 4.80 um at each side and
-3.78 um at the top and bottom for the pins and the grid's ends, so it is 807.84 by 1058.40 um.
+so 694.08 um wide (1,446 sites of 0.48 um), 729,369 um². The die adds 4.80 um at each side and
+3.78 um at the top and bottom for the pins and the grid's ends, so it is 703.68 by 1058.40 um.
 
 The plan expected about 2,850 flops and an outline of 0.55 by 1.05 mm. The RTL has 4,446 flops,
 mostly in the peak search (which keeps the sums of all 16 lags and a snapshot of them) and the
-sample store, so the outline is 0.25 mm wider. Note that the four placements then need about
-1.0 mm more of the strip than the plan allows.
+sample store, so the outline is 0.14 mm wider. Note that the four placements then need about
+0.6 mm more of the strip than the plan allows.
 
-After placement the cells take 431,437 um², 51% of the core. The clock tree and the repair
-after it are expected to bring this to about 58%.
+After placement the cells take 430,673 um², 59% of the core (run place-3 in runs/). The clock
+tree and the repair after it will add to this.
 
 Pins
 ----

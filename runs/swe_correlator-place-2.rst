@@ -45,3 +45,33 @@ the list to the peak search's cross-multiplication. Worst paths after placement,
 Hold is read with ideal clocks and means little before the tree. The early sign-off passes
 lock, sdc, constrained and exceptions, and the placed netlist is equivalent to the RTL with
 ``scan_en`` and ``test_mode`` held at 0. Nothing after placement was run.
+
+Run place-3: starting utilization at 58%
+----------------------------------------
+
+Place-2 placed at 51%, because its outline had room for the tree and the repair on top of the
+58%. The requirement is a starting utilization of 58%, so the outline is now the placed area
+at 58% (694.08 by 1050.84 um of core), and the tree and repair come on top of it. The
+floorplan check's utilization item, which failed at 51.4%, now reads the intended figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core (um)
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Cell area (um²)
+   * - place-2
+     - 798.24 x 1050.84
+     - +0.770
+     - 0
+     - +0.283
+     - 431,023 (51%)
+   * - place-3
+     - 694.08 x 1050.84
+     - +0.891
+     - 0
+     - +0.283
+     - 430,673 (59%)

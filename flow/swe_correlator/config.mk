@@ -14,7 +14,7 @@ PARTITION_FLOW = $(PROJECT_ROOT)/flow/swe_correlator
 export CORNERS = slow fast
 
 # Floorplan: outline and grid derived in the partition floorplan document
-CORE_WIDTH ?= 798.24
+CORE_WIDTH ?= 694.08
 CORE_HEIGHT ?= 1050.84
 MARGIN_X = 4.80
 MARGIN_Y = 3.78
