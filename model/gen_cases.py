@@ -1,0 +1,354 @@
+#!/usr/bin/env python3
+# Bench case generator
+
+import math
+import os
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import bench_case
+import swe_model as model
+from bench_case import Command, MapDescription, FLAG_NOISE, FLAG_TABLE_B, FLAG_DC
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests', 'cases')
+
+ADDR_CTRL = 0x04
+ADDR_PITCH_RATE = 0x08
+ADDR_ENERGY_MIN = 0x0C
+ADDR_STATUS = 0x10
+
+GRACE = 300
+
+
+# Pulse tables, 256 entries of 1/8 sample over a 32-sample period
+
+def ricker(t, sigma):
+    u = (t / sigma) ** 2
+    return (1.0 - u) * math.exp(-u / 2.0)
+
+
+def pulse_pair_table(amplitude=5000, sigma=1.6):
+    """A positive pulse at sample 0 and a smaller negative one half a period later."""
+    table = []
+    for index in range(256):
+        t = index / 8.0 - 16.0
+        value = ricker(t, sigma) - 0.75 * ricker(t - 16.0, sigma) - 0.75 * ricker(t + 16.0, sigma)
+        table.append(int(round(amplitude * value)))
+    return table
+
+
+def sine_table(amplitude=3000, period=16):
+    return [int(round(amplitude * math.cos(2 * math.pi * (index / 8.0) / period))) for index in range(256)]
+
+
+def slope_code(samples_per_line):
+    return int(round(samples_per_line * 64))
+
+
+def tissue_map(seed, slope_of_row, noise_mask=0x7F):
+    """Rows with their own delay slope, gain and start time, and small noise."""
+    description = MapDescription(seed, noise_mask=noise_mask)
+    description.table_a = pulse_pair_table()
+    description.table_b = sine_table()
+    for row in range(model.ROWS):
+        gain = 96 + (bench_case.hash32(seed + 7 * row) % 64)
+        shift = bench_case.hash32(seed * 3 + row) % 256
+        description.set_row(row, gain, slope_code(slope_of_row(row)), FLAG_NOISE, shift)
+    return description
+
+
+def layered(row):
+    """Soft tissue near 1 sample per line with a stiffer layer and a softer one."""
+    if 40 <= row < 72:
+        return 0.45
+    if 96 <= row < 112:
+        return 2.2
+    return 0.9 + 0.3 * math.sin(row / 9.0)
+
+
+def gradient(row):
+    return 0.3 + 2.7 * row / 127.0
+
+
+# Runs
+
+def workload():
+    maps = [tissue_map(0x1A2B3C4D, layered)]
+    commands = [
+        Command('rows', map=0, first=0, count=12, start=1),
+        Command('drain', segments=0),
+        Command('pixels'),
+        Command('end_lag', low=0, high=0),
+        Command('errors', bits=0),
+    ]
+    return bench_case.Case('workload', maps, commands)
+
+
+def ready_random():
+    maps = [tissue_map(0x5EED0001, gradient, noise_mask=0x3FF)]
+    commands = [
+        Command('traffic', in_gap=30, out_stall=50, enable_toggle=1),
+        Command('rows', map=0, first=0, count=10, start=1),
+        Command('drain', segments=0, busy=0),
+        Command('traffic', in_gap=0, out_stall=0, enable_toggle=0),
+        Command('drain', segments=0),
+        Command('pixels'),
+        Command('end_lag', low=0, high=0),
+        Command('errors', bits=0),
+    ]
+    return bench_case.Case('ready_random', maps, commands)
+
+
+def two_maps():
+    maps = [tissue_map(0x0BADCAFE, layered), tissue_map(0x600DF00D, gradient)]
+    commands = [
+        Command('note', value=1),
+        Command('rows', map=0, first=0, count=128, start=1),
+        Command('note', value=2),
+        Command('rows', map=1, first=0, count=4, start=1),
+        Command('drain', segments=0),
+        Command('pixels'),
+        Command('end_lag', low=0, high=0),
+        Command('errors', bits=0),
+    ]
+    return bench_case.Case('two_maps', maps, commands)
+
+
+def abandon():
+    maps = [tissue_map(0x00AB0001, layered), tissue_map(0x00AB0002, gradient),
+            tissue_map(0x00AB0003, lambda row: 1.3)]
+    commands = [
+        # beats before any map
+        Command('note', value=1),
+        Command('beats', map=0, row=0, mark=0x00, first=0, count=4),
+        Command('errors', bits=0),
+
+        # map start with a row other than 0, then the rest of that row outside a map
+        Command('note', value=2),
+        Command('beats', map=0, row=3, mark=0x83, first=0, count=8),
+        Command('errors', bits=0),
+
+        # wrong row with pixels in flight
+        Command('note', value=3),
+        Command('rows', map=0, first=0, count=6, start=1),
+        Command('wait_out', value=100),
+        Command('beats', map=0, row=6, mark=0x09, first=0, count=1),
+        Command('close', segment=0, grace=GRACE),
+        Command('beats', map=0, row=6, mark=0x06, first=1, count=20),
+        Command('errors', bits=0),
+
+        # short row: row 3 ends after 300 beats
+        Command('note', value=4),
+        Command('rows', map=1, first=0, count=3, start=1),
+        Command('beats', map=1, row=3, mark=0x03, first=0, count=300),
+        Command('beats', map=1, row=4, mark=0x04, first=0, count=1),
+        Command('close', segment=0, grace=GRACE),
+        Command('errors', bits=0),
+
+        # long row: row 2 has 513 beats
+        Command('note', value=5),
+        Command('rows', map=2, first=0, count=2, start=1),
+        Command('beats', map=2, row=2, mark=0x02, first=0, count=513),
+        Command('close', segment=0, grace=GRACE),
+        Command('errors', bits=0),
+
+        # early map start with pixels in flight; the new map runs to the end
+        Command('note', value=6),
+        Command('rows', map=0, first=0, count=5, start=1),
+        Command('beats', map=2, row=0, mark=0x80, first=0, count=1),
+        Command('close', segment=0, grace=GRACE),
+        Command('beats', map=2, row=0, mark=0x00, first=1, count=511),
+        Command('rows', map=2, first=1, count=3),
+        Command('drain', segments=0),
+        Command('pixels'),
+        Command('end_lag', low=0, high=0),
+        Command('errors', bits=0),
+    ]
+    case = bench_case.Case('abandon', maps, commands)
+    return case
+
+
+def error_after_complete():
+    maps = [tissue_map(0x0EAC0001, gradient), tissue_map(0x0EAC0002, layered),
+            tissue_map(0x0EAC0003, lambda row: 0.7)]
+    commands = [
+        Command('note', value=1),
+        Command('rows', map=0, first=0, count=128, start=1),
+        Command('note', value=2),
+        Command('rows', map=1, first=0, count=3, start=1),
+        Command('beats', map=1, row=5, mark=0x05, first=0, count=1),
+        Command('close', segment=0, grace=GRACE),
+        Command('note', value=3),
+        # the map start waits for map A: STATUS shows busy and draining meanwhile
+        Command('read_masked', address=ADDR_STATUS, mask=0x0500, data=0x0500, background=1, delay=8),
+        Command('rows', map=2, first=0, count=3, start=1),
+        Command('drain', segments=0),
+        Command('pixels'),
+        Command('end_lag', low=0, high=0),
+        Command('errors', bits=0),
+    ]
+    return bench_case.Case('error_after_complete', maps, commands)
+
+
+def edges_map():
+    description = MapDescription(0x0ED6E500, noise_mask=0x3F, dc=-32768, zero_lines=(21,))
+    description.table_a = pulse_pair_table()
+    description.table_b = sine_table()
+    plan = [
+        (0, 3, 0, 0, FLAG_DC),                        # flat rows at full scale: Et needs 29 bits
+        (3, 6, 128, slope_code(2.0), FLAG_NOISE),     # 2 samples per line: offset +4 sees 8
+        (6, 9, 128, slope_code(2.5), FLAG_NOISE),     # two offsets left at the map's edges
+        (9, 12, 128, slope_code(3.0), FLAG_NOISE | FLAG_TABLE_B),  # 16-sample period, 3 per line
+        (12, 16, 128, slope_code(0.7), FLAG_NOISE),
+    ]
+    for first, last, gain, slope, flags in plan:
+        for row in range(first, last):
+            description.set_row(row, gain, slope, flags, (37 * row) % 256)
+    return description
+
+
+def edges():
+    maps = [edges_map()]
+    commands = [
+        Command('write', address=ADDR_PITCH_RATE, data=4500),
+        Command('write', address=ADDR_ENERGY_MIN, data=24),
+        Command('read', address=ADDR_PITCH_RATE, data=4500),
+        Command('rows', map=0, first=0, count=16, start=1),
+        Command('drain', segments=0),
+        Command('pixels'),
+        Command('end_lag', low=0, high=0),
+        Command('errors', bits=0),
+    ]
+    return bench_case.Case('edges', maps, commands)
+
+
+def input_pause():
+    maps = [tissue_map(0x0A05E000, layered)]
+    # row 8 must differ from row 0, which its slot held before
+    maps[0].set_row(8, 150, slope_code(1.6), FLAG_NOISE, 200)
+    maps[0].set_row(0, 80, slope_code(0.5), FLAG_NOISE, 10)
+    commands = [
+        Command('rows', map=0, first=0, count=8, start=1),
+        Command('drain', segments=0, busy=0),
+        Command('pause', value=20000),
+        Command('write', address=ADDR_PITCH_RATE, data=4000),
+        Command('write', address=ADDR_ENERGY_MIN, data=12),
+        Command('rows', map=0, first=8, count=2),
+        Command('drain', segments=0),
+        Command('pixels'),
+        Command('end_lag', low=0, high=0),
+        Command('errors', bits=0),
+    ]
+    return bench_case.Case('input_pause', maps, commands)
+
+
+def resets_mid_traffic():
+    maps = [tissue_map(0x0DE50001, layered), tissue_map(0x0DE50002, gradient)]
+    commands = [
+        # core reset in the middle of row 6, with pixels in flight and on out_*
+        Command('note', value=1),
+        Command('write', address=ADDR_PITCH_RATE, data=3500),
+        Command('rows', map=0, first=0, count=6, start=1),
+        Command('wait_out', value=40),
+        Command('core_reset', segments=0, after_beats=100, cycles=6),
+        Command('rows', map=0, first=6, count=2),
+        # an access and a beat in the first cycle after the reset
+        Command('write', address=ADDR_CTRL, data=1, background=1),
+        Command('rows', map=1, first=0, count=5, start=1),
+        Command('read', address=ADDR_PITCH_RATE, data=3000),
+        Command('read', address=ADDR_ENERGY_MIN, data=16),
+
+        # control reset while rows flow in and pixels flow out
+        Command('note', value=2),
+        Command('ctrl_reset', after_beats=300, cycles=5),
+        Command('rows', map=1, first=5, count=4),
+        Command('drain', segments=0),
+        Command('pixels'),
+        Command('end_lag', low=0, high=0),
+        Command('errors', bits=0),
+    ]
+    return bench_case.Case('resets_mid_traffic', maps, commands)
+
+
+RUNS = [workload, ready_random, two_maps, abandon, error_after_complete, edges, input_pause,
+        resets_mid_traffic]
+
+
+# Checks that each case really holds what it is written for
+
+def pixel_details(segment, index):
+    energy_min, pitch_rate = segment.settings_at(index)
+    row, line = divmod(index, model.LINES)
+    result = segment.result
+    rows = [result.row_sums(model.clamp(q, 0, model.ROWS - 1)) for q in (row - 1, row, row + 1)]
+    offsets = []
+    beats = []
+    for d in model.OFFSETS:
+        detail = {}
+        beat = model.beat_word(*model.offset_beat(rows, line, d, energy_min * 256, detail))
+        detail['beat'] = beat
+        offsets.append(detail)
+        beats.append(beat)
+    fit = {}
+    model.regression(beats, pitch_rate, fit)
+    return offsets, fit
+
+
+def check_edges(case):
+    # count each situation that the case is written for
+    segment = case.segments[0]
+    found = {'two_offsets': 0, 'offset4_at_8': 0, 'zero_neighbour': 0, 'flat_end_lag': 0, 'aliased_gated': 0}
+    for index in range(segment.length):
+        row, line = divmod(index, model.LINES)
+        offsets, fit = pixel_details(segment, index)
+        if row == 7 and fit['n'] == 2 and fit['speed'] < 65535 and fit['confidence'] == 0:
+            found['two_offsets'] += 1
+        plus4 = offsets[7]
+        if row == 4 and plus4['inside'] and plus4['beat'] >> 16 & 0x7FFF == 0:
+            found['offset4_at_8'] += 1
+        for detail in offsets:
+            if detail['inside'] and detail['neighbour'] == 21 and detail['beat'] & 0x7FFF0000 == 0:
+                found['zero_neighbour'] += 1
+            if row == 1 and detail['inside'] and detail['beat'] >> 31:
+                found['flat_end_lag'] += 1
+        if row == 10:
+            for d, detail in zip(model.OFFSETS, offsets):
+                weight = detail['beat'] >> 16 & 0x7FFF
+                aliased = abs(d) >= 3 and detail['inside'] and -7 <= detail['k0'] <= 6
+                if aliased and weight >> 7 and fit['w8'][d] == 0:
+                    found['aliased_gated'] += 1
+    print('  edges: %s' % found)
+    missing = [name for name, count in found.items() if count == 0]
+    if missing:
+        raise SystemExit('edges case does not hold: %s' % ', '.join(missing))
+
+
+def summary(case):
+    counts = {'pixels': len(case.words)}
+    speeds = [word >> 16 for word in case.words]
+    counts['full_scale'] = sum(1 for speed in speeds if speed == 65535)
+    counts['confident'] = sum(1 for word in case.words if (word >> 8) & 0xFF > 128)
+    return counts
+
+
+def main():
+    os.makedirs(CASES, exist_ok=True)
+    only = set(sys.argv[1:])
+    for build in RUNS:
+        if only and build.__name__ not in only:
+            continue
+        started = time.time()
+        case = build()
+        bench_case.replay(case)
+        if case.name == 'edges':
+            check_edges(case)
+        bench_case.write(CASES, case)
+        print('%s: %s, %d segments, %.1f s' % (case.name, summary(case), len(case.segments),
+                                               time.time() - started))
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
