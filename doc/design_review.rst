@@ -35,7 +35,8 @@ Findings
        backed by a two-entry skid buffer, and the sender's output register takes ready
        straight from its pin.
      - ``ready_random``, ``workload``
-     - open
+     - passes
+
    * - 2
      - Releasing slot ``w mod 8`` when row ``w-8`` is done fails at every map boundary.
        Rows 0 to 7 of map m+1 overwrite rows 120 to 127 of map m while they are read. After
@@ -46,7 +47,8 @@ Findings
        A map start after an error waits until the old pixels have drained, then every slot
        is cleared.
      - ``two_maps``, ``abandon``, ``input_pause``, ``make model``
-     - models run, bench open
+     - passes
+
    * - 3
      - A peak at lag -8 or +7 has no outer neighbour, and a 4-bit index wraps to the other
        end. A zero or flat trace gives 0/0 in both divides and reads as full correlation.
@@ -57,7 +59,8 @@ Findings
        interpolation. Both divides are guarded. A status counter counts end-lag drops. Fewer
        than two weighted offsets give the zero-slope result.
      - ``edges``
-     - open
+     - passes
+
    * - 4
      - A reset of one domain clears the held address, write data or read data of the
        control crossing while the other domain samples it, so an arbitrary register takes
@@ -67,7 +70,8 @@ Findings
        the request and acknowledge levels are reset. A cut access takes effect in full or
        not at all.
      - ``resets_mid_traffic``, ``resets_min``, ``registers``
-     - open
+     - passes
+
    * - 5
      - The first outline (4.68 x 1.0 mm) less partitions, SRAMs and 10 um halos leaves
        about 0.9 mm² for about 0.25 mm² of top cells, so the top starts near 27% against a
@@ -76,15 +80,17 @@ Findings
      - The outline follows from an area sum. Each top region is sized from its own logic at
        52%, and the pin-escape halos and column gaps count as SRAM keep-out.
      - the floorplan check, the first placement of both levels
-     - open
+     - passes at the first placement (51.7%)
+
    * - 6
      - A partition of 0.51 x 0.98 mm at 58% leaves 7.7 um² for each non-register cell
        after about 2,850 scan flops, which is less than the smallest gate.
      - serious
-     - The partition is sized from its register list and first synthesis, about 0.57 mm²
-       (0.55 x 1.05 mm).
+     - The partition is sized from its first synthesis. The RTL holds 4,446 flops rather than
+       2,850, so the outline is 0.73 mm² (0.69 x 1.05 mm) at a starting utilization of 58%.
      - the first placement of both levels
-     - open
+     - passes at 59%
+
    * - 7
      - The stock abstract puts a full Metal5 obstruction over each partition, so the outer
        partitions' wires and the west-edge ports can't cross the inner partitions.
@@ -92,7 +98,8 @@ Findings
      - The partition's abstract carries its real Metal5 shapes. The floorplan check counts
        the free Metal5 tracks across P1 and P2.
      - the floorplan check, the first placement of both levels
-     - open
+     - passes (1,684 free tracks)
+
    * - 8
      - Metal2 and Metal4 are vertical, so a 70 um channel has about 166 Metal3 and 166
        Metal5 tracks, less a third for grid vias, against at least 318 wires across the
@@ -101,7 +108,8 @@ Findings
      - Channels of about 100 um, a Metal5 band over each SRAM row kept free of straps for
        the crossbar buses, and column gaps of about 50 um.
      - the floorplan check, the first placement of both levels
-     - open
+     - open: global route overflows in the centre column
+
    * - 9
      - A marker error in a new map abandons the map being dispatched. When the previous,
        complete map is still being dispatched, its unsent rows are lost.
@@ -109,14 +117,16 @@ Findings
      - Only the map being written is abandoned. A map start after an error waits until
        every pixel of earlier complete maps has been sent.
      - ``error_after_complete``, ``abandon``, ``make model``
-     - models run, bench open
+     - passes
+
    * - 10
      - A fit through exactly two offsets has no residual, so it always reports the best
        confidence.
      - moderate
      - Two weighted offsets give confidence 0.
      - ``edges``
-     - open
+     - passes
+
    * - 11
      - Delays outside the lag range can peak at an inner lag (aliasing) and enter the fit
        with full weight.
@@ -124,26 +134,62 @@ Findings
      - Offsets -1 and +1 predict the slope, and offsets whose predicted delay lies outside
        lags -7 to +6 are dropped.
      - ``edges``
-     - open
+     - passes
+
    * - 12
      - A slot's old complete flag stays set until the writer refills the slot, so the
        dispatcher can start a row on the old data before the new row arrives.
      - serious
      - The complete flag is cleared at release, never at refill.
-     - ``two_maps``, ``make model``
-     - models run, bench open
+     - ``two_maps``, ``input_pause``, ``make model``
+     - passes
+
    * - 13
      - The plan holds the energy threshold in a register, but the partition's ports give
        it no path to the correlators.
      - serious
      - Each job carries the register's value at dispatch (``job_energy_min``).
      - ``registers``, ``edges``
+     - passes
+   * - 14
+     - The regression takes beats only from the oldest pixel's correlator, and each
+       correlator sends a pixel's beats over the whole pixel. With two-entry result buffers
+       the other correlators stall on ``res_ready``, so the four run one after another and
+       the block delivers a pixel every 497 cycles against 300.
+     - serious
+     - Each correlator's results pass through an eight-entry buffer with a registered ready,
+       which holds a whole pixel.
+     - ``workload`` (201.9 cycles per pixel scaled to 8 lanes)
+     - passes
+   * - 15
+     - The winning request's pop runs from the port column to the bank's arbiter and back,
+       across the array twice in one cycle. It missed the clock by 0.99 ns before any wire.
+     - moderate
+     - Each port repeats its bank's round-robin decision from the request heads and the
+       bank's pointer register, and an assertion checks that it equals the grant.
+     - crossbar assertion ``pop_is_grant``, the first placement of the top
+     - passes
+   * - 16
+     - The SRAM's address pins have negative setup but need up to 1.38 ns of hold at the slow
+       corner and 0.64 ns at the fast one, which the plan's budget does not count.
+     - moderate
+     - Hold into the SRAMs is repaired after the clock tree with a margin of 0.1 ns.
+     - the top's clock tree run
+     - open
+   * - 17
+     - The partition's 4,446 flops make it 0.69 mm wide, so the strip is 5.5 times as long as
+       it is tall rather than 4.5, and the outer partitions' pins lie about 0.85 mm from their
+       port column, beyond the 0.7 mm that the 4.0 ns budget was argued from.
+     - moderate
+     - No function is cut to meet the estimate. The budget stays at 4.0 ns and the top checks
+       it in every placement; the worst partition port had +0.076 ns at the first placement.
+     - the first placement of the top, the flat timing run
      - open
 
 Checked without a fault
 -----------------------
 
-A trace is eight words and a bank holds 32 lines. A pixel loads 216 words, under a fifth of
+A trace is eight words and a bank holds 32 lines. A pixel loads 204 words, under a fifth of
 a port's capacity, and one offset takes 96 cycles. The SRAM's clock to output at the slow
 corner (5.15 to 5.46 ns) leaves about 1.4 ns at read edge 2 to 3, and edges 1 to 2 and 3 to
 4 have about 3 ns to spare. The 4.0 ns partition budgets, the top port budgets, SRAM hold,
