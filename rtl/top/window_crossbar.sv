@@ -1,7 +1,7 @@
 // Window crossbar
 module window_crossbar #(
-    // Banks along pin channels A, B and C, one bit per bank
-    parameter logic [2:0][15:0] CHANNEL_BANKS = {16'hF800, 16'h07E0, 16'h001F}
+    // Banks that face pin channels C, B and A (index 2 to 0), one bit per bank
+    parameter logic [2:0][15:0] CHANNEL_BANKS = {16'h8C30, 16'h330C, 16'h40C3}
 ) (
     input  logic              clk,
     input  logic              rst_n,
@@ -31,7 +31,6 @@ module window_crossbar #(
     logic [3:0]            issued;
     logic [3:0][3:0]       issued_bank;
     logic [3:0]            selecting;
-    logic [3:0][3:0]       selecting_bank;
     logic [2:0][3:0][63:0] channel_data;
 
     // Request buffers (edge 1)
@@ -116,14 +115,15 @@ module window_crossbar #(
 
     always_ff @(posedge clk) begin
         issued_bank <= head_bank;
-        selecting_bank <= issued_bank;
     end
 
-    // Select in each channel
+    // Select in each channel from its own one-hot select registers (edge 3)
     for (genvar channel = 0; channel < 3; channel++) begin : g_channel
         read_select #(.BANKS(CHANNEL_BANKS[channel])) u_select (
-            .port_valid(selecting),
-            .port_bank(selecting_bank),
+            .clk(clk),
+            .rst_n(rst_n),
+            .port_issued(issued),
+            .port_bank(issued_bank),
             .bank_data(bank_rd_data),
             .port_data(channel_data[channel])
         );
@@ -152,6 +152,8 @@ module window_crossbar #(
     logic [3:0][2:0]       accepted_count;
     logic [3:0][2:0]       popped_count;
     logic [3:0][7:0][11:0] request_log;
+    logic [3:0][3:0]       selected_bank;
+    logic [3:0][63:0]      expected_data;
 
     assign accept = rd_req_valid & rd_req_ready;
 
@@ -196,6 +198,14 @@ module window_crossbar #(
         end
     end
 
+    // Follow each read to the word that its bank held at edge 3
+    always_ff @(posedge clk) begin
+        for (int port = 0; port < 4; port++) begin
+            selected_bank[port] <= issued_bank[port];
+            expected_data[port] <= bank_rd_data[selected_bank[port]];
+        end
+    end
+
     // Every bank sits in exactly one channel
     channel_masks: assert property (@(posedge clk)
         ((CHANNEL_BANKS[0] | CHANNEL_BANKS[1] | CHANNEL_BANKS[2]) == 16'hFFFF)
@@ -223,6 +233,10 @@ module window_crossbar #(
         // Every granted read returns once, three cycles after its grant
         fixed_return: assert property (@(posedge clk) disable iff (!rst_n)
             rd_data_valid[port] == $past(pop[port], 3));
+
+        // The word comes from the granted bank, and an idle port reads zero
+        return_data: assert property (@(posedge clk) disable iff (!rst_n)
+            rd_data[port] == (rd_data_valid[port] ? expected_data[port] : 64'd0));
 
         // Without contention a word returns four cycles after it enters the buffer
         free_latency: assert property (@(posedge clk) disable iff (!rst_n)
