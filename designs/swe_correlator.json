@@ -34,6 +34,7 @@
   "bench": {
     "top": "swe_mapper_tb",
     "files": [
+      "rtl/common/sync_fifo.sv",
       "rtl/top/trace_bank.sv",
       "rtl/top/trace_store.sv",
       "rtl/top/bank_arbiter.sv",
