@@ -1,22 +1,38 @@
 // Regression divider
 module regression_divider (
     input  logic        clk,
+    input  logic        rst_n,
     input  logic        scan_en,
     input  logic        load,
     input  logic [63:0] load_value,
-    input  logic        step,
-    input  logic        divide,
-    input  logic [63:0] addend,
-    input  logic [63:0] operand,
-    input  logic        subtract,
+    input  logic        next_step,
+    input  logic        next_divide,
+    input  logic [63:0] next_term,
     output logic [63:0] accumulator
 );
 
+    logic        step;
+    logic        divide;
+    logic [63:0] term;
     logic        gated_clk;
     logic [63:0] shifted;
-    logic [63:0] signed_operand;
     logic [63:0] sum;
     logic [63:0] step_value;
+
+    // Take the next step's control and term one cycle ahead, so that a step is one add
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step <= 1'b0;
+            divide <= 1'b0;
+        end else begin
+            step <= next_step;
+            divide <= next_divide;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        term <= next_term;
+    end
 
     // Gate the accumulator between passes
     clock_gate u_clock_gate (
@@ -26,10 +42,9 @@ module regression_divider (
         .gated_clk(gated_clk)
     );
 
-    // Shift, add and subtract
+    // Shift and add
     assign shifted = {accumulator[62:0], 1'b0};
-    assign signed_operand = subtract ? ~operand : operand;
-    assign sum = shifted + addend + signed_operand + {63'd0, subtract};
+    assign sum = shifted + term;
 
     // Keep the shifted remainder when the divisor does not fit
     always_comb begin

@@ -3,12 +3,14 @@ module regression_sums (
     input  logic               clk,
     input  logic               rst_n,
     input  logic               store_write,
-    input  logic [2:0]         index,
+    input  logic [2:0]         store_position,
     input  logic [7:0]         beat_weight,
     input  logic signed [11:0] beat_delay,
     input  logic               gate,
     input  logic               accumulate,
-    input  logic               to_magnitude,
+    input  logic [2:0]         index,
+    input  logic               s1_to_magnitude,
+    input  logic               t0_to_magnitude,
     output logic [10:0]        sum_s0,
     output logic signed [12:0] sum_s1,
     output logic [13:0]        sum_s2,
@@ -20,8 +22,8 @@ module regression_sums (
     output logic [3:0]         weighted_count
 );
 
-    logic [7:0]         store_weight [0:4];
-    logic signed [11:0] store_delay [0:4];
+    logic [7:0]         store_weight [0:7];
+    logic signed [11:0] store_delay [0:7];
     logic [7:0]         offset_mask;
 
     logic               prediction_valid;
@@ -29,23 +31,27 @@ module regression_sums (
     logic signed [17:0] predicted [0:7];
     logic [7:0]         mask_next;
 
-    logic [7:0]         weight;
-    logic signed [11:0] delay;
-    logic signed [3:0]  offset;
-    logic [7:0]         weight_used;
+    logic               pick_valid;
+    logic [7:0]         pick_weight;
+    logic signed [11:0] pick_delay;
+    logic [2:0]         pick_index;
+    logic signed [3:0]  pick_offset;
     logic signed [19:0] product;
 
     logic               stage_valid;
     logic signed [19:0] stage_product;
     logic signed [11:0] stage_delay;
-    logic signed [3:0]  stage_offset;
-    logic signed [31:0] stage_square;
+    logic [2:0]         stage_index;
+    logic signed [31:0] square;
 
-    // Store beats -4 to +1 until the slope is predicted
+    logic               square_valid;
+    logic [29:0]        stage_square;
+
+    // Store the eight beats of the pixel
     always_ff @(posedge clk) begin
         if (store_write) begin
-            store_weight[index] <= beat_weight;
-            store_delay[index] <= beat_delay;
+            store_weight[store_position] <= beat_weight;
+            store_delay[store_position] <= beat_delay;
         end
     end
 
@@ -78,74 +84,91 @@ module regression_sums (
         end
     end
 
-    // Pick the beat: stored for -4 to +1, live for +2 to +4
-    always_comb begin
-        if (index < 3'd5) begin
-            weight = store_weight[index];
-            delay = store_delay[index];
+    // Pick the stored beat, with its weight dropped where the mask says
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pick_valid <= 1'b0;
+            stage_valid <= 1'b0;
+            square_valid <= 1'b0;
         end else begin
-            weight = beat_weight;
-            delay = beat_delay;
+            pick_valid <= accumulate;
+            stage_valid <= pick_valid;
+            square_valid <= stage_valid;
         end
-        offset = offset_of(index);
-        weight_used = offset_mask[index] ? weight : 8'd0;
-        product = 20'($signed({1'b0, weight_used})) * 20'(delay);
     end
 
-    // Add the weight sums and pass the product on
+    always_ff @(posedge clk) begin
+        if (accumulate) begin
+            pick_weight <= offset_mask[index] ? store_weight[index] : 8'd0;
+            pick_delay <= store_delay[index];
+            pick_index <= index;
+        end
+    end
+
+    // Add the weight sums and form w8 * t
+    assign pick_offset = offset_of(pick_index);
+    assign product = 20'($signed({1'b0, pick_weight})) * 20'(pick_delay);
+
     always_ff @(posedge clk) begin
         if (gate) begin
             sum_s0 <= '0;
             sum_s1 <= '0;
             sum_s2 <= '0;
             weighted_count <= '0;
-        end else if (accumulate) begin
-            sum_s0 <= sum_s0 + 11'(weight_used);
-            sum_s1 <= sum_s1 + 13'($signed({1'b0, weight_used})) * 13'(offset);
-            sum_s2 <= sum_s2 + 14'(weight_used) * 14'(square_of(index));
-            weighted_count <= weighted_count + 4'(weight_used != 8'd0);
-        end else if (to_magnitude) begin
+        end else if (pick_valid) begin
+            sum_s0 <= sum_s0 + 11'(pick_weight);
+            sum_s1 <= sum_s1 + 13'($signed({1'b0, pick_weight})) * 13'(pick_offset);
+            sum_s2 <= sum_s2 + 14'(pick_weight) * 14'(square_of(pick_index));
+            weighted_count <= weighted_count + 4'(pick_weight != 8'd0);
+        end else if (s1_to_magnitude) begin
             sum_s1 <= sum_s1[12] ? -sum_s1 : sum_s1;
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stage_valid <= 1'b0;
-        end else begin
-            stage_valid <= accumulate;
-        end
-    end
-
     always_ff @(posedge clk) begin
-        if (accumulate) begin
+        if (pick_valid) begin
             stage_product <= product;
-            stage_delay <= delay;
-            stage_offset <= offset;
+            stage_delay <= pick_delay;
+            stage_index <= pick_index;
         end
     end
 
-    // Add the delay sums one cycle later; w8 * t^2 is below 2^30
-    assign stage_square = 32'(stage_product) * 32'(stage_delay);
+    // Add the delay sums and form w8 * t^2, which is below 2^30
+    assign square = 32'(stage_product) * 32'(stage_delay);
 
     always_ff @(posedge clk) begin
         if (gate) begin
             sum_t0 <= '0;
             sum_t1 <= '0;
-            sum_t2 <= '0;
         end else if (stage_valid) begin
             sum_t0 <= sum_t0 + 23'(stage_product);
-            sum_t1 <= sum_t1 + 25'(stage_product) * 25'(stage_offset);
-            sum_t2 <= sum_t2 + 33'(stage_square[29:0]);
-        end else if (to_magnitude) begin
+            sum_t1 <= sum_t1 + 25'(stage_product) * 25'(offset_of(stage_index));
+        end else if (t0_to_magnitude) begin
             sum_t0 <= sum_t0[22] ? -sum_t0 : sum_t0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (stage_valid) begin
+            stage_square <= square[29:0];
+        end
+    end
+
+    // Add w8 * t^2 one cycle later
+    always_ff @(posedge clk) begin
+        if (gate) begin
+            sum_t2 <= '0;
+        end else if (square_valid) begin
+            sum_t2 <= sum_t2 + 33'(stage_square);
         end
     end
 
     // Keep the signs, since the fit multiplies magnitudes of S1 and T0
     always_ff @(posedge clk) begin
-        if (to_magnitude) begin
+        if (s1_to_magnitude) begin
             s1_negative <= sum_s1[12];
+        end
+        if (t0_to_magnitude) begin
             t0_negative <= sum_t0[22];
         end
     end
