@@ -29,7 +29,7 @@ sim: $(SIM_BUILD)/files.f
 
 # Every run of design.json
 sim-all: $(SIM_BUILD)/files.f
-	@for run in workload ready_random two_maps abandon error_after_complete edges input_pause \
-	    resets_mid_traffic resets_min registers; do \
+	@for run in registers abandon resets_min workload input_pause resets_mid_traffic ready_random \
+	    edges error_after_complete two_maps; do \
 	    $(MAKE) --no-print-directory sim TEST=$$run || exit 1; \
 	done
