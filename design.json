@@ -72,16 +72,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=ready_random +seed=1",
-      "+test=two_maps",
+      "+test=registers",
       "+test=abandon",
-      "+test=error_after_complete",
-      "+test=edges",
+      "+test=resets_min",
+      "+test=workload",
       "+test=input_pause",
       "+test=resets_mid_traffic",
-      "+test=resets_min",
-      "+test=registers"
+      "+test=ready_random +seed=1",
+      "+test=edges",
+      "+test=error_after_complete",
+      "+test=two_maps"
     ]
   },
   "spec": "doc/specification.rst",

@@ -57,8 +57,8 @@ noise) that the bench and the model expand into samples in the same way, so the 
 about 330 kB in all. The pulse is a few samples wide with an amplitude of a few thousand
 LSB, travels laterally at 0.3 to 3 samples per line, and carries noise of a few LSB.
 
-The generator also confirms that the ``edges`` case contains each situation it is written
-for, and stops otherwise.
+The generator also confirms that the ``edges``, ``input_pause`` and ``two_maps`` cases contain
+each situation they are written for, and stops otherwise.
 
 Testbench
 ---------
@@ -120,7 +120,9 @@ Every run starts from the project's root. With Verilator::
 ``RTL_FILES`` are the files that ``design.json`` lists, and ``KIT_MODELS`` are the kit's
 Verilog models of the SRAM (with its behavioural core) and of the standard cells, for the
 clock gate. The runs in the simulator are described in ``tools/README.rst``. The sign-off
-command runs every run of ``design.json`` in Verilator.
+command runs every run of ``design.json`` in Verilator. ``design.json`` lists the runs in
+the order of the table below, the fastest first, because the mutant check stops at a
+mutant's first failing run.
 
 Runs
 ----
@@ -133,24 +135,13 @@ Runs
      - Drives
      - Checks
      - Covers
-   * - ``workload``
-     - 12 rows of a layered map at full rate, ``out_ready`` always high
-     - Every pixel (704), ``PIXEL_COUNT``, ``END_LAG_COUNT``, ``ERRORS``, ``STATUS.busy``.
-       Prints ``FIGURE cycles_per_pixel`` over pixels 128 to 639 (512 in steady state) and
-       ``FIGURE lag_lanes`` from ``ID`` bits 3:0
-     - throughput target, activity for power, review 1
-   * - ``ready_random +seed=1``
-     - 10 rows of a noisier map with random gaps on ``in_valid`` (30%), random
-       ``out_ready`` (50%) with stalls of up to 4,000 cycles, and ``enable`` cleared and set
-       at random
-     - Every beat taken once and every pixel delivered once and in order (576), the hold
-       rules, counters and ``ERRORS``
-     - review 1, handshake rule, ``enable``
-   * - ``two_maps``
-     - A full map, then 4 rows of a different map back to back
-     - Every pixel (8,384), rows 120 to 127 of the first map among them, and the second map's
-       rows read from slots that the first map's last rows held
-     - review 2 and 12
+   * - ``registers``
+     - Every register, unmapped addresses, each marker error, a sweep of a beat that sets
+       ``ERRORS`` bit 2 against a write of 1 to it, over 64 relative cycles
+     - ``ID``, reset values, read-write fields, read-only registers, unmapped addresses read 0
+       and change nothing, write 1 to clear, ``STATUS.discarding``, no event after a clear
+       lost
+     - register map
    * - ``abandon``
      - Beats outside a map, a map start at row 3, a wrong row with pixels in flight, a short
        row (300 beats), a long row (513 beats), an early map start with pixels in flight,
@@ -159,33 +150,6 @@ Runs
        error), no pixel of an abandoned map after the grace time, the following map in full,
        ``END_LAG_COUNT`` in the model's range
      - marker errors, review 2
-   * - ``error_after_complete``
-     - A full map A, 3 rows of map B, a wrong row in B while A is still being dispatched,
-       then a map start that must wait
-     - Every pixel of A (8,192), none of B, ``STATUS`` busy and draining while the start
-       waits, then map C in full, ``ERRORS``
-     - second review case 1 (review 9)
-   * - ``edges``
-     - One map with ``PITCH_RATE`` 4500 and ``ENERGY_MIN`` 24: flat full-scale rows (``Et``
-       needs 29 bits), 2 samples per line (8 samples at offset +4), 2.5 samples per line
-       (two offsets left at lines 0 and 63), a 16-sample period at 3 samples per line, and a
-       zero line
-     - Every pixel (960), ``END_LAG_COUNT`` exactly
-     - review 3, second review cases 2 and 3 (review 10 and 11), ``ENERGY_MIN``,
-       ``PITCH_RATE``
-   * - ``input_pause``
-     - Rows 0 to 7, a pause of 20,000 cycles after rows 0 to 6 are out, new ``PITCH_RATE``
-       and ``ENERGY_MIN`` during the pause, then rows 8 and 9
-     - Nothing of row 7 before row 8 arrives, row 7 computed with row 8 (whose slot held row
-       0), the new settings from row 7 on
-     - second review case 4 (review 12)
-   * - ``resets_mid_traffic``
-     - ``core_rst_n`` for 6 cycles in mid-row with pixels in flight, then a write of
-       ``enable`` and a beat in the first cycle after it. Later ``ctrl_rst_n`` for 5 cycles
-       cutting a read while rows flow, with a read and a beat in the first cycle after it
-     - Pixels before the core reset a prefix of the model's, none after it, the next map in
-       full, register reset values, ``PITCH_RATE`` kept across ``ctrl_rst_n``, the read cut
-     - resets alone in mid-traffic, review 4
    * - ``resets_min``
      - Both resets at their minimum length from power-up. Then ``ctrl_rst_n`` (4 ctrl cycles),
        ``core_rst_n`` (4 core cycles) and both together, asserted in each cycle of a write and
@@ -194,13 +158,59 @@ Runs
      - Access in full or not at all, a write that the core domain had not acknowledged is
        performed after a core reset, ``reg_ack`` rules, register contents after each reset
      - minimum reset lengths, review 4
-   * - ``registers``
-     - Every register, unmapped addresses, each marker error, a sweep of a beat that sets
-       ``ERRORS`` bit 2 against a write of 1 to it, over 64 relative cycles
-     - ``ID``, reset values, read-write fields, read-only registers, unmapped addresses read 0
-       and change nothing, write 1 to clear, ``STATUS.discarding``, no event after a clear
-       lost
-     - register map
+   * - ``workload``
+     - 12 rows of a layered map at full rate, ``out_ready`` always high
+     - Every pixel (704), ``PIXEL_COUNT``, ``END_LAG_COUNT``, ``ERRORS``, ``STATUS.busy``.
+       Prints ``FIGURE cycles_per_pixel`` over pixels 128 to 639 (512 in steady state) and
+       ``FIGURE lag_lanes`` from ``ID`` bits 3:0
+     - throughput target, activity for power, review 1
+   * - ``input_pause``
+     - Rows 0 to 7, a pause of 20,000 cycles after rows 0 to 6 are out, ``PITCH_RATE`` 4000
+       and ``ENERGY_MIN`` 0x1000 written during the pause, then rows 8 and 9. Rows 6 to 9
+       are louder than the rest, so that window energies lie on both sides of the new
+       threshold
+     - Nothing of row 7 before row 8 arrives, row 7 computed with row 8 (whose slot held row
+       0), the new settings from row 7 on. Bit 12 of ``ENERGY_MIN`` decides rule 2 for about
+       20 pixels of each correlator, most of which reach it through the correlator's job
+       buffer holding a second job
+     - second review case 4 (review 12), the job's ``ENERGY_MIN`` path
+   * - ``resets_mid_traffic``
+     - ``core_rst_n`` for 6 cycles in mid-row with pixels in flight, then a write of
+       ``enable`` and a beat in the first cycle after it. Later ``ctrl_rst_n`` for 5 cycles
+       cutting a read while rows flow, with a read and a beat in the first cycle after it
+     - Pixels before the core reset a prefix of the model's, none after it, the next map in
+       full, register reset values, ``PITCH_RATE`` kept across ``ctrl_rst_n``, the read cut
+     - resets alone in mid-traffic, review 4
+   * - ``ready_random +seed=1``
+     - 10 rows of a noisier map with random gaps on ``in_valid`` (30%), random
+       ``out_ready`` (50%) with stalls of up to 4,000 cycles, and ``enable`` cleared and set
+       at random
+     - Every beat taken once and every pixel delivered once and in order (576), the hold
+       rules, counters and ``ERRORS``
+     - review 1, handshake rule, ``enable``
+   * - ``edges``
+     - One map with ``PITCH_RATE`` 4500 and ``ENERGY_MIN`` 24: flat full-scale rows (``Et``
+       needs 29 bits), 2 samples per line (8 samples at offset +4), 2.5 samples per line
+       (two offsets left at lines 0 and 63), a 16-sample period at 3 samples per line, and a
+       zero line
+     - Every pixel (960), ``END_LAG_COUNT`` exactly
+     - review 3, second review cases 2 and 3 (review 10 and 11), ``ENERGY_MIN``,
+       ``PITCH_RATE``
+   * - ``error_after_complete``
+     - A full map A, 3 rows of map B, a wrong row in B while A is still being dispatched,
+       then a map start that must wait, and 3 rows of map C
+     - Every pixel of A (8,192), none of B, ``STATUS`` busy and draining while the start
+       waits, then C's rows 0 and 1, ``ERRORS``
+     - second review case 1 (review 9)
+   * - ``two_maps``
+     - A full map A, then rows 0 to 4 and 100 beats of row 5 of map B back to back. A's last
+       20 pixels and B's first row are taken one at a time, with ``out_ready`` low for 2,500
+       cycles before each, so that the in-flight list fills with pixels of both maps. Then a
+       wrong row in B while B is being dispatched
+     - Every pixel of A (8,192), rows 120 to 127 among them, B's row 0 (64 pixels) read from
+       slots that A's last rows held, no pixel of B after the grace time, ``ERRORS``,
+       ``STATUS.busy`` 0 once B's abandoned pixels have left
+     - review 2 and 12, a map abandoned while it is dispatched right behind a complete one
 
 Readings of the interface document
 ----------------------------------
@@ -228,62 +238,90 @@ Results
 All ten runs pass on the RTL (with 4 lag lanes) in Verilator 5.046 and in the team's
 four-state simulator, and so do ``ready_random``, ``resets_min``, ``registers`` and ``abandon``
 with other seeds. The sign-off command's ``design`` and ``bench`` checks pass. The times below
-were taken one run at a time on a shared machine, so they vary by about a fifth.
+are the sign-off command's own, taken before and after the changes to ``two_maps``,
+``input_pause`` and the beat driver, on a shared machine, so they vary by about a fifth.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Result
-     - Time in Verilator (s)
+     - Time before (s)
+     - Time now (s)
      - Simulated core cycles
-   * - ``workload``
-     - pass
-     - 5.1
-     - 291,000
-   * - ``ready_random +seed=1``
-     - pass
-     - 5.4
-     - 306,000
-   * - ``two_maps``
-     - pass
-     - 73
-     - 3,392,000
-   * - ``abandon``
-     - pass
-     - 3.7
-     - 149,000
-   * - ``error_after_complete``
-     - pass
-     - 75
-     - 3,368,000
-   * - ``edges``
-     - pass
-     - 7.6
-     - 395,000
-   * - ``input_pause``
-     - pass
-     - 4.3
-     - 264,000
-   * - ``resets_mid_traffic``
-     - pass
-     - 4.5
-     - 232,000
-   * - ``resets_min``
-     - pass
-     - 3.3
-     - 133,000
    * - ``registers``
      - pass
      - 0.2
+     - 0.2
      - 8,000
+   * - ``abandon``
+     - pass
+     - 4.1
+     - 2.1
+     - 149,000
+   * - ``resets_min``
+     - pass
+     - 2.1
+     - 2.8
+     - 133,000
+   * - ``workload``
+     - pass
+     - 6.0
+     - 4.4
+     - 291,000
+   * - ``input_pause``
+     - pass
+     - 3.8
+     - 5.7
+     - 264,000
+   * - ``resets_mid_traffic``
+     - pass
+     - 4.4
+     - 4.3
+     - 232,000
+   * - ``ready_random +seed=1``
+     - pass
+     - 6.6
+     - 4.1
+     - 306,000
+   * - ``edges``
+     - pass
+     - 5.8
+     - 5.1
+     - 395,000
+   * - ``error_after_complete``
+     - pass
+     - 50.4
+     - 38.6
+     - 3,368,000
+   * - ``two_maps``
+     - pass
+     - 46.8
+     - 45.1
+     - 3,527,000 (3,392,000 before)
+   * - Total
+     -
+     - 130
+     - 109
+     - 8,673,000
 
 The workload measures 403.8 cycles per pixel with 4 lag lanes, which is 201.9 when scaled to
-8 lanes, against the target of 300. The runs took 124 s together in the sign-off command's
-own measurement, against the aim of 40 s. The design simulates at about 50,000 core cycles
-a second, and two runs must each send a whole map (8,192 pixels, about 3.4 million cycles),
-which alone takes over 110 s. The aim can't be met with the runs that the plan asks for
-until the design simulates faster.
+8 lanes, against the target of 300.
+
+The runs take 109 s together, against the aim of 40 s. The beat driver used to wait 0.1 ns
+after every falling edge while it offered a beat, which added a simulation time step to
+almost every cycle of the long runs. It now waits only when it drives, which saves about a
+tenth. Two runs still send a whole map (8,192 pixels at about 404 cycles each) and take
+about 40 s each. They can't be merged into one, because each needs the map after a complete
+map A in another state when its marker error arrives: ``error_after_complete`` needs map B
+still queued behind A, so that its error must not touch A, and ``two_maps`` needs B already
+dispatched behind A, with pixels of both maps in the in-flight list. A map reaches the
+second state only after the first has passed. With 8 lag lanes, which halve every run's
+cycles, the runs would take about 55 s. Leaving out one of the two whole-map runs as well
+would bring them to about 35 s, but would lose either the test of review 9 or the test of
+the in-flight list at a map boundary. Note
+also that about a fifth of the time in Verilator goes to the design's assertions, and about
+a tenth to the edges of ``ctrl_clk``.
 
 Each check of the bench was seen to fail once. With faults planted in a behavioural stand-in
 of the design, these runs failed: ``workload`` (rounding to 12 bits), ``edges`` (ties kept
@@ -295,7 +333,55 @@ during ``core_rst_n``, held write data cleared by ``ctrl_rst_n``), ``error_after
 (the complete map abandoned with the new one), ``registers`` (``in_ready`` high with
 ``enable`` 0, a decoder that ignores address bits 1:0) and ``workload`` (``STATUS.busy``
 stuck). ``check_model.py`` failed on a model with wrong rounding and on one that keeps ties
-at the upper lag.
+at the upper lag. With faults planted in a copy of the RTL, ``two_maps`` failed when the
+in-flight list's map tags are not moved on a pop (pixels of the abandoned map B were sent),
+and ``input_pause`` failed when the partition drops bit 12 of the job's ``ENERGY_MIN``.
+
+Mutants
+-------
+
+The sign-off command's mutant check passes both bars: 29 of 30 mutants over all modules are
+caught, and 14 of 20 in control logic (2 more were proved equivalent). Before the changes to
+``two_maps`` and ``input_pause`` the figures were 28 of 30 and 13 of 20. The table gives each
+mutant that a run did not catch at first, and what became of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Result
+   * - ``skid_buffer`` ``tail_data[12]`` stuck at 0 in ``u_corr1``'s job buffer
+     - Caught by ``input_pause``. The bit is bit 12 of the job's ``ENERGY_MIN``, and a job
+       passes through the tail whenever it waits behind the one in work.
+   * - In-flight list: the map tag of place 12 not moved on a pop (``job_dispatcher``,
+       ``kept_map``)
+     - Caught by ``two_maps``. The tag goes wrong only when a pixel of map B moves onto a
+       place that a pixel of map A held, and counts only when B is then abandoned. With
+       ``out_ready`` held back the list stays full, so B's pixels pass through place 12
+       without it being reloaded.
+   * - ``window_crossbar`` ``channel_data`` bit 17 of port 3 stuck at 0
+     - Can't be seen at the ports. It is bit 1 of a 16-bit sample, and rounding to 12 bits,
+       ``(s + 8) >>> 4``, never depends on bits 2:0.
+   * - ``corr_accumulate_control``: row 1 of the x energy waits for row 2's words
+     - Only changes timing. When the x words meet contention, row 1's squares start up to
+       15 cycles later, with the same results. No timing at the ports is fixed that closely.
+   * - ``corr_peak_search``: ``state[2]`` stuck at 1 while waiting for the normalizer
+     - Only changes timing. The search restarts from the same snapshot and ends with the
+       same peak. It waits in that state only when results are held back.
+   * - ``corr_accumulate_control``: ``cycle`` never reset
+     - Can't be seen at the ports. ``cycle`` is used only in state ``ROW``, which is always
+       entered with ``cycle`` set to 0.
+   * - ``corr_accumulate_control``: the stall at the start of an x row inverted
+     - Can't be seen at the ports. With round-robin arbitration over four ports a word
+       waits at most 3 cycles, so the next row's x words are in before the squarer reaches
+       that row, and neither version ever stalls.
+   * - ``corr_normalize``: square root started for an offset outside the map
+     - Can't be seen at the ports. That root is never taken, because every capture of the
+       root follows a fresh start.
+   * - ``corr_normalize``: ``denominator`` loaded in every cycle
+     - Can't be seen at the ports. The three ``rho`` values don't change between ``CURVE``
+       and the beat, and the denominator is read only there.
 
 What is not covered
 -------------------
@@ -316,4 +402,13 @@ What is not covered
 * Scan shift, ``test_mode`` and the partitions' own interfaces are not driven. The partition
   interfaces are covered only through the top's outputs, and an assertion inside the design
   is needed for the rule that no bank sees a read and a write in one cycle.
-* The runs take about three times the aim of 40 s in Verilator (see Results).
+* A map abandoned while it is dispatched right behind a complete map whose last pixels are
+  still in flight, where all of the complete map's pixels must still be sent. In ``two_maps``
+  A has been sent in full before B's error, and a third whole map would be needed.
+* Timing is checked only as the throughput, the hold rules and the reset rules on
+  ``in_ready``. A change that delays a pixel by a few cycles passes every run (two control
+  mutants in the table above).
+* ``two_maps`` reaches the in-flight list's upper places only because holding ``out_ready``
+  back fills the list. Were the correlators and the result buffers to hold fewer than 16
+  pixels between them, those places would no longer be reached.
+* The runs take almost three times the aim of 40 s in Verilator (see Results).

@@ -21,6 +21,9 @@ ADDR_STATUS = 0x10
 
 GRACE = 300
 
+# ENERGY_MIN after the pause in input_pause; its bit 12 alone is worth 2^20 of window energy
+PAUSE_ENERGY_MIN = 0x1000
+
 
 # Pulse tables, 256 entries of 1/8 sample over a 32-sample period
 
@@ -106,8 +109,21 @@ def two_maps():
     commands = [
         Command('note', value=1),
         Command('rows', map=0, first=0, count=128, start=1),
+
+        # map B behind A: rows 0 to 4 go into slots that A's last rows release
         Command('note', value=2),
-        Command('rows', map=1, first=0, count=4, start=1),
+        Command('rows', map=1, first=0, count=5, start=1),
+        Command('beats', map=1, row=5, mark=0x05, first=0, count=100),
+
+        # take the last pixels of A and B's first row slowly: pixels then pile up in flight, and
+        # B's pixels move down through places of the in-flight list that A's pixels held, so the
+        # wrong row in B that follows must discard exactly B's pixels in flight
+        Command('wait_out', value=model.PIXELS_PER_MAP - 20),
+        Command('trickle', pixels=20 + model.LINES, cycles=2500),
+        Command('note', value=3),
+        Command('beats', map=1, row=5, mark=0x07, first=100, count=1),
+        Command('close', segment=1, grace=GRACE),
+        Command('pause', value=10000),
         Command('drain', segments=0),
         Command('pixels'),
         Command('end_lag', low=0, high=0),
@@ -227,14 +243,18 @@ def edges():
 def input_pause():
     maps = [tissue_map(0x0A05E000, layered)]
     # row 8 must differ from row 0, which its slot held before
-    maps[0].set_row(8, 150, slope_code(1.6), FLAG_NOISE, 200)
+    maps[0].set_row(8, 175, slope_code(1.6), FLAG_NOISE, 200)
     maps[0].set_row(0, 80, slope_code(0.5), FLAG_NOISE, 10)
+    # louder rows around rows 7 and 8, so that window energies lie on both sides of the new threshold
+    for row, gain in ((6, 190), (7, 185), (9, 195)):
+        _, slope, flags, shift = maps[0].rows[row]
+        maps[0].set_row(row, gain, slope, flags, shift)
     commands = [
         Command('rows', map=0, first=0, count=8, start=1),
         Command('drain', segments=0, busy=0),
         Command('pause', value=20000),
         Command('write', address=ADDR_PITCH_RATE, data=4000),
-        Command('write', address=ADDR_ENERGY_MIN, data=12),
+        Command('write', address=ADDR_ENERGY_MIN, data=PAUSE_ENERGY_MIN),
         Command('rows', map=0, first=8, count=2),
         Command('drain', segments=0),
         Command('pixels'),
@@ -325,6 +345,32 @@ def check_edges(case):
         raise SystemExit('edges case does not hold: %s' % ', '.join(missing))
 
 
+def check_two_maps(case):
+    # B's first row must be certain to arrive before the error, and more of B be in flight then
+    certain, most = case.segments[1].minimum, case.segments[1].length
+    print('  two_maps: %d pixels of B certain before the error, up to %d dispatchable' % (certain, most))
+    if certain < model.LINES or most <= certain + 16:
+        raise SystemExit('two_maps case does not hold')
+
+
+def check_input_pause(case):
+    # every correlator must get pixels whose result turns on bit 12 of ENERGY_MIN, and some must pass
+    segment = case.segments[0]
+    turned = [0, 0, 0, 0]
+    passed = 0
+    for index in range(7 * model.LINES, segment.length):
+        line = index % model.LINES
+        energy_min, pitch_rate = segment.settings_at(index)
+        word, _, _ = segment.result.pixel(index, energy_min, pitch_rate)
+        other, _, _ = segment.result.pixel(index, energy_min ^ 0x1000, pitch_rate)
+        turned[line % 4] += word != other
+        passed += word >> 16 != 65535
+    print('  input_pause: pixels that bit 12 of ENERGY_MIN decides, by correlator %s, %d not at full scale'
+          % (turned, passed))
+    if min(turned) == 0 or passed == 0:
+        raise SystemExit('input_pause case does not hold')
+
+
 def summary(case):
     counts = {'pixels': len(case.words)}
     speeds = [word >> 16 for word in case.words]
@@ -344,6 +390,10 @@ def main():
         bench_case.replay(case)
         if case.name == 'edges':
             check_edges(case)
+        if case.name == 'input_pause':
+            check_input_pause(case)
+        if case.name == 'two_maps':
+            check_two_maps(case)
         bench_case.write(CASES, case)
         print('%s: %s, %d segments, %.1f s' % (case.name, summary(case), len(case.segments),
                                                time.time() - started))

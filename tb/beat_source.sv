@@ -107,7 +107,8 @@ module beat_source (
 
     // Offer one beat and wait until it moves; cut when core_rst_n ends it. The bench drives
     // 0.1 ns after falling edges and reads the design's outputs between edges, so nothing
-    // races a rising edge.
+    // races a rising edge. While in_ready stays low the loop waits on clock edges alone,
+    // because an extra time step in every cycle slows Verilator by about a tenth.
     task automatic offer(input logic [7:0] mark, input logic [63:0] data, output bit cut);
         int gap;
         bit ready_now;
@@ -140,10 +141,10 @@ module beat_source (
                 return;
             end
             @(negedge core_clk);
-            #0.1;
             if (ready_now)
                 break;
         end
+        #0.1;
         accepted++;
         in_valid = 1'b0;
     endtask

@@ -282,6 +282,22 @@ module swe_mapper_tb;
         end
     endtask
 
+    // Take pixels one at a time, with out_ready low for a while before each, so that pixels
+    // pile up in flight behind the output
+    task automatic trickle(input int pixels, input int cycles);
+        int unsigned target;
+        target = u_sink.total;
+        for (int i = 0; i < pixels; i++) begin
+            u_sink.stall_percent = 100;
+            wait_core(cycles);
+            u_sink.stall_percent = 0;
+            target++;
+            while (u_sink.total < target)
+                @(negedge core_clk);
+            #0.1;
+        end
+    endtask
+
     // Toggle enable in the background while a random-traffic phase runs
     task automatic toggle_enable();
         while (toggling) begin
@@ -430,6 +446,8 @@ module swe_mapper_tb;
                     if (data !== u_sink.since_reset)
                         fail($sformatf("PIXEL_COUNT reads %0d, %0d pixels were taken", data, u_sink.since_reset));
                 end
+
+                8'h11: trickle(int'(command[47:32]), int'(command[31:0]));
 
                 default: begin
                     fail($sformatf("unknown stimulus command %016h", command));
