@@ -7,6 +7,7 @@ TOP_RTL ?= $(PROJECT_ROOT)/rtl/common/swe_pkg.sv \
            $(filter-out %/swe_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv))) \
            $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
 TOP_SDC_FUNC := $(PROJECT_ROOT)/constraints/swe_mapper_func.sdc
+TOP_SDC_SYNTH := $(PROJECT_ROOT)/constraints/swe_mapper_synth.sdc
 TOP_NETLIST := $(TOP_BUILD)/synth/swe_mapper.v
 TOP_FLOW := $(TOP_BUILD)/flow
 TOP_RESULTS := $(call orfs_results,swe_mapper,$(TOP_FLOW))
@@ -18,21 +19,21 @@ TOP_PARTITION_LIB_fast ?= $(CORR_VIEWS)/swe_correlator_fast.lib
 TOP_ORFS_EXTRA = SWE_BUILD=$(TOP_BUILD) SWE_PARTITION_LEF=$(TOP_PARTITION_LEF) \
     SWE_PARTITION_LIB_SLOW=$(TOP_PARTITION_LIB_slow) SWE_PARTITION_LIB_FAST=$(TOP_PARTITION_LIB_fast)
 TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) $(TOP_SDC_FUNC) $(TOP_PARTITION_LEF) \
-    $(addprefix $(PROJECT_ROOT)/flow/swe_mapper/,geometry.tcl post_floorplan.tcl pins.tcl \
+    $(addprefix $(PROJECT_ROOT)/flow/swe_mapper/,geometry.tcl post_floorplan.tcl pins.tcl share_ties.tcl fastroute.tcl fences.tcl \
         pins_north.txt pins_south.txt pins_west.txt floorplan.tcl pdn.tcl pdn_post.tcl) \
     $(addprefix $(PROJECT_ROOT)/flow/common/,tracks.tcl scan_swap.tcl)
 TOP_PLACE_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/swe_mapper/,first_place.tcl scan_stitch.tcl place_repair.tcl) \
     $(PROJECT_ROOT)/flow/common/scan_enable_tree.tcl
 
-.PHONY: top-synth top-floorplan top-place top-timing top-route-probe check-floorplan check-floorplan-fault top-clean
+.PHONY: top-synth top-floorplan top-place top-timing top-route-probe top-picture check-floorplan check-floorplan-fault top-clean
 
 # Synthesis, with the partition as a macro from its Liberty view
 top-synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC_FUNC) $(TOP_PARTITION_LIB_slow) $(TOOLS)/synth.tcl
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC_FUNC) $(TOP_SDC_SYNTH) $(TOP_PARTITION_LIB_slow) $(TOOLS)/synth.tcl
 	@echo "top: synthesis of swe_mapper"
 	@mkdir -p $(TOP_BUILD)/synth
-	@SYNTH_TOP=swe_mapper SYNTH_FILES='$(TOP_RTL)' SYNTH_SDC=$(TOP_SDC_FUNC) SYNTH_OUT=$(TOP_BUILD)/synth \
+	@SYNTH_TOP=swe_mapper SYNTH_FILES='$(TOP_RTL)' SYNTH_SDC=$(TOP_SDC_SYNTH) SYNTH_OUT=$(TOP_BUILD)/synth \
 	    SYNTH_LIB='$(KIT_LIB_slow) $(TOP_SRAM_LIB_slow) $(TOP_PARTITION_LIB_slow)' \
 	    SYNTH_TECH_LEF=$(KIT_TECH_LEF) SYNTH_CELL_LEF=$(KIT_CELL_LEF) SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
 	    SYNTH_THREADS=$(NUM_CORES) SWE_SCAN_FREE=1 \
@@ -70,7 +71,7 @@ top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
 	    || { tail -30 $(TOP_BUILD)/floorplan.log; exit 1; }
 	@$(call orfs,$(TOP_CONFIG),$(TOP_FLOW),2_floorplan.odb.def $(TOP_ORFS_EXTRA)) > /dev/null
 	@cp $(TOP_RESULTS)/2_floorplan.odb.def $(TOP_BUILD)/floorplan.def
-	@grep -h "^floorplan: \|^pins: \|^pdn: \|^scan swap" $(TOP_BUILD)/floorplan.log | grep -v " at " || true
+	@grep -h "^floorplan: \|^pins: \|^pdn: \|^scan swap\|^share ties\|^fences" $(TOP_BUILD)/floorplan.log | grep -v " at " || true
 	@echo "top: floorplan saved as $(TOP_BUILD)/floorplan.def"
 
 top-place: top-floorplan
@@ -139,5 +140,19 @@ top-route-probe:
 	@mkdir -p $(TOP_REPORTS)
 	@echo "top: global route of the placement"
 	@$(call laypnr_run,$(PROJECT_ROOT)/flow/swe_mapper/route_probe.tcl,$(TOP_REPORTS)/route_probe.log, \
-	    STAGE_ODB=$(CHECK_TOP_DB) STAGE_THREADS=$(NUM_CORES) REPORT_PREFIX=$(TOP_REPORTS)/route_probe)
-	@grep -h "overflow\|Overflow\|GRT-0096\|GRT-0018" $(TOP_REPORTS)/route_probe.log | tail -12
+	    STAGE_ODB=$(CHECK_TOP_DB) STAGE_THREADS=$(NUM_CORES) REPORT_PREFIX=$(TOP_REPORTS)/route_probe \
+	    SWE_FLOW_DIR=$(PROJECT_ROOT)/flow/swe_mapper MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5)
+	@sed -n '/GRT-0096/,/^Total/p' $(TOP_REPORTS)/route_probe.log
+	@grep -h "GRT-9038" $(TOP_REPORTS)/route_probe.log | tail -1
+	@grep -h "GRT-9011\|^route cuts" $(TOP_REPORTS)/route_probe.log
+
+# Picture of the placed top, with the congestion of the last global route over it
+top-picture:
+	@echo "top: picture of the placement"
+	@$(PYTHON) $(PROJECT_ROOT)/flow/swe_mapper/picture.py --def $(TOP_BUILD)/placed.def --png $(TOP_BUILD)/top_placed.png \
+	    --lef $(KIT_CELL_LEF) $(KIT_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(TOP_PARTITION_LEF)
+	@if [ -f $(TOP_REPORTS)/route_probe.congestion.rpt ]; then \
+	    $(PYTHON) $(PROJECT_ROOT)/flow/swe_mapper/picture.py --def $(TOP_BUILD)/placed.def \
+	        --png $(TOP_BUILD)/top_congestion.png --congestion $(TOP_REPORTS)/route_probe.congestion.rpt \
+	        --lef $(KIT_CELL_LEF) $(KIT_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(TOP_PARTITION_LEF); \
+	fi
