@@ -11,17 +11,17 @@ from the west edge.
 ::
 
    west                               north: in_*                                     east
-   +------+-+------+--+-------------------------------------------------+--+-+------+-+------+
-   |      | |      |  | W1 bank 0      C1 writer, dispatcher  E1 bank 1  |  | |      | |      |
-   |  P0  | |  P1  |pW| ------------------ channel A -------------------- |pE| |  P2  | |  P3  |
-   |  R0  | |  R0  |  | W2 bank 6      C2 bank 14           E2 bank 7  |  | |  MY  | |  MY  |
-   |      | |      |  | W3 bank 2      C3 bank 12           E3 bank 3  |  | |      | |      |
-   |      | |      |  | ------------------ channel B -------------------- |  | |      | |      |
-   |      | |      |  | W4 bank 8      C4 bank 13           E4 bank 9  |  | |      | |      |
-   |      | |      |  | W5 bank 4      C5 bank 15           E5 bank 5  |  | |      | |      |
-   |      | |      |  | ------------------ channel C -------------------- |  | |      | |      |
-   |      | |      |  | W6 bank 10     C6 regression        E6 bank 11 |  | |      | |      |
-   +------+-+------+--+-------------------------------------------------+--+-+------+-+------+
+   +------+-+------+--+--------------------------------------------------+--+-+------+-+------+
+   |      | |      |  | W1 bank 0     |  C1 writer, dispatcher |  E1 bank 1 |  | |      | |      |
+   |  P0  | |  P1  |pW| ------------------- channel A --------------------- |pE| |  P2  | |  P3  |
+   |  R0  | |  R0  |  | W2 bank 6     |  C2 bank 14            |  E2 bank 7 |  | |  MY  | |  MY  |
+   |      | |      |  | W3 bank 2     |  C3 bank 12            |  E3 bank 3 |  | |      | |      |
+   |      | |      |  | ------------------- channel B --------------------- |  | |      | |      |
+   |      | |      |  | W4 bank 8     |  C4 bank 13            |  E4 bank 9 |  | |      | |      |
+   |      | |      |  | W5 bank 4     |  C5 bank 15            |  E5 bank 5 |  | |      | |      |
+   |      | |      |  | ------------------- channel C --------------------- |  | |      | |      |
+   |      | |      |  | W6 bank 10    |  C6 regression         |  E6 bank 11|  | |      | |      |
+   +------+-+------+--+--------------------------------------------------+--+-+------+-+------+
    west edge: reg_*, clocks, resets, scan        south: out_*
 
 All the geometry is computed in ``flow/swe_mapper/geometry.tcl`` from the sizes in the SRAM's
@@ -32,9 +32,10 @@ file gives the outline to make, places the macros, draws the keep-outs and the p
 Outline
 -------
 
-The strip's length is the sum of its columns and its height is the partition's. Every
-x position is snapped to the 0.48 um site and every y position of the core to the 3.78 um
-row.
+The strip's length is the sum of its columns. Its height is the bank array's, which is taller
+than the partitions because the channels are sized for their wires (see `Channels and track
+counts`_). Every x position is snapped to the 0.48 um site and every y position of the core to
+the 3.78 um row.
 
 .. list-table::
    :header-rows: 1
@@ -46,28 +47,28 @@ row.
      - 10.08
      - room for the pin shapes and their vias
    * - P0, P1
-     - 807.84 each
+     - 703.68 each
      - the partition's outline
    * - plain channels P0 to P1 and P1 to the port column
      - 20.0 each
      - the partition's wires rise to Metal5 here, limit 25 um
    * - west port column
      - 120.0
-     - its logic at 52 %, and the top's remaining free area
+     - its logic at 52 %
    * - SRAM columns W, C and E
      - 784.48 each
      - the SRAM's width
    * - column gaps W to C and C to E
-     - 50.0 each
-     - upright traffic and access to the Metal5 bands
+     - 80.0 each
+     - the upright wires between the channels
    * - east port column
-     - 75.0
-     - its logic at 52 %, and the top's remaining free area
+     - 95.0
+     - its logic, and the upright read data of channels A and C
    * - plain channels to P2 and P2 to P3
      - 20.0 each
      - as in the west
    * - P2, P3
-     - 807.84 each
+     - 703.68 each
      - the partition's outline, mirrored
    * - edge margin
      - 10.08
@@ -79,33 +80,34 @@ row.
    * - Quantity
      - Value
    * - die
-     - 5981.28 x 1081.08 um, 5.53 : 1
+     - 5644.32 x 1190.70 um, 4.74 : 1
    * - core
-     - 10.08 to 5971.20 um by 11.34 to 1069.74 um
+     - 10.08 to 5634.24 um by 11.34 to 1179.36 um
    * - bank array (W to E SRAM column)
-     - 2454.24 x 1058.40 um, the full core height
+     - 2513.76 x 1166.28 um
    * - partitions
-     - 807.84 x 1058.40 um, the full core height
+     - 703.68 x 1058.40 um, from 68.04 to 1126.44 um
 
-The partitions set the height, so the die is 1.081 mm tall. Their width of 0.808 mm, against
-the plan's 0.55 mm, makes the strip 5.53 times as long as it is tall, against the plan's
-4.5. The top's own columns add up to 2.65 mm of the 5.98 mm.
+The array sets the height, so the partitions leave 52.9 um of the core free above them and
+56.7 um below. Those margins are keep-outs: left open, they took about 200 registers of the
+regression's result buffers, beside the partitions and far from the regression (placement run
+10).
 
 Area sum
 --------
 
 The top's logic is placed only in the area that the macros, their keep-outs and the plain
-channels leave free. The bank array fills the core height, so the three channels share what
-six SRAM rows leave of it: (1058.40 - 6 x 118.78) / 3 = 115.24 um each. The two port columns
-are then sized so that the whole free area holds the top's cells at 52 %.
+channels leave free, and that area holds the top's cells at 52 %. The channels take their
+height from their wires, so the pin-escape halos take up what the channels' logic does not
+need, and the port columns are sized to their own logic.
 
-The first synthesis gives 20,147 cells with 3,699 registers and 336,100 um² of cells. At the
-first placement the same logic covers 461,400 um², because every register becomes a scan
-flip-flop (53,700 um²), every tied SRAM pin gets a tie cell of its own, the scan enable tree
-adds 532 buffers, and repair buffers the long wires along the strip. The free area is drawn to
-892,900 um² for 52 %.
+Synthesis gives 21,079 cells with 3,947 registers and 353,000 um² of cells. At placement the
+same logic covers 475,300 um² in 29,680 cells, because every register becomes a scan flip-flop
+(57,300 um²), the scan enable tree adds 566 buffers, repair buffers the long wires along the
+strip, and the flow gives tied pins their own tie cells (about 2,100 remain). The free area is
+926,900 um², so the top starts at 51.3 %.
 
-.. list-table:: Regions at the first placement
+.. list-table:: Regions in placement run 18
    :header-rows: 1
 
    * - Region
@@ -114,64 +116,55 @@ adds 532 buffers, and repair buffers the long wires along the strip. The free ar
      - Cells placed (um²)
      - Use
    * - channel A
-     - read-data registers, arbiters, address muxes and first select stage of banks 0, 1,
-       6, 7 and 14, and the dispatcher's overflow from C1
-     - 173,100
-     - 85,300
-     - 49 %
+     - read-data registers, arbiters, address muxes and select of banks 0, 1, 6, 7 and 14,
+       and the dispatcher's overflow from C1
+     - 137,000
+     - 69,600
+     - 51 %
    * - channel B
      - the same for banks 2, 3, 8, 9, 12 and 13
-     - 153,500
-     - 88,400
-     - 58 %
+     - 167,000
+     - 93,700
+     - 56 %
    * - channel C
      - the same for banks 4, 5, 10, 11 and 15, and the regression's overflow from C6
-     - 173,100
-     - 84,800
-     - 49 %
+     - 170,000
+     - 87,800
+     - 52 %
    * - centre slot C1
      - writer, dispatcher
-     - 93,200
-     - 46,200
-     - 50 %
+     - 95,000
+     - 50,200
+     - 53 %
    * - centre slot C6
      - regression, output register
-     - 93,200
-     - 51,900
-     - 56 %
+     - 94,000
+     - 48,400
+     - 51 %
    * - west port column
-     - request buffers, last select stage and data registers of ports 0 and 1, register
-       file, control port, reset synchronizers
-     - 127,000
-     - 66,000
-     - 52 %
+     - request buffers, joining OR and data registers of ports 0 and 1, register file,
+       control port, reset synchronizers
+     - 139,000
+     - 74,200
+     - 53 %
    * - east port column
-     - request buffers, last select stage and data registers of ports 2 and 3
-     - 79,400
-     - 38,700
-     - 49 %
-   * - total
-     -
-     - 892,900
-     - 461,400
-     - 51.7 %
+     - request buffers, joining OR and data registers of ports 2 and 3
+     - 111,000
+     - 51,400
+     - 46 %
 
-A channel's free area is its length over the three SRAM columns (3 x 784.48 um) times its
-height less the two 25 um halos. Channels A and C lose only one halo in the C column, where
-a centre slot faces them. The dispatcher and the regression outgrow their one-row slots, and
-the placer spreads them into the channel next to each slot.
+The regions' areas are measured on a 1 um grid, so their sum is 1 % under the check's figure.
 
 Keep-outs
 ~~~~~~~~~
 
 These areas take no cells and count with the macros:
 
-* a pin-escape halo of 25 um along the pin edge of every SRAM, the full width of the SRAM,
+* a pin-escape halo of 46.2 um along the pin edge of every SRAM, the full width of the SRAM,
 * the two column gaps, over the full core height,
 * the four plain channels beside the partitions, over the full core height,
-* the margins between the core edge and the W and E columns above row 1 and below row 6,
-  if the array is shorter than the core. With channels of 115.24 um the array fills the
-  core and these margins vanish.
+* the core above and below each partition,
+* the margins between the core edge and the W and E columns above row 1 and below row 6.
 
 Bank array
 ----------
@@ -185,42 +178,49 @@ rotated, so the SRAMs' Metal4 supply pins stay upright under the Metal5 straps.
 
    * - Row
      - Orientation
+     - Lower edge (um)
      - Pins face
      - W
      - C
      - E
    * - 1
      - R0
+     - 1058.00
      - channel A, down
      - bank 0 (slot 0)
      - writer, dispatcher
      - bank 1 (slot 0)
    * - 2
      - MX
+     - 804.13
      - channel A, up
      - bank 6 (slot 3)
      - bank 14 (slot 7)
      - bank 7 (slot 3)
    * - 3
      - R0
+     - 683.60
      - channel B, down
      - bank 2 (slot 1)
      - bank 12 (slot 6)
      - bank 3 (slot 1)
    * - 4
      - MX
+     - 400.97
      - channel B, up
      - bank 8 (slot 4)
      - bank 13 (slot 6)
      - bank 9 (slot 4)
    * - 5
      - R0
+     - 280.40
      - channel C, down
      - bank 4 (slot 2)
      - bank 15 (slot 7)
      - bank 5 (slot 2)
    * - 6
      - MX
+     - 12.21
      - channel C, up
      - bank 10 (slot 5)
      - regression, output
@@ -237,67 +237,120 @@ lines 32 to 63. The placement follows three rules.
   switching of the read-data registers spread over the array.
 * Each channel serves exactly the banks whose pins face it. Channel A serves banks 0, 1, 6,
   7 and 14, channel B banks 2, 3, 8, 9, 12 and 13, and channel C banks 4, 5, 10, 11 and 15.
-  The crossbar's first select stage is built per channel, so its ``CHANNEL_BANKS`` parameter
-  must give these masks: ``{16'h8C30, 16'h330C, 16'h40C3}`` for channels C, B and A.
+  The crossbar's default ``CHANNEL_BANKS`` of ``{16'h8C30, 16'h330C, 16'h40C3}`` gives these
+  masks for channels C, B and A.
+
+The rows are placed from the channel heights and then moved by less than 2 um so that each pin
+edge lies 0.4 um inside a gcell of the global router (7.2 um) that is otherwise off the SRAM.
+With the pins just past a gcell line, as the R0 rows were at first, the gcell that holds them
+lies almost wholly over the SRAM, where Metal2 and Metal3 have no tracks, and every pin of the
+row overflows there.
+
+Read select
+~~~~~~~~~~~
+
+Each channel's select ANDs its banks' read data with the one-hot select registers and ORs them
+into a partial word for each port, and a gate in the port column ORs the three channels' words
+into the port data register. Two measures keep that structure in the layout:
+
+* Synthesis reads ``constraints/swe_mapper_synth.sdc``, which keeps the partial words
+  (``u_xbar.channel_data``) as nets. Flattened without it, the sixteen-bank OR was regrouped
+  across the channels.
+* ``flow/swe_mapper/fences.tcl`` holds the joining gates and the data registers of ports 0 and 1
+  in a band on the partition side of the west port column, and those of ports 2 and 3 in the east
+  one. Each band is sized at half use (18.7 um wide). Without them the placer pulled the
+  registers, and with them the whole select, to channel B of the centre column.
+
+The channels' own selects are not held: bands for them cost both timing and routes.
+
+Tie cells
+~~~~~~~~~
+
+Every SRAM has 206 tied inputs (byte masks, the BIST port and ``A_DLY``).
+``flow/swe_mapper/share_ties.tcl`` lets one tie cell drive the pins of one level within 12 um of
+each other along the pin edge, 1,264 cells for the sixteen SRAMs in place of 3,296, so that
+they leave room at the pin edge for the read-data registers. The flow's own repair then merges
+and splits tie cells by distance, and about 2,100 tie cells remain at placement.
 
 Channels and track counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Metal2 and Metal4 run upright in this kit and Metal1, Metal3 and Metal5 along the strip. Along
-a channel the traffic uses Metal3 in the channel and Metal5 over the channel and over the SRAM
-rows. The via stacks of the power grid, from the TopMetal1 straps down to the Metal1 rails,
-take about a third of the Metal3 and Metal5 tracks in a channel. The tables count the wires
-at the worst cut of each kind from the RTL's buses.
+a channel the traffic uses Metal3 and Metal5 over the whole channel, halos included. The global
+router keeps 0.5 of the Metal3 tracks and 0.85 of the Metal5 tracks (and 0.35 of Metal2 and 0.85
+of Metal4), so a channel of height h offers about 3.2 h usable tracks along the strip, h in um.
+The grid's Metal5 straps over the SRAM rows leave a band of free tracks over every row, but the
+router takes little of it: in every run under 15 % of those tracks carried wires while the
+channels beside them overflowed.
 
-.. list-table:: Wires across an upright cut through a channel, at the edge between the W and C columns
+``make top-route-probe`` counts the global route's wires against the free tracks at each cut
+(``flow/swe_mapper/route_cuts.tcl``). The channel heights follow from the largest count in each
+channel at 85 % of the router's tracks:
+
+.. list-table:: Wires along the channels in placement run 18
    :header-rows: 1
 
-   * - Traffic
+   * - Channel
+     - Worst cut
      - Wires
-   * - request heads of four ports to the arbiters (address, bank, valid)
-     - 52
-   * - grants back to the request buffers
-     - 4
-   * - registered select of four ports (valid, bank)
-     - 20
-   * - partial read data, ports 0 and 1 westward and ports 2 and 3 eastward
-     - 256
-   * - write bus (enable, bank, address, data)
-     - 77
-   * - a third of the jobs, results and register traffic between C and the west end
-     - 62
-   * - total
-     - 471
+     - Free tracks, Metal3 and Metal5
+     - Router's tracks
+     - Height at 85 % (um)
+     - Height (um)
+   * - A
+     - middle of the C column
+     - 352
+     - 321 and 322
+     - 434
+     - 129
+     - 136.8
+   * - B
+     - middle of the C to E gap
+     - 439
+     - 390 and 390
+     - 526
+     - 161
+     - 165.6
+   * - C
+     - west end of the array
+     - 414
+     - 356 and 356
+     - 481
+     - 152
+     - 151.2
 
-.. list-table:: Tracks across the same cut
+The wires at such a cut are the read data of four ports (256), the write bus (77), the request
+heads (52) and, in channels A and C, the jobs and results that pass between C1 or C6 and the
+port columns. Channel B carries six banks' local wires and is the tallest.
+
+.. list-table:: Upright wires in placement run 18
    :header-rows: 1
 
-   * - Layer
-     - Tracks
-   * - Metal3 in the 115.24 um channel, 274 less a third
-     - 183
-   * - Metal5 over the channel, 274 less a third
-     - 183
-   * - Metal5 bands over the two SRAM rows that face the channel
-     - 270
-   * - total
-     - 636
-
-By this count the channel cut is 74 % full. The global route of the first placement
-overflows all the same, mostly on upright edges in channel B and the C column, where the
-SRAMs' Metal2 pins, the select logic and the column gaps' traffic meet (see the run
-records), so the counts above are a lower bound on the demand.
-
-.. list-table:: Wires along a column gap, between rows 3 and 4
-   :header-rows: 1
-
-   * - Traffic
+   * - Cut
      - Wires
-     - Tracks (Metal2 and Metal4)
-   * - write bus from C1 to channels B and C, pixel tags from the dispatcher to the
-       regression, Metal5 band access
-     - about 110
-     - 2 x 104, less 12 for the grid's via stacks
+     - Free tracks, Metal2 and Metal4
+     - Router's tracks
+   * - gap W to C, through rows 4 and 5
+     - 219
+     - 166 and 166
+     - 199
+   * - gap C to E, through rows 4 and 5
+     - 191
+     - 166 and 166
+     - 199
+   * - west port column, through rows 4 and 5
+     - 401
+     - 312 and 312
+     - 374
+   * - east port column, through rows 4 and 5
+     - 299
+     - 312 and 312
+     - 374
+
+The gaps carry the write bus and the addresses to channels B and C, and the port columns carry
+the partial read data of channels A and C to their bands. The west gap and the west port column
+are over the router's tracks at these cuts. With channel B, they hold most of the overflow that
+is left.
 
 Metal5 bands
 ~~~~~~~~~~~~
@@ -318,9 +371,9 @@ via pads of their grid, so the wires of P0 and P3 and the west-edge ports cross 
 partitions on Metal5. The floorplan check counts the free Metal5 tracks over P1 and P2
 against the nets that cross them, and requires at least twice as many tracks as nets.
 
-Each port column holds the request skid buffers, the last select stage and the port data
-registers of its two ports. The west column also holds the register file, the control port
-and the reset synchronizers, next to the ``reg_*`` pins.
+Each port column holds the request skid buffers, the joining OR and the port data registers of
+its two ports. The west column also holds the register file, the control port and the reset
+synchronizers, next to the ``reg_*`` pins.
 
 Pins
 ----
@@ -429,9 +482,9 @@ Budgets
      - a quarter period each way for the tester's pins and probes
    * - partition ports
      - 4.0 ns outside the partition
-     - the plan's reason (under 0.7 mm of wire to the port column) no longer holds for P0
-       and P3, whose pins lie 0.85 mm from their port column across P1 and P2. The first
-       placement still meets the budget with 0.08 ns to spare
+     - the plan's reason (under 0.7 mm of wire to the port column) holds only just for P0
+       and P3, whose pins lie 0.74 mm from their port column across P1 and P2. Placement
+       meets the budget with 0.54 ns to spare (placement run 18)
    * - crossings between ``core_clk`` and ``ctrl_clk``, resets
      - 7.5 ns, set_max_delay with no hold check
      - one core period keeps the held words settled before the synchronized level
@@ -477,8 +530,8 @@ flow settings of the partition and of the top and prints one line for each item.
      - SRAMs are R0 or MX, partitions R0 in the west half and MY in the east half
    * - sram_halos
      - top
-     - the 25 um pin-escape halo of every SRAM is covered by a hard placement blockage and holds
-       no cell
+     - the pin-escape halo of every SRAM (``SWE_PIN_HALO``, 46.2 um) is covered by a hard
+       placement blockage and holds no cell
    * - channels
      - top
      - every plain channel beside a partition is at most 25 um wide

@@ -222,7 +222,17 @@ foreach bterm [$block getBTerms] {
     set end ""
     while {$net ne "NULL"} {
         set next "NULL"
-        foreach load [loads_through_buffers $net] {
+        set loads [loads_through_buffers $net]
+        # Try cell pins before ports, because a flop on a chain may also drive an output port
+        set ordered {}
+        foreach load $loads {
+            if {[string match "*dbBTerm*" $load]} {
+                lappend ordered $load
+            } else {
+                set ordered [linsert $ordered 0 $load]
+            }
+        }
+        foreach load $ordered {
             if {[string match "*dbBTerm*" $load]} {
                 set end [$load getName]
                 break

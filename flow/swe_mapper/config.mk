@@ -27,17 +27,21 @@ export CORNERS = slow fast
 # Floorplan
 # The outline follows from the macros' sizes and these margins, derived in the floorplan
 # document: plain channels between partitions, column gaps and pin-escape halos of the bank
-# array, channel height, and the widths of the two port columns.
+# array, the heights of channels A, B and C from north to south, and the widths of the two port
+# columns.
 export SWE_EDGE_MARGIN = 10.08
 export SWE_PLAIN_CHANNEL = 20.0
-export SWE_COLUMN_GAP = 50.0
-export SWE_PIN_HALO = 25.0
-export SWE_CHANNEL_HEIGHT = 115.24
+export SWE_COLUMN_GAP = 80.0
+export SWE_PIN_HALO = 46.2
+export SWE_CHANNEL_HEIGHTS = 136.8 165.6 151.2
 export SWE_PORT_COLUMN_WEST = 120.0
-export SWE_PORT_COLUMN_EAST = 75.0
+export SWE_PORT_COLUMN_EAST = 95.0
+# The global router's gcell is 15 Metal2 pitches (7.2 um); the SRAM rows' pin edges are set against it
+export SWE_ROUTE_GCELL = 7.2
 export DIE_AREA = $(shell tclsh $(SWE_FLOW_DIR)/geometry.tcl die)
 export CORE_AREA = $(shell tclsh $(SWE_FLOW_DIR)/geometry.tcl core)
 export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl
+export FASTROUTE_TCL = $(SWE_FLOW_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(SWE_FLOW_DIR)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(SWE_FLOW_DIR)/floorplan.tcl
 export MACRO_PLACE_HALO = 0 0
@@ -64,6 +68,11 @@ export PLACE_DENSITY = 0.60
 export DONT_BUFFER_PORTS = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
+# Keep timing-driven placement from spreading registers along long paths: it scattered the
+# regression's pipeline over the whole array and loaded the column gaps with its wires. Weight the
+# nets of a fifth of the endpoints by slack, twice the default, because the divider alone has 60
+# endpoints near the worst slack.
+export GLOBAL_PLACEMENT_ARGS = -skip_register_spreading -timing_driven_nets_percentage 20
 export POST_DETAIL_PLACE_TCL = $(SWE_FLOW_DIR)/place_repair.tcl
 
 # Routing

@@ -47,6 +47,9 @@ foreach box $swe::keepout {
 }
 puts "floorplan: [llength $swe::keepout] keep-out boxes"
 
+# Hold the port data registers in their port columns
+source $::env(SWE_FLOW_DIR)/fences.tcl
+
 # Report the placed boxes
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue

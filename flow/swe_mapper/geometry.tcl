@@ -38,7 +38,7 @@ set swe::edge [swe::snap [swe::setting SWE_EDGE_MARGIN] $swe::site_width]
 set swe::edge_y [swe::snap [swe::setting SWE_EDGE_MARGIN] $swe::row_height]
 set swe::plain [swe::setting SWE_PLAIN_CHANNEL]
 set swe::gap [swe::setting SWE_COLUMN_GAP]
-set swe::channel [swe::setting SWE_CHANNEL_HEIGHT]
+lassign [swe::setting SWE_CHANNEL_HEIGHTS] swe::channel(A) swe::channel(B) swe::channel(C)
 set swe::halo [swe::setting SWE_PIN_HALO]
 set swe::port_west [swe::setting SWE_PORT_COLUMN_WEST]
 set swe::port_east [swe::setting SWE_PORT_COLUMN_EAST]
@@ -56,7 +56,7 @@ set swe::x_p3 [swe::snap [expr {$swe::x_p2 + $swe::partition_width + $swe::plain
 set swe::die_width [swe::snap [expr {$swe::x_p3 + $swe::partition_width + $swe::edge}] $swe::site_width]
 
 # Height: the taller of the partitions and the bank array, in whole rows
-set swe::array_height [expr {6 * $swe::sram_height + 3 * $swe::channel}]
+set swe::array_height [expr {6 * $swe::sram_height + $swe::channel(A) + $swe::channel(B) + $swe::channel(C)}]
 set swe::core_height [swe::snap [expr {max($swe::partition_height, $swe::array_height)}] $swe::row_height]
 set swe::core_y $swe::edge_y
 set swe::die_height [expr {$swe::core_height + 2 * $swe::edge_y}]
@@ -67,7 +67,7 @@ set swe::partition_y [swe::snap [expr {$swe::core_y + ($swe::core_height - $swe:
 set swe::array_top [expr {$swe::core_y + ($swe::core_height + $swe::array_height) / 2}]
 set swe::array_bottom [expr {$swe::array_top - $swe::array_height}]
 set y $swe::array_top
-foreach row {1 2 3 4 5 6} step [list 0 $swe::channel 0 $swe::channel 0 $swe::channel] {
+foreach row {1 2 3 4 5 6} step [list 0 $swe::channel(A) 0 $swe::channel(B) 0 $swe::channel(C)] {
     set y [expr {$y - $step - $swe::sram_height}]
     set swe::row_y($row) $y
 }
@@ -77,6 +77,28 @@ set swe::row_orient(3) R0
 set swe::row_orient(4) MX
 set swe::row_orient(5) R0
 set swe::row_orient(6) MX
+
+# Pin edges against the global router's grid
+# A row whose pin edge lies just past a gcell line leaves the gcell that holds its pins almost
+# wholly over the SRAM, where Metal2 and Metal3 have no tracks, so every pin of the row overflows
+# there. Such a row is moved toward its channel until its pins lie 0.4 um inside a gcell that is
+# otherwise free of the SRAM.
+set swe::gcell [swe::setting SWE_ROUTE_GCELL]
+foreach row {1 2 3 4 5 6} {
+    if {$swe::row_orient($row) eq "R0"} {
+        set edge $swe::row_y($row)
+        set outside [expr {$edge - $swe::gcell * floor($edge / $swe::gcell)}]
+        if {$outside < $swe::gcell / 2} {
+            set swe::row_y($row) [expr {round(($edge - $outside - 0.4) * 100) / 100.0}]
+        }
+    } else {
+        set edge [expr {$swe::row_y($row) + $swe::sram_height}]
+        set outside [expr {$swe::gcell * ceil($edge / $swe::gcell) - $edge}]
+        if {$outside < $swe::gcell / 2} {
+            set swe::row_y($row) [expr {round(($swe::row_y($row) + $outside + 0.4) * 100) / 100.0}]
+        }
+    }
+}
 set swe::row_channel(1) A
 set swe::row_channel(2) A
 set swe::row_channel(3) B
@@ -125,7 +147,8 @@ set swe::slot_box(port_west) [list $swe::x_port_west $swe::core_y $swe::x_w $swe
 set swe::slot_box(port_east) [list $swe::x_port_east $swe::core_y \
     [expr {$swe::x_port_east + $swe::port_east}] $swe::core_top]
 
-# Keep-out boxes: plain channels, column gaps, pin-escape halos and the array's margins
+# Keep-out boxes: plain channels, column gaps, pin-escape halos, and the margins that the array
+# and the partitions leave in the core height
 set swe::keepout {}
 foreach x [list [expr {$swe::x_p0 + $swe::partition_width}] [expr {$swe::x_p1 + $swe::partition_width}] \
                [expr {$swe::x_port_east + $swe::port_east}] [expr {$swe::x_p2 + $swe::partition_width}]] \
@@ -134,6 +157,12 @@ foreach x [list [expr {$swe::x_p0 + $swe::partition_width}] [expr {$swe::x_p1 + 
 }
 lappend swe::keepout [list gap [expr {$swe::x_w + $swe::sram_width}] $swe::core_y $swe::x_c $swe::core_top]
 lappend swe::keepout [list gap [expr {$swe::x_c + $swe::sram_width}] $swe::core_y $swe::x_e $swe::core_top]
+foreach name [array names swe::partition_site] {
+    set x [lindex $swe::partition_site($name) 0]
+    lappend swe::keepout [list margin $x $swe::core_y [expr {$x + $swe::partition_width}] $swe::partition_y]
+    lappend swe::keepout [list margin $x [expr {$swe::partition_y + $swe::partition_height}] \
+        [expr {$x + $swe::partition_width}] $swe::core_top]
+}
 foreach column {W E} {
     set x $swe::column_x($column)
     lappend swe::keepout [list margin $x $swe::array_top [expr {$x + $swe::sram_width}] $swe::core_top]

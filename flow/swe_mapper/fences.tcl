@@ -1,0 +1,75 @@
+# swe_mapper placement regions for the port data registers
+
+# Hold each port's last OR and data register in its port column
+# Left to wire length alone, the placer pulled the port data registers and the gate that joins the
+# three channels toward the middle of the array, because every bank feeds all four ports. The read
+# data then crossed between the pin channels through the column gaps and over the centre SRAMs.
+# Bands inside the channels for the channels' own select were tried too, and cost both timing and
+# routes, so the channels' select is left to the placer.
+
+source $::env(SWE_FLOW_DIR)/geometry.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set members [dict create west {} east {}]
+
+# Port data registers and the gate that ORs the channels into each of them
+foreach inst [$block getInsts] {
+    if {![regexp {^u_xbar\.rd_data(_valid)?\\?\[(\d+)\\?\]} [$inst getName] -> valid bit]} continue
+    set port [expr {$valid eq "" ? $bit / 64 : $bit}]
+    set side [expr {$port < 2 ? "west" : "east"}]
+    dict lappend members $side $inst
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+    foreach iterm [[$data getNet] getITerms] {
+        set driver [$iterm getInst]
+        if {![$iterm isOutputSignal] || [[$driver getMaster] isSequential]} continue
+        dict lappend members $side $driver
+    }
+}
+
+# Size a band for each side at half use, and make it a region of its own
+# The placer keeps every other cell out of a region, so each band is only as large as its cells
+# need: a strip on the partition side of each port column, where the data registers meet the
+# partitions' read data pins.
+set use 0.5
+proc swe::cell_area {insts} {
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    return $area
+}
+proc swe::fence {name box insts} {
+    global block dbu
+    lassign $box x1 y1 x2 y2
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+        $group addInst $inst
+    }
+    puts [format "fences: %-16s %4d cells in %.1f x %.1f um, lower left corner (%.1f, %.1f)" $name [llength $insts] \
+        [expr {$x2 - $x1}] [expr {$y2 - $y1}] $x1 $y1]
+}
+foreach side {west east} {
+    set insts [dict get $members $side]
+    set area [expr {[swe::cell_area $insts] / $dbu / $dbu}]
+    set width [swe::snap [expr {$area / $use / $swe::core_height}] $swe::site_width]
+    lassign $swe::slot_box(port_$side) x1 y1 x2 y2
+    if {$side eq "west"} {
+        set box [list $x1 $y1 [expr {$x1 + $width}] $y2]
+    } else {
+        set box [list [expr {$x2 - $width}] $y1 $x2 $y2]
+    }
+    swe::fence port_data_$side $box $insts
+}
+foreach key [dict keys $members] {
+    if {![llength [dict get $members $key]]} {
+        error "fences: no cell found for $key"
+    }
+}
