@@ -1,6 +1,6 @@
 # swe_correlator partition targets
 
-# Set CORR_FROM=floorplan or place to run again from that stage.
+# Set CORR_FROM=floorplan, place, cts or route to run again from that stage.
 CORR_BUILD := $(PROJECT_ROOT)/build/swe_correlator
 CORR_CONFIG := $(PROJECT_ROOT)/flow/swe_correlator/config.mk
 CORR_RTL ?= $(PROJECT_ROOT)/rtl/common/swe_pkg.sv \
@@ -20,6 +20,7 @@ CORR_PLACE_INPUTS := $(PROJECT_ROOT)/flow/swe_correlator/first_place.tcl \
     $(addprefix $(PROJECT_ROOT)/flow/common/,scan_stitch.tcl scan_enable_tree.tcl case_port_buffers.tcl)
 
 .PHONY: partition-synth partition-synth-lanes4 partition-floorplan partition-place partition-views \
+        partition-cts partition-route partition-final partition-signoff \
         partition-eqcheck-synth partition-eqcheck-place partition-early ci-partition partition-clean
 
 # Synthesis
@@ -89,25 +90,102 @@ partition-place: partition-floorplan
 # Targets that read the placed database run the placement first, unless CI has just run it
 CORR_PLACED ?= partition-place
 
-# Abstract for the top, from the placed database until the routed one exists. Each Liberty view is
-# written in a session of its own, from constraints without the slow library's driving cells.
+# Stage timing with the clock tree, slow corner
+# $(call corr_tree_timing,ODB,NAME,ROUTED)
+define corr_tree_timing
+	@echo "partition: timing after $(2), slow corner"
+	@$(call laypnr_run,$(PROJECT_ROOT)/flow/common/tree_timing.tcl,$(CORR_REPORTS)/$(2)_timing.log, \
+	    STAGE_ODB=$(1) STAGE_SDC=$(CORR_SDC_FUNC) STAGE_LIB=$(KIT_LIB_slow) STAGE_ROUTED=$(3) \
+	    REPORT_PREFIX=$(CORR_REPORTS)/$(2))
+	@grep -h "^stage timing" $(CORR_REPORTS)/$(2)_timing.log
+endef
+
+$(CORR_BUILD)/cts.inputs: $(CORR_CONFIG) $(CORR_SDC_FUNC) $(PROJECT_ROOT)/flow/common/post_cts.tcl $(CORR_BUILD)/place.inputs
+	@rm -f $(CORR_RESULTS)/4_1_cts.odb
+	@touch $@
+
+$(CORR_BUILD)/route.inputs: $(PROJECT_ROOT)/flow/swe_correlator/fastroute.tcl $(CORR_BUILD)/cts.inputs
+	@rm -f $(CORR_RESULTS)/5_1_grt.odb
+	@touch $@
+
+# Clock tree, then the hook's timing repair against the built tree
+partition-cts: $(CORR_PLACED)
+	@$(MAKE) --no-print-directory $(CORR_BUILD)/cts.inputs
+	@echo "partition: clock tree"
+	@$(call orfs,$(CORR_CONFIG),$(CORR_FLOW),cts) > $(CORR_BUILD)/cts.log 2>&1 \
+	    || { tail -30 $(CORR_BUILD)/cts.log; exit 1; }
+	@mkdir -p $(CORR_REPORTS)
+	$(call corr_tree_timing,$(CORR_RESULTS)/4_cts.odb,cts,0)
+
+# Global route with repair and antenna repair, detailed route, fill
+partition-route: partition-cts
+	@$(MAKE) --no-print-directory $(CORR_BUILD)/route.inputs
+	@echo "partition: global route"
+	@$(call orfs,$(CORR_CONFIG),$(CORR_FLOW),grt) > $(CORR_BUILD)/grt.log 2>&1 \
+	    || { tail -30 $(CORR_BUILD)/grt.log; exit 1; }
+	$(call corr_tree_timing,$(CORR_RESULTS)/5_1_grt.odb,grt,1)
+	@echo "partition: detailed route and fill"
+	@$(call orfs,$(CORR_CONFIG),$(CORR_FLOW),route) > $(CORR_BUILD)/route.log 2>&1 \
+	    || { tail -30 $(CORR_BUILD)/route.log; exit 1; }
+	@grep -h "Total wire length\|Number of violations\|Final number of vias" $(CORR_BUILD)/route.log | tail -3 || true
+
+# Final report, DEF, netlist and GDS
+partition-final: partition-route
+	@echo "partition: final report and GDS"
+	@$(call orfs,$(CORR_CONFIG),$(CORR_FLOW),finish) > $(CORR_BUILD)/final.log 2>&1 \
+	    || { tail -30 $(CORR_BUILD)/final.log; exit 1; }
+	@mkdir -p $(CORR_BUILD)/final
+	@cp $(CORR_RESULTS)/6_final.def $(CORR_BUILD)/final/swe_correlator.def
+	@cp $(CORR_RESULTS)/6_final.v $(CORR_BUILD)/final/swe_correlator.v
+	@cp $(CORR_RESULTS)/6_final.gds $(CORR_BUILD)/final/swe_correlator.gds
+	$(call corr_tree_timing,$(CORR_RESULTS)/6_final.odb,final,1)
+	@echo "partition: final DEF and GDS in $(CORR_BUILD)/final"
+
+# Whole sign-off of the routed partition
+partition-signoff:
+	@$(SIGNOFF) run signoff/swe_correlator.toml --out $(CORR_BUILD)/signoff $(SIGNOFF_ARGS)
+
+# Abstract for the top, from the routed database once it is newer than the placed one, from the
+# placed database until then. Each Liberty view is written in a session of its own, from
+# constraints without the slow library's driving cells.
+CORR_PLACED_ODB := $(CORR_RESULTS)/3_place.odb
+CORR_ROUTED_ODB := $(CORR_RESULTS)/6_final.odb
+CORR_ROUTED_SPEF := $(CORR_RESULTS)/6_final.spef
+
 define corr_timing_view
 	@echo "partition: Liberty view, $(1) corner"
-	@$(call laypnr_run,$(PROJECT_ROOT)/flow/common/write_timing_view.tcl,$(CORR_VIEWS)/lib_$(1).log, \
-	    STAGE_ODB=$(CORR_RESULTS)/3_place.odb STAGE_SDC=$(CORR_VIEWS)/swe_correlator_views.sdc \
-	    VIEW_CORNER=$(1) VIEW_LIB=$(KIT_LIB_$(1)) VIEW_OUT=$(CORR_VIEWS)/swe_correlator_$(1).lib)
+	@if [ $(CORR_ROUTED_ODB) -nt $(CORR_PLACED_ODB) ]; then \
+	    $(call laypnr_run,$(PROJECT_ROOT)/flow/common/write_routed_view.tcl,$(CORR_VIEWS)/lib_$(1).log, \
+	        STAGE_ODB=$(CORR_ROUTED_ODB) STAGE_SPEF=$(CORR_ROUTED_SPEF) STAGE_SDC=$(CORR_VIEWS)/swe_correlator_views.sdc \
+	        VIEW_CORNER=$(1) VIEW_LIB=$(KIT_LIB_$(1)) VIEW_OUT=$(CORR_VIEWS)/swe_correlator_$(1).lib); \
+	else \
+	    $(call laypnr_run,$(PROJECT_ROOT)/flow/common/write_timing_view.tcl,$(CORR_VIEWS)/lib_$(1).log, \
+	        STAGE_ODB=$(CORR_PLACED_ODB) STAGE_SDC=$(CORR_VIEWS)/swe_correlator_views.sdc \
+	        VIEW_CORNER=$(1) VIEW_LIB=$(KIT_LIB_$(1)) VIEW_OUT=$(CORR_VIEWS)/swe_correlator_$(1).lib); \
+	fi
+	@grep -h "^timing view" $(CORR_VIEWS)/lib_$(1).log
 
 endef
 
 partition-views: $(CORR_PLACED)
 	@mkdir -p $(CORR_VIEWS)
 	@grep -v "set_driving_cell" $(CORR_SDC_FUNC) > $(CORR_VIEWS)/swe_correlator_views.sdc
+	@if [ $(CORR_ROUTED_ODB) -nt $(CORR_PLACED_ODB) ]; then \
+	    echo "partition: views from the routed database"; \
+	    echo $(CORR_ROUTED_ODB) > $(CORR_VIEWS)/source; \
+	    cp $(CORR_RESULTS)/6_final.gds $(CORR_VIEWS)/swe_correlator.gds; \
+	else \
+	    echo "partition: views from the placed database"; \
+	    echo $(CORR_PLACED_ODB) > $(CORR_VIEWS)/source; \
+	    rm -f $(CORR_VIEWS)/swe_correlator.gds; \
+	fi
 	@echo "partition: LEF abstract"
 	@$(call laypnr_run,$(PROJECT_ROOT)/flow/common/write_abstract.tcl,$(CORR_VIEWS)/lef.log, \
-	    STAGE_ODB=$(CORR_RESULTS)/3_place.odb VIEW_LEF=$(CORR_VIEWS)/swe_correlator.lef \
+	    STAGE_ODB=$$(cat $(CORR_VIEWS)/source) VIEW_LEF=$(CORR_VIEWS)/swe_correlator.lef \
 	    VIEW_CLOSED_LAYERS="Metal1 Metal2 Metal3 Metal4")
 	$(foreach corner,slow typ fast,$(call corr_timing_view,$(corner)))
 	@ls -l $(CORR_VIEWS)/swe_correlator.lef $(CORR_VIEWS)/swe_correlator_*.lib
+	@[ ! -f $(CORR_VIEWS)/swe_correlator.gds ] || ls -l $(CORR_VIEWS)/swe_correlator.gds
 
 # Equivalence, in functional mode: test_mode 0 keeps the reset synchronizers in the reset path
 CORR_EQ_CONSTANTS := test_mode: 0
