@@ -50,7 +50,8 @@ sample store, so the outline is 0.14 mm wider. Note that the four placements the
 0.6 mm more of the strip than the plan allows.
 
 After placement the cells take 430,673 um², 59% of the core (run place-3 in runs/). The clock
-tree and the repair after it will add to this.
+tree and the repair after it bring this to 447,547 um², 61.4%, in the routed partition (run
+route-1 in runs/), well under the 67% allowed for.
 
 Pins
 ----
@@ -172,6 +173,72 @@ Timing budgets
 Drivers are ``sg13g2_buf_4`` and loads 10 fF at every port. Both modes derate cells and nets
 by 5% early and late, with 250 ps of setup and 50 ps of hold uncertainty.
 
+Clock tree
+----------
+
+The clock enters at the middle of the east edge, and the farthest register sits near a west
+corner, about 694 um across and 525 um along the partition. The tree is built to two targets
+at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+     - Basis
+   * - Skew between registers
+     - 150 ps at most
+     - 2% of the 7.5 ns period. The port budgets count from the mean arrival, and every
+       register on a port path must lie within 300 ps of it, so 150 ps leaves half of that for
+       routing and the corners.
+   * - Insertion delay
+     - 1.2 ns at most
+     - About 1.2 mm of repeated clock wire and up to nine levels of buffers from the pin to the
+       farthest leaf. The top balances its port-column registers to this latency, so a shorter
+       tree costs the top less hold repair.
+
+Leaves take at most 8 sinks each, because the Liberty fanout limit of 8 binds the tree as
+well, and a leaf cluster spans at most 60 um. The skew target is given to the tree builder as
+its bound (``-max_skew 0.15``). Timing is repaired only after the tree, once the constraints
+are read again, because the port budgets move to the mean clock arrival when the tree is
+built. Hold is repaired with 80 ps in hand at the slow and fast corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (routed, extracted)
+     - Slow
+     - Typical
+     - Fast
+   * - Mean clock arrival at the registers (ns)
+     - 1.058
+     - 0.667
+     - 0.447
+   * - Skew at the registers (ns)
+     - 0.106
+     -
+     -
+   * - Port skew (ns)
+     - 0.045
+     -
+     -
+
+The tree has 1,480 buffers in 6 to 9 levels. Note that the clock gates of the sample store are
+reached about 0.76 ns before the last register, so the tree's own report of skew reads 1 ns
+there, while the arrivals at the registers spread by 106 ps.
+
+Routing
+-------
+
+Signals are routed on Metal2 to Metal4. Global routing takes 65% of Metal2's capacity away for
+pin access and 15% of Metal3 and Metal4, and it finishes with no overflow. Antennas are repaired
+after global routing and after detailed routing. The gaps between cells are filled with plain
+fill cells only, because decap cells break Metal1 spacing (rule M1.b) beside some cells.
+
+The final DEF, netlist and GDS are copied to ``build/swe_correlator/final/``, which the
+sign-off reads. The GDS has its pin shapes on datatype 2 and their labels on datatype 25, as
+the kit's layer map gives them, so no pin layer needs to be copied.
+
 Views for the top
 -----------------
 
@@ -179,5 +246,12 @@ Views for the top
 ``build/swe_correlator/views/``: ``swe_correlator.lef`` and ``swe_correlator_slow.lib``,
 ``_typ.lib`` and ``_fast.lib``. Each Liberty view comes from a session with only its corner's
 library, and from the functional constraints without the driving cells, which name the slow
-library. Until the partition is routed, the views come from the placed database, so they have
-ideal clocks and no clock tree latency.
+library.
+
+Once the partition is routed, the views come from the routed database with the final
+extraction, and the routed GDS is copied beside them as ``swe_correlator.gds``. The LEF then
+carries the antenna figures of each pin and the real Metal5 via pads. The clock latency in the
+views is 0.895 ns (slow), 0.575 ns (typical) and 0.393 ns (fast). It is less than the mean
+arrival above because the views leave out the clock port's driving cell, which the top's own
+buffer replaces. Until the partition is routed, the views come from the placed database, so
+they have ideal clocks and no clock tree latency.

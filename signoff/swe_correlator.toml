@@ -41,6 +41,11 @@ name = ["clk", "rst_n", "scan_en", "test_mode"]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Macros
+# The bench is the top's, whose trace banks hold the kit's SRAM. The partition holds none.
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -57,10 +57,22 @@ export CASE_PORT_BUFFERS = test_mode
 export CASE_PORT_BUFFER_CELL = sg13g2_buf_4
 
 # Clock tree
+# Sinks per leaf stay at the Liberty fanout limit of 8. CTS_ARGS replaces the cluster
+# variables, so their flags are repeated in it.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 60 -max_skew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
 export POST_CTS_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.0
+
+# Routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Finishing
+# Fill only, because the decap cells break Metal1 spacing beside their neighbours
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

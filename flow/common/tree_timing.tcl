@@ -1,0 +1,15 @@
+# Timing of a stage with its clock tree
+
+# Mark the tree as built before the constraints are read, so that the port budgets follow it
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] stage_timing.tcl]
+
+# Report the spread of the clock arrivals at the registers
+report_clock_skew -digits 3 > ${prefix}_skew.rpt
+dict for {corner pins} [::clock_arrival::sinks clk] {
+    set times [dict values $pins]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts [format "stage timing: clock arrival at %d registers, %s, min %.3f ns, mean %.3f ns, max %.3f ns, spread %.3f ns" \
+        [llength $times] $corner $low [::clock_arrival::mean $pins] $high [expr {$high - $low}]]
+}
