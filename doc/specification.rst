@@ -275,7 +275,9 @@ A weighted least-squares line ``t = a + b * d`` is fitted over the offsets::
     B  = (|Nb| * 256) div Db
 
 ``B`` is the slope's magnitude in samples per line, with 16 fraction bits. ``Db`` fits in 25
-bits, ``Nb`` in 36 bits signed, ``Vn`` in 44 bits and ``B`` in 21 bits.
+bits, ``Nb`` in 36 bits signed and ``Vn`` in 44 bits. ``B`` stays below ``2^20``, because the
+fitted slope is a weighted mean of slopes between pairs of offsets, and 12-bit delays at
+neighbouring offsets differ by at most 4095.
 
 Speed and confidence
 ~~~~~~~~~~~~~~~~~~~~
@@ -338,7 +340,8 @@ Units
      - One SRAM, its tied pins and its gated read-data register
    * - ``window_crossbar``
      - core
-     - Four request skid buffers, sixteen round-robin arbiters, four port data registers
+     - Four request skid buffers, sixteen round-robin arbiters, a one-hot select register
+       for each port and bank beside each channel's banks, four port data registers
    * - ``swe_correlator``
      - core
      - The partition (sample buffers, lag lanes, shared squarer, peak search, square root,

@@ -1,0 +1,138 @@
+Runs
+====
+
+Each row is one run of the flow. Timing is at the slow corner with 5% derate and 250 ps setup
+uncertainty; hold is read with ideal clocks before the tree, so it means little there.
+Overflow is the global router's total in tracks, with the layer adjustments of the run's
+record. A dash means the stage was not reached. The record of each run that decided
+something is beside this file, named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um²)
+     - Record
+   * - swe_correlator, place-1 run 1 (8 lanes)
+     - placement
+     - +0.441
+     - 0
+     - +0.210
+     - --
+     - --
+     - 470,144 (51%)
+     - swe_correlator-place-1
+   * - swe_correlator, place-1 run 2 (8 lanes, 5% derate in the SDC)
+     - placement
+     - +0.289
+     - 0
+     - +0.196
+     - --
+     - --
+     - 469,953 (51%)
+     - swe_correlator-place-1
+   * - swe_correlator, place-1 run 3 (8 lanes, port buffers)
+     - placement
+     - +0.437
+     - 0
+     - +0.282
+     - --
+     - --
+     - 471,047 (51%)
+     - swe_correlator-place-1
+   * - swe_correlator, place-2 (4 lanes)
+     - placement
+     - +0.770
+     - 0
+     - +0.283
+     - --
+     - --
+     - 431,023 (51%)
+     - swe_correlator-place-2
+   * - swe_correlator, place-3 (4 lanes, 58% start)
+     - placement
+     - +0.891
+     - 0
+     - +0.283
+     - --
+     - --
+     - 430,673 (59.0%)
+     - swe_correlator-place-2
+   * - swe_correlator, route-1
+     - GDS, sign-off OPEN
+     - +0.657
+     - 0
+     - +0.082 (fast, propagated)
+     - 0
+     - 0
+     - 447,547 (61.4%)
+     - swe_correlator-route-1, swe_correlator-signoff-1
+   * - swe_mapper, place-1 runs 1 to 3 (partition stand-in)
+     - placement
+     - -4.257 to -0.763
+     - -1643.7 to -6.75
+     - -0.477 to -0.490
+     - --
+     - --
+     - 58.2% to 59.3%
+     - swe_mapper-place-1
+   * - swe_mapper, place-1 run 4
+     - global route
+     - -0.390
+     - -1.98
+     - -0.461
+     - 47,189
+     - --
+     - 55.1%
+     - swe_mapper-place-1
+   * - swe_mapper, place-1 run 5
+     - global route
+     - -0.477
+     - -8.32
+     - -0.563
+     - 43,813
+     - --
+     - 461,200 (51.7%)
+     - swe_mapper-place-1
+   * - swe_mapper, place-2 run 6 (new RTL and views)
+     - global route
+     - -0.035
+     - -0.06
+     - -0.487
+     - 42,614
+     - --
+     - 474,100 (53.1%)
+     - swe_mapper-place-2
+   * - swe_mapper, place-2 run 9 (no register spreading)
+     - global route
+     - +0.225
+     - 0
+     - -0.453
+     - 44,526
+     - --
+     - 485,800 (54.4%)
+     - swe_mapper-place-2
+   * - swe_mapper, place-3 run 12 (channels 151.2 um)
+     - global route
+     - +0.224
+     - 0
+     - -0.459
+     - 9,174
+     - --
+     - 477,600 (48.9%)
+     - swe_mapper-place-3
+   * - swe_mapper, place-3 run 18 (channels by row)
+     - global route
+     - -0.420
+     - -4.15
+     - -0.488
+     - 9,791
+     - --
+     - 475,300 (51.3%)
+     - swe_mapper-place-3
