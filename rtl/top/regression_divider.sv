@@ -15,7 +15,10 @@ module regression_divider (
     logic        divide;
     logic [63:0] term;
     logic        gated_clk;
+    logic        restore;
     logic [63:0] shifted;
+    logic [63:0] subtracted;
+    logic [63:0] added;
     logic [63:0] sum;
     logic [63:0] step_value;
 
@@ -42,20 +45,22 @@ module regression_divider (
         .gated_clk(gated_clk)
     );
 
-    // Shift and add
+    // Divide without restoring: a negative remainder from the last step adds the divisor back
+    // in this step instead of being restored at once, so the sum's sign only sets bit 0. The
+    // remainder is never corrected, because only the quotient bits are read. Every divide
+    // starts with a clear top bit, so its first step subtracts.
+    assign restore = divide & accumulator[63];
     assign shifted = {accumulator[62:0], 1'b0};
-    assign sum = shifted + term;
 
-    // Keep the shifted remainder when the divisor does not fit
-    always_comb begin
-        if (!divide) begin
-            step_value = sum;
-        end else if (sum[63]) begin
-            step_value = shifted;
-        end else begin
-            step_value = {sum[63:1], 1'b1};
-        end
-    end
+    // Add both ways and pick by the registered sign, to keep the select off the carry path.
+    // The divisor's negation is the inverted term with its carry in bit 0, which the shift
+    // leaves free.
+    assign subtracted = shifted + term;
+    assign added = {accumulator[62:0], 1'b1} + ~term;
+    assign sum = restore ? added : subtracted;
+
+    // Set the quotient bit when the remainder is not negative
+    assign step_value = {sum[63:1], divide ? !sum[63] : sum[0]};
 
     always_ff @(posedge gated_clk) begin
         if (load) begin
