@@ -21,8 +21,8 @@ module swe_mapper_tb;
     real  core_period_ns = 7.5;
     logic core_clk = 1'b0;
     logic ctrl_clk = 1'b0;
-    logic core_rst_n = 1'b0;
-    logic ctrl_rst_n = 1'b0;
+    logic core_rst_n = 1'b1;
+    logic ctrl_rst_n = 1'b1;
 
     // Ports of the design
     logic        in_valid;
@@ -849,13 +849,19 @@ module swe_mapper_tb;
         u_sink.random_state ^= seed * 32'hc2b2_ae35;
         $display("swe_mapper_tb: run %s, seed %0d", test_name, seed);
 
+        // Assert both resets at power-up before the first clock edge, so that the reset
+        // synchronizers are cleared from any start state before the design is clocked
+        #0.5;
+
         // both resets at their minimum length from power-up for resets_min, longer otherwise
         if (test_name == "resets_min") begin
             fork
-                pulse_core_reset(4, 0);
-                pulse_ctrl_reset(4);
+                core_reset_now_for(4, 0);
+                ctrl_reset_now_for(4);
             join
         end else begin
+            core_rst_n = 1'b0;
+            ctrl_rst_n = 1'b0;
             wait_core(10);
             ctrl_rst_n = 1'b1;
             core_rst_n = 1'b1;
