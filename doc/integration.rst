@@ -15,16 +15,18 @@ give what you need to place the block, connect it and bring it up.
 Status
 ------
 
-The block is not signed off, and none of its hand-off views has been built yet. The sizes
-below come from the plan's area sum and will be redone by the first placement of both
-levels. Treat every figure in these notes as an estimate until the views exist.
+The block is not signed off. Both levels are placed at full size, and the partition is
+routed to GDS with its own sign-off open on two items (see ``signoff/pending``). The top is
+not yet routed, so the block's own hand-off views do not exist yet. The outline below is the
+placed top's, and may still change with the top's routing.
 
 Outline and pins
 ----------------
 
-The block is a strip about 4.8 x 1.08 mm (about 4.5 to 1), meant to sit between the
+The block is a strip of 5644.32 x 1190.70 um (4.74 to 1), meant to sit between the
 displacement estimator above it and the scan converter below it. Neither neighbour gives up
-area.
+area. It is longer than the plan's 4.8 x 1.08 mm, because the partitions hold 4,446 flops
+rather than 2,850 and the pin channels had to be widened for the crossbar's wires.
 
 .. list-table::
    :header-rows: 1
@@ -165,8 +167,8 @@ flip-flops directly. In functional mode both must be 0.
      - ``ctrl_clk``
      - The control side of the control port
 
-No chain crosses a clock domain, so no lock-up latch is needed. The chain lengths will be
-known once the chains are stitched.
+No chain crosses a clock domain, so no lock-up latch is needed. At the first placement each
+partition chain has 2,223 flops, chains 8 and 9 have 1,938 and 1,937, and chain 10 has 72.
 
 Bring-up
 --------
@@ -188,7 +190,8 @@ later, and a change applies from the next pixel that reaches the step that reads
 Hand-off views
 --------------
 
-The views below are to be built by ``make`` from a clean checkout. None exists yet.
+The views below are to be built by ``make`` from a clean checkout. Only the partition's LEF,
+Liberty and GDS exist so far (``make partition-views``).
 
 .. list-table::
    :header-rows: 1
@@ -215,11 +218,12 @@ Known limits
   from the nearer offsets, and a pixel with fewer than two usable offsets reports speed
   65535 and confidence 0.
 * Speed saturates at 65535 mm/s. A fit through exactly two offsets reports confidence 0.
-* The target throughput is one pixel per 300 ``core_clk`` cycles with 8 lag lanes (about
-  18 ms per map), and twice that with 4 lanes. It has not been measured yet.
+* The correlators have 4 lag lanes. The workload measures one pixel every 403.8
+  ``core_clk`` cycles (about 25 ms per map), which is 201.9 cycles scaled to 8 lanes against
+  the target of 300.
 * After a marker error, ``in_ready`` stays low until the pixels of earlier complete maps
   have been sent, so a stalled scan converter also stalls the input. Pixels of the
   abandoned map whose results were taken in the cycle of the error or just after it can
-  still be sent. The exact window is not yet fixed in the interface document.
+  still be sent, within 8 cycles of the bad beat (interface document, "Marker errors").
 * A pixel is sent only once the row below it is complete. If the input stops in the middle
   of a map, the last complete row waits for the next one.
