@@ -98,8 +98,9 @@ Area sum
 
 The top's logic is placed only in the area that the macros, their keep-outs and the plain
 channels leave free, and that area holds the top's cells at 52 %. The channels take their
-height from their wires, so the pin-escape halos take up what the channels' logic does not
-need, and the port columns are sized to their own logic.
+height from their wires, so a keep-out band in the middle of each channel, under the channel's
+wires, takes up what the channels' logic does not need, and the port columns are sized to
+their own logic.
 
 Synthesis gives 21,079 cells with 3,947 registers and 353,000 um² of cells. At placement the
 same logic covers 475,300 um² in 29,680 cells, because every register becomes a scan flip-flop
@@ -158,9 +159,19 @@ The regions' areas are measured on a 1 um grid, so their sum is 1 % under the ch
 Keep-outs
 ~~~~~~~~~
 
+Up to run 18 the whole keep-out of each SRAM was a 46.2 um halo at its pin edge. That held the
+bank's read-data register at least 46 um from the SRAM's outputs, and with the SRAM's 5.4 ns
+clock to output the read path missed by up to 0.71 ns (runs 19 to 21). The keep-out is now a
+thin escape halo at the pins and a band in the channel's middle, and each bank's read-data
+register is held in a region three rows high right outside the escape halo
+(``flow/swe_mapper/fences.tcl``).
+
 These areas take no cells and count with the macros:
 
-* a pin-escape halo of 46.2 um along the pin edge of every SRAM, the full width of the SRAM,
+* a pin-escape halo of 7.56 um (two rows) along the pin edge of every SRAM, the full width of
+  the SRAM,
+* a band of 38.64 um for every SRAM (``SWE_PIN_HALO`` less the escape) in the middle of its
+  channel, the full width of the SRAM, which keeps the channel's centre for its wires,
 * the two column gaps, over the full core height,
 * the four plain channels beside the partitions, over the full core height,
 * the core above and below each partition,
@@ -530,7 +541,7 @@ flow settings of the partition and of the top and prints one line for each item.
      - SRAMs are R0 or MX, partitions R0 in the west half and MY in the east half
    * - sram_halos
      - top
-     - the pin-escape halo of every SRAM (``SWE_PIN_HALO``, 46.2 um) is covered by a hard
+     - the pin-escape halo of every SRAM (``SWE_PIN_ESCAPE``, 7.56 um) is covered by a hard
        placement blockage and holds no cell
    * - channels
      - top

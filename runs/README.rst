@@ -136,3 +136,21 @@ something is beside this file, named in the last column.
      - --
      - 475,300 (51.3%)
      - swe_mapper-place-3
+   * - swe_mapper, place-4 run 21 (escape halo, channel band)
+     - global route
+     - -0.709
+     - -8.32
+     - -0.425
+     - 10,889
+     - --
+     - not kept
+     - swe_mapper-place-4
+   * - swe_mapper, place-4 run 22 (read-data registers at their SRAM)
+     - global route
+     - -0.235
+     - -1.04
+     - -0.413
+     - 11,735
+     - --
+     - 490,846 (52.4%)
+     - swe_mapper-place-4

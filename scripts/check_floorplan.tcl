@@ -393,7 +393,7 @@ if {$level eq "top"} {
         "[llength $macros] macros[expr {[llength $wrong] ? ", wrong: [join $wrong {; }]" : ", SRAMs R0 or MX, partitions R0 west and MY east"}]"
 
     # SRAM pin-escape halos
-    set halo [expr {[dict get $settings SWE_PIN_HALO] * $dbu}]
+    set halo [expr {[dict get $settings SWE_PIN_ESCAPE] * $dbu}]
     set missing {}
     set intruders 0
     set srams 0

@@ -73,3 +73,31 @@ foreach key [dict keys $members] {
         error "fences: no cell found for $key"
     }
 }
+
+# Hold each bank's read-data register in a band right at the SRAM's pin edge
+# The SRAM's clock to output leaves about 1.3 ns of the cycle, and the placer pulled these
+# registers toward the channel's select, half a millimetre away. Each band is three rows high
+# and as wide as its SRAM, just outside the pin-escape halo.
+set bank_members [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^u_store\.u_bank(\d+)\.dout} [$inst getName] -> bank]} {
+        dict lappend bank_members $bank $inst
+    }
+}
+set band_height [expr {3 * $swe::row_height}]
+foreach {bank site} [array get swe::bank_site] {
+    if {![dict exists $bank_members $bank]} {
+        error "fences: no read-data register found for bank $bank"
+    }
+    lassign $site column row
+    set x1 $swe::column_x($column)
+    set x2 [expr {$x1 + $swe::sram_width}]
+    if {$swe::row_orient($row) eq "R0"} {
+        set y2 [expr {$swe::row_y($row) - $swe::escape}]
+        set y1 [expr {$y2 - $band_height}]
+    } else {
+        set y1 [expr {$swe::row_y($row) + $swe::sram_height + $swe::escape}]
+        set y2 [expr {$y1 + $band_height}]
+    }
+    swe::fence read_data_$bank [list $x1 $y1 $x2 $y2] [dict get $bank_members $bank]
+}

@@ -168,17 +168,27 @@ foreach column {W E} {
     lappend swe::keepout [list margin $x $swe::array_top [expr {$x + $swe::sram_width}] $swe::core_top]
     lappend swe::keepout [list margin $x $swe::core_y [expr {$x + $swe::sram_width}] $swe::array_bottom]
 }
+# Keep a thin pin-escape halo at each SRAM's pin edge, so that its read-data register and
+# address logic can sit right at the pins, and move the rest of the keep-out to the middle of
+# the channel, where the channel's wires run
+set swe::escape [swe::setting SWE_PIN_ESCAPE]
 foreach {bank site} [array get swe::bank_site] {
     lassign $site column row
     set x $swe::column_x($column)
+    set channel [lindex {A A B B C C} [expr {$row - 1}]]
+    set middle [expr {$swe::channel($channel) / 2.0}]
+    set band [expr {$swe::halo - $swe::escape}]
     if {$swe::row_orient($row) eq "R0"} {
-        set y1 [expr {$swe::row_y($row) - $swe::halo}]
-        set y2 $swe::row_y($row)
+        set pin_edge $swe::row_y($row)
+        lappend swe::keepout [list halo $x [expr {$pin_edge - $swe::escape}] [expr {$x + $swe::sram_width}] $pin_edge]
+        set y2 [expr {$pin_edge - $middle}]
+        lappend swe::keepout [list band $x [expr {$y2 - 0.0}] [expr {$x + $swe::sram_width}] [expr {$y2 + $band}]]
     } else {
-        set y1 [expr {$swe::row_y($row) + $swe::sram_height}]
-        set y2 [expr {$y1 + $swe::halo}]
+        set pin_edge [expr {$swe::row_y($row) + $swe::sram_height}]
+        lappend swe::keepout [list halo $x $pin_edge [expr {$x + $swe::sram_width}] [expr {$pin_edge + $swe::escape}]]
+        set y1 [expr {$pin_edge + $middle}]
+        lappend swe::keepout [list band $x [expr {$y1 - $band}] [expr {$x + $swe::sram_width}] $y1]
     }
-    lappend swe::keepout [list halo $x $y1 [expr {$x + $swe::sram_width}] $y2]
 }
 
 # Print the outline for make
