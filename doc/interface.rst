@@ -376,10 +376,11 @@ A job produces exactly eight result beats, one for each offset in the order -4, 
 +1, +2, +3, +4. A partition takes jobs and returns results in order, and may hold one job in
 its skid buffer while it works on another.
 
-The partition may send a read request at most once a cycle. The crossbar returns the word
-six cycles after the request register's edge when no other port wants the bank, and later
-by the cycles that the request waits in arbitration. Words return to each port in request
-order.
+The partition may send a read request at most once a cycle. When no other port wants the
+bank, the crossbar puts the word on ``rd_data`` after the fourth edge from the request
+register's edge, and the word reaches the lane sample registers at the sixth (see `Read
+latency`_). Each cycle that the request waits in arbitration adds one. Words return to each
+port in request order.
 
 Read latency
 ~~~~~~~~~~~~
