@@ -29,11 +29,32 @@ ci-top:
 	@$(MAKE) --no-print-directory check-floorplan
 	@$(MAKE) --no-print-directory check-floorplan-fault
 
+# Every level from a clean checkout to GDS, its whole sign-off, and the project's own checks
+.PHONY: signoff
+signoff:
+	@bash scripts/run_steps.sh \
+	    "partition-layout=$(MAKE) --no-print-directory partition-final partition-views" \
+	    "partition-signoff=$(SIGNOFF) run signoff/swe_correlator.toml --out build/swe_correlator/signoff" \
+	    "top-layout=$(MAKE) --no-print-directory top-final" \
+	    "top-signoff=$(SIGNOFF) run signoff/swe_mapper.toml --out build/swe_mapper/signoff" \
+	    "floorplan=$(MAKE) --no-print-directory check-floorplan check-floorplan-fault" \
+	    "scan-flush=$(MAKE) --no-print-directory scan-flush scan-flush-fault" \
+	    "four-state=$(MAKE) --no-print-directory four-state four-state-fault" \
+	    "read-latency=$(MAKE) --no-print-directory read-latency read-latency-fault" \
+	    "topmetal2=$(MAKE) --no-print-directory check-tm2 check-tm2-fault" \
+	    "clock-slew=$(MAKE) --no-print-directory check-clock-slew check-clock-slew-fault" \
+	    "level-skew=$(MAKE) --no-print-directory check-skew check-skew-fault" \
+	    "flat-timing=$(MAKE) --no-print-directory flat-timing flat-timing-fault FLAT_TOP=final"
+
 # Tool-specific rules
 -include tools/flow.mk
 -include tools/partition.mk
 -include tools/top.mk
 -include tools/sim.mk
+-include tools/scan.mk
+-include tools/checks_sim.mk
+-include tools/layout_checks.mk
+-include tools/flat.mk
 
 # Ring protocol models (outside CI)
 .PHONY: model

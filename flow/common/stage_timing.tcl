@@ -1,6 +1,8 @@
 # Timing of a saved stage at one corner
 
-read_liberty $::env(STAGE_LIB)
+foreach lib $::env(STAGE_LIB) {
+    read_liberty $lib
+}
 read_db $::env(STAGE_ODB)
 read_sdc $::env(STAGE_SDC)
 source $::env(KIT_DIR)/setRC.tcl

@@ -14,3 +14,56 @@ foreach name $::env(VIEW_CLOSED_LAYERS) {
 # Write every other layer's shapes as they are, so that the top sees the grid's real via pads
 # on Metal5 and can route between them
 write_abstract_lef -bloat_factor 0 $::env(VIEW_LEF)
+
+# Clip the obstructions back to the pins
+# The partition's own wire into a pin is written as an obstruction that runs on into the pin's
+# shape. The top's router then sees an unnamed shape beside its wire on that pin and reports a
+# spacing fault (21 at the mirrored partitions' pins) where the layout joins the two in one
+# piece. Each obstruction is cut back to the pin's inner edge.
+set file [open $::env(VIEW_LEF)]
+set lines [split [read $file] "\n"]
+close $file
+
+set pins {}
+set section ""
+foreach line $lines {
+    if {[regexp {^  PIN } $line]} { set section pin }
+    if {[regexp {^  OBS} $line]} { set section obs }
+    if {[regexp {^\s+LAYER (\S+)} $line -> layer]} { set current $layer }
+    if {$section eq "pin" && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
+        dict lappend pins $current [list $x1 $y1 $x2 $y2]
+    }
+}
+
+set clipped 0
+set section ""
+set output {}
+foreach line $lines {
+    if {[regexp {^  PIN } $line]} { set section pin }
+    if {[regexp {^  OBS} $line]} { set section obs }
+    if {[regexp {^\s+LAYER (\S+)} $line -> layer]} { set current $layer }
+    if {$section eq "obs" && [dict exists $pins $current]
+        && [regexp {^(\s+RECT\s+)(\S+) (\S+) (\S+) (\S+) ;} $line -> lead x1 y1 x2 y2]} {
+        foreach pin [dict get $pins $current] {
+            lassign $pin px1 py1 px2 py2
+            if {$x2 <= $px1 || $x1 >= $px2 || $y2 <= $py1 || $y1 >= $py2} continue
+            if {$x1 < $px1} {
+                set x2 $px1
+            } elseif {$x2 > $px2} {
+                set x1 $px2
+            } elseif {$y1 < $py1} {
+                set y2 $py1
+            } else {
+                set y1 $py2
+            }
+            incr clipped
+        }
+        if {$x2 <= $x1 || $y2 <= $y1} continue
+        set line "$lead$x1 $y1 $x2 $y2 ;"
+    }
+    lappend output $line
+}
+set file [open $::env(VIEW_LEF) w]
+puts -nonewline $file [join $output "\n"]
+close $file
+puts "abstract: $clipped obstructions cut back to the pins"

@@ -82,10 +82,33 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Clock tree and hold
 # Hold into the SRAMs needs 0.1 ns in hand. The port budgets count from the built tree, so
-# timing is repaired after the constraints are read again there.
+# timing is repaired after the constraints are read again there. The tree balances the
+# partitions' own insertion delay, which their timing views give, against the top's registers
+# and SRAMs. Leaves keep to the Liberty fanout limit of 8, so CTS_ARGS repeats the cluster
+# flags.
 export HOLD_SLACK_MARGIN = 0.1
 export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 60 -max_skew 0.2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
 export POST_CTS_SDC = $(PROJECT_ROOT)/constraints/swe_mapper_func.sdc
+
+# Global route cuts by region, apart from the placement's
+export PRE_GLOBAL_ROUTE_TCL = $(SWE_FLOW_DIR)/route_layers.tcl
+# About 1,700 tracks stay over the cut capacity where the gaps meet channel B, on edges that all
+# keep free tracks, so global routing goes on and detailed routing takes those tracks.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# Antenna repair
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Finishing
+# Fill only, because the decap cells break Metal1 spacing beside their neighbours. The GDS
+# takes the SRAMs' and the routed partition's layouts.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+SWE_PARTITION_GDS ?= $(SWE_PARTITION_VIEWS)/swe_correlator.gds
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(SWE_PARTITION_GDS)
