@@ -1,6 +1,6 @@
 # swe_mapper top-level targets
 
-# Set TOP_FROM=floorplan or place to run again from that stage.
+# Set TOP_FROM=floorplan, place, cts or route to run again from that stage.
 TOP_BUILD := $(PROJECT_ROOT)/build/swe_mapper
 TOP_CONFIG := $(PROJECT_ROOT)/flow/swe_mapper/config.mk
 TOP_RTL ?= $(PROJECT_ROOT)/rtl/common/swe_pkg.sv \
@@ -13,6 +13,7 @@ TOP_FLOW := $(TOP_BUILD)/flow
 TOP_RESULTS := $(call orfs_results,swe_mapper,$(TOP_FLOW))
 TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_SRAM_LIB_slow := $(KIT_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+TOP_SRAM_LIB_fast := $(KIT_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 TOP_PARTITION_LEF ?= $(CORR_VIEWS)/swe_correlator.lef
 TOP_PARTITION_LIB_slow ?= $(CORR_VIEWS)/swe_correlator_slow.lib
 TOP_PARTITION_LIB_fast ?= $(CORR_VIEWS)/swe_correlator_fast.lib
@@ -25,7 +26,8 @@ TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) $(TOP_SDC_FUNC) $(TOP_PARTITION_LEF) \
 TOP_PLACE_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/swe_mapper/,first_place.tcl scan_stitch.tcl place_repair.tcl) \
     $(PROJECT_ROOT)/flow/common/scan_enable_tree.tcl
 
-.PHONY: top-synth top-floorplan top-place top-timing top-route-probe top-picture check-floorplan check-floorplan-fault top-clean
+.PHONY: top-synth top-floorplan top-place top-timing top-cts top-route top-final top-signoff top-route-probe top-picture \
+        check-floorplan check-floorplan-fault top-clean
 
 # Synthesis, with the partition as a macro from its Liberty view
 top-synth: $(TOP_NETLIST)
@@ -84,6 +86,65 @@ top-place: top-floorplan
 	@cp $(TOP_RESULTS)/3_place.odb.v $(TOP_BUILD)/placed.v
 	@grep -h "^scan stitch\|^scan enable" $(TOP_BUILD)/place.log || true
 	@echo "top: placement saved as $(TOP_BUILD)/placed.def"
+
+# Targets that read the placed database run the placement first, unless it has just run
+TOP_PLACED ?= top-place
+TOP_LIBS_slow = $(KIT_LIB_slow) $(TOP_SRAM_LIB_slow) $(TOP_PARTITION_LIB_slow)
+
+# Stage timing with the clock tree, slow corner
+# $(call top_tree_timing,ODB,NAME,ROUTED)
+define top_tree_timing
+	@echo "top: timing after $(2), slow corner"
+	@$(call laypnr_run,$(PROJECT_ROOT)/flow/common/tree_timing.tcl,$(TOP_REPORTS)/$(2)_timing.log, \
+	    STAGE_ODB=$(1) STAGE_SDC=$(TOP_SDC_FUNC) STAGE_LIB='$(TOP_LIBS_slow)' STAGE_ROUTED=$(3) \
+	    STAGE_CLOCKS='core_clk ctrl_clk' REPORT_PREFIX=$(TOP_REPORTS)/$(2))
+	@grep -h "^stage timing" $(TOP_REPORTS)/$(2)_timing.log
+endef
+
+$(TOP_BUILD)/cts.inputs: $(TOP_CONFIG) $(TOP_SDC_FUNC) $(PROJECT_ROOT)/flow/common/post_cts.tcl $(TOP_BUILD)/place.inputs
+	@rm -f $(TOP_RESULTS)/4_1_cts.odb
+	@touch $@
+
+$(TOP_BUILD)/route.inputs: $(PROJECT_ROOT)/flow/swe_mapper/route_layers.tcl $(TOP_BUILD)/cts.inputs
+	@rm -f $(TOP_RESULTS)/5_1_grt.odb
+	@touch $@
+
+# Clock tree, then the hook's timing repair against the built tree
+top-cts: $(TOP_PLACED)
+	@$(MAKE) --no-print-directory $(TOP_BUILD)/cts.inputs
+	@echo "top: clock tree"
+	@$(call orfs,$(TOP_CONFIG),$(TOP_FLOW),cts $(TOP_ORFS_EXTRA)) > $(TOP_BUILD)/cts.log 2>&1 \
+	    || { tail -30 $(TOP_BUILD)/cts.log; exit 1; }
+	@mkdir -p $(TOP_REPORTS)
+	$(call top_tree_timing,$(TOP_RESULTS)/4_cts.odb,cts,0)
+
+# Global route with repair and antenna repair, detailed route, fill
+top-route: top-cts
+	@$(MAKE) --no-print-directory $(TOP_BUILD)/route.inputs
+	@echo "top: global route"
+	@$(call orfs,$(TOP_CONFIG),$(TOP_FLOW),grt $(TOP_ORFS_EXTRA)) > $(TOP_BUILD)/grt.log 2>&1 \
+	    || { tail -30 $(TOP_BUILD)/grt.log; exit 1; }
+	$(call top_tree_timing,$(TOP_RESULTS)/5_1_grt.odb,grt,1)
+	@echo "top: detailed route and fill"
+	@$(call orfs,$(TOP_CONFIG),$(TOP_FLOW),route $(TOP_ORFS_EXTRA)) > $(TOP_BUILD)/route.log 2>&1 \
+	    || { tail -30 $(TOP_BUILD)/route.log; exit 1; }
+	@grep -h "Total wire length\|Number of violations\|Final number of vias" $(TOP_BUILD)/route.log | tail -3 || true
+
+# Final report, DEF, netlist and the GDS with the SRAMs' and partitions' layouts
+top-final: top-route
+	@echo "top: final report and GDS"
+	@$(call orfs,$(TOP_CONFIG),$(TOP_FLOW),finish $(TOP_ORFS_EXTRA)) > $(TOP_BUILD)/final.log 2>&1 \
+	    || { tail -30 $(TOP_BUILD)/final.log; exit 1; }
+	@mkdir -p $(TOP_BUILD)/final
+	@cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final/swe_mapper.def
+	@cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final/swe_mapper.v
+	@cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/swe_mapper.gds
+	$(call top_tree_timing,$(TOP_RESULTS)/6_final.odb,final,1)
+	@echo "top: final DEF and GDS in $(TOP_BUILD)/final"
+
+# Whole sign-off of the routed top
+top-signoff:
+	@$(SIGNOFF) run signoff/swe_mapper.toml --out $(TOP_BUILD)/signoff $(SIGNOFF_ARGS)
 
 # Timing after placement at the slow corner, with the partition's port paths
 top-timing: top-place
