@@ -73,6 +73,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=registers",
+      "+test=corner_cases",
       "+test=abandon",
       "+test=resets_min",
       "+test=workload",

@@ -62,6 +62,7 @@
     "instance": "dut.u_corr0",
     "plusargs": [
       "+test=registers",
+      "+test=corner_cases",
       "+test=abandon",
       "+test=resets_min",
       "+test=workload",

@@ -45,20 +45,22 @@ point at which the bench waited for output) and the most that can be.
        of each sum that it met
 
 The model and an independent SystemVerilog coding of the same arithmetic agreed on every
-pixel of every case before the RTL existed.
+pixel of every case that was written before the RTL existed.
 
 Test cases
 ----------
 
 ``model/gen_cases.py`` writes the input and the expected output of each stimulus-driven run
 into ``tests/cases``, whose README gives the file formats. A map is stored as a short
-description (a periodic pulse table, a delay slope, gain and start for each row, and hashed
-noise) that the bench and the model expand into samples in the same way, so the cases take
+description (a periodic pulse table, a delay slope, gain and start for each row, hashed
+noise, and lines that are zero or negated) that the bench and the model expand into samples in the same way, so the cases take
 about 330 kB in all. The pulse is a few samples wide with an amplitude of a few thousand
 LSB, travels laterally at 0.3 to 3 samples per line, and carries noise of a few LSB.
 
-The generator also confirms that the ``edges``, ``input_pause`` and ``two_maps`` cases contain
-each situation they are written for, and stops otherwise.
+The generator also confirms that the ``edges``, ``input_pause``, ``two_maps`` and
+``corner_cases`` cases contain each situation they are written for, and stops otherwise. For
+``corner_cases`` that includes, in every correlator, pixels whose word would change if a peak
+with negative ``rho`` kept its magnitude as weight.
 
 Testbench
 ---------
@@ -137,11 +139,21 @@ Runs
      - Covers
    * - ``registers``
      - Every register, unmapped addresses, each marker error, a sweep of a beat that sets
-       ``ERRORS`` bit 2 against a write of 1 to it, over 64 relative cycles
+       ``ERRORS`` bit 2 against a write of 1 to it, over 64 relative cycles. Last, both
+       resets at their minimum length with ``test_mode`` at 1
      - ``ID``, reset values, read-write fields, read-only registers, unmapped addresses read 0
        and change nothing, write 1 to clear, ``STATUS.discarding``, no event after a clear
-       lost
-     - register map
+       lost, register reset values and low ports after the resets in test mode
+     - register map, reset synchronizer bypass
+   * - ``corner_cases``
+     - A map start at row 5 with no map being received. Then rows 0 to 2 of a map without
+       lateral delay, in which four lines are negated, and a map start at row 3 while row 3
+       is expected
+     - ``ERRORS`` is ``start_row`` alone after the first start and ``early_start`` with
+       ``start_row`` after the second. Every pixel of rows 0 and 1 (128), most of whose fits
+       have a slope of exactly 0 (speed 65535, confidence 0), and ``END_LAG_COUNT``
+     - both kinds of map start at a row other than 0, the ``Nb = 0`` case of the fit, the
+       weight of a peak with negative ``rho``
    * - ``abandon``
      - Beats outside a map, a map start at row 3, a wrong row with pixels in flight, a short
        row (300 beats), a long row (513 beats), an early map start with pixels in flight,
@@ -218,8 +230,9 @@ Readings of the interface document
 Where the interface document leaves a choice, the bench and the model take these readings.
 
 * A beat with ``in_mark[7] = 1`` and a row other than 0 sets ``start_row``. While a map is
-  being received it would also be an early start; the bench never offers that combination,
-  and the model sets both bits.
+  being received it is also an early start, and both bits are set, because the interface
+  document lists the two conditions as separate cases that each set their own bit. The
+  dispatcher document states the same for the design. ``corner_cases`` checks it.
 * Beats that are discarded after an error and are not map starts set ``outside_map``, as the
   list of marker errors says of "a beat after an abandoned map".
 * ``early_start`` is set only when a map is being received, not by a map start while
@@ -231,97 +244,107 @@ Where the interface document leaves a choice, the bench and the model take these
 * After a core reset that meets an access that ``reg_ack`` had not yet acknowledged, the
   access is performed after the reset, so a write leaves the written value and a read returns
   the reset value. An access acknowledged before the reset leaves the reset value.
+* ``test_mode`` may be 1 with ``scan_en`` at 0 while the resets are pulsed, and the design
+  then resets as in functional mode. The bench makes no access and sends no beat in test
+  mode, and sets ``test_mode`` back to 0 only after both synchronizers have seen two edges
+  since the release, because the switch back to their outputs would otherwise reset the
+  design again.
 
 Results
 -------
 
-All ten runs pass on the RTL (with 4 lag lanes) in Verilator 5.046 and in the team's
-four-state simulator, and so do ``ready_random``, ``resets_min``, ``registers`` and ``abandon``
-with other seeds. The sign-off command's ``design`` and ``bench`` checks pass. The times below
-are the sign-off command's own, taken before and after the changes to ``two_maps``,
-``input_pause`` and the beat driver, on a shared machine, so they vary by about a fifth.
+All eleven runs pass on the RTL (with 4 lag lanes) in Verilator 5.046 and in the team's
+four-state simulator, and so do ``ready_random``, ``resets_min``, ``registers`` and
+``abandon`` with other seeds. The sign-off command's ``design`` and ``bench`` checks pass. The times below are the sign-off command's own, from Verilator's report of each run,
+on a shared machine, so they vary by about a fifth. The earlier column was taken before
+``corner_cases`` and the test-mode resets of ``registers`` were added.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Result
-     - Time before (s)
+     - Time earlier (s)
      - Time now (s)
      - Simulated core cycles
    * - ``registers``
      - pass
      - 0.2
-     - 0.2
-     - 8,000
+     - 0.1
+     - 8,259
+   * - ``corner_cases``
+     - pass
+     -
+     - 0.8
+     - 58,747
    * - ``abandon``
      - pass
-     - 4.1
      - 2.1
-     - 149,000
+     - 2.9
+     - 149,307
    * - ``resets_min``
      - pass
-     - 2.1
      - 2.8
-     - 133,000
+     - 1.9
+     - 132,963
    * - ``workload``
      - pass
-     - 6.0
      - 4.4
-     - 291,000
+     - 4.6
+     - 291,131
    * - ``input_pause``
      - pass
-     - 3.8
      - 5.7
-     - 264,000
+     - 4.1
+     - 263,619
    * - ``resets_mid_traffic``
      - pass
-     - 4.4
      - 4.3
-     - 232,000
+     - 4.2
+     - 231,643
    * - ``ready_random +seed=1``
      - pass
-     - 6.6
      - 4.1
-     - 306,000
+     - 3.3
+     - 306,483
    * - ``edges``
      - pass
-     - 5.8
      - 5.1
-     - 395,000
+     - 4.3
+     - 394,563
    * - ``error_after_complete``
      - pass
-     - 50.4
      - 38.6
-     - 3,368,000
+     - 37.0
+     - 3,367,787
    * - ``two_maps``
      - pass
-     - 46.8
      - 45.1
-     - 3,527,000 (3,392,000 before)
+     - 37.8
+     - 3,527,003
    * - Total
      -
-     - 130
      - 109
-     - 8,673,000
+     - 101
+     - 8,732,497
 
 The workload measures 403.8 cycles per pixel with 4 lag lanes, which is 201.9 when scaled to
 8 lanes, against the target of 300.
 
-The runs take 109 s together, against the aim of 40 s. The beat driver used to wait 0.1 ns
-after every falling edge while it offered a beat, which added a simulation time step to
-almost every cycle of the long runs. It now waits only when it drives, which saves about a
-tenth. Two runs still send a whole map (8,192 pixels at about 404 cycles each) and take
-about 40 s each. They can't be merged into one, because each needs the map after a complete
-map A in another state when its marker error arrives: ``error_after_complete`` needs map B
-still queued behind A, so that its error must not touch A, and ``two_maps`` needs B already
-dispatched behind A, with pixels of both maps in the in-flight list. A map reaches the
-second state only after the first has passed. With 8 lag lanes, which halve every run's
-cycles, the runs would take about 55 s. Leaving out one of the two whole-map runs as well
-would bring them to about 35 s, but would lose either the test of review 9 or the test of
-the in-flight list at a map boundary. Note
-also that about a fifth of the time in Verilator goes to the design's assertions, and about
-a tenth to the edges of ``ctrl_clk``.
+The runs take 101 s together, against the aim of 40 s. ``corner_cases`` adds under a second.
+Two runs send a whole map (8,192 pixels at about 404 cycles each) and take about 37 s each,
+three quarters of the total. They can't be merged into one, because each needs the map after
+a complete map A in another state when its marker error arrives: ``error_after_complete``
+needs map B still queued behind A, so that its error must not touch A, and ``two_maps``
+needs B already dispatched behind A, with pixels of both maps in the in-flight list. A map
+reaches the second state only after the first has passed, so one merged run would still
+compute two whole maps. No shorter stimulus gives the same checks, because every pixel of a
+map takes the same time in a correlator and the whole of map A is what both runs check.
+With 8 lag lanes, which halve every run's cycles, the runs would take about 50 s. Leaving
+out one of the two whole-map runs as well would bring them to about 32 s, but would lose
+either the test of review 9 or the test of the in-flight list at a map boundary. Note also
+that about a fifth of the time in Verilator goes to the design's assertions, and about a
+tenth to the edges of ``ctrl_clk``.
 
 Each check of the bench was seen to fail once. With faults planted in a behavioural stand-in
 of the design, these runs failed: ``workload`` (rounding to 12 bits), ``edges`` (ties kept
@@ -336,14 +359,107 @@ stuck). ``check_model.py`` failed on a model with wrong rounding and on one that
 at the upper lag. With faults planted in a copy of the RTL, ``two_maps`` failed when the
 in-flight list's map tags are not moved on a pop (pixels of the abandoned map B were sent),
 and ``input_pause`` failed when the partition drops bit 12 of the job's ``ENERGY_MIN``.
+``corner_cases`` failed when the normalizer gives a peak with negative ``rho`` the low 15 bits
+of ``rho`` as weight (64 pixels wrong), when the fit divides by a slope of 0 (the
+regression's own assertion), and when the writer takes a map start at a row other than 0,
+from idle or while receiving, as a good one (the writer's assertions). ``registers`` failed
+when ``test_mode`` holds the reset synchronizers' outputs high instead of passing the reset
+port (``in_ready`` high during ``core_rst_n``). A copy of the ``corner_cases`` files that
+expects ``ERRORS`` to be 0 after the first map start failed on that read.
+
+Coverage
+--------
+
+The sign-off command measures line and branch coverage of the RTL over all runs of the
+bench in Verilator, at the top (``signoff run signoff/swe_mapper.toml --only coverage``) and
+for the partition (``signoff/swe_correlator.toml``), whose bench is the top's and whose runs
+are those that ``designs/swe_correlator.json`` lists. The bar is 90% of lines and of
+branches at each level. No module is held to toggles, because none is emitted Verilog.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines before
+     - Branches before
+     - Lines now
+     - Branches now
+   * - ``swe_mapper``
+     - 99.1% (1,251 of 1,262)
+     - 98.9% (646 of 653)
+     - 100% (1,259 of 1,259)
+     - 100% (650 of 650)
+   * - ``swe_correlator``
+     - 100% (509 of 509)
+     - 99.0% (297 of 300)
+     - 100% (507 of 507)
+     - 99.7% (297 of 298)
+
+The figures before are from the bench before ``corner_cases`` and the test-mode resets of
+``registers`` were added. Those now are from the eleven runs at the top. The partition's run list does not hold
+``corner_cases`` yet, and its one branch left open is the weight of a peak with negative
+``rho``, which ``corner_cases`` reaches. With ``corner_cases`` added to that list, a run of
+the partition's check on a copy of its configuration gave 100% of lines (507) and of
+branches (298).
+
+Each gap was closed as below. Two are unreachable in this design and are left out of the
+count by ``[[coverage.exclude]]`` entries that give the reason, the state decode in the top's
+configuration and the stall in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Module and code
+     - Situation
+     - Closed by
+   * - ``reset_sync``, the ``test_mode`` arm
+     - Reset with ``test_mode`` at 1
+     - ``registers``, resets in test mode
+   * - ``trace_writer``, start row in ``IDLE``
+     - Map start at a row other than 0 with no map being received
+     - ``corner_cases``
+   * - ``trace_writer``, start row in ``RECEIVING``
+     - Map start at a row other than 0 while a map is being received
+     - ``corner_cases``
+   * - ``speed_regression``, ``X_LOAD`` to ``RESULT``
+     - A fit with two or more weighted offsets and ``B = 0``
+     - ``corner_cases``
+   * - ``corr_normalize``, ``weight`` of a negative ``rho``
+     - A peak inside the lag range with negative correlation
+     - ``corner_cases``
+   * - ``speed_regression``, ``default`` arm of the state decode
+     - None of the 10 unused codes of the 5-bit state is ever reached
+     - Excluded
+   * - ``corr_accumulate_control``, the squarer's stall at the start of an x row
+     - A read request loses its bank at most three times in a row (``fair_grant`` in
+       ``window_crossbar``), so each row's fourth x word lands at most 16 cycles after the
+       previous row's, and the squarer, which starts a cycle after a row's words are in and
+       takes 16 cycles a row, never waits
+     - Excluded
+
+A negative ``rho`` at the peak needs a neighbour that correlates negatively at every lag of
+the range, which a lateral shift of one waveform can't give inside the lag range. The map
+description therefore has a mask of lines whose samples are negated. Note that such a peak
+gives weight 0, as ``max(0, rho(k0))`` says, so the run checks it through pixels whose word
+would change if the weight kept the magnitude.
 
 Mutants
 -------
 
-The sign-off command's mutant check passes both bars: 29 of 30 mutants over all modules are
+The sign-off command's mutant check (``signoff run signoff/swe_mapper.toml --only
+mutants``, on the eleven runs above) passes both bars: 29 of 30 mutants over all modules are
 caught, and 14 of 20 in control logic (2 more were proved equivalent). Before the changes to
-``two_maps`` and ``input_pause`` the figures were 28 of 30 and 13 of 20. The table gives each
-mutant that a run did not catch at first, and what became of it.
+``two_maps`` and ``input_pause`` the figures were 28 of 30 and 13 of 20. Adding
+``corner_cases`` left the figures and the survivors as they were, but it is now the first run
+to fail for 11 of the caught mutants, ahead of the longer runs. The table
+gives each mutant that a run did not catch at first, and what became of it.
+
+Of the seven survivors, five are equivalent at the ports, for the reasons in the table, and
+the sign-off command's proof did not finish on them. The other two change only when a
+pixel leaves a correlator. The interface document fixes no such cycle, so a check that
+follows it can't catch them, and none was written. No survivor was removed by a change to
+the design.
 
 .. list-table::
    :header-rows: 1
@@ -365,17 +481,20 @@ mutant that a run did not catch at first, and what became of it.
        ``(s + 8) >>> 4``, never depends on bits 2:0.
    * - ``corr_accumulate_control``: row 1 of the x energy waits for row 2's words
      - Only changes timing. When the x words meet contention, row 1's squares start up to
-       15 cycles later, with the same results. No timing at the ports is fixed that closely.
+       15 cycles later, with the same results. No timing at the ports is fixed that closely,
+       and the correlator's budget of 2,400 cycles a pixel at 4 lanes is not at risk.
    * - ``corr_peak_search``: ``state[2]`` stuck at 1 while waiting for the normalizer
      - Only changes timing. The search restarts from the same snapshot and ends with the
        same peak. It waits in that state only when results are held back.
    * - ``corr_accumulate_control``: ``cycle`` never reset
      - Can't be seen at the ports. ``cycle`` is used only in state ``ROW``, which is always
-       entered with ``cycle`` set to 0.
+       entered with ``cycle`` set to 0. The lane and squarer controls that it drives in
+       other states are ignored there, because their valid bits come from state ``ROW``.
    * - ``corr_accumulate_control``: the stall at the start of an x row inverted
      - Can't be seen at the ports. With round-robin arbitration over four ports a word
        waits at most 3 cycles, so the next row's x words are in before the squarer reaches
-       that row, and neither version ever stalls.
+       that row, and neither version ever stalls. The same reason excludes the stall from
+       coverage (see Coverage).
    * - ``corr_normalize``: square root started for an offset outside the map
      - Can't be seen at the ports. That root is never taken, because every capture of the
        root follows a fresh start.
@@ -397,17 +516,22 @@ What is not covered
   cycle earlier at the ports.
 * A beat after row 127 of a complete map (``outside_map``) is not sent, to keep a third
   full map out of the runs. The same bit is set by beats after an abandoned map.
-* A map start with a row other than 0 while a map is being received is not sent, because
-  the interface document does not say whether it also sets ``early_start``.
-* Scan shift, ``test_mode`` and the partitions' own interfaces are not driven. The partition
-  interfaces are covered only through the top's outputs, and an assertion inside the design
-  is needed for the rule that no bank sees a read and a write in one cycle.
+* Scan shift and the partitions' own interfaces are not driven. The partition interfaces are
+  covered only through the top's outputs, and an assertion inside the design is needed for
+  the rule that no bank sees a read and a write in one cycle.
+* ``test_mode`` is set only around the resets in ``registers``. With ``enable`` at 0 after a
+  reset, the bypassed release can't be told apart from the synchronized one at the ports, so
+  the run shows only that the design resets in test mode.
 * A map abandoned while it is dispatched right behind a complete map whose last pixels are
   still in flight, where all of the complete map's pixels must still be sent. In ``two_maps``
   A has been sent in full before B's error, and a third whole map would be needed.
 * Timing is checked only as the throughput, the hold rules and the reset rules on
   ``in_ready``. A change that delays a pixel by a few cycles passes every run (two control
-  mutants in the table above).
+  mutants in the table above). The interface document fixes no pixel's cycle, so no check
+  that follows it can catch such a change.
+* A negative ``rho`` at the peak is reached only with negated lines, which the synthetic
+  maps give by a mask. It is seen at the ports only through the weight of 0 that it must
+  give.
 * ``two_maps`` reaches the in-flight list's upper places only because holding ``out_ready``
   back fills the list. Were the correlators and the result buffers to hold fewer than 16
   pixels between them, those places would no longer be reached.

@@ -47,11 +47,12 @@ def saturate16(value):
 class MapDescription:
     """A map built from a periodic pulse table, per-row delay and gain, and hashed noise."""
 
-    def __init__(self, seed, noise_mask=0x3F, dc=0, zero_lines=()):
+    def __init__(self, seed, noise_mask=0x3F, dc=0, zero_lines=(), inverted_lines=()):
         self.seed = seed & 0xFFFFFFFF
         self.noise_mask = noise_mask
         self.dc = dc
         self.zero_lines = set(zero_lines)
+        self.inverted_lines = set(inverted_lines)
         self.rows = [(128, 64, FLAG_NOISE, 0)] * model.ROWS
         self.table_a = [0] * 256
         self.table_b = [0] * 256
@@ -74,6 +75,8 @@ class MapDescription:
         if flags & FLAG_NOISE:
             noise = hash32(self.seed ^ ((row << 13) | (line << 5) | n))
             value += (noise & self.noise_mask) - ((self.noise_mask + 1) >> 1)
+        if line in self.inverted_lines:
+            value = -value
         return saturate16(value)
 
     def beat(self, row, index):
@@ -92,6 +95,9 @@ class MapDescription:
         mask = sum(1 << line for line in self.zero_lines)
         block[3] = mask & 0xFFFFFFFF
         block[4] = mask >> 32
+        mask = sum(1 << line for line in self.inverted_lines)
+        block[5] = mask & 0xFFFFFFFF
+        block[6] = mask >> 32
         for row, (gain, slope, flags, shift) in enumerate(self.rows):
             block[ROW_TABLE + row] = (gain << 24) | (slope << 16) | (flags << 8) | shift
         for index in range(256):
@@ -104,6 +110,8 @@ class MapDescription:
         description = cls(block[0], block[1], model.signed16(block[2]))
         mask = block[3] | (block[4] << 32)
         description.zero_lines = {line for line in range(64) if mask >> line & 1}
+        mask = block[5] | (block[6] << 32)
+        description.inverted_lines = {line for line in range(64) if mask >> line & 1}
         for row in range(model.ROWS):
             word = block[ROW_TABLE + row]
             description.rows[row] = (word >> 24, (word >> 16) & 255, (word >> 8) & 255, word & 255)

@@ -46,6 +46,12 @@ def sine_table(amplitude=3000, period=16):
     return [int(round(amplitude * math.cos(2 * math.pi * (index / 8.0) / period))) for index in range(256)]
 
 
+def two_period_table(fast=2000, slow=2500):
+    """Periods of 8 and 32 samples, so that a trace matches itself only at lag 0."""
+    return [int(round(fast * math.cos(2 * math.pi * (index / 8.0) / 8)
+                      + slow * math.cos(2 * math.pi * (index / 8.0) / 32))) for index in range(256)]
+
+
 def slope_code(samples_per_line):
     return int(round(samples_per_line * 64))
 
@@ -240,6 +246,41 @@ def edges():
     return bench_case.Case('edges', maps, commands)
 
 
+def corner_cases_map():
+    # A trace of DC and periods of 8 and 32 samples correlates negatively with its negated copy
+    # at every lag, least near lag -4 or +4, so the neighbours of a negated line have their peak
+    # inside the lag range with a negative rho. No row has lateral delay, so the fits have a
+    # slope of 0.
+    description = MapDescription(0x0C0C0001, noise_mask=0, dc=8000, inverted_lines=(5, 18, 35, 50))
+    description.table_a = two_period_table()
+    for row in range(3):
+        description.set_row(row, 128, 0, FLAG_DC, 0)
+    return description
+
+
+def corner_cases():
+    maps = [corner_cases_map()]
+    commands = [
+        # map start with a row other than 0 when no map is being received
+        Command('note', value=1),
+        Command('beats', map=0, row=5, mark=0x85, first=0, count=1),
+        Command('errors', bits=0),
+
+        Command('note', value=2),
+        Command('rows', map=0, first=0, count=3, start=1),
+        Command('drain', segments=0),
+        Command('pixels'),
+
+        # map start with a row other than 0 while row 3 is expected
+        Command('note', value=3),
+        Command('beats', map=0, row=3, mark=0x83, first=0, count=1),
+        Command('close', segment=0, grace=GRACE),
+        Command('errors', bits=0),
+        Command('end_lag', low=0, high=0),
+    ]
+    return bench_case.Case('corner_cases', maps, commands)
+
+
 def input_pause():
     maps = [tissue_map(0x0A05E000, layered)]
     # row 8 must differ from row 0, which its slot held before
@@ -293,7 +334,7 @@ def resets_mid_traffic():
 
 
 RUNS = [workload, ready_random, two_maps, abandon, error_after_complete, edges, input_pause,
-        resets_mid_traffic]
+        resets_mid_traffic, corner_cases]
 
 
 # Checks that each case really holds what it is written for
@@ -371,6 +412,31 @@ def check_input_pause(case):
         raise SystemExit('input_pause case does not hold')
 
 
+def check_corner_cases(case):
+    # fits of slope 0, and in every correlator a negative rho whose weight, were it not cut to
+    # 0, would change the pixel
+    segment = case.segments[0]
+    zero_slope = 0
+    negative = [0, 0, 0, 0]
+    for index in range(segment.length):
+        row, line = divmod(index, model.LINES)
+        offsets, fit = pixel_details(segment, index)
+        if fit['n'] >= 2 and fit['Nb'] == 0:
+            zero_slope += 1
+        beats = [detail['beat'] for detail in offsets]
+        for position, detail in enumerate(offsets):
+            if 'rho' in detail and detail['rho'][1] < 0:
+                unclamped = list(beats)
+                unclamped[position] |= (detail['rho'][1] & 0x7FFF) << 16
+                energy_min, pitch_rate = segment.settings_at(index)
+                if model.regression(unclamped, pitch_rate)[:2] != (fit['speed'], fit['confidence']):
+                    negative[line % 4] += 1
+    print('  corner_cases: %d fits of slope 0, pixels that a negative rho would change by correlator %s'
+          % (zero_slope, negative))
+    if zero_slope == 0 or min(negative) == 0 or case.commands[2].fields['bits'] != model.ERR_START_ROW:
+        raise SystemExit('corner_cases case does not hold')
+
+
 def summary(case):
     counts = {'pixels': len(case.words)}
     speeds = [word >> 16 for word in case.words]
@@ -394,6 +460,8 @@ def main():
             check_input_pause(case)
         if case.name == 'two_maps':
             check_two_maps(case)
+        if case.name == 'corner_cases':
+            check_corner_cases(case)
         bench_case.write(CASES, case)
         print('%s: %s, %d segments, %.1f s' % (case.name, summary(case), len(case.segments),
                                                time.time() - started))

@@ -78,3 +78,9 @@ reason = "test_mode bypasses u_reset_sync in scan shift, and the tester changes 
 synth = "build/swe_correlator/synth/swe_correlator.v"
 def = "build/swe_correlator/final/swe_correlator.def"
 gds = "build/swe_correlator/final/swe_correlator.gds"
+
+# Coverage
+[[coverage.exclude]]
+module = "corr_accumulate_control"
+text = ["if (!energy_stall) begin"]
+reason = "the squarer never waits for a row of x words: at the top a read request loses its bank at most three times in a row (fair_grant in window_crossbar), so each row's last x word lands at most 16 cycles after the previous row's, by the time the squarer has finished that row"

@@ -36,6 +36,7 @@ name = "swe_correlator"
 lef = "build/swe_correlator/views/swe_correlator.lef"
 gds = "build/swe_correlator/views/swe_correlator.gds"
 lib = { slow = "build/swe_correlator/views/swe_correlator_slow.lib", typical = "build/swe_correlator/views/swe_correlator_typ.lib", fast = "build/swe_correlator/views/swe_correlator_fast.lib" }
+report = "build/swe_correlator/signoff/report.json"
 
 # Scan
 [[inserted]]
@@ -82,3 +83,14 @@ reason = "test_mode bypasses every reset synchronizer in scan shift, and the tes
 synth = "build/swe_mapper/synth/swe_mapper.v"
 def = "build/swe_mapper/final/swe_mapper.def"
 gds = "build/swe_mapper/final/swe_mapper.gds"
+
+# Coverage
+[[coverage.exclude]]
+module = "speed_regression"
+text = ["default: state_next = TAKE;"]
+reason = "the state resets to TAKE and every arm names one of the 22 states, so none of the 10 unused codes of the 5-bit state is ever reached"
+
+[[coverage.exclude]]
+module = "corr_accumulate_control"
+text = ["if (!energy_stall) begin"]
+reason = "the squarer never waits for a row of x words: a read request loses its bank at most three times in a row (fair_grant in window_crossbar), so each row's last x word lands at most 16 cycles after the previous row's, by the time the squarer has finished that row"

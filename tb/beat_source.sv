@@ -55,6 +55,7 @@ module beat_source (
         int base;
         logic [31:0] row_word;
         logic [63:0] zero_lines;
+        logic [63:0] inverted_lines;
         int gain;
         int slope;
         int flags;
@@ -87,6 +88,9 @@ module beat_source (
             noise = hash32(map_words[base] ^ ((row << 13) | (line << 5) | n));
             value += int'(noise & mask) - ((mask + 1) >> 1);
         end
+        inverted_lines = {map_words[base + 6], map_words[base + 5]};
+        if (inverted_lines[line])
+            value = -value;
         if (value > 32767)
             value = 32767;
         if (value < -32768)

@@ -681,6 +681,30 @@ module swe_mapper_tb;
         $display("ERRORS bit 2 survives a clear for beats from %0d core cycles on", first_set);
         write_reg(ADDR_ERRORS, 32'hf);
         check_reg(ADDR_ERRORS, 32'hffff_ffff, 32'h0, "ERRORS at the end");
+
+        // both resets with test_mode set, which bypasses the reset synchronizers
+        $display("%0t ns registers: resets in test mode", $time);
+        write_reg(ADDR_PITCH_RATE, 32'h0000_1234);
+        write_reg(ADDR_CTRL, 32'h1);
+        wait_core(1);
+        test_mode = 1'b1;
+        fork
+            core_reset_now_for(4, 0);
+            ctrl_reset_now_for(4);
+        join
+        if (in_ready !== 1'b0 || out_valid !== 1'b0 || reg_ack !== 1'b0)
+            fail("in_ready, out_valid or reg_ack is high just after the resets in test mode");
+
+        // Leave test mode only after both synchronizers have seen two edges, so that the
+        // switch back to their outputs does not reset the design again.
+        wait_core(10);
+        test_mode = 1'b0;
+        wait_core(10);
+        check_reg(ADDR_CTRL, 32'hffff_ffff, 32'h0, "CTRL after the resets in test mode");
+        check_reg(ADDR_PITCH_RATE, 32'hffff_ffff, 32'd3000, "PITCH_RATE after the resets in test mode");
+        read_reg(ADDR_ID, data);
+        if (data[31:8] !== 24'h5357_01)
+            fail($sformatf("ID reads 0x%08h after the resets in test mode", data));
     endtask
 
     // Offer one beat with a chosen marker and random data
@@ -870,7 +894,7 @@ module swe_mapper_tb;
 
         case (test_name)
             "workload", "ready_random", "two_maps", "abandon", "error_after_complete", "edges",
-            "input_pause", "resets_mid_traffic":
+            "input_pause", "resets_mid_traffic", "corner_cases":
                 if (test_name == "workload")
                     workload();
                 else
