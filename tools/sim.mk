@@ -30,6 +30,6 @@ sim: $(SIM_BUILD)/files.f
 # Every run of design.json
 sim-all: $(SIM_BUILD)/files.f
 	@for run in registers abandon resets_min workload input_pause resets_mid_traffic ready_random \
-	    edges error_after_complete two_maps; do \
+	    edges error_after_complete two_maps corner_cases; do \
 	    $(MAKE) --no-print-directory sim TEST=$$run || exit 1; \
 	done
