@@ -66,7 +66,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SWE_FLOW_DIR)/first_place.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
-export DONT_BUFFER_PORTS = 1
+# Every port gets a buffer, as sign-off wants. The west ports' buffers land in the west port
+# column, since the partitions fill the strip next to that edge.
+export DONT_BUFFER_PORTS = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 # Keep timing-driven placement from spreading registers along long paths: it scattered the

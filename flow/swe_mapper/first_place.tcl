@@ -8,3 +8,8 @@ source $::env(SWE_FLOW_DIR)/scan_stitch.tcl
 
 # Buffer the scan enable
 source $::env(FLOW_COMMON)/scan_enable_tree.tcl
+
+# Free the scan enable's port net for repair
+# The tree holds its buffers and their nets, but the port net runs to the level-2 buffers all
+# along the strip, and held it reached a slew of 3.1 ns at the slow corner.
+[[[ord::get_db_block] findBTerm $::env(SCAN_ENABLE_PORT)] getNet] setDoNotTouch 0
