@@ -17,7 +17,7 @@ TOP_SRAM_LIB_fast := $(KIT_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m
 TOP_PARTITION_LEF ?= $(CORR_VIEWS)/swe_correlator.lef
 TOP_PARTITION_LIB_slow ?= $(CORR_VIEWS)/swe_correlator_slow.lib
 TOP_PARTITION_LIB_fast ?= $(CORR_VIEWS)/swe_correlator_fast.lib
-TOP_ORFS_EXTRA = SWE_BUILD=$(TOP_BUILD) SWE_PARTITION_LEF=$(TOP_PARTITION_LEF) \
+TOP_ORFS_EXTRA = PNR_AIM=1 SWE_BUILD=$(TOP_BUILD) SWE_PARTITION_LEF=$(TOP_PARTITION_LEF) \
     SWE_PARTITION_LIB_SLOW=$(TOP_PARTITION_LIB_slow) SWE_PARTITION_LIB_FAST=$(TOP_PARTITION_LIB_fast)
 TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) $(TOP_SDC_FUNC) $(TOP_PARTITION_LEF) \
     $(addprefix $(PROJECT_ROOT)/flow/swe_mapper/,geometry.tcl post_floorplan.tcl pins.tcl share_ties.tcl fastroute.tcl fences.tcl \
@@ -26,7 +26,7 @@ TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) $(TOP_SDC_FUNC) $(TOP_PARTITION_LEF) \
 TOP_PLACE_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/swe_mapper/,first_place.tcl scan_stitch.tcl place_repair.tcl) \
     $(PROJECT_ROOT)/flow/common/scan_enable_tree.tcl
 
-.PHONY: top-synth top-floorplan top-place top-timing top-cts top-route top-final top-signoff top-route-probe top-picture \
+.PHONY: top-synth top-floorplan top-place top-timing top-cts top-route top-final top-eco top-signoff top-route-probe top-picture \
         check-floorplan check-floorplan-fault top-clean
 
 # Synthesis, with the partition as a macro from its Liberty view
@@ -141,6 +141,35 @@ top-final: top-route
 	@cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/swe_mapper.gds
 	$(call top_tree_timing,$(TOP_RESULTS)/6_final.odb,final,1)
 	@echo "top: final DEF and GDS in $(TOP_BUILD)/final"
+
+# Repair on the routed top: partitions' clock pins balanced, then limits, setup and hold on
+# extracted wires, each round routed again. The repaired database is the eco variant's
+# 6_1_fill.odb, from which the flow writes the final report, DEF, netlist and GDS.
+TOP_ECO_RESULTS := $(TOP_FLOW)/results/ihp-sg13g2/swe_mapper/eco
+TOP_ECO_LIBS_slow = $(KIT_LIB_slow) $(TOP_SRAM_LIB_slow) $(TOP_PARTITION_LIB_slow)
+TOP_ECO_LIBS_fast = $(KIT_LIB_fast) $(TOP_SRAM_LIB_fast) $(TOP_PARTITION_LIB_fast)
+TOP_ECO_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+.PHONY: top-eco
+top-eco: top-final
+	@mkdir -p $(TOP_ECO_RESULTS) $(TOP_REPORTS)
+	@echo "top: repair on the routed database"
+	@$(call laypnr_run,$(TOOLS)/top_eco.tcl,$(TOP_BUILD)/eco.log, \
+	    ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_SDC_FUNC) SWE_SCAN_FREE=1 \
+	    ECO_LIBS_slow='$(TOP_ECO_LIBS_slow)' ECO_LIBS_fast='$(TOP_ECO_LIBS_fast)' \
+	    ECO_PARTITION_LIB_SLOW=$(TOP_PARTITION_LIB_slow) ECO_CLOCK_BUFFER=sg13g2_buf_16 \
+	    ECO_DONT_USE='$(TOP_ECO_DONT_USE)' FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' \
+	    ECO_THREADS=$(NUM_CORES) ECO_REPORTS=$(TOP_REPORTS) ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill)
+	@grep -h "^eco: " $(TOP_BUILD)/eco.log
+	@echo "top: final report and GDS of the repaired database"
+	@$(call orfs,$(TOP_CONFIG),$(TOP_FLOW),do-6_report do-gds FLOW_VARIANT=eco $(TOP_ORFS_EXTRA)) \
+	    > $(TOP_BUILD)/eco_final.log 2>&1 || { tail -30 $(TOP_BUILD)/eco_final.log; exit 1; }
+	@mkdir -p $(TOP_BUILD)/final
+	@cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_BUILD)/final/swe_mapper.def
+	@cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_BUILD)/final/swe_mapper.v
+	@cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/final/swe_mapper.gds
+	$(call top_tree_timing,$(TOP_ECO_RESULTS)/6_final.odb,eco,1)
+	@echo "top: repaired DEF and GDS in $(TOP_BUILD)/final"
 
 # Whole sign-off of the routed top
 top-signoff:
