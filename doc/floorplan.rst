@@ -467,6 +467,120 @@ ring, so the rule has no line to apply to. The floorplan check still measures ev
 TopMetal2 line against its neighbours, so that a later change to the grid can't break it
 unseen.
 
+Clock tree
+----------
+
+``core_clk`` enters at the west edge and reaches the four partitions, the sixteen SRAMs and
+the top's registers through one tree. ``ctrl_clk`` has a small tree of its own in the west
+port column, where the control port and register file stand. The tree is built to these
+targets at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+     - Basis
+   * - Skew between the top's registers
+     - 200 ps at most
+     - the tree builder's bound (``-max_skew 0.2``), for a tree that spans 4.3 mm of the strip
+   * - Skew between registers that exchange data across a partition's boundary
+     - 300 ps at most
+     - both levels count their port budgets from their own mean arrival, and the partition
+       floorplan keeps every register on a port path within 300 ps of it
+   * - Skew between any top register and any partition register, and between an SRAM and
+       the registers that feed or read it
+     - 500 ps at most
+     - the paths between them are registered at both ends and carry at least that slack
+   * - Insertion delay to the latest register of either level
+     - 2.8 ns at most
+     - about 1.5 ns to the clock pins of P2 and P3, the partition's own 1.07 ns, and 0.2 ns
+       for the leaves
+
+The tree builder balances each partition's clock pin by the insertion delay of its timing view
+(``max_clock_tree_path``, 0.94 ns at the slow corner). The outer partitions' pins face plain
+channels, where no cell may stand, so their leaf drivers sit in the port columns and drive
+about 0.75 mm of wire across the inner partitions. The builder then left the registers of P0
+and P3 about 0.2 ns ahead of the top's, beyond the 300 ps target. The repair stage on the
+routed database (below) puts buffers beside those leaf drivers until each partition's registers
+meet the top's mean arrival.
+
+``make check-skew`` measures all of this on the routed top and the routed partition, adding the
+partition's own insertion at the slew that its pin sees to the top's arrival at that pin.
+
+.. list-table:: Clock arrival in run 27 after the repair stage, slow corner
+   :header-rows: 1
+
+   * - Registers
+     - Arrival (ns)
+     - Skew against the top (ns)
+   * - top
+     - 2.160 to 2.387
+     -
+   * - u_corr0 (P0)
+     - 2.192 to 2.295
+     - 0.163 at its ports, 0.195 overall
+   * - u_corr1 (P1)
+     - 2.137 to 2.241
+     - 0.217 at its ports, 0.249 overall
+   * - u_corr2 (P2)
+     - 2.147 to 2.251
+     - 0.207 at its ports, 0.240 overall
+   * - u_corr3 (P3)
+     - 2.183 to 2.287
+     - 0.186 at its ports, 0.204 overall
+   * - SRAMs against their feeding and reading registers
+     -
+     - 0.21 at most
+
+The tree has 1,375 buffers in 9 to 19 levels, and ``ctrl_clk`` 26 buffers at 0.97 ns. The
+constraints set no slew limit on clock paths, so ``make check-clock-slew`` reports the check as
+not applicable at both levels. The largest slew at a register is 0.29 ns.
+
+Routing
+-------
+
+Signals are routed on Metal2 to Metal5. The placement sees the flat capacity cuts of
+``fastroute.tcl`` (0.65 on Metal2, 0.5 on Metal3, 0.15 above), which reserve Metal2 and Metal3
+for pin access. Global routing cuts by region instead (``route_layers.tcl``): the two column
+gaps hold no cells, so they keep the whole capacity of every layer, and elsewhere the cuts are
+0.45 on Metal2, 0.2 on Metal3 and 0.1 above. With the flat cuts the gaps' upright wires
+overflowed by 11,735 tracks (run 22). With the cuts by region about 2,500 tracks remain over
+the cut capacity at the mouths of channel B, on edges that all keep free tracks, so global
+routing is allowed to end there and detailed routing takes those tracks.
+
+.. list-table:: Routing in run 27
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Global route, tracks over the cut capacity
+     - 2,483, every edge with free tracks
+   * - Detailed route violations
+     - 0
+   * - Wire length
+     - 5.56 m
+   * - Vias
+     - 294,463
+   * - Antenna violations after repair
+     - 0
+
+The partition's abstract cuts its obstructions back to its pins. Written as they were, the
+partition's own wires into its pins ran on into the pin shapes, and the router reported 21
+spacing faults at the pins of the mirrored partitions where the layout joins the two shapes
+in one piece.
+
+Repair on the routed database
+-----------------------------
+
+``make top-eco`` repairs the routed top as a stage of its own and writes the result as the
+flow's ``eco`` variant, from which the flow writes the final report, DEF, netlist and GDS into
+``build/swe_mapper/final/``. The stage first balances the partitions' clock pins, then repairs
+limits, setup and hold on extracted wires, routing and extracting again after each round and
+undoing a round that makes things worse. Its extraction reads setup about 0.4 ns better and
+hold 0.03 ns better than the sign-off does on the same database (run 27), so it repairs with
+those margins.
+
 Budgets
 -------
 

@@ -45,6 +45,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flip-flops are swapped for scan flip-flops after the floorplan and stitched into chains 8 to 10 after global placement, and the partitions' chains are joined to the scan ports there"
 
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]",
+         "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]",
+         "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]",
+         "reg_wdata[31]"]
+reason = "no register has a writable bit above 15, and bits not named in a register ignore writes (interface document, Registers)"
+
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -65,6 +74,17 @@ reason = "held from the start of an access until done is seen, and read in the c
 scheme = "qualified"
 from = ["u_regs.acc_rdata"]
 reason = "held while the request is high, and taken into reg_rdata only once the synchronized done has risen"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_corr0.rst_n", "u_corr1.rst_n", "u_corr2.rst_n", "u_corr3.rst_n"]
+reason = "each partition takes the raw core reset and releases it through its own two-flop reset synchronizer (u_reset_sync), which the partition's own sign-off checks as a reset crossing"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_rst_sync.stage2"]
+reason = "the synchronized core reset clears the control port's done synchronizer (u_ctrl.u_done_sync) in the ctrl_clk domain, so that reg_ack can't rise while the core is in reset; its data input, acc_done, is held at 0 by the same reset, so the release changes no stage"
 
 [[crossing]]
 scheme = "reset"
