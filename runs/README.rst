@@ -154,3 +154,48 @@ something is beside this file, named in the last column.
      - --
      - 490,846 (52.4%)
      - swe_mapper-place-4
+   * - swe_mapper, route-1 run 23 (cuts by region in the placement too)
+     - global route
+     - -0.782
+     - -14.34
+     - -0.383
+     - 2,165
+     - --
+     - not kept
+     - swe_mapper-route-1
+   * - swe_mapper, route-1 run 24 (cuts by region at global route only)
+     - detailed route
+     - +0.141 (tree), +0.620 (global route)
+     - 0
+     - +0.168
+     - 1,677 (probe)
+     - 21
+     - not kept
+     - swe_mapper-route-1
+   * - swe_mapper, route-1 run 25 (abstract cut back to the pins)
+     - sign-off, timing and layout checks
+     - -0.377 (sign-off)
+     - -3.35
+     - +0.068
+     - about 2,400
+     - 0
+     - 522,830
+     - swe_mapper-route-1
+   * - swe_mapper, route-1 run 26 (port buffers, first repair stage)
+     - sign-off, timing and layout checks
+     - -0.647 (sign-off)
+     - -8.00
+     - +0.109
+     - about 2,400
+     - 0
+     - 522,640
+     - swe_mapper-route-1
+   * - swe_mapper, route-1 run 27 (scan enable's port net freed, repair stage)
+     - sign-off, timing and layout checks
+     - +0.228 (sign-off)
+     - 0
+     - +0.040
+     - 2,483
+     - 0
+     - 519,730
+     - swe_mapper-route-1
