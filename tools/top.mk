@@ -238,6 +238,11 @@ top-route-probe:
 
 # Picture of the placed top, with the congestion of the last global route over it
 top-picture:
+	@if [ -f $(TOP_BUILD)/final/swe_mapper.gds ]; then \
+	    echo "top: picture of the routed GDS"; \
+	    $(or $(PYTHON_EXE),$(PYTHON)) $(PROJECT_ROOT)/flow/common/gds_picture.py --gds $(TOP_BUILD)/final/swe_mapper.gds \
+	        --png $(TOP_BUILD)/top_routed.png; \
+	fi
 	@echo "top: picture of the placement"
 	@$(PYTHON) $(PROJECT_ROOT)/flow/swe_mapper/picture.py --def $(TOP_BUILD)/placed.def --png $(TOP_BUILD)/top_placed.png \
 	    --lef $(KIT_CELL_LEF) $(KIT_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(TOP_PARTITION_LEF)
