@@ -35,7 +35,7 @@ signoff:
 	@bash scripts/run_steps.sh \
 	    "partition-layout=$(MAKE) --no-print-directory partition-final partition-views" \
 	    "partition-signoff=$(SIGNOFF) run signoff/swe_correlator.toml --out build/swe_correlator/signoff" \
-	    "top-layout=$(MAKE) --no-print-directory top-final" \
+	    "top-layout=$(MAKE) --no-print-directory top-eco" \
 	    "top-signoff=$(SIGNOFF) run signoff/swe_mapper.toml --out build/swe_mapper/signoff" \
 	    "floorplan=$(MAKE) --no-print-directory check-floorplan check-floorplan-fault" \
 	    "scan-flush=$(MAKE) --no-print-directory scan-flush scan-flush-fault" \
