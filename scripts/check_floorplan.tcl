@@ -223,13 +223,19 @@ foreach bterm [$block getBTerms] {
     while {$net ne "NULL"} {
         set next "NULL"
         set loads [loads_through_buffers $net]
-        # Try cell pins before ports, because a flop on a chain may also drive an output port
+        # Try cell pins before ports, and scan outputs before other ports, because a flop on a
+        # chain may also drive an output port
         set ordered {}
         foreach load $loads {
-            if {[string match "*dbBTerm*" $load]} {
-                lappend ordered $load
-            } else {
+            if {![string match "*dbBTerm*" $load]} {
                 set ordered [linsert $ordered 0 $load]
+            } elseif {[string match scan_out* [$load getName]]} {
+                lappend ordered $load
+            }
+        }
+        foreach load $loads {
+            if {[string match "*dbBTerm*" $load] && ![string match scan_out* [$load getName]]} {
+                lappend ordered $load
             }
         }
         foreach load $ordered {
