@@ -16,7 +16,8 @@ test:
 	@bash scripts/run_steps.sh \
 	    "lock=$(SIGNOFF) lock" \
 	    "model=python3 model/check_model.py" \
-	    "mapper-function=$(SIGNOFF) run signoff/swe_mapper.toml --only lock,design,bench,mutants --out $(CI_OUT)/swe_mapper" \
+	    "mapper-function=$(SIGNOFF) run signoff/swe_mapper.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/swe_mapper" \
+	    "control-checks=$(MAKE) --no-print-directory four-state four-state-fault read-latency read-latency-fault" \
 	    "correlator-function=$(SIGNOFF) run signoff/swe_correlator.toml --only lock,design,bench --out $(CI_OUT)/swe_correlator" \
 	    "partition-flow=$(MAKE) --no-print-directory ci-partition partition-views CORR_PLACED=" \
 	    "top-flow=$(MAKE) --no-print-directory ci-top"

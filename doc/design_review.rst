@@ -107,8 +107,10 @@ Findings
      - moderate
      - Channels of about 100 um, a Metal5 band over each SRAM row kept free of straps for
        the crossbar buses, and column gaps of about 50 um.
-     - the floorplan check, the first placement of both levels
-     - open: global route overflows in the centre column
+     - the floorplan check, the first placement of both levels, the routed top
+     - passes with the channels at 137 to 166 um and gaps of 80 um: the routed top of run 27
+       has no router violation. Global routing still ends 2,483 tracks over its cut capacity
+       at the mouths of channel B, on edges that all keep free tracks
 
    * - 9
      - A marker error in a new map abandons the map being dispatched. When the previous,
