@@ -17,7 +17,7 @@ TOP_SRAM_LIB_fast := $(KIT_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m
 TOP_PARTITION_LEF ?= $(CORR_VIEWS)/swe_correlator.lef
 TOP_PARTITION_LIB_slow ?= $(CORR_VIEWS)/swe_correlator_slow.lib
 TOP_PARTITION_LIB_fast ?= $(CORR_VIEWS)/swe_correlator_fast.lib
-TOP_ORFS_EXTRA = PNR_AIM=1 SWE_BUILD=$(TOP_BUILD) SWE_PARTITION_LEF=$(TOP_PARTITION_LEF) \
+TOP_ORFS_EXTRA = SWE_BUILD=$(TOP_BUILD) SWE_PARTITION_LEF=$(TOP_PARTITION_LEF) \
     SWE_PARTITION_LIB_SLOW=$(TOP_PARTITION_LIB_slow) SWE_PARTITION_LIB_FAST=$(TOP_PARTITION_LIB_fast)
 TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) $(TOP_SDC_FUNC) $(TOP_PARTITION_LEF) \
     $(addprefix $(PROJECT_ROOT)/flow/swe_mapper/,geometry.tcl post_floorplan.tcl pins.tcl share_ties.tcl fastroute.tcl fences.tcl \
