@@ -60,7 +60,8 @@ LSB, travels laterally at 0.3 to 3 samples per line, and carries noise of a few 
 The generator also confirms that the ``edges``, ``input_pause``, ``two_maps`` and
 ``corner_cases`` cases contain each situation they are written for, and stops otherwise. For
 ``corner_cases`` that includes, in every correlator, pixels whose word would change if a peak
-with negative ``rho`` kept its magnitude as weight.
+with negative ``rho`` kept its magnitude as weight, and beats at an end lag that only bit 7
+of ``ENERGY_MIN`` keeps under rule 2.
 
 Testbench
 ---------
@@ -146,14 +147,16 @@ Runs
        lost, register reset values and low ports after the resets in test mode
      - register map, reset synchronizer bypass
    * - ``corner_cases``
-     - A map start at row 5 with no map being received. Then rows 0 to 2 of a map without
-       lateral delay, in which four lines are negated, and a map start at row 3 while row 3
-       is expected
+     - A map start at row 5 with no map being received. Then ``ENERGY_MIN`` 0x80 and rows 0
+       to 2 of a map without lateral delay, in which four lines are negated and line 27 is
+       zero, and a map start at row 3 while row 3 is expected
      - ``ERRORS`` is ``start_row`` alone after the first start and ``early_start`` with
        ``start_row`` after the second. Every pixel of rows 0 and 1 (128), most of whose fits
-       have a slope of exactly 0 (speed 65535, confidence 0), and ``END_LAG_COUNT``
+       have a slope of exactly 0 (speed 65535, confidence 0), and ``END_LAG_COUNT``, which
+       stays 0 because the 16 offsets that reach line 27 fall under rule 2 before rule 3
      - both kinds of map start at a row other than 0, the ``Nb = 0`` case of the fit, the
-       weight of a peak with negative ``rho``
+       weight of a peak with negative ``rho``, the window energy test against
+       ``ENERGY_MIN`` bit 7
    * - ``abandon``
      - Beats outside a map, a map start at row 3, a wrong row with pixels in flight, a short
        row (300 beats), a long row (513 beats), an early map start with pixels in flight,
@@ -276,7 +279,7 @@ on a shared machine, so they vary by about a fifth. The earlier column was taken
      - pass
      -
      - 0.8
-     - 58,747
+     - 58,771
    * - ``abandon``
      - pass
      - 2.1
@@ -326,7 +329,7 @@ on a shared machine, so they vary by about a fifth. The earlier column was taken
      -
      - 109
      - 101
-     - 8,732,497
+     - 8,732,521
 
 The workload measures 403.8 cycles per pixel with 4 lag lanes, which is 201.9 when scaled to
 8 lanes, against the target of 300.
@@ -360,9 +363,10 @@ at the upper lag. With faults planted in a copy of the RTL, ``two_maps`` failed 
 in-flight list's map tags are not moved on a pop (pixels of the abandoned map B were sent),
 and ``input_pause`` failed when the partition drops bit 12 of the job's ``ENERGY_MIN``.
 ``corner_cases`` failed when the normalizer gives a peak with negative ``rho`` the low 15 bits
-of ``rho`` as weight (64 pixels wrong), when the fit divides by a slope of 0 (the
-regression's own assertion), and when the writer takes a map start at a row other than 0,
-from idle or while receiving, as a good one (the writer's assertions). ``registers`` failed
+of ``rho`` as weight (64 pixels wrong), when the peak search drops bit 15 of the threshold in
+the window energy test (``END_LAG_COUNT`` 16 instead of 0), when the fit divides by a slope
+of 0 (the regression's own assertion), and when the writer takes a map start at a row other
+than 0, from idle or while receiving, as a good one (the writer's assertions). ``registers`` failed
 when ``test_mode`` holds the reset synchronizers' outputs high instead of passing the reset
 port (``in_ready`` high during ``core_rst_n``). A copy of the ``corner_cases`` files that
 expects ``ERRORS`` to be 0 after the first map start failed on that read.
@@ -393,14 +397,11 @@ branches at each level. No module is held to toggles, because none is emitted Ve
      - 100% (509 of 509)
      - 99.0% (297 of 300)
      - 100% (507 of 507)
-     - 99.7% (297 of 298)
+     - 100% (298 of 298)
 
 The figures before are from the bench before ``corner_cases`` and the test-mode resets of
-``registers`` were added. Those now are from the eleven runs at the top. The partition's run list does not hold
-``corner_cases`` yet, and its one branch left open is the weight of a peak with negative
-``rho``, which ``corner_cases`` reaches. With ``corner_cases`` added to that list, a run of
-the partition's check on a copy of its configuration gave 100% of lines (507) and of
-branches (298).
+``registers`` were added. Those now are from the eleven runs, at the top and in the
+partition's check, whose run list holds ``corner_cases`` too.
 
 Each gap was closed as below. Two are unreachable in this design and are left out of the
 count by ``[[coverage.exclude]]`` entries that give the reason, the state decode in the top's
@@ -502,6 +503,78 @@ the design.
      - Can't be seen at the ports. The three ``rho`` values don't change between ``CURVE``
        and the beat, and the denominator is read only there.
 
+The partition's draw
+~~~~~~~~~~~~~~~~~~~~
+
+The partition's check (``signoff run signoff/swe_correlator.toml --only mutants``) draws its
+own 30 and 20 mutants inside ``swe_correlator`` and runs them through the top's bench, with
+the runs that ``designs/swe_correlator.json`` lists. It passed both bars with nine survivors,
+26 of 30 over all modules and 15 of 20 in control logic. With ``ENERGY_MIN`` and the zero line
+added to ``corner_cases`` it catches 27 of 30 (2 more were proved equivalent) and 15 of 20,
+and the other eight survivors stay. The caught mutant and the three that change timing were
+also applied by hand to a copy of their RTL file and run in Verilator, where the unchanged
+RTL passes the same runs. The other five rest on the reasons in the table.
+
+Four of them turn on how late the x words of a pixel can land. A read request loses its
+bank at most three times in a row, so at the top the x words land at most four cycles apart.
+The squarer starts one cycle after the fourth x word is counted and reaches rows 1 and 2 of
+the x energy 17 and 33 cycles after it, while the eighth and the twelfth word are in after
+16 and 32 cycles at the latest. A counter added to a copy of the sample store measured 16
+and 29 cycles in every run that has pixels, because four correlators that start together make
+every x word lose three times. The partition's own ports bound no such latency, which is why
+the sign-off command's proof could not settle these mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Result
+   * - ``corr_peak_search``: bit 15 of the threshold stuck at 0 in the window energy test
+     - Caught by ``corner_cases``. With ``ENERGY_MIN`` at 0x80 the threshold is 2^15, so the
+       mutant compares the window energy with 0. The offsets whose neighbour is the zero line
+       27 then pass from rule 2 to rule 3, and ``END_LAG_COUNT`` reads 16 instead of 0. No
+       run had written ``ENERGY_MIN`` with bit 7 set.
+   * - ``corr_divider``: ``check`` never reset
+     - Can't be seen at the ports. A ``check`` left high by a reset clears at the first edge
+       after the release, while the normalizer is idle. The saturation flag that it may set
+       is cleared by the start of every division whose result is read.
+   * - ``corr_isqrt``: ``count`` never reset
+     - Can't be seen at the ports. A count left by a reset (or by power-up) runs down in at
+       most 15 cycles while the normalizer is idle, and every root that is read follows a
+       start, which loads the count again.
+   * - ``reset_sync`` in the partition: ``stage1`` stuck at 1
+     - Can't be seen at the ports. The partition leaves reset one cycle before the top's
+       synchronizer releases the dispatcher and the crossbar, and ``enable`` is 0 after every
+       core reset, so no job and no read word reaches the partition in that cycle. In test
+       mode both synchronizers are bypassed alike.
+   * - ``corr_accumulate_control``: ``x_ready[2]`` stuck at 1
+     - Can't be seen at the ports. Row 2 of the x energy starts 33 cycles after the fourth x
+       word, and the twelfth is in after 32 cycles at the latest, so the design never waits
+       there either.
+   * - ``corr_accumulate_control``: the test for the start of an x row inverted in the stall
+     - Can't be seen at the ports. The mutant waits inside an x row instead of at its start,
+       and at the top every x word is in before the squarer needs it, so neither version
+       waits. The same reason excludes the stall from coverage.
+   * - ``corr_sample_store``: ``x_ready[1]`` set at 10 words instead of 8
+     - Only changes timing. Row 1 of the x energy waits for the tenth x word, with the same
+       squares. Under the worst contention that word lands 21 cycles after the fourth, and
+       the wait is hidden behind the neighbour words of the first row, so ``corner_cases``
+       and ``ready_random`` take exactly as many cycles as without it. A pixel would be
+       delayed only if the x words met contention and the neighbour words after them did not.
+   * - ``corr_accumulate_control``: row 0 of the x energy waits for all 12 x words
+     - Only changes timing, by about 19 cycles a pixel in a correlator. ``workload`` gives
+       408.5 cycles a pixel instead of 403.8, with the same words, against the
+       specification's pixel every 600 cycles at 4 lanes.
+   * - ``swe_correlator``: the result register takes a beat only while ``res_ready`` is high
+     - Only changes timing. After the regression's buffer for the correlator has been full, the
+       next beat leaves one cycle later. ``ready_random`` takes 312,555 cycles instead of
+       306,483, with the same words, and ``workload`` is unchanged.
+
+The three that change timing move the cycle in which a pixel appears on ``out_*``, and the
+interface document fixes no such cycle. A check that caught them would have to follow this
+design's schedule instead of the documents, so none was written and they stay survivors.
+
 What is not covered
 -------------------
 
@@ -527,8 +600,8 @@ What is not covered
   A has been sent in full before B's error, and a third whole map would be needed.
 * Timing is checked only as the throughput, the hold rules and the reset rules on
   ``in_ready``. A change that delays a pixel by a few cycles passes every run (two control
-  mutants in the table above). The interface document fixes no pixel's cycle, so no check
-  that follows it can catch such a change.
+  mutants of the top's draw and three survivors of the partition's). The interface document
+  fixes no pixel's cycle, so no check that follows it can catch such a change.
 * A negative ``rho`` at the peak is reached only with negated lines, which the synthetic
   maps give by a mask. It is seen at the ports only through the weight of 0 that it must
   give.

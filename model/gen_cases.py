@@ -24,6 +24,9 @@ GRACE = 300
 # ENERGY_MIN after the pause in input_pause; its bit 12 alone is worth 2^20 of window energy
 PAUSE_ENERGY_MIN = 0x1000
 
+# ENERGY_MIN of corner_cases; with bit 7 alone set, a zero neighbour is low energy only by that bit
+CORNER_ENERGY_MIN = 0x80
+
 
 # Pulse tables, 256 entries of 1/8 sample over a 32-sample period
 
@@ -250,8 +253,9 @@ def corner_cases_map():
     # A trace of DC and periods of 8 and 32 samples correlates negatively with its negated copy
     # at every lag, least near lag -4 or +4, so the neighbours of a negated line have their peak
     # inside the lag range with a negative rho. No row has lateral delay, so the fits have a
-    # slope of 0.
-    description = MapDescription(0x0C0C0001, noise_mask=0, dc=8000, inverted_lines=(5, 18, 35, 50))
+    # slope of 0. Line 27 is zero, so the offsets that reach it are decided by ENERGY_MIN alone.
+    description = MapDescription(0x0C0C0001, noise_mask=0, dc=8000, zero_lines=(27,),
+                                 inverted_lines=(5, 18, 35, 50))
     description.table_a = two_period_table()
     for row in range(3):
         description.set_row(row, 128, 0, FLAG_DC, 0)
@@ -267,6 +271,7 @@ def corner_cases():
         Command('errors', bits=0),
 
         Command('note', value=2),
+        Command('write', address=ADDR_ENERGY_MIN, data=CORNER_ENERGY_MIN),
         Command('rows', map=0, first=0, count=3, start=1),
         Command('drain', segments=0),
         Command('pixels'),
@@ -418,11 +423,21 @@ def check_corner_cases(case):
     segment = case.segments[0]
     zero_slope = 0
     negative = [0, 0, 0, 0]
+    energy_limited = [0, 0, 0, 0]
     for index in range(segment.length):
         row, line = divmod(index, model.LINES)
         offsets, fit = pixel_details(segment, index)
         if fit['n'] >= 2 and fit['Nb'] == 0:
             zero_slope += 1
+
+        # count end-lag beats that only the window energy's test against bit 7 of ENERGY_MIN stops
+        threshold = segment.settings_at(index)[0] * 256
+        for detail in offsets:
+            window = detail['eyr'][detail['k0'] + 8] << detail['se']
+            lower = threshold & ~(1 << 15)
+            if detail['inside'] and detail['ex'] >= threshold and lower <= window < threshold \
+                    and detail['k0'] in (-8, 7):
+                energy_limited[line % 4] += 1
         beats = [detail['beat'] for detail in offsets]
         for position, detail in enumerate(offsets):
             if 'rho' in detail and detail['rho'][1] < 0:
@@ -433,7 +448,9 @@ def check_corner_cases(case):
                     negative[line % 4] += 1
     print('  corner_cases: %d fits of slope 0, pixels that a negative rho would change by correlator %s'
           % (zero_slope, negative))
-    if zero_slope == 0 or min(negative) == 0 or case.commands[2].fields['bits'] != model.ERR_START_ROW:
+    print('  corner_cases: end-lag beats held back by bit 7 of ENERGY_MIN, by correlator %s' % energy_limited)
+    if zero_slope == 0 or min(negative) == 0 or min(energy_limited) == 0 \
+            or case.commands[2].fields['bits'] != model.ERR_START_ROW:
         raise SystemExit('corner_cases case does not hold')
 
 
