@@ -19,7 +19,7 @@ write_abstract_lef -bloat_factor 0 $::env(VIEW_LEF)
 # The partition's own wire into a pin is written as an obstruction that runs on into the pin's
 # shape. The top's router then sees an unnamed shape beside its wire on that pin and reports a
 # spacing fault (21 at the mirrored partitions' pins) where the layout joins the two in one
-# piece. Each obstruction is cut back to the pin's inner edge.
+# piece. Each obstruction is cut back to the pin's inner edge where the pin covers the part cut.
 set file [open $::env(VIEW_LEF)]
 set lines [split [read $file] "\n"]
 close $file
@@ -47,14 +47,18 @@ foreach line $lines {
         foreach pin [dict get $pins $current] {
             lassign $pin px1 py1 px2 py2
             if {$x2 <= $px1 || $x1 >= $px2 || $y2 <= $py1 || $y1 >= $py2} continue
-            if {$x1 < $px1} {
+            # Cut only a part that the pin's shape covers whole; a jog that stands out of the
+            # pin is metal of its own, and the top must keep its spacing to it
+            if {$y1 >= $py1 && $y2 <= $py2 && $x1 < $px1 && $x2 <= $px2} {
                 set x2 $px1
-            } elseif {$x2 > $px2} {
+            } elseif {$y1 >= $py1 && $y2 <= $py2 && $x2 > $px2 && $x1 >= $px1} {
                 set x1 $px2
-            } elseif {$y1 < $py1} {
+            } elseif {$x1 >= $px1 && $x2 <= $px2 && $y1 < $py1 && $y2 <= $py2} {
                 set y2 $py1
-            } else {
+            } elseif {$x1 >= $px1 && $x2 <= $px2 && $y2 > $py2 && $y1 >= $py1} {
                 set y1 $py2
+            } else {
+                continue
             }
             incr clipped
         }
