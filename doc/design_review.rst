@@ -176,8 +176,9 @@ Findings
        corner and 0.64 ns at the fast one, which the plan's budget does not count.
      - moderate
      - Hold into the SRAMs is repaired after the clock tree with a margin of 0.1 ns.
-     - the top's clock tree run
-     - open
+     - the top's clock tree run, the top's sign-off
+     - passes: hold +0.040 ns at the fast corner in the top's sign-off (run 27 after its
+       repair stage)
    * - 17
      - The partition's 4,446 flops make it 0.69 mm wide, so the strip is 5.5 times as long as
        it is tall rather than 4.5, and the outer partitions' pins lie about 0.85 mm from their
@@ -186,7 +187,9 @@ Findings
      - No function is cut to meet the estimate. The budget stays at 4.0 ns and the top checks
        it in every placement; the worst partition port had +0.076 ns at the first placement.
      - the first placement of the top, the flat timing run
-     - open
+     - passes: in flat timing of the routed top with every partition's SPEF, the worst
+       partition port has +0.954 ns of setup (``u_corr2/job_valid``) and no port that passes
+       alone fails flat
 
 Checked without a fault
 -----------------------
