@@ -199,3 +199,21 @@ something is beside this file, named in the last column.
      - 0
      - 519,730
      - swe_mapper-route-1
+   * - swe_correlator, signoff-2 (route-1 layout, whole sign-off)
+     - sign-off, PASS
+     - +0.657
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 447,547 (61.4%)
+     - swe_correlator-signoff-2
+   * - swe_mapper, signoff-1 (run 27 after the repair stage, whole sign-off)
+     - sign-off, FAIL on DRC
+     - +0.228
+     - 0
+     - +0.040
+     - 2,483
+     - 1,561 (M3.b 1, NW.b1 1,560)
+     - 519,730
+     - swe_mapper-signoff-1
