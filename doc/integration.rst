@@ -15,10 +15,9 @@ give what you need to place the block, connect it and bring it up.
 Status
 ------
 
-The block is not signed off. Both levels are placed at full size, and the partition is
-routed to GDS with its own sign-off open on two items (see ``signoff/pending``). The top is
-not yet routed, so the block's own hand-off views do not exist yet. The outline below is the
-placed top's, and may still change with the top's routing.
+The block is not signed off. Both levels are routed to GDS at full size. The partition's own
+sign-off passes, and the top's passes every check but DRC, whose one open item is a fault of
+the sign-off command (see ``signoff/pending``). The outline below is the routed top's.
 
 Outline and pins
 ----------------
@@ -167,8 +166,9 @@ flip-flops directly. In functional mode both must be 0.
      - ``ctrl_clk``
      - The control side of the control port
 
-No chain crosses a clock domain, so no lock-up latch is needed. At the first placement each
-partition chain has 2,223 flops, chains 8 and 9 have 1,938 and 1,937, and chain 10 has 72.
+No chain crosses a clock domain, so no lock-up latch is needed. Each partition chain has 2,223
+flops, chains 8 and 9 have 1,938 each, and chain 10 has 72 (``make scan-flush`` on the routed
+netlists).
 
 Bring-up
 --------
@@ -190,8 +190,10 @@ later, and a change applies from the next pixel that reaches the step that reads
 Hand-off views
 --------------
 
-The views below are to be built by ``make`` from a clean checkout. Only the partition's LEF,
-Liberty and GDS exist so far (``make partition-views``).
+``make top-eco`` writes the assembled GDS, the DEF and the gate-level netlist into
+``build/swe_mapper/final/``, and the top's sign-off writes the SPEF of each corner. The
+partition's LEF, Liberty and GDS come from ``make partition-views``. The block's own LEF and
+Liberty for chip integration are not written yet.
 
 .. list-table::
    :header-rows: 1
