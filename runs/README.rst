@@ -217,3 +217,12 @@ something is beside this file, named in the last column.
      - 1,561 (M3.b 1, NW.b1 1,560)
      - 519,730
      - swe_mapper-signoff-1
+   * - both levels, signoff-2 (make signoff from a clean checkout of e1f60d5)
+     - sign-off: partition PASS, top OPEN on the command's well markers
+     - +0.657 and +0.228
+     - 0
+     - +0.082 and +0.040
+     - 0 and 2,483
+     - top 1,560 (NW.b1, pending as a fault of the command)
+     - 447,547 and 519,730
+     - swe_mapper-signoff-2
