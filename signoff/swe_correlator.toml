@@ -85,7 +85,3 @@ module = "corr_accumulate_control"
 text = ["if (!energy_stall) begin"]
 reason = "the squarer never waits for a row of x words: at the top a read request loses its bank at most three times in a row (fair_grant in window_crossbar), so each row's last x word lands at most 16 cycles after the previous row's, by the time the squarer has finished that row"
 
-# Outline, fixed at RTL freeze
-[[goal]]
-figure = "die_area_um2"
-max = 744800

@@ -66,3 +66,8 @@ load_ff = 10.0
 figure = "cycles_per_pixel_at_8_lanes"
 value = "bench_cycles_per_pixel * bench_lag_lanes / 8"
 max = 300.0
+
+# outline at RTL freeze: 52% of the area that the SRAMs and their halos leave free
+[[goal]]
+figure = "die_area_um2"
+max = 6721000.0
