@@ -184,6 +184,14 @@ Each column holds SRAMs in up to six rows. The rows face each other in pairs acr
 channels, and the SRAMs of rows 2 and 3, and of rows 4 and 5, stand back to back. No SRAM is
 rotated, so the SRAMs' Metal4 supply pins stay upright under the Metal5 straps.
 
+Each SRAM's NWell reaches its far edge, and the kit asks for 1.8 um of PWell between NWells
+(NW.b1) that it can't prove to be on one net. Two SRAMs are black boxes to the sign-off's DRC,
+so the rows that stand back to back keep a gap of their own, ``SWE_BACK_GAP`` (3.6 um, twice
+the rule). The gap was first left to the gcell alignment below, which gave 1.75 and 1.79 um,
+and the DRC then found 1,560 NW.b1 markers in bands 1.66 um wide along those two gaps. The
+7.2 um for both gaps came out of channel A, whose wires needed the least of its height, so the
+outline did not change.
+
 .. list-table::
    :header-rows: 1
 
@@ -203,21 +211,21 @@ rotated, so the SRAMs' Metal4 supply pins stay upright under the Metal5 straps.
      - bank 1 (slot 0)
    * - 2
      - MX
-     - 804.13
+     - 811.33
      - channel A, up
      - bank 6 (slot 3)
      - bank 14 (slot 7)
      - bank 7 (slot 3)
    * - 3
      - R0
-     - 683.60
+     - 688.95
      - channel B, down
      - bank 2 (slot 1)
      - bank 12 (slot 6)
      - bank 3 (slot 1)
    * - 4
      - MX
-     - 400.97
+     - 407.22
      - channel B, up
      - bank 8 (slot 4)
      - bank 13 (slot 6)
@@ -251,8 +259,10 @@ lines 32 to 63. The placement follows three rules.
   The crossbar's default ``CHANNEL_BANKS`` of ``{16'h8C30, 16'h330C, 16'h40C3}`` gives these
   masks for channels C, B and A.
 
-The rows are placed from the channel heights and then moved by less than 2 um so that each pin
-edge lies 0.4 um inside a gcell of the global router (7.2 um) that is otherwise off the SRAM.
+The rows are placed from the channel heights and the back-to-back gap, and then moved by less
+than 3 um so that each pin edge lies 0.4 um inside a gcell of the global router (7.2 um) that
+is otherwise off the SRAM. A row only ever moves toward its channel, so the gaps between rows 2
+and 3 and between rows 4 and 5 end at 3.60 and 8.04 um.
 With the pins just past a gcell line, as the R0 rows were at first, the gcell that holds them
 lies almost wholly over the SRAM, where Metal2 and Metal3 have no tracks, and every pin of the
 row overflows there.
@@ -541,29 +551,52 @@ Routing
 -------
 
 Signals are routed on Metal2 to Metal5. The placement sees the flat capacity cuts of
-``fastroute.tcl`` (0.65 on Metal2, 0.5 on Metal3, 0.15 above), which reserve Metal2 and Metal3
-for pin access. Global routing cuts by region instead (``route_layers.tcl``): the two column
-gaps hold no cells, so they keep the whole capacity of every layer, and elsewhere the cuts are
-0.45 on Metal2, 0.2 on Metal3 and 0.1 above. With the flat cuts the gaps' upright wires
-overflowed by 11,735 tracks (run 22). With the cuts by region about 2,500 tracks remain over
-the cut capacity at the mouths of channel B, on edges that all keep free tracks, so global
-routing is allowed to end there and detailed routing takes those tracks.
+``fastroute.tcl`` (0.65 on Metal2, 0.5 on Metal3, 0.15 above), which spread the cells and keep
+Metal2 and Metal3 free for their pins. Global routing is given every track
+(``route_layers.tcl``), and the column gaps carry no rows, so no supply rail and no via stack
+from Metal1 to the TopMetal1 straps stands in them.
 
-.. list-table:: Routing in run 27
+The global route of run 27 ended 2,418 tracks over the capacity that it was given, 1,550 of
+them in three columns of gcells: the ones that hold the west and east edges of the gap between
+columns C and E and the east edge of the gap between W and C. The cuts there were by region,
+none in the gaps and 0.45 on Metal2 and 0.2 on Metal3 elsewhere, and a region's cut also
+lowered the horizontal capacity of the gcells on its edge to 13 tracks, where the channels'
+wires cross into the gaps about 30 to a gcell. A routing of the same placement with the cut
+on Metal2 alone still overflowed at those edges, and one without any region gave 36 tracks.
+With even cuts, 0.1 on Metal2 or Metal4 overflowed the gaps' upright wires, most where the
+supply rails of the gap's rows climbed to a TopMetal1 strap (20 tracks in place of 28). Run 28
+takes the rows out of the gaps and gives global routing the whole capacity, and ends with no
+overflow.
+
+.. list-table:: Routing in runs 27 and 28
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - Global route, tracks over the cut capacity
-     - 2,483, every edge with free tracks
+     - Run 27
+     - Run 28
+   * - Global route, tracks over the given capacity
+     - 2,418
+     - 0
    * - Detailed route violations
+     - 0
      - 0
    * - Wire length
      - 5.56 m
-   * - Vias
-     - 294,463
+     - 5.63 m
    * - Antenna violations after repair
      - 0
+     - 0
+
+Diodes at the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's abstract has no antenna areas, so the router can't see the gates behind its
+input pins. Before global routing, ``partition_diodes.tcl`` puts an ``sg13g2_antennanp`` on
+the row in front of each partition input pin, in the plain channel (416 diodes), and one beside
+every top gate that a partition output drives (about 240). The plain channels' blockages turn
+soft once the diodes stand in them, because no global placement follows. The kit's antenna
+deck, with a driver counted only where it is joined below the metal being judged, then runs
+over the merged GDS (``make check-antenna``).
 
 The partition's abstract cuts its obstructions back to its pins. Written as they were, the
 partition's own wires into its pins ran on into the pin shapes, and the router reported 21

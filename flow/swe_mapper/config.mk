@@ -26,15 +26,16 @@ export CORNERS = slow fast
 
 # Floorplan
 # The outline follows from the macros' sizes and these margins, derived in the floorplan
-# document: plain channels between partitions, column gaps and pin-escape halos of the bank
-# array, the heights of channels A, B and C from north to south, and the widths of the two port
-# columns.
+# document: plain channels between partitions, column gaps, the pin-escape halos of the bank
+# array and the heights of channels A, B and C from north to south, the space between SRAM rows that
+# stand back to back, and the widths of the two port columns.
 export SWE_EDGE_MARGIN = 10.08
 export SWE_PLAIN_CHANNEL = 20.0
 export SWE_COLUMN_GAP = 80.0
-export SWE_PIN_HALO = 46.2
+export SWE_PIN_HALO = 42.6 46.2 46.2
 export SWE_PIN_ESCAPE = 7.56
-export SWE_CHANNEL_HEIGHTS = 136.8 165.6 151.2
+export SWE_CHANNEL_HEIGHTS = 129.6 165.6 151.2
+export SWE_BACK_GAP = 3.6
 export SWE_PORT_COLUMN_WEST = 120.0
 export SWE_PORT_COLUMN_EAST = 95.0
 # The global router's gcell is 15 Metal2 pitches (7.2 um); the SRAM rows' pin edges are set against it
@@ -98,10 +99,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
 export POST_CTS_SDC = $(PROJECT_ROOT)/constraints/swe_mapper_func.sdc
 
-# Global route cuts by region, apart from the placement's
-export PRE_GLOBAL_ROUTE_TCL = $(SWE_FLOW_DIR)/route_layers.tcl
-# About 1,700 tracks stay over the cut capacity where the gaps meet channel B, on edges that all
-# keep free tracks, so global routing goes on and detailed routing takes those tracks.
+# Diodes at the partitions' pins, and global routing's own capacity cuts, apart from the placement's
+export PRE_GLOBAL_ROUTE_TCL = $(SWE_FLOW_DIR)/pre_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Antenna repair

@@ -47,6 +47,40 @@ foreach box $swe::keepout {
 }
 puts "floorplan: [llength $swe::keepout] keep-out boxes"
 
+# Take the rows out of the column gaps
+# No cell stands in a gap, and the supply rails of rows there would join the TopMetal1 straps
+# through via stacks, which take upright tracks that the gaps' wires need.
+set gap_rows 0
+foreach box $swe::keepout {
+    lassign $box kind x1 y1 x2 y2
+    if {$kind ne "gap"} continue
+    set gap_left [expr {round($x1 * $dbu)}]
+    set gap_right [expr {round($x2 * $dbu)}]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMax] <= $gap_left || [$row_box xMin] >= $gap_right} continue
+        set site [$row getSite]
+        set step [$site getWidth]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set row_left [$row_box xMin]
+        set row_right [$row_box xMax]
+        set y [$row_box yMin]
+        odb::dbRow_destroy $row
+        set sites [expr {($gap_left - $row_left) / $step}]
+        if {$sites > 0} {
+            odb::dbRow_create $block ${name}_w $site $row_left $y $orient HORIZONTAL $sites $step
+        }
+        set start [expr {$row_left + (($gap_right - $row_left + $step - 1) / $step) * $step}]
+        set sites [expr {($row_right - $start) / $step}]
+        if {$sites > 0} {
+            odb::dbRow_create $block ${name}_e $site $start $y $orient HORIZONTAL $sites $step
+        }
+        incr gap_rows
+    }
+}
+puts "floorplan: rows cut at the column gaps in $gap_rows places"
+
 # Hold the port data registers in their port columns
 source $::env(SWE_FLOW_DIR)/fences.tcl
 

@@ -39,7 +39,8 @@ set swe::edge_y [swe::snap [swe::setting SWE_EDGE_MARGIN] $swe::row_height]
 set swe::plain [swe::setting SWE_PLAIN_CHANNEL]
 set swe::gap [swe::setting SWE_COLUMN_GAP]
 lassign [swe::setting SWE_CHANNEL_HEIGHTS] swe::channel(A) swe::channel(B) swe::channel(C)
-set swe::halo [swe::setting SWE_PIN_HALO]
+set swe::back_gap [swe::setting SWE_BACK_GAP]
+lassign [swe::setting SWE_PIN_HALO] swe::halo(A) swe::halo(B) swe::halo(C)
 set swe::port_west [swe::setting SWE_PORT_COLUMN_WEST]
 set swe::port_east [swe::setting SWE_PORT_COLUMN_EAST]
 
@@ -56,7 +57,8 @@ set swe::x_p3 [swe::snap [expr {$swe::x_p2 + $swe::partition_width + $swe::plain
 set swe::die_width [swe::snap [expr {$swe::x_p3 + $swe::partition_width + $swe::edge}] $swe::site_width]
 
 # Height: the taller of the partitions and the bank array, in whole rows
-set swe::array_height [expr {6 * $swe::sram_height + $swe::channel(A) + $swe::channel(B) + $swe::channel(C)}]
+set swe::array_height [expr {6 * $swe::sram_height + $swe::channel(A) + $swe::channel(B) + $swe::channel(C) \
+    + 2 * $swe::back_gap}]
 set swe::core_height [swe::snap [expr {max($swe::partition_height, $swe::array_height)}] $swe::row_height]
 set swe::core_y $swe::edge_y
 set swe::die_height [expr {$swe::core_height + 2 * $swe::edge_y}]
@@ -64,10 +66,13 @@ set swe::core_top [expr {$swe::core_y + $swe::core_height}]
 set swe::partition_y [swe::snap [expr {$swe::core_y + ($swe::core_height - $swe::partition_height) / 2}] $swe::row_height]
 
 # Rows of the bank array from north to south, pairs facing across channels A, B and C
+# Rows 2 and 3, and rows 4 and 5, stand back to back. Each SRAM's NWell reaches its far edge,
+# and the kit asks for 1.8 um of PWell between NWells that it can't prove to share a net, so
+# these rows keep a gap of their own.
 set swe::array_top [expr {$swe::core_y + ($swe::core_height + $swe::array_height) / 2}]
 set swe::array_bottom [expr {$swe::array_top - $swe::array_height}]
 set y $swe::array_top
-foreach row {1 2 3 4 5 6} step [list 0 $swe::channel(A) 0 $swe::channel(B) 0 $swe::channel(C)] {
+foreach row {1 2 3 4 5 6} step [list 0 $swe::channel(A) $swe::back_gap $swe::channel(B) $swe::back_gap $swe::channel(C)] {
     set y [expr {$y - $step - $swe::sram_height}]
     set swe::row_y($row) $y
 }
@@ -98,6 +103,14 @@ foreach row {1 2 3 4 5 6} {
             set swe::row_y($row) [expr {round(($swe::row_y($row) + $outside + 0.4) * 100) / 100.0}]
         }
     }
+}
+foreach upper {2 4} {
+    set lower [expr {$upper + 1}]
+    set gap [expr {$swe::row_y($upper) - $swe::row_y($lower) - $swe::sram_height}]
+    if {$gap < $swe::back_gap - 1e-6} {
+        error "geometry: rows $upper and $lower stand [format %.2f $gap] um apart, under $swe::back_gap"
+    }
+    set swe::row_gap($upper) $gap
 }
 set swe::row_channel(1) A
 set swe::row_channel(2) A
@@ -177,7 +190,7 @@ foreach {bank site} [array get swe::bank_site] {
     set x $swe::column_x($column)
     set channel [lindex {A A B B C C} [expr {$row - 1}]]
     set middle [expr {$swe::channel($channel) / 2.0}]
-    set band [expr {$swe::halo - $swe::escape}]
+    set band [expr {$swe::halo($channel) - $swe::escape}]
     if {$swe::row_orient($row) eq "R0"} {
         set pin_edge $swe::row_y($row)
         lappend swe::keepout [list halo $x [expr {$pin_edge - $swe::escape}] [expr {$x + $swe::sram_width}] $pin_edge]
