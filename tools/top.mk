@@ -105,7 +105,8 @@ $(TOP_BUILD)/cts.inputs: $(TOP_CONFIG) $(TOP_SDC_FUNC) $(PROJECT_ROOT)/flow/comm
 	@rm -f $(TOP_RESULTS)/4_1_cts.odb
 	@touch $@
 
-$(TOP_BUILD)/route.inputs: $(PROJECT_ROOT)/flow/swe_mapper/route_layers.tcl $(TOP_BUILD)/cts.inputs
+$(TOP_BUILD)/route.inputs: $(addprefix $(PROJECT_ROOT)/flow/swe_mapper/,pre_route.tcl partition_diodes.tcl route_layers.tcl) \
+        $(TOP_BUILD)/cts.inputs
 	@rm -f $(TOP_RESULTS)/5_1_grt.odb
 	@touch $@
 
