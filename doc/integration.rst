@@ -10,40 +10,245 @@ south edge. A control port on the west edge sets it up. It is built in IHP SG13G
 133.33 MHz at the slow corner (1.08 V, 125 C).
 
 The ports, registers and handshakes are specified in the interface document. These notes
-give what you need to place the block, connect it and bring it up.
+give what you need to place the block in the chip, connect it and bring it up. Every figure
+below names the run that measured it. The run records are in ``runs/``, and the layout that
+the figures describe is the one of run swe_mapper-signoff-2 (``make signoff`` from a clean
+checkout of commit e1f60d5).
 
-Status
-------
+Outline and neighbours
+----------------------
 
-The block is not signed off. Both levels are routed to GDS at full size. The partition's own
-sign-off passes, and the top's passes every check but DRC, whose one open item is a fault of
-the sign-off command (see ``signoff/pending``). The outline below is the routed top's.
-
-Outline and pins
-----------------
-
-The block is a strip of 5644.32 x 1190.70 um (4.74 to 1), meant to sit between the
-displacement estimator above it and the scan converter below it. Neither neighbour gives up
-area. It is longer than the plan's 4.8 x 1.08 mm, because the partitions hold 4,446 flops
-rather than 2,850 and the pin channels had to be widened for the crossbar's wires.
+The block is a strip of 5644.32 x 1190.70 um (4.74 to 1), placed unrotated (R0) with its
+long side running west to east. The displacement estimator abuts the north edge and the
+scan converter abuts the south edge, and the pins that they meet sit over the middle of the
+strip. Neither neighbour gives up area, so there is no routing channel between them and the
+block. The control port,
+both clocks, both resets and the scan ports come in on the west edge. The east edge has no
+signal pin.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Pins
+     - Neighbour
+     - Ports
+     - Layer
    * - North
-     - ``in_valid``, ``in_ready``, ``in_data[63:0]``, ``in_mark[7:0]``
+     - Displacement estimator, abutting
+     - ``in_valid``, ``in_ready``, ``in_mark[7:0]``, ``in_data[63:0]``
+     - Metal4
    * - South
+     - Scan converter, abutting
      - ``out_valid``, ``out_ready``, ``out_data[31:0]``
+     - Metal4
    * - West
+     - Chip routing from the system controller, the clock tree and the tester
      - ``reg_*``, ``core_clk``, ``ctrl_clk``, ``core_rst_n``, ``ctrl_rst_n``, ``scan_en``,
        ``test_mode``, ``scan_in[10:0]``, ``scan_out[10:0]``
+     - Metal5
    * - East
      - none
+     - none
+     -
 
-The block routes signals on Metal1 to Metal5 and carries its power grid on Metal5 over the
-SRAMs, TopMetal1 and TopMetal2, so plan no chip wiring across it.
+The block uses every routing layer over its whole area: signals on Metal1 to Metal5, and its
+power grid on Metal5 over the SRAMs, TopMetal1 and TopMetal2. Route no chip wire across it.
+
+The block needs no keep-out outside its outline. Its standard cells and SRAMs stay 10.08 um
+inside the west and east edges and 11.34 um inside the north and south edges, and its
+outermost TopMetal2 straps lie 15.46 um inside the north edge and 18.34 um inside the south
+edge. So an abutting neighbour only has to keep its own rules at its own edge. The kit's
+TopMetal2 rule TM2.bR (5 um beside a line wider than 5 um over more than 50 um) can't be
+broken across the north and south edges for that reason. It applies to your supply straps
+where they meet the block's at the west and east edges (see `Power`_).
+
+Pins
+----
+
+The pins of both levels are placed from pin order files, bus bits lowest first and at a
+fixed pitch. The coordinates of every pin are listed in the Pin coordinates document, which
+``scripts/pin_table.py`` generates from the routed DEF of each level. Run ``make pin-table``
+after a rebuild of the layout. The pin columns are placed from the pin orders and the
+outline alone, so a rebuild that moves macros or adds cells leaves them in place, but check
+the table after every rebuild all the same.
+
+.. list-table:: Top-level pins
+   :header-rows: 1
+
+   * - Edge
+     - Order
+     - Pins
+     - Pitch (um)
+     - Span (um)
+   * - North, west to east
+     - ``in_valid``, ``in_ready``, ``in_mark[0:7]``, ``in_data[0:63]``
+     - 74
+     - 10.08
+     - x = 2469.60 to 3205.44
+   * - South, west to east
+     - ``out_valid``, ``out_ready``, ``out_data[0:31]``
+     - 34
+     - 20.16
+     - x = 2499.84 to 3165.12
+   * - West, south to north
+     - ``scan_out[0:10]``, ``scan_in[0:10]``, ``scan_en``, ``test_mode``, ``ctrl_rst_n``,
+       ``ctrl_clk``, ``core_clk``, ``core_rst_n``, ``reg_req``, ``reg_write``, ``reg_ack``,
+       ``reg_addr[0:15]``, ``reg_wdata[0:31]``, ``reg_rdata[0:31]``
+     - 111
+     - 8.40
+     - y = 134.40 to 1058.40
+
+The north and south columns are centred over the middle SRAM column, where the trace writer
+and the regression stand. Every signal pin shape is 0.72 um deep and 0.20 um wide, and sits on
+the die edge. Your abutting neighbours must put their matching pins at the same x positions.
+
+Each partition is 703.68 x 1058.40 um and has all of its signal pins on one edge, which faces
+the bank array. P0 and P1 are placed unmirrored, so their pins face east. P2 and P3 are
+mirrored about the y axis (MY, written FN in DEF), so their pins face west. The partition's
+pins are on Metal3 at a pitch of 4.20 um, from y = 63.00 to 772.80 um in its own
+coordinates, with the clock at y = 529.20 um.
+
+.. list-table:: Partition pins, south to north
+   :header-rows: 1
+
+   * - Group
+     - Order
+   * - Results
+     - ``res_data[0:31]``, ``res_valid``, ``res_ready``, four empty slots
+   * - Read data
+     - ``rd_data[0:63]``, ``rd_data_valid``, four empty slots
+   * - Clock, reset and test
+     - ``scan_out[0]``, ``scan_in[0]``, ``test_mode``, ``rst_n``, ``clk``, ``scan_en``,
+       ``scan_in[1]``, ``scan_out[1]``, four empty slots
+   * - Read requests
+     - ``rd_req_ready``, ``rd_req_valid``, ``rd_req_bank[0:3]``, ``rd_req_addr[0:7]``, four
+       empty slots
+   * - Jobs
+     - ``job_ready``, ``job_valid``, ``job_line[0:5]``, ``job_slot_above[0:2]``,
+       ``job_slot_centre[0:2]``, ``job_slot_below[0:2]``, ``job_energy_min[0:15]``
+
+.. list-table:: Partition instances in the top
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Orientation
+     - Lower left (um)
+     - Pin edge
+   * - ``u_corr0``
+     - P0
+     - N
+     - 10.08, 68.04
+     - east
+   * - ``u_corr1``
+     - P1
+     - N
+     - 733.92, 68.04
+     - east
+   * - ``u_corr2``
+     - P2
+     - FN
+     - 4206.72, 68.04
+     - west
+   * - ``u_corr3``
+     - P3
+     - FN
+     - 4930.56, 68.04
+     - west
+
+Port timing
+-----------
+
+The block is timed with these budgets at its pins, taken from its locked limits and, for the
+scan ports, from its sign-off configuration. Each figure is the external share of the clock
+period: for an input, the latest arrival after the clock edge, and for an output, the setup
+that the receiver needs before the next edge. Every budget
+counts from the block's mean register arrival on that clock, not from the clock pin (see
+`Clocks`_). Minimum delays are 0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay
+     - Load on outputs
+     - Reason
+   * - ``in_valid``, ``in_data``, ``in_mark``, ``in_ready``
+     - ``core_clk``
+     - 2.7 ns
+     - 10 fF
+     - The displacement estimator abuts the north edge.
+   * - ``out_valid``, ``out_data``, ``out_ready``
+     - ``core_clk``
+     - 3.0 ns
+     - 10 fF
+     - The scan converter abuts the south edge.
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - ``ctrl_clk``
+     - 10 ns
+     - 20 fF
+     - The system controller is at the far end of the die.
+   * - ``scan_in``, ``scan_out``, functional mode
+     - the clock of the chain
+     - 1.0 ns
+     - 10 fF
+     - The ports carry nothing in this mode, and the far partition's chain end lies 4.3 mm
+       from the west edge.
+   * - Every port in scan shift
+     - the clock of the port
+     - 10 ns of 40 ns
+     - 10 fF
+     - A quarter of the period each way for the tester's pins and probes.
+
+Every input is timed as driven by ``sg13g2_buf_4``. Each valid/ready interface moves a beat
+when valid and ready are both high at the pins at a rising edge. The block drives ``in_ready``
+and ``out_valid`` from registers and takes ``out_ready`` straight to its output register, so
+``out_ready`` is the one input that reaches logic ahead of a register. No combinational path
+runs from an input to an output.
+
+The sign-off of run swe_mapper-signoff-2 leaves these margins at the ports. They are what
+remains of each budget once the block's own paths and the clock uncertainty (0.25 ns setup,
+0.05 ns hold) are counted.
+
+.. list-table:: Worst slack at the ports (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - ``in_*`` inputs
+     - +0.613
+     - +0.572
+     - +2.934
+     - +0.223
+   * - ``in_ready``
+     - +3.796
+     - +0.610
+     - +4.279
+     - +0.187
+   * - ``out_ready``
+     - +1.001
+     - +0.328
+     - +3.046
+     - +0.123
+   * - ``out_valid``, ``out_data``
+     - +2.975
+     - +0.624
+     - +3.815
+     - +0.188
+   * - ``reg_*`` inputs
+     - +8.260
+     - +0.574
+     - +9.153
+     - +0.203
+   * - ``reg_ack``, ``reg_rdata``
+     - +8.227
+     - +0.712
+     - +9.191
+     - +0.256
 
 Clocks
 ------
@@ -66,109 +271,323 @@ Clocks
      - The system controller's clock, asynchronous to ``core_clk``
 
 The two clocks may have any phase and frequency relation. Only synchronized levels and held
-words cross between them inside the block. There is no separate scan clock: in scan shift
+words cross between them inside the block. There is no separate scan clock. In scan shift
 both clock ports are driven at 25 MHz.
+
+``core_clk`` enters at the west edge and reaches the four partitions' clock pins, the sixteen
+SRAMs and the top's registers through one tree. Each partition has its own tree from its
+``clk`` pin. ``ctrl_clk`` has a small tree in the west port column. The insertion delay below
+is the rising-edge arrival from the clock pin, midway between the early and late derated
+values, on the sign-off's extracted parasitics of run swe_mapper-signoff-2. It was read with
+``scripts/clock_insertion.tcl`` (``make clock-insertion``), and its means agree with the
+sign-off's own clock figures within 1 ps.
+
+.. list-table:: Insertion delay from the clock pin (ns)
+   :header-rows: 1
+
+   * - Sinks
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk``, 3,876 top registers, min to max
+     - 2.353 to 2.625
+     - 1.471 to 1.686
+     - 0.977 to 1.155
+   * - ``core_clk``, top registers, mean
+     - 2.439
+     - 1.544
+     - 1.040
+   * - ``core_clk``, 16 SRAM clock pins
+     - 2.293 to 2.561
+     - 1.448 to 1.631
+     - 0.977 to 1.121
+   * - ``core_clk``, 4 partition clock pins
+     - 1.365 to 1.452
+     - 0.861 to 0.971
+     - 0.575 to 0.703
+   * - Partition's own tree, clock pin to its 4,446 registers (estimate, see below)
+     - 0.872 to 0.995
+     - 0.556 to 0.641
+     - 0.377 to 0.442
+   * - ``ctrl_clk``, 72 registers, min to max
+     - 0.866 to 0.883
+     - 0.537 to 0.551
+     - 0.351 to 0.364
+   * - ``ctrl_clk``, mean
+     - 0.875
+     - 0.544
+     - 0.357
+
+The partition's own tree comes from ``make check-skew`` in the same run, which times the
+routed partition with the slew that each of its clock pins sees in the top. That check reads
+the flow's extraction rather than the sign-off's, and on the top it reads the top's registers
+at 2.160 to 2.387 ns at the slow corner, about 0.2 ns earlier than the sign-off's extraction
+does. Treat a sum of the two rows as an estimate. The latest register of either level is a
+top register, at 2.625 ns on the sign-off's extraction, under the 2.8 ns that the floorplan
+document allows.
+
+The skew between the levels, from ``make check-skew`` in run swe_mapper-signoff-2 at the
+slow corner, is within the floorplan document's targets (Clock tree):
+
+.. list-table:: Skew between the levels, slow corner (ns)
+   :header-rows: 1
+
+   * - Partition
+     - At its data ports (target 0.30)
+     - Against every top register (target 0.50)
+   * - ``u_corr0``
+     - 0.163
+     - 0.195
+   * - ``u_corr1``
+     - 0.217
+     - 0.249
+   * - ``u_corr2``
+     - 0.207
+     - 0.240
+   * - ``u_corr3``
+     - 0.186
+     - 0.204
+
+Balance of the chip's tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the block's mean register arrival, so your tree must bring
+``core_clk`` to the displacement estimator's and the scan converter's interface registers at
+the same moment as it reaches the block's registers. That is the arrival at the ``core_clk``
+pin plus the mean insertion delay (2.439, 1.544 and 1.040 ns at the slow, typical and fast
+corners). A neighbour clock that arrives later than that eats into the block's input setup and
+output hold margins, and one that arrives earlier eats into input hold and output setup. From
+the port margins above, the neighbours' interface registers must be clocked within these
+windows around the block's mean arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest (ns)
+     - Latest (ns)
+     - Bound set by
+   * - Slow
+     - -0.328
+     - +0.610
+     - ``out_ready`` hold, ``in_ready`` hold
+   * - Typical
+     - -0.201
+     - +0.337
+     - ``out_ready`` hold, ``in_ready`` hold
+   * - Fast
+     - -0.123
+     - +0.187
+     - ``out_ready`` hold, ``in_ready`` hold
+
+Note that the block's insertion delay falls from 2.44 to 1.04 ns between the slow and the
+fast corner. If your tree's delay to the neighbours tracks the corners differently, build the
+difference into the window at each corner. ``ctrl_clk`` has the same rule against the system
+controller's registers, with a window of -0.203 to +0.256 ns at the fast corner, but the
+controller's 10 ns budgets leave far more room for wire.
 
 Resets
 ------
 
 Both resets are active low, asserted asynchronously and released through two-flop
-synchronizers inside the block. Each partition synchronizes ``core_rst_n`` itself.
+synchronizers inside the block. The top synchronizes ``core_rst_n`` and ``ctrl_rst_n`` once
+each, and each partition synchronizes ``core_rst_n`` itself, so the reset reaches the
+partitions raw. The interface document (Resets) gives the exact rules.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
      - Minimum length
-     - Clears
+     - Effect of this reset alone
    * - ``core_rst_n``
      - 4 ``core_clk`` cycles (30 ns), with the clock running
-     - The ring, the maps in progress and every register. ``enable`` returns to 0.
+     - Every core register returns to its reset value: the ring is emptied, maps in progress
+       are lost and ``enable`` returns to 0. ``in_ready`` and ``out_valid`` are low from the
+       assertion until at least one cycle after the synchronized release. A control access
+       that is not yet acknowledged waits and is performed once after the release, because
+       ``reg_ack`` can't rise while the core domain is in reset.
    * - ``ctrl_rst_n``
      - 4 ``ctrl_clk`` cycles (80 ns), with the clock running
-     - The control port, which returns to idle. Registers keep their values.
+     - The control port returns to idle and ``reg_ack`` falls. The core domain runs on and
+       keeps its register values. A cut access takes effect in full or not at all.
 
-You may assert the resets in any order and together. ``in_ready`` and ``out_valid`` stay low
-from the assertion of ``core_rst_n`` until at least one cycle after its synchronized release,
-and ``reg_ack`` can't rise while the core domain is in reset. A control access that was
-pending when either reset was asserted takes effect in full or not at all. The interface
-document, section "Resets", gives the exact rules.
-
-Port timing
------------
-
-The block is timed with these budgets at its pins. Each figure is the external share of the
-clock period: for an input, the latest arrival after the clock edge at the block, and for an
-output, the setup that the receiver needs before the next edge. Minimum delays are 0 ns.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - Input delay
-     - Output delay
-     - Reason
-   * - ``in_*``
-     - ``core_clk``
-     - 2.7 ns
-     - 2.7 ns
-     - The displacement estimator abuts the north edge
-   * - ``out_*``
-     - ``core_clk``
-     - 3.0 ns
-     - 3.0 ns
-     - The scan converter abuts the south edge
-   * - ``reg_*``
-     - ``ctrl_clk``
-     - 10 ns
-     - 10 ns
-     - The system controller is at the far end of the die
-
-Every input is assumed to be driven by ``sg13g2_buf_4``. Every output is timed into 10 fF,
-and the ``reg_*`` outputs into 20 fF.
-
-Each valid/ready interface moves a beat when valid and ready are both high at the pins at a
-rising edge. The block drives ``in_ready`` and ``out_valid`` from registers, and takes
-``out_ready`` straight to its output register, so ``out_ready`` is the one input that reaches
-logic before a register. There is no combinational path from any input to any output.
-
-Power
------
-
-The block's supply pins are its TopMetal2 straps, which run over the whole die. Connect the
-chip grid to them. The static IR drop limit is 3% per rail inside the block, split as 1.5%
-in the top level and 1.5% in the partitions, measured from the TopMetal2 straps. The chip's
-own drop to those straps comes on top of that. Where your TopMetal2 lines wider than 5 um
-run beside the block's straps for more than 50 um, keep 5 um between them.
+You may assert the resets in any order and together. In scan shift ``test_mode`` bypasses
+every reset synchronizer, so the reset ports reach the flip-flops directly.
 
 Scan
 ----
 
 The block has full scan in eleven chains. In scan shift, drive ``scan_en`` and ``test_mode``
-to 1. ``test_mode`` bypasses every reset synchronizer, so the reset ports reach the
-flip-flops directly. In functional mode both must be 0.
+to 1 and both clock ports at 25 MHz. In functional mode both must be 0. No chain crosses a
+clock domain, so no lock-up latch is needed.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
-     - Clock domain
+     - Ports
+     - Clock
+     - Flip-flops each
      - Runs through
    * - 0 to 7
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``core_clk``
-     - The partitions, two each (``u_corr0`` on chains 0 and 1, ``u_corr1`` on 2 and 3, and
-       so on)
+     - 2,223
+     - The partitions, two chains each (``u_corr0`` on chains 0 and 1, ``u_corr1`` on 2 and
+       3, and so on)
    * - 8, 9
+     - ``scan_in[9:8]``, ``scan_out[9:8]``
      - ``core_clk``
+     - 1,938
      - The top level
    * - 10
+     - ``scan_in[10]``, ``scan_out[10]``
      - ``ctrl_clk``
+     - 72
      - The control side of the control port
 
-No chain crosses a clock domain, so no lock-up latch is needed. Each partition chain has 2,223
-flops, chains 8 and 9 have 1,938 each, and chain 10 has 72 (``make scan-flush`` on the routed
-netlists).
+The lengths are those that ``make scan-flush`` traced and flushed on the routed netlists of
+run swe_mapper-signoff-2. The longest chain needs 2,223 shift cycles, 88.9 us at 25 MHz. The
+shift constraints give the tester 10 ns of the 40 ns period at each scan port, and the
+sign-off of the same run passes shift setup with 1.697 ns and hold with 0.040 ns to spare.
+
+Power
+-----
+
+The block's supply pins are its TopMetal2 straps, 31 for ``VDD`` and 31 for ``VSS``. Each is
+4.0 um wide and runs the full length of the die, from x = 0 to 5644.32 um. The pairs repeat
+every 37.8 um, with ``VDD`` centred at y = 39.24 + 37.8k um and ``VSS`` at
+y = 20.34 + 37.8k um for k = 0 to 30. Inside the block the TopMetal2 straps feed TopMetal1
+straps outside the partitions, Metal5 straps over the SRAMs that cross the SRAMs' Metal4
+supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and the partitions' own TopMetal1 straps,
+which are the partitions' supply pins.
+
+TopMetal2 is the kit's top metal and the block covers its whole area, so the chip grid can
+only reach the straps at their ends. Continue your TopMetal2 straps into the block's at the
+west and the east edge, at the same y positions, and feed both ends of every strap. Where you
+widen them beyond 5 um, keep 5 um between neighbours (TM2.bR), which allows up to 13.9 um
+for each strap at this pitch.
+
+The static IR drop limit is 3% per rail, shared as 1.5% for the top level and 1.5% for the
+partitions. Each level's sign-off measures its drop with ideal supplies over its own supply
+pins, which at the top are the whole TopMetal2 straps.
+
+.. list-table:: Static IR drop in run swe_mapper-signoff-2
+   :header-rows: 1
+
+   * - Level
+     - ``VDD``
+     - ``VSS``
+     - Limit
+   * - Top, from the TopMetal2 straps
+     - 0.116% (1.39 mV)
+     - 0.089% (1.07 mV)
+     - 1.5%
+   * - Partition, from its TopMetal1 straps
+     - 0.060% (0.72 mV)
+     - 0.088% (1.05 mV)
+     - 1.5%
+
+The drop along the TopMetal2 straps themselves is not in these figures. As an estimate, at
+the workload's 119.2 mW at 1.2 V (99 mA, or 3.2 mA a strap, drawn evenly along its 20.5 ohm
+at 0.0145 ohm per square), a strap fed at both ends adds 8.2 mV (0.68%) at its middle and one
+fed at one end adds 33 mV (2.7%). Fed at both ends, the top stays within its 1.5% with its
+measured drop added. Fed at one end, it does not. Your own drop to the ends of the straps
+comes on top of all of this.
+
+The workload of run swe_mapper-signoff-2 dissipates 119.2 mW at the typical corner, of which
+each partition takes 23.1 mW from its own run. This is an estimate: the activity comes from a
+simulation without cell delays, so glitch power is left out, and no other corner was run.
+
+Partition budgets
+-----------------
+
+One partition netlist is placed four times at different distances from the bank array, so the
+partition is closed against budgets at its pins and the top is timed flat across both levels.
+The budgets come from the partition's sign-off configuration and count from the mean clock
+arrival at the partition's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Top's share, in and out
+     - Reason
+   * - ``job_*``, ``rd_req_*``, ``rd_data*``, ``res_*``
+     - both
+     - 4.0 ns of 7.5 ns
+     - Every data port is registered at its pin. In the farthest placements (P0 and P3) the
+       pin lies about 0.75 mm of repeated wire from its port-column register.
+   * - ``scan_in*``, ``scan_out*``
+     - functional
+     - 4.0 ns of 7.5 ns
+     - The chain ends carry nothing in this mode and get the data ports' budget.
+   * - ``scan_in*``, ``scan_out*``
+     - scan shift
+     - 15 ns of 40 ns
+     - The chain ends join the west-edge scan ports with no register between, about 4.8 mm
+       away for the placement at the east end.
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+     - both
+     - none
+     - Driven by the top's buffers like the data ports.
+
+Every port is driven by ``sg13g2_buf_4`` and loaded with 10 fF when the partition is timed
+alone.
+
+The Partition budgets against flat slack document lists, for every port group in each of
+the four placements, the worst slack of the partition alone under its budgets, of the top
+with the partition's timing view, and of the flat design. ``scripts/budget_table.py``
+generates it from the flat timing of run swe_mapper-signoff-2 (``make budget-table`` after
+``make flat-timing FLAT_TOP=final``). In that run no partition port passes alone and fails
+flat, in any placement, mode or corner. The flat design keeps at least 0.954 ns of setup on
+a budgeted group (``job_*`` of ``u_corr2``, slow corner, 1.229 ns alone) and 0.222 ns of hold
+(``rd_data*`` of ``u_corr0``, fast corner, 0.096 ns alone).
+
+Note that the top does not keep inside every 4.0 ns share. At the slow corner 22 budgeted
+ports have less slack flat than alone (none at the fast corner), which means that the top's
+wire and the skew between the levels took more than 4.0 ns there. The largest shortfall is
+1.616 ns, on ``job_ready`` of ``u_corr3``. Those ports have enough slack inside the
+partition to absorb it, so the flat design passes, but a partition change that spends its
+own slack at one of them must be timed flat again.
+
+Sign-off state
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level or check
+     - Run
+     - Result
+   * - ``swe_correlator``
+     - swe_correlator-signoff-2, repeated in swe_mapper-signoff-2
+     - SIGNOFF PASS
+   * - ``swe_mapper``
+     - swe_mapper-signoff-2
+     - SIGNOFF OPEN. Every check passes but DRC, which reports 1,560 NW.b1 markers inside
+       the back-to-back SRAMs, where the command says that it does not look. The kit's
+       NWell and NBuLay rules over the whole merged GDS find none (``make check-wells``), so
+       the item stands in ``signoff/pending`` as a fault of the command.
+   * - The project's own checks (floorplan, scan flush, four-state, read latency, TopMetal2
+       spacing, wells, clock-path slew, skew between levels, flat timing)
+     - swe_mapper-signoff-2
+     - Pass, and each fails its fault run
+
+The block is therefore not signed off. ``signoff/pending`` also lists the bench's run time
+(89 to 107 s against 40 s) and the top's global route, which ends 2,483 tracks over its cut
+capacity on edges that all keep free tracks and leaves no detailed-route violation. These
+were not run: the kit's stricter antenna deck on the merged GDS, layer density, and a second
+placement seed.
+
+The power (typical corner only, no glitch power), the drop along the TopMetal2 straps and
+the partition's own clock tree (read with the flow's extraction) are estimates. Two results
+rest on abstracts. The top's DRC sees the partitions and SRAMs as black boxes, and each
+partition passes DRC in its own sign-off. The top's sign-off times each partition through its
+Liberty view, and the flat timing confirms those paths with both levels' netlists and
+parasitics.
 
 Bring-up
 --------
@@ -190,10 +609,8 @@ later, and a change applies from the next pixel that reaches the step that reads
 Hand-off views
 --------------
 
-``make top-eco`` writes the assembled GDS, the DEF and the gate-level netlist into
-``build/swe_mapper/final/``, and the top's sign-off writes the SPEF of each corner. The
-partition's LEF, Liberty and GDS come from ``make partition-views``. The block's own LEF and
-Liberty for chip integration are not written yet.
+``make views`` writes the block's views for chip integration into ``build/swe_mapper/views/``
+from the routed and repaired layout, and ``make check-views`` checks them against it.
 
 .. list-table::
    :header-rows: 1
@@ -203,9 +620,9 @@ Liberty for chip integration are not written yet.
    * - GDS
      - Assembled layout, partitions and SRAMs merged
    * - LEF
-     - Abstract for chip placement and routing
+     - Abstract for chip placement and routing, with the antenna areas of the pins
    * - Liberty
-     - Timing model at the slow and fast corners
+     - Timing model at the slow, typical and fast corners
    * - Netlist
      - Gate-level Verilog of the top level with the partitions as instances
    * - SPEF
@@ -226,6 +643,6 @@ Known limits
 * After a marker error, ``in_ready`` stays low until the pixels of earlier complete maps
   have been sent, so a stalled scan converter also stalls the input. Pixels of the
   abandoned map whose results were taken in the cycle of the error or just after it can
-  still be sent, within 8 cycles of the bad beat (interface document, "Marker errors").
+  still be sent, within 8 cycles of the bad beat (interface document, Marker errors).
 * A pixel is sent only once the row below it is complete. If the input stops in the middle
   of a map, the last complete row waits for the next one.

@@ -6,12 +6,13 @@ takes displacement traces from the displacement estimator, keeps eight depth row
 a ring of SRAM banks, correlates each pixel's trace against its lateral neighbours in four
 correlator partitions, fits delay against distance, and sends one speed, confidence and
 position word per pixel to the scan converter. It is built in IHP SG13G2 at 133.33 MHz
-(7.5 ns) at the slow corner (1.08 V, 125 C), with about 82,000 cells as placed.
+(7.5 ns) at the slow corner (1.08 V, 125 C), with about 96,600 cells from synthesis and
+123,500 as placed (see `Planned size`_).
 
 The ports, registers and handshakes are in the interface document. This document gives the
 arithmetic that a reference model must match bit for bit, the rules of the trace store and
-the dispatcher, the units and their internal interfaces, and the clocking. The floorplan,
-power grid and budgets are derived in the floorplan document.
+the dispatcher, the units with their internal interfaces and planned size, and the clocking.
+The floorplan, power grid and budgets are derived in the floorplan document.
 
 Data flow
 ---------
@@ -411,6 +412,142 @@ Signals are named from the point of view of the unit that drives them.
      - ``acc_done``, ``acc_rdata[31:0]``
      - ``acc_done`` is a level, synchronized in ``ctrl_port``. ``acc_rdata`` is held and
        changes only while ``acc_req`` is high and ``acc_done`` low.
+
+Planned size
+------------
+
+The plan estimated 17,000 cells for the partition and 14,000 for the top level, about 82,000
+for the block with its four partitions. The frozen RTL synthesizes larger, so the planned size
+of each level is now its synthesized count at the slow corner, with registers kept by name
+and ``LAG_LANES`` = 4. No function was added or removed to move these counts. The cell
+counts of the locked limits (34,000 for the partition and 28,000 for the top, which the
+sign-off's size check lets grow to 51,000 and 42,000 logic cells) are not changed. The figures
+come from run swe_mapper-signoff-2, ``make signoff`` from a clean checkout of commit e1f60d5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Plan estimate
+     - Synthesized cells
+     - Registers
+     - Logic cells at sign-off
+     - Cells as placed
+   * - ``swe_correlator``, each of four
+     - 17,000
+     - 18,878
+     - 4,446
+     - 18,020
+     - 22,380
+   * - ``swe_mapper`` top level
+     - 14,000
+     - 21,089
+     - 3,948
+     - 19,511
+     - 34,000
+   * - Block
+     - 82,000
+     - 96,601
+     - 21,732
+     - 91,591
+     - 123,520
+
+Synthesized cells leave out the sixteen SRAMs and the four partition instances. Logic cells
+at sign-off are the sign-off's count of the routed netlist with buffers and tie cells left
+out. Cells as placed are the sign-off's count of the routed layout, every instance but the
+filler cells, SRAMs and partitions. Placement adds the clock trees, the scan enable trees,
+the buffers of timing repair, a tie cell for each tied pin, the hold delay cells and, at the
+top, the antenna diodes.
+
+The split by unit below comes from a second synthesis of the same RTL and settings with every
+unit boundary kept (``make synth-units``), rolled up by ``scripts/unit_cells.py``. Keeping the
+boundaries costs 588 cells in the partition and 779 at the top, so the units add up to 19,466
+and 21,868 cells.
+
+In the partition the difference from the plan lies in the registers. The plan counted about
+2,850 flip-flops and synthesis keeps 4,446, 1,596 more, while the other cells (14,432 against
+about 14,150) are within 2% of the plan. The peak search keeps the sums of all 16 lags and a
+snapshot of them, so that the back end overlaps the next offset, and the sample store keeps
+the x, load and compute buffers (correlator document, Size and timing).
+
+.. list-table:: ``swe_correlator`` by unit
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+   * - ``corr_peak_search``
+     - 6,695
+     - 1,454
+   * - ``corr_mac_array`` (four lanes of about 1,025 cells)
+     - 4,204
+     - 626
+   * - ``corr_sample_store``
+     - 3,958
+     - 1,415
+   * - ``corr_normalize`` (square root 258, divider 427)
+     - 2,334
+     - 237
+   * - ``corr_energy``
+     - 1,536
+     - 558
+   * - Job skid buffer
+     - 266
+     - 65
+   * - ``corr_read_sequencer``
+     - 196
+     - 31
+   * - ``corr_accumulate_control``
+     - 147
+     - 25
+   * - Partition top and reset synchronizer
+     - 130
+     - 35
+   * - Total
+     - 19,466
+     - 4,446
+
+The plan gave the top level one figure with no split by unit, so its 7,089 extra cells can't
+be laid against units one by one. Most of them are in the regression, which holds 9,596 cells.
+Its result buffers hold a whole pixel for each correlator (see `Regression arithmetic`_),
+which takes 3,122 cells in four buffers of eight beats, and its weighted sums take 3,934. The
+crossbar's three channel selects take 3,864 cells.
+
+.. list-table:: ``swe_mapper`` top level by unit
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+   * - ``speed_regression`` (result buffers 3,122, sums 3,934, divider 711, control and fit
+       1,829)
+     - 9,596
+     - 1,433
+   * - ``window_crossbar`` (channel selects 3,864, arbiters 822, request buffers 444, port
+       registers and joining 946)
+     - 6,076
+     - 490
+   * - ``job_dispatcher``
+     - 2,187
+     - 491
+   * - ``trace_store`` (sixteen ``trace_bank`` read-data registers and the write select)
+     - 1,996
+     - 1,040
+   * - ``trace_writer``
+     - 1,009
+     - 252
+   * - ``reg_file``
+     - 684
+     - 168
+   * - ``ctrl_port``
+     - 229
+     - 70
+   * - Reset synchronizers and the top module's own cells
+     - 91
+     - 4
+   * - Total
+     - 21,868
+     - 3,948
 
 Clocks, resets and scan
 -----------------------
