@@ -38,6 +38,7 @@ signoff:
 	    "partition-signoff=$(SIGNOFF) run signoff/swe_correlator.toml --out build/swe_correlator/signoff" \
 	    "top-layout=$(MAKE) --no-print-directory top-eco" \
 	    "top-signoff=$(SIGNOFF) run signoff/swe_mapper.toml --out build/swe_mapper/signoff" \
+	    "views=$(MAKE) --no-print-directory views check-views check-views-fault" \
 	    "floorplan=$(MAKE) --no-print-directory check-floorplan check-floorplan-fault" \
 	    "scan-flush=$(MAKE) --no-print-directory scan-flush scan-flush-fault" \
 	    "four-state=$(MAKE) --no-print-directory four-state four-state-fault" \
@@ -57,6 +58,9 @@ signoff:
 -include tools/checks_sim.mk
 -include tools/layout_checks.mk
 -include tools/flat.mk
+-include tools/views.mk
+-include tools/antenna.mk
+-include tools/docs.mk
 
 # Ring protocol models (outside CI)
 .PHONY: model

@@ -35,6 +35,10 @@ foreach param $params {
     lappend read_options -parameter $param
 }
 read_rtl {*}$read_options {*}$sources
+# Keep every unit boundary for a count by unit
+if {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY)} {
+    set_keep_hierarchy -all
+}
 link_design
 
 # Hold the instantiated clock gates, the always-enabled ones too
@@ -52,6 +56,7 @@ synthesize -effort high -stages $out_dir/stages
 write_netlist $out_dir/$top.v
 report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
+report_cell_usage > $out_dir/cells_by_module.rpt
 report_estimate > $out_dir/estimate.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt
 report_results
