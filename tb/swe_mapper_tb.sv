@@ -138,13 +138,28 @@ module swe_mapper_tb;
             $display("ERROR %0t ns %s: %s", $time, test_name, text);
     endfunction
 
-    // Generate the clocks; ctrl_clk starts at an offset because the two are unrelated
+    // Generate the clocks; ctrl_clk starts at an offset because the two are unrelated.
+    // Every delay in the bench is a constant, because a single delay that Verilator cannot
+    // prove non-zero makes it evaluate the whole design in its active region, which slowed
+    // the runs by a quarter to a half. A core period other than 7.5 ns is built from
+    // constant steps of 1 ns down to 1 ps.
     initial begin
+        int half_ps;
         $timeformat(-9, 1, "", 0);
         if ($value$plusargs("period_ns=%f", core_period_ns))
             $display("core_clk period %0.3f ns", core_period_ns);
+        half_ps = int'(core_period_ns * 500.0);
+        if (half_ps < 1)
+            $fatal(1, "core_clk period %0.3f ns is too short", core_period_ns);
         forever begin
-            #(core_period_ns / 2.0);
+            if (half_ps == 3750) begin
+                #3.75;
+            end else begin
+                repeat (half_ps / 1000) #1;
+                repeat (half_ps / 100 % 10) #0.1;
+                repeat (half_ps / 10 % 10) #0.01;
+                repeat (half_ps % 10) #0.001;
+            end
             core_clk = ~core_clk;
         end
     end
@@ -906,11 +921,12 @@ module swe_mapper_tb;
         finish_run();
     end
 
-    // Watchdog on simulated time
+    // Watchdog on simulated time, in constant steps of 1 us
     initial begin
         limit_ns = 60_000_000;
         void'($value$plusargs("limit_ns=%d", limit_ns));
-        #(real'(limit_ns));
+        while ($time < limit_ns)
+            #1000;
         fail($sformatf("watchdog: the run did not end within %0d ns", limit_ns));
         finish_run();
     end
