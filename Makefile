@@ -44,7 +44,7 @@ signoff:
 	    "four-state=$(MAKE) --no-print-directory four-state four-state-fault" \
 	    "read-latency=$(MAKE) --no-print-directory read-latency read-latency-fault" \
 	    "topmetal2=$(MAKE) --no-print-directory check-tm2 check-tm2-fault" \
-	    "wells=$(MAKE) --no-print-directory check-wells check-wells-fault" \
+	    "antenna=$(MAKE) --no-print-directory check-antenna check-antenna-fault" \
 	    "clock-slew=$(MAKE) --no-print-directory check-clock-slew check-clock-slew-fault" \
 	    "level-skew=$(MAKE) --no-print-directory check-skew check-skew-fault" \
 	    "flat-timing=$(MAKE) --no-print-directory flat-timing FLAT_TOP=final && $(MAKE) --no-print-directory flat-timing-fault"

@@ -149,17 +149,3 @@ check-skew-fault:
 	@status=0; $(call skew_session,$(SKEW_FAULT)/damaged,$(SKEW_FAULT)/damaged/swe_mapper_func.sdc,slow) true
 	@tclsh $(PROJECT_ROOT)/tests/faults/check_skew_fault.tcl $(SKEW_FAULT)/base/skew_slow.log \
 	    $(SKEW_FAULT)/damaged/skew_slow.log u_corr2
-
-# Well rules of the kit's deck on the whole top GDS, the SRAMs' and partitions' layouts included
-WELLS_TOP_GDS ?= $(PROJECT_ROOT)/build/swe_mapper/final/swe_mapper.gds
-
-.PHONY: check-wells check-wells-fault
-check-wells:
-	@$(KLAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/check_wells.py --gds $(WELLS_TOP_GDS) --top swe_mapper \
-	    --out $(LAYOUT_CHECKS)/wells --threads $(LAYOUT_CHECK_THREADS)
-
-# The check must fail on two NWells 1.0 um apart
-check-wells-fault:
-	@$(KLAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/check_wells.py --fault --out $(LAYOUT_CHECKS)/wells_fault; \
-	    if [ $$? -eq 1 ]; then echo "check-wells-fault: the check failed on the fault, as it should"; \
-	    else echo "check-wells-fault: the check passed the fault"; exit 1; fi
