@@ -151,15 +151,23 @@ TOP_ECO_LIBS_slow = $(KIT_LIB_slow) $(TOP_SRAM_LIB_slow) $(TOP_PARTITION_LIB_slo
 TOP_ECO_LIBS_fast = $(KIT_LIB_fast) $(TOP_SRAM_LIB_fast) $(TOP_PARTITION_LIB_fast)
 TOP_ECO_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
+# The sign-off times the slow corner with 1.12 times the extraction rules' nominal capacitance,
+# so the repair extracts with a run-time copy of the rules scaled alike
+TOP_ECO_RULES := $(TOP_BUILD)/eco_rules/IHP_rcx_patterns_max.rules
+TOP_ECO_CAP_SCALE := 1.12
+
 .PHONY: top-eco
 top-eco: top-final
-	@mkdir -p $(TOP_ECO_RESULTS) $(TOP_REPORTS)
-	@echo "top: repair on the routed database"
+	@mkdir -p $(TOP_ECO_RESULTS) $(TOP_REPORTS) $(dir $(TOP_ECO_RULES))
+	@awk -v scale=$(TOP_ECO_CAP_SCALE) 'NF == 4 && $$1 ~ /^[0-9.]+$$/ { printf "%s %.6g %.6g %s\n", $$1, $$2 * scale, $$3 * scale, $$4; scaled++; next } { print } \
+	    END { if (scaled < 1000) { print "top: only " scaled " rule lines scaled" > "/dev/stderr"; exit 1 } }' \
+	    $(KIT_DIR)/IHP_rcx_patterns.rules > $(TOP_ECO_RULES)
+	@echo "top: repair on the routed database, capacitance of the extraction rules times $(TOP_ECO_CAP_SCALE)"
 	@$(call laypnr_run,$(TOOLS)/top_eco.tcl,$(TOP_BUILD)/eco.log, \
 	    ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_SDC_FUNC) SWE_SCAN_FREE=1 \
 	    ECO_LIBS_slow='$(TOP_ECO_LIBS_slow)' ECO_LIBS_fast='$(TOP_ECO_LIBS_fast)' \
 	    ECO_PARTITION_LIB_SLOW=$(TOP_PARTITION_LIB_slow) ECO_CLOCK_BUFFER=sg13g2_buf_16 \
-	    ECO_DONT_USE='$(TOP_ECO_DONT_USE)' FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' \
+	    ECO_DONT_USE='$(TOP_ECO_DONT_USE)' FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' ECO_RULES=$(TOP_ECO_RULES) \
 	    ECO_THREADS=$(NUM_CORES) ECO_REPORTS=$(TOP_REPORTS) ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill)
 	@grep -h "^eco: " $(TOP_BUILD)/eco.log
 	@echo "top: final report and GDS of the repaired database"
@@ -171,6 +179,36 @@ top-eco: top-final
 	@cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/final/swe_mapper.gds
 	$(call top_tree_timing,$(TOP_ECO_RESULTS)/6_final.odb,eco,1)
 	@echo "top: repaired DEF and GDS in $(TOP_BUILD)/final"
+
+# Repair of what the sign-off's timing still finds on the repaired top: the cells of each path
+# that misses setup are upsized, and a wire into a pin over its slew limit gets a buffer halfway.
+# The result is the fix variant, from which the flow writes the final report, DEF, netlist and GDS.
+TOP_FIX_RESULTS := $(TOP_FLOW)/results/ihp-sg13g2/swe_mapper/fix
+TOP_FIX_CHECK := $(TOP_BUILD)/fix_check
+
+.PHONY: top-fix
+top-fix: top-eco
+	@echo "top: sign-off timing of the repaired database"
+	@rm -rf $(TOP_FIX_CHECK)
+	@$(SIGNOFF) run signoff/swe_mapper.toml --only slack,electrical --out $(TOP_FIX_CHECK) > $(TOP_BUILD)/fix_check.log 2>&1; \
+	    status=$$?; grep -h "^PASS\|^FAIL\|^        fail" $(TOP_BUILD)/fix_check.log; \
+	    [ $$status -le 1 ] && [ -f $(TOP_FIX_CHECK)/report.json ] \
+	    || { echo "top: the sign-off's timing did not run (exit $$status), see $(TOP_BUILD)/fix_check.log"; exit 1; }
+	@$(PYTHON) $(PROJECT_ROOT)/scripts/eco_fix_list.py --timing $(TOP_FIX_CHECK)/timing --out $(TOP_BUILD)/fix_list.txt
+	@mkdir -p $(TOP_FIX_RESULTS)
+	@$(call laypnr_run,$(PROJECT_ROOT)/flow/swe_mapper/signoff_fix.tcl,$(TOP_BUILD)/fix.log, \
+	    FIX_ODB=$(TOP_ECO_RESULTS)/6_final.odb FIX_SDC=$(TOP_SDC_FUNC) FIX_LIBS='$(TOP_ECO_LIBS_slow)' \
+	    FIX_LIST=$(TOP_BUILD)/fix_list.txt FIX_BUFFER=sg13g2_buf_8 FIX_THREADS=$(NUM_CORES) \
+	    FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' FIX_REPORTS=$(TOP_REPORTS) FIX_OUT=$(TOP_FIX_RESULTS)/6_1_fill)
+	@grep -h "^signoff fix: \|Number of violations" $(TOP_BUILD)/fix.log | tail -2
+	@echo "top: final report and GDS of the fixed database"
+	@$(call orfs,$(TOP_CONFIG),$(TOP_FLOW),do-6_report do-gds FLOW_VARIANT=fix $(TOP_ORFS_EXTRA)) \
+	    > $(TOP_BUILD)/fix_final.log 2>&1 || { tail -30 $(TOP_BUILD)/fix_final.log; exit 1; }
+	@cp $(TOP_FIX_RESULTS)/6_final.def $(TOP_BUILD)/final/swe_mapper.def
+	@cp $(TOP_FIX_RESULTS)/6_final.v $(TOP_BUILD)/final/swe_mapper.v
+	@cp $(TOP_FIX_RESULTS)/6_final.gds $(TOP_BUILD)/final/swe_mapper.gds
+	$(call top_tree_timing,$(TOP_FIX_RESULTS)/6_final.odb,fix,1)
+	@echo "top: fixed DEF and GDS in $(TOP_BUILD)/final"
 
 # Whole sign-off of the routed top
 top-signoff:

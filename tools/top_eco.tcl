@@ -13,7 +13,7 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 
 source $::env(KIT_DIR)/setRC.tcl
-set rules $::env(KIT_DIR)/IHP_rcx_patterns.rules
+set rules $::env(ECO_RULES)
 set_extraction_rules_file $rules
 set_dont_use $::env(ECO_DONT_USE)
 
@@ -93,11 +93,44 @@ for {set round 1} {$round <= 3} {incr round} {
     eco_report "round $round of clock balancing"
 }
 
+# Buffer the long wires
+# The sign-off's timer degrades slew along a long resistive wire far more than this session's:
+# on run 28 a read-data wire of 1.77 mm reached its sink at 2.56 ns where this session read
+# 1.53 ns, and missed setup and the slew limit there. Wires over 1.5 mm are split first; at
+# 1 mm the 1,294 buffers cost this session's setup 1.3 ns that its repair did not win back. The
+# SRAMs' read-data nets are held, because their outputs' capacitance limit is broken by any load
+# and a buffer there only adds delay to the read path.
+set held_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+            break
+        }
+    }
+}
+puts "eco: [llength $held_nets] SRAM read-data nets held while long wires are buffered"
+global_route -start_incremental
+repair_design -max_wire_length 1500 -slew_margin 5 -cap_margin 5
+detailed_placement
+global_route -end_incremental
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+detailed_route -output_drc $::env(ECO_REPORTS)/eco_wire_drc.rpt
+eco_report "long wires buffered"
+
 # Repair limits, setup and hold on extracted wires, routing each round
-# The margins follow the sign-off's reading of the same database: on run 27 this session's
-# extraction gave setup +0.620 ns and hold +0.071 ns where sign-off found +0.228 ns and +0.040 ns
-# (max RC, nominal rules scaled). set_signoff_aim read -5.3 ns there, so it is left off.
-repair_routed_timing -setup_margin 0.4 -hold_margin 0.05 -extract_args [list -ext_model_file $rules] \
+# The rules' capacitance is scaled as the sign-off's slow corner scales it. With the nominal
+# rules this session read run 28 at setup +0.544 ns where the sign-off found -0.176 ns, on the
+# long read-data wires, and missed three pins over their slew or capacitance limit; a setup
+# margin of 0.85 ns then still left -0.057 ns, because the repair chose by its own worst paths.
+# Hold is read with the same scaled rules, which the fast corner's 0.88 makes optimistic, so it
+# keeps a wider margin. set_signoff_aim read -5.3 ns on run 27, so it is left off.
+repair_routed_timing -setup_margin 0.15 -hold_margin 0.08 -extract_args [list -ext_model_file $rules] \
+    -design_args [list -slew_margin 5 -cap_margin 5] \
     -route_args [list -output_drc $::env(ECO_REPORTS)/eco_repair_drc.rpt]
 eco_report "repaired"
 

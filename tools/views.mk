@@ -25,7 +25,7 @@ VIEWS_CHECK = $(or $(PYTHON_EXE),$(PYTHON)) $(PROJECT_ROOT)/scripts/check_views.
 define views_database
 	@mkdir -p $(VIEWS_DIR)
 	@rm -f $(VIEWS_DIR)/source
-	@for variant in eco base; do \
+	@for variant in fix eco base; do \
 	    if [ -f $(VIEWS_FLOW_RESULTS)/$$variant/6_final.def ] \
 	        && cmp -s $(VIEWS_FLOW_RESULTS)/$$variant/6_final.def $(VIEWS_FINAL)/swe_mapper.def; then \
 	        echo $(VIEWS_FLOW_RESULTS)/$$variant/6_final.odb > $(VIEWS_DIR)/source; break; \
