@@ -36,7 +36,7 @@ signoff:
 	@bash scripts/run_steps.sh \
 	    "partition-layout=$(MAKE) --no-print-directory partition-final partition-views" \
 	    "partition-signoff=$(SIGNOFF) run signoff/swe_correlator.toml --out build/swe_correlator/signoff" \
-	    "top-layout=$(MAKE) --no-print-directory top-eco" \
+	    "top-layout=$(MAKE) --no-print-directory top-fix" \
 	    "top-signoff=$(SIGNOFF) run signoff/swe_mapper.toml --out build/swe_mapper/signoff" \
 	    "views=$(MAKE) --no-print-directory views check-views check-views-fault" \
 	    "floorplan=$(MAKE) --no-print-directory check-floorplan check-floorplan-fault" \

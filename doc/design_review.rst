@@ -190,6 +190,36 @@ Findings
      - passes: in flat timing of the routed top with every partition's SPEF, the worst
        partition port has +0.954 ns of setup (``u_corr2/job_valid``) and no port that passes
        alone fails flat
+   * - 18
+     - The SRAMs of rows 2 and 3, and of rows 4 and 5, stood back to back 1.75 and 1.79 um
+       apart, a gap that only the gcell alignment of their pin edges made. Each SRAM's NWell
+       reaches its far edge, and the top's DRC found 1,560 NW.b1 markers (1.8 um of PWell
+       between NWells that it can't prove to share a net) along both gaps.
+     - serious
+     - The back-to-back rows keep a gap of their own, 3.6 um, taken from channel A, whose
+       bands narrow so that its logic keeps its room. The outline is unchanged.
+     - the top's sign-off (DRC)
+     - passes: no NW.b1 marker (run 28)
+   * - 19
+     - The partition's abstract carries no antenna areas, so neither the router's antenna
+       repair nor the sign-off sees the gates behind the partitions' input pins, and the kit's
+       deck counts a driver that only a higher metal joins.
+     - moderate
+     - A diode stands in front of every partition input pin and beside every top gate that a
+       partition output drives, before global routing, and the kit's deck, made strict, runs
+       over the merged GDS.
+     - ``make check-antenna`` and its fault run
+     - passes: ANTENNA_RESULT
+   * - 20
+     - The top's global route ended 2,418 tracks over the capacity that it was given (run 27).
+       A cut by region also lowered the horizontal capacity of the gcells on its edge to 13
+       tracks, where every channel's wires cross into the column gaps at about 30 to a gcell,
+       and the gaps' rows climbed to the TopMetal1 straps through via stacks that took 8 of
+       28 upright tracks.
+     - minor
+     - The column gaps carry no rows, and global routing is given every track.
+     - run 28's global route
+     - passes: no overflow, no detailed-route violation (run 28)
 
 Checked without a fault
 -----------------------

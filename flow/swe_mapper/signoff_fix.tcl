@@ -1,0 +1,82 @@
+# swe_mapper repair of the sign-off's last misses
+
+# Load the repaired top and the list that the sign-off's timing gave
+foreach lib $::env(FIX_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(FIX_ODB)
+read_sdc $::env(FIX_SDC)
+set_thread_count $::env(FIX_THREADS)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set file [open $::env(FIX_LIST)]
+set lines [split [read $file] "\n"]
+close $file
+
+# Next larger drive of a cell's own function, if the library has one
+proc next_drive {name} {
+    if {![regexp {^(.*)_(\d+)$} $name -> base drive]} { return "" }
+    foreach larger {2 4 8 16} {
+        if {$larger <= $drive} continue
+        set master [[ord::get_db] findMaster ${base}_$larger]
+        if {$master ne "NULL"} { return $master }
+    }
+    return ""
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Upsize every cell on a path that misses setup
+# The sign-off reads slew along long wires as much worse than the flow's own timer, so these
+# paths look met to the repair stage and keep their smallest drives.
+set resized 0
+set buffered 0
+foreach line $lines {
+    if {[lindex $line 0] ne "path"} continue
+    set inst [$block findInst [lindex $line 1]]
+    if {$inst eq "NULL"} {
+        error "signoff fix: no instance [lindex $line 1]"
+    }
+    set master [next_drive [[$inst getMaster] getName]]
+    if {$master eq ""} continue
+    $inst swapMaster $master
+    incr resized
+}
+
+# Split the wire into each pin over its slew limit, halfway from its driver
+foreach line $lines {
+    if {[lindex $line 0] ne "limit"} continue
+    lassign $line kind pin_name limit
+    set pin [get_pins $pin_name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$limit eq "max_capacitance" || [$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        set master [next_drive [[$inst getMaster] getName]]
+        if {$master ne ""} {
+            $inst swapMaster $master
+            incr resized
+        }
+        continue
+    }
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x1 y1
+    lassign [[$iterm getInst] getLocation] x2 y2
+    incr buffered
+    insert_buffer -buffer_cell $::env(FIX_BUFFER) -load_pins $pin \
+        -location [list [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]] \
+        -buffer_name signoff_fix_$buffered -net_name signoff_fix_$buffered
+}
+puts "signoff fix: $resized cells upsized, $buffered buffers inserted"
+
+# Legalize, route the changed nets, fill
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(FIX_REPORTS)/signoff_fix_drc.rpt
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(FIX_OUT).odb
+write_sdc -no_timestamp $::env(FIX_OUT).sdc
