@@ -31,13 +31,14 @@ ci-top:
 	@$(MAKE) --no-print-directory check-floorplan-fault
 
 # Every level from a clean checkout to GDS, its whole sign-off, and the project's own checks
+# (SIGNOFF_ARGS=--record renews runs/signoff.csv from this run)
 .PHONY: signoff
 signoff:
 	@bash scripts/run_steps.sh \
 	    "partition-layout=$(MAKE) --no-print-directory partition-final partition-views" \
-	    "partition-signoff=$(SIGNOFF) run signoff/swe_correlator.toml --out build/swe_correlator/signoff" \
+	    "partition-signoff=$(SIGNOFF) run signoff/swe_correlator.toml --out build/swe_correlator/signoff $(SIGNOFF_ARGS)" \
 	    "top-layout=$(MAKE) --no-print-directory top-fix" \
-	    "top-signoff=$(SIGNOFF) run signoff/swe_mapper.toml --out build/swe_mapper/signoff" \
+	    "top-signoff=$(SIGNOFF) run signoff/swe_mapper.toml --out build/swe_mapper/signoff $(SIGNOFF_ARGS)" \
 	    "views=$(MAKE) --no-print-directory views check-views check-views-fault" \
 	    "floorplan=$(MAKE) --no-print-directory check-floorplan check-floorplan-fault" \
 	    "scan-flush=$(MAKE) --no-print-directory scan-flush scan-flush-fault" \
