@@ -607,12 +607,22 @@ Repair on the routed database
 -----------------------------
 
 ``make top-eco`` repairs the routed top as a stage of its own and writes the result as the
-flow's ``eco`` variant, from which the flow writes the final report, DEF, netlist and GDS into
-``build/swe_mapper/final/``. The stage first balances the partitions' clock pins, then repairs
-limits, setup and hold on extracted wires, routing and extracting again after each round and
-undoing a round that makes things worse. Its extraction reads setup about 0.4 ns better and
-hold 0.03 ns better than the sign-off does on the same database (run 27), so it repairs with
-those margins.
+flow's ``eco`` variant. The stage first balances the partitions' clock pins, then splits every
+wire over 1.5 mm with a buffer, and then repairs limits, setup and hold on extracted wires,
+routing and extracting again after each round and undoing a round that makes things worse. It
+extracts with the rules' capacitance scaled by 1.12, as the sign-off's slow corner scales it,
+and aims at 0.15 ns of setup and 0.08 ns of hold.
+
+The stage's own timer still reads slew along a long resistive wire far better than the
+sign-off does: on run 28 a read-data wire of 1.77 mm from a channel's select to the west port
+column carried 1.53 ns of slew by the stage's reading and 2.56 ns by the sign-off's, so the
+stage met a path that the sign-off missed by 0.065 ns. ``make top-fix`` therefore times the
+repaired top with the sign-off itself (slack and electrical checks only, about a minute),
+upsizes every cell on a path that misses setup, puts a buffer halfway along each wire into a
+pin over its slew limit, and routes the changed nets. It writes the ``fix`` variant, from which
+the flow writes the final report, DEF, netlist and GDS into ``build/swe_mapper/final/``. On run
+28 it upsized 21 cells and inserted one buffer, and the sign-off then read setup +0.078 ns and
+hold +0.086 ns with no pin over a limit.
 
 Budgets
 -------

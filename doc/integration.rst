@@ -610,25 +610,65 @@ Hand-off views
 --------------
 
 ``make views`` writes the block's views for chip integration into ``build/swe_mapper/views/``
-from the routed and repaired layout, and ``make check-views`` checks them against it.
+from the routed and repaired layout, and ``make check-views`` checks them against it. Both
+run in ``make signoff``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Files
      - Use
    * - GDS
-     - Assembled layout, partitions and SRAMs merged
+     - ``swe_mapper.gds``
+     - Assembled layout, with the four partitions' and the sixteen SRAMs' layouts merged
    * - LEF
-     - Abstract for chip placement and routing, with the antenna areas of the pins
+     - ``swe_mapper.lef``
+     - Abstract for chip placement and routing: 108 signal pins on Metal4 and 111 on Metal5,
+       ``VDD`` and ``VSS`` on TopMetal2, Metal1 to Metal5 closed over the core, TopMetal1 and
+       TopMetal2 as drawn. Every signal pin states its antenna gate or diffusion area.
    * - Liberty
-     - Timing model at the slow, typical and fast corners
+     - ``swe_mapper_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing model of the functional mode, each corner written in a session of its own from
+       the routed SPEF of that corner
    * - Netlist
-     - Gate-level Verilog of the top level with the partitions as instances
+     - ``swe_mapper.v``
+     - Gate-level Verilog as routed, with scan, the partitions and SRAMs as instances
    * - SPEF
-     - Extracted parasitics of each level
+     - ``swe_mapper_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - Parasitics of the top level at each extraction corner, from the sign-off's extraction
    * - SDC
-     - Constraints at the block's pins, functional and scan shift
+     - ``swe_mapper_func_*.sdc``, ``swe_mapper_shift_*.sdc``
+     - Constraints at the block's pins for each mode and corner, with the budgets resolved
+
+The abstract's antenna areas tell your router how each port is protected. Of the 110 input
+pins, 55 reach a diode inside the block and state their diffusion area, and 55 state only the
+gate area that they reach, so your wire into them must keep the kit's ratio on its own; the 16
+unread bits of ``reg_wdata`` reach no gate. The 109 outputs state their drivers' diffusion
+area.
+
+Read the Liberty views with these rules in mind:
+
+* The setup and hold tables carry the 5% OCV derate. The clock-to-output tables carry none,
+  and no table carries clock uncertainty. Time the block in the chip with
+  ``set_timing_derate -early 0.95 -late 1.05`` on its delays, or its clock to output reads
+  about 150 ps early at the slow corner.
+* Each port has arcs only to the clock of its own budget: ``in_*``, ``out_*``, scan chains 0
+  to 9 and ``core_rst_n`` to ``core_clk``, and ``reg_*``, chain 10 and ``ctrl_rst_n`` to
+  ``ctrl_clk``. ``scan_en`` and ``test_mode`` have no arcs, because the functional mode holds
+  them at 0.
+* The views describe functional mode only. In scan shift the scan ports are timed as the shift
+  constraints say, both clocks at 40 ns and 10 ns for the tester each way, from the netlist,
+  the SPEF and ``swe_mapper_shift_*.sdc``.
+
+``make check-views`` compares every port's setup, hold and clock to output in each view with
+the routed top, timed on the same SPEF at 0.05 ns input slew and 10 fF load. The tolerance of
+each figure is the table's interpolation bound plus 1 ps plus 0.2 ps for each ps of input slew,
+11.5 to 14.6 ps in all. The setup tables drift by 0.13 ps for each ps of data slew even at their
+own grid points (13 ps at 0.1 ns), which the tolerance covers. The check also recounts each
+pin's antenna areas from the kit's cell data, finds the partitions and SRAMs in the GDS, and
+reads the written SDC back to the same worst slacks. Its fault run damages a copy of each view
+and must see the check fail.
 
 Known limits
 ------------

@@ -89,6 +89,61 @@ Before global routing, 416 antenna diodes stand in the plain channels in front o
 partitions' input pins and 242 beside the top gates that partition outputs drive. The flow's
 antenna repair then found 48 violations, which it repaired; its check after routing found 0.
 
+Repair of the routed top
+------------------------
+
+The first whole sign-off of run 28 failed on setup (-0.176 ns, five read-data endpoints such as
+``u_store.u_bank10.dout[15]`` to ``u_xbar.rd_data[15]``) and on three pins over their slew or
+capacitance limit, where the repair stage had read +0.544 ns. The repair stage extracts with the
+rules' nominal capacitance, and the sign-off times the slow corner with 1.12 times it; on the
+failing path the stage read 147 to 342 fF where the sign-off read 164 to 380 fF. Each try below
+started again from the routed database and was judged by ``signoff run --only slack,electrical``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair stage
+     - Its own setup (ns)
+     - Sign-off setup (ns)
+     - Pins over a limit
+   * - nominal rules, setup margin 0.4 ns (run 27's)
+     - +0.544
+     - -0.176
+     - 3
+   * - nominal rules, setup margin 0.85 ns, limit margins 15 %
+     - +0.922
+     - -0.057
+     - 3
+   * - rules scaled by 1.12, margin 0.15 ns
+     - +0.173
+     - -0.058
+     - 2
+   * - scaled, wires split at 800 um first
+     - -2.585
+     - not run
+     - --
+   * - scaled, wires split at 1.5 mm, SRAM read-data nets held
+     - +0.176
+     - -0.065
+     - 1
+   * - scaled, wires split at 1 mm, SRAM read-data nets held
+     - -0.460
+     - not run
+     - --
+   * - the 1.5 mm stage, then ``top-fix``
+     - --
+     - +0.078
+     - 0
+
+The split at 800 um buffered the SRAMs' outputs too, whose capacitance limit every load breaks,
+and put 2,894 buffers on the read paths; at 1 mm the 1,294 buffers cost the stage's own setup
+1.3 ns that its repair did not win back. The miss that remained came from slew along one wire:
+``remap20751`` drives 1.77 mm of wire from channel B's select to ``rebuffer17006`` in the west
+port column, whose input the stage read at 1.53 ns of slew and the sign-off at 2.56 ns, with
+the same capacitance. No setting of the stage's own timer made it see that, so ``top-fix`` reads
+the sign-off's own reports: it upsized the 21 cells of the two failing paths that had a larger
+drive and put a buffer halfway along the slow wire.
+
 Figures
 -------
 
@@ -114,8 +169,11 @@ Figures
      - 5.56
      - 5.63
    * - Repair stage, setup and hold on its own extraction (ns)
-     - +0.620, +0.071
-     - +0.544, +0.098
+     - +0.620, +0.071 (nominal rules)
+     - +0.176, +0.117 (rules scaled by 1.12)
+   * - Sign-off setup and hold after the repair (ns)
+     - +0.228, +0.040
+     - +0.078, +0.086 (after ``top-fix``)
    * - Utilization of the free area at placement
      - 52.3 %
      - 51.6 %
