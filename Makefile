@@ -17,7 +17,7 @@ test:
 	    "lock=$(SIGNOFF) lock" \
 	    "model=python3 model/check_model.py" \
 	    "mapper-function=$(SIGNOFF) run signoff/swe_mapper.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/swe_mapper" \
-	    "control-checks=$(MAKE) --no-print-directory four-state four-state-fault read-latency read-latency-fault" \
+	    "control-checks=$(MAKE) --no-print-directory four-state four-state-fault read-latency read-latency-fault check-properties" \
 	    "correlator-function=$(SIGNOFF) run signoff/swe_correlator.toml --only lock,design,bench --out $(CI_OUT)/swe_correlator" \
 	    "partition-flow=$(MAKE) --no-print-directory ci-partition partition-views CORR_PLACED=" \
 	    "top-flow=$(MAKE) --no-print-directory ci-top"
@@ -44,6 +44,7 @@ signoff:
 	    "scan-flush=$(MAKE) --no-print-directory scan-flush scan-flush-fault" \
 	    "four-state=$(MAKE) --no-print-directory four-state four-state-fault" \
 	    "read-latency=$(MAKE) --no-print-directory read-latency read-latency-fault" \
+	    "port-properties=$(MAKE) --no-print-directory check-properties" \
 	    "topmetal2=$(MAKE) --no-print-directory check-tm2 check-tm2-fault" \
 	    "antenna=$(MAKE) --no-print-directory check-antenna check-antenna-fault" \
 	    "clock-slew=$(MAKE) --no-print-directory check-clock-slew check-clock-slew-fault" \
@@ -62,6 +63,11 @@ signoff:
 -include tools/views.mk
 -include tools/antenna.mk
 -include tools/docs.mk
+
+# Each port property of the bench must fail on the traffic that breaks it, and pass legal traffic
+.PHONY: check-properties
+check-properties:
+	@bash tb/swe_mapper_properties_fault.sh
 
 # Ring protocol models (outside CI)
 .PHONY: model

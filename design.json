@@ -63,6 +63,7 @@
       "tb/beat_source.sv",
       "tb/ctrl_master.sv",
       "tb/pixel_sink.sv",
+      "tb/swe_mapper_properties.sv",
       "tb/swe_mapper_tb.sv"
     ],
     "inc": [],

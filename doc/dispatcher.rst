@@ -745,12 +745,12 @@ dispatcher for ``job_*`` (P56 to P60). The others are held by the units below.
      - No job lost
      - ``swe_correlator``
    * - H8
-     - ``reg_req && !reg_ack |=> reg_req && $stable(reg_write) && $stable(reg_addr) &&
-       $stable(reg_wdata)`` (assumed of the controller)
+     - ``reg_req && !reg_ack |=> reg_ack || reg_req && $stable(reg_write) &&
+       $stable(reg_addr) && $stable(reg_wdata)`` (assumed of the controller)
      - Phase 1 is held
      - ``ctrl_port``
    * - H9
-     - ``$rose(reg_ack) |-> reg_req``
+     - ``$rose(reg_ack) |-> $past(reg_req)``
      - Phase 2 follows phase 1
      - ``ctrl_port``
    * - H10
@@ -778,8 +778,10 @@ dispatcher for ``job_*`` (P56 to P60). The others are held by the units below.
      - No acknowledge in reset
      - ``ctrl_port``
 
-H13 is a liveness property. A simulator that can't run ``s_eventually`` checks it as a bound
-on the cycles from the fall of ``reg_req`` to the fall of ``reg_ack``.
+H8 and H9 take ``reg_req`` at the edge where ``reg_ack`` rose, because the controller may drop
+the request within that cycle. H13 is a liveness property. A simulator that can't run
+``s_eventually`` checks it as a bound of four ``ctrl_clk`` cycles, the length of a whole
+access, from the fall of ``reg_req`` to the fall of ``reg_ack``.
 
 Where the properties are implemented
 ------------------------------------
@@ -799,8 +801,9 @@ Where the properties are implemented
      - ``pN_*`` and ``cN_*``, inside ``g_slot`` for slot properties, ``g_corr`` for
        correlator properties and ``g_entry`` for list entries
    * - H1 to H15
-     - the module in the table above
-     -
+     - ``tb/swe_mapper_properties.sv``, bound to the ports of ``swe_mapper`` and of each
+       ``swe_correlator``; H1, H3, H5 and H11 are also asserted in the module of the table above
+     - ``hN_*``
 
 The properties run in simulation. Synthesis reads the RTL with assertions ignored, because
 its SystemVerilog front end takes no temporal SVA.
