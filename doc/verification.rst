@@ -453,177 +453,14 @@ mutants``, on the eleven runs above) passes both bars: 29 of 30 mutants over all
 caught, and 14 of 20 in control logic (2 more were proved equivalent). Before the changes to
 ``two_maps`` and ``input_pause`` the figures were 28 of 30 and 13 of 20. Adding
 ``corner_cases`` left the figures and the survivors as they were, but it is now the first run
-to fail for 11 of the caught mutants, ahead of the longer runs. The port properties below
-left the top's figures and survivors as they were, and catch one more mutant of the
-partition's draw.
+to fail for 11 of the caught mutants, ahead of the longer runs. The table
+gives each mutant that a run did not catch at first, and what became of it.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Draw
-     - Command
-     - Before the port properties
-     - With them
-   * - ``swe_mapper``, all modules
-     - ``signoff run signoff/swe_mapper.toml --only mutants``
-     - 29 of 30
-     - 29 of 30
-   * - ``swe_mapper``, control logic
-     -
-     - 14 of 20
-     - 14 of 20
-   * - ``swe_correlator``, all modules
-     - ``signoff run signoff/swe_correlator.toml --only mutants``
-     - 27 of 30
-     - 27 of 30
-   * - ``swe_correlator``, control logic
-     -
-     - 15 of 20
-     - 16 of 20
-
-The figures before are from the last whole sign-off of both levels, and those after from the
-same commands with ``--only bench,mutants -j 4``. The draw follows the RTL's text alone, so
-both runs drew the same mutants.
-
-How a mutant is run
-~~~~~~~~~~~~~~~~~~~
-
-The command reads the RTL of the level under test in Yosys with assertions ignored,
-flattens it, removes every formal cell and writes one netlist in which a plusarg switches
-each mutant on. The bench is compiled around that netlist, so the design's own assertions
-never judge a mutant of the level that holds them. In the top's draw the netlist holds the
-partitions too, and no assertion of the design runs at all. In the partition's draw the
-top's RTL runs as written, with its assertions (the dispatcher's P1 to P67 among them),
-around four copies of the mutated partition. The netlist keeps the level's port names and
-none of its internal signal names, so a property can judge a mutant only when it is bound to
-the ports of the mutated level. The dispatcher's transitions need its internal state, and
-no bind file can bring them into the top's draw.
-
-Port properties
-~~~~~~~~~~~~~~~
-
-``tb/swe_mapper_properties.sv`` binds the handshake and reset rules of the interface
-document to the ports of ``swe_mapper`` and of every ``swe_correlator`` instance. The numbers
-are those of the dispatcher document (section Handshakes at the other units, and P21, P25
-and P57). Each property is sampled at the rising edge of its port's clock and is off during
-that port's reset, except those that name the reset.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 50 24
-
-   * - Property
-     - Rule
-     - Source
-   * - ``p21_no_beat_in_reset``
-     - ``in_ready`` is low in the cycle after ``core_rst_n`` is low
-     - P21
-   * - ``p25_beat_held``
-     - The estimator holds ``in_valid``, ``in_data`` and ``in_mark`` until the beat moves
-       (assumed, so it judges the bench)
-     - P25
-   * - ``h1_pixel_held``, ``h2_no_pixel_in_reset``
-     - ``out_valid`` and ``out_data`` hold until the pixel moves, and ``out_valid`` is low
-       in the cycle after ``core_rst_n`` is low
-     - H1, H2
-   * - ``core_release_quiet``
-     - ``in_ready`` and ``out_valid`` are low at the first three edges after
-       ``core_rst_n`` rises in functional mode
-     - Interface document, Resets (one cycle after the synchronized release)
-   * - ``h8_access_held`` to ``h15_no_ack_in_reset``
-     - The four phases of the control port, with H8 and H14 assumed of the controller
-     - H8 to H15
-   * - ``ack_needs_core``
-     - ``reg_ack`` does not rise at an edge of ``ctrl_clk`` at which ``core_rst_n`` is low
-     - Interface document, Resets
-   * - ``p57_job_held``, ``h7_no_job_in_reset``
-     - The job is held until it moves, and ``job_ready`` is low in the cycle after
-       ``rst_n`` is low
-     - P57, H7
-   * - ``h3_request_held``, ``h4_no_request_in_reset``
-     - The read request is held until it moves, and ``rd_req_ready`` is low in the cycle
-       after ``rst_n`` is low
-     - H3, H4
-   * - ``h5_result_held``, ``h6_no_result_in_reset``
-     - The result beat is held until it moves, and ``res_ready`` is low in the cycle after
-       ``rst_n`` is low
-     - H5, H6
-   * - ``release_quiet``
-     - Every valid and ready of the partition's three interfaces is low at the first three
-       edges after ``rst_n`` rises in functional mode
-     - Interface document, Clocks and resets (a two-flop synchronizer in each partition and
-       at the top)
-   * - ``word_per_request``
-     - No read word arrives without a request taken before it
-     - Interface document, The partition swe_correlator
-   * - ``beats_per_job``
-     - No result beat is taken before its job, at eight beats a job
-     - Interface document, The partition swe_correlator
-
-Three properties depart from the dispatcher document's text. Under its notation H8 and H9
-read ``reg_req`` one cycle after ``reg_ack`` rose, but the controller may drop the request
-within that cycle, as the bench's controller does at the falling edge. Written as in the
-document, H8 failed at the first access of every run. The file therefore reads ``reg_req``
-at the edge at which ``reg_ack`` rose. H13 needs ``s_eventually``, which Verilator does not
-run, and the document gives no bound, so it is checked as a bound of four ``ctrl_clk``
-cycles, the length of a whole access. The interface document bounds neither the jobs that a
-partition holds nor any cycle of a pixel or a result, so no property was written for them.
-
-Every run passes with the file on the unchanged RTL, at both levels (``signoff run
-signoff/swe_mapper.toml --only bench`` and the same for ``swe_correlator``, which runs all
-four instances), and all eleven runs pass in the team's four-state simulator as well. The
-properties slow the runs down. On the same shared machine the eleven runs took 112 and 116 s
-in Verilator without the file, and 121 to 147 s with it.
-
-Each property was seen to fail on a bad input. ``tb/swe_mapper_properties_fault.sh`` builds
-``swe_mapper_properties_tb``, which drives both property modules directly, in Verilator under
-``build/properties_fault`` (``PROPERTIES_OUT`` moves it), and takes about 15 s. It runs legal
-traffic on every port once, which must pass, and then breaks each rule in turn, which must
-fail on that rule's own property. It takes every label from the file, so a new property
-without a fault fails. It ends with ``24 passed, 0 failed``, and no fault makes another
-property fail with its own. Two faulty copies of the RTL, run in the top's bench, showed the
-same through the design:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 15 45
-
-   * - Faulty copy
-     - Run
-     - Result
-   * - ``reset_sync`` whose second stage takes 1 at once, like the partition's mutant of
-       ``stage1`` below
-     - ``registers``
-     - ``release_quiet`` in ``u_corr0`` at 94 ns, in Verilator and in the four-state
-       simulator
-   * - ``swe_correlator`` whose result register takes a waiting beat while ``res_ready`` is
-       low, with its own assertions taken out as the mutant check does
-     - ``ready_random``
-     - ``h5_result_held`` in ``u_corr1`` at 64,136 ns
-   * - The same copy with its assertions, without the property file
-     - ``ready_random``
-     - The partition's own assertion at 64,136 ns, so Verilator runs the design's
-       assertions in every bench run
-   * - Either copy of ``swe_correlator``
-     - ``corner_cases``
-     - Pass, because no result waits there behind a held one
-
-In the mutant runs ``h8_access_held`` also failed first for two caught mutants of the top's
-draw, after the controller gave up on an access that was never acknowledged, and
-``beats_per_job`` for a caught mutant of the read sequencer in the partition's draw, which
-sent result beats before any job.
-
-Top survivors
-~~~~~~~~~~~~~
-
-The table gives each mutant of the top's draw that a run did not catch at first, and what
-became of it. Of the seven survivors, five are equivalent at the ports, for the reasons in
-the table, and the sign-off command's proof did not finish on them. The other two change
-only when a pixel leaves a correlator. The interface document fixes no such cycle, so a check
-that follows it can't catch them, and none was written. Six of them lie inside a partition,
-whose ports the top's netlist no longer has, so the partition's port properties don't run on
-them, and none of the six changes a top port beyond the cycle of a pixel. No survivor was
-removed by a change to the design.
+Of the seven survivors, five are equivalent at the ports, for the reasons in the table, and
+the sign-off command's proof did not finish on them. The other two change only when a
+pixel leaves a correlator. The interface document fixes no such cycle, so a check that
+follows it can't catch them, and none was written. No survivor was removed by a change to
+the design.
 
 .. list-table::
    :header-rows: 1
@@ -666,6 +503,61 @@ removed by a change to the design.
      - Can't be seen at the ports. The three ``rho`` values don't change between ``CURVE``
        and the beat, and the denominator is read only there.
 
+Port properties
+~~~~~~~~~~~~~~~
+
+``tb/swe_mapper_properties.sv`` holds the handshake and reset rules that the interface
+document states at the top's ports, and the bench instantiates it on the ports of ``dut``, so
+they judge every run and every mutant. The numbers are those of the dispatcher document
+(section Handshakes at the other units, and P21 and P25). Each property is sampled at the
+rising edge of its port's clock and is off during that port's reset, except those that name
+the reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Property
+     - Rule
+     - Source
+   * - ``p21_no_beat_in_reset``
+     - ``in_ready`` is low in the cycle after ``core_rst_n`` is low
+     - P21
+   * - ``p25_beat_held``
+     - The estimator holds ``in_valid``, ``in_data`` and ``in_mark`` until the beat moves
+       (assumed, so it judges the bench)
+     - P25
+   * - ``h1_pixel_held``, ``h2_no_pixel_in_reset``
+     - ``out_valid`` and ``out_data`` hold until the pixel moves, and ``out_valid`` is low
+       in the cycle after ``core_rst_n`` is low
+     - H1, H2
+   * - ``core_release_quiet``
+     - ``in_ready`` and ``out_valid`` are low at the first three edges after
+       ``core_rst_n`` rises in functional mode
+     - Interface document, Resets
+   * - ``h8_access_held`` to ``h15_no_ack_in_reset``
+     - The four phases of the control port, with H8 and H14 assumed of the controller
+     - H8 to H15
+   * - ``ack_needs_core``
+     - ``reg_ack`` does not rise at an edge of ``ctrl_clk`` at which ``core_rst_n`` is low
+     - Interface document, Resets
+
+Every run passes with them on the unchanged RTL (``signoff run signoff/swe_mapper.toml
+--only design,bench``). ``make check-properties`` builds ``swe_mapper_properties_tb``, which
+drives the property module directly, runs legal traffic once, which must pass, and then
+breaks each rule in turn, which must fail on that rule's own property; it takes every label
+from the file, so a property without a fault fails it, and ends with ``15 passed, 0 failed``.
+
+The mutant figures stay as they were, for two reasons that the sign-off command sets. It
+builds the mutated level as one flat netlist with assertions removed and no internal names, so
+the dispatcher's transitions (P1 to P67), which need its internal state, judge no mutant of the
+top's draw. And its design check refuses a bench that binds into the design: a first version
+of the file bound the partition's job, read and result handshakes and its reset release to
+every ``swe_correlator`` instance, and caught the partition's mutant of ``reset_sync``
+``stage1`` stuck at 1 (``job_ready`` rose one edge early), but failed that check, so those
+properties were taken out. The partition's ports are judged only through the top's ports, and
+that mutant stays a survivor below.
+
 The partition's draw
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -673,12 +565,10 @@ The partition's check (``signoff run signoff/swe_correlator.toml --only mutants`
 own 30 and 20 mutants inside ``swe_correlator`` and runs them through the top's bench, with
 the runs that ``designs/swe_correlator.json`` lists. It passed both bars with nine survivors,
 26 of 30 over all modules and 15 of 20 in control logic. With ``ENERGY_MIN`` and the zero line
-added to ``corner_cases`` it catches 27 of 30 (2 more were proved equivalent) and 15 of 20.
-With the port properties it catches 16 of 20, because ``release_quiet`` catches the
-partition's reset synchronizer released one edge early, and seven survivors stay. The mutants
-caught by ``corner_cases`` and ``release_quiet`` and the three that change timing were also
-applied by hand to a copy of their RTL file and run in Verilator, where the unchanged RTL
-passes the same runs. The other four rest on the reasons in the table.
+added to ``corner_cases`` it catches 27 of 30 (2 more were proved equivalent) and 15 of 20,
+and the other eight survivors stay. The caught mutant and the three that change timing were
+also applied by hand to a copy of their RTL file and run in Verilator, where the unchanged
+RTL passes the same runs. The other five rest on the reasons in the table.
 
 Four of them turn on how late the x words of a pixel can land. A read request loses its
 bank at most three times in a row, so at the top the x words land at most four cycles apart.
@@ -709,11 +599,10 @@ the sign-off command's proof could not settle these mutants.
        most 15 cycles while the normalizer is idle, and every root that is read follows a
        start, which loads the count again.
    * - ``reset_sync`` in the partition: ``stage1`` stuck at 1
-     - Caught by ``release_quiet`` in ``registers``, at the first release of ``rst_n``.
-       ``job_ready`` rises at the second edge after ``rst_n`` rises instead of the third,
-       which the two-flop synchronizer of the interface document rules out. No job could
-       reach the partition in that cycle, because ``enable`` is 0 after every core reset, so
-       no run had failed on it before.
+     - Can't be seen at the ports. The partition leaves reset one cycle before the top's
+       synchronizer releases the dispatcher and the crossbar, and ``enable`` is 0 after every
+       core reset, so no job and no read word reaches the partition in that cycle. In test
+       mode both synchronizers are bypassed alike.
    * - ``corr_accumulate_control``: ``x_ready[2]`` stuck at 1
      - Can't be seen at the ports. Row 2 of the x energy starts 33 cycles after the fourth x
        word, and the twelfth is in after 32 cycles at the latest, so the design never waits
@@ -738,11 +627,8 @@ the sign-off command's proof could not settle these mutants.
        306,483, with the same words, and ``workload`` is unchanged.
 
 The three that change timing move the cycle in which a pixel appears on ``out_*``, and the
-interface document fixes no such cycle. The port properties don't catch them either. The
-handshake rule says that valid and data hold until the beat moves, not how soon valid
-rises, and the partition's ports bound no latency of a result. A check that caught them
-would have to follow this design's schedule instead of the documents, so none was written
-and they stay survivors.
+interface document fixes no such cycle. A check that caught them would have to follow this
+design's schedule instead of the documents, so none was written and they stay survivors.
 
 What is not covered
 -------------------

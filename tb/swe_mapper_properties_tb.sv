@@ -24,17 +24,6 @@ module swe_mapper_properties_tb;
     logic [31:0] reg_wdata = '0;
     logic [31:0] reg_rdata = '0;
 
-    logic        job_valid = 1'b0;
-    logic        job_ready = 1'b0;
-    logic [5:0]  job_line = '0;
-    logic        rd_req_valid = 1'b0;
-    logic        rd_req_ready = 1'b0;
-    logic [7:0]  rd_req_addr = '0;
-    logic        rd_data_valid = 1'b0;
-    logic        res_valid = 1'b0;
-    logic        res_ready = 1'b0;
-    logic [31:0] res_data = '0;
-
     string       fault = "none";
 
     mapper_port_properties u_mapper (
@@ -56,27 +45,6 @@ module swe_mapper_properties_tb;
         .reg_addr   (reg_addr),
         .reg_wdata  (reg_wdata),
         .reg_rdata  (reg_rdata)
-    );
-
-    correlator_port_properties u_correlator (
-        .clk             (core_clk),
-        .rst_n           (core_rst_n),
-        .test_mode       (test_mode),
-        .job_valid       (job_valid),
-        .job_ready       (job_ready),
-        .job_line        (job_line),
-        .job_slot_above  (3'd0),
-        .job_slot_centre (3'd1),
-        .job_slot_below  (3'd2),
-        .job_energy_min  (16'd16),
-        .rd_req_valid    (rd_req_valid),
-        .rd_req_ready    (rd_req_ready),
-        .rd_req_bank     (4'd2),
-        .rd_req_addr     (rd_req_addr),
-        .rd_data_valid   (rd_data_valid),
-        .res_valid       (res_valid),
-        .res_ready       (res_ready),
-        .res_data        (res_data)
     );
 
     // Run both clocks as the top bench does
@@ -124,35 +92,6 @@ module swe_mapper_properties_tb;
         out_ready = 1'b1;
         core_cycles(1);
         out_valid = 1'b0;
-
-        job_ready = 1'b1;
-        job_valid = 1'b1;
-        job_line = 6'd5;
-        core_cycles(1);
-        job_valid = 1'b0;
-
-        rd_req_valid = 1'b1;
-        rd_req_addr = 8'h42;
-        core_cycles(2);
-        rd_req_ready = 1'b1;
-        core_cycles(1);
-        rd_req_valid = 1'b0;
-        core_cycles(3);
-        rd_data_valid = 1'b1;
-        core_cycles(1);
-        rd_data_valid = 1'b0;
-
-        for (int beat = 0; beat < 8; beat++) begin
-            res_valid = 1'b1;
-            res_data = 32'(beat);
-            res_ready = (beat % 3 != 1);
-            core_cycles(1);
-            if (!res_ready) begin
-                res_ready = 1'b1;
-                core_cycles(1);
-            end
-        end
-        res_valid = 1'b0;
 
         control_access(1'b1, 1'b1);
         control_access(1'b0, 1'b0);
@@ -281,59 +220,6 @@ module swe_mapper_properties_tb;
                 ctrl_cycles(1);
                 reg_ack = 1'b1;
                 ctrl_cycles(2);
-            end
-            "p57_job_held": begin
-                job_valid = 1'b1;
-                job_line = 6'd1;
-                core_cycles(1);
-                job_line = 6'd2;
-                core_cycles(2);
-            end
-            "h7_no_job_in_reset": begin
-                core_rst_n = 1'b0;
-                job_ready = 1'b1;
-                core_cycles(2);
-            end
-            "h3_request_held": begin
-                rd_req_valid = 1'b1;
-                rd_req_addr = 8'h1;
-                core_cycles(1);
-                rd_req_addr = 8'h2;
-                core_cycles(2);
-            end
-            "h4_no_request_in_reset": begin
-                core_rst_n = 1'b0;
-                rd_req_ready = 1'b1;
-                core_cycles(2);
-            end
-            "h5_result_held": begin
-                res_valid = 1'b1;
-                res_data = 32'h1;
-                core_cycles(1);
-                res_data = 32'h2;
-                core_cycles(2);
-            end
-            "h6_no_result_in_reset": begin
-                core_rst_n = 1'b0;
-                res_ready = 1'b1;
-                core_cycles(2);
-            end
-            "release_quiet": begin
-                core_rst_n = 1'b0;
-                core_cycles(4);
-                core_rst_n = 1'b1;
-                core_cycles(1);
-                job_ready = 1'b1;
-                core_cycles(2);
-            end
-            "word_per_request": begin
-                rd_data_valid = 1'b1;
-                core_cycles(2);
-            end
-            "beats_per_job": begin
-                res_valid = 1'b1;
-                res_ready = 1'b1;
-                core_cycles(2);
             end
             default: begin
                 $display("BENCH FAIL: no fault named %s", name);

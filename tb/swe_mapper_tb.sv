@@ -67,6 +67,28 @@ module swe_mapper_tb;
         .scan_out   (scan_out)
     );
 
+    // Judge the interface's port properties in every run
+    mapper_port_properties u_port_properties (
+        .core_clk   (core_clk),
+        .ctrl_clk   (ctrl_clk),
+        .core_rst_n (core_rst_n),
+        .ctrl_rst_n (ctrl_rst_n),
+        .test_mode  (test_mode),
+        .in_valid   (in_valid),
+        .in_ready   (in_ready),
+        .in_data    (in_data),
+        .in_mark    (in_mark),
+        .out_valid  (out_valid),
+        .out_ready  (out_ready),
+        .out_data   (out_data),
+        .reg_req    (reg_req),
+        .reg_ack    (reg_ack),
+        .reg_write  (reg_write),
+        .reg_addr   (reg_addr),
+        .reg_wdata  (reg_wdata),
+        .reg_rdata  (reg_rdata)
+    );
+
     beat_source u_source (
         .core_clk   (core_clk),
         .core_rst_n (core_rst_n),
