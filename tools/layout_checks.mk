@@ -47,8 +47,8 @@ check-tm2-fault:
 # Clock-path slew at each mode and corner of the final layouts
 SLEW_PARTITION_DB ?= $(CORR_RESULTS)/6_final.odb
 SLEW_PARTITION_SPEF ?= $(CORR_RESULTS)/6_final.spef
-SLEW_TOP_DB ?= $(TOP_ECO_RESULTS)/6_final.odb
-SLEW_TOP_SPEF ?= $(TOP_ECO_RESULTS)/6_final.spef
+SLEW_TOP_DB ?= $(firstword $(wildcard $(TOP_FIX_RESULTS)/6_final.odb) $(TOP_ECO_RESULTS)/6_final.odb)
+SLEW_TOP_SPEF ?= $(dir $(SLEW_TOP_DB))6_final.spef
 
 # $(call clock_slew_session,NAME,MODE,CORNER,SDC,DB,SPEF,LIBS)
 clock_slew_session = ( $(call laypnr_run,$(PROJECT_ROOT)/scripts/check_clock_slew.tcl,$(LAYOUT_CHECKS)/clock_slew/$(1)_$(2)_$(3).log, \
@@ -106,7 +106,7 @@ check-clock-slew-fault:
 
 # Skew between levels: the top's database with the partitions as macros, from the routed one down
 # to the placed one, and the partition's own routed database
-SKEW_TOP_DB ?= $(firstword $(wildcard $(TOP_ECO_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/4_cts.odb) $(TOP_RESULTS)/3_place.odb)
+SKEW_TOP_DB ?= $(firstword $(wildcard $(TOP_FIX_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/4_cts.odb) $(TOP_RESULTS)/3_place.odb)
 SKEW_TOP_SPEF ?= $(if $(filter %/6_final.odb,$(SKEW_TOP_DB)),$(dir $(SKEW_TOP_DB))6_final.spef)
 SKEW_PARTITION_DB ?= $(CORR_RESULTS)/6_final.odb
 SKEW_PARTITION_SPEF ?= $(CORR_RESULTS)/6_final.spef
