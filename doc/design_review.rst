@@ -108,9 +108,8 @@ Findings
      - Channels of about 100 um, a Metal5 band over each SRAM row kept free of straps for
        the crossbar buses, and column gaps of about 50 um.
      - the floorplan check, the first placement of both levels, the routed top
-     - passes with the channels at 137 to 166 um and gaps of 80 um: the routed top of run 27
-       has no router violation. Global routing still ends 2,483 tracks over its cut capacity
-       at the mouths of channel B, on edges that all keep free tracks
+     - passes with the channels at 130 to 166 um and gaps of 80 um: the routed top of run
+       swe_mapper-signoff-3 has no global-route overflow and no router violation (row 20)
 
    * - 9
      - A marker error in a new map abandons the map being dispatched. When the previous,
@@ -209,7 +208,7 @@ Findings
        partition output drives, before global routing, and the kit's deck, made strict, runs
        over the merged GDS.
      - ``make check-antenna`` and its fault run
-     - passes: ANTENNA_RESULT
+     - passes: no marker over the kit's ratio in the merged GDS (run swe_mapper-signoff-3)
    * - 20
      - The top's global route ended 2,418 tracks over the capacity that it was given (run 27).
        A cut by region also lowered the horizontal capacity of the gcells on its edge to 13

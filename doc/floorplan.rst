@@ -297,8 +297,8 @@ Channels and track counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Metal2 and Metal4 run upright in this kit and Metal1, Metal3 and Metal5 along the strip. Along
-a channel the traffic uses Metal3 and Metal5 over the whole channel, halos included. The global
-router keeps 0.5 of the Metal3 tracks and 0.85 of the Metal5 tracks (and 0.35 of Metal2 and 0.85
+a channel the traffic uses Metal3 and Metal5 over the whole channel, halos included. Up to run
+27 the global router kept 0.5 of the Metal3 tracks and 0.85 of the Metal5 tracks (and 0.35 of Metal2 and 0.85
 of Metal4), so a channel of height h offers about 3.2 h usable tracks along the strip, h in um.
 The grid's Metal5 straps over the SRAM rows leave a band of free tracks over every row, but the
 router takes little of it: in every run under 15 % of those tracks carried wires while the
@@ -324,7 +324,7 @@ channel at 85 % of the router's tracks:
      - 321 and 322
      - 434
      - 129
-     - 136.8
+     - 129.6 (136.8 up to run 27)
    * - B
      - middle of the C to E gap
      - 439
@@ -342,7 +342,9 @@ channel at 85 % of the router's tracks:
 
 The wires at such a cut are the read data of four ports (256), the write bus (77), the request
 heads (52) and, in channels A and C, the jobs and results that pass between C1 or C6 and the
-port columns. Channel B carries six banks' local wires and is the tallest.
+port columns. Channel B carries six banks' local wires and is the tallest. From run 28 the
+global route is given every track (see Routing), so channel A could give up 7.2 um to the gaps
+between the back-to-back SRAM rows and still stay above its height at 85 %.
 
 .. list-table:: Upright wires in placement run 18
    :header-rows: 1

@@ -12,8 +12,8 @@ south edge. A control port on the west edge sets it up. It is built in IHP SG13G
 The ports, registers and handshakes are specified in the interface document. These notes
 give what you need to place the block in the chip, connect it and bring it up. Every figure
 below names the run that measured it. The run records are in ``runs/``, and the layout that
-the figures describe is the one of run swe_mapper-signoff-2 (``make signoff`` from a clean
-checkout of commit e1f60d5).
+the figures describe is the one of run swe_mapper-signoff-3 (``make signoff`` from a clean
+checkout of commit 220660b).
 
 Outline and neighbours
 ----------------------
@@ -207,7 +207,7 @@ and ``out_valid`` from registers and takes ``out_ready`` straight to its output 
 ``out_ready`` is the one input that reaches logic ahead of a register. No combinational path
 runs from an input to an output.
 
-The sign-off of run swe_mapper-signoff-2 leaves these margins at the ports. They are what
+The sign-off of run swe_mapper-signoff-3 leaves these margins at the ports. They are what
 remains of each budget once the block's own paths and the clock uncertainty (0.25 ns setup,
 0.05 ns hold) are counted.
 
@@ -220,35 +220,35 @@ remains of each budget once the block's own paths and the clock uncertainty (0.2
      - Setup, fast
      - Hold, fast
    * - ``in_*`` inputs
-     - +0.613
-     - +0.572
-     - +2.934
-     - +0.223
+     - +1.385
+     - +0.406
+     - +3.286
+     - +0.136
    * - ``in_ready``
-     - +3.796
-     - +0.610
-     - +4.279
-     - +0.187
+     - +3.655
+     - +0.741
+     - +4.198
+     - +0.261
    * - ``out_ready``
-     - +1.001
-     - +0.328
-     - +3.046
-     - +0.123
+     - +1.105
+     - +0.527
+     - +2.985
+     - +0.167
    * - ``out_valid``, ``out_data``
-     - +2.975
-     - +0.624
-     - +3.815
-     - +0.188
+     - +2.772
+     - +0.677
+     - +3.720
+     - +0.235
    * - ``reg_*`` inputs
-     - +8.260
-     - +0.574
-     - +9.153
-     - +0.203
+     - +7.702
+     - +0.569
+     - +9.025
+     - +0.198
    * - ``reg_ack``, ``reg_rdata``
-     - +8.227
-     - +0.712
-     - +9.191
-     - +0.256
+     - +7.228
+     - +0.707
+     - +8.868
+     - +0.254
 
 Clocks
 ------
@@ -278,7 +278,7 @@ both clock ports are driven at 25 MHz.
 SRAMs and the top's registers through one tree. Each partition has its own tree from its
 ``clk`` pin. ``ctrl_clk`` has a small tree in the west port column. The insertion delay below
 is the rising-edge arrival from the clock pin, midway between the early and late derated
-values, on the sign-off's extracted parasitics of run swe_mapper-signoff-2. It was read with
+values, on the sign-off's extracted parasitics of run swe_mapper-signoff-3. It was read with
 ``scripts/clock_insertion.tcl`` (``make clock-insertion``), and its means agree with the
 sign-off's own clock figures within 1 ps.
 
@@ -290,43 +290,43 @@ sign-off's own clock figures within 1 ps.
      - Typical
      - Fast
    * - ``core_clk``, 3,876 top registers, min to max
-     - 2.353 to 2.625
-     - 1.471 to 1.686
-     - 0.977 to 1.155
+     - 2.455 to 2.694
+     - 1.572 to 1.731
+     - 1.074 to 1.182
    * - ``core_clk``, top registers, mean
-     - 2.439
-     - 1.544
-     - 1.040
+     - 2.555
+     - 1.645
+     - 1.126
    * - ``core_clk``, 16 SRAM clock pins
-     - 2.293 to 2.561
-     - 1.448 to 1.631
-     - 0.977 to 1.121
+     - 2.351 to 2.625
+     - 1.526 to 1.717
+     - 1.043 to 1.196
    * - ``core_clk``, 4 partition clock pins
-     - 1.365 to 1.452
-     - 0.861 to 0.971
-     - 0.575 to 0.703
+     - 1.524 to 1.581
+     - 1.018 to 1.049
+     - 0.701 to 0.741
    * - Partition's own tree, clock pin to its 4,446 registers (estimate, see below)
-     - 0.872 to 0.995
-     - 0.556 to 0.641
-     - 0.377 to 0.442
+     - 0.861 to 0.993
+     - 0.549 to 0.639
+     - 0.374 to 0.440
    * - ``ctrl_clk``, 72 registers, min to max
-     - 0.866 to 0.883
-     - 0.537 to 0.551
-     - 0.351 to 0.364
+     - 0.779 to 0.796
+     - 0.486 to 0.495
+     - 0.319 to 0.326
    * - ``ctrl_clk``, mean
-     - 0.875
-     - 0.544
-     - 0.357
+     - 0.790
+     - 0.492
+     - 0.323
 
 The partition's own tree comes from ``make check-skew`` in the same run, which times the
 routed partition with the slew that each of its clock pins sees in the top. That check reads
 the flow's extraction rather than the sign-off's, and on the top it reads the top's registers
-at 2.160 to 2.387 ns at the slow corner, about 0.2 ns earlier than the sign-off's extraction
+at 2.227 to 2.457 ns at the slow corner, about 0.2 ns earlier than the sign-off's extraction
 does. Treat a sum of the two rows as an estimate. The latest register of either level is a
-top register, at 2.625 ns on the sign-off's extraction, under the 2.8 ns that the floorplan
+top register, at 2.694 ns on the sign-off's extraction, under the 2.8 ns that the floorplan
 document allows.
 
-The skew between the levels, from ``make check-skew`` in run swe_mapper-signoff-2 at the
+The skew between the levels, from ``make check-skew`` in run swe_mapper-signoff-3 at the
 slow corner, is within the floorplan document's targets (Clock tree):
 
 .. list-table:: Skew between the levels, slow corner (ns)
@@ -336,17 +336,17 @@ slow corner, is within the floorplan document's targets (Clock tree):
      - At its data ports (target 0.30)
      - Against every top register (target 0.50)
    * - ``u_corr0``
-     - 0.163
-     - 0.195
+     - 0.111
+     - 0.179
    * - ``u_corr1``
-     - 0.217
-     - 0.249
+     - 0.096
+     - 0.195
    * - ``u_corr2``
+     - 0.109
      - 0.207
-     - 0.240
    * - ``u_corr3``
-     - 0.186
-     - 0.204
+     - 0.127
+     - 0.223
 
 Balance of the chip's tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -354,7 +354,7 @@ Balance of the chip's tree
 The port budgets count from the block's mean register arrival, so your tree must bring
 ``core_clk`` to the displacement estimator's and the scan converter's interface registers at
 the same moment as it reaches the block's registers. That is the arrival at the ``core_clk``
-pin plus the mean insertion delay (2.439, 1.544 and 1.040 ns at the slow, typical and fast
+pin plus the mean insertion delay (2.555, 1.645 and 1.126 ns at the slow, typical and fast
 corners). A neighbour clock that arrives later than that eats into the block's input setup and
 output hold margins, and one that arrives earlier eats into input hold and output setup. From
 the port margins above, the neighbours' interface registers must be clocked within these
@@ -368,22 +368,22 @@ windows around the block's mean arrival:
      - Latest (ns)
      - Bound set by
    * - Slow
-     - -0.328
-     - +0.610
-     - ``out_ready`` hold, ``in_ready`` hold
+     - -0.406
+     - +0.677
+     - ``in_data`` hold, ``out_data`` hold
    * - Typical
-     - -0.201
-     - +0.337
-     - ``out_ready`` hold, ``in_ready`` hold
+     - -0.244
+     - +0.391
+     - ``in_data`` hold, ``out_data`` hold
    * - Fast
-     - -0.123
-     - +0.187
-     - ``out_ready`` hold, ``in_ready`` hold
+     - -0.136
+     - +0.235
+     - ``in_data`` hold, ``out_data`` hold
 
-Note that the block's insertion delay falls from 2.44 to 1.04 ns between the slow and the
+Note that the block's insertion delay falls from 2.56 to 1.13 ns between the slow and the
 fast corner. If your tree's delay to the neighbours tracks the corners differently, build the
 difference into the window at each corner. ``ctrl_clk`` has the same rule against the system
-controller's registers, with a window of -0.203 to +0.256 ns at the fast corner, but the
+controller's registers, with a window of -0.198 to +0.254 ns at the fast corner, but the
 controller's 10 ns budgets leave far more room for wire.
 
 Resets
@@ -448,9 +448,9 @@ clock domain, so no lock-up latch is needed.
      - The control side of the control port
 
 The lengths are those that ``make scan-flush`` traced and flushed on the routed netlists of
-run swe_mapper-signoff-2. The longest chain needs 2,223 shift cycles, 88.9 us at 25 MHz. The
+run swe_mapper-signoff-3. The longest chain needs 2,223 shift cycles, 88.9 us at 25 MHz. The
 shift constraints give the tester 10 ns of the 40 ns period at each scan port, and the
-sign-off of the same run passes shift setup with 1.697 ns and hold with 0.040 ns to spare.
+sign-off of the same run passes shift setup with 1.740 ns and hold with 0.086 ns to spare.
 
 Power
 -----
@@ -473,7 +473,7 @@ The static IR drop limit is 3% per rail, shared as 1.5% for the top level and 1.
 partitions. Each level's sign-off measures its drop with ideal supplies over its own supply
 pins, which at the top are the whole TopMetal2 straps.
 
-.. list-table:: Static IR drop in run swe_mapper-signoff-2
+.. list-table:: Static IR drop in run swe_mapper-signoff-3
    :header-rows: 1
 
    * - Level
@@ -481,8 +481,8 @@ pins, which at the top are the whole TopMetal2 straps.
      - ``VSS``
      - Limit
    * - Top, from the TopMetal2 straps
-     - 0.116% (1.39 mV)
-     - 0.089% (1.07 mV)
+     - 0.104% (1.24 mV)
+     - 0.121% (1.45 mV)
      - 1.5%
    * - Partition, from its TopMetal1 straps
      - 0.060% (0.72 mV)
@@ -490,13 +490,13 @@ pins, which at the top are the whole TopMetal2 straps.
      - 1.5%
 
 The drop along the TopMetal2 straps themselves is not in these figures. As an estimate, at
-the workload's 119.2 mW at 1.2 V (99 mA, or 3.2 mA a strap, drawn evenly along its 20.5 ohm
+the workload's 118.8 mW at 1.2 V (99 mA, or 3.2 mA a strap, drawn evenly along its 20.5 ohm
 at 0.0145 ohm per square), a strap fed at both ends adds 8.2 mV (0.68%) at its middle and one
 fed at one end adds 33 mV (2.7%). Fed at both ends, the top stays within its 1.5% with its
 measured drop added. Fed at one end, it does not. Your own drop to the ends of the straps
 comes on top of all of this.
 
-The workload of run swe_mapper-signoff-2 dissipates 119.2 mW at the typical corner, of which
+The workload of run swe_mapper-signoff-3 dissipates 118.8 mW at the typical corner, of which
 each partition takes 23.1 mW from its own run. This is an estimate: the activity comes from a
 simulation without cell delays, so glitch power is left out, and no other corner was run.
 
@@ -540,18 +540,18 @@ alone.
 The Partition budgets against flat slack document lists, for every port group in each of
 the four placements, the worst slack of the partition alone under its budgets, of the top
 with the partition's timing view, and of the flat design. ``scripts/budget_table.py``
-generates it from the flat timing of run swe_mapper-signoff-2 (``make budget-table`` after
+generates it from the flat timing of run swe_mapper-signoff-3 (``make budget-table`` after
 ``make flat-timing FLAT_TOP=final``). In that run no partition port passes alone and fails
-flat, in any placement, mode or corner. The flat design keeps at least 0.954 ns of setup on
-a budgeted group (``job_*`` of ``u_corr2``, slow corner, 1.229 ns alone) and 0.222 ns of hold
-(``rd_data*`` of ``u_corr0``, fast corner, 0.096 ns alone).
+flat, in any placement, mode or corner. The flat design keeps at least 0.142 ns of setup on
+a budgeted group (``scan_out*`` of ``u_corr3``, functional mode at the slow corner, 2.164 ns
+alone) and 0.207 ns of hold (``rd_data*`` of ``u_corr2``, fast corner, 0.096 ns alone).
 
-Note that the top does not keep inside every 4.0 ns share. At the slow corner 22 budgeted
-ports have less slack flat than alone (none at the fast corner), which means that the top's
-wire and the skew between the levels took more than 4.0 ns there. The largest shortfall is
-1.616 ns, on ``job_ready`` of ``u_corr3``. Those ports have enough slack inside the
-partition to absorb it, so the flat design passes, but a partition change that spends its
-own slack at one of them must be timed flat again.
+Note that the top does not keep inside every 4.0 ns share. In functional mode at the slow
+corner 40 budgeted ports have less slack flat than alone (none at the fast corner), which
+means that the top's wire and the skew between the levels took more than 4.0 ns there. The
+largest shortfall is 2.307 ns, on ``job_ready`` of ``u_corr2``. Those ports have enough
+slack inside the partition to absorb it, so the flat design passes, but a partition change
+that spends its own slack at one of them must be timed flat again.
 
 Sign-off state
 --------------
@@ -563,24 +563,21 @@ Sign-off state
      - Run
      - Result
    * - ``swe_correlator``
-     - swe_correlator-signoff-2, repeated in swe_mapper-signoff-2
-     - SIGNOFF PASS
+     - swe_mapper-signoff-3, and ``signoff run --release``
+     - SIGNOFF PASS, release bars passed
    * - ``swe_mapper``
-     - swe_mapper-signoff-2
-     - SIGNOFF OPEN. Every check passes but DRC, which reports 1,560 NW.b1 markers inside
-       the back-to-back SRAMs, where the command says that it does not look. The kit's
-       NWell and NBuLay rules over the whole merged GDS find none (``make check-wells``), so
-       the item stands in ``signoff/pending`` as a fault of the command.
-   * - The project's own checks (floorplan, scan flush, four-state, read latency, TopMetal2
-       spacing, wells, clock-path slew, skew between levels, flat timing)
-     - swe_mapper-signoff-2
+     - swe_mapper-signoff-3, and ``signoff run --release``
+     - SIGNOFF PASS, release bars passed
+   * - The project's own checks (floorplan, scan flush, four-state, read latency, port
+       properties, TopMetal2 spacing, stricter antennas, clock-path slew, skew between levels,
+       flat timing, hand-off views)
+     - swe_mapper-signoff-3
      - Pass, and each fails its fault run
 
-The block is therefore not signed off. ``signoff/pending`` also lists the bench's run time
-(89 to 107 s against 40 s) and the top's global route, which ends 2,483 tracks over its cut
-capacity on edges that all keep free tracks and leaves no detailed-route violation. These
-were not run: the kit's stricter antenna deck on the merged GDS, layer density, and a second
-placement seed.
+Run swe_mapper-signoff-3 is ``make signoff`` from a clean checkout of commit 220660b, release
+1.0. ``signoff/pending`` lists the one item that stays open, the bench's run time (73 to 86 s
+against 40 s, limited by the design's own simulation speed). Layer density and a second
+placement seed were not run.
 
 The power (typical corner only, no glitch power), the drop along the TopMetal2 straps and
 the partition's own clock tree (read with the flow's extraction) are estimates. Two results

@@ -7,7 +7,7 @@ a ring of SRAM banks, correlates each pixel's trace against its lateral neighbou
 correlator partitions, fits delay against distance, and sends one speed, confidence and
 position word per pixel to the scan converter. It is built in IHP SG13G2 at 133.33 MHz
 (7.5 ns) at the slow corner (1.08 V, 125 C), with about 96,600 cells from synthesis and
-123,500 as placed (see `Planned size`_).
+123,800 as placed (see `Planned size`_).
 
 The ports, registers and handshakes are in the interface document. This document gives the
 arithmetic that a reference model must match bit for bit, the rules of the trace store and
@@ -422,7 +422,7 @@ of each level is now its synthesized count at the slow corner, with registers ke
 and ``LAG_LANES`` = 4. No function was added or removed to move these counts. The cell
 counts of the locked limits (34,000 for the partition and 28,000 for the top, which the
 sign-off's size check lets grow to 51,000 and 42,000 logic cells) are not changed. The figures
-come from run swe_mapper-signoff-2, ``make signoff`` from a clean checkout of commit e1f60d5.
+come from run swe_mapper-signoff-3, ``make signoff`` from a clean checkout of commit 220660b.
 
 .. list-table::
    :header-rows: 1
@@ -444,13 +444,13 @@ come from run swe_mapper-signoff-2, ``make signoff`` from a clean checkout of co
      - 21,089
      - 3,948
      - 19,511
-     - 34,000
+     - 34,253
    * - Block
      - 82,000
      - 96,601
      - 21,732
      - 91,591
-     - 123,520
+     - 123,773
 
 Synthesized cells leave out the sixteen SRAMs and the four partition instances. Logic cells
 at sign-off are the sign-off's count of the routed netlist with buffers and tie cells left

@@ -260,7 +260,8 @@ All eleven runs pass on the RTL (with 4 lag lanes) in Verilator 5.046 and in the
 four-state simulator, and so do ``ready_random``, ``resets_min``, ``registers`` and
 ``abandon`` with other seeds. The sign-off command's ``design`` and ``bench`` checks pass. The times below are the sign-off command's own, from Verilator's report of each run,
 on a shared machine, so they vary by about a fifth. The earlier column was taken before
-``corner_cases`` and the test-mode resets of ``registers`` were added.
+``corner_cases`` and the test-mode resets of ``registers`` were added, the later one in the
+whole sign-off of run swe_mapper-signoff-3, while other jobs loaded the machine.
 
 .. list-table::
    :header-rows: 1
@@ -278,63 +279,70 @@ on a shared machine, so they vary by about a fifth. The earlier column was taken
    * - ``corner_cases``
      - pass
      -
-     - 0.8
+     - 1.0
      - 58,771
    * - ``abandon``
      - pass
      - 2.1
-     - 2.9
+     - 2.1
      - 149,307
    * - ``resets_min``
      - pass
      - 2.8
-     - 1.9
+     - 1.7
      - 132,963
    * - ``workload``
      - pass
      - 4.4
-     - 4.6
+     - 4.7
      - 291,131
    * - ``input_pause``
      - pass
      - 5.7
-     - 4.1
+     - 4.3
      - 263,619
    * - ``resets_mid_traffic``
      - pass
      - 4.3
-     - 4.2
+     - 3.1
      - 231,643
    * - ``ready_random +seed=1``
      - pass
      - 4.1
-     - 3.3
+     - 4.0
      - 306,483
    * - ``edges``
      - pass
      - 5.1
-     - 4.3
+     - 4.1
      - 394,563
    * - ``error_after_complete``
      - pass
      - 38.6
-     - 37.0
+     - 36.7
      - 3,367,787
    * - ``two_maps``
      - pass
      - 45.1
-     - 37.8
+     - 41.2
      - 3,527,003
    * - Total
      -
      - 109
-     - 101
+     - 103
      - 8,732,521
 
 The workload measures 403.8 cycles per pixel with 4 lag lanes, which is 201.9 when scaled to
 8 lanes, against the target of 300.
 
-The runs take 101 s together, against the aim of 40 s. ``corner_cases`` adds under a second.
+The runs took 103 s together in run swe_mapper-signoff-3 and 73 to 86 s in runs of the bench
+alone, against the aim of 40 s. ``corner_cases`` adds under a second. The bench's clock and
+watchdog wait only for constant delays: a delay that Verilator can't prove non-zero, such as a
+period read from a plusarg, made it evaluate the whole design in its active region and cost a
+quarter of the time. An instruction count of the first 266,666 cycles of ``two_maps``
+(valgrind's callgrind) then gives 96 % of the work to the design's own evaluation and 4 % to
+the bench, and the design alone runs at about 120,000 cycles a second, so the two whole-map
+runs need about 58 s without any bench work.
 Two runs send a whole map (8,192 pixels at about 404 cycles each) and take about 37 s each,
 three quarters of the total. They can't be merged into one, because each needs the map after
 a complete map A in another state when its marker error arrives: ``error_after_complete``
@@ -663,4 +671,5 @@ What is not covered
 * ``two_maps`` reaches the in-flight list's upper places only because holding ``out_ready``
   back fills the list. Were the correlators and the result buffers to hold fewer than 16
   pixels between them, those places would no longer be reached.
-* The runs take almost three times the aim of 40 s in Verilator (see Results).
+* The runs take about twice the aim of 40 s in Verilator, limited by the design's own
+  simulation speed (see Results).

@@ -226,3 +226,30 @@ something is beside this file, named in the last column.
      - top 1,560 (NW.b1, pending as a fault of the command)
      - 447,547 and 519,730
      - swe_mapper-signoff-2
+   * - swe_mapper, route-2 run 28 (back-to-back gap, no rows in the gaps, full capacity, diodes)
+     - GDS, sign-off FAIL on setup and slew
+     - -0.176
+     - -0.487
+     - +0.086
+     - 0
+     - 0
+     - 520,300
+     - swe_mapper-route-2
+   * - swe_mapper, route-2 run 28 with the scaled repair stage and ``top-fix``
+     - GDS, slack and electrical PASS
+     - +0.078
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 521,751
+     - swe_mapper-route-2
+   * - both levels, signoff-3 (make signoff from a clean checkout of 220660b, release 1.0)
+     - sign-off: PASS at both levels
+     - +0.657 and +0.078
+     - 0
+     - +0.082 and +0.086
+     - 0 and 0
+     - 0 and 0
+     - 447,547 and 521,751
+     - swe_mapper-signoff-3

@@ -18,17 +18,17 @@ swe_correlator,wire_length_um,918826
 swe_mapper,bench_cycles,291131
 swe_mapper,bench_cycles_per_pixel,403.8
 swe_mapper,bench_lag_lanes,4
-swe_mapper,cell_area_um2,519731
+swe_mapper,cell_area_um2,521751
 swe_mapper,core_area_um2,6.56913e+06
 swe_mapper,cycles_per_pixel_at_8_lanes,201.9
 swe_mapper,die_area_um2,6.72069e+06
-swe_mapper,excepted_endpoints,2366
+swe_mapper,excepted_endpoints,2374
 swe_mapper,exceptions,16
-swe_mapper,hold_slack_ns,0.0395
+swe_mapper,hold_slack_ns,0.085871
 swe_mapper,max_delays_ns,7.5
 swe_mapper,period_ns,7.5
-swe_mapper,power_mw,119.16
-swe_mapper,setup_slack_ns,0.228338
+swe_mapper,power_mw,118.838
+swe_mapper,setup_slack_ns,0.078244
 swe_mapper,synth_cells,21089
-swe_mapper,timed_endpoints,21018
-swe_mapper,wire_length_um,5.56058e+06
+swe_mapper,timed_endpoints,21022
+swe_mapper,wire_length_um,5.6389e+06
