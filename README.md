@@ -103,8 +103,9 @@ Open items stand in `signoff/pending` with their figures, and the review table i
   Mutants).
 - The partition holds 4,446 flops against the plan's 2,850, so the strip is 5644 x 1191 um
   (4.74 to 1), and the outer partitions' pins lie about 0.75 mm from their port columns; flat
-  timing shows their budgets met, but 22 partition ports take more than their budget at the
-  top, covered by slack inside the partition (doc/port_budgets.rst).
+  timing passes in all four placements, but at the slow corner 40 budgeted partition ports
+  take more than their 4.0 ns share at the top, by up to 2.3 ns, covered by slack inside the
+  partition (doc/port_budgets.rst).
 - Estimates, not measurements: power at the typical corner without glitches, the drop along
   the TopMetal2 straps (the sign-off treats them as ideal supplies), and the partition's own
   clock tree read with the flow's extraction.
