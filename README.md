@@ -28,7 +28,7 @@ column names another run. The run records are in `runs/`.
 | Lag lanes | 4 to 8, nearest the 17,000-cell estimate | 4 (18,878 cells; 22,103 at 8) | runs/swe_correlator-place-1.rst |
 | Partition cells | estimate 17,000, limit 34,000 | 18,878 after synthesis, 22,380 as placed | sign-off size check |
 | Top cells | estimate 14,000, limit 28,000 | 21,089 after synthesis, 34,253 as placed | sign-off size check |
-| Outline | partition <= 745,000 um², top <= 6,721,000 um² (goals from RTL freeze) | 744,772 um² and 6,720,700 um² | sign-off goals |
+| Outline | partition <= 745,000 um², top <= 6,721,000 um² (goals from RTL freeze) | 744,775 um² and 6,720,690 um² | sign-off goals |
 | Starting utilization | partition 58%, top free area 52% | 59.0%, 51.6% | `check-floorplan` |
 | Plain channels between partitions | <= 25 um | 20.2 um | `check-floorplan` |
 | Global route overflow | none | 0 at both levels | flow logs |
