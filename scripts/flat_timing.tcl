@@ -156,6 +156,7 @@ proc judge {alone flat} {
 
 set worse 0
 set findings {}
+set over {}
 file mkdir $out/ports
 foreach instance $instances {
     set csv [open $out/ports/$instance.csv w]
@@ -175,6 +176,7 @@ foreach instance $instances {
             lappend line $budget $from_top $flat $result
             if {$result in {worse finding}} {
                 set port_worse 1
+                lappend over [list $instance/$port $side]
             }
             if {$result eq "finding"} {
                 lappend findings [list $instance/$port $side $budget $flat]
@@ -194,6 +196,17 @@ foreach finding $findings {
     set delay [expr {$side eq "setup" ? "max" : "min"}]
     report_checks -path_delay $delay -through [get_pins $name] -fields {slew cap fanout} \
         -format full_clock_expanded -digits 3 >> $out/findings.rpt
+}
+
+# Keep the worst flat path through each port that is worse flat than budgeted, which shows
+# where the top takes more than its side of the budget
+set report [open $out/over.rpt w]
+close $report
+foreach item $over {
+    lassign $item name side
+    set delay [expr {$side eq "setup" ? "max" : "min"}]
+    report_checks -path_delay $delay -through [get_pins $name] -fields {slew cap fanout} \
+        -format full_clock_expanded -digits 3 >> $out/over.rpt
 }
 
 puts [format "flat timing: %s setup WNS %.3f ns (TNS %.3f), hold WNS %.3f ns (TNS %.3f), %d ports worse flat than budgeted" \
