@@ -219,6 +219,34 @@ Findings
      - The column gaps carry no rows, and global routing is given every track.
      - run 28's global route
      - passes: no overflow, no detailed-route violation (run 28)
+   * - 21
+     - Flat timing of release 1.0 at the slow corner: the top takes 6.307 ns of the 7.5 ns period
+       at ``job_ready`` of ``u_corr2`` against its 4.0 ns budget, because the pin feeds the
+       dispatcher's issue logic 1.4 mm away before any register. 39 more budgeted ports
+       overrun by up to 2.183 ns: the job registers stand in the centre, and the result,
+       request and scan chain paths carry size-1 repeaters (run swe_mapper-budgets-1).
+     - moderate
+     - The dispatcher issues only into an empty job register, so ``job_ready`` reaches that
+       register alone. The job registers and the request skid buffers are placed in the port
+       columns. The budgets are set by group and direction, and the top's synthesis, flow and
+       repairs time each partition pin against its budget.
+     - ``make check-budgets`` and its fault run, in ``make signoff``
+     - open
+   * - 22
+     - Review of the change in row 21. (a) With every job register loaded from one ``issue``,
+       the valid bit of an east register reaches the enables of the west ones, 2.6 mm away.
+       (b) Registers in the port columns lengthen three paths inside the top to about 2.6 mm:
+       ``energy_min`` into the east job registers, the request skid buffers' pop loop across
+       ports, and arbitration to the SRAMs' address (edge 1 to 2). (c) ``scan_out`` of
+       ``u_corr3`` took 6.18 ns in functional mode, more than any split of the period leaves.
+       (d) The cover of P59 can no longer be reached.
+     - moderate
+     - (a) Each job register's load is decoded from its own valid bit. (b) Timed on the fenced
+       layout. (c) The top's repair times the chain ends against their 5.0 ns budget and
+       buffers them. (d) P59's cover is a job register loaded in the cycle after its job moved.
+     - (a), (d) the bench and the dispatcher's properties. (b), (c) the top's sign-off and the
+       budget check
+     - open
 
 Checked without a fault
 -----------------------

@@ -226,7 +226,7 @@ taken. Terms of the right side that look back (``$past``, ``$stable``) are left 
 assertion, because Verilator miscounts them in a cover sequence. A property that has no left
 side (an invariant) states its cover beside it. A few covers narrow the left side to the case
 that shows the transition best, such as a passed slot held by its count (P32) or a job
-register loaded in the cycle that its job moves (P59).
+register loaded again in the cycle after its job moves (P59).
 
 Trace writer
 ------------
@@ -550,8 +550,8 @@ in-flight list keeps the parity of its map.
    * - ``target``
      - ``dispatch_line[1:0]``, the correlator of the next pixel
    * - ``issue``
-     - ``dispatch_state == ISSUE && enable && !stop && (!job_valid[target] || job_ready[target])`` and
-       the in-flight list has room
+     - ``dispatch_state == ISSUE && enable && !stop && !job_valid[target]`` and the in-flight
+       list has room
    * - ``finish``
      - ``issue && dispatch_row == 127 && dispatch_line == 63``
 
@@ -618,8 +618,12 @@ A marker error in a map that waits behind the dispatched one clears ``map_queued
 Jobs
 ~~~~
 
-Each correlator has its own job output register. It takes ``job_ready`` straight from the pin
-and is loaded only when empty or when its job moves in the same cycle.
+Each correlator has its own job output register, placed in the port column on its
+partition's side. It takes ``job_ready`` straight from the pin and is loaded only when empty,
+so ``job_ready`` reaches no logic but the register's own valid bit. A job that moves frees
+its register for the next pixel of that correlator one cycle later than a register that
+reloads as it empties would. The correlator takes that pixel up only once it has finished
+the pixels before it, hundreds of cycles later, so the refill costs no throughput.
 
 .. list-table::
    :header-rows: 1
@@ -640,10 +644,11 @@ and is loaded only when empty or when its job moves in the same cycle.
        $stable(job_slot_below[c]) && $stable(job_energy_min[c])``
      - A job is held until it moves
    * - P58
-     - ``job_valid[c] && job_ready[c] && !(issue && target == c) |=> !job_valid[c]``
+     - ``job_valid[c] && job_ready[c] |=> !job_valid[c]``
      - A job moves
    * - P59
-     - ``issue && target == c |-> !job_valid[c] || job_ready[c]``
+     - ``issue && target == c |-> !job_valid[c]``, cover ``job_valid[c] && job_ready[c] ##1
+       issue && target == c``
      - A waiting job is never overwritten
    * - P60
      - ``!rst_n |=> !job_valid[c]`` (sampled in reset too)

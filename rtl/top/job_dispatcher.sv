@@ -108,6 +108,7 @@ module job_dispatcher (
     logic             row_start;
     logic [1:0]       target;
     logic             issue;
+    logic [3:0]       issue_to;
     logic             finish;
     logic             take_queued;
     logic             new_map;
@@ -126,8 +127,14 @@ module job_dispatcher (
     assign row_start = (dispatch_state == WAIT_ROW) & enable & ~stop & slot_usable[row_above]
                      & slot_usable[row_centre] & slot_usable[row_below];
     assign target = dispatch_line[1:0];
-    assign issue = (dispatch_state == ISSUE) & enable & ~stop & (~job_valid[target] | job_ready[target])
-                 & ~entry_valid[DEPTH-1];
+
+    // Issue only into an empty job register, so that job_ready reaches no logic but that
+    // register's own valid bit. Each register's load is decoded from its own valid bit.
+    for (genvar c = 0; c < 4; c++) begin : g_issue
+        assign issue_to[c] = (dispatch_state == ISSUE) & enable & ~stop & (target == 2'(c)) & ~job_valid[c]
+                           & ~entry_valid[DEPTH-1];
+    end
+    assign issue = |issue_to;
     assign finish = issue & (dispatch_row == 7'd127) & (dispatch_line == 6'd63);
     assign take_queued = map_queued & ~map_abandon;
     assign new_map = ((dispatch_state == IDLE) & map_begin) | (finish & (take_queued | map_begin));
@@ -297,7 +304,7 @@ module job_dispatcher (
             job_energy_min <= '0;
         end else begin
             for (int c = 0; c < 4; c++) begin
-                if (issue & (target == 2'(c))) begin
+                if (issue_to[c]) begin
                     job_valid[c] <= 1'b1;
                     job_line[c] <= dispatch_line;
                     job_slot_above[c] <= row_above;
@@ -525,16 +532,16 @@ module job_dispatcher (
             ##1 job_valid[c]);
 
         p58_job_moves: assert property (@(posedge clk) disable iff (!rst_n)
-            job_valid[c] && job_ready[c] && !(issue && target == 2'(c))
+            job_valid[c] && job_ready[c]
             |=> !job_valid[c]);
         c58_job_moves: cover property (@(posedge clk) disable iff (!rst_n)
-            job_valid[c] && job_ready[c] && ~(issue && target == 2'(c))
+            job_valid[c] && job_ready[c]
             ##1 ~job_valid[c]);
 
         p59_job_kept: assert property (@(posedge clk) disable iff (!rst_n)
-            issue && target == 2'(c) |-> !job_valid[c] || job_ready[c]);
+            issue && target == 2'(c) |-> !job_valid[c]);
         c59_job_kept: cover property (@(posedge clk) disable iff (!rst_n)
-            issue && target == 2'(c) && job_valid[c] && job_ready[c]);
+            job_valid[c] && job_ready[c] ##1 issue && target == 2'(c));
 
         p60_reset_job: assert property (@(posedge clk)
             !rst_n |=> !job_valid[c]);
