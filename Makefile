@@ -49,7 +49,7 @@ signoff:
 	    "antenna=$(MAKE) --no-print-directory check-antenna check-antenna-fault" \
 	    "clock-slew=$(MAKE) --no-print-directory check-clock-slew check-clock-slew-fault" \
 	    "level-skew=$(MAKE) --no-print-directory check-skew check-skew-fault" \
-	    "flat-timing=$(MAKE) --no-print-directory flat-timing FLAT_TOP=final && $(MAKE) --no-print-directory flat-timing-fault"
+	    "flat-timing=$(MAKE) --no-print-directory flat-timing FLAT_TOP=final && $(MAKE) --no-print-directory flat-timing-fault && $(MAKE) -k --no-print-directory check-budgets check-budgets-fault"
 
 # Tool-specific rules
 -include tools/flow.mk
@@ -68,6 +68,23 @@ signoff:
 .PHONY: check-properties
 check-properties:
 	@bash tb/swe_mapper_properties_fault.sh
+
+# Partition port budgets against the flat runs' slack
+BUDGET_FLAT ?= build/flat
+BUDGET_FAULT ?= build/budget_fault
+# The regression keeps only res_data[31:23] and res_data[11:0], so the bits between are untimed flat
+BUDGET_UNREAD = $(foreach bit,12 13 14 15 16 17 18 19 20 21 22,res_data[$(bit)])
+BUDGET_ARGS = --config signoff/swe_correlator.toml --placements u_corr0 u_corr1 u_corr2 u_corr3 \
+    --unread $(BUDGET_UNREAD)
+
+.PHONY: check-budgets
+check-budgets:
+	@python3 scripts/check_budgets.py --flat $(BUDGET_FLAT) $(BUDGET_ARGS)
+
+# Each damaged copy of the flat runs must fail the budget check by name
+.PHONY: check-budgets-fault
+check-budgets-fault:
+	@python3 tests/faults/budget_fault.py --flat $(BUDGET_FLAT) --out $(BUDGET_FAULT) $(BUDGET_ARGS)
 
 # Ring protocol models (outside CI)
 .PHONY: model

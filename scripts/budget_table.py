@@ -124,8 +124,18 @@ def run_table(run, placements, groups):
                     if alone is not None and flat is not None:
                         excess = max(excess, alone - flat)
             budget = [value for value in (group["input"], group["output"]) if value is not None]
+
+            # Take the worst setup share of the period that the top uses outside the partition
+            shares = []
+            for port in members:
+                limit = group[port["direction"]]
+                alone, flat = number(port["setup_alone"]), number(port["setup_flat"])
+                if limit is not None and alone is not None and flat is not None:
+                    shares.append(limit + alone - flat)
             rows.append([f"``{group['pattern']}``",
-                         f"{max(budget):.1f}" if budget else "none", instance, str(len(members)),
+                         *[f"{group[direction]:.1f}" if group[direction] is not None else "--"
+                           for direction in ("input", "output")],
+                         f"{max(shares):.3f}" if shares else "--", instance, str(len(members)),
                          *[shown(worst(number(port[column]) for port in members))
                            for column in ("setup_alone", "setup_top", "setup_flat",
                                           "hold_alone", "hold_top", "hold_flat")],
@@ -165,7 +175,11 @@ def main():
              "partition's port budgets in its sign-off configuration. Run ``make budget-table`` after "
              "``make flat-timing FLAT_TOP=final``.",
              "",
-             "Each row is one port group of one partition instance. Alone is the worst slack that the "
+             "Each row is one port group of one partition instance. Budget in and budget out are the "
+             "times in ns that the top takes of the period outside the partition at its inputs and outputs "
+             "(-- where the group has no budget in that direction). Top share is the largest time that the "
+             "top actually takes at the group's ports in setup, the budget plus the alone slack less the "
+             "flat slack, and it must not exceed the budget. Alone is the worst slack that the "
              "partition sees at those ports under its budgets, top is the worst slack at the same pins "
              "seen from the top with the partition's timing view, and flat is the worst slack through the "
              "pins with both levels' netlists and parasitics. Worse counts the ports whose flat slack is "
@@ -182,7 +196,8 @@ def main():
         title = f"{ {'func': 'Functional', 'shift': 'Scan shift'}[mode]} mode, {corner} corner"
         lines += [title, "-" * len(title), "", f"The flat run says {verdict}: {summary}.", "",
                   ".. csv-table::",
-                  '   :header: "Group", "Budget (ns)", "Placement", "Ports", "Setup alone", "Setup top", '
+                  '   :header: "Group", "Budget in", "Budget out", "Top share", "Placement", "Ports", '
+                  '"Setup alone", "Setup top", '
                   '"Setup flat", "Hold alone", "Hold top", "Hold flat", "Worse", "Excess", "Fails", "Untimed"',
                   ""]
         lines += ["   " + ", ".join(row) for row in run_table(run, placements, groups)]
