@@ -22,22 +22,36 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Job, read and result interfaces
-# Each port is registered at its pin, and in the farthest placement the pin is under 0.7 mm of
-# repeated wire from its port-column register at the top. The top takes 4.0 ns of the period.
-set data_inputs [get_ports {job_valid job_line job_slot_above job_slot_centre job_slot_below job_energy_min
-                            rd_req_ready rd_data_valid rd_data res_ready}]
-set data_outputs [get_ports {job_ready rd_req_valid rd_req_bank rd_req_addr res_valid res_data}]
-set_input_delay {*}$outside -max 4.0 $data_inputs
-set_input_delay {*}$outside -min 0.0 $data_inputs
-set_output_delay {*}$outside -max 4.0 $data_outputs
-set_output_delay {*}$outside -min 0.0 $data_outputs
+# Job and read data interfaces
+# Every port is registered at its pin, and the top's end of each is a register in the port column
+# on the partition's side, under 0.75 mm of repeated wire in the farthest placement. The top
+# takes 4.0 ns of the period. job_valid reaches logic ahead of its register here and uses up to
+# 2.3 ns of the 3.25 ns left.
+set job_read_inputs [get_ports {job_valid job_line job_slot_above job_slot_centre job_slot_below job_energy_min
+                                 rd_data_valid rd_data}]
+set_input_delay {*}$outside -max 4.0 $job_read_inputs
+set_input_delay {*}$outside -min 0.0 $job_read_inputs
+set_output_delay {*}$outside -max 4.0 [get_ports job_ready]
+set_output_delay {*}$outside -min 0.0 [get_ports job_ready]
+
+# Read request and result interfaces
+# The request skid buffers sit beside the arbiters in the centre, and the result FIFOs in the
+# regression, up to 2.0 mm from the pins, and each takes the beat through its input logic, so
+# the top takes 5.0 ns on the requests and results. The returning ready signals come from
+# registers there and take 4.0 ns; they reach logic ahead of a register here and use up to 2.2 ns.
+set request_result_outputs [get_ports {rd_req_valid rd_req_bank rd_req_addr res_valid res_data}]
+set_input_delay {*}$outside -max 4.0 [get_ports {rd_req_ready res_ready}]
+set_input_delay {*}$outside -min 0.0 [get_ports {rd_req_ready res_ready}]
+set_output_delay {*}$outside -max 5.0 $request_result_outputs
+set_output_delay {*}$outside -min 0.0 $request_result_outputs
 
 # Scan chain ends
-# They carry nothing in this mode and get the data ports' budget, so that no endpoint is left open.
-set_input_delay {*}$outside -max 4.0 [get_ports scan_in]
+# They carry nothing in this mode but keep their arcs. They run straight to the top's scan ports
+# on the west edge, up to 4.9 mm of repeated wire with the top's own 1.0 ns outside the block, so
+# the top takes 5.0 ns.
+set_input_delay {*}$outside -max 5.0 [get_ports scan_in]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in]
-set_output_delay {*}$outside -max 4.0 [get_ports scan_out]
+set_output_delay {*}$outside -max 5.0 [get_ports scan_out]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out]
 
 # Reset

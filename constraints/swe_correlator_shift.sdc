@@ -32,14 +32,16 @@ set_output_delay {*}$outside -max 15.0 [get_ports scan_out]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out]
 
 # Job, read and result interfaces
-# The top shifts its own chains at the same time, so these ports keep their functional budget.
-set data_inputs [get_ports {job_valid job_line job_slot_above job_slot_centre job_slot_below job_energy_min
-                            rd_req_ready rd_data_valid rd_data res_ready}]
-set data_outputs [get_ports {job_ready rd_req_valid rd_req_bank rd_req_addr res_valid res_data}]
-set_input_delay {*}$outside -max 4.0 $data_inputs
-set_input_delay {*}$outside -min 0.0 $data_inputs
-set_output_delay {*}$outside -max 4.0 $data_outputs
-set_output_delay {*}$outside -min 0.0 $data_outputs
+# The top shifts its own chains at the same time, so these ports keep their functional budgets.
+set job_read_inputs [get_ports {job_valid job_line job_slot_above job_slot_centre job_slot_below job_energy_min
+                                 rd_data_valid rd_data rd_req_ready res_ready}]
+set request_result_outputs [get_ports {rd_req_valid rd_req_bank rd_req_addr res_valid res_data}]
+set_input_delay {*}$outside -max 4.0 $job_read_inputs
+set_input_delay {*}$outside -min 0.0 $job_read_inputs
+set_output_delay {*}$outside -max 4.0 [get_ports job_ready]
+set_output_delay {*}$outside -min 0.0 [get_ports job_ready]
+set_output_delay {*}$outside -max 5.0 $request_result_outputs
+set_output_delay {*}$outside -min 0.0 $request_result_outputs
 
 # Reset
 # With the synchronizer bypassed, rst_n is asynchronous to every flop. Its assertion must arrive

@@ -143,35 +143,84 @@ drives 4,589 flops and 25 clock gates, and gets a tree of its own that groups lo
 Timing budgets
 --------------
 
+Each budget is the time that the top takes of the period outside the partition, as an input
+or output delay in the partition's constraints, with 0 ns as the least delay for hold. The
+partition keeps the rest, less the 0.25 ns of setup uncertainty. Every figure holds for the
+farthest of the four placements.
+
 .. list-table::
    :header-rows: 1
+   :widths: 20 10 9 61
 
    * - Ports
      - Mode
-     - Budget
+     - Top's share
      - Reason
-   * - ``job_*``, ``rd_req_*``, ``rd_data*``, ``res_*``
+   * - ``job_*`` inputs, ``job_ready``
      - both
-     - 4.0 ns input and output delay against the mean clock arrival, 0 ns for hold
-     - Every port is registered at its pin, and in the farthest placement the pin is under
-       0.7 mm of repeated wire from its port-column register at the top.
-   * - ``scan_in``, ``scan_out``
-     - shift
-     - 15.0 ns input and output delay, 0 ns for hold
-     - The chain ends join top-level scan ports on the west edge with no register between,
-       about 4.8 mm away for P3.
+     - 4.0 ns
+     - The top's end of every job port is a job output register in the port column on the
+       partition's side, under 0.75 mm of repeated wire from the pin of P0 or P3, and
+       ``job_ready`` reaches nothing at the top but that register's valid bit. The partition
+       needs up to 0.94 ns from or to its register at the pin, and 2.25 ns for ``job_valid``,
+       which reaches the skid buffer's control ahead of its register.
+   * - ``rd_data*``
+     - both
+     - 4.0 ns
+     - The port data registers sit in the port columns, under 0.75 mm from the pins. The
+       partition needs up to 0.71 ns.
+   * - ``rd_req_valid``, ``rd_req_bank``, ``rd_req_addr``, ``res_valid``, ``res_data``
+     - both
+     - 5.0 ns
+     - The request skid buffers sit beside the arbiters in the centre and the result FIFOs in
+       the regression, up to 2.0 mm from the pins, and each takes the beat through its input
+       logic. Held in the port columns, the skid buffers would lengthen arbitration to the
+       SRAMs' address, the top's binding path, to 2.6 mm. The partition needs up to 0.70 ns
+       from its output registers.
+   * - ``rd_req_ready``, ``res_ready``
+     - both
+     - 4.0 ns
+     - A register of the skid buffer or FIFO drives each. The partition needs up to 2.18 ns,
+       because each reaches its sender's logic ahead of a register.
    * - ``scan_in``, ``scan_out``
      - func
-     - 4.0 ns
-     - They carry nothing in this mode and keep the data ports' budget.
+     - 5.0 ns
+     - The chain ends carry nothing in this mode but keep their arcs. They run straight to the
+       west edge, up to 4.9 mm for P3, and the top's own scan ports take 1.0 ns outside the
+       die. The partition needs up to 0.94 ns.
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - 15.0 ns
+     - The tester takes 10 ns of the 40 ns period at the top's scan ports and the same wire
+       as in functional mode follows.
    * - ``rst_n``
      - both
      - ``set_max_delay 7.5 -ignore_clock_latency``, no hold check
      - The reset is asynchronous. The synchronizer times its release in functional mode, and
        in shift the tester changes it only with the clock stopped.
 
-Drivers are ``sg13g2_buf_4`` and loads 10 fF at every port. Both modes derate cells and nets
-by 5% early and late, with 250 ps of setup and 50 ps of hold uncertainty.
+The partition's needs are taken from its routed layout at the slow corner (port slack under
+these budgets, run swe_mapper-budgets-2).
+
+How the budgets are counted
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The delays refer to the mean clock arrival at the partition's registers, which the
+constraints take from the built tree (``at_mean_arrival``). Alone, the partition sees every
+input driven by ``sg13g2_buf_4`` and every output loaded with 10 fF, and both modes derate
+cells and nets by 5% early and late. Everything else belongs to the top's share: its wire
+and cells, the load that its wire puts on the partition's port buffers and the slew that it
+hands to the input buffers, and the difference between the top's register arrival and the
+partition's mean, the skew between the levels. So at any port the top's share is the budget
+plus the partition's slack alone minus the flat slack, and the flat slack must never be below
+the slack alone.
+
+The top keeps its side by timing the partitions with budget views during its synthesis, flow
+and repairs. A budget view is the partition's Liberty view with each budgeted port's late arc
+lengthened by the slack that the port leaves under its functional budget, so the top sees at
+every pin exactly the time that the budget gives it. ``make check-budgets`` compares the flat
+and budgeted slack of every budgeted port in all four placements, both modes and both
+corners, and fails where the top takes more than its share.
 
 Clock tree
 ----------

@@ -24,13 +24,37 @@ driver = "sg13g2_buf_4"
 load_ff = 10
 against = "mean"
 
-# Every data port is registered at its pin, and in the farthest placement the pin is under 0.7 mm
-# of repeated wire from its port-column register at the top, so the top takes 4.0 ns of the
-# 7.5 ns period. The chain ends carry nothing in functional mode and get the same budget.
+# Job and read data interfaces: every port is registered at its pin, and the top's end of each is
+# a register in the port column on the partition's side, under 0.75 mm of repeated wire in the
+# farthest placement, so the top takes 4.0 ns of the 7.5 ns period.
 [[timing.port]]
-name = ["job_*", "rd_req_*", "rd_data*", "res_*", "scan_in*", "scan_out*"]
+name = ["job_*", "rd_data*"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+against = "mean"
+
+# Read request and result interfaces: the request skid buffers sit beside the arbiters in the
+# centre and the result FIFOs in the regression, up to 2.0 mm from the pins, and each takes the
+# beat through its input logic, so the top takes 5.0 ns on the outputs. The ready inputs come
+# from registers there and take 4.0 ns.
+[[timing.port]]
+name = ["rd_req_*", "res_*"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+against = "mean"
+
+# Scan chain ends in functional mode: they carry nothing but keep their arcs, and run straight to
+# the top's scan ports up to 4.9 mm away, with the top's own 1.0 ns outside the block, so the top
+# takes 5.0 ns.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 against = "mean"

@@ -58,11 +58,14 @@ export CASE_PORT_BUFFER_CELL = sg13g2_buf_4
 
 # Clock tree
 # Sinks per leaf stay at the Liberty fanout limit of 8. CTS_ARGS replaces the cluster
-# variables, so their flags are repeated in it.
+# variables, so their flags are repeated in it. The tree builder is given inverters as well as
+# buffers: left to pick its own cells, it built a tree of buffers alone after the port budgets
+# changed, and the insertion delay rose from 1.12 to 1.56 ns.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 60 -max_skew 0.15
+    -sink_clustering_max_diameter 60 -max_skew 0.15 \
+    -buf_list "sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16"
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
 export POST_CTS_SDC = $(SDC_FILE)

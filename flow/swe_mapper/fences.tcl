@@ -1,4 +1,4 @@
-# swe_mapper placement regions for the port data registers
+# swe_mapper placement regions for the port registers
 
 # Hold each port's last OR and data register in its port column
 # Left to wire length alone, the placer pulled the port data registers and the gate that joins the
@@ -14,10 +14,23 @@ set dbu [$block getDbUnitsPerMicron]
 
 set members [dict create west {} east {}]
 
-# Port data registers and the gate that ORs the channels into each of them
+# Port data registers and the gate that ORs the channels into each of them, and the
+# dispatcher's job output registers with the gates that load them
+# The job registers meet the partitions' job pins, whose budget gives the top under 0.75 mm of
+# wire, so they join the port data registers on their partition's side. The request skid
+# buffers stay beside the arbiters: held in the port columns, they lengthened arbitration to
+# the SRAMs' address to 2.6 mm, which then missed setup by 1.07 ns.
+set job_widths {valid 1 line 6 slot_above 3 slot_centre 3 slot_below 3 energy_min 16}
 foreach inst [$block getInsts] {
-    if {![regexp {^u_xbar\.rd_data(_valid)?\\?\[(\d+)\\?\]} [$inst getName] -> valid bit]} continue
-    set port [expr {$valid eq "" ? $bit / 64 : $bit}]
+    set name [$inst getName]
+    set port ""
+    if {[regexp {^u_xbar\.rd_data(_valid)?\\?\[(\d+)\\?\]} $name -> valid bit]} {
+        set port [expr {$valid eq "" ? $bit / 64 : $bit}]
+    }
+    if {[regexp {^u_dispatch\.job_([a-z_]+)\\?\[(\d+)\\?\]} $name -> field bit] && [dict exists $job_widths $field]} {
+        set port [expr {$bit / [dict get $job_widths $field]}]
+    }
+    if {$port eq "" || ![[$inst getMaster] isSequential]} continue
     set side [expr {$port < 2 ? "west" : "east"}]
     dict lappend members $side $inst
     set data [$inst findITerm D]

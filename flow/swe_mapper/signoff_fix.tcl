@@ -30,7 +30,8 @@ global_route -start_incremental
 
 # Upsize every cell on a path that misses setup
 # The sign-off reads slew along long wires as much worse than the flow's own timer, so these
-# paths look met to the repair stage and keep their smallest drives.
+# paths look met to the repair stage and keep their smallest drives. A buffer or inverter on
+# such a path mostly drives a long wire, so it goes straight to a drive of 8.
 set resized 0
 set buffered 0
 foreach line $lines {
@@ -39,8 +40,12 @@ foreach line $lines {
     if {$inst eq "NULL"} {
         error "signoff fix: no instance [lindex $line 1]"
     }
-    set master [next_drive [[$inst getMaster] getName]]
-    if {$master eq ""} continue
+    set name [[$inst getMaster] getName]
+    set master [next_drive $name]
+    if {[regexp {^sg13g2_(buf|inv)_([124])$} $name -> kind drive]} {
+        set master [$db findMaster sg13g2_${kind}_8]
+    }
+    if {$master eq "" || $master eq "NULL"} continue
     $inst swapMaster $master
     incr resized
 }
