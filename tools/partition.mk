@@ -167,6 +167,21 @@ define corr_timing_view
 
 endef
 
+# Budget view for the top's own repair: each budgeted port's late arc grows by the slack that
+# the port leaves under its functional budget, so that the top meets its side of each budget
+define corr_budget_view
+	@echo "partition: port slack and budget view, $(1) corner"
+	@if [ $(CORR_ROUTED_ODB) -nt $(CORR_PLACED_ODB) ]; then spef=$(CORR_ROUTED_SPEF); else spef=; fi; \
+	    $(call laypnr_run,$(PROJECT_ROOT)/flow/common/write_port_slack.tcl,$(CORR_VIEWS)/slack_$(1).log, \
+	        STAGE_ODB=$$(cat $(CORR_VIEWS)/source) STAGE_SPEF=$$spef STAGE_SDC=$(CORR_SDC_FUNC) \
+	        VIEW_LIB=$(KIT_LIB_$(1)) SLACK_OUT=$(CORR_VIEWS)/port_slack_$(1).csv)
+	@grep -h "^port slack" $(CORR_VIEWS)/slack_$(1).log
+	@$(PYTHON) $(PROJECT_ROOT)/scripts/budget_view.py --lib $(CORR_VIEWS)/swe_correlator_$(1).lib \
+	    --slack $(CORR_VIEWS)/port_slack_$(1).csv --config $(PROJECT_ROOT)/signoff/swe_correlator.toml --mode func \
+	    --out $(CORR_VIEWS)/swe_correlator_$(1)_budget.lib
+
+endef
+
 partition-views: $(CORR_PLACED)
 	@mkdir -p $(CORR_VIEWS)
 	@grep -v "set_driving_cell" $(CORR_SDC_FUNC) > $(CORR_VIEWS)/swe_correlator_views.sdc
@@ -184,6 +199,7 @@ partition-views: $(CORR_PLACED)
 	    STAGE_ODB=$$(cat $(CORR_VIEWS)/source) VIEW_LEF=$(CORR_VIEWS)/swe_correlator.lef \
 	    VIEW_CLOSED_LAYERS="Metal1 Metal2 Metal3 Metal4")
 	$(foreach corner,slow typ fast,$(call corr_timing_view,$(corner)))
+	$(foreach corner,slow fast,$(call corr_budget_view,$(corner)))
 	@ls -l $(CORR_VIEWS)/swe_correlator.lef $(CORR_VIEWS)/swe_correlator_*.lib
 	@[ ! -f $(CORR_VIEWS)/swe_correlator.gds ] || ls -l $(CORR_VIEWS)/swe_correlator.gds
 

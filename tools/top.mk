@@ -15,8 +15,9 @@ TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_SRAM_LIB_slow := $(KIT_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 TOP_SRAM_LIB_fast := $(KIT_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 TOP_PARTITION_LEF ?= $(CORR_VIEWS)/swe_correlator.lef
-TOP_PARTITION_LIB_slow ?= $(CORR_VIEWS)/swe_correlator_slow.lib
-TOP_PARTITION_LIB_fast ?= $(CORR_VIEWS)/swe_correlator_fast.lib
+# The top's synthesis, flow and repairs time the partitions with their budget views
+TOP_PARTITION_LIB_slow ?= $(CORR_VIEWS)/swe_correlator_slow_budget.lib
+TOP_PARTITION_LIB_fast ?= $(CORR_VIEWS)/swe_correlator_fast_budget.lib
 TOP_ORFS_EXTRA = SWE_BUILD=$(TOP_BUILD) SWE_PARTITION_LEF=$(TOP_PARTITION_LEF) \
     SWE_PARTITION_LIB_SLOW=$(TOP_PARTITION_LIB_slow) SWE_PARTITION_LIB_FAST=$(TOP_PARTITION_LIB_fast)
 TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) $(TOP_SDC_FUNC) $(TOP_PARTITION_LEF) \
