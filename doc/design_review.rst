@@ -231,7 +231,8 @@ Findings
        columns. The budgets are set by group and direction, and the top's synthesis, flow and
        repairs time each partition pin against its budget.
      - ``make check-budgets`` and its fault run, in ``make signoff``
-     - open
+     - passes: every budgeted port in every placement, mode and corner keeps inside its
+       budget, 0.454 ns to spare at the least (run swe_mapper-signoff-4)
    * - 22
      - Review of the change in row 21. (a) With every job register loaded from one ``issue``,
        the valid bit of an east register reaches the enables of the west ones, 2.6 mm away.
@@ -246,7 +247,10 @@ Findings
        buffers them. (d) P59's cover is a job register loaded in the cycle after its job moved.
      - (a), (d) the bench and the dispatcher's properties. (b), (c) the top's sign-off and the
        budget check
-     - open
+     - passes: the bench and properties pass with 403.8 cycles per pixel; the request skid
+       buffers, once held in the port columns, missed setup by 1.067 ns on edge 1 to 2 and
+       were left beside the arbiters with a 5.0 ns budget (swe_mapper-budgets-2); top setup
+       +0.050 ns and ``scan_out`` at 3.785 ns of its 5.0 ns (swe_mapper-signoff-4)
 
 Checked without a fault
 -----------------------
@@ -254,7 +258,8 @@ Checked without a fault
 A trace is eight words and a bank holds 32 lines. A pixel loads 204 words, under a fifth of
 a port's capacity, and one offset takes 96 cycles. The SRAM's clock to output at the slow
 corner (5.15 to 5.46 ns) leaves about 1.4 ns at read edge 2 to 3, and edges 1 to 2 and 3 to
-4 have about 3 ns to spare. The 4.0 ns partition budgets, the top port budgets, SRAM hold,
-the throughput (1,110 cycles over four correlators) and the bank bandwidth hold. The ring
+4 have about 3 ns to spare. The 4.0 ns partition budgets (until row 21), the top port
+budgets, SRAM hold, the throughput (1,110 cycles over four correlators) and the bank
+bandwidth hold. The ring
 works at normal map boundaries once slots are tracked by slot, and rows are clamped
 correctly at the map's edges. The clock gate's test enable is driven by ``scan_en``.

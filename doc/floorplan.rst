@@ -651,10 +651,11 @@ Budgets
      - 10 ns of the 40 ns period
      - a quarter period each way for the tester's pins and probes
    * - partition ports
-     - 4.0 ns outside the partition
-     - the plan's reason (under 0.7 mm of wire to the port column) holds only just for P0
-       and P3, whose pins lie 0.74 mm from their port column across P1 and P2. Placement
-       meets the budget with 0.54 ns to spare (placement run 18)
+     - 4.0 ns outside the partition on the job ports, read data and ready inputs, 5.0 ns on
+       the read requests, results and the scan chain ends in functional mode
+     - the partition floorplan document derives each one. The top's synthesis, flow and
+       repairs time the partitions through budget views, so that the top keeps inside each
+       budget, and ``make check-budgets`` holds the flat layout to them
    * - crossings between ``core_clk`` and ``ctrl_clk``, resets
      - 7.5 ns, set_max_delay with no hold check
      - one core period keeps the held words settled before the synchronized level

@@ -253,3 +253,48 @@ something is beside this file, named in the last column.
      - 0 and 0
      - 447,547 and 521,751
      - swe_mapper-signoff-3
+   * - swe_correlator, budgets-2 (budgets by group and direction, inverters for the tree)
+     - sign-off PASS apart from the unrecorded figures
+     - +0.905
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 448,262
+     - swe_mapper-budgets-2
+   * - swe_mapper, budgets-2 top 1 (budget views, job and request registers in the port columns, RTL of release 1.0)
+     - placement
+     - -0.046 against the budget view
+     - -0.046
+     - -0.446 (ideal clocks)
+     - --
+     - --
+     - --
+     - swe_mapper-budgets-2
+   * - swe_mapper, budgets-2 top 3 (the dispatcher's change)
+     - GDS, sign-off FAIL on setup
+     - -1.626
+     - -16
+     - --
+     - 0
+     - --
+     - --
+     - swe_mapper-budgets-2
+   * - swe_mapper, budgets-2 top 4 (request skid buffers beside the arbiters, fix stage to drive 8)
+     - GDS, slack, electrical and clocks PASS, budget check PASS
+     - +0.050
+     - 0
+     - +0.035
+     - 0
+     - --
+     - 525,926
+     - swe_mapper-budgets-2
+   * - both levels, signoff-4 (make signoff from a clean checkout of 6232aaf, release 1.1)
+     - sign-off: PASS at both levels, budget check PASS
+     - +0.905 and +0.050
+     - 0
+     - +0.083 and +0.035
+     - 0 and 0
+     - 0 and 0
+     - 448,262 and 525,926
+     - swe_mapper-signoff-4

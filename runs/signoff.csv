@@ -2,33 +2,33 @@ name,figure,value
 swe_correlator,bench_cycles,291131
 swe_correlator,bench_cycles_per_pixel,403.8
 swe_correlator,bench_lag_lanes,4
-swe_correlator,cell_area_um2,447547
+swe_correlator,cell_area_um2,448262
 swe_correlator,core_area_um2,729367
 swe_correlator,die_area_um2,744775
 swe_correlator,excepted_endpoints,294
 swe_correlator,exceptions,8
-swe_correlator,hold_slack_ns,0.081759
+swe_correlator,hold_slack_ns,0.083319
 swe_correlator,max_delays_ns,7.5
 swe_correlator,period_ns,7.5
-swe_correlator,power_mw,23.0751
-swe_correlator,setup_slack_ns,0.6571
-swe_correlator,synth_cells,18878
+swe_correlator,power_mw,22.9428
+swe_correlator,setup_slack_ns,0.904842
+swe_correlator,synth_cells,18960
 swe_correlator,timed_endpoints,18199
-swe_correlator,wire_length_um,918826
+swe_correlator,wire_length_um,915926
 swe_mapper,bench_cycles,291131
 swe_mapper,bench_cycles_per_pixel,403.8
 swe_mapper,bench_lag_lanes,4
-swe_mapper,cell_area_um2,521751
+swe_mapper,cell_area_um2,525927
 swe_mapper,core_area_um2,6.56913e+06
 swe_mapper,cycles_per_pixel_at_8_lanes,201.9
 swe_mapper,die_area_um2,6.72069e+06
 swe_mapper,excepted_endpoints,2374
 swe_mapper,exceptions,16
-swe_mapper,hold_slack_ns,0.085871
+swe_mapper,hold_slack_ns,0.034684
 swe_mapper,max_delays_ns,7.5
 swe_mapper,period_ns,7.5
-swe_mapper,power_mw,118.838
-swe_mapper,setup_slack_ns,0.078244
-swe_mapper,synth_cells,21089
+swe_mapper,power_mw,118.538
+swe_mapper,setup_slack_ns,0.050247
+swe_mapper,synth_cells,21036
 swe_mapper,timed_endpoints,21022
-swe_mapper,wire_length_um,5.6389e+06
+swe_mapper,wire_length_um,5.65861e+06

@@ -9,27 +9,28 @@ position word per pixel to the scan converter.
 
 ![Routed top level: partitions P0 and P1 west, P2 and P3 east, the bank array of sixteen SRAMs in the middle, Metal2 to Metal5](doc/images/swe_mapper_routed.png)
 
-The picture is the routed top of run swe_mapper-signoff-3 (`make top-picture`, scaled down),
-drawn from the merged GDS with the partitions' own routing.
+The picture is the routed top of run swe_mapper-signoff-4 (`make top-picture`), drawn from the
+merged GDS with the partitions' own routing.
 
 ## Targets and results
 
-Every figure below comes from run swe_mapper-signoff-3, `make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record` from a clean checkout of commit 220660b (release 1.0), unless the last
+Every figure below comes from run swe_mapper-signoff-4, `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` from a clean checkout of commit 6232aaf (release 1.1), unless the last
 column names another run. The run records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 7.5 ns, slack >= 0 at sign-off | partition +0.657 ns, top +0.078 ns | sign-off of each level |
-| Hold, fast corner | >= 0 at sign-off | partition +0.082 ns, top +0.086 ns | as above |
-| Flat timing across both levels, all four placements | no partition port that passes alone fails flat | 0 such ports; flat setup +0.078 ns, hold +0.086 ns | `flat-timing` |
-| Skew between levels | 0.30 ns across a boundary, 0.50 ns otherwise (own targets) | 0.127 ns and 0.223 ns at worst | `check-skew` |
+| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 7.5 ns, slack >= 0 at sign-off | partition +0.905 ns, top +0.050 ns | sign-off of each level |
+| Hold, fast corner | >= 0 at sign-off | partition +0.083 ns, top +0.035 ns | as above |
+| Flat timing across both levels, all four placements | no partition port that passes alone fails flat | 0 such ports; flat setup +0.050 ns, hold +0.035 ns | `flat-timing` |
+| Partition port budgets, all four placements, both modes and corners | the top keeps inside its share at every budgeted port (partition floorplan document, Timing budgets) | 150 ports within budget, 0.454 ns to spare at the least | `check-budgets` |
+| Skew between levels | 0.30 ns across a boundary, 0.50 ns otherwise (own targets) | 0.159 ns and 0.304 ns at worst | `check-skew` |
 | Throughput, scaled to 8 lag lanes | <= 300 cycles per pixel | 201.9 (403.8 at 4 lanes) | bench `+test=workload` |
 | Lag lanes | 4 to 8, nearest the 17,000-cell estimate | 4 (18,878 cells; 22,103 at 8) | runs/swe_correlator-place-1.rst |
-| Partition cells | estimate 17,000, limit 34,000 | 18,878 after synthesis, 22,380 as placed | sign-off size check |
-| Top cells | estimate 14,000, limit 28,000 | 21,089 after synthesis, 34,253 as placed | sign-off size check |
+| Partition cells | estimate 17,000, limit 34,000 | 18,960 after synthesis, 22,422 as placed | sign-off size check |
+| Top cells | estimate 14,000, limit 28,000 | 21,036 after synthesis, 34,524 as placed | sign-off size check |
 | Outline | partition <= 745,000 um², top <= 6,721,000 um² (goals from RTL freeze) | 744,775 um² and 6,720,690 um² | sign-off goals |
-| Starting utilization | partition 58%, top free area 52% | 59.0%, 51.6% | `check-floorplan` |
+| Starting utilization | partition 58%, top free area 52% | 59.2%, 51.7% | `check-floorplan` |
 | Plain channels between partitions | <= 25 um | 20.2 um | `check-floorplan` |
 | Global route overflow | none | 0 at both levels | flow logs |
 | Antennas across the partitions' edges | the kit's ratio, up to 220 against 200 | no marker in the merged GDS | `check-antenna` |
@@ -38,39 +39,55 @@ column names another run. The run records are in `runs/`.
 | Scan | every chain flushes at both levels | 13 chains of 72 to 2,223 flops | `scan-flush` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `check-tm2` |
 | Clock-path slew | measured where the SDC limits it | no limit in the SDC (not applicable) | `check-clock-slew` |
-| Static IR drop | 1.5% per level | top 0.121%, partition 0.088% (supplies ideal at the top straps) | sign-off ir check |
-| Power in the workload | reported | top 118.8 mW, each partition 23.1 mW | sign-off power check |
-| Bench, all runs | BENCH PASS, under 40 s together | 11 of 11 pass; 103 s (73 to 86 s when run alone) | sign-off bench check |
+| Static IR drop | 1.5% per level | top 0.119%, partition 0.088% (supplies ideal at the top straps) | sign-off ir check |
+| Power in the workload | reported | top 118.5 mW, each partition 22.9 mW | sign-off power check |
+| Bench, all runs | BENCH PASS, under 40 s together | 11 of 11 pass; 77 s at the top and 78 s in the partition's sign-off (73 to 86 s when run alone) | sign-off bench check |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage check |
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 14 of 20; partition 27 of 30, 15 of 20 | sign-off mutants check |
 | DRC and LVS | clean | clean at both levels | sign-off drc and lvs checks |
-| Hand-off views | Liberty against the routed top within the stated tolerance | every port of the slow, typical and fast views within 7.7 ps of the routed top (tolerance 11.3 to 15.2 ps) | `check-views` |
+| Hand-off views | Liberty against the routed top within the stated tolerance | every port of the slow, typical and fast views within 7.9 ps of the routed top (tolerance 11.5 to 13.8 ps) | `check-views` |
 
-## Status: release 1.0, signed off
+## Status: release 1.1, signed off
 
-Release 1.0 is commit 220660b. Its `make signoff` from a clean checkout (run
-swe_mapper-signoff-3, `runs/swe_mapper-signoff-3.rst`) rebuilt both levels to GDS and gave
+Release 1.1 is commit 6232aaf. Its `make signoff` from a clean checkout (run and record
+swe_mapper-signoff-4) rebuilt both levels to GDS and gave
 SIGNOFF PASS at `swe_correlator` and at `swe_mapper`, and every check of the project's own
-passed with its fault run; `signoff run --release` then passed at both levels. One target of
-the project's own stays open in `signoff/pending`: the bench's eleven runs take about twice the
-40 s aim (see below). The later commits carry only the records and documents of that run and
-one correction to which database the skew check reads, which gives the same figures.
+passed with its fault run, the partition budget check among them; `signoff run --release`
+then passed at both levels. The later commits carry only the records and documents of that
+run.
+
+Release 1.1 makes the partition's port budgets true at both levels. In release 1.0 the top
+took more than its 4.0 ns share at 40 partition ports, up to 6.3 ns at `job_ready`
+(record swe_mapper-budgets-1). Now the dispatcher issues a job only into an empty job
+register, the job registers sit in the port columns, the budgets are set per group and
+direction with their reasons (partition floorplan document, Timing budgets), the top is timed
+against them through the partition's budget views, and `make check-budgets` holds the flat
+layout to them in all four placements (record swe_mapper-budgets-2). The top's setup and
+hold margins and the skew between levels are smaller than in release 1.0 and stay within
+their targets; the outlines, channels, read latency and throughput are unchanged.
+
+Release 1.0 is commit 220660b (run swe_mapper-signoff-3). One target of the project's own
+stays open in `signoff/pending`: the bench's eleven runs take about twice the 40 s aim (see
+below).
 
 ## Planned size
 
 The plan estimated 17,000 cells for the partition and 14,000 for the top level, about 82,000
-for the block. Synthesis of the frozen RTL gives 18,878 cells for the partition (4,446 of them
-registers) and 21,089 for the top level (3,948 registers), so the block is planned at about
-96,600 cells. The routed layouts hold 22,380 cells in each partition and 34,253 at the top,
-123,773 in all. The partition's excess lies in its registers (4,446 against about 2,850);
-most of the top's lies in the regression (9,596 cells, 3,122 of them in its eight-beat result
-buffers) and in the crossbar's channel selects (3,864). The specification (Planned size) gives
-the split by unit. Neither level was padded or cut to meet the estimate.
+for the block. Synthesis in run swe_mapper-signoff-4 gives 18,960 cells for the partition
+(4,446 of them registers) and 21,036 for the top level (3,948 registers), so the block is
+planned at about 96,900 cells. The routed layouts hold 22,422 cells in each partition and
+34,524 at the top, 124,212 in all. The partition's excess lies in its registers (4,446 against
+about 2,850); most of the top's lies in the regression (9,596 cells in release 1.0's synthesis,
+3,122 of them in its eight-beat result buffers) and in the crossbar's channel selects (3,864).
+The specification (Planned size) gives the split by unit. Neither level was padded or cut to
+meet the estimate.
 
 ## RTL freeze
 
 The RTL is frozen from commit e602748. From there the sign-off holds each level to its outline
-as a goal, and CI runs the coverage check. The outlines follow from the area sums in the
+as a goal, and CI runs the coverage check. Release 1.1 changed one rule of the dispatcher (a
+job is issued only into an empty job register, commit 8e4381d), after a review of its own
+(review table, rows 21 and 22). The outlines follow from the area sums in the
 floorplan documents:
 
 | Level | Outline (um) | Derivation |
@@ -86,14 +103,16 @@ properties and mutants in CI, the ring protocol models (`make model`), the const
 levels and modes, scan at both levels, the clock trees, routing with no global-route overflow,
 antenna diodes at the partitions' pins and the stricter antenna check, fill and GDS of both
 levels with the top's GDS assembled from the partitions' and the SRAMs', the hand-off views of
-both levels with the check of the top's, the top's repair stages, the integration notes, and
-every check of the project's own with its fault run. Both levels are signed off: SIGNOFF PASS in the whole sign-off and at the release bars.
+both levels with the check of the top's, the top's repair stages, the partition's port budgets
+by group and direction with the budget views and the budget check, the integration notes, and
+every check of the project's own with its fault run. Both levels are signed off: SIGNOFF PASS
+in the whole sign-off and at the release bars.
 
 Open items stand in `signoff/pending` with their figures, and the review table in
 `doc/design_review.rst` gives the state of each review finding:
 
-- The eleven bench runs take 73 to 86 s together against 40 s (103 s in run
-  swe_mapper-signoff-3, on a loaded machine). Two runs must each send a whole map at 4 lag
+- The eleven bench runs take 73 to 86 s together against 40 s (77 s in run
+  swe_mapper-signoff-4). Two runs must each send a whole map at 4 lag
   lanes, and the design's own evaluation is 96% of their work, so those two need about 58 s
   without any bench work (doc/verification.rst, Results).
 - Seven mutants of the top's draw (six in control logic) and eight of the partition's
@@ -102,10 +121,10 @@ Open items stand in `signoff/pending` with their figures, and the review table i
   inside the design, which the sign-off's design check refuses (doc/verification.rst,
   Mutants).
 - The partition holds 4,446 flops against the plan's 2,850, so the strip is 5644 x 1191 um
-  (4.74 to 1), and the outer partitions' pins lie about 0.75 mm from their port columns; flat
-  timing passes in all four placements, but at the slow corner 40 budgeted partition ports
-  take more than their 4.0 ns share at the top, by up to 2.3 ns, covered by slack inside the
-  partition (doc/port_budgets.rst).
+  (4.74 to 1), and the outer partitions' pins lie about 0.75 mm from their port columns. The
+  read requests and results take 5.0 ns of the period outside the partition, not the plan's
+  4.0 ns: their skid buffers and FIFOs stay in the centre, because in the port columns they
+  lengthen the top's binding path (partition floorplan document, Timing budgets).
 - Estimates, not measurements: power at the typical corner without glitches, the drop along
   the TopMetal2 straps (the sign-off treats them as ideal supplies), and the partition's own
   clock tree read with the flow's extraction.
@@ -126,11 +145,11 @@ the step that each runs.
 | `make signoff` | Both levels from a clean checkout to GDS, the top's repair stages included, the whole sign-off of each level, the top's hand-off views, and every check of the project's own with its fault run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make sim TEST=edges` | One testbench run in the simulator; `make sim-all` runs all eleven |
 | `make model` | The ring protocol models (needs the Debian package `rumur`) |
-| `make partition-final`, `make partition-views` | The partition to GDS, and its LEF and Liberty views for the top |
+| `make partition-final`, `make partition-views` | The partition to GDS, and its LEF, Liberty and budget views for the top |
 | `make top-fix` | The top to GDS through both repair stages, into `build/swe_mapper/final/` |
 | `make views`, `make check-views` | The top's hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/swe_mapper/views/`, and their check against the routed top |
 | `make check-antenna` | The kit's antenna deck made strict over the merged top GDS (about 17 minutes); a ratio up to 220 against 200 stands and is listed, anything higher fails |
-| `make check-floorplan`, `check-skew`, `check-tm2`, `check-clock-slew`, `flat-timing`, `scan-flush`, `four-state`, `read-latency`, `check-properties` | The project's own checks (each but the last has a `-fault` run; `check-properties` breaks each property itself); `tools/README.rst` lists what each measures |
+| `make check-floorplan`, `check-skew`, `check-tm2`, `check-clock-slew`, `flat-timing`, `check-budgets`, `scan-flush`, `four-state`, `read-latency`, `check-properties` | The project's own checks (each but the last has a `-fault` run; `check-properties` breaks each property itself); `tools/README.rst` lists what each measures |
 | `make pin-table`, `make budget-table` | Regenerate the pin coordinates and the budgets against flat slack of the integration notes |
 
 Make `build/` a link to a folder that survives between checkouts if you want stages to be
