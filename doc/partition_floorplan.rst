@@ -162,32 +162,32 @@ farthest of the four placements.
      - The top's end of every job port is a job output register in the port column on the
        partition's side, under 0.75 mm of repeated wire from the pin of P0 or P3, and
        ``job_ready`` reaches nothing at the top but that register's valid bit. The partition
-       needs up to 0.94 ns from or to its register at the pin, and 2.25 ns for ``job_valid``,
+       needs up to 1.02 ns from or to its register at the pin, and 2.30 ns for ``job_valid``,
        which reaches the skid buffer's control ahead of its register.
    * - ``rd_data*``
      - both
      - 4.0 ns
      - The port data registers sit in the port columns, under 0.75 mm from the pins. The
-       partition needs up to 0.71 ns.
+       partition needs up to 0.80 ns.
    * - ``rd_req_valid``, ``rd_req_bank``, ``rd_req_addr``, ``res_valid``, ``res_data``
      - both
      - 5.0 ns
      - The request skid buffers sit beside the arbiters in the centre and the result FIFOs in
        the regression, up to 2.0 mm from the pins, and each takes the beat through its input
        logic. Held in the port columns, the skid buffers would lengthen arbitration to the
-       SRAMs' address, the top's binding path, to 2.6 mm. The partition needs up to 0.70 ns
+       SRAMs' address, the top's binding path, to 2.6 mm. The partition needs up to 0.71 ns
        from its output registers.
    * - ``rd_req_ready``, ``res_ready``
      - both
      - 4.0 ns
-     - A register of the skid buffer or FIFO drives each. The partition needs up to 2.18 ns,
+     - A register of the skid buffer or FIFO drives each. The partition needs up to 2.20 ns,
        because each reaches its sender's logic ahead of a register.
    * - ``scan_in``, ``scan_out``
      - func
      - 5.0 ns
      - The chain ends carry nothing in this mode but keep their arcs. They run straight to the
        west edge, up to 4.9 mm for P3, and the top's own scan ports take 1.0 ns outside the
-       die. The partition needs up to 0.94 ns.
+       die. The partition needs up to 1.06 ns.
    * - ``scan_in``, ``scan_out``
      - shift
      - 15.0 ns
@@ -200,7 +200,7 @@ farthest of the four placements.
        in shift the tester changes it only with the clock stopped.
 
 The partition's needs are taken from its routed layout at the slow corner (port slack under
-these budgets, run swe_mapper-budgets-2).
+these budgets, run swe_mapper-signoff-4).
 
 How the budgets are counted
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -248,23 +248,25 @@ at the slow corner:
 
 Leaves take at most 8 sinks each, because the Liberty fanout limit of 8 binds the tree as
 well, and a leaf cluster spans at most 60 um. The skew target is given to the tree builder as
-its bound (``-max_skew 0.15``). Timing is repaired only after the tree, once the constraints
+its bound (``-max_skew 0.15``), with buffers and inverters to choose from: given no list, it
+built a tree of buffers alone once the budgets changed, and the mean arrival rose to 1.56 ns.
+Timing is repaired only after the tree, once the constraints
 are read again, because the port budgets move to the mean clock arrival when the tree is
 built. Hold is repaired with 80 ps in hand at the slow and fast corners.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (routed, extracted)
+   * - Figure (routed, extracted, run swe_mapper-signoff-4)
      - Slow
      - Typical
      - Fast
    * - Mean clock arrival at the registers (ns)
-     - 1.058
-     - 0.667
-     - 0.447
+     - 1.101
+     - 0.689
+     - 0.457
    * - Skew at the registers (ns)
-     - 0.106
+     - 0.107
      -
      -
    * - Port skew (ns)
@@ -272,9 +274,9 @@ built. Hold is repaired with 80 ps in hand at the slow and fast corners.
      -
      -
 
-The tree has 1,480 buffers in 6 to 9 levels. Note that the clock gates of the sample store are
-reached about 0.76 ns before the last register, so the tree's own report of skew reads 1 ns
-there, while the arrivals at the registers spread by 106 ps.
+The tree has 1,363 buffers and inverters in 6 to 8 levels. Note that the clock gates of the
+sample store are reached about 0.80 ns before the last register, so the tree's own report of
+skew reads about 1 ns there, while the arrivals at the registers spread by 107 ps.
 
 Routing
 -------
