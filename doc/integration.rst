@@ -12,8 +12,8 @@ south edge. A control port on the west edge sets it up. It is built in IHP SG13G
 The ports, registers and handshakes are specified in the interface document. These notes
 give what you need to place the block in the chip, connect it and bring it up. Every figure
 below names the run that measured it. The run records are in ``runs/``, and the layout that
-the figures describe is the one of run swe_mapper-signoff-3 (``make signoff`` from a clean
-checkout of commit 220660b).
+the figures describe is the one of run swe_mapper-signoff-4 (``make signoff`` from a clean
+checkout of commit 6232aaf).
 
 Outline and neighbours
 ----------------------
@@ -207,7 +207,7 @@ and ``out_valid`` from registers and takes ``out_ready`` straight to its output 
 ``out_ready`` is the one input that reaches logic ahead of a register. No combinational path
 runs from an input to an output.
 
-The sign-off of run swe_mapper-signoff-3 leaves these margins at the ports. They are what
+The sign-off of run swe_mapper-signoff-4 leaves these margins at the ports. They are what
 remains of each budget once the block's own paths and the clock uncertainty (0.25 ns setup,
 0.05 ns hold) are counted.
 
@@ -220,35 +220,35 @@ remains of each budget once the block's own paths and the clock uncertainty (0.2
      - Setup, fast
      - Hold, fast
    * - ``in_*`` inputs
-     - +1.385
-     - +0.406
-     - +3.286
-     - +0.136
+     - +0.713
+     - +0.975
+     - +3.021
+     - +0.334
    * - ``in_ready``
-     - +3.655
-     - +0.741
-     - +4.198
-     - +0.261
-   * - ``out_ready``
-     - +1.105
-     - +0.527
-     - +2.985
-     - +0.167
-   * - ``out_valid``, ``out_data``
-     - +2.772
-     - +0.677
-     - +3.720
+     - +3.771
+     - +0.624
+     - +4.222
      - +0.235
+   * - ``out_ready``
+     - +1.014
+     - +0.542
+     - +2.930
+     - +0.213
+   * - ``out_valid``, ``out_data``
+     - +1.531
+     - +0.733
+     - +3.326
+     - +0.265
    * - ``reg_*`` inputs
-     - +7.702
-     - +0.569
-     - +9.025
-     - +0.198
+     - +7.387
+     - +0.910
+     - +8.925
+     - +0.309
    * - ``reg_ack``, ``reg_rdata``
-     - +7.228
-     - +0.707
-     - +8.868
-     - +0.254
+     - +7.320
+     - +0.716
+     - +8.852
+     - +0.249
 
 Clocks
 ------
@@ -278,7 +278,7 @@ both clock ports are driven at 25 MHz.
 SRAMs and the top's registers through one tree. Each partition has its own tree from its
 ``clk`` pin. ``ctrl_clk`` has a small tree in the west port column. The insertion delay below
 is the rising-edge arrival from the clock pin, midway between the early and late derated
-values, on the sign-off's extracted parasitics of run swe_mapper-signoff-3. It was read with
+values, on the sign-off's extracted parasitics of run swe_mapper-signoff-4. It was read with
 ``scripts/clock_insertion.tcl`` (``make clock-insertion``), and its means agree with the
 sign-off's own clock figures within 1 ps.
 
@@ -290,43 +290,46 @@ sign-off's own clock figures within 1 ps.
      - Typical
      - Fast
    * - ``core_clk``, 3,876 top registers, min to max
-     - 2.455 to 2.694
-     - 1.572 to 1.731
-     - 1.074 to 1.182
+     - 2.471 to 2.815
+     - 1.593 to 1.843
+     - 1.089 to 1.283
    * - ``core_clk``, top registers, mean
-     - 2.555
-     - 1.645
-     - 1.126
+     - 2.598
+     - 1.678
+     - 1.157
    * - ``core_clk``, 16 SRAM clock pins
-     - 2.351 to 2.625
-     - 1.526 to 1.717
-     - 1.043 to 1.196
+     - 2.540 to 2.729
+     - 1.624 to 1.758
+     - 1.109 to 1.236
    * - ``core_clk``, 4 partition clock pins
-     - 1.524 to 1.581
-     - 1.018 to 1.049
-     - 0.701 to 0.741
+     - 1.483 to 1.560
+     - 0.969 to 1.027
+     - 0.676 to 0.728
    * - Partition's own tree, clock pin to its 4,446 registers (estimate, see below)
-     - 0.861 to 0.993
-     - 0.549 to 0.639
-     - 0.374 to 0.440
+     - 0.900 to 1.032
+     - 0.570 to 0.667
+     - 0.385 to 0.457
    * - ``ctrl_clk``, 72 registers, min to max
-     - 0.779 to 0.796
-     - 0.486 to 0.495
-     - 0.319 to 0.326
+     - 0.967 to 0.988
+     - 0.605 to 0.619
+     - 0.402 to 0.413
    * - ``ctrl_clk``, mean
-     - 0.790
-     - 0.492
-     - 0.323
+     - 0.978
+     - 0.612
+     - 0.407
 
 The partition's own tree comes from ``make check-skew`` in the same run, which times the
 routed partition with the slew that each of its clock pins sees in the top. That check reads
 the flow's extraction rather than the sign-off's, and on the top it reads the top's registers
-at 2.227 to 2.457 ns at the slow corner, about 0.2 ns earlier than the sign-off's extraction
-does. Treat a sum of the two rows as an estimate. The latest register of either level is a
-top register, at 2.694 ns on the sign-off's extraction, under the 2.8 ns that the floorplan
-document allows.
+at 2.253 to 2.551 ns at the slow corner, 0.22 to 0.26 ns earlier than the sign-off's
+extraction does. Treat a sum of the two rows as an estimate. The latest register of either
+level is a top register (``u_store.u_bank15.dout[10]``), at 2.815 ns on the sign-off's
+extraction, 0.015 ns past the 2.8 ns that the floorplan document sets for it. ``make
+check-skew``, which holds the layout to that target, reads the flow's extraction and finds
+2.551 ns, so it passes. On the sign-off's extraction the target is missed; release 1.0 had
+2.694 ns there.
 
-The skew between the levels, from ``make check-skew`` in run swe_mapper-signoff-3 at the
+The skew between the levels, from ``make check-skew`` in run swe_mapper-signoff-4 at the
 slow corner, is within the floorplan document's targets (Clock tree):
 
 .. list-table:: Skew between the levels, slow corner (ns)
@@ -336,17 +339,17 @@ slow corner, is within the floorplan document's targets (Clock tree):
      - At its data ports (target 0.30)
      - Against every top register (target 0.50)
    * - ``u_corr0``
-     - 0.111
-     - 0.179
-   * - ``u_corr1``
-     - 0.096
-     - 0.195
-   * - ``u_corr2``
-     - 0.109
-     - 0.207
-   * - ``u_corr3``
-     - 0.127
+     - 0.159
      - 0.223
+   * - ``u_corr1``
+     - 0.149
+     - 0.304
+   * - ``u_corr2``
+     - 0.155
+     - 0.238
+   * - ``u_corr3``
+     - 0.142
+     - 0.251
 
 Balance of the chip's tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -354,7 +357,7 @@ Balance of the chip's tree
 The port budgets count from the block's mean register arrival, so your tree must bring
 ``core_clk`` to the displacement estimator's and the scan converter's interface registers at
 the same moment as it reaches the block's registers. That is the arrival at the ``core_clk``
-pin plus the mean insertion delay (2.555, 1.645 and 1.126 ns at the slow, typical and fast
+pin plus the mean insertion delay (2.598, 1.678 and 1.157 ns at the slow, typical and fast
 corners). A neighbour clock that arrives later than that eats into the block's input setup and
 output hold margins, and one that arrives earlier eats into input hold and output setup. From
 the port margins above, the neighbours' interface registers must be clocked within these
@@ -368,22 +371,22 @@ windows around the block's mean arrival:
      - Latest (ns)
      - Bound set by
    * - Slow
-     - -0.406
-     - +0.677
-     - ``in_data`` hold, ``out_data`` hold
+     - -0.542
+     - +0.624
+     - ``out_ready`` hold, ``in_ready`` hold
    * - Typical
-     - -0.244
-     - +0.391
-     - ``in_data`` hold, ``out_data`` hold
+     - -0.344
+     - +0.374
+     - ``out_ready`` hold, ``in_ready`` hold
    * - Fast
-     - -0.136
+     - -0.213
      - +0.235
-     - ``in_data`` hold, ``out_data`` hold
+     - ``out_ready`` hold, ``in_ready`` hold
 
-Note that the block's insertion delay falls from 2.56 to 1.13 ns between the slow and the
+Note that the block's insertion delay falls from 2.60 to 1.16 ns between the slow and the
 fast corner. If your tree's delay to the neighbours tracks the corners differently, build the
 difference into the window at each corner. ``ctrl_clk`` has the same rule against the system
-controller's registers, with a window of -0.198 to +0.254 ns at the fast corner, but the
+controller's registers, with a window of -0.309 to +0.249 ns at the fast corner, but the
 controller's 10 ns budgets leave far more room for wire.
 
 Resets
@@ -448,9 +451,9 @@ clock domain, so no lock-up latch is needed.
      - The control side of the control port
 
 The lengths are those that ``make scan-flush`` traced and flushed on the routed netlists of
-run swe_mapper-signoff-3. The longest chain needs 2,223 shift cycles, 88.9 us at 25 MHz. The
+run swe_mapper-signoff-4. The longest chain needs 2,223 shift cycles, 88.9 us at 25 MHz. The
 shift constraints give the tester 10 ns of the 40 ns period at each scan port, and the
-sign-off of the same run passes shift setup with 1.740 ns and hold with 0.086 ns to spare.
+sign-off of the same run passes shift setup with 1.746 ns and hold with 0.035 ns to spare.
 
 Power
 -----
@@ -473,7 +476,7 @@ The static IR drop limit is 3% per rail, shared as 1.5% for the top level and 1.
 partitions. Each level's sign-off measures its drop with ideal supplies over its own supply
 pins, which at the top are the whole TopMetal2 straps.
 
-.. list-table:: Static IR drop in run swe_mapper-signoff-3
+.. list-table:: Static IR drop in run swe_mapper-signoff-4
    :header-rows: 1
 
    * - Level
@@ -481,23 +484,23 @@ pins, which at the top are the whole TopMetal2 straps.
      - ``VSS``
      - Limit
    * - Top, from the TopMetal2 straps
-     - 0.104% (1.24 mV)
-     - 0.121% (1.45 mV)
+     - 0.119% (1.43 mV)
+     - 0.085% (1.02 mV)
      - 1.5%
    * - Partition, from its TopMetal1 straps
-     - 0.060% (0.72 mV)
+     - 0.057% (0.68 mV)
      - 0.088% (1.05 mV)
      - 1.5%
 
 The drop along the TopMetal2 straps themselves is not in these figures. As an estimate, at
-the workload's 118.8 mW at 1.2 V (99 mA, or 3.2 mA a strap, drawn evenly along its 20.5 ohm
+the workload's 118.5 mW at 1.2 V (99 mA, or 3.2 mA a strap, drawn evenly along its 20.5 ohm
 at 0.0145 ohm per square), a strap fed at both ends adds 8.2 mV (0.68%) at its middle and one
 fed at one end adds 33 mV (2.7%). Fed at both ends, the top stays within its 1.5% with its
 measured drop added. Fed at one end, it does not. Your own drop to the ends of the straps
 comes on top of all of this.
 
-The workload of run swe_mapper-signoff-3 dissipates 118.8 mW at the typical corner, of which
-each partition takes 23.1 mW from its own run. This is an estimate: the activity comes from a
+The workload of run swe_mapper-signoff-4 dissipates 118.5 mW at the typical corner, of which
+each partition takes 22.9 mW from its own run. This is an estimate: the activity comes from a
 simulation without cell delays, so glitch power is left out, and no other corner was run.
 
 Partition budgets
@@ -505,53 +508,66 @@ Partition budgets
 
 One partition netlist is placed four times at different distances from the bank array, so the
 partition is closed against budgets at its pins and the top is timed flat across both levels.
-The budgets come from the partition's sign-off configuration and count from the mean clock
-arrival at the partition's registers.
+The budgets come from the partition's sign-off configuration. Each is the time that the top
+takes of the period outside the partition, and it counts from the mean clock arrival at the
+partition's registers.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Mode
-     - Top's share, in and out
+     - Top's share
      - Reason
-   * - ``job_*``, ``rd_req_*``, ``rd_data*``, ``res_*``
+   * - ``job_*``, ``rd_data*``
      - both
      - 4.0 ns of 7.5 ns
-     - Every data port is registered at its pin. In the farthest placements (P0 and P3) the
-       pin lies about 0.75 mm of repeated wire from its port-column register.
+     - The top's end of each port is a register in the port column on the partition's side, a
+       job output register or a port data register.
+   * - ``rd_req_ready``, ``res_ready``
+     - both
+     - 4.0 ns of 7.5 ns
+     - A register of the request skid buffer or result FIFO drives each.
+   * - ``rd_req_valid``, ``rd_req_bank``, ``rd_req_addr``, ``res_valid``, ``res_data``
+     - both
+     - 5.0 ns of 7.5 ns
+     - The request skid buffers and the result FIFOs sit in the centre, up to 2.0 mm from the
+       pins, and take each beat through their input logic.
    * - ``scan_in*``, ``scan_out*``
      - functional
-     - 4.0 ns of 7.5 ns
-     - The chain ends carry nothing in this mode and get the data ports' budget.
+     - 5.0 ns of 7.5 ns
+     - The chain ends carry nothing in this mode. They run straight to the west-edge scan
+       ports, up to 4.9 mm, behind the top's own 1.0 ns.
    * - ``scan_in*``, ``scan_out*``
      - scan shift
      - 15 ns of 40 ns
-     - The chain ends join the west-edge scan ports with no register between, about 4.8 mm
-       away for the placement at the east end.
+     - The tester's 10 ns and the same wire.
    * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
      - both
      - none
      - Driven by the top's buffers like the data ports.
 
 Every port is driven by ``sg13g2_buf_4`` and loaded with 10 fF when the partition is timed
-alone.
+alone. Whatever the top adds to that (its wire's load on the partition's port buffers, a
+slower edge at an input, the skew between its registers and the partition's mean arrival)
+counts in the top's share. The partition floorplan document derives each budget and gives
+the partition's own needs.
 
-The Partition budgets against flat slack document lists, for every port group in each of
-the four placements, the worst slack of the partition alone under its budgets, of the top
-with the partition's timing view, and of the flat design. ``scripts/budget_table.py``
-generates it from the flat timing of run swe_mapper-signoff-3 (``make budget-table`` after
-``make flat-timing FLAT_TOP=final``). In that run no partition port passes alone and fails
-flat, in any placement, mode or corner. The flat design keeps at least 0.142 ns of setup on
-a budgeted group (``scan_out*`` of ``u_corr3``, functional mode at the slow corner, 2.164 ns
-alone) and 0.207 ns of hold (``rd_data*`` of ``u_corr2``, fast corner, 0.096 ns alone).
+The top keeps its share because its synthesis, flow and repairs time each partition with a
+budget view, the partition's Liberty view with every budgeted port's late arc lengthened by
+the slack that the port leaves under its budget. If you rebuild the partition, rebuild its
+views (``make partition-views``) before the top.
 
-Note that the top does not keep inside every 4.0 ns share. In functional mode at the slow
-corner 40 budgeted ports have less slack flat than alone (none at the fast corner), which
-means that the top's wire and the skew between the levels took more than 4.0 ns there. The
-largest shortfall is 2.307 ns, on ``job_ready`` of ``u_corr2``. Those ports have enough
-slack inside the partition to absorb it, so the flat design passes, but a partition change
-that spends its own slack at one of them must be timed flat again.
+The Partition budgets against flat slack document lists, for every port group in each of the
+four placements, the budgets, the largest share that the top takes, and the worst slack of the
+partition alone, of the top with the partition's timing view, and of the flat design.
+``scripts/budget_table.py`` generates it from the flat timing (``make budget-table`` after
+``make flat-timing FLAT_TOP=final``). ``make check-budgets`` fails where the top takes more
+than its share at any budgeted port, in any placement, mode or corner, and is part of
+``make signoff``. In run swe_mapper-signoff-4 the check passes: at all 150 budgeted ports, in
+every placement, mode and corner, the top keeps inside its share, with 0.454 ns to spare at the
+least (``res_data[10]`` of ``u_corr0``, scan shift at the slow corner), and no port that passes
+alone fails flat. The flat design keeps setup +0.050 ns and hold +0.035 ns at worst.
 
 Sign-off state
 --------------
@@ -563,21 +579,23 @@ Sign-off state
      - Run
      - Result
    * - ``swe_correlator``
-     - swe_mapper-signoff-3, and ``signoff run --release``
-     - SIGNOFF PASS, release bars passed
+     - swe_mapper-signoff-4, and ``signoff run --release``
+     - SIGNOFF PASS (28 passed), release bars passed (29 passed)
    * - ``swe_mapper``
-     - swe_mapper-signoff-3, and ``signoff run --release``
-     - SIGNOFF PASS, release bars passed
+     - swe_mapper-signoff-4, and ``signoff run --release``
+     - SIGNOFF PASS (30 passed), release bars passed (31 passed)
    * - The project's own checks (floorplan, scan flush, four-state, read latency, port
        properties, TopMetal2 spacing, stricter antennas, clock-path slew, skew between levels,
-       flat timing, hand-off views)
-     - swe_mapper-signoff-3
+       flat timing, partition budgets, hand-off views)
+     - swe_mapper-signoff-4
      - Pass, and each fails its fault run
 
-Run swe_mapper-signoff-3 is ``make signoff`` from a clean checkout of commit 220660b, release
-1.0. ``signoff/pending`` lists the one item that stays open, the bench's run time (73 to 86 s
-against 40 s, limited by the design's own simulation speed). Layer density and a second
-placement seed were not run.
+Run swe_mapper-signoff-4 is ``make signoff`` from a clean checkout of commit 6232aaf, release
+1.1. Release 1.0 is commit 220660b. ``signoff/pending`` lists the two items that stay open:
+the bench's run time (73 to 86 s against 40 s, limited by the design's own simulation speed),
+and the latest top register, which arrives 0.015 ns after the floorplan document's 2.8 ns on
+the sign-off's extraction (see `Clocks`_). Layer density and a second placement seed were not
+run.
 
 The power (typical corner only, no glitch power), the drop along the TopMetal2 straps and
 the partition's own clock tree (read with the flow's extraction) are estimates. Two results
@@ -638,11 +656,11 @@ run in ``make signoff``.
      - ``swe_mapper_func_*.sdc``, ``swe_mapper_shift_*.sdc``
      - Constraints at the block's pins for each mode and corner, with the budgets resolved
 
-The abstract's antenna areas tell your router how each port is protected. Of the 110 input
-pins, 55 reach a diode inside the block and state their diffusion area, and 55 state only the
-gate area that they reach, so your wire into them must keep the kit's ratio on its own; the 16
-unread bits of ``reg_wdata`` reach no gate. The 109 outputs state their drivers' diffusion
-area.
+The abstract's antenna areas tell your router how each port is protected. Of the 141 input
+pins in run swe_mapper-signoff-4, 55 reach a diode inside the block and state their diffusion
+area, and 70 state only the gate area that they reach, so your wire into them must keep the
+kit's ratio on its own. The 16 unread bits of ``reg_wdata`` reach no gate. The 78 outputs
+state their drivers' diffusion area.
 
 Read the Liberty views with these rules in mind:
 
@@ -661,7 +679,8 @@ Read the Liberty views with these rules in mind:
 ``make check-views`` compares every port's setup, hold and clock to output in each view with
 the routed top, timed on the same SPEF at 0.05 ns input slew and 10 fF load. The tolerance of
 each figure is the table's interpolation bound plus 1 ps plus 0.2 ps for each ps of input slew,
-11.5 to 14.6 ps in all. The setup tables drift by 0.13 ps for each ps of data slew even at their
+11.4 to 15.2 ps in all in run swe_mapper-signoff-4, where the largest difference is 7.9 ps
+(setup of ``reg_addr[2]`` at the slow corner). The setup tables drift by 0.13 ps for each ps of data slew even at their
 own grid points (13 ps at 0.1 ns), which the tolerance covers. The check also recounts each
 pin's antenna areas from the kit's cell data, finds the partitions and SRAMs in the GDS, and
 reads the written SDC back to the same worst slacks. Its fault run damages a copy of each view

@@ -6,8 +6,8 @@ takes displacement traces from the displacement estimator, keeps eight depth row
 a ring of SRAM banks, correlates each pixel's trace against its lateral neighbours in four
 correlator partitions, fits delay against distance, and sends one speed, confidence and
 position word per pixel to the scan converter. It is built in IHP SG13G2 at 133.33 MHz
-(7.5 ns) at the slow corner (1.08 V, 125 C), with about 96,600 cells from synthesis and
-123,800 as placed (see `Planned size`_).
+(7.5 ns) at the slow corner (1.08 V, 125 C), with about 96,900 cells from synthesis and
+124,200 as placed (see `Planned size`_).
 
 The ports, registers and handshakes are in the interface document. This document gives the
 arithmetic that a reference model must match bit for bit, the rules of the trace store and
@@ -422,7 +422,7 @@ of each level is now its synthesized count at the slow corner, with registers ke
 and ``LAG_LANES`` = 4. No function was added or removed to move these counts. The cell
 counts of the locked limits (34,000 for the partition and 28,000 for the top, which the
 sign-off's size check lets grow to 51,000 and 42,000 logic cells) are not changed. The figures
-come from run swe_mapper-signoff-3, ``make signoff`` from a clean checkout of commit 220660b.
+come from run swe_mapper-signoff-4, ``make signoff`` from a clean checkout of commit 6232aaf.
 
 .. list-table::
    :header-rows: 1
@@ -435,22 +435,22 @@ come from run swe_mapper-signoff-3, ``make signoff`` from a clean checkout of co
      - Cells as placed
    * - ``swe_correlator``, each of four
      - 17,000
-     - 18,878
+     - 18,960
      - 4,446
-     - 18,020
-     - 22,380
+     - 18,211
+     - 22,422
    * - ``swe_mapper`` top level
      - 14,000
-     - 21,089
+     - 21,036
      - 3,948
-     - 19,511
-     - 34,253
+     - 19,477
+     - 34,524
    * - Block
      - 82,000
-     - 96,601
+     - 96,876
      - 21,732
-     - 91,591
-     - 123,773
+     - 92,321
+     - 124,212
 
 Synthesized cells leave out the sixteen SRAMs and the four partition instances. Logic cells
 at sign-off are the sign-off's count of the routed netlist with buffers and tie cells left
@@ -460,13 +460,13 @@ the buffers of timing repair, a tie cell for each tied pin, the hold delay cells
 top, the antenna diodes.
 
 The split by unit below comes from a second synthesis of the same RTL and settings with every
-unit boundary kept (``make synth-units``), rolled up by ``scripts/unit_cells.py``. Keeping the
-boundaries costs 588 cells in the partition and 779 at the top, so the units add up to 19,466
-and 21,868 cells.
+unit boundary kept (``make synth-units`` on the build of run swe_mapper-signoff-4), rolled up
+by ``scripts/unit_cells.py``. Keeping the boundaries costs 517 cells in the partition and 871
+at the top, so the units add up to 19,477 and 21,907 cells.
 
 In the partition the difference from the plan lies in the registers. The plan counted about
-2,850 flip-flops and synthesis keeps 4,446, 1,596 more, while the other cells (14,432 against
-about 14,150) are within 2% of the plan. The peak search keeps the sums of all 16 lags and a
+2,850 flip-flops and synthesis keeps 4,446, 1,596 more, while the other cells (14,514 against
+about 14,150) are within 3% of the plan. The peak search keeps the sums of all 16 lags and a
 snapshot of them, so that the back end overlaps the next offset, and the sample store keeps
 the x, load and compute buffers (correlator document, Size and timing).
 
@@ -477,41 +477,41 @@ the x, load and compute buffers (correlator document, Size and timing).
      - Cells
      - Registers
    * - ``corr_peak_search``
-     - 6,695
+     - 6,676
      - 1,454
-   * - ``corr_mac_array`` (four lanes of about 1,025 cells)
-     - 4,204
+   * - ``corr_mac_array`` (four lanes of about 1,030 cells)
+     - 4,217
      - 626
    * - ``corr_sample_store``
-     - 3,958
+     - 3,966
      - 1,415
-   * - ``corr_normalize`` (square root 258, divider 427)
-     - 2,334
+   * - ``corr_normalize`` (square root 258, divider 439)
+     - 2,347
      - 237
    * - ``corr_energy``
-     - 1,536
+     - 1,535
      - 558
    * - Job skid buffer
-     - 266
+     - 265
      - 65
    * - ``corr_read_sequencer``
      - 196
      - 31
    * - ``corr_accumulate_control``
-     - 147
+     - 144
      - 25
    * - Partition top and reset synchronizer
-     - 130
+     - 131
      - 35
    * - Total
-     - 19,466
+     - 19,477
      - 4,446
 
-The plan gave the top level one figure with no split by unit, so its 7,089 extra cells can't
-be laid against units one by one. Most of them are in the regression, which holds 9,596 cells.
+The plan gave the top level one figure with no split by unit, so its 7,036 extra cells can't
+be laid against units one by one. Most of them are in the regression, which holds 9,692 cells.
 Its result buffers hold a whole pixel for each correlator (see `Regression arithmetic`_),
-which takes 3,122 cells in four buffers of eight beats, and its weighted sums take 3,934. The
-crossbar's three channel selects take 3,864 cells.
+which takes 3,120 cells in four buffers of eight beats, and its weighted sums take 4,022. The
+crossbar's three channel selects take 3,859 cells.
 
 .. list-table:: ``swe_mapper`` top level by unit
    :header-rows: 1
@@ -519,34 +519,34 @@ crossbar's three channel selects take 3,864 cells.
    * - Unit
      - Cells
      - Registers
-   * - ``speed_regression`` (result buffers 3,122, sums 3,934, divider 711, control and fit
-       1,829)
-     - 9,596
+   * - ``speed_regression`` (result buffers 3,120, sums 4,022, divider 704, control and fit
+       1,846)
+     - 9,692
      - 1,433
-   * - ``window_crossbar`` (channel selects 3,864, arbiters 822, request buffers 444, port
+   * - ``window_crossbar`` (channel selects 3,859, arbiters 826, request buffers 449, port
        registers and joining 946)
-     - 6,076
+     - 6,080
      - 490
    * - ``job_dispatcher``
-     - 2,187
+     - 2,107
      - 491
    * - ``trace_store`` (sixteen ``trace_bank`` read-data registers and the write select)
-     - 1,996
+     - 2,004
      - 1,040
    * - ``trace_writer``
-     - 1,009
+     - 1,015
      - 252
    * - ``reg_file``
-     - 684
+     - 685
      - 168
    * - ``ctrl_port``
      - 229
      - 70
    * - Reset synchronizers and the top module's own cells
-     - 91
+     - 95
      - 4
    * - Total
-     - 21,868
+     - 21,907
      - 3,948
 
 Clocks, resets and scan

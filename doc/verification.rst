@@ -261,7 +261,8 @@ four-state simulator, and so do ``ready_random``, ``resets_min``, ``registers`` 
 ``abandon`` with other seeds. The sign-off command's ``design`` and ``bench`` checks pass. The times below are the sign-off command's own, from Verilator's report of each run,
 on a shared machine, so they vary by about a fifth. The earlier column was taken before
 ``corner_cases`` and the test-mode resets of ``registers`` were added, the later one in the
-whole sign-off of run swe_mapper-signoff-3, while other jobs loaded the machine.
+top's sign-off of run swe_mapper-signoff-4. The simulated cycles are those of release 1.0's
+runs; only the workload's (291,131) was read again in run swe_mapper-signoff-4.
 
 .. list-table::
    :header-rows: 1
@@ -279,64 +280,65 @@ whole sign-off of run swe_mapper-signoff-3, while other jobs loaded the machine.
    * - ``corner_cases``
      - pass
      -
-     - 1.0
+     - 0.6
      - 58,771
    * - ``abandon``
      - pass
      - 2.1
-     - 2.1
+     - 1.6
      - 149,307
    * - ``resets_min``
      - pass
      - 2.8
-     - 1.7
+     - 1.3
      - 132,963
    * - ``workload``
      - pass
      - 4.4
-     - 4.7
+     - 2.6
      - 291,131
    * - ``input_pause``
      - pass
      - 5.7
-     - 4.3
+     - 2.4
      - 263,619
    * - ``resets_mid_traffic``
      - pass
      - 4.3
-     - 3.1
+     - 2.3
      - 231,643
    * - ``ready_random +seed=1``
      - pass
      - 4.1
-     - 4.0
+     - 2.8
      - 306,483
    * - ``edges``
      - pass
      - 5.1
-     - 4.1
+     - 3.6
      - 394,563
    * - ``error_after_complete``
      - pass
      - 38.6
-     - 36.7
+     - 30.3
      - 3,367,787
    * - ``two_maps``
      - pass
      - 45.1
-     - 41.2
+     - 31.5
      - 3,527,003
    * - Total
      -
      - 109
-     - 103
+     - 79
      - 8,732,521
 
 The workload measures 403.8 cycles per pixel with 4 lag lanes, which is 201.9 when scaled to
 8 lanes, against the target of 300.
 
-The runs took 103 s together in run swe_mapper-signoff-3 and 73 to 86 s in runs of the bench
-alone, against the aim of 40 s. ``corner_cases`` adds under a second. The bench's clock and
+The runs took 79 s together in run swe_mapper-signoff-4, which the sign-off counts as 77 s at
+the top and 78 s at the partition, and 73 to 86 s in runs of the bench alone, against the aim
+of 40 s. ``corner_cases`` adds under a second. The bench's clock and
 watchdog wait only for constant delays: a delay that Verilator can't prove non-zero, such as a
 period read from a plusarg, made it evaluate the whole design in its active region and cost a
 quarter of the time. An instruction count of the first 266,666 cycles of ``two_maps``

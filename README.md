@@ -66,9 +66,10 @@ layout to them in all four placements (record swe_mapper-budgets-2). The top's s
 hold margins and the skew between levels are smaller than in release 1.0 and stay within
 their targets; the outlines, channels, read latency and throughput are unchanged.
 
-Release 1.0 is commit 220660b (run swe_mapper-signoff-3). One target of the project's own
-stays open in `signoff/pending`: the bench's eleven runs take about twice the 40 s aim (see
-below).
+Release 1.0 is commit 220660b (run swe_mapper-signoff-3). Two targets of the project's own
+stay open in `signoff/pending`: the bench's eleven runs take about twice the 40 s aim, and on
+the sign-off's extraction the latest top register arrives 15 ps after the floorplan
+document's 2.8 ns (see below).
 
 ## Planned size
 
@@ -77,8 +78,8 @@ for the block. Synthesis in run swe_mapper-signoff-4 gives 18,960 cells for the 
 (4,446 of them registers) and 21,036 for the top level (3,948 registers), so the block is
 planned at about 96,900 cells. The routed layouts hold 22,422 cells in each partition and
 34,524 at the top, 124,212 in all. The partition's excess lies in its registers (4,446 against
-about 2,850); most of the top's lies in the regression (9,596 cells in release 1.0's synthesis,
-3,122 of them in its eight-beat result buffers) and in the crossbar's channel selects (3,864).
+about 2,850); most of the top's lies in the regression (9,692 cells, 3,120 of them in its
+eight-beat result buffers) and in the crossbar's channel selects (3,859).
 The specification (Planned size) gives the split by unit. Neither level was padded or cut to
 meet the estimate.
 
@@ -125,6 +126,14 @@ Open items stand in `signoff/pending` with their figures, and the review table i
   read requests and results take 5.0 ns of the period outside the partition, not the plan's
   4.0 ns: their skid buffers and FIFOs stay in the centre, because in the port columns they
   lengthen the top's binding path (partition floorplan document, Timing budgets).
+- The latest top register (`u_store.u_bank15.dout[10]`) arrives at 2.815 ns on the sign-off's
+  slow-corner extraction, 0.015 ns past the floorplan document's 2.8 ns (2.694 ns in release
+  1.0). `make check-skew`, which holds the layout to that target, reads the flow's own
+  extraction, where the same register arrives at 2.551 ns, so it passes; on the sign-off's
+  extraction the target is missed. No attempt to shorten the tree was made in this release.
+  The top's registers also spread over 0.344 ns on that extraction (0.298 ns on the flow's),
+  where the floorplan document gives the tree builder 200 ps; no check of the project's own
+  measures that spread, and release 1.0 had 0.239 ns.
 - Estimates, not measurements: power at the typical corner without glitches, the drop along
   the TopMetal2 straps (the sign-off treats them as ideal supplies), and the partition's own
   clock tree read with the flow's extraction.
