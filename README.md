@@ -130,7 +130,9 @@ Open items stand in `signoff/pending` with their figures, and the review table i
   slow-corner extraction, 0.015 ns past the floorplan document's 2.8 ns (2.694 ns in release
   1.0). `make check-skew`, which holds the layout to that target, reads the flow's own
   extraction, where the same register arrives at 2.551 ns, so it passes; on the sign-off's
-  extraction the target is missed. No attempt to shorten the tree was made in this release.
+  extraction the target is missed. The late registers are bank 15's read-data registers,
+  behind its read clock gate (0.38 ns) and four inverter levels after it. No attempt to
+  shorten that branch was made in this release.
   The top's registers also spread over 0.344 ns on that extraction (0.298 ns on the flow's),
   where the floorplan document gives the tree builder 200 ps; no check of the project's own
   measures that spread, and release 1.0 had 0.239 ns.
