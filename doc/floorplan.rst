@@ -279,8 +279,10 @@ into the port data register. Two measures keep that structure in the layout:
   across the channels.
 * ``flow/swe_mapper/fences.tcl`` holds the joining gates and the data registers of ports 0 and 1
   in a band on the partition side of the west port column, and those of ports 2 and 3 in the east
-  one. Each band is sized at half use (18.7 um wide). Without them the placer pulled the
-  registers, and with them the whole select, to channel B of the centre column.
+  one, together with the dispatcher's job output registers of the same partitions. Each band
+  is sized at half use (25.0 um wide). Without them the placer pulled the registers, and with
+  them the whole select, to channel B of the centre column, and it left the job registers in
+  the centre, up to 2.8 mm from the east partitions' pins.
 
 The channels' own selects are not held: bands for them cost both timing and routes.
 
@@ -394,8 +396,10 @@ via pads of their grid, so the wires of P0 and P3 and the west-edge ports cross 
 partitions on Metal5. The floorplan check counts the free Metal5 tracks over P1 and P2
 against the nets that cross them, and requires at least twice as many tracks as nets.
 
-Each port column holds the request skid buffers, the joining OR and the port data registers of
-its two ports. The west column also holds the register file, the control port and the reset
+Each port column holds the joining OR, the port data registers and the job output registers
+of its two ports. The request skid buffers stay beside the arbiters in the centre: held in the
+port columns, they put arbitration 2.6 mm from the SRAMs' address pins, which then missed
+setup by 1.07 ns (run swe_mapper-budgets-2). The west column also holds the register file, the control port and the reset
 synchronizers, next to the ``reg_*`` pins.
 
 Pins
