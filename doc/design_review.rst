@@ -6,7 +6,8 @@ cases through it: area and pin counts against the floorplan, timing budgets acro
 boundaries and corners, the clock and power plans, and the design's own hazards. Only faults
 that could be shown with a failing case were kept. The specification carries every fix
 below. A second check was made after the abandon rules, the regression and the partition's
-ports had changed.
+ports had changed. Release 1.2's confidence threshold was checked the same way, from the
+specification, the interface document and the change alone (rows 23 to 26).
 
 Each row names the test or run that covers it. Bench runs are selected with ``+test=NAME``.
 The ring protocol models run with ``make model`` and are described in the ring model notes.
@@ -227,8 +228,8 @@ Findings
        request and scan chain paths carry size-1 repeaters (run swe_mapper-budgets-1).
      - moderate
      - The dispatcher issues only into an empty job register, so ``job_ready`` reaches that
-       register alone. The job registers and the request skid buffers are placed in the port
-       columns. The budgets are set by group and direction, and the top's synthesis, flow and
+       register alone. The job registers are placed in the port columns, and the request skid
+       buffers stay beside the arbiters (row 22). The budgets are set by group and direction, and the top's synthesis, flow and
        repairs time each partition pin against its budget.
      - ``make check-budgets`` and its fault run, in ``make signoff``
      - passes: every budgeted port in every placement, mode and corner keeps inside its
@@ -251,6 +252,53 @@ Findings
        buffers, once held in the port columns, missed setup by 1.067 ns on edge 1 to 2 and
        were left beside the arbiters with a 5.0 ns budget (swe_mapper-budgets-2); top setup
        +0.050 ns and ``scan_out`` at 3.785 ns of its 5.0 ns (swe_mapper-signoff-4)
+
+   * - 23
+     - Review of release 1.2's ``CONF_MIN`` change. A bench can't tell from the ports which pixel
+       is the first to be judged against a new ``CONF_MIN``: with ``out_ready`` high and pixels
+       of confidence 100 running back to back, a write of 200 lands in some core cycle that no
+       port shows, and the documents named the step three ways without tying it to a port.
+     - moderate
+     - The interface document defines the result step as the core cycle that ends where the
+       word appears on ``out_data``, says that no word is formed while an earlier one waits,
+       and gives the window: a word after the write's ``reg_ack`` is judged against the new
+       value, one before its ``reg_req`` against the old, either in between.
+     - ``+test=confidence_threshold``: ``out_ready`` is held while pixel 487 waits, ``CONF_MIN``
+       is written to 200 and read back, and pixel 487 keeps its word while pixel 488 is masked
+     - passes
+   * - 24
+     - The specification's table of internal interfaces lists ``enable``, ``pitch_rate`` and
+       ``energy_min`` from the register file, without the new ``conf_min[7:0]``.
+     - minor
+     - The row names ``conf_min[7:0]`` into ``speed_regression`` from release 1.2.
+     - documents only
+     - passes
+   * - 25
+     - The interface document's ``out_data`` row gives speed 65535 only for saturation, so a
+       bench written from the port table alone flags a masked pixel (confidence 254 with
+       ``CONF_MIN`` at 255) as wrong.
+     - minor
+     - The row says that the speed is also 65535 when the confidence is below ``CONF_MIN``.
+     - ``+test=confidence_threshold`` at ``CONF_MIN`` = 255, where 63 pixels are masked
+     - passes
+   * - 26
+     - The patch adds eight flip-flops at the top, and every flip-flop must be on a scan chain;
+       a hand edit of the routed database skips the stitcher, so they would stay off every
+       chain.
+     - moderate
+     - The ECO joins the eight to a ``core_clk`` chain of the top ahead of the nearest flop on
+       the same clock tree, and the stitcher's record of that chain grows by eight.
+     - the scan flush of the ECO'd top
+     - open until the release 1.2 run
+
+The review found no fault in the compare ahead of the output register: the mask takes the
+same ``confidence`` register that is sent, in the cycle that chooses between quotient and
+saturated speed, so whatever path a pixel took (fewer than two offsets, a zero slope, two
+offsets or more) it is masked exactly when the confidence that it is sent with is below
+``CONF_MIN``, equality passing. Nor in the register file's wire: the reset value, the write
+decode on all 16 address bits, the read-back with bits 31:8 at 0, unmapped neighbours
+(0x0025, 0x1024), the ``ID`` value at 4 and 8 lanes, and a write that waits through a core
+reset all follow the existing rules.
 
 Checked without a fault
 -----------------------

@@ -123,8 +123,8 @@ Output to the scan converter
      - The scan converter takes the pixel.
    * - ``out_data[31:0]``
      - out
-     - Bits 31:16 speed in mm/s, unsigned, saturating at 65535. Bits 15:8 confidence, 255
-       best. Bit 7 first pixel of a map (row 0, line 0). Bit 6 first pixel of a depth row
+     - Bits 31:16 speed in mm/s, unsigned, saturating at 65535, and 65535 also when the
+       confidence is below ``CONF_MIN`` (release 1.2). Bits 15:8 confidence, 255 best. Bit 7 first pixel of a map (row 0, line 0). Bit 6 first pixel of a depth row
        (line 0). Bits 5:0 lateral line.
 
 Pixels leave in raster order, row 0 line 0 first. Every pixel of every row that is
@@ -191,8 +191,9 @@ register read 0 and ignore writes.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5357_0108 at 8 lanes
-     - 31:16 0x5357, 15:8 version 0x01, 3:0 ``LAG_LANES`` of the correlators (4 or 8)
+     - 0x5357_0208 at 8 lanes
+     - 31:16 0x5357, 15:8 version (0x02 from release 1.2, 0x01 before), 3:0 ``LAG_LANES`` of
+       the correlators (4 or 8)
    * - 0x0004
      - ``CTRL``
      - RW
@@ -238,10 +239,21 @@ register read 0 and ignore writes.
      - RO
      - 0
      - 31:0 offsets dropped because their peak lay at lag -8 or +7, wrapping
+   * - 0x0024
+     - ``CONF_MIN``
+     - RW
+     - 0
+     - 7:0 least confidence for which a speed is sent. A pixel whose confidence is below it
+       is sent with speed 65535. Added in release 1.2.
 
 ``enable`` stops the intake and the dispatcher only. Pixels already dispatched still finish
-and are sent. ``PITCH_RATE`` is read when a pixel's speed is computed, and ``ENERGY_MIN`` when
-a pixel is dispatched, so a write takes effect from the next pixel that reaches that step.
+and are sent. ``PITCH_RATE`` is read when a pixel's speed is computed, ``CONF_MIN`` at the
+pixel's result step, and ``ENERGY_MIN`` when a pixel is dispatched, so a write takes effect
+from the next pixel that reaches that step. A pixel's result step is the core cycle that ends
+at the edge where its word appears on ``out_data``. No result step comes while an earlier word
+waits on ``out_ready``, because the block forms a word only once the one before it has been
+taken. At its reset value ``CONF_MIN`` masks no
+pixel, so the block sends what release 1.1 sent until software writes it.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -249,6 +261,12 @@ Where requests meet
 * A hardware event that sets an ``ERRORS`` bit in the same cycle as a write of 1 to that bit
   leaves the bit set.
 * A read of a counter in the cycle in which it counts returns the value before the count.
+* A write to ``CONF_MIN`` in the same core cycle as a pixel's result step leaves that pixel
+  judged against the old value. Every pixel whose result step comes in a later cycle is
+  judged against the new value. Seen at the ports, a word that appears on ``out_data`` after
+  the write's ``reg_ack`` has risen is judged against the new value, one that appeared before
+  its ``reg_req`` rose against the old value, and one in between against either. A word that
+  waits on ``out_ready`` keeps what it was given at its result step.
 * Between core and control domains there is one access at a time, so two accesses never
   meet. A new access can't start before the previous one's ``reg_ack`` has fallen.
 

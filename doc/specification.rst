@@ -304,6 +304,12 @@ The first row that applies gives the result.
      - ``min(65535, (PITCH_RATE * 65536) div B)``
      - ``min(255, (255 * B * |Nb|) div (256 * Vn))``
 
+From release 1.2, a pixel whose confidence from this table is below ``CONF_MIN`` (interface
+document, Registers) is sent with speed 65535, and with its confidence and position bits as
+they are. The regression compares the two at the pixel's result step (interface document, Registers),
+in the same cycle in which it chooses between the quotient and the saturated speed. At the reset value 0
+no pixel is masked.
+
 Confidence is the coefficient of determination of the weighted fit, ``Nb^2 / (Db * Vn)``,
 scaled to 255. A line through two points has no residual, so it says nothing of the fit's
 quality, and two offsets give confidence 0. The regression serves one pixel in at most 200
@@ -399,7 +405,8 @@ Signals are named from the point of view of the unit that drives them.
      - Error signals are one-cycle pulses, from the writer through the dispatcher's module
        boundary or directly
    * - ``reg_file`` to units
-     - ``enable``, ``pitch_rate[15:0]``, ``energy_min[15:0]``
+     - ``enable``, ``pitch_rate[15:0]``, ``energy_min[15:0]``, and ``conf_min[7:0]`` to
+       ``speed_regression`` from release 1.2
      - Registered
    * - ``speed_regression`` to ``reg_file``
      - ``pixel_sent``, ``end_lag``
