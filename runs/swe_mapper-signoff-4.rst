@@ -21,9 +21,13 @@ all 15 steps passed::
 
 Both sign-offs passed whole and wrote their figures to ``runs/signoff.csv``::
 
+    figures: ... power_mw=22.943 period_ns=7.5 setup_slack_ns=0.90484 hold_slack_ns=0.083319 ...
     SIGNOFF PASS swe_correlator: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
     figures: ... power_mw=118.54 period_ns=7.5 setup_slack_ns=0.050247 hold_slack_ns=0.034684 ...
     SIGNOFF PASS swe_mapper: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Each run prints its figures ahead of its verdict line.
 
 Every stage matched run top 4 of swe_mapper-budgets-2, which ran in another build folder: the
 repair stage read setup +0.433 ns on its own extraction, the sign-off's timing of its result
