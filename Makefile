@@ -2,6 +2,7 @@
 
 SIGNOFF ?= signoff
 CI_OUT := build/ci
+ECO_CONFIG := signoff/swe_mapper_confidence_threshold.toml
 
 .PHONY: all
 all: help
@@ -20,7 +21,8 @@ test:
 	    "control-checks=$(MAKE) --no-print-directory four-state four-state-fault read-latency read-latency-fault check-properties" \
 	    "correlator-function=$(SIGNOFF) run signoff/swe_correlator.toml --only lock,design,bench --out $(CI_OUT)/swe_correlator" \
 	    "partition-flow=$(MAKE) --no-print-directory ci-partition partition-views CORR_PLACED=" \
-	    "top-flow=$(MAKE) --no-print-directory ci-top"
+	    "top-flow=$(MAKE) --no-print-directory ci-top" \
+	    "eco-function=$(MAKE) --no-print-directory eco-sources && $(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(CI_OUT)/swe_mapper_confidence_threshold"
 
 # The top through placement, its early sign-off and the floorplan check of both levels
 .PHONY: ci-top
@@ -30,7 +32,8 @@ ci-top:
 	@$(MAKE) --no-print-directory check-floorplan
 	@$(MAKE) --no-print-directory check-floorplan-fault
 
-# Every level from a clean checkout to GDS, its whole sign-off, and the project's own checks
+# Every level from a clean checkout to GDS, its whole sign-off, and the project's own checks,
+# then release 1.2's ECO on the top and the same of it
 # (SIGNOFF_ARGS=--record renews runs/signoff.csv from this run)
 .PHONY: signoff
 signoff:
@@ -49,7 +52,20 @@ signoff:
 	    "antenna=$(MAKE) --no-print-directory check-antenna check-antenna-fault" \
 	    "clock-slew=$(MAKE) --no-print-directory check-clock-slew check-clock-slew-fault" \
 	    "level-skew=$(MAKE) --no-print-directory check-skew check-skew-fault" \
-	    "flat-timing=$(MAKE) --no-print-directory flat-timing FLAT_TOP=final && $(MAKE) --no-print-directory flat-timing-fault && $(MAKE) -k --no-print-directory check-budgets check-budgets-fault"
+	    "flat-timing=$(MAKE) --no-print-directory flat-timing FLAT_TOP=final && $(MAKE) --no-print-directory flat-timing-fault && $(MAKE) -k --no-print-directory check-budgets check-budgets-fault" \
+	    "eco-layout=$(MAKE) --no-print-directory eco-layout ECO_FROM=" \
+	    "eco-signoff=$(SIGNOFF) run $(ECO_CONFIG) --out build/eco/confidence_threshold/signoff $(SIGNOFF_ARGS)" \
+	    "eco-equivalence=$(MAKE) --no-print-directory eco-equivalence eco-equivalence-fault" \
+	    "eco-views=$(MAKE) --no-print-directory eco-views eco-check-views" \
+	    "eco-scan-flush=$(MAKE) --no-print-directory eco-scan-flush" \
+	    "eco-four-state=$(MAKE) --no-print-directory eco-four-state" \
+	    "eco-read-latency=$(MAKE) --no-print-directory eco-read-latency" \
+	    "eco-port-properties=$(MAKE) --no-print-directory eco-check-properties" \
+	    "eco-topmetal2=$(MAKE) --no-print-directory eco-check-tm2" \
+	    "eco-antenna=$(MAKE) --no-print-directory eco-check-antenna" \
+	    "eco-clock-slew=$(MAKE) --no-print-directory eco-check-clock-slew" \
+	    "eco-level-skew=$(MAKE) --no-print-directory eco-check-skew" \
+	    "eco-flat-timing=$(MAKE) --no-print-directory eco-flat-timing"
 
 # Tool-specific rules
 -include tools/flow.mk
@@ -63,6 +79,7 @@ signoff:
 -include tools/views.mk
 -include tools/antenna.mk
 -include tools/docs.mk
+-include tools/eco.mk
 
 # Each port property of the bench must fail on the traffic that breaks it, and pass legal traffic
 .PHONY: check-properties
