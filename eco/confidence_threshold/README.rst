@@ -1,0 +1,86 @@
+Confidence threshold ECO
+========================
+
+Release 1.2 adds the register ``CONF_MIN`` (interface document, Registers) and sets the ``ID``
+version to 0x02. The change is made on release 1.1's routed top, as a block is changed after
+hand-off: the frozen RTL, bench, model, constraints and flow stay as they are, so ``make``
+still rebuilds release 1.1's database, and this folder holds everything that the ECO adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``rtl.patch``
+     - ``reg_file`` (the register, its read-back, the ``ID`` version), ``speed_regression``
+       (the mask ahead of the output register) and the top's wiring
+   * - ``model.patch``
+     - The reference model with ``CONF_MIN`` between pixels, and the generator of the new case
+   * - ``bench.patch``
+     - The testbench's register checks, the ``confidence_threshold`` run, its generated case
+       files, and ``+cases=`` for the folder of the patched cases
+   * - ``design.json``
+     - The patched design as the ECO's sign-off reads it, from the patched copy in
+       ``build/eco/confidence_threshold/src``
+   * - ``eco.tcl``
+     - The layout script that applies the patch to the routed top
+
+The partition is not changed, and every unit that the patch does not touch keeps its cells.
+
+How the ECO is built
+--------------------
+
+``make eco-layout`` runs these steps after ``make top-fix`` (``ECO_FROM=`` skips the
+dependency and takes the final database in ``build/`` as it is):
+
+1. The three patches are applied in order to a copy of the frozen sources, and the patched
+   top is synthesized exactly as the frozen top is.
+2. ``scripts/eco_cones.py`` compares every register input, output port and macro pin of the
+   patched netlist with release 1.1's final netlist. Inputs whose function differs under
+   random values on the registers and ports, or that read a new register, are the patch's
+   endpoints: ``u_regress.out_data[31:16]`` and ``u_regs.acc_rdata[9:0]``, with the eight
+   ``u_regs.conf_min`` registers. Their cones in the patched netlist are the patch. A net of the
+   database whose function a SAT proof shows equal to a net of a cone is read instead of
+   rebuilt, so the patch keeps only the logic that is new. No tool computes the patch; the
+   equivalence of the ECO'd netlist with the patched synthesis is the proof that it is whole.
+3. ``eco.tcl`` reads release 1.1's final database, creates the patch's cells under new names
+   (``eco_conf_*``) and the registers under the patched netlist's names, moves each changed
+   register input to its new cone, and removes the logic that no longer drives anything. New
+   cells are placed at the mean of the cells that drive their inputs and take their outputs,
+   the registers beside ``u_regress.confidence``, where the compare is; every other cell is
+   locked while the legalizer places them. A buffer beside the driver takes the patch's pins
+   off any net that had under 1.0 ns of slack, that the patch's pins would take over the
+   fanout limit of 8, or whose new pins lie over 150 um away. Each new register is joined to
+   the nearest branch of the clock, reset and scan enable trees that drives the same pin of a
+   register of the register file, and the eight are stitched into the nearest ``core_clk``
+   chain. The touched nets are routed again incrementally, and fill is placed in the gaps.
+4. The flow writes the final report, DEF, netlist and GDS of the ``confidence_threshold``
+   variant, which ``build/eco/confidence_threshold/final`` holds.
+
+Its sign-off
+------------
+
+``signoff/swe_mapper_confidence_threshold.toml`` includes the same locked limits as the top,
+times the partitions by their release 1.1 views, and judges the patched design: the bench runs
+the eleven release 1.1 runs and ``confidence_threshold`` on the patched RTL, and the
+equivalence check holds the ECO'd netlist to the patched synthesis. Its ``[frozen]`` table
+starts from release 1.1's final DEF and keeps the ports, pins, pin order, outline, placement,
+clock tree, TopMetal1 and TopMetal2. The removed gates and the eight new clock sinks are listed
+under ``except``. Its own goals on the frozen figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Reason
+   * - ``cells_moved``
+     - 0
+     - No cell of the hand-off moves
+   * - ``cells_added``
+     - at most 294
+     - Twice the patch's 147 cells (139 gates and 8 registers), so one buffer for each net
+       that the patch reads still fits
+   * - ``nets_rerouted``
+     - at most 800
+     - The about 400 nets that the ECO touches, and as many neighbours that the router moves
