@@ -224,9 +224,10 @@ ECO_FLAT_ARGS = FLAT_TOP=final FLAT_BUILD=$(ECO_FLAT) FLAT_TOP_NETLIST=$(ECO_BUI
     FLAT_TOP_SPEF_slow=$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
     FLAT_TOP_SPEF_fast=$(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 
+# The fault run, as release 1.1's, damages the partition's parasitics under the placed top
 eco-flat-timing:
 	@$(MAKE) --no-print-directory flat-timing $(ECO_FLAT_ARGS)
-	@$(MAKE) --no-print-directory flat-timing-fault $(ECO_FLAT_ARGS)
+	@$(MAKE) --no-print-directory flat-timing-fault FLAT_BUILD=$(ECO_FLAT)
 	@$(MAKE) -k --no-print-directory check-budgets check-budgets-fault BUDGET_FLAT=$(ECO_FLAT) \
 	    BUDGET_FAULT=$(ECO_BUILD)/budget_fault
 
