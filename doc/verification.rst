@@ -675,3 +675,68 @@ What is not covered
   pixels between them, those places would no longer be reached.
 * The runs take about twice the aim of 40 s in Verilator, limited by the design's own
   simulation speed (see Results).
+
+Release 1.2: the confidence threshold
+-------------------------------------
+
+Release 1.2 adds ``CONF_MIN`` as an ECO on release 1.1's layout, so the bench and model of
+release 1.1 stay as they are and the changes to them are patches in
+``eco/confidence_threshold/`` (``model.patch``, ``bench.patch``). ``make eco-sources`` applies
+them, with the RTL patch, to a copy in ``build/eco/confidence_threshold/src``, and the ECO's
+sign-off configuration runs the patched bench on the patched RTL. Both were written from the
+specification and the interface document, apart from the RTL.
+
+The model masks the speed of a pixel whose confidence is below ``CONF_MIN``, and a run's
+stimulus can change ``CONF_MIN`` between pixels. A write takes effect from the next pixel, or
+from the pixel after one held on ``out_ready``; the model refuses a write while pixels are in
+flight and not held, because their order against the write is then not fixed at the ports.
+Every release 1.1 case regenerates byte for byte at ``CONF_MIN`` = 0. The bench expects the
+``ID`` version 0x02 in every run, the ``registers`` run checks ``CONF_MIN``'s reset value, its
+bits 7:0 written and read back and bits 31:8 reading 0, and the bench takes the folder of its
+cases from ``+cases=`` so that the patched copy's cases are read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - ``confidence_threshold``
+     - One map of 11 rows (640 pixels). ``CONF_MIN`` at its reset value for pixels of
+       confidence 0 with finite speeds, then 111 (written as 0x5A5A5A6F), 255 (written as
+       0xFFFFFFFF) over rows of noiseless confidence-255 pixels, and 1. ``out_ready`` is held
+       once 487 pixels are in, ``CONF_MIN`` is written to 200 and read back, then released
+     - Every pixel: 2 pixels at 111 sent and 2 at 110 masked, 64 at 255 sent and 63 masked
+       at ``CONF_MIN`` 255, two-offset pixels masked at ``CONF_MIN`` 1; pixel 487 keeps its
+       word (speed 7658, confidence 22) and pixel 488 is masked. ``PIXEL_COUNT``,
+       ``END_LAG_COUNT``, ``ERRORS``, and the read-back of ``CONF_MIN`` and ``ID``
+
+All twelve runs pass on the patched RTL in the ECO's sign-off configuration (run
+swe_mapper_confidence_threshold-eco-1, ``--only lock,design,bench,coverage,mutants``), in 74 s
+together; ``confidence_threshold`` takes 2.3 s of them. Line and branch coverage of the
+patched RTL stay at 100% (1,263 lines and 653 branches), and the mutants at 29 of 30 and 14
+of 20, with release 1.1's seven survivors.
+
+The sign-off's draw of mutants held none in the changed lines, so 22 mutants of those lines
+were run by hand against ``registers``, ``resets_min`` and ``confidence_threshold``, in a
+scratch copy with the sign-off's simulator options, and each was caught: in ``reg_file`` the
+reset value, the write decode stuck either way, a write bit and a read bit stuck, the read
+arm returning 0, the old ``ID`` version and the address 0x0028; in ``speed_regression`` the
+compare made ``<=`` or ``>``, ``||`` made ``&&``, the compare stuck either way, four bits of
+``conf_min`` stuck, a bit of ``confidence`` stuck and the previous pixel's confidence taken.
+Those are the bench's own figures, not the sign-off's. With the mask removed, or the compare
+made ``<=``, ``confidence_threshold`` fails (145 and 74 wrong words).
+
+Not covered by release 1.2's runs:
+
+* A write of ``CONF_MIN`` in the same cycle as a pixel's result step, or in the window that
+  the interface document leaves open between ``reg_req`` and ``reg_ack``. The bench writes
+  only while a pixel is held on ``out_ready`` or nothing is in flight, since the model can't
+  tell which value such a pixel is judged against.
+* A held pixel keeping its word is checked, but no fault that changes a word while it waits
+  was planted.
+* A masked pixel whose speed was already 65535 can't be seen at the ports.
+* ``CONF_MIN`` returning to 0 after a core reset is checked by reading it back, not by the
+  masking of pixels after a reset in mid-traffic; ``CONF_MIN`` across ``ctrl_rst_n`` alone is
+  not checked.
