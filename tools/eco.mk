@@ -12,7 +12,7 @@ ECO_START_ODB := $(TOP_FIX_RESULTS)/6_final.odb
 
 .PHONY: eco-sources eco-synth eco-patch eco-layout eco-except eco-signoff eco-views eco-check-views eco-scan-flush \
         eco-four-state eco-read-latency eco-check-properties eco-check-tm2 eco-check-antenna eco-check-clock-slew \
-        eco-check-skew eco-flat-timing eco-equivalence eco-equivalence-fault eco-clean
+        eco-check-skew eco-flat-timing eco-equivalence eco-equivalence-fault eco-picture eco-clean
 
 # Patched copy of the frozen RTL, model, bench and cases
 ECO_FROZEN_FILES := $(shell cd $(PROJECT_ROOT) && git ls-files rtl tb model tests/cases 2>/dev/null)
@@ -252,3 +252,9 @@ eco-equivalence-fault:
 	    else \
 	        echo "eqcheck fault: FAIL, the damaged netlist was not found not equivalent"; exit 1; \
 	    fi
+
+# Picture of the ECO'd top, from its GDS
+eco-picture:
+	@echo "eco: picture of the routed GDS"
+	@$(or $(PYTHON_EXE),$(PYTHON)) $(PROJECT_ROOT)/flow/common/gds_picture.py --gds $(ECO_BUILD)/final/swe_mapper.gds \
+	    --png $(ECO_BUILD)/swe_mapper_routed.png
