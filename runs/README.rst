@@ -298,3 +298,48 @@ something is beside this file, named in the last column.
      - 0 and 0
      - 448,262 and 525,926
      - swe_mapper-signoff-4
+   * - swe_mapper_confidence_threshold, eco-1 layout 1 (cells at the mean of their nets)
+     - ECO routed
+     - -2.009 (flow's timing)
+     - -29.4
+     - +0.279
+     - 0
+     - 0
+     - --
+     - swe_mapper_confidence_threshold-eco-1
+   * - swe_mapper_confidence_threshold, eco-1 layout 2 (registers beside the compare)
+     - ECO routed, sign-off FAIL on setup and electrical
+     - -0.840
+     - --
+     - +0.035
+     - 0
+     - 0
+     - --
+     - swe_mapper_confidence_threshold-eco-1
+   * - swe_mapper_confidence_threshold, eco-1 layout 3 (buffers on the nets that the patch reads)
+     - ECO routed, slack PASS, electrical FAIL
+     - +0.050
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - --
+     - swe_mapper_confidence_threshold-eco-1
+   * - swe_mapper_confidence_threshold, eco-1 layout 6 (fanout groups)
+     - ECO routed, sign-off PASS but for the function group, run apart
+     - +0.050
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 527,630
+     - swe_mapper_confidence_threshold-eco-1
+   * - both levels and the ECO, signoff-5 (make signoff from a clean checkout of 0e8d0ad, release 1.2)
+     - sign-off: PASS at both levels and the ECO, budget check PASS on both tops
+     - +0.905, +0.050, +0.050
+     - 0
+     - +0.083, +0.035, +0.035
+     - 0 and 0
+     - 0, 0 and 0
+     - 448,262, 525,926, 527,630
+     - swe_mapper-signoff-5

@@ -32,3 +32,20 @@ swe_mapper,setup_slack_ns,0.050247
 swe_mapper,synth_cells,21036
 swe_mapper,timed_endpoints,21022
 swe_mapper,wire_length_um,5.65861e+06
+swe_mapper_confidence_threshold,bench_cycles,291131
+swe_mapper_confidence_threshold,bench_cycles_per_pixel,403.8
+swe_mapper_confidence_threshold,bench_lag_lanes,4
+swe_mapper_confidence_threshold,cell_area_um2,527629
+swe_mapper_confidence_threshold,core_area_um2,6.56913e+06
+swe_mapper_confidence_threshold,cycles_per_pixel_at_8_lanes,201.9
+swe_mapper_confidence_threshold,die_area_um2,6.72069e+06
+swe_mapper_confidence_threshold,excepted_endpoints,2422
+swe_mapper_confidence_threshold,exceptions,16
+swe_mapper_confidence_threshold,hold_slack_ns,0.034683
+swe_mapper_confidence_threshold,max_delays_ns,7.5
+swe_mapper_confidence_threshold,period_ns,7.5
+swe_mapper_confidence_threshold,power_mw,118.607
+swe_mapper_confidence_threshold,setup_slack_ns,0.050173
+swe_mapper_confidence_threshold,synth_cells,21182
+swe_mapper_confidence_threshold,timed_endpoints,21070
+swe_mapper_confidence_threshold,wire_length_um,5.68959e+06
