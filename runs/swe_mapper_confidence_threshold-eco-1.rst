@@ -7,8 +7,9 @@ ECO_FROM=`` in one build folder while the ECO script was written, before commit 
 ran the whole script, from the patch to detailed routing and fill, in three to five minutes;
 the detailed router reroutes only the touched nets, in about 5 seconds. Each result was judged
 with the sign-off's ``--only`` groups of the ECO's configuration. The ECO's goals on the frozen
-figures were set after the first two layouts, from the patch's count and the touched nets that
-they showed, and before the sign-off runs of layouts 3 to 6.
+figures were set after the first two layouts, once the frozen figures of layout 1 had been
+seen, from the patch's count and the touched nets; they should have been set before the first
+ECO run. Layouts 3 to 6 were judged against them.
 
 The patch did not change through the series: the cone script finds 26 register inputs that
 differ (``u_regress.out_data[31:16]``, ``u_regs.acc_rdata[9:0]``) and the eight new
@@ -119,5 +120,6 @@ lock,design,bench,coverage,mutants``): all twelve bench runs pass, coverage is 1
 branches, and the mutants are caught 29 of 30 and 14 of 20, with release 1.1's survivors. Layout
 6 was also checked with the project's scan flush (chain 8 now 1,946 flops), TopMetal2, clock
 slew, skew between levels, views and flat timing with the budget check, all passing, and with
-eqcheck, which proves the ECO'd netlist equal to the patched synthesis register by register.
+the equivalence tool, which proves the ECO'd netlist equal to the patched synthesis register by
+register.
 A second ECO run from the same inputs gave the same DEF byte for byte.
