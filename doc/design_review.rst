@@ -289,7 +289,8 @@ Findings
      - The ECO joins the eight to a ``core_clk`` chain of the top ahead of the nearest flop on
        the same clock tree, and the stitcher's record of that chain grows by eight.
      - the scan flush of the ECO'd top
-     - open until the release 1.2 run
+     - passes: chain 8 flushes with its 1,946 flops, 8 more than release 1.1's (run
+       swe_mapper-signoff-5)
 
 The review found no fault in the compare ahead of the output register: the mask takes the
 same ``confidence`` register that is sent, in the cycle that chooses between quotient and

@@ -11,9 +11,31 @@ south edge. A control port on the west edge sets it up. It is built in IHP SG13G
 
 The ports, registers and handshakes are specified in the interface document. These notes
 give what you need to place the block in the chip, connect it and bring it up. Every figure
-below names the run that measured it. The run records are in ``runs/``, and the layout that
-the figures describe is the one of run swe_mapper-signoff-4 (``make signoff`` from a clean
-checkout of commit 6232aaf).
+below names the run that measured it. The run records are in ``runs/``. The figures of run
+swe_mapper-signoff-4 (``make signoff`` from a clean checkout of commit 6232aaf, release 1.1)
+describe release 1.1's layout; run swe_mapper-signoff-5 (commit 0e8d0ad, release 1.2) rebuilt
+that layout with the same figures and applied release 1.2's ECO to its top, and the section
+below gives what the ECO changed.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the register ``CONF_MIN`` at 0x0024 and sets the ``ID`` version to 0x02, so
+software can tell it from release 1.1 (``ID`` reads 0x5357_0204 with 4 lag lanes). At its
+reset value 0 ``CONF_MIN`` masks no pixel, and the block sends what release 1.1 sent. The
+change was made as an ECO on release 1.1's routed top (``eco/confidence_threshold/``): the
+partition, the ports, the pins and their order, the outline, the placement of every release
+1.1 cell, the clock tree and the TopMetal1 and TopMetal2 grid are as release 1.1 built them,
+which the ECO's sign-off holds with its ``[frozen]`` check, and the port budgets are met as
+before. What changes for you is the register, the ``ID`` value and the views: take the GDS,
+LEF, Liberty, netlist, SPEF and SDC of release 1.2 from ``build/eco/confidence_threshold/views/``
+(``make eco-views``), not from ``build/swe_mapper/views/``, which stays release 1.1's.
+
+In run swe_mapper-signoff-5 the ECO'd top keeps release 1.1's setup (+0.050 ns) and hold
+(+0.035 ns), its IR drop (0.119%) and its skew between levels (0.159 ns at the ports, 0.304 ns
+overall), and leaves 0.453 ns at the least of its budget margins (0.454 ns before). Its power
+in the workload is 118.6 mW against 118.5 mW. The ECO added 205 cells and removed 89, moved
+none, and routed 635 nets again.
 
 Outline and neighbours
 ----------------------
@@ -589,9 +611,18 @@ Sign-off state
        flat timing, partition budgets, hand-off views)
      - swe_mapper-signoff-4
      - Pass, and each fails its fault run
+   * - ``swe_mapper_confidence_threshold``, release 1.2's ECO'd top
+     - swe_mapper-signoff-5, and ``signoff run --release``
+     - SIGNOFF PASS (31 passed), release bars passed (32 passed)
+   * - The project's own checks on the ECO'd top, and the equivalence of its netlist with the
+       patched synthesis
+     - swe_mapper-signoff-5
+     - Pass, and each fails its fault run
 
-Run swe_mapper-signoff-4 is ``make signoff`` from a clean checkout of commit 6232aaf, release
-1.1. Release 1.0 is commit 220660b. ``signoff/pending`` lists the two items that stay open:
+Run swe_mapper-signoff-5 is ``make signoff`` from a clean checkout of commit 0e8d0ad, release
+1.2; it rebuilt both levels of release 1.1 with run swe_mapper-signoff-4's figures and passed
+their sign-offs again. Run swe_mapper-signoff-4 is ``make signoff`` from a clean checkout of
+commit 6232aaf, release 1.1. Release 1.0 is commit 220660b. ``signoff/pending`` lists the two items that stay open:
 the bench's run time (73 to 86 s against 40 s, limited by the design's own simulation speed),
 and the latest top register, which arrives 0.015 ns after the floorplan document's 2.8 ns on
 the sign-off's extraction (see `Clocks`_). Layer density and a second placement seed were not
@@ -610,23 +641,28 @@ Bring-up
 After both resets are released, program the block through the control port and enable it
 last. An access is a four-phase request and acknowledge on ``ctrl_clk``.
 
-#. Read ``ID`` (0x0000). Bits 31:16 read 0x5357 and bits 3:0 give the correlators' lag
-   lanes.
+#. Read ``ID`` (0x0000). Bits 31:16 read 0x5357, bits 15:8 the version (0x02 for release 1.2)
+   and bits 3:0 the correlators' lag lanes.
 #. Write ``PITCH_RATE`` (0x0008), the lateral pitch over the slow-time sample period in
    mm/s.
 #. Write ``ENERGY_MIN`` (0x000C), the window energy threshold.
+#. From release 1.2, write ``CONF_MIN`` (0x0024) if speeds of low confidence are to be sent
+   as 65535. Its reset value 0 masks nothing.
 #. Write 1 to ``CTRL.enable`` (0x0004). The block then takes beats and dispatches pixels.
 
-The block takes no beat while ``enable`` is 0. ``PITCH_RATE`` and ``ENERGY_MIN`` can be changed
-later, and a change applies from the next pixel that reaches the step that reads it. Read
+The block takes no beat while ``enable`` is 0. ``PITCH_RATE``, ``ENERGY_MIN`` and ``CONF_MIN``
+can be changed later, and a change applies from the next pixel that reaches the step that reads it. Read
 ``ERRORS`` (0x0014) to see marker errors, and write 1 to a bit to clear it.
 
 Hand-off views
 --------------
 
 ``make views`` writes the block's views for chip integration into ``build/swe_mapper/views/``
-from the routed and repaired layout, and ``make check-views`` checks them against it. Both
-run in ``make signoff``.
+from the routed and repaired layout, and ``make check-views`` checks them against it. For
+release 1.2, ``make eco-views`` and ``make eco-check-views`` do the same from the ECO'd top into
+``build/eco/confidence_threshold/views/``, with the same files below. All four run in ``make
+signoff``; in run swe_mapper-signoff-5 every port of release 1.2's slow, typical and fast
+views lies within 7.9 ps of the ECO'd top.
 
 .. list-table::
    :header-rows: 1

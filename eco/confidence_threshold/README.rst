@@ -84,3 +84,7 @@ under ``except``. Its own goals on the frozen figures:
    * - ``nets_rerouted``
      - at most 800
      - The about 400 nets that the ECO touches, and as many neighbours that the router moves
+
+In run swe_mapper-signoff-5 the ECO added 205 cells (the patch's 147 and 58 buffers on the
+nets that it reads), removed 89, resized and moved none, and routed 635 nets again; the
+sign-off passed whole, with setup +0.050 ns and hold +0.035 ns as in release 1.1.
