@@ -28,7 +28,7 @@ top's figures are the ECO'd top's. The run records are in `runs/`.
 | Partition port budgets, all four placements, both modes and corners | the top keeps inside its share at every budgeted port (partition floorplan document, Timing budgets) | 150 ports within budget, 0.453 ns to spare at the least (0.454 ns in release 1.1) | `eco-flat-timing` |
 | Skew between levels | 0.30 ns across a boundary, 0.50 ns otherwise (own targets) | 0.159 ns and 0.304 ns at worst | `eco-check-skew` |
 | Throughput, scaled to 8 lag lanes | <= 300 cycles per pixel | 201.9 (403.8 at 4 lanes) | bench `+test=workload` |
-| Lag lanes | 4 to 8, nearest the 17,000-cell estimate | 4 (18,878 cells; 22,103 at 8) | runs/swe_correlator-place-1.rst |
+| Lag lanes | 4 to 8, nearest the 17,000-cell estimate | 4 (18,878 cells; 22,103 at 8) | record swe_correlator-place-1 |
 | Partition cells | estimate 17,000, limit 34,000 | 18,960 after synthesis, 22,422 as placed | sign-off size check |
 | Top cells | estimate 14,000, limit 28,000 | 21,182 after synthesis of the patched RTL, 34,640 as placed | sign-off size check |
 | Outline | partition <= 745,000 um², top <= 6,721,000 um² (goals from RTL freeze) | 744,775 um² and 6,720,690 um² | sign-off goals |
@@ -49,7 +49,7 @@ top's figures are the ECO'd top's. The run records are in `runs/`.
 | DRC and LVS | clean | clean at both levels | sign-off drc and lvs checks |
 | Hand-off views | Liberty against the routed top within the stated tolerance | every port of the slow, typical and fast views within 7.9 ps of the routed top (tolerance 11.5 to 13.8 ps) | `eco-check-views` |
 
-The ECO's own targets, on the sign-off's frozen figures (ECO folder's notes, Its sign-off):
+The ECO's own targets, on the sign-off's frozen figures (Confidence threshold ECO notes, Its sign-off):
 
 | Figure | Goal | Measured |
 |---|---|---|
@@ -130,17 +130,17 @@ patched synthesis, its views and every check of the project's own on the ECO'd t
 levels and the ECO are signed off: SIGNOFF PASS in the whole sign-off and at the release
 bars.
 
-Open items stand in `signoff/pending` with their figures, and the review table in
-`doc/design_review.rst` gives the state of each review finding:
+Open items stand in `signoff/pending` with their figures, and the review table (Design
+review, Findings) gives the state of each review finding:
 
 - The eleven bench runs take 73 to 86 s together against 40 s (77 s in run
   swe_mapper-signoff-4), and release 1.2's twelve take 74 s. Two runs must each send a whole
-  map at 4 lag lanes, and the design's own evaluation is 96% of their work, so those two need about 58 s
-  without any bench work (doc/verification.rst, Results).
+  map at 4 lag lanes, and the design's own evaluation is 96% of their work, so those two need
+  about 58 s without any bench work (verification plan, Results).
 - Seven mutants of the top's draw (six in control logic) and eight of the partition's
   survive. Each changes nothing at the ports or only the cycle in which a pixel leaves, which
   the interface leaves free; the partition's `reset_sync` mutant would need a property bound
-  inside the design, which the sign-off's design check refuses (doc/verification.rst,
+  inside the design, which the sign-off's design check refuses (verification plan,
   Mutants).
 - The partition holds 4,446 flops against the plan's 2,850, so the strip is 5644 x 1191 um
   (4.74 to 1), and the outer partitions' pins lie about 0.75 mm from their port columns. The
