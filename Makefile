@@ -51,7 +51,7 @@ signoff:
 	    "topmetal2=$(MAKE) --no-print-directory check-tm2 check-tm2-fault" \
 	    "antenna=$(MAKE) --no-print-directory check-antenna check-antenna-fault" \
 	    "clock-slew=$(MAKE) --no-print-directory check-clock-slew check-clock-slew-fault" \
-	    "level-skew=$(MAKE) --no-print-directory check-skew check-skew-fault" \
+	    "level-skew=$(MAKE) -k --no-print-directory check-skew check-skew-fault check-skew-spread-fault clock-insertion clock-insertion-fault" \
 	    "flat-timing=$(MAKE) --no-print-directory flat-timing FLAT_TOP=final && $(MAKE) --no-print-directory flat-timing-fault && $(MAKE) -k --no-print-directory check-budgets check-budgets-fault" \
 	    "eco-layout=$(MAKE) --no-print-directory eco-layout ECO_FROM=" \
 	    "eco-signoff=$(SIGNOFF) run $(ECO_CONFIG) --out build/eco/confidence_threshold/signoff $(SIGNOFF_ARGS)" \

@@ -1,38 +1,33 @@
 # Clock arrivals at the top level
 
 # Inputs
-# SKEW_TOP_DB is the top's database with its partitions and SRAMs as macros, SKEW_TOP_LIBS the
-# Liberty files of one corner (cells, SRAM, partition view), SKEW_TOP_SDC the functional
-# constraints. SKEW_TOP_SPEF is read when it is set and not empty, else the wires are estimated
-# from placement. The arrivals go to SKEW_DATA for check_skew.tcl.
-foreach name {SKEW_TOP_DB SKEW_TOP_LIBS SKEW_TOP_SDC SKEW_CORNER SKEW_DATA} {
-    if {![info exists ::env($name)]} {
+# SKEW_TOP_DB is the top's routed database with its partitions and SRAMs as macros, SKEW_TOP_SPEF
+# the sign-off's extraction of it at the corner, SKEW_TOP_LIBS the Liberty files of that corner
+# (cells, SRAM, partition view), SKEW_TOP_SDC the functional constraints. The arrivals go to
+# SKEW_DATA for check_skew.tcl.
+foreach name {SKEW_TOP_DB SKEW_TOP_SPEF SKEW_TOP_LIBS SKEW_TOP_SDC SKEW_CORNER SKEW_DATA} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "check_skew_top: $name is not set"
         exit 2
     }
 }
 set corner $::env(SKEW_CORNER)
-set spef [expr {[info exists ::env(SKEW_TOP_SPEF)] ? $::env(SKEW_TOP_SPEF) : ""}]
-foreach path [list $::env(SKEW_TOP_DB) $::env(SKEW_TOP_SDC) {*}$::env(SKEW_TOP_LIBS) {*}$spef] {
+set spef $::env(SKEW_TOP_SPEF)
+foreach path [list $::env(SKEW_TOP_DB) $::env(SKEW_TOP_SDC) {*}$::env(SKEW_TOP_LIBS) $spef] {
     if {![file readable $path]} {
         puts "check_skew_top: cannot read $path"
         exit 2
     }
 }
+source [file join [file dirname [info script]] clock_common.tcl]
 
-# Load the top at this corner
+# Load the top at this corner with the sign-off's extraction
 foreach lib $::env(SKEW_TOP_LIBS) {
     read_liberty $lib
 }
 read_db $::env(SKEW_TOP_DB)
-if {$spef ne ""} {
-    read_spef $spef
-    set wires "extracted ([file tail $spef])"
-} else {
-    source $::env(KIT_DIR)/setRC.tcl
-    estimate_parasitics -placement
-    set wires "estimated from placement"
-}
+read_spef $spef
+set wires "$spef, C_UNIT [spef_cap_unit $spef]"
 read_sdc $::env(SKEW_TOP_SDC)
 
 # Count the buffers and inverters of the clock network, to tell a built tree from an ideal net.
@@ -62,6 +57,7 @@ proc tree_cells {clock} {
 }
 set clock [get_clocks core_clk]
 set tree [tree_cells $clock]
+check_annotation check_skew_top $clock $spef
 
 # Time the tree once it is built, after reading the constraints again as the flow does
 if {$tree} {
@@ -73,15 +69,6 @@ if {$tree} {
     puts "check_skew_top: $corner corner, core_clk tree of $tree cells, wires $wires"
 } else {
     puts "check_skew_top: $corner corner, core_clk has no tree, arrivals are ideal, wires $wires"
-}
-
-# Arrival of the rising edge at a pin, midway between early and late
-proc arrival {pin} {
-    with_output_to_variable text {report_arrival -digits 6 $pin}
-    if {[regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-        return [expr {($early + $late) / 2.0}]
-    }
-    return ""
 }
 
 # Sort the clock pins: ordinary registers, SRAMs, partitions; clock gates are left out
@@ -104,7 +91,7 @@ foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
         continue
     }
     if {1 in [lmap output [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $output }]} continue
-    set time [arrival $pin]
+    set time [clock_arrival core_clk $pin]
     if {$time eq ""} continue
     dict set registers [get_full_name $pin] $time
     dict set register_of $name [get_full_name $pin]
@@ -136,7 +123,7 @@ dict for {name entry} $srams {
     set outputs [get_pins -of_objects $cell -filter "direction == output"]
     set feed [register_pins [get_fanin -to $inputs -startpoints_only]]
     set read [register_pins [get_fanout -from $outputs -endpoints_only]]
-    dict set sram_data $name [dict create arrival [arrival $clock_pin] feed $feed read $read]
+    dict set sram_data $name [dict create arrival [clock_arrival core_clk $clock_pin] feed $feed read $read]
 }
 
 # Partitions: the clock pin, its slew, and the top registers on the data ports
@@ -160,7 +147,7 @@ dict for {name entry} $partitions {
         [get_fanout -from $data_outputs -endpoints_only]]]
     # An ideal clock reaches the pin with no slew, whatever the estimate of the unbuffered net
     set slew [expr {$tree ? [get_property $clock_pin slew_max] : 0.0}]
-    dict set partition_data $name [dict create arrival [arrival $clock_pin] slew $slew neighbours $neighbours]
+    dict set partition_data $name [dict create arrival [clock_arrival core_clk $clock_pin] slew $slew neighbours $neighbours]
 }
 
 # Summary

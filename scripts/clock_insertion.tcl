@@ -1,7 +1,7 @@
 # Clock insertion delay of the routed top
 
-foreach name {CLOCK_DEF CLOCK_LEFS CLOCK_LIBS CLOCK_SPEF CLOCK_SDC CLOCK_CORNER CLOCK_OUT} {
-    if {![info exists ::env($name)]} {
+foreach name {CLOCK_DEF CLOCK_LEFS CLOCK_LIBS CLOCK_SPEF CLOCK_SDC CLOCK_CORNER CLOCK_OUT CLOCK_DATA} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "clock insertion: $name is not set"
         exit 2
     }
@@ -12,6 +12,7 @@ foreach path [list $::env(CLOCK_DEF) $::env(CLOCK_SPEF) $::env(CLOCK_SDC) {*}$::
         exit 2
     }
 }
+source [file join [file dirname [info script]] clock_common.tcl]
 set corner $::env(CLOCK_CORNER)
 set partition [expr {[info exists ::env(CLOCK_PARTITION)] ? $::env(CLOCK_PARTITION) : "swe_correlator"}]
 set macros [expr {[info exists ::env(CLOCK_MACROS)] ? $::env(CLOCK_MACROS) : "RM_*"}]
@@ -38,16 +39,7 @@ foreach clock [all_clocks] {
     }
 }
 read_spef $::env(CLOCK_SPEF)
-
-# Rising-edge arrival at a clock pin, midway between early and late
-proc arrival {pin} {
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
-        return ""
-    }
-    return [expr {($early + $late) / 2}]
-}
+check_annotation "clock insertion" [get_clocks core_clk] $::env(CLOCK_SPEF)
 
 # Sort the clock pins of each clock into registers, macros and partitions
 # Clock gates drive the tree further, so they count as no sink, as in the sign-off.
@@ -92,6 +84,7 @@ if {![dict size $sinks]} {
 set out [open $::env(CLOCK_OUT) w]
 puts $out "corner,clock,sinks,count,min_ns,mean_ns,max_ns,earliest,latest"
 set failed 0
+set found {}
 foreach clock [lsort [dict keys $sinks]] {
     foreach kind {register macro partition} {
         set times {}
@@ -101,7 +94,7 @@ foreach clock [lsort [dict keys $sinks]] {
             if {$sink_kind ne $kind} continue
             set name [get_full_name $pin]
             if {[dict exists $names $name]} continue
-            set time [arrival $pin]
+            set time [clock_arrival $clock $pin]
             if {$time eq ""} {
                 puts "clock insertion: no arrival at $name"
                 set failed 1
@@ -119,9 +112,29 @@ foreach clock [lsort [dict keys $sinks]] {
         puts $out [join $row ,]
         puts [format "clock insertion: %s %s, %d %s pins, %.3f to %.3f ns, mean %.3f ns" \
             $corner $clock [llength $times] $kind [lindex $ranked 1] [lindex $ranked end] $mean]
+        dict set found $clock $kind $ranked
     }
 }
 close $out
+
+# Hand the partitions' clock pins, with the slew there, and the latest top register to the
+# partition's session, which adds the partition's own tree
+if {![dict exists $found core_clk register] || ![dict exists $found core_clk partition]} {
+    puts "clock insertion: core_clk reaches no top register or no partition"
+    exit 1
+}
+set partitions {}
+foreach {name time} [dict get $found core_clk partition] {
+    set instance [file dirname $name]
+    dict set partitions $instance [dict create arrival $time slew [get_property [get_pins $name] slew_max]]
+}
+set registers [dict get $found core_clk register]
+set data [dict create corner $corner spef $::env(CLOCK_SPEF) partitions $partitions \
+    latest [lindex $registers end] latest_name [lindex $registers end-1] \
+    count [expr {[llength $registers] / 2}] csv $::env(CLOCK_OUT)]
+set file [open $::env(CLOCK_DATA) w]
+puts $file [list set top_clock $data]
+close $file
 if {$failed} {
     puts "clock insertion: $corner FAIL, a clock pin has no arrival"
     exit 1

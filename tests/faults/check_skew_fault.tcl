@@ -24,14 +24,15 @@ if {![dict size $base] || [lsort [dict keys $base]] ne [lsort [dict keys $damage
     exit 1
 }
 
-# Expect the damaged partition's items to fail and rise by at least 0.5 ns, and every other
-# item to stay as it was
+# Expect the damaged partition's items to pass as the layout is, and to fail and rise by at least
+# 0.5 ns when damaged, and every other item to stay as it was
 set problems {}
 dict for {key entry} $damage {
     lassign $entry verdict value
     lassign [dict get $base $key] base_verdict base_value
     puts [format "check_skew_fault: %-24s %s %.3f ns, damaged %s %.3f ns" $key $base_verdict $base_value $verdict $value]
     if {[lindex $key 1] eq $damaged} {
+        if {$base_verdict ne "PASS"} { lappend problems "$key fails as the layout is" }
         if {$verdict ne "FAIL" || $value < $base_value + 0.5} { lappend problems "$key was not caught" }
     } elseif {$verdict ne $base_verdict || abs($value - $base_value) > 0.001} {
         lappend problems "$key changed"
