@@ -214,9 +214,11 @@ eco-check-clock-slew:
 	@$(MAKE) --no-print-directory check-clock-slew-top check-clock-slew-fault LAYOUT_CHECKS=$(ECO_LAYOUT_CHECKS) \
 	    SLEW_TOP_DB=$(ECO_RESULTS)/6_final.odb
 
+# The skew and insertion checks read the ECO sign-off's extraction of the top
 eco-check-skew:
-	@$(MAKE) --no-print-directory check-skew check-skew-fault LAYOUT_CHECKS=$(ECO_LAYOUT_CHECKS) \
-	    SKEW_TOP_DB=$(ECO_RESULTS)/6_final.odb
+	@$(MAKE) -k --no-print-directory check-skew check-skew-fault check-skew-spread-fault clock-insertion clock-insertion-fault \
+	    LAYOUT_CHECKS=$(ECO_LAYOUT_CHECKS) SKEW_TOP_DB=$(ECO_RESULTS)/6_final.odb SKEW_TOP_PARASITICS=$(ECO_SIGNOFF)/parasitics \
+	    CLOCK_INSERTION_DEF=$(ECO_BUILD)/final/swe_mapper.def CLOCK_INSERTION_OUT=$(ECO_LAYOUT_CHECKS)/clock_insertion
 
 # Flat timing across both levels with the ECO'd top, and the partition budgets against it
 ECO_FLAT := $(ECO_BUILD)/flat

@@ -12,11 +12,12 @@ TOP_CORNER_LIBS = $(KIT_LIB_$(1)) $(SRAM_LIB_$(1)) $(call PARTITION_VIEW_LIB,$(1
 
 .PHONY: check-tm2 check-tm2-partition check-tm2-top check-tm2-fault \
         check-clock-slew check-clock-slew-partition check-clock-slew-top check-clock-slew-fault \
-        check-skew check-skew-fault
+        check-skew check-skew-fault check-skew-spread-fault
 
 # Pin the threads on the targets that run the router's sessions, never on the groups above them,
 # which would pass the option twice
-check-clock-slew-partition check-clock-slew-top check-clock-slew-fault check-skew check-skew-fault: \
+check-clock-slew-partition check-clock-slew-top check-clock-slew-fault check-skew check-skew-fault \
+check-skew-spread-fault: \
     LAYPNR += -threads $(LAYOUT_CHECK_THREADS)
 
 # TopMetal2 spacing on the final GDS of each level
@@ -104,23 +105,40 @@ check-clock-slew-fault:
 	    echo "check-clock-slew-fault: the check did not tell the limits apart (exits $$tight, $$loose, $$missing)"; exit 1; \
 	fi
 
-# Skew between levels: the top's database with the partitions as macros, from the routed one down
-# to the placed one, and the partition's own routed database
-SKEW_TOP_DB ?= $(firstword $(wildcard $(TOP_FIX_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/4_cts.odb) $(TOP_RESULTS)/3_place.odb)
-SKEW_TOP_SPEF ?= $(if $(filter %/6_final.odb,$(SKEW_TOP_DB)),$(dir $(SKEW_TOP_DB))6_final.spef)
+# Skew between levels: the top's routed database with the partitions as macros and the
+# partition's own, each timed on the sign-off's extraction of that level at each corner
+SKEW_TOP_DB ?= $(firstword $(wildcard $(TOP_FIX_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.odb) $(TOP_RESULTS)/6_final.odb)
+SKEW_TOP_PARASITICS ?= $(TOP_BUILD)/signoff/parasitics
 SKEW_PARTITION_DB ?= $(CORR_RESULTS)/6_final.odb
-SKEW_PARTITION_SPEF ?= $(CORR_RESULTS)/6_final.spef
+SKEW_PARTITION_PARASITICS ?= $(CORR_BUILD)/signoff/parasitics
 SKEW_CORNERS ?= $(LAYOUT_CORNERS)
+skew_top_spef = $(SKEW_TOP_PARASITICS)/$(VIEWS_PVT_$(1)).spef
+skew_partition_spef = $(SKEW_PARTITION_PARASITICS)/$(VIEWS_PVT_$(1)).spef
+
+# A check that has no extraction to read fails before it starts
+# $(call skew_require,NAME,CORNERS)
+skew_require = missing=0; \
+    for spef in $(foreach corner,$(2),$(call skew_top_spef,$(corner)) $(call skew_partition_spef,$(corner))); do \
+        [ -r $$spef ] || { echo "$(1): FAIL, the sign-off's extraction $$spef is missing; run that level's sign-off first"; missing=1; }; \
+    done; [ $$missing -eq 0 ]
 
 # $(call skew_session,FOLDER,TOP_SDC,CORNER)
-skew_session = ( $(call laypnr_run,$(PROJECT_ROOT)/scripts/check_skew_top.tcl,$(1)/top_$(3).log, \
-        SKEW_TOP_DB=$(SKEW_TOP_DB) SKEW_TOP_SPEF='$(SKEW_TOP_SPEF)' SKEW_TOP_SDC=$(2) \
-        SKEW_TOP_LIBS='$(call TOP_CORNER_LIBS,$(3))' SKEW_CORNER=$(3) SKEW_DATA=$(1)/top_$(3).tcl) \
-    && $(call laypnr_run,$(PROJECT_ROOT)/scripts/check_skew.tcl,$(1)/skew_$(3).log, \
-        SKEW_DATA=$(1)/top_$(3).tcl SKEW_PARTITION_DB=$(SKEW_PARTITION_DB) SKEW_PARTITION_SPEF=$(SKEW_PARTITION_SPEF) \
+# Every figure is printed whether it passed or failed, and a session that stops before its
+# summary is shown with the end of its log.
+skew_laypnr = env $(2) PROJECT_ROOT=$(PROJECT_ROOT) KIT_DIR=$(KIT_DIR) $(LAYPNR) -exit -no_splash $(1)
+skew_session = if $(call skew_laypnr,$(PROJECT_ROOT)/scripts/check_skew_top.tcl, \
+        SKEW_TOP_DB=$(SKEW_TOP_DB) SKEW_TOP_SPEF=$(call skew_top_spef,$(3)) SKEW_TOP_SDC=$(2) \
+        SKEW_TOP_LIBS='$(call TOP_CORNER_LIBS,$(3))' SKEW_CORNER=$(3) SKEW_DATA=$(1)/top_$(3).tcl) > $(1)/top_$(3).log 2>&1; then \
+        $(call skew_laypnr,$(PROJECT_ROOT)/scripts/check_skew.tcl, \
+        SKEW_DATA=$(1)/top_$(3).tcl SKEW_PARTITION_DB=$(SKEW_PARTITION_DB) SKEW_PARTITION_SPEF=$(call skew_partition_spef,$(3)) \
         SKEW_PARTITION_SDC=$(1)/swe_correlator_pin.sdc SKEW_PARTITION_LIBS=$(KIT_LIB_$(3)) \
-        SKEW_CORNER=$(3) SKEW_REPORT=$(1)/skew_$(3).rpt) ) \
-    && grep -h "^PASS\|^check_skew:" $(1)/skew_$(3).log || status=1;
+        SKEW_CORNER=$(3) SKEW_REPORT=$(1)/skew_$(3).rpt) > $(1)/skew_$(3).log 2>&1 || status=1; \
+        grep -h "^PASS\|^FAIL\|^check_skew:" $(1)/skew_$(3).log; \
+        grep -q "items passed" $(1)/skew_$(3).log \
+            || { tail -5 $(1)/skew_$(3).log; echo "check-skew: the partition's session stopped at the $(3) corner, see $(1)/skew_$(3).log"; status=1; }; \
+    else \
+        tail -5 $(1)/top_$(3).log; echo "check-skew: the top's session stopped at the $(3) corner, see $(1)/top_$(3).log"; status=1; \
+    fi;
 
 # The partition's pin is driven by the top's tree, whose slew the check sets, so its constraints
 # are read without the driving cells
@@ -128,9 +146,10 @@ skew_partition_sdc = grep -v "set_driving_cell" $(CORR_SDC_FUNC) > $(1)/swe_corr
 
 check-skew:
 	@mkdir -p $(LAYOUT_CHECKS)/skew
+	@$(call skew_require,check-skew,$(SKEW_CORNERS))
 	@$(call skew_partition_sdc,$(LAYOUT_CHECKS)/skew)
-	@echo "check-skew: top $(SKEW_TOP_DB)"
-	@echo "check-skew: partition $(SKEW_PARTITION_DB)"
+	@echo "check-skew: top $(SKEW_TOP_DB) with $(SKEW_TOP_PARASITICS)"
+	@echo "check-skew: partition $(SKEW_PARTITION_DB) with $(SKEW_PARTITION_PARASITICS)"
 	@status=0; \
 	$(foreach corner,$(SKEW_CORNERS),$(call skew_session,$(LAYOUT_CHECKS)/skew,$(TOP_SDC_FUNC),$(corner))) \
 	exit $$status
@@ -141,6 +160,7 @@ SKEW_FAULT := $(LAYOUT_CHECKS)/skew_fault
 
 check-skew-fault:
 	@mkdir -p $(SKEW_FAULT)/base $(SKEW_FAULT)/damaged
+	@$(call skew_require,check-skew-fault,slow)
 	@$(call skew_partition_sdc,$(SKEW_FAULT)/base)
 	@$(call skew_partition_sdc,$(SKEW_FAULT)/damaged)
 	@cat $(TOP_SDC_FUNC) $(PROJECT_ROOT)/tests/faults/check_skew_damage.sdc > $(SKEW_FAULT)/damaged/swe_mapper_func.sdc
@@ -149,3 +169,25 @@ check-skew-fault:
 	@status=0; $(call skew_session,$(SKEW_FAULT)/damaged,$(SKEW_FAULT)/damaged/swe_mapper_func.sdc,slow) true
 	@tclsh $(PROJECT_ROOT)/tests/faults/check_skew_fault.tcl $(SKEW_FAULT)/base/skew_slow.log \
 	    $(SKEW_FAULT)/damaged/skew_slow.log u_corr2
+
+# The spread of the top's registers must fail where a copy of the constraints delays three of
+# them, and pass as the layout is. The run is at the fast corner, where the release meets the
+# 200 ps, and a third run without the partition's extraction must fail.
+SKEW_SPREAD_FAULT := $(LAYOUT_CHECKS)/skew_spread_fault
+SKEW_SPREAD_CORNER ?= fast
+
+check-skew-spread-fault:
+	@mkdir -p $(SKEW_SPREAD_FAULT)/base $(SKEW_SPREAD_FAULT)/damaged $(SKEW_SPREAD_FAULT)/missing
+	@$(call skew_require,check-skew-spread-fault,$(SKEW_SPREAD_CORNER))
+	@$(foreach run,base damaged,$(call skew_partition_sdc,$(SKEW_SPREAD_FAULT)/$(run));)
+	@cat $(TOP_SDC_FUNC) $(PROJECT_ROOT)/tests/faults/check_skew_spread_damage.sdc \
+	    > $(SKEW_SPREAD_FAULT)/damaged/swe_mapper_func.sdc
+	@echo "check-skew-spread-fault: top $(SKEW_TOP_DB), $(SKEW_SPREAD_CORNER) corner, as it is, with three top registers delayed, and without the partition's extraction"
+	@status=0; $(call skew_session,$(SKEW_SPREAD_FAULT)/base,$(TOP_SDC_FUNC),$(SKEW_SPREAD_CORNER)) true
+	@status=0; $(call skew_session,$(SKEW_SPREAD_FAULT)/damaged,$(SKEW_SPREAD_FAULT)/damaged/swe_mapper_func.sdc,$(SKEW_SPREAD_CORNER)) true
+	@$(MAKE) --no-print-directory check-skew LAYOUT_CHECKS=$(SKEW_SPREAD_FAULT)/missing SKEW_CORNERS=$(SKEW_SPREAD_CORNER) \
+	    SKEW_PARTITION_PARASITICS=$(SKEW_SPREAD_FAULT)/missing > $(SKEW_SPREAD_FAULT)/missing/make.log 2>&1; \
+	    echo $$? > $(SKEW_SPREAD_FAULT)/missing/exit
+	@tclsh $(PROJECT_ROOT)/tests/faults/check_skew_spread_fault.tcl $(SKEW_SPREAD_FAULT)/base/skew_$(SKEW_SPREAD_CORNER).log \
+	    $(SKEW_SPREAD_FAULT)/damaged/skew_$(SKEW_SPREAD_CORNER).log $(SKEW_SPREAD_FAULT)/missing/make.log \
+	    $$(cat $(SKEW_SPREAD_FAULT)/missing/exit)
