@@ -80,6 +80,7 @@ signoff:
 -include tools/antenna.mk
 -include tools/docs.mk
 -include tools/eco.mk
+-include tools/correlation.mk
 
 # Each port property of the bench must fail on the traffic that breaks it, and pass legal traffic
 .PHONY: check-properties
