@@ -13,7 +13,7 @@ foreach lib $::env(FLAT_LIBS) {
 # Estimate the wires of a placed top, and keep them for the flat session
 if {$::env(FLAT_TOP_ODB) ne ""} {
     read_db $::env(FLAT_TOP_ODB)
-    source $::env(KIT_DIR)/setRC.tcl
+    source $::env(PROJECT_ROOT)/flow/common/corner_rc.tcl
     estimate_parasitics -placement -spef_file $top_spef
     puts "flat timing: top wires estimated from the placement into $top_spef"
 } else {

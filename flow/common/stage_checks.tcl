@@ -3,7 +3,7 @@
 read_liberty $::env(STAGE_LIB)
 read_db $::env(STAGE_ODB)
 read_sdc $::env(STAGE_SDC)
-source $::env(KIT_DIR)/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/common/corner_rc.tcl
 estimate_parasitics -placement
 
 # One line "check NAME pass|fail DETAIL" for each check, for tools/check_flow.sh

@@ -5,9 +5,11 @@ foreach lib $::env(STAGE_LIB) {
 }
 read_db $::env(STAGE_ODB)
 read_sdc $::env(STAGE_SDC)
-source $::env(KIT_DIR)/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/common/corner_rc.tcl
 
-if {[info exists ::env(STAGE_ROUTED)] && $::env(STAGE_ROUTED)} {
+if {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""} {
+    corner_rc::read_spef $::env(STAGE_SPEF) $::env(REPORT_PREFIX)_parasitics
+} elseif {[info exists ::env(STAGE_ROUTED)] && $::env(STAGE_ROUTED)} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement

@@ -11,7 +11,7 @@ if {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""} {
     read_spef $::env(STAGE_SPEF)
 } else {
     read_sdc $::env(STAGE_SDC)
-    source $::env(KIT_DIR)/setRC.tcl
+    source $::env(PROJECT_ROOT)/flow/common/corner_rc.tcl
     estimate_parasitics -placement
 }
 

@@ -5,7 +5,8 @@
 read_liberty $::env(VIEW_LIB)
 read_db $::env(STAGE_ODB)
 read_sdc $::env(STAGE_SDC)
-source $::env(KIT_DIR)/setRC.tcl
+set ::env(RC_CORNER) $::env(VIEW_CORNER)
+source $::env(PROJECT_ROOT)/flow/common/corner_rc.tcl
 
 if {[info exists ::env(STAGE_ROUTED)] && $::env(STAGE_ROUTED)} {
     estimate_parasitics -global_routing

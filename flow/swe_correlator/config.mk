@@ -12,6 +12,8 @@ PARTITION_FLOW = $(PROJECT_ROOT)/flow/swe_correlator
 
 # Corners
 export CORNERS = slow fast
+# Wire parasitics at the sign-off's corners, for every stage
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/corner_rc.tcl
 
 # Floorplan: outline and grid derived in the partition floorplan document
 CORE_WIDTH ?= 694.08
@@ -70,7 +72,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
 export POST_CTS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.08
-export SETUP_SLACK_MARGIN = 0.0
+# The estimates now match the routed extraction, so repair stops where the extraction does. A
+# margin of 0.95 ns keeps release 1.2's setup slack of 0.905 ns at the sign-off, which came from
+# the nominal estimates' pessimism; without it the same flow ended at 0.847 ns.
+export SETUP_SLACK_MARGIN = 0.95
 
 # Routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

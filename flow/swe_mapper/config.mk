@@ -23,6 +23,8 @@ export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bis
                               $(SWE_PARTITION_LIB_FAST)
 export ADDITIONAL_SLOW_LIBS = $(ADDITIONAL_LIBS)
 export CORNERS = slow fast
+# Wire parasitics at the sign-off's corners, for every stage
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/corner_rc.tcl
 
 # Floorplan
 # The outline follows from the macros' sizes and these margins, derived in the floorplan
@@ -85,18 +87,31 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Clock tree and hold
 # Hold into the SRAMs needs 0.1 ns in hand. The port budgets count from the built tree, so
-# timing is repaired after the constraints are read again there. The tree balances the
-# partitions' own insertion delay, which their timing views give, against the top's registers
-# and SRAMs. Leaves keep to the Liberty fanout limit of 8, so CTS_ARGS repeats the cluster
-# flags.
+# timing is repaired after the constraints are read again there. core_clk has its own trunk and
+# taps (floorplan document, Clock tree), and the tree builder builds the leaves below each tap
+# and clock gate; the balance step then delays the early branches to the latest. Leaves keep to
+# the Liberty fanout limit of 8, so CTS_ARGS repeats the cluster flags.
 export HOLD_SLACK_MARGIN = 0.1
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 60 -max_skew 0.2
+    -sink_clustering_max_diameter 60 -max_skew 0.08 -apply_ndr none
+export PRE_CTS_TCL = $(SWE_FLOW_DIR)/clock_trunk.tcl
+export SWE_CLOCK_TRUNK_CELL = sg13g2_buf_16
+export SWE_CLOCK_TAP_CELL = sg13g2_buf_16
+export SWE_CLOCK_PAD_CELL = sg13g2_buf_2
+export SWE_CLOCK_GATE_CELL = sg13g2_slgcp_1
+export SWE_CLOCK_GATE_OUTPUT = GCLK
+export SWE_PARTITION_MASTER = swe_correlator
+export SWE_OTHER_CLOCKS = ctrl_clk
+export SWE_PARTITION_LIB_SLOW
+export SWE_CLOCK_BALANCE_TOLERANCE = 0.05
+export SWE_CLOCK_PARTITION_LEAD = 0.15
+export SWE_CLOCK_BALANCE_ROUNDS = 20
+export SWE_CLOCK_PAD_DELAY = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
+export POST_CTS_TCL = $(SWE_FLOW_DIR)/post_cts.tcl
 export POST_CTS_SDC = $(PROJECT_ROOT)/constraints/swe_mapper_func.sdc
 
 # Diodes at the partitions' pins, and global routing's own capacity cuts, apart from the placement's

@@ -6,7 +6,7 @@ foreach lib $::env(STAGE_LIBS) {
 }
 read_db $::env(STAGE_ODB)
 read_sdc $::env(STAGE_SDC)
-source $::env(KIT_DIR)/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/common/corner_rc.tcl
 estimate_parasitics -placement
 
 set prefix $::env(REPORT_PREFIX)
