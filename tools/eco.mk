@@ -212,7 +212,7 @@ eco-check-antenna:
 
 eco-check-clock-slew:
 	@$(MAKE) --no-print-directory check-clock-slew-top check-clock-slew-fault LAYOUT_CHECKS=$(ECO_LAYOUT_CHECKS) \
-	    SLEW_TOP_DB=$(ECO_RESULTS)/6_final.odb
+	    SLEW_TOP_DB=$(ECO_RESULTS)/6_final.odb SLEW_TOP_PARASITICS=$(ECO_SIGNOFF)/parasitics
 
 # The skew and insertion checks read the ECO sign-off's extraction of the top
 eco-check-skew:

@@ -9,6 +9,7 @@ LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
 SIGNOFF ?= signoff
 PYTHON ?= python3
+OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 
@@ -58,3 +59,11 @@ laypnr_run = env $(3) PROJECT_ROOT=$(PROJECT_ROOT) KIT_DIR=$(KIT_DIR) \
 eqcheck_run = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) PYTHON=$(PYTHON) LIB='$(KIT_LIB_slow)' \
     EQ_STAGES='$(4)' EQ_SCAN=$(5) EQ_PARAMS='$(6)' EQ_CONSTANTS='$(8)' EQ_THREADS=$(NUM_CORES) \
     sh $(TOOLS)/eqcheck_job.sh $(1) $(2) $(3) $(7)
+
+# Extraction of a routed DEF in OpenROAD with the kit's rules, as the sign-off extracts
+# laypnr's extraction read a fifth of the sign-off's wire resistance on the same layouts, and
+# the final timing of each stage reads this one instead.
+# $(call rcx_run,DEF,LEFS,SPEF,LOG)
+rcx_run = env RCX_DEF=$(1) RCX_LEFS='$(strip $(2))' RCX_RULES=$(KIT_DIR)/IHP_rcx_patterns.rules RCX_SPEF=$(3) \
+    $(OPENROAD) -no_splash -no_init -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/scripts/extract_rcx.tcl > $(4) 2>&1 \
+    || { tail -20 $(4); echo "extraction of $(1) failed, see $(4)"; exit 1; }

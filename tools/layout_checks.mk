@@ -47,9 +47,9 @@ check-tm2-fault:
 
 # Clock-path slew at each mode and corner of the final layouts
 SLEW_PARTITION_DB ?= $(CORR_RESULTS)/6_final.odb
-SLEW_PARTITION_SPEF ?= $(CORR_RESULTS)/6_final.spef
+SLEW_PARTITION_PARASITICS ?= $(CORR_BUILD)/signoff/parasitics
 SLEW_TOP_DB ?= $(firstword $(wildcard $(TOP_FIX_RESULTS)/6_final.odb) $(TOP_ECO_RESULTS)/6_final.odb)
-SLEW_TOP_SPEF ?= $(dir $(SLEW_TOP_DB))6_final.spef
+SLEW_TOP_PARASITICS ?= $(TOP_BUILD)/signoff/parasitics
 
 # $(call clock_slew_session,NAME,MODE,CORNER,SDC,DB,SPEF,LIBS)
 clock_slew_session = ( $(call laypnr_run,$(PROJECT_ROOT)/scripts/check_clock_slew.tcl,$(LAYOUT_CHECKS)/clock_slew/$(1)_$(2)_$(3).log, \
@@ -64,7 +64,7 @@ check-clock-slew-partition:
 	@echo "check-clock-slew: partition"
 	@status=0; \
 	$(foreach mode,func shift,$(foreach corner,$(LAYOUT_CORNERS),$(call clock_slew_session,swe_correlator,$(mode),$(corner), \
-	    $(PROJECT_ROOT)/constraints/swe_correlator_$(mode).sdc,$(SLEW_PARTITION_DB),$(SLEW_PARTITION_SPEF),$(KIT_LIB_$(corner))))) \
+	    $(PROJECT_ROOT)/constraints/swe_correlator_$(mode).sdc,$(SLEW_PARTITION_DB),$(SLEW_PARTITION_PARASITICS)/$(VIEWS_PVT_$(corner)).spef,$(KIT_LIB_$(corner))))) \
 	exit $$status
 
 check-clock-slew-top:
@@ -72,7 +72,7 @@ check-clock-slew-top:
 	@echo "check-clock-slew: top"
 	@status=0; \
 	$(foreach mode,func shift,$(foreach corner,$(LAYOUT_CORNERS),$(call clock_slew_session,swe_mapper,$(mode),$(corner), \
-	    $(PROJECT_ROOT)/constraints/swe_mapper_$(mode).sdc,$(SLEW_TOP_DB),$(SLEW_TOP_SPEF),$(call TOP_CORNER_LIBS,$(corner))))) \
+	    $(PROJECT_ROOT)/constraints/swe_mapper_$(mode).sdc,$(SLEW_TOP_DB),$(SLEW_TOP_PARASITICS)/$(VIEWS_PVT_$(corner)).spef,$(call TOP_CORNER_LIBS,$(corner))))) \
 	exit $$status
 
 # The check must fail where a copy of the partition's constraints sets a tight limit, pass
@@ -87,11 +87,11 @@ check-clock-slew-fault:
 	@cat $(PROJECT_ROOT)/constraints/swe_correlator_func.sdc $(PROJECT_ROOT)/tests/faults/check_clock_slew_loose.sdc \
 	    > $(SLEW_FAULT)/loose.sdc
 	@env SLEW_SDC=$(SLEW_FAULT)/tight.sdc SLEW_MODE=func SLEW_CORNER=slow SLEW_DB=$(SLEW_PARTITION_DB) \
-	    SLEW_SPEF=$(SLEW_PARTITION_SPEF) SLEW_LIBS=$(KIT_LIB_slow) SLEW_REPORT=$(SLEW_FAULT)/tight.rpt \
+	    SLEW_SPEF=$(SLEW_PARTITION_PARASITICS)/$(VIEWS_PVT_slow).spef SLEW_LIBS=$(KIT_LIB_slow) SLEW_REPORT=$(SLEW_FAULT)/tight.rpt \
 	    $(LAYPNR) -exit -no_splash $(PROJECT_ROOT)/scripts/check_clock_slew.tcl > $(SLEW_FAULT)/tight.log 2>&1; \
 	    tight=$$?; grep -h "^PASS\|^FAIL\|^N/A" $(SLEW_FAULT)/tight.log; \
 	env SLEW_SDC=$(SLEW_FAULT)/loose.sdc SLEW_MODE=func SLEW_CORNER=slow SLEW_DB=$(SLEW_PARTITION_DB) \
-	    SLEW_SPEF=$(SLEW_PARTITION_SPEF) SLEW_LIBS=$(KIT_LIB_slow) SLEW_REPORT=$(SLEW_FAULT)/loose.rpt \
+	    SLEW_SPEF=$(SLEW_PARTITION_PARASITICS)/$(VIEWS_PVT_slow).spef SLEW_LIBS=$(KIT_LIB_slow) SLEW_REPORT=$(SLEW_FAULT)/loose.rpt \
 	    $(LAYPNR) -exit -no_splash $(PROJECT_ROOT)/scripts/check_clock_slew.tcl > $(SLEW_FAULT)/loose.log 2>&1; \
 	    loose=$$?; grep -h "^PASS\|^FAIL\|^N/A" $(SLEW_FAULT)/loose.log; \
 	env SLEW_SDC=$(SLEW_FAULT)/missing.sdc SLEW_MODE=func SLEW_CORNER=slow SLEW_REPORT=$(SLEW_FAULT)/missing.rpt \

@@ -15,7 +15,7 @@ CORR_REPORTS := $(CORR_BUILD)/reports
 CORR_VIEWS := $(CORR_BUILD)/views
 CORR_FLOORPLAN_INPUTS := $(CORR_CONFIG) $(CORR_SDC_FUNC) \
     $(addprefix $(PROJECT_ROOT)/flow/swe_correlator/,floorplan.tcl pin_order.txt pdn.tcl fastroute.tcl) \
-    $(addprefix $(PROJECT_ROOT)/flow/common/,tracks.tcl place_pins.tcl scan_swap.tcl)
+    $(addprefix $(PROJECT_ROOT)/flow/common/,tracks.tcl place_pins.tcl scan_swap.tcl corner_rc.tcl)
 CORR_PLACE_INPUTS := $(PROJECT_ROOT)/flow/swe_correlator/first_place.tcl \
     $(addprefix $(PROJECT_ROOT)/flow/common/,scan_stitch.tcl scan_enable_tree.tcl case_port_buffers.tcl)
 
@@ -91,12 +91,16 @@ partition-place: partition-floorplan
 CORR_PLACED ?= partition-place
 
 # Stage timing with the clock tree, slow corner
-# $(call corr_tree_timing,ODB,NAME,ROUTED)
+CORR_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEF)
+
+# $(call corr_tree_timing,ODB,NAME,ROUTED[,SPEF])
+# A routed stage is timed on the OpenROAD extraction of its DEF, written to SPEF first
 define corr_tree_timing
 	@echo "partition: timing after $(2), slow corner"
+	$(if $(4),@$(call rcx_run,$(basename $(1)).def,$(CORR_LEFS),$(4),$(CORR_REPORTS)/$(2)_extraction.log))
 	@$(call laypnr_run,$(PROJECT_ROOT)/flow/common/tree_timing.tcl,$(CORR_REPORTS)/$(2)_timing.log, \
-	    STAGE_ODB=$(1) STAGE_SDC=$(CORR_SDC_FUNC) STAGE_LIB=$(KIT_LIB_slow) STAGE_ROUTED=$(3) \
-	    REPORT_PREFIX=$(CORR_REPORTS)/$(2))
+	    STAGE_ODB=$(1) STAGE_SDC=$(CORR_SDC_FUNC) STAGE_LIB=$(KIT_LIB_slow) STAGE_ROUTED=$(3) STAGE_SPEF=$(4) \
+	    RC_CORNER=slow REPORT_PREFIX=$(CORR_REPORTS)/$(2))
 	@grep -h "^stage timing" $(CORR_REPORTS)/$(2)_timing.log
 endef
 
@@ -138,7 +142,7 @@ partition-final: partition-route
 	@cp $(CORR_RESULTS)/6_final.def $(CORR_BUILD)/final/swe_correlator.def
 	@cp $(CORR_RESULTS)/6_final.v $(CORR_BUILD)/final/swe_correlator.v
 	@cp $(CORR_RESULTS)/6_final.gds $(CORR_BUILD)/final/swe_correlator.gds
-	$(call corr_tree_timing,$(CORR_RESULTS)/6_final.odb,final,1)
+	$(call corr_tree_timing,$(CORR_RESULTS)/6_final.odb,final,1,$(CORR_RESULTS)/6_final_rcx.spef)
 	@echo "partition: final DEF and GDS in $(CORR_BUILD)/final"
 
 # Whole sign-off of the routed partition
@@ -147,16 +151,21 @@ partition-signoff:
 
 # Abstract for the top, from the routed database once it is newer than the placed one, from the
 # placed database until then. Each Liberty view is written in a session of its own, from
-# constraints without the slow library's driving cells.
+# constraints without the slow library's driving cells. A routed database is timed on the
+# sign-off's own extraction of each corner, a placed one on the corner's estimates.
 CORR_PLACED_ODB := $(CORR_RESULTS)/3_place.odb
 CORR_ROUTED_ODB := $(CORR_RESULTS)/6_final.odb
-CORR_ROUTED_SPEF := $(CORR_RESULTS)/6_final.spef
+CORR_EXTRACTION := $(CORR_VIEWS)/extraction
+CORR_PVT_slow := slow_1p08V_125C
+CORR_PVT_typ := typ_1p20V_25C
+CORR_PVT_fast := fast_1p32V_m40C
+CORR_VIEW_SPEF = $(CORR_EXTRACTION)/parasitics/$(CORR_PVT_$(1)).spef
 
 define corr_timing_view
 	@echo "partition: Liberty view, $(1) corner"
 	@if [ $(CORR_ROUTED_ODB) -nt $(CORR_PLACED_ODB) ]; then \
 	    $(call laypnr_run,$(PROJECT_ROOT)/flow/common/write_routed_view.tcl,$(CORR_VIEWS)/lib_$(1).log, \
-	        STAGE_ODB=$(CORR_ROUTED_ODB) STAGE_SPEF=$(CORR_ROUTED_SPEF) STAGE_SDC=$(CORR_VIEWS)/swe_correlator_views.sdc \
+	        STAGE_ODB=$(CORR_ROUTED_ODB) STAGE_SPEF=$(call CORR_VIEW_SPEF,$(1)) STAGE_SDC=$(CORR_VIEWS)/swe_correlator_views.sdc \
 	        VIEW_CORNER=$(1) VIEW_LIB=$(KIT_LIB_$(1)) VIEW_OUT=$(CORR_VIEWS)/swe_correlator_$(1).lib); \
 	else \
 	    $(call laypnr_run,$(PROJECT_ROOT)/flow/common/write_timing_view.tcl,$(CORR_VIEWS)/lib_$(1).log, \
@@ -171,9 +180,9 @@ endef
 # the port leaves under its functional budget, so that the top meets its side of each budget
 define corr_budget_view
 	@echo "partition: port slack and budget view, $(1) corner"
-	@if [ $(CORR_ROUTED_ODB) -nt $(CORR_PLACED_ODB) ]; then spef=$(CORR_ROUTED_SPEF); else spef=; fi; \
+	@if [ $(CORR_ROUTED_ODB) -nt $(CORR_PLACED_ODB) ]; then spef=$(call CORR_VIEW_SPEF,$(1)); else spef=; fi; \
 	    $(call laypnr_run,$(PROJECT_ROOT)/flow/common/write_port_slack.tcl,$(CORR_VIEWS)/slack_$(1).log, \
-	        STAGE_ODB=$$(cat $(CORR_VIEWS)/source) STAGE_SPEF=$$spef STAGE_SDC=$(CORR_SDC_FUNC) \
+	        STAGE_ODB=$$(cat $(CORR_VIEWS)/source) STAGE_SPEF=$$spef STAGE_SDC=$(CORR_SDC_FUNC) RC_CORNER=$(1) \
 	        VIEW_LIB=$(KIT_LIB_$(1)) SLACK_OUT=$(CORR_VIEWS)/port_slack_$(1).csv)
 	@grep -h "^port slack" $(CORR_VIEWS)/slack_$(1).log
 	@$(PYTHON) $(PROJECT_ROOT)/scripts/budget_view.py --lib $(CORR_VIEWS)/swe_correlator_$(1).lib \
@@ -189,6 +198,11 @@ partition-views: $(CORR_PLACED)
 	    echo "partition: views from the routed database"; \
 	    echo $(CORR_ROUTED_ODB) > $(CORR_VIEWS)/source; \
 	    cp $(CORR_RESULTS)/6_final.gds $(CORR_VIEWS)/swe_correlator.gds; \
+	    echo "partition: parasitics of each corner, extracted by the sign-off command"; \
+	    cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/swe_correlator.toml --only parasitics --out $(CORR_EXTRACTION) \
+	        > $(CORR_VIEWS)/extraction.log 2>&1 \
+	        || { tail -20 $(CORR_VIEWS)/extraction.log; echo "partition: extraction failed, see $(CORR_VIEWS)/extraction.log"; exit 1; }; \
+	    ls $(call CORR_VIEW_SPEF,slow) $(call CORR_VIEW_SPEF,typ) $(call CORR_VIEW_SPEF,fast) > /dev/null || exit 1; \
 	else \
 	    echo "partition: views from the placed database"; \
 	    echo $(CORR_PLACED_ODB) > $(CORR_VIEWS)/source; \

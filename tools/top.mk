@@ -23,7 +23,7 @@ TOP_ORFS_EXTRA = SWE_BUILD=$(TOP_BUILD) SWE_PARTITION_LEF=$(TOP_PARTITION_LEF) \
 TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) $(TOP_SDC_FUNC) $(TOP_PARTITION_LEF) \
     $(addprefix $(PROJECT_ROOT)/flow/swe_mapper/,geometry.tcl post_floorplan.tcl pins.tcl share_ties.tcl fastroute.tcl fences.tcl \
         pins_north.txt pins_south.txt pins_west.txt floorplan.tcl pdn.tcl pdn_post.tcl) \
-    $(addprefix $(PROJECT_ROOT)/flow/common/,tracks.tcl scan_swap.tcl)
+    $(addprefix $(PROJECT_ROOT)/flow/common/,tracks.tcl scan_swap.tcl corner_rc.tcl)
 TOP_PLACE_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/swe_mapper/,first_place.tcl scan_stitch.tcl place_repair.tcl) \
     $(PROJECT_ROOT)/flow/common/scan_enable_tree.tcl
 
@@ -93,16 +93,21 @@ TOP_PLACED ?= top-place
 TOP_LIBS_slow = $(KIT_LIB_slow) $(TOP_SRAM_LIB_slow) $(TOP_PARTITION_LIB_slow)
 
 # Stage timing with the clock tree, slow corner
-# $(call top_tree_timing,ODB,NAME,ROUTED)
+TOP_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(TOP_PARTITION_LEF)
+
+# $(call top_tree_timing,ODB,NAME,ROUTED[,SPEF])
+# A routed stage is timed on the OpenROAD extraction of its DEF, written to SPEF first
 define top_tree_timing
 	@echo "top: timing after $(2), slow corner"
+	$(if $(4),@$(call rcx_run,$(basename $(1)).def,$(TOP_LEFS),$(4),$(TOP_REPORTS)/$(2)_extraction.log))
 	@$(call laypnr_run,$(PROJECT_ROOT)/flow/common/tree_timing.tcl,$(TOP_REPORTS)/$(2)_timing.log, \
-	    STAGE_ODB=$(1) STAGE_SDC=$(TOP_SDC_FUNC) STAGE_LIB='$(TOP_LIBS_slow)' STAGE_ROUTED=$(3) \
+	    STAGE_ODB=$(1) STAGE_SDC=$(TOP_SDC_FUNC) STAGE_LIB='$(TOP_LIBS_slow)' STAGE_ROUTED=$(3) STAGE_SPEF=$(4) RC_CORNER=slow \
 	    STAGE_CLOCKS='core_clk ctrl_clk' REPORT_PREFIX=$(TOP_REPORTS)/$(2))
 	@grep -h "^stage timing" $(TOP_REPORTS)/$(2)_timing.log
 endef
 
-$(TOP_BUILD)/cts.inputs: $(TOP_CONFIG) $(TOP_SDC_FUNC) $(PROJECT_ROOT)/flow/common/post_cts.tcl $(TOP_BUILD)/place.inputs
+$(TOP_BUILD)/cts.inputs: $(TOP_CONFIG) $(TOP_SDC_FUNC) $(PROJECT_ROOT)/flow/common/post_cts.tcl $(TOP_BUILD)/place.inputs \
+        $(addprefix $(PROJECT_ROOT)/flow/swe_mapper/,clock_trunk.tcl clock_branches.tcl clock_balance.tcl post_cts.tcl)
 	@rm -f $(TOP_RESULTS)/4_1_cts.odb
 	@touch $@
 
@@ -141,7 +146,7 @@ top-final: top-route
 	@cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final/swe_mapper.def
 	@cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final/swe_mapper.v
 	@cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/swe_mapper.gds
-	$(call top_tree_timing,$(TOP_RESULTS)/6_final.odb,final,1)
+	$(call top_tree_timing,$(TOP_RESULTS)/6_final.odb,final,1,$(TOP_RESULTS)/6_final_rcx.spef)
 	@echo "top: final DEF and GDS in $(TOP_BUILD)/final"
 
 # Repair on the routed top: partitions' clock pins balanced, then limits, setup and hold on
@@ -167,7 +172,9 @@ top-eco: top-final
 	@$(call laypnr_run,$(TOOLS)/top_eco.tcl,$(TOP_BUILD)/eco.log, \
 	    ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_SDC_FUNC) SWE_SCAN_FREE=1 \
 	    ECO_LIBS_slow='$(TOP_ECO_LIBS_slow)' ECO_LIBS_fast='$(TOP_ECO_LIBS_fast)' \
-	    ECO_PARTITION_LIB_SLOW=$(TOP_PARTITION_LIB_slow) ECO_CLOCK_BUFFER=sg13g2_buf_16 \
+	    SWE_FLOW_DIR=$(PROJECT_ROOT)/flow/swe_mapper SWE_PARTITION_LIB_SLOW=$(TOP_PARTITION_LIB_slow) \
+	    SWE_PARTITION_MASTER=swe_correlator SWE_CLOCK_GATE_CELL=sg13g2_slgcp_1 SWE_CLOCK_PAD_CELL=sg13g2_buf_2 \
+	    SWE_CLOCK_BALANCE_TOLERANCE=0.05 SWE_CLOCK_PARTITION_LEAD=0.15 SWE_CLOCK_PAD_DELAY=0.1 \
 	    ECO_DONT_USE='$(TOP_ECO_DONT_USE)' FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' ECO_RULES=$(TOP_ECO_RULES) \
 	    ECO_THREADS=$(NUM_CORES) ECO_REPORTS=$(TOP_REPORTS) ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill)
 	@grep -h "^eco: " $(TOP_BUILD)/eco.log
@@ -178,7 +185,7 @@ top-eco: top-final
 	@cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_BUILD)/final/swe_mapper.def
 	@cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_BUILD)/final/swe_mapper.v
 	@cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/final/swe_mapper.gds
-	$(call top_tree_timing,$(TOP_ECO_RESULTS)/6_final.odb,eco,1)
+	$(call top_tree_timing,$(TOP_ECO_RESULTS)/6_final.odb,eco,1,$(TOP_ECO_RESULTS)/6_final_rcx.spef)
 	@echo "top: repaired DEF and GDS in $(TOP_BUILD)/final"
 
 # Repair of what the sign-off's timing still finds on the repaired top: the cells of each path
@@ -208,7 +215,7 @@ top-fix: top-eco
 	@cp $(TOP_FIX_RESULTS)/6_final.def $(TOP_BUILD)/final/swe_mapper.def
 	@cp $(TOP_FIX_RESULTS)/6_final.v $(TOP_BUILD)/final/swe_mapper.v
 	@cp $(TOP_FIX_RESULTS)/6_final.gds $(TOP_BUILD)/final/swe_mapper.gds
-	$(call top_tree_timing,$(TOP_FIX_RESULTS)/6_final.odb,fix,1)
+	$(call top_tree_timing,$(TOP_FIX_RESULTS)/6_final.odb,fix,1,$(TOP_FIX_RESULTS)/6_final_rcx.spef)
 	@echo "top: fixed DEF and GDS in $(TOP_BUILD)/final"
 
 # Whole sign-off of the routed top

@@ -12,7 +12,9 @@ set_thread_count $::env(ECO_THREADS)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 
-source $::env(KIT_DIR)/setRC.tcl
+# The vias take the technology's resistance, as in the sign-off's extraction
+set ::env(RC_VIAS) lef
+source $::env(PROJECT_ROOT)/flow/common/corner_rc.tcl
 set rules $::env(ECO_RULES)
 set_extraction_rules_file $rules
 set_dont_use $::env(ECO_DONT_USE)
@@ -25,72 +27,36 @@ proc eco_report {label} {
 }
 eco_report "routed"
 
-# Arrival and slew of the rising clock edge at a pin, slow corner
-proc clock_edge {pin} {
-    with_output_to_variable text {report_arrival -scene slow -digits 6 $pin}
-    regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late
-    return [list [expr {($early + $late) / 2.0}] [get_property $pin slew_max_rise]]
-}
-
-# Insertion delay of the partition's view for a slew at its clock pin
-proc view_insertion {path slew} {
-    set file [open $path]
-    set text [read $file]
-    close $file
-    regexp {lu_table_template\s*\(\s*template_2\s*\)\s*\{[^\}]*index_1\s*\(\s*"([^"]+)"} $text -> index
-    regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\s*\(\s*template_2\s*\)\s*\{\s*values\s*\(\s*"([^"]+)"} $text -> values
-    set index [split [string map {" " ""} $index] ,]
-    set values [split [string map {" " ""} $values] ,]
-    for {set i 1} {$i < [llength $index] - 1 && $slew > [lindex $index $i]} {incr i} {}
-    lassign [lrange $index $i-1 $i] x0 x1
-    lassign [lrange $values $i-1 $i] y0 y1
-    return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
-}
-
-# Registers of a partition against the top's mean, by the view's insertion
-proc partition_offset {name} {
-    lassign [clock_edge [get_pins $name/clk]] arrival slew
-    set registers [expr {$arrival + [view_insertion $::env(ECO_PARTITION_LIB_SLOW) $slew]}]
-    return [list [expr {$::top_mean - $registers}] $arrival $registers]
-}
-
 # Take the fill out
 remove_fillers
 
-# Delay the partitions' clock pins to the top's registers
-# The tree builder left the outer partitions' registers about 0.2 ns ahead of the top's
-# (u_corr0 at 2.06 ns against 2.24 to 2.42 ns, slow corner), beyond the 0.30 ns that the
-# port budgets allow between registers across the boundary. Each pin's leaf driver sits in a
-# port column, so a buffer beside the driver adds delay without a new long wire. Each round
-# adds one buffer to every pin still early, routes and extracts again.
-set top_arrivals [dict values [dict get [::clock_arrival::sinks core_clk] slow]]
-set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
-puts [format "eco: top registers' mean clock arrival %.3f ns" $top_mean]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-for {set round 1} {$round <= 3} {incr round} {
-    set early {}
-    foreach cell [get_cells -filter "ref_name == swe_correlator" *] {
-        set name [get_full_name $cell]
-        lassign [partition_offset $name] offset arrival registers
-        puts [format "eco: round %d, %s clock pin %.3f ns, registers %.3f ns by the view, %.3f ns early" \
-            $round $name $arrival $registers $offset]
-        if {$offset > 0.06} { lappend early $name }
-    }
-    if {![llength $early]} break
-
+# Balance the clock branches on the extracted wires
+# The tree was balanced on the placement's estimates, which put the trunk's and taps' long wires
+# apart from the extraction by up to 0.3 ns (run swe_mapper-tree-1). Each round delays every
+# branch still early against the latest by a buffer ahead of its head, routes and extracts
+# again; the target is set in the first round.
+source $::env(SWE_FLOW_DIR)/clock_branches.tcl
+set branches [clock_branches]
+set partitions [get_cells -filter "ref_name == $::env(SWE_PARTITION_MASTER)" *]
+set arrivals [branch_arrivals $branches $partitions]
+set target [balance_target $arrivals $::env(SWE_CLOCK_PARTITION_LEAD)]
+set pads [llength [get_cells clk_pad_*]]
+for {set round 1} {$round <= 4} {incr round} {
+    set counts [pad_counts $arrivals $target $::env(SWE_CLOCK_BALANCE_TOLERANCE) $::env(SWE_CLOCK_PAD_DELAY) 6]
+    set values [dict values $arrivals]
+    puts [format "eco: clock round %d, branches %.3f to %.3f ns, target %.3f ns, %d early" \
+        $round [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $target [dict size $counts]]
+    if {![dict size $counts]} break
     global_route -start_incremental
-    foreach name $early {
-        set pin [get_pins $name/clk]
-        set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
-        set location [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation]
-        insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $pin \
-            -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
-            -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
-    }
+    set pads [pad_branches $counts $::env(SWE_CLOCK_PAD_CELL) $pads]
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt
     eco_report "round $round of clock balancing"
+    set arrivals [branch_arrivals $branches $partitions]
+}
+dict for {head arrival} $arrivals {
+    puts [format "eco: clock branch %-45s %.3f ns" $head $arrival]
 }
 
 # Buffer the long wires
