@@ -437,6 +437,62 @@ their span at a fixed pitch.
 
 The west pins are on Metal5 because their wires cross P0 and P1 on that layer.
 
+Spare cells
+-----------
+
+The top carries spare cells for fixes in the metal layers alone, in groups of the same mix as
+the partition's (partition floorplan document, Spare cells): two each of ``sg13g2_nand2_1``,
+``sg13g2_nor2_1`` and ``sg13g2_inv_2``, one each of ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``,
+``sg13g2_buf_2``, ``sg13g2_mux2_1`` and ``sg13g2_sdfrbpq_1``, with three ``sg13g2_tielo`` and
+one ``sg13g2_tiehi`` that tie every input, at most 8 pins to a tie cell. The spare flop's clock
+pin is on ``core_clk``, so the top's tree reaches it. ``flow/common/spare_cells.tcl`` adds the
+groups after global placement, and the settings under Placement in
+``flow/swe_mapper/config.mk`` give the mix, the spacing and the count.
+
+The top's logic stands in the channels, the port columns and the centre slots, not in an even
+field, so the grid decides only where to look. A group is put in every 250 um window (23 by 5
+over the core) that holds at least 40 placed cells, at the placed cell nearest the window's
+centre that is clear of the SRAMs, the partitions, their halos, the keep-out blockages and the
+port columns' placement regions. The count is 1 to 2% of about 35,000 placed cells, 350 to 700
+spare cells. On the global placement of release 1.2's top the grid gave these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window (um)
+     - Groups
+     - Spare cells
+     - Farthest cell from a group (um, Manhattan)
+   * - 200
+     - 84
+     - 924
+     - 213
+   * - 250
+     - 51
+     - 561
+     - 280
+   * - 300
+     - 40
+     - 440
+     - 295
+
+A 200 um grid splits each channel over more windows than it needs and gives 2.6%. Both 250 and
+300 um fit the range, and the top takes 250 um, which puts the count near its middle (1.6% of
+35,000 cells) and gives more groups along the channels, where most of the top's binding paths
+run. In run swe_mapper-spares-1 that
+gives 51 groups, 561 spare cells (51 flops) and 204 tie cells, 9,348 um², beside 31,588
+placed cells, and every placed cell lies within 342 um of a group. A change that uses a spare
+then adds at most about 700 um of wire, 118 fF at the flow's 0.173 fF/um, under half the
+0.3 pF limit of a drive-1 cell. The top has little setup slack, so a spare on a path that
+binds must still be timed with its wire. The spare flops are on no scan chain (integration
+notes, Scan), and the floorplan check fails if one of them is found on a chain.
+
+Note that the top is not yet closed with its spares. The tree builder balances the 51 spare
+flops with the registers, which made the top's mean clock arrival 0.2 to 0.26 ns later, and the
+top's repair stages then left setup and recovery misses of up to 1.2 ns at sign-off (run
+swe_mapper-spares-1, where the causes are separated). The spare flops' clock pins can instead be
+joined to the nearest leaf net after the tree is built, which has not been tried.
+
 Power grid
 ----------
 
@@ -693,6 +749,9 @@ flow settings of the partition and of the top and prints one line for each item.
    * - scan_flops
      - both
      - every scan flip-flop lies on exactly one chain and no flip-flop lacks scan
+   * - spare_flops
+     - both
+     - no spare flip-flop (``spare_*``) lies on a chain
    * - partition_chains
      - top
      - every partition's ``scan_out`` reaches its ``scan_out`` port

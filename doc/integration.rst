@@ -477,6 +477,10 @@ run swe_mapper-signoff-4. The longest chain needs 2,223 shift cycles, 88.9 us at
 shift constraints give the tester 10 ns of the 40 ns period at each scan port, and the
 sign-off of the same run passes shift setup with 1.746 ns and hold with 0.035 ns to spare.
 
+The spare flip-flops at both levels (``spare_*``, see the floorplan documents, Spare cells) are
+on no chain. Their scan enable and scan data pins are tied low and their reset is tied off, so
+they take no part in shift or capture, and the chain lengths above do not count them.
+
 Power
 -----
 

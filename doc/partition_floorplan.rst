@@ -139,6 +139,72 @@ middle of the partition, where its scan pins are, and winding outwards in bands 
 The stitch replaces the RTL's tie on ``scan_out``. The reset synchronizer's first stage is
 always followed in its chain by its second stage, so no chain ends on it. The scan enable
 drives 4,589 flops and 25 clock gates, and gets a tree of its own that groups loads by place.
+The spare flip-flops (see Spare cells) are added after the stitch, so they lie on no chain and
+their scan data and scan enable pins stay tied low. The floorplan check and the scan flush count
+them apart from the scan flops and fail if one of them is found on a chain.
+
+Spare cells
+-----------
+
+The partition carries spare cells, so that a later fix can be made in the metal layers alone.
+``flow/common/spare_cells.tcl`` adds them in groups after global placement, through the flow's
+``POST_GLOBAL_PLACE_TCL`` hook, and detailed placement legalizes them with the rest of the
+logic. The mix and spacing are flow settings (``SPARE_CELLS``, ``SPARE_SPACING``), and the
+script stops if the grid gives a count outside 1 to 2% of the placed cells (``SPARE_SHARE``).
+
+Each group holds the gates that synthesis uses most in this design, an AND-OR and an OR-AND
+gate among them, with a multiplexer and the design's own scan flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per group
+     - Tied inputs
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 4
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 4
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - 4
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 3
+   * - ``sg13g2_inv_2``
+     - 2
+     - 2
+   * - ``sg13g2_buf_2``
+     - 1
+     - 1
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 3
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 3 low (``D``, ``SCD``, ``SCE``), 1 high (``RESET_B``)
+
+The 24 low inputs of a group are tied to three ``sg13g2_tielo`` and ``RESET_B`` to one
+``sg13g2_tiehi``, because the Liberty fanout limit of 8 lets a tie cell drive at most 8 pins.
+A group is then 15 cells and 183 um². The flop's clock pin is on ``clk``, so the clock tree
+reaches it and no register is left without a clock, and its ``Q`` is left open. The gates and
+tie cells are kept by dont_touch, so that repair leaves them as they are. The flops are not,
+because the tree builder can't connect the clock pin of a dont_touch instance.
+
+The count is 1 to 2% of the partition's 20,821 placed cells, 208 to 416 spare cells or 19 to 37
+groups. A grid of 200 um windows over the core (4 by 6) gets a group in every window that holds
+at least 40 placed cells, at the placed cell nearest the window's centre that is clear of
+macros, hard blockages and placement regions. That gives 24 groups, 264 spare cells (1.3%) with
+96 tie cells, and 4,399 um² (run swe_mapper-spares-1). After global placement every cell lies
+within 199 um (Manhattan) of a group, so a change that uses a spare adds at most about 400 um of
+wire, there and back. At the flow's wire capacitance of 0.173 fF/um that is 69 fF, under a
+quarter of the 0.3 pF limit of a drive-1 cell, so any spare can drive it without a repeater.
+A 150 um grid would give 35 groups (1.8%), which this partition does not need with its 0.73 ns
+of setup slack at sign-off. Every spare cell is listed with its place in the Spare cells
+document, which ``make spare-table`` writes from the routed layouts.
+
 
 Timing budgets
 --------------

@@ -343,3 +343,12 @@ something is beside this file, named in the last column.
      - 0, 0 and 0
      - 448,262, 525,926, 527,630
      - swe_mapper-signoff-5
+   * - both levels, spares-1 (spare cells after global placement, through make top-fix)
+     - sign-off: partition FAIL on record alone, top slack FAIL (lvs, equiv, structure, electrical PASS)
+     - +0.733, -1.204
+     - 0, -7.141 (recovery)
+     - +0.096, +0.055
+     - 0 and 0
+     - 0 and 0
+     - 453,241, --
+     - swe_mapper-spares-1

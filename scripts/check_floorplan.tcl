@@ -201,11 +201,15 @@ proc clock_source {iterm} {
 proc is_scan_flop {master} {
     return [expr {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"}]
 }
+# Spare flip-flops (spare_*) stay off the chains, so they are counted apart
 set scan_flops {}
+set spare_flops {}
 set plain_flops {}
 foreach inst $cells {
     set master [$inst getMaster]
-    if {[is_scan_flop $master]} {
+    if {[is_scan_flop $master] && [string match spare_* [$inst getName]]} {
+        lappend spare_flops $inst
+    } elseif {[is_scan_flop $master]} {
         lappend scan_flops $inst
     } elseif {[$master isSequential] && [$master findMTerm GCLK] eq "NULL"} {
         lappend plain_flops [$inst getName]
@@ -299,6 +303,12 @@ report scan_chains [expr {[llength $chains] == $expected_chains && ![llength $ba
     "[llength $chains] chains of $expected_chains[expr {[llength $bad_chains] ? ", wrong ends or clocks on $bad_chains" : ""}][expr {[llength $chain_faults] ? ", [join $chain_faults {, }]" : ""}]"
 report scan_flops [expr {[llength $scan_flops] > 0 && $unchained == 0 && ![llength $plain_flops]}] \
     "[llength $scan_flops] scan flip-flops, $unchained off every chain, [llength $plain_flops] without scan[expr {[llength $plain_flops] ? " (such as [lindex $plain_flops 0])" : ""}]"
+set spares_chained 0
+foreach inst $spare_flops {
+    if {[info exists on_chain([$inst getName])]} { incr spares_chained }
+}
+report spare_flops [expr {$spares_chained == 0}] \
+    "[llength $spare_flops] spare flip-flops, $spares_chained of them on a chain"
 if {$level eq "top"} {
     set returned 0
     foreach partition {u_corr0 u_corr1 u_corr2 u_corr3} base {0 2 4 6} {

@@ -58,6 +58,19 @@ export DONT_BUFFER_PORTS = 0
 export CASE_PORT_BUFFERS = test_mode
 export CASE_PORT_BUFFER_CELL = sg13g2_buf_4
 
+# Spare cells after global placement, mix per group, grid and count derived in the partition floorplan document
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/spare_cells.tcl
+export SPARE_CELLS = sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a22oi_1 1 sg13g2_o21ai_1 1 \
+    sg13g2_inv_2 2 sg13g2_buf_2 1 sg13g2_mux2_1 1 sg13g2_sdfrbpq_1 1
+export SPARE_SPACING = 200
+export SPARE_SHARE = 1.0 2.0
+export SPARE_MIN_CELLS = 40
+export SPARE_CLOCK = clk
+export SPARE_TIE_LOW = sg13g2_tielo L_LO
+export SPARE_TIE_HIGH = sg13g2_tiehi L_HI
+export SPARE_HIGH_PINS = RESET_B
+export SPARE_TIE_FANOUT = 8
+
 # Clock tree
 # Sinks per leaf stay at the Liberty fanout limit of 8. CTS_ARGS replaces the cluster
 # variables, so their flags are repeated in it. The tree builder is given inverters as well as

@@ -81,6 +81,19 @@ export GPL_TIMING_DRIVEN = 1
 export GLOBAL_PLACEMENT_ARGS = -skip_register_spreading -timing_driven_nets_percentage 20
 export POST_DETAIL_PLACE_TCL = $(SWE_FLOW_DIR)/place_repair.tcl
 
+# Spare cells after global placement, mix per group, grid and count derived in the floorplan document
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/spare_cells.tcl
+export SPARE_CELLS = sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a22oi_1 1 sg13g2_o21ai_1 1 \
+    sg13g2_inv_2 2 sg13g2_buf_2 1 sg13g2_mux2_1 1 sg13g2_sdfrbpq_1 1
+export SPARE_SPACING = 250
+export SPARE_SHARE = 1.0 2.0
+export SPARE_MIN_CELLS = 40
+export SPARE_CLOCK = core_clk
+export SPARE_TIE_LOW = sg13g2_tielo L_LO
+export SPARE_TIE_HIGH = sg13g2_tiehi L_HI
+export SPARE_HIGH_PINS = RESET_B
+export SPARE_TIE_FANOUT = 8
+
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

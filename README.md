@@ -195,7 +195,7 @@ of those names).
 | `make views`, `make check-views` | The top's hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/swe_mapper/views/`, and their check against the routed top |
 | `make check-antenna` | The kit's antenna deck made strict over the merged top GDS (about 17 minutes); a ratio up to 220 against 200 stands and is listed, anything higher fails |
 | `make check-floorplan`, `check-skew`, `check-tm2`, `check-clock-slew`, `flat-timing`, `check-budgets`, `scan-flush`, `four-state`, `read-latency`, `check-properties` | The project's own checks (each but the last has a `-fault` run; `check-properties` breaks each property itself); `tools/README.rst` lists what each measures |
-| `make pin-table`, `make budget-table` | Regenerate the pin coordinates and the budgets against flat slack of the integration notes |
+| `make pin-table`, `make budget-table`, `make spare-table` | Regenerate the pin coordinates and the budgets against flat slack of the integration notes, and the table of spare cells |
 
 Make `build/` a link to a folder that survives between checkouts if you want stages to be
 reused; the flow redoes a stage when its inputs change.
