@@ -5,8 +5,9 @@ LAYOUT_RUN ?= swe_mapper-signoff-2
 DOCS_BUILD := $(PROJECT_ROOT)/build/docs
 PIN_TABLE_OUT ?= $(PROJECT_ROOT)/doc/pin_coordinates.rst
 BUDGET_TABLE_OUT ?= $(PROJECT_ROOT)/doc/port_budgets.rst
+SPARE_TABLE_OUT ?= $(PROJECT_ROOT)/doc/spare_cells.rst
 
-.PHONY: pin-table budget-table clock-insertion clock-insertion-fault synth-units
+.PHONY: pin-table budget-table spare-table clock-insertion clock-insertion-fault synth-units
 
 pin-table:
 	@$(PYTHON) $(PROJECT_ROOT)/scripts/pin_table.py --top-def $(TOP_BUILD)/final/swe_mapper.def \
@@ -15,6 +16,10 @@ pin-table:
 budget-table:
 	@$(PYTHON) $(PROJECT_ROOT)/scripts/budget_table.py --flat $(FLAT_BUILD) \
 	    --config $(PROJECT_ROOT)/signoff/swe_correlator.toml --run '$(LAYOUT_RUN)' --out $(BUDGET_TABLE_OUT)
+
+spare-table:
+	@$(PYTHON) $(PROJECT_ROOT)/scripts/spare_table.py --def $(TOP_BUILD)/final/swe_mapper.def \
+	    --def $(CORR_BUILD)/final/swe_correlator.def --run '$(LAYOUT_RUN)' --out $(SPARE_TABLE_OUT)
 
 # Insertion delay at each corner on the sign-off's parasitics: the routed top, then each
 # partition's own tree added at the slew that its pin sees, as check-skew adds it. The latest

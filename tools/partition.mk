@@ -17,7 +17,7 @@ CORR_FLOORPLAN_INPUTS := $(CORR_CONFIG) $(CORR_SDC_FUNC) \
     $(addprefix $(PROJECT_ROOT)/flow/swe_correlator/,floorplan.tcl pin_order.txt pdn.tcl fastroute.tcl) \
     $(addprefix $(PROJECT_ROOT)/flow/common/,tracks.tcl place_pins.tcl scan_swap.tcl corner_rc.tcl)
 CORR_PLACE_INPUTS := $(PROJECT_ROOT)/flow/swe_correlator/first_place.tcl \
-    $(addprefix $(PROJECT_ROOT)/flow/common/,scan_stitch.tcl scan_enable_tree.tcl case_port_buffers.tcl)
+    $(addprefix $(PROJECT_ROOT)/flow/common/,scan_stitch.tcl scan_enable_tree.tcl case_port_buffers.tcl spare_cells.tcl)
 
 .PHONY: partition-synth partition-synth-lanes4 partition-floorplan partition-place partition-views \
         partition-cts partition-route partition-final partition-signoff \
