@@ -9,11 +9,13 @@ set trunk_cell [$db findMaster $::env(SWE_CLOCK_TRUNK_CELL)]
 set tap_cell [$db findMaster $::env(SWE_CLOCK_TAP_CELL)]
 
 # New buffer at a place in microns, from an input net to a new output net
+# The net's name differs from the buffer's: the sign-off's extraction left nets that share a
+# name with an instance without parasitics.
 proc clock_buffer {name master x y input} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set inst [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     foreach mterm [$master getMTerms] {
         set iterm [$inst findITerm [$mterm getName]]

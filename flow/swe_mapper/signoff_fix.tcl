@@ -73,7 +73,26 @@ foreach line $lines {
         -location [list [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]] \
         -buffer_name signoff_fix_$buffered -net_name signoff_fix_$buffered
 }
-puts "signoff fix: $resized cells upsized, $buffered buffers inserted"
+# Delay each register input under the hold margin by a buffer beside it
+# These are short paths between registers of different branches, such as a scan input, where
+# the sign-off's fast corner reads less hold slack than the repair stage did.
+set delayed 0
+foreach line $lines {
+    if {[lindex $line 0] ne "hold"} continue
+    set pin [get_pins [lindex $line 1]]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    incr delayed
+    insert_buffer -buffer_cell $::env(FIX_HOLD_BUFFER) -load_pins $pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name signoff_hold_$delayed -net_name signoff_hold_$delayed
+}
+puts "signoff fix: $resized cells upsized, $buffered buffers inserted, $delayed register inputs delayed for hold"
 
 # Legalize, route the changed nets, fill
 detailed_placement
