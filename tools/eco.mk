@@ -97,7 +97,7 @@ eco-layout: $(ECO_FROM) $(ECO_PATCH).tcl
 	@cp $(ECO_RESULTS)/6_final.def $(ECO_BUILD)/final/swe_mapper.def
 	@cp $(ECO_RESULTS)/6_final.v $(ECO_BUILD)/final/swe_mapper.v
 	@cp $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/final/swe_mapper.gds
-	$(call top_tree_timing,$(ECO_RESULTS)/6_final.odb,eco_$(ECO_NAME),1)
+	$(call top_tree_timing,$(ECO_RESULTS)/6_final.odb,eco_$(ECO_NAME),1,$(ECO_RESULTS)/6_final_rcx.spef)
 	@echo "eco: DEF, netlist and GDS in $(ECO_BUILD)/final"
 
 # The [frozen] exceptions of the ECO's sign-off, from the ECO's record of removed cells

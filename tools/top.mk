@@ -193,6 +193,9 @@ top-eco: top-final
 # The result is the fix variant, from which the flow writes the final report, DEF, netlist and GDS.
 TOP_FIX_RESULTS := $(TOP_FLOW)/results/ihp-sg13g2/swe_mapper/fix
 TOP_FIX_CHECK := $(TOP_BUILD)/fix_check
+# Margins over release 1.2's setup and hold slack (0.050 and 0.035 ns), which the release keeps
+TOP_FIX_SETUP_MARGIN := 0.1
+TOP_FIX_HOLD_MARGIN := 0.04
 
 .PHONY: top-fix
 top-fix: top-eco
@@ -202,11 +205,13 @@ top-fix: top-eco
 	    status=$$?; grep -h "^PASS\|^FAIL\|^        fail" $(TOP_BUILD)/fix_check.log; \
 	    [ $$status -le 1 ] && [ -f $(TOP_FIX_CHECK)/report.json ] \
 	    || { echo "top: the sign-off's timing did not run (exit $$status), see $(TOP_BUILD)/fix_check.log"; exit 1; }
-	@$(PYTHON) $(PROJECT_ROOT)/scripts/eco_fix_list.py --timing $(TOP_FIX_CHECK)/timing --out $(TOP_BUILD)/fix_list.txt
+	@$(PYTHON) $(PROJECT_ROOT)/scripts/eco_fix_list.py --timing $(TOP_FIX_CHECK)/timing --setup-margin $(TOP_FIX_SETUP_MARGIN) \
+	    --hold-margin $(TOP_FIX_HOLD_MARGIN) \
+	    --out $(TOP_BUILD)/fix_list.txt
 	@mkdir -p $(TOP_FIX_RESULTS)
 	@$(call laypnr_run,$(PROJECT_ROOT)/flow/swe_mapper/signoff_fix.tcl,$(TOP_BUILD)/fix.log, \
 	    FIX_ODB=$(TOP_ECO_RESULTS)/6_final.odb FIX_SDC=$(TOP_SDC_FUNC) FIX_LIBS='$(TOP_ECO_LIBS_slow)' \
-	    FIX_LIST=$(TOP_BUILD)/fix_list.txt FIX_BUFFER=sg13g2_buf_8 FIX_THREADS=$(NUM_CORES) \
+	    FIX_LIST=$(TOP_BUILD)/fix_list.txt FIX_BUFFER=sg13g2_buf_8 FIX_HOLD_BUFFER=sg13g2_buf_1 FIX_THREADS=$(NUM_CORES) \
 	    FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' FIX_REPORTS=$(TOP_REPORTS) FIX_OUT=$(TOP_FIX_RESULTS)/6_1_fill)
 	@grep -h "^signoff fix: \|Number of violations" $(TOP_BUILD)/fix.log | tail -2
 	@echo "top: final report and GDS of the fixed database"
