@@ -12,15 +12,16 @@ set branches [clock_branches]
 set partitions [get_cells -filter "ref_name == $::env(SWE_PARTITION_MASTER)" *]
 
 # Delay each early branch by buffers ahead of its head, a round at a time
-# Every branch is brought to the latest top branch, or to the latest partition less the lead
-# that the partitions may keep, so that the top's registers stay together and the registers
-# across a partition's boundary stay close. The target is set once, so that a branch that a
-# buffer takes past it does not raise it for the rest.
+# Every branch is brought to the latest top branch, so that the top's registers stay together,
+# and an early partition to the same. The partitions do not set the target here, because the
+# placement's estimate of their long tap wires put them up to 0.7 ns later than the routed
+# extraction did (run swe_mapper-tree-4); the repair stage balances them on the extraction. The
+# target is set once, so that a branch that a buffer takes past it does not raise it.
 set tolerance $::env(SWE_CLOCK_BALANCE_TOLERANCE)
 set lead $::env(SWE_CLOCK_PARTITION_LEAD)
 set pad_cell $::env(SWE_CLOCK_PAD_CELL)
 set arrivals [branch_arrivals $branches $partitions]
-set target [balance_target $arrivals $lead]
+set target [balance_target $arrivals $lead 0]
 set pads 0
 for {set round 1} {$round <= $::env(SWE_CLOCK_BALANCE_ROUNDS)} {incr round} {
     set counts [pad_counts $arrivals $target $tolerance $::env(SWE_CLOCK_PAD_DELAY) 1]

@@ -92,12 +92,14 @@ proc branch_arrivals {branches partitions} {
     return $arrivals
 }
 
-# Target of the balance: the latest top branch, or the latest partition less the lead that the
-# partitions may keep
-proc balance_target {arrivals lead} {
+# Target of the balance: the latest top branch, or with partitions set, the latest partition
+# less the lead that the partitions may keep if that is later
+proc balance_target {arrivals lead partitions} {
     set target 0.0
     dict for {head arrival} $arrivals {
-        set reach [expr {[string match clk_tap_u_* $head] ? $arrival - $lead : $arrival}]
+        set partition [string match clk_tap_u_* $head]
+        if {$partition && !$partitions} continue
+        set reach [expr {$partition ? $arrival - $lead : $arrival}]
         set target [expr {max($target, $reach)}]
     }
     return $target
