@@ -39,7 +39,7 @@ source $::env(SWE_FLOW_DIR)/clock_branches.tcl
 set branches [clock_branches]
 set partitions [get_cells -filter "ref_name == $::env(SWE_PARTITION_MASTER)" *]
 set arrivals [branch_arrivals $branches $partitions]
-set target [balance_target $arrivals $::env(SWE_CLOCK_PARTITION_LEAD)]
+set target [balance_target $arrivals $::env(SWE_CLOCK_PARTITION_LEAD) 1]
 set pads [llength [get_cells clk_pad_*]]
 for {set round 1} {$round <= 4} {incr round} {
     set counts [pad_counts $arrivals $target $::env(SWE_CLOCK_BALANCE_TOLERANCE) $::env(SWE_CLOCK_PAD_DELAY) 6]
