@@ -422,6 +422,8 @@ def main():
     parser.add_argument("--solver", default="z3", help="SAT solver that reads DIMACS with -dimacs")
     parser.add_argument("--inserted-ports", nargs="*", default=[],
                         help="output ports that layout adds or rewires (scan chain ends), not compared")
+    parser.add_argument("--spare-cells", nargs="*", default=[],
+                        help="instances of the frozen layout that are spare cells, in no netlist of the RTL")
     parser.add_argument("--shared-pins", nargs="*", default=["CLK", "RESET_B"],
                         help="pins of a new register taken from a register beside it")
     args = parser.parse_args()
@@ -434,7 +436,8 @@ def main():
     print(f"eco cones: frozen {len(frozen.instances)} cells, patched {len(patched.instances)} cells")
 
     # Stop cells added or removed
-    frozen_stops = {n: m for n, (m, _) in frozen.instances.items() if frozen.is_stop(n)}
+    frozen_stops = {n: m for n, (m, _) in frozen.instances.items() if frozen.is_stop(n)
+                    and not any(fnmatch.fnmatchcase(n, pattern) for pattern in args.spare_cells)}
     patched_stops = {n: m for n, (m, _) in patched.instances.items() if patched.is_stop(n)}
     added = sorted(set(patched_stops) - set(frozen_stops))
     removed = sorted(set(frozen_stops) - set(patched_stops))

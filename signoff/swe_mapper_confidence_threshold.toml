@@ -109,98 +109,104 @@ gds = "build/eco/confidence_threshold/final/swe_mapper.gds"
 start = "build/eco/confidence_threshold/start.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopMetal2"]
-reason = "release 1.1's final database is the hand-off. The eight CONF_MIN flip-flops are new clock sinks on existing leaves of the core_clk tree. The listed gates are removed because the patch moved the register inputs that they fed, so they drive nothing; the list is written by make eco-except from the ECO's record of removed cells. Fill cells, which the check does not count, are taken out where the new cells are placed and placed again."
+reason = "the base layout's final database (release 1.3's, as release 1.1's was for release 1.2) is the hand-off. The eight CONF_MIN flip-flops are new clock sinks on existing leaves of the core_clk tree. The listed gates are removed because the patch moved the register inputs that they fed, so they drive nothing; the list is written by make eco-except from the ECO's record of removed cells. Fill cells, which the check does not count, are taken out where the new cells are placed and placed again."
 except = [
     "u_regs.conf_min*",
-    "_27617_",
-    "_27620_",
-    "_27622_",
-    "_27625_",
-    "_27627_",
-    "_27629_",
-    "_27633_",
-    "_27636_",
-    "_27639_",
-    "_27641_",
-    "_27643_",
-    "_27645_",
-    "_27647_",
-    "_27649_",
-    "_27651_",
-    "_27654_",
-    "_27137_",
-    "_27159_",
-    "_27168_",
-    "_27176_",
-    "_27183_",
-    "_27190_",
-    "_27196_",
-    "_27203_",
-    "_27210_",
-    "_27217_",
-    "_27615_",
-    "_27616_",
-    "_27621_",
-    "_27626_",
-    "rebuffer12224",
-    "_27632_",
-    "_27638_",
-    "_27640_",
-    "_27136_",
-    "_27158_",
-    "_27167_",
-    "_27175_",
-    "_27182_",
-    "_27189_",
-    "_27195_",
-    "_27202_",
-    "_27209_",
-    "_27216_",
-    "_27135_",
-    "_27150_",
-    "_27165_",
-    "_27174_",
-    "_27181_",
-    "_27188_",
-    "_27194_",
-    "_27198_",
-    "_27201_",
-    "_27208_",
-    "_27215_",
-    "_27130_",
-    "_27124_",
-    "_27134_",
-    "_27141_",
-    "_27139_",
-    "_27144_",
-    "_27149_",
-    "_27160_",
-    "_27164_",
-    "_27171_",
-    "_27169_",
-    "_27172_",
-    "_27173_",
-    "_27179_",
-    "_27180_",
-    "_27178_",
-    "_27186_",
-    "_27187_",
-    "_27185_",
-    "_27191_",
-    "_27193_",
-    "_27192_",
-    "_27197_",
-    "_27206_",
-    "_27205_",
-    "_27207_",
-    "_27142_",
-    "_27213_",
-    "_27214_",
-    "_27212_",
-    "fanout22772",
-    "fanout20013",
-    "_27128_",
-    "_21163_"
+    "_26699_",
+    "_26701_",
+    "_26703_",
+    "_26706_",
+    "_26709_",
+    "_26711_",
+    "_26714_",
+    "_26717_",
+    "_26719_",
+    "_26721_",
+    "_26723_",
+    "_26726_",
+    "_26729_",
+    "_26732_",
+    "_26734_",
+    "_26737_",
+    "_26212_",
+    "_26229_",
+    "_26239_",
+    "_26250_",
+    "_26259_",
+    "_26268_",
+    "_26277_",
+    "_26286_",
+    "_26295_",
+    "_26302_",
+    "fanout26747",
+    "_26700_",
+    "_26707_",
+    "_26708_",
+    "_26710_",
+    "rebuffer12654",
+    "rebuffer12656",
+    "rebuffer18441",
+    "rebuffer12583",
+    "_26728_",
+    "rebuffer18442",
+    "_26733_",
+    "_26211_",
+    "_26228_",
+    "_26238_",
+    "_26249_",
+    "_26258_",
+    "_26256_",
+    "_26267_",
+    "_26276_",
+    "_26285_",
+    "_26294_",
+    "_26301_",
+    "_26675_",
+    "_26208_",
+    "_26227_",
+    "_26237_",
+    "_26248_",
+    "_26251_",
+    "_26254_",
+    "_26255_",
+    "_26266_",
+    "_26275_",
+    "_26281_",
+    "_26284_",
+    "_26293_",
+    "_26300_",
+    "_26196_",
+    "_26199_",
+    "_26207_",
+    "_26213_",
+    "_26217_",
+    "_26218_",
+    "_26226_",
+    "_26230_",
+    "_26236_",
+    "_26244_",
+    "_26240_",
+    "_26247_",
+    "_26243_",
+    "_26261_",
+    "_26265_",
+    "_26264_",
+    "_26273_",
+    "_26274_",
+    "_26271_",
+    "_26280_",
+    "_26289_",
+    "_26288_",
+    "rebuffer18026",
+    "_26290_",
+    "_26297_",
+    "_26299_",
+    "_26298_",
+    "fanout26816",
+    "rebuffer9161",
+    "rebuffer9171",
+    "_26292_",
+    "_26291_"
 ]
 
 # The ECO's own targets on the frozen figures: no cell of release 1.1 moves; at most twice the
