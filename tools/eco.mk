@@ -67,7 +67,7 @@ ECO_LIBS_fast = $(KIT_LIB_fast) $(TOP_SRAM_LIB_fast) $(TOP_PARTITION_LIB_fast)
 $(ECO_PATCH).tcl: $(ECO_NETLIST) $(ECO_FROZEN_NETLIST) $(PROJECT_ROOT)/scripts/eco_cones.py
 	@echo "eco: patch from the patched netlist against the database's"
 	@$(PYTHON) $(PROJECT_ROOT)/scripts/eco_cones.py --frozen $(ECO_FROZEN_NETLIST) --patched $(ECO_NETLIST) \
-	    --lib $(KIT_LIB_slow) $(TOP_SRAM_LIB_slow) $(CORR_VIEWS)/swe_correlator_slow.lib --inserted-ports 'scan_out*' \
+	    --lib $(KIT_LIB_slow) $(TOP_SRAM_LIB_slow) $(CORR_VIEWS)/swe_correlator_slow.lib --inserted-ports 'scan_out*' --spare-cells 'spare_*' \
 	    --out $(ECO_PATCH).json --tcl $(ECO_PATCH).tcl > $(ECO_PATCH).log 2>&1 \
 	    || { tail -20 $(ECO_PATCH).log; echo "eco: the patch could not be made"; exit 1; }
 	@grep -v "reshaped\|new register" $(ECO_PATCH).log
@@ -82,15 +82,22 @@ eco-layout: $(ECO_FROM) $(ECO_PATCH).tcl
 	@mkdir -p $(ECO_RESULTS) $(ECO_BUILD)/reports $(ECO_BUILD)/final
 	@cp $(ECO_START_ODB) $(ECO_BUILD)/start.odb
 	@cp $(TOP_FIX_RESULTS)/6_final.def $(ECO_BUILD)/start.def
-	@echo "eco: patch placed and routed on release 1.1's final database"
+	@echo "eco: patch placed and routed on the base layout's final database"
 	@$(call laypnr_run,$(ECO_DIR)/eco.tcl,$(ECO_BUILD)/eco.log, \
 	    ECO_START=$(ECO_BUILD)/start.odb ECO_SDC=$(TOP_SDC_FUNC) ECO_PATCH=$(ECO_PATCH).tcl \
 	    ECO_LIBS_slow='$(ECO_LIBS_slow)' ECO_LIBS_fast='$(ECO_LIBS_fast)' ECO_THREADS=$(NUM_CORES) \
 	    ECO_PREFIX=eco_conf_ ECO_FILL_WINDOW_UM=40 ECO_FILL_WINDOW_ROWS=4 ECO_MAX_FANOUT=8 \
 	    ECO_ISOLATE_SLACK=1.0 ECO_ISOLATE_REACH_UM=150 ECO_ISOLATE_BUFFER=sg13g2_buf_2 ECO_ISOLATE_FAR_BUFFER=sg13g2_buf_4 \
 	    ECO_REGISTER_NEAR='u_regs.conf_min* u_regress.confidence*' ECO_RECORD=$(ECO_BUILD)/eco_cells.txt \
-	    FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' ECO_REPORTS=$(ECO_BUILD)/reports ECO_OUT=$(ECO_RESULTS)/6_1_fill)
+	    FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' ECO_REPORTS=$(ECO_BUILD)/reports ECO_OUT=$(ECO_RESULTS)/6_1_patch)
 	@grep -h "^eco: \|Number of violations" $(ECO_BUILD)/eco.log | tail -12
+	@echo "eco: setup repair of the patch, every base cell held"
+	@$(call laypnr_run,$(ECO_DIR)/eco_repair.tcl,$(ECO_BUILD)/eco_repair.log, \
+	    ECO_REPAIR_IN=$(ECO_RESULTS)/6_1_patch.odb ECO_SDC=$(TOP_SDC_FUNC) ECO_PREFIX=eco_conf_ \
+	    ECO_LIBS_slow='$(ECO_LIBS_slow)' ECO_LIBS_fast='$(ECO_LIBS_fast)' ECO_THREADS=$(NUM_CORES) \
+	    ECO_RULES=$(TOP_ECO_RULES) ECO_REPAIR_MARGIN=0.05 ECO_REPAIR_ROUNDS=2 ECO_REPAIR_REACH_UM=300 ECO_REPAIR_BUFFER=sg13g2_buf_4 FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' \
+	    ECO_REPORTS=$(ECO_BUILD)/reports ECO_REPAIR_OUT=$(ECO_RESULTS)/6_1_fill)
+	@grep -h "^eco repair: \|Number of violations" $(ECO_BUILD)/eco_repair.log | tail -3
 	@echo "eco: final report and GDS"
 	@$(call orfs,$(TOP_CONFIG),$(TOP_FLOW),do-6_report do-gds FLOW_VARIANT=$(ECO_VARIANT) $(TOP_ORFS_EXTRA)) \
 	    > $(ECO_BUILD)/final.log 2>&1 || { tail -30 $(ECO_BUILD)/final.log; exit 1; }
