@@ -53,6 +53,8 @@ signoff:
 	    "clock-slew=$(MAKE) --no-print-directory check-clock-slew check-clock-slew-fault" \
 	    "level-skew=$(MAKE) -k --no-print-directory check-skew check-skew-fault check-skew-spread-fault clock-insertion clock-insertion-fault" \
 	    "flat-timing=$(MAKE) --no-print-directory flat-timing FLAT_TOP=final && $(MAKE) --no-print-directory flat-timing-fault && $(MAKE) -k --no-print-directory check-budgets check-budgets-fault" \
+	    "correlation=$(MAKE) --no-print-directory correlation correlation-fault" \
+	    "spare-table=$(MAKE) --no-print-directory spare-table LAYOUT_RUN=swe_mapper-signoff-6" \
 	    "eco-layout=$(MAKE) --no-print-directory eco-layout ECO_FROM=" \
 	    "eco-signoff=$(SIGNOFF) run $(ECO_CONFIG) --out build/eco/confidence_threshold/signoff $(SIGNOFF_ARGS)" \
 	    "eco-equivalence=$(MAKE) --no-print-directory eco-equivalence eco-equivalence-fault" \
