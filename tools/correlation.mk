@@ -23,7 +23,7 @@ CORRELATION_top_FITS ?=
 CORRELATION_partition_NAME ?= swe_correlator
 CORRELATION_partition_ODB ?= $(CORR_RESULTS)/6_final.odb
 CORRELATION_partition_DEF ?= $(CORR_RESULTS)/6_final.def
-CORRELATION_partition_FLOW_SPEF ?= $(CORR_RESULTS)/6_final.spef
+CORRELATION_partition_FLOW_SPEF ?= $(CORR_RESULTS)/6_final_rcx.spef
 CORRELATION_partition_SIGNOFF ?= $(CORR_BUILD)/signoff/parasitics
 CORRELATION_partition_LIBS_slow ?= $(KIT_LIB_slow)
 CORRELATION_partition_LIBS_fast ?= $(KIT_LIB_fast)
@@ -35,7 +35,7 @@ CORRELATION_partition_LEFS ?= $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_DIR)/lef/RM_
 CORRELATION_top_NAME ?= swe_mapper
 CORRELATION_top_ODB ?= $(firstword $(wildcard $(TOP_FIX_RESULTS)/6_final.odb) $(TOP_ECO_RESULTS)/6_final.odb)
 CORRELATION_top_DEF ?= $(basename $(CORRELATION_top_ODB)).def
-CORRELATION_top_FLOW_SPEF ?= $(basename $(CORRELATION_top_ODB)).spef
+CORRELATION_top_FLOW_SPEF ?= $(basename $(CORRELATION_top_ODB))_rcx.spef
 CORRELATION_top_SIGNOFF ?= $(TOP_BUILD)/signoff/parasitics
 CORRELATION_top_LIBS_slow ?= $(KIT_LIB_slow) $(KIT_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
     $(CORR_VIEWS)/swe_correlator_slow.lib
