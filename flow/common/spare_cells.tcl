@@ -191,6 +191,9 @@ foreach anchor $anchors {
     }
 }
 
+# Join the spares' supply pins to the grid's nets
+global_connect
+
 # Keep the spare gates and ties as built
 # The flops stay free, because the tree builder cannot connect a clock pin of a dont_touch
 # instance.

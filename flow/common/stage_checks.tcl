@@ -98,9 +98,16 @@ proc stage_scan_next {net data_pin out_name} {
 if {[info exists ::env(CHECK_SCAN)] && $::env(CHECK_SCAN) ne ""} {
     lassign $::env(CHECK_SCAN) chains in_port out_port data_pin q_pin sync_first
     set report [open ${prefix}_checks.rpt a]
+    # Spare flip-flops stay off the chains, and one on a chain is a fault
     set scan_flops 0
+    set spares {}
     foreach inst [$block getInsts] {
-        if {[$inst findITerm $data_pin] ne "NULL"} { incr scan_flops }
+        if {[$inst findITerm $data_pin] eq "NULL"} continue
+        if {[string match spare_* [$inst getName]]} {
+            dict set spares [$inst getName] 1
+        } else {
+            incr scan_flops
+        }
     }
     set seen 0
     set problems {}
@@ -119,6 +126,7 @@ if {[info exists ::env(CHECK_SCAN)] && $::env(CHECK_SCAN) ne ""} {
             if {$inverted} { lappend problems "chain $chain inverts after $length flops" }
             if {$inst eq "port"} break
             set last [$inst getName]
+            if {[dict exists $spares $last]} { lappend problems "chain $chain holds the spare flop $last" }
             incr length
             if {$length > $scan_flops} {
                 lappend problems "chain $chain loops"
@@ -132,6 +140,6 @@ if {[info exists ::env(CHECK_SCAN)] && $::env(CHECK_SCAN) ne ""} {
     }
     if {$seen != $scan_flops} { lappend problems "$seen of $scan_flops scan flops on chains" }
     stage_check $report scan_chains [expr {[llength $problems] == 0}] \
-        "$chains chains, $seen of $scan_flops scan flops [join $problems {, }]"
+        "$chains chains, $seen of $scan_flops scan flops, [dict size $spares] spare flops apart [join $problems {, }]"
     close $report
 }

@@ -15,8 +15,9 @@ set partitions [get_cells -filter "ref_name == $::env(SWE_PARTITION_MASTER)" *]
 # Every branch is brought to the latest top branch, so that the top's registers stay together,
 # and an early partition to the same. The partitions do not set the target here, because the
 # placement's estimate of their long tap wires put them up to 0.7 ns later than the routed
-# extraction did (run swe_mapper-tree-4); the repair stage balances them on the extraction. The
-# target is set once, so that a branch that a buffer takes past it does not raise it.
+# extraction did (record swe_mapper-tree-1, layout 4); the repair stage balances them on the
+# extraction. The target is set once, so that a branch that a buffer takes past it does not
+# raise it.
 set tolerance $::env(SWE_CLOCK_BALANCE_TOLERANCE)
 set lead $::env(SWE_CLOCK_PARTITION_LEAD)
 set pad_cell $::env(SWE_CLOCK_PAD_CELL)
