@@ -32,7 +32,7 @@ remove_fillers
 
 # Balance the clock branches on the extracted wires
 # The tree was balanced on the placement's estimates, which put the trunk's and taps' long wires
-# apart from the extraction by up to 0.3 ns (run swe_mapper-tree-1). Each round delays every
+# apart from the extraction by up to 0.5 ns (record swe_mapper-tree-1). Each round delays every
 # branch still early against the latest by a buffer ahead of its head, routes and extracts
 # again; the target is set in the first round.
 source $::env(SWE_FLOW_DIR)/clock_branches.tcl
