@@ -479,19 +479,18 @@ spare cells. On the global placement of release 1.2's top the grid gave these co
 A 200 um grid splits each channel over more windows than it needs and gives 2.6%. Both 250 and
 300 um fit the range, and the top takes 250 um, which puts the count near its middle (1.6% of
 35,000 cells) and gives more groups along the channels, where most of the top's binding paths
-run. In run swe_mapper-spares-1 that
-gives 51 groups, 561 spare cells (51 flops) and 204 tie cells, 9,348 um², beside 31,588
-placed cells, and every placed cell lies within 342 um of a group. A change that uses a spare
-then adds at most about 700 um of wire, 118 fF at the flow's 0.173 fF/um, under half the
-0.3 pF limit of a drive-1 cell. The top has little setup slack, so a spare on a path that
-binds must still be timed with its wire. The spare flops are on no scan chain (integration
-notes, Scan), and the floorplan check fails if one of them is found on a chain.
+run. In run swe_mapper-signoff-6 that gives 52 groups, 572 spare cells (52 flops) and 208 tie
+cells beside 32,891 placed cells, and every placed cell lies within 276 um of a group. A change
+that uses a spare then adds at most about 550 um of wire, 95 fF at the flow's 0.173 fF/um, under
+a third of the 0.3 pF limit of a drive-1 cell. A spare on a path that binds must still be timed
+with its wire. The spare flops are on no scan chain (integration notes, Scan), and the
+floorplan check fails if one of them is found on a chain. They are sinks of the tap of their
+region like any register.
 
-Note that the top is not yet closed with its spares. The tree builder balances the 51 spare
-flops with the registers, which made the top's mean clock arrival 0.2 to 0.26 ns later, and the
-top's repair stages then left setup and recovery misses of up to 1.2 ns at sign-off (run
-swe_mapper-spares-1, where the causes are separated). The spare flops' clock pins can instead be
-joined to the nearest leaf net after the tree is built, which has not been tried.
+The first trial of the spares, on release 1.2's flow, left the top with setup and recovery
+misses of up to 1.2 ns (run swe_mapper-spares-1): the tree builder balanced the 51 spare flops
+with the registers and the top's mean arrival moved 0.2 to 0.26 ns later. With the designed
+trunk and its balance (`Clock tree`_) the top closes with its spares.
 
 Power grid
 ----------
@@ -539,13 +538,38 @@ ring, so the rule has no line to apply to. The floorplan check still measures ev
 TopMetal2 line against its neighbours, so that a later change to the grid can't break it
 unseen.
 
+Wire parasitics
+---------------
+
+Every stage of the top times its wires as the sign-off does: the kit's nominal values, read at
+run time, with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner
+(``flow/common/corner_rc.tcl``, partition floorplan document, Wire parasitics). Where the
+partition's estimates took one fitted factor, the top's do not. On release 1.2's routed top,
+the worst setup paths are long nets driven by drive-1 cells, 100 to 330 fF with slews near
+1 ns at the slow corner, where the placement estimate has 0.80 times the sign-off's
+capacitance on data nets but 1.22 times on clock nets. A placement factor of 1.17 brought the
+mean error of the 100 worst functional endpoints from -0.628 to -0.008 ns, but took the shift
+paths from +0.434 to +0.815 ns and some endpoints 2 ns off, so the top keeps the kit's values
+at both corners and at global route (factor 1.0). The repairs that decide the top's last
+slack run on the routed database, on extracted wires.
+
+Those routed stages extract with the vias' resistance from the technology LEF, 20 ohms for
+Via1 to Via4, as the sign-off does; the kit's estimate values give the database a tenth of
+that, with which the router read a fifth of the sign-off's wire resistance. Each stage's final
+timing reads an extraction of its DEF in OpenROAD with the kit's rules, which equals the
+sign-off's net for net. The router's own delay calculation still reads long nets under drive-1
+cells as faster than the sign-off's timer does, by up to 0.2 ns on one path, so the last
+repair stage takes its list of paths from the sign-off's own timing (`Repair on the routed
+database`_). Record swe_mapper-correlation-1 gives the comparison in full.
+
 Clock tree
 ----------
 
 ``core_clk`` enters at the west edge and reaches the four partitions, the sixteen SRAMs and
-the top's registers through one tree. ``ctrl_clk`` has a small tree of its own in the west
-port column, where the control port and register file stand. The tree is built to these
-targets at the slow corner:
+the top's registers through a trunk of its own, designed from this floorplan, with leaves that
+the tree builder builds below each tap. ``ctrl_clk`` has a small tree of its own in the west
+port column, where the control port and register file stand, built by the tree builder. The
+targets hold at the slow corner on the sign-off's extraction:
 
 .. list-table::
    :header-rows: 1
@@ -553,9 +577,9 @@ targets at the slow corner:
    * - Target
      - Value
      - Basis
-   * - Skew between the top's registers
+   * - Spread of the top's registers
      - 200 ps at most
-     - the tree builder's bound (``-max_skew 0.2``), for a tree that spans 4.3 mm of the strip
+     - a tenth of the tree's own insertion, for a tree that spans 4.3 mm of the strip
    * - Skew between registers that exchange data across a partition's boundary
      - 300 ps at most
      - both levels count their port budgets from their own mean arrival, and the partition
@@ -566,48 +590,125 @@ targets at the slow corner:
      - the paths between them are registered at both ends and carry at least that slack
    * - Insertion delay to the latest register of either level
      - 2.8 ns at most
-     - about 1.5 ns to the clock pins of P2 and P3, the partition's own 1.07 ns, and 0.2 ns
-       for the leaves
+     - about 1.3 ns to the clock pins of P2 and P3, the partition's own 1.0 ns, and a margin
+       for the balance
 
-The tree builder balances each partition's clock pin by the insertion delay of its timing view
-(``max_clock_tree_path``, 0.94 ns at the slow corner). The outer partitions' pins face plain
-channels, where no cell may stand, so their leaf drivers sit in the port columns and drive
-about 0.75 mm of wire across the inner partitions. The builder then left the registers of P0
-and P3 about 0.2 ns ahead of the top's, beyond the 300 ps target. The repair stage on the
-routed database (below) puts buffers beside those leaf drivers until each partition's registers
-meet the top's mean arrival.
+Trunk
+~~~~~
 
-``make check-skew`` measures all of this on the routed top and the routed partition, adding the
-partition's own insertion at the slew that its pin sees to the top's arrival at that pin.
+The partitions' own trees take about 1.0 ns from the pin (the views' ``max_clock_tree_path``),
+so their pins must be reached about 1.0 ns before the top's registers, and P2 and P3 lie 4.2
+and 4.9 mm from the clock port. The trunk therefore has two runs, both along the middle of
+channel B, where the partitions' clock pins also lie (y = 597 um):
 
-.. list-table:: Clock arrival in run 27 after the repair stage, slow corner
+- The root driver stands in the west port column at the channel's height. The 1.5 mm from the
+  port to it is the board's drive, over P0 and P1. The root feeds the taps of P0 and P1 and the
+  express run.
+- The express run has one repeater at the middle of the centre column and ends in the east port
+  column, where it feeds the taps of P2 and P3. Each of its two spans is about 1.3 mm.
+- The hub stands beside the express repeater and feeds two arms of equal length, 864 um each,
+  to the middles of the W and E columns, so that both halves of the array start level. The
+  hub feeds the taps of the centre column, and each arm the taps of its column and of the port
+  column beyond it.
+
+Every trunk and tap cell is ``sg13g2_buf_16``. The taps of P0 and P3 stand in the port columns,
+because their pins face plain channels where no cell stands, and drive about 0.75 mm across the
+inner partitions. The trunk and the upper levels of every tree are routed on Metal4 and Metal5
+(``set_routing_layers -clock`` in ``fastroute.tcl``) with the default wire rule. A rule of
+double width and spacing was tried on the trunk and on the tree builder's upper levels; the
+sign-off's extraction then left those 26 nets without parasitics, so neither carries one.
+
+The slew target is the sign-off's, 150 ps at every register's clock pin at the typical corner.
+The drive-16 trunk cells keep the spans of 1.3 mm well under it, and the leaves, at most 8 sinks
+within 60 um, set the slew at the pins: the largest is 63 ps in run swe_mapper-signoff-6.
+
+Taps and gated branches
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's sinks are grouped by where they stand: each port column, and in each SRAM column
+each of the three channels, with the writer and the regression slots of the centre column as
+groups of their own, 13 taps in all. An SRAM joins the tap of the channel its pins face, with
+the registers that feed and read it. Each tap driver stands beside its trunk node, and the tree
+builder builds the leaves below it, at most 8 sinks and 60 um to a leaf, 80 ps of skew inside a
+tap, and no wire rule of its own (``-apply_ndr none``).
+
+The seventeen clock gates (each bank's read gate and the divider's) take longer than a tap's
+leaves: the gate itself, then a tree for its 64 registers. Their feeds therefore start one
+level higher, at the express repeater, and stand beside it, one feed for each column's gates.
+
+Balance
+~~~~~~~
+
+The structure leaves the branches within about 1 ns of each other, from the small taps near
+the trunk to the gated branches and the outer partitions. A driver left with more than 8 loads
+by the tree builder first has its loads split among new buffers beside them. Right after the
+tree is built, the balance step (``clock_balance.tcl``) measures the mean clock arrival of each
+branch, a tap's ungated registers or a gate's registers, and of each partition's registers as
+its pin's arrival plus its view's insertion at the pin's slew. It puts ``sg13g2_buf_2`` cells,
+about 0.1 ns each, ahead of every branch head more than 50 ps earlier than the latest top
+branch, a partition's tap too. The partitions do not set that target, because the placement's
+estimate of their 0.75 mm tap wires put them up to 0.7 ns later than the routed extraction did.
+
+The placement's estimates put the long trunk and tap wires up to 0.5 ns away from the routed
+extraction, so the repair stage on the routed database measures the branches again on the
+extraction, with the vias' resistance from the technology LEF. There the target is the latest
+top branch, or the latest partition less a lead of 150 ps that the partitions may keep, and
+each early branch takes as many pads as bring it nearest the target at 125 ps a pad, up to six
+a round, routing and extracting again after each round. In run swe_mapper-signoff-6 the
+branches started between 2.093 and 2.566 ns (late, derated arrivals) and ended between 2.518
+and 2.638 ns after two rounds.
+
+Levels
+~~~~~~
+
+A register behind a tap passes the root, the express repeater, the hub, an arm (W and E
+columns and the port columns only), its pads, the tap and two to four leaf levels. A gated
+register passes the root, the express repeater, the gate feed, its pads, the gate and two or
+three levels. A partition's pin passes the root, or the root and both express repeaters, its
+pads and the tap.
+
+``make check-skew`` measures every target on the sign-off's extraction of the routed top and
+the routed partition at each corner, adding the partition's own insertion at the slew that its
+pin sees to the top's arrival at that pin, and ``make clock-insertion`` gives each kind of sink
+its range. The clock figures of run swe_mapper-signoff-6, slow corner, sign-off's extraction:
+
+.. list-table::
    :header-rows: 1
 
-   * - Registers
-     - Arrival (ns)
-     - Skew against the top (ns)
-   * - top
-     - 2.160 to 2.387
-     -
-   * - u_corr0 (P0)
-     - 2.192 to 2.295
-     - 0.163 at its ports, 0.195 overall
-   * - u_corr1 (P1)
-     - 2.137 to 2.241
-     - 0.217 at its ports, 0.249 overall
-   * - u_corr2 (P2)
-     - 2.147 to 2.251
-     - 0.207 at its ports, 0.240 overall
-   * - u_corr3 (P3)
-     - 2.183 to 2.287
-     - 0.186 at its ports, 0.204 overall
-   * - SRAMs against their feeding and reading registers
-     -
-     - 0.21 at most
+   * - Figure
+     - Release 1.2
+     - Designed trunk
+   * - Top registers (ns)
+     - 2.471 to 2.815
+     - 2.371 to 2.497
+   * - Spread of the top's registers (ns)
+     - 0.344
+     - 0.126
+   * - Latest register of either level (ns)
+     - 2.815
+     - 2.567 (in ``u_corr3``)
+   * - Partition clock pins (ns)
+     - 1.483 to 1.560
+     - 1.356 to 1.444
+   * - Skew at a partition's ports, worst (ns)
+     - 0.164
+     - 0.093
+   * - Top against partition registers, worst (ns)
+     - 0.372
+     - 0.195
+   * - SRAM against the registers that feed or read it, worst (ns)
+     - 0.244
+     - 0.139
+   * - Buffers and inverters in the tree
+     - 1,375
+     - 1,186, with 26 trunk and tap drivers and 136 pads
 
-The tree has 1,375 buffers in 9 to 19 levels, and ``ctrl_clk`` 26 buffers at 0.97 ns. The
-constraints set no slew limit on clock paths, so ``make check-clock-slew`` reports the check as
-not applicable at both levels. The largest slew at a register is 0.29 ns.
+Record swe_mapper-tree-1 follows the layouts that led to this form. The typical and fast
+corners keep every target too (spread 0.133 and 0.136 ns).
+
+The constraints set no slew limit on clock paths, so ``make check-clock-slew`` reports the check
+as not applicable at both levels; the sign-off holds the clock pins to 150 ps at the typical
+corner.
 
 Routing
 -------
@@ -669,11 +770,12 @@ Repair on the routed database
 -----------------------------
 
 ``make top-eco`` repairs the routed top as a stage of its own and writes the result as the
-flow's ``eco`` variant. The stage first balances the partitions' clock pins, then splits every
-wire over 1.5 mm with a buffer, and then repairs limits, setup and hold on extracted wires,
-routing and extracting again after each round and undoing a round that makes things worse. It
-extracts with the rules' capacitance scaled by 1.12, as the sign-off's slow corner scales it,
-and aims at 0.15 ns of setup and 0.08 ns of hold.
+flow's ``eco`` variant. The stage first balances the clock branches on the extracted wires
+(`Clock tree`_), then splits every wire over 1.5 mm with a buffer, and then repairs limits,
+setup and hold on extracted wires, routing and extracting again after each round and undoing a
+round that makes things worse. It extracts with the rules' capacitance scaled by 1.12, as the
+sign-off's slow corner scales it, and the cuts' resistance from the technology LEF, and aims at
+0.15 ns of setup and 0.08 ns of hold.
 
 The stage's own timer still reads slew along a long resistive wire far better than the
 sign-off does: on run 28 a read-data wire of 1.77 mm from a channel's select to the west port
@@ -681,7 +783,10 @@ column carried 1.53 ns of slew by the stage's reading and 2.56 ns by the sign-of
 stage met a path that the sign-off missed by 0.065 ns. ``make top-fix`` therefore times the
 repaired top with the sign-off itself (slack and electrical checks only, about a minute),
 upsizes every cell on a path that misses setup, puts a buffer halfway along each wire into a
-pin over its slew limit, and routes the changed nets. It writes the ``fix`` variant, from which
+pin over its slew limit, and routes the changed nets. Since release 1.3 it also upsizes the
+cells of every path under 0.1 ns of setup slack and puts a buffer ahead of every register input
+under 0.04 ns of hold slack at the fast corner, which keeps release 1.2's slack (0.050 and
+0.035 ns) in hand. It writes the ``fix`` variant, from which
 the flow writes the final report, DEF, netlist and GDS into ``build/swe_mapper/final/``. On run
 28 it upsized 21 cells and inserted one buffer, and the sign-off then read setup +0.078 ns and
 hold +0.086 ns with no pin over a limit.

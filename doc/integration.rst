@@ -14,8 +14,38 @@ give what you need to place the block in the chip, connect it and bring it up. E
 below names the run that measured it. The run records are in ``runs/``. The figures of run
 swe_mapper-signoff-4 (``make signoff`` from a clean checkout of commit 6232aaf, release 1.1)
 describe release 1.1's layout; run swe_mapper-signoff-5 (commit 0e8d0ad, release 1.2) rebuilt
-that layout with the same figures and applied release 1.2's ECO to its top, and the section
-below gives what the ECO changed.
+that layout with the same figures and applied release 1.2's ECO to its top. Run
+swe_mapper-signoff-6 built release 1.3's new layout of both levels and applied the same ECO; its
+figures describe the block where a figure names it, and the sections below give what each
+release changed.
+
+Release 1.3
+-----------
+
+Release 1.3 lays out both levels again from the same RTL, constraints and function: the ports,
+the pins and their order, the outline, the port budgets, the registers and the ``ID`` value
+(0x5357_0204, version 0x02) are release 1.2's, and release 1.2's ``CONF_MIN`` is applied again
+as the same ECO on the new top. What changes for you:
+
+- The views. Take them from ``build/eco/confidence_threshold/views/`` (``make eco-views``) as
+  for release 1.2; the partition's and the top's timing views now come from the sign-off's own
+  extraction.
+- The clock. ``core_clk`` reaches the block's registers through a trunk designed from the
+  floorplan (floorplan document, Clock tree), and the insertion delay at the clock pin is
+  lower and tighter than in release 1.2 (`Clocks`_).
+- Spare cells. Both levels carry groups of spare gates and flip-flops with their inputs tied,
+  for a later fix in the metal layers alone. The spare cells document lists every one by name,
+  cell and place; a metal-only change picks from that set.
+
+In run swe_mapper-signoff-6 the ECO'd top has setup +0.096 ns and hold +0.091 ns
+(release 1.2: +0.050 and +0.035 ns), the partition +1.290 and +0.083 ns (+0.905 and +0.083 ns),
+and the top's registers take the clock within 0.139 ns of each other, the latest register of
+either level at 2.568 ns. The top's static IR drop is 0.261% against release 1.2's 0.119%
+(ideal supplies at the top straps, as before); its worst point is the hub of the clock trunk at
+the centre of channel B. Power in the workload is 122.4 mW against 118.6 mW. Release 1.3 is a
+candidate, not yet released: that drop, the least margin of the partition's port budgets
+(0.317 ns against 0.453 ns) and one goal of the ECO's sign-off are still open (README, Closed
+and open). Until it is released, release 1.2 is the block to integrate.
 
 Release 1.2
 -----------
@@ -297,12 +327,13 @@ words cross between them inside the block. There is no separate scan clock. In s
 both clock ports are driven at 25 MHz.
 
 ``core_clk`` enters at the west edge and reaches the four partitions' clock pins, the sixteen
-SRAMs and the top's registers through one tree. Each partition has its own tree from its
-``clk`` pin. ``ctrl_clk`` has a small tree in the west port column. The insertion delay below
-is the rising-edge arrival from the clock pin, midway between the early and late derated
-values, on the sign-off's extracted parasitics of run swe_mapper-signoff-4. It was read with
-``scripts/clock_insertion.tcl`` (``make clock-insertion``), and its means agree with the
-sign-off's own clock figures within 1 ps.
+SRAMs and the top's registers through a trunk along the middle of the strip, with the tree
+builder's leaves below each tap (floorplan document, Clock tree). Each partition has its own
+tree from its ``clk`` pin. ``ctrl_clk`` has a small tree in the west port column. The insertion
+delay below is the rising-edge arrival from the clock pin, midway between the early and late
+derated values, on the sign-off's extracted parasitics of release 1.3's ECO'd top in run
+swe_mapper-signoff-6 (``make clock-insertion``, which adds the partition's own tree at the slew
+that its pin sees and holds the latest register of either level to 2.8 ns).
 
 .. list-table:: Insertion delay from the clock pin (ns)
    :header-rows: 1
@@ -311,48 +342,38 @@ sign-off's own clock figures within 1 ps.
      - Slow
      - Typical
      - Fast
-   * - ``core_clk``, 3,876 top registers, min to max
-     - 2.471 to 2.815
-     - 1.593 to 1.843
-     - 1.089 to 1.283
+   * - ``core_clk``, 3,936 top registers (52 of them spare flip-flops), min to max
+     - 2.373 to 2.512
+     - 1.506 to 1.640
+     - 1.019 to 1.155
    * - ``core_clk``, top registers, mean
-     - 2.598
-     - 1.678
-     - 1.157
+     - 2.445
+     - 1.579
+     - 1.091
    * - ``core_clk``, 16 SRAM clock pins
-     - 2.540 to 2.729
-     - 1.624 to 1.758
-     - 1.109 to 1.236
+     - 2.339 to 2.509
+     - 1.479 to 1.627
+     - 1.005 to 1.135
    * - ``core_clk``, 4 partition clock pins
-     - 1.483 to 1.560
-     - 0.969 to 1.027
-     - 0.676 to 0.728
-   * - Partition's own tree, clock pin to its 4,446 registers (estimate, see below)
-     - 0.900 to 1.032
-     - 0.570 to 0.667
-     - 0.385 to 0.457
+     - 1.357 to 1.445
+     - 0.848 to 0.963
+     - 0.571 to 0.687
+   * - ``core_clk``, the partitions' 17,880 registers, pin and own tree
+     - 2.377 to 2.568
+     - 1.490 to 1.686
+     - 1.001 to 1.186
    * - ``ctrl_clk``, 72 registers, min to max
-     - 0.967 to 0.988
-     - 0.605 to 0.619
-     - 0.402 to 0.413
+     - 0.834 to 0.846
+     - 0.519 to 0.532
+     - 0.341 to 0.354
    * - ``ctrl_clk``, mean
-     - 0.978
-     - 0.612
-     - 0.407
+     - 0.838
+     - 0.523
+     - 0.345
 
-The partition's own tree comes from ``make check-skew`` in the same run, which times the
-routed partition with the slew that each of its clock pins sees in the top. That check reads
-the flow's extraction rather than the sign-off's, and on the top it reads the top's registers
-at 2.253 to 2.551 ns at the slow corner, 0.22 to 0.26 ns earlier than the sign-off's
-extraction does. Treat a sum of the two rows as an estimate. The latest register of either
-level is a top register (``u_store.u_bank15.dout[10]``), at 2.815 ns on the sign-off's
-extraction, 0.015 ns past the 2.8 ns that the floorplan document sets for it. ``make
-check-skew``, which holds the layout to that target, reads the flow's extraction and finds
-2.551 ns, so it passes. On the sign-off's extraction the target is missed; release 1.0 had
-2.694 ns there.
-
-The skew between the levels, from ``make check-skew`` in run swe_mapper-signoff-4 at the
-slow corner, is within the floorplan document's targets (Clock tree):
+Release 1.2's top registers took the clock between 2.471 and 2.815 ns at the slow corner, and
+its partitions' pins at 1.483 to 1.560 ns. ``make check-skew`` holds the skew between the
+levels to the floorplan document's targets; in run swe_mapper-signoff-6, at the slow corner:
 
 .. list-table:: Skew between the levels, slow corner (ns)
    :header-rows: 1
@@ -361,17 +382,17 @@ slow corner, is within the floorplan document's targets (Clock tree):
      - At its data ports (target 0.30)
      - Against every top register (target 0.50)
    * - ``u_corr0``
-     - 0.159
-     - 0.223
+     - 0.088
+     - 0.128
    * - ``u_corr1``
-     - 0.149
-     - 0.304
+     - 0.097
+     - 0.135
    * - ``u_corr2``
-     - 0.155
-     - 0.238
+     - 0.067
+     - 0.131
    * - ``u_corr3``
-     - 0.142
-     - 0.251
+     - 0.082
+     - 0.195
 
 Balance of the chip's tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -379,11 +400,12 @@ Balance of the chip's tree
 The port budgets count from the block's mean register arrival, so your tree must bring
 ``core_clk`` to the displacement estimator's and the scan converter's interface registers at
 the same moment as it reaches the block's registers. That is the arrival at the ``core_clk``
-pin plus the mean insertion delay (2.598, 1.678 and 1.157 ns at the slow, typical and fast
-corners). A neighbour clock that arrives later than that eats into the block's input setup and
+pin plus the mean insertion delay (2.445, 1.579, 1.091 ns at the slow, typical and fast corners in run
+swe_mapper-signoff-6; 2.598, 1.678 and 1.157 ns in release 1.2). A neighbour clock that arrives later than that eats into the block's input setup and
 output hold margins, and one that arrives earlier eats into input hold and output setup. From
-the port margins above, the neighbours' interface registers must be clocked within these
-windows around the block's mean arrival:
+the port margins above (run swe_mapper-signoff-4; they were not derived again for release 1.3),
+the neighbours' interface registers must be clocked within these windows around the block's
+mean arrival:
 
 .. list-table::
    :header-rows: 1
@@ -405,8 +427,8 @@ windows around the block's mean arrival:
      - +0.235
      - ``out_ready`` hold, ``in_ready`` hold
 
-Note that the block's insertion delay falls from 2.60 to 1.16 ns between the slow and the
-fast corner. If your tree's delay to the neighbours tracks the corners differently, build the
+Note that the block's insertion delay falls by more than half between the slow and the fast
+corner. If your tree's delay to the neighbours tracks the corners differently, build the
 difference into the window at each corner. ``ctrl_clk`` has the same rule against the system
 controller's registers, with a window of -0.309 to +0.249 ns at the fast corner, but the
 controller's 10 ns budgets leave far more room for wire.

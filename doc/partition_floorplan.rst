@@ -197,12 +197,12 @@ The count is 1 to 2% of the partition's 20,821 placed cells, 208 to 416 spare ce
 groups. A grid of 200 um windows over the core (4 by 6) gets a group in every window that holds
 at least 40 placed cells, at the placed cell nearest the window's centre that is clear of
 macros, hard blockages and placement regions. That gives 24 groups, 264 spare cells (1.3%) with
-96 tie cells, and 4,399 um² (run swe_mapper-spares-1). After global placement every cell lies
-within 199 um (Manhattan) of a group, so a change that uses a spare adds at most about 400 um of
+96 tie cells, and 4,399 um² (runs swe_mapper-spares-1 and swe_mapper-signoff-6). After global
+placement every cell lies within 200 um (Manhattan) of a group, so a change that uses a spare adds at most about 400 um of
 wire, there and back. At the flow's wire capacitance of 0.173 fF/um that is 69 fF, under a
 quarter of the 0.3 pF limit of a drive-1 cell, so any spare can drive it without a repeater.
-A 150 um grid would give 35 groups (1.8%), which this partition does not need with its 0.73 ns
-of setup slack at sign-off. Every spare cell is listed with its place in the Spare cells
+A 150 um grid would give 35 groups (1.8%), which this partition does not need with its 1.29 ns
+of setup slack at sign-off (run swe_mapper-signoff-6). Every spare cell is listed with its place in the Spare cells
 document, which ``make spare-table`` writes from the routed layouts.
 
 
@@ -323,26 +323,31 @@ built. Hold is repaired with 80 ps in hand at the slow and fast corners.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (routed, extracted, run swe_mapper-signoff-4)
+   * - Figure (routed, sign-off's extraction, run swe_mapper-signoff-6)
      - Slow
      - Typical
      - Fast
    * - Mean clock arrival at the registers (ns)
-     - 1.101
-     - 0.689
-     - 0.457
+     - 1.141
+     - 0.716
+     - 0.477
    * - Skew at the registers (ns)
-     - 0.107
+     - 0.099
      -
      -
    * - Port skew (ns)
-     - 0.045
+     - 0.049
      -
      -
 
-The tree has 1,363 buffers and inverters in 6 to 8 levels. Note that the clock gates of the
-sample store are reached about 0.80 ns before the last register, so the tree's own report of
-skew reads about 1 ns there, while the arrivals at the registers spread by 107 ps.
+On the same extraction, timed alone with the clock port's driving cell, the partition's
+registers take the clock between 1.092 and 1.190 ns at the slow corner (``make correlation``),
+inside both of its targets. Release 1.2's tree read 1.101 ns and 0.107 ns on the flow's
+extraction. The 24 spare flip-flops are sinks of this tree like any register.
+
+The tree has 1,414 buffers and inverters in run swe_mapper-signoff-6. Note that the clock
+gates of the sample store are reached well before the last register, so the tree's own report
+of skew reads about 1 ns there, while the arrivals at the registers spread by 99 ps.
 
 Routing
 -------
@@ -356,6 +361,55 @@ The final DEF, netlist and GDS are copied to ``build/swe_correlator/final/``, wh
 sign-off reads. The GDS has its pin shapes on datatype 2 and their labels on datatype 25, as
 the kit's layer map gives them, so no pin layer needs to be copied.
 
+Wire parasitics
+---------------
+
+The sign-off extracts the routed layout with the kit's rules and times the slow corner with
+1.12 times that capacitance and the fast corner with 0.88 times, resistance unchanged. Every
+stage of the flow that estimates, extracts, repairs or checks timing uses the same corners
+(``flow/common/corner_rc.tcl``, read as the flow's layer parasitics file and by the project's
+own timing scripts): it reads the kit's nominal values at run time and scales the capacitance
+of each corner alike, so that slow-corner repair sees the slow corner's wires and hold repair
+the fast corner's.
+
+The kit's nominal values are a fit to other designs. On this partition's routed database of
+release 1.2, the 952 nets of the 100 worst setup paths carry 3,183 fF in the sign-off's nominal
+extraction, against 4,079 fF in the placement estimate (1.28 times) and 4,264 fF in the
+global-route estimate (1.34 times). The same corner scale multiplies both sides, so one factor
+serves each estimate at both corners: the placement wire capacitance takes 0.78 (1/1.28) and the
+global-route layer capacitance 0.75 (1/1.34). Wire resistance stays at the kit's value, because
+scaling it with the capacitance moved the arrivals by less than 1 ps.
+
+.. list-table:: Endpoint arrival of the 100 worst setup paths against the sign-off's extraction, mean and largest error (ns)
+   :header-rows: 1
+
+   * - Estimate, corner
+     - Kit's values, corner-scaled
+     - Fitted
+   * - placement, slow
+     - +0.266, +0.463
+     - -0.015, -0.140
+   * - placement, fast
+     - +0.071, +0.184
+     - +0.012, +0.066
+   * - global route, slow
+     - +0.315, +0.491
+     - -0.002, -0.057
+   * - global route, fast
+     - +0.059, +0.100
+     - +0.000, +0.030
+
+The router's own extraction is not used for the final figures. It takes each cut's resistance
+from the database, where the kit's estimate values leave a tenth of the technology LEF's 20 ohms,
+and it read a fifth of the sign-off's wire resistance on the same layout. The final stage's
+timing therefore reads an extraction made in OpenROAD from the routed DEF with the kit's rules
+and the LEF's cuts, which equals the sign-off's net for net, and the views read the sign-off's
+own extraction. Record swe_correlator-correlation-1 gives the comparison in full.
+
+With estimates that match the extraction, repair stops where the extraction does, and the
+nominal estimates' pessimism no longer adds setup slack: a flow without a margin ended at
+0.847 ns, against release 1.2's 0.905 ns. Setup is therefore repaired to a margin of 0.95 ns.
+
 Views for the top
 -----------------
 
@@ -365,8 +419,9 @@ Views for the top
 library, and from the functional constraints without the driving cells, which name the slow
 library.
 
-Once the partition is routed, the views come from the routed database with the final
-extraction, and the routed GDS is copied beside them as ``swe_correlator.gds``. The LEF then
+Once the partition is routed, the views come from the routed database with the sign-off's
+own extraction of each corner (``signoff run --only parasitics``), and the routed GDS is copied
+beside them as ``swe_correlator.gds``. The LEF then
 carries the antenna figures of each pin and the real Metal5 via pads. The clock latency in the
 views is 0.895 ns (slow), 0.575 ns (typical) and 0.393 ns (fast). It is less than the mean
 arrival above because the views leave out the clock port's driving cell, which the top's own

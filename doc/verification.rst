@@ -740,3 +740,14 @@ Not covered by release 1.2's runs:
 * ``CONF_MIN`` returning to 0 after a core reset is checked by reading it back, not by the
   masking of pixels after a reset in mid-traffic; ``CONF_MIN`` across ``ctrl_rst_n`` alone is
   not checked.
+
+Release 1.3: the bench in the lock
+----------------------------------
+
+Release 1.3 changes no RTL, model or bench; it lays out both levels again. From this release
+the bench is locked with the sign-off's limits: ``signoff lock`` compares the bench files in
+``tb/`` that the sign-off runs (``swe_mapper_tb.sv``, ``beat_source.sv``, ``pixel_sink.sv``,
+``ctrl_master.sv`` and ``swe_mapper_properties.sv``), the cases in ``tests/cases/`` and the
+ECO's ``bench.patch`` with the locked copies, and fails on any difference. The locked
+``tb/pending`` holds the single row ``*``, so the bench may list open items of its own; it lists
+none. A change to the bench now needs a new lock, as a change to the limits does.

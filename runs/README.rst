@@ -352,3 +352,66 @@ something is beside this file, named in the last column.
      - 0 and 0
      - 453,241, --
      - swe_mapper-spares-1
+   * - swe_mapper, tree-1 layout 1 (designed trunk, balance on the placement's estimates)
+     - routed and fixed, sign-off's slack PASS, electrical FAIL (fanout 9 and 12)
+     - +0.003
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - --
+     - swe_mapper-tree-1
+   * - swe_mapper, tree-1 layout 2 (second balance on the routed database)
+     - routed and fixed, parasitics FAIL (26 trunk nets without parasitics)
+     - +0.127
+     - 0
+     - +0.017
+     - 0
+     - 0
+     - --
+     - swe_mapper-tree-1
+   * - swe_mapper, tree-1 layout 3 (no wire rule on the trunk, partition margin 0.95 ns)
+     - routed and fixed, parasitics FAIL (the same 26 nets)
+     - +0.047
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - --
+     - swe_mapper-tree-1
+   * - both levels, tree-1 layout 4 (trunk nets named apart, spare cells)
+     - routed and fixed, sign-off's slack, electrical and parasitics PASS, insertion 3.005 ns FAIL
+     - +0.200
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - --
+     - swe_mapper-tree-1
+   * - both levels, tree-1 layout 5 (partitions balanced on the routed database alone)
+     - routed and fixed, sign-off PASS but for its record, every clock target met
+     - +1.290, +0.210
+     - 0
+     - +0.083, +0.099
+     - 0 and 0
+     - 0 and 0
+     - 457,791, --
+     - swe_mapper-tree-1
+   * - both levels, correlation-1 (the flow's timing against the sign-off's, release 1.2 and 1.3)
+     - routed databases of runs swe_mapper-signoff-5 and -6
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - swe_correlator-correlation-1, swe_mapper-correlation-1
+   * - both levels and the ECO, signoff-6 (make signoff from a clean checkout of 44f2718, release 1.3 candidate)
+     - sign-off: PASS at both levels, FAIL at the ECO on nets_rerouted (802 against 800); release bars PASS at both levels
+     - +1.290, +0.210, +0.096
+     - 0
+     - +0.083, +0.099, +0.091
+     - 0 and 0
+     - 0, 0 and 0
+     - 457,791, 543,226, 545,870
+     - swe_mapper-signoff-6

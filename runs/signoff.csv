@@ -2,50 +2,50 @@ name,figure,value
 swe_correlator,bench_cycles,291131
 swe_correlator,bench_cycles_per_pixel,403.8
 swe_correlator,bench_lag_lanes,4
-swe_correlator,cell_area_um2,448262
+swe_correlator,cell_area_um2,457791
 swe_correlator,core_area_um2,729367
 swe_correlator,die_area_um2,744775
 swe_correlator,excepted_endpoints,294
 swe_correlator,exceptions,8
-swe_correlator,hold_slack_ns,0.083319
+swe_correlator,hold_slack_ns,0.083342
 swe_correlator,max_delays_ns,7.5
 swe_correlator,period_ns,7.5
-swe_correlator,power_mw,22.9428
-swe_correlator,setup_slack_ns,0.904842
+swe_correlator,power_mw,23.5532
+swe_correlator,setup_slack_ns,1.28967
 swe_correlator,synth_cells,18960
 swe_correlator,timed_endpoints,18199
-swe_correlator,wire_length_um,915926
+swe_correlator,wire_length_um,951542
 swe_mapper,bench_cycles,291131
 swe_mapper,bench_cycles_per_pixel,403.8
 swe_mapper,bench_lag_lanes,4
-swe_mapper,cell_area_um2,525927
+swe_mapper,cell_area_um2,543226
 swe_mapper,core_area_um2,6.56913e+06
 swe_mapper,cycles_per_pixel_at_8_lanes,201.9
 swe_mapper,die_area_um2,6.72069e+06
 swe_mapper,excepted_endpoints,2374
 swe_mapper,exceptions,16
-swe_mapper,hold_slack_ns,0.034684
+swe_mapper,hold_slack_ns,0.099044
 swe_mapper,max_delays_ns,7.5
 swe_mapper,period_ns,7.5
-swe_mapper,power_mw,118.538
-swe_mapper,setup_slack_ns,0.050247
-swe_mapper,synth_cells,21036
+swe_mapper,power_mw,122.346
+swe_mapper,setup_slack_ns,0.210158
+swe_mapper,synth_cells,21139
 swe_mapper,timed_endpoints,21022
-swe_mapper,wire_length_um,5.65861e+06
+swe_mapper,wire_length_um,5.65775e+06
 swe_mapper_confidence_threshold,bench_cycles,291131
 swe_mapper_confidence_threshold,bench_cycles_per_pixel,403.8
 swe_mapper_confidence_threshold,bench_lag_lanes,4
-swe_mapper_confidence_threshold,cell_area_um2,527629
+swe_mapper_confidence_threshold,cell_area_um2,545875
 swe_mapper_confidence_threshold,core_area_um2,6.56913e+06
 swe_mapper_confidence_threshold,cycles_per_pixel_at_8_lanes,201.9
 swe_mapper_confidence_threshold,die_area_um2,6.72069e+06
 swe_mapper_confidence_threshold,excepted_endpoints,2422
 swe_mapper_confidence_threshold,exceptions,16
-swe_mapper_confidence_threshold,hold_slack_ns,0.034683
+swe_mapper_confidence_threshold,hold_slack_ns,0.090907
 swe_mapper_confidence_threshold,max_delays_ns,7.5
 swe_mapper_confidence_threshold,period_ns,7.5
-swe_mapper_confidence_threshold,power_mw,118.607
-swe_mapper_confidence_threshold,setup_slack_ns,0.050173
-swe_mapper_confidence_threshold,synth_cells,21182
+swe_mapper_confidence_threshold,power_mw,122.447
+swe_mapper_confidence_threshold,setup_slack_ns,0.096381
+swe_mapper_confidence_threshold,synth_cells,21118
 swe_mapper_confidence_threshold,timed_endpoints,21070
-swe_mapper_confidence_threshold,wire_length_um,5.68959e+06
+swe_mapper_confidence_threshold,wire_length_um,5.73144e+06

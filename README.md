@@ -9,95 +9,120 @@ position word per pixel to the scan converter.
 
 ![Routed top level: partitions P0 and P1 west, P2 and P3 east, the bank array of sixteen SRAMs in the middle, Metal2 to Metal5](doc/images/swe_mapper_routed.png)
 
-The picture is the routed top of release 1.2 from run swe_mapper-signoff-5 (`make eco-picture`),
+The picture is the routed top of release 1.3 from run swe_mapper-signoff-6 (`make eco-picture`),
 drawn from the merged GDS with the partitions' own routing.
 
 ## Targets and results
 
-Every figure below comes from run swe_mapper-signoff-5, `make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record` from a clean checkout of commit 0e8d0ad (release 1.2), unless the last
-column names another run. That run rebuilt the partition and release 1.1's top, which gave
-run swe_mapper-signoff-4's figures again, and then the ECO of release 1.2 on that top; the
-top's figures are the ECO'd top's. The run records are in `runs/`.
+Every figure below comes from run swe_mapper-signoff-6, `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` from a clean checkout of commit 44f2718 (release 1.3 candidate),
+unless the last column names another run. That run laid out both levels anew, with the
+designed clock trunk, the flow timed at the sign-off's corners and the spare cells, and then
+applied release 1.2's ECO to the new top; the top's figures are the ECO'd top's. The run
+records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 7.5 ns, slack >= 0 at sign-off | partition +0.905 ns, top +0.050 ns | sign-off of each level |
-| Hold, fast corner | >= 0 at sign-off | partition +0.083 ns, top +0.035 ns | as above |
-| Flat timing across both levels, all four placements | no partition port that passes alone fails flat | 0 such ports; flat setup +0.050 ns, hold +0.035 ns | `eco-flat-timing` |
-| Partition port budgets, all four placements, both modes and corners | the top keeps inside its share at every budgeted port (partition floorplan document, Timing budgets) | 150 ports within budget, 0.453 ns to spare at the least (0.454 ns in release 1.1) | `eco-flat-timing` |
-| Skew between levels | 0.30 ns across a boundary, 0.50 ns otherwise (own targets) | 0.159 ns and 0.304 ns at worst | `eco-check-skew` |
+| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 7.5 ns, slack >= 0 at sign-off | partition +1.290 ns, top +0.096 ns (release 1.2: +0.905, +0.050) | sign-off of each level |
+| Hold, fast corner | >= 0 at sign-off | partition +0.083 ns, top +0.091 ns (release 1.2: +0.083, +0.035) | as above |
+| Flat timing across both levels, all four placements | no partition port that passes alone fails flat | 0 such ports; flat setup +0.096 ns, hold +0.091 ns | `eco-flat-timing` |
+| Partition port budgets, all four placements, both modes and corners | the top keeps inside its share at every budgeted port (partition floorplan document, Timing budgets) | 150 ports within budget, 0.317 ns to spare at the least (0.453 ns in release 1.2) | `eco-flat-timing` |
+| Latest register of either level, sign-off's extraction, slow corner | <= 2.8 ns (floorplan document, Clock tree) | 2.568 ns (release 1.2: 2.815 ns) | `eco-check-skew` |
+| Spread of the top's registers, same | <= 200 ps | 0.139 ns (release 1.2: 0.344 ns) | `eco-check-skew` |
+| Skew across a partition's boundary, and top against partition | 0.30 ns and 0.50 ns | 0.093 ns at the ports and 0.195 ns overall at worst (release 1.2: 0.164 and 0.372 ns on this extraction) | `eco-check-skew` |
+| SRAM against the registers that feed or read it | 0.50 ns | 0.139 ns at worst | `eco-check-skew` |
+| The flow's final timing against the sign-off's, same database | slack within 50 ps, clock arrivals within 20 ps | within 1 ps at both levels, both modes, slow and fast corners (release 1.2: 79 ps in the partition, 333 ps at the top) | `correlation`, records swe_correlator-correlation-1 and swe_mapper-correlation-1 |
+| Placement estimate against the extraction, 100 worst setup paths, slow corner | given in the correlation records | partition mean -0.004 ns (+0.115 with the kit's values); top mean -0.715 ns (-1.175) | as above |
 | Throughput, scaled to 8 lag lanes | <= 300 cycles per pixel | 201.9 (403.8 at 4 lanes) | bench `+test=workload` |
 | Lag lanes | 4 to 8, nearest the 17,000-cell estimate | 4 (18,878 cells; 22,103 at 8) | record swe_correlator-place-1 |
-| Partition cells | estimate 17,000, limit 34,000 | 18,960 after synthesis, 22,422 as placed | sign-off size check |
-| Top cells | estimate 14,000, limit 28,000 | 21,182 after synthesis of the patched RTL, 34,640 as placed | sign-off size check |
+| Partition cells | estimate 17,000, limit 34,000 | 18,960 after synthesis, 23,331 as placed with 360 spare and tie cells | sign-off size check |
+| Top cells | estimate 14,000, limit 28,000 | 21,118 after synthesis of the patched RTL, 36,415 as placed with 780 spare and tie cells | sign-off size check |
+| Spare cells | about 1 to 2% of each level's cells | partition 264 spares and 96 tie cells in 24 groups, top 572 spares and 208 tie cells in 52 groups | `spare-table` |
 | Outline | partition <= 745,000 um², top <= 6,721,000 um² (goals from RTL freeze) | 744,775 um² and 6,720,690 um² | sign-off goals |
-| Starting utilization | partition 58%, top free area 52% | 59.2%, 51.7% | `check-floorplan` |
+| Starting utilization | partition 58%, top free area 52%, within 3 points | 59.7%, 53.2% (release 1.2: 59.2%, 51.7%) | `check-floorplan` |
 | Plain channels between partitions | <= 25 um | 20.2 um | `check-floorplan` |
 | Global route overflow | none | 0 at both levels | flow logs |
 | Antennas across the partitions' edges | the kit's ratio, up to 220 against 200 | no marker in the merged GDS | `eco-check-antenna` |
 | Read request to lanes, no contention | <= 6 cycles | 6 in every partition | `eco-read-latency` |
 | Control outputs after reset | never unknown | 31 known for 400 cycles | `eco-four-state` |
-| Scan | every chain flushes at both levels | 13 chains of 72 to 2,223 flops, the ECO's chain 8 with 1,946 | `eco-scan-flush` |
+| Scan | every chain flushes at both levels | 13 chains of 72 to 2,223 flops, the top's spare flops off every chain | `eco-scan-flush` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `eco-check-tm2` |
 | Clock-path slew | measured where the SDC limits it | no limit in the SDC (not applicable) | `eco-check-clock-slew` |
-| Static IR drop | 1.5% per level | top 0.119%, partition 0.088% (supplies ideal at the top straps) | sign-off ir check |
-| Power in the workload | reported | top 118.6 mW, each partition 22.9 mW | sign-off power check |
-| Bench, all runs | BENCH PASS, under 40 s together | 12 of 12 pass in 74 s on the ECO'd top (11 in 85 s on release 1.1's), 11 of 11 in 76 s in the partition's sign-off | sign-off bench check |
+| Static IR drop | 1.5% per level | top 0.261%, partition 0.070% (release 1.2: 0.119%, 0.088%; supplies ideal at the top straps) | sign-off ir check |
+| Power in the workload | reported | top 122.4 mW, each partition 23.6 mW | sign-off power check |
+| Bench, all runs | BENCH PASS, under 40 s together | 12 of 12 pass in 87 s on the ECO'd top, 11 of 11 in 83 s in the partition's sign-off | sign-off bench check |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage check |
-| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 14 of 20 (release 1.1's survivors); partition 27 of 30, 15 of 20 | sign-off mutants check |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 14 of 20; partition 27 of 30, 15 of 20 (release 1.2's survivors) | sign-off mutants check |
 | DRC and LVS | clean | clean at both levels | sign-off drc and lvs checks |
-| Hand-off views | Liberty against the routed top within the stated tolerance | every port of the slow, typical and fast views within 7.9 ps of the routed top (tolerance 11.5 to 13.8 ps) | `eco-check-views` |
+| Hand-off views | Liberty against the routed top within the stated tolerance | every port of the slow, typical and fast views within 8.8 ps of the routed top (tolerance 11.6 to 16.4 ps) | `eco-check-views` |
 
 The ECO's own targets, on the sign-off's frozen figures (Confidence threshold ECO notes, Its sign-off):
 
 | Figure | Goal | Measured |
 |---|---|---|
-| Cells of release 1.1 moved | 0 | 0 |
-| Cells added | at most 294, twice the patch's 147 | 205: the patch's 147 and 58 buffers that keep its pins off release 1.1's nets |
-| Cells removed, resized | reported | 89 gates that drove nothing once the patch took their loads; 0 resized |
-| Nets routed again | at most 800 | 635 |
+| Cells of the base layout moved | 0 | 0 |
+| Cells added | at most 294, twice release 1.2's patch of 147 | 263: the patch's 150, 91 buffers that keep its pins off the base's nets, and 22 cells of the patch's setup repair |
+| Nets routed again | at most 800 | 802, missed by 2 (`signoff/pending`) |
 | Ports, pins, pin order, outline, placement, clock tree, TopMetal1 and TopMetal2 | unchanged but for the listed exceptions | unchanged |
+| Spare cells | left where they stand | all 780 in place, none used |
 
-## Status: release 1.2, signed off
+## Status: release 1.3 candidate
 
-Release 1.2 is commit 0e8d0ad. Its `make signoff` from a clean checkout (run and record
-swe_mapper-signoff-5) rebuilt both levels of release 1.1 to GDS, applied the ECO to the top,
-and gave SIGNOFF PASS at `swe_correlator`, at `swe_mapper` and at the ECO's configuration
-`swe_mapper_confidence_threshold`; every check of the project's own passed with its fault run
-on release 1.1's top and on the ECO'd top, and `signoff run --release` then passed on all three.
-The later commits carry only the records and documents of that run.
+Release 1.3 is a new layout of both levels from release 1.2's RTL, model, bench and
+constraints, with release 1.2's ECO carried onto it. Its `make signoff` from a clean checkout of
+commit 44f2718 (run and record swe_mapper-signoff-6) gave SIGNOFF PASS at `swe_correlator` and
+at `swe_mapper`, whose release bars (`signoff run --release`) passed too, and SIGNOFF FAIL at the
+ECO's configuration `swe_mapper_confidence_threshold` on one goal alone: 802 nets routed again
+against at most 800. Every check of the project's own passed with its fault run on the base top
+and on the ECO'd top. It is not yet released, for that goal and because three of release 1.2's
+figures were not kept, each within its own target: the top's static IR drop rose from 0.119% to
+0.261%, because the trunk's hub stands with its taps, gate feeds and pads in one spot at the
+centre of channel B; the least margin of the partition's port budgets fell from 0.453 to
+0.317 ns; and the starting utilization rose from 59.2% to 59.7% in the partition and from 51.7%
+to 53.2% at the top, by the spare cells' area and the trunk's pads.
 
-Release 1.2 adds the register `CONF_MIN` (0x0024): a pixel whose confidence is below it is
-sent with speed 65535, and the `ID` version is 0x02. It was made as an ECO on release 1.1's
-routed top (`eco/confidence_threshold/`): the patches to the RTL, model and bench are applied
-to a copy, the patched top is synthesized, a script finds the register inputs that differ from
-the release 1.1 netlist and their cones, and the layout script places and routes them on the
-final database with every other cell locked (record swe_mapper_confidence_threshold-eco-1).
-The equivalence tool and the sign-off's equivalence check both prove the ECO'd netlist equal to
-the patched synthesis.
-Setup and hold, the IR drop, the skew between levels and the budgets keep release 1.1's
-figures.
+Commit 49b50b1, after the run, joins the spare cells' supply pins when they are made, because
+CI's check of the placed database found them on no net (the later stages joined them, and the
+sign-offs' LVS passed). The partition's final DEF is byte for byte the run's, but the top's
+layout changed: a development build of the top from that commit met every clock target
+(spread 0.157 ns, latest register 2.615 ns) and the sign-off's timing (setup +0.195 ns, hold
++0.103 ns), and its whole sign-off has not been run. The later commits carry records,
+documents and comments only.
 
-Release 1.1 is commit 6232aaf (run swe_mapper-signoff-4), and `make` still rebuilds it: its
-RTL, bench, model, constraints and flow are unchanged. It made the partition's port budgets
-true at both levels (records swe_mapper-budgets-1 and swe_mapper-budgets-2). Release 1.0 is
-commit 220660b (run swe_mapper-signoff-3). Two targets of the project's own stay open in `signoff/pending`: the
-bench's runs take about twice the 40 s aim, and on the sign-off's extraction the latest top
-register arrives 15 ps after the floorplan document's 2.8 ns (see below).
+What release 1.3 changes:
+
+- Every stage of both levels times its wires at the sign-off's corners, from the kit's values
+  scaled as the sign-off scales its extraction, with fitted factors for the partition's
+  estimates; each routed stage's final timing reads an OpenROAD extraction of its DEF, and the
+  flow's final slacks and clock arrivals now equal the sign-off's (floorplan documents, Wire
+  parasitics; records swe_correlator-correlation-1 and swe_mapper-correlation-1).
+- `core_clk` at the top runs through a trunk designed from the floorplan, with the tree builder
+  building the leaves, a balance after the tree and a second balance on the routed database
+  (floorplan document, Clock tree; record swe_mapper-tree-1). Every clock target is met on the
+  sign-off's extraction, and `make check-skew` and `make clock-insertion` now read that
+  extraction and hold the targets, with fault runs.
+- Both levels carry spare cells for changes in the metal layers alone (floorplan documents,
+  Spare cells; the spare cells document lists them).
+- The ECO script and patches are release 1.2's; on the new base the confidence registers stand
+  1.3 mm from the register file, so a setup repair of the patch's own cells follows the script,
+  with every base cell held (record swe_mapper_confidence_threshold-eco-2).
+- The bench is in the lock (`signoff lock`).
+
+Release 1.2 is commit 0e8d0ad (run swe_mapper-signoff-5), release 1.1 commit 6232aaf (run
+swe_mapper-signoff-4) and release 1.0 commit 220660b (run swe_mapper-signoff-3); their records
+stay in `runs/`. `make` now builds release 1.3's layout.
 
 ## Planned size
 
 The plan estimated 17,000 cells for the partition and 14,000 for the top level, about 82,000
-for the block. Synthesis in run swe_mapper-signoff-4 gives 18,960 cells for the partition
-(4,446 of them registers) and 21,036 for the top level (3,948 registers), so the block is
-planned at about 96,900 cells. The routed layouts hold 22,422 cells in each partition and
-34,524 at the top, 124,212 in all. Release 1.2's patched top synthesizes to 21,182 cells, and
-its ECO adds 205 cells to the routed top and removes 89, which gives 34,640. The partition's
-excess lies in its registers (4,446 against about 2,850); most of the top's lies in the regression (9,692 cells, 3,120 of them in its
-eight-beat result buffers) and in the crossbar's channel selects (3,859).
-The specification (Planned size) gives the split by unit. Neither level was padded or cut to
-meet the estimate.
+for the block. Synthesis in run swe_mapper-signoff-6 gives 18,960 cells for the partition
+(4,446 of them registers) and 21,139 for the top level (3,948 registers), so the block is
+planned at about 96,980 cells. The routed layouts hold 23,331 cells in each partition, 360 of
+them spare and tie cells, and 36,415 at the ECO'd top, 780 of them spare and tie cells.
+The partition's excess lies in its registers (4,446 against about 2,850); most of the top's
+lies in the regression (9,692 cells, 3,120 of them in its eight-beat result buffers) and in the
+crossbar's channel selects (3,859). The specification (Planned size) gives the split by unit.
+Neither level was padded or cut to meet the estimate.
 
 ## RTL freeze
 
@@ -105,8 +130,8 @@ The RTL is frozen from commit e602748. From there the sign-off holds each level 
 as a goal, and CI runs the coverage check. Release 1.1 changed one rule of the dispatcher (a
 job is issued only into an empty job register, commit 8e4381d), after a review of its own
 (review table, rows 21 and 22). Release 1.2 changes the RTL only through the ECO's patch
-(`eco/confidence_threshold/rtl.patch`), reviewed before it was applied (rows 23 to 26). The
-outlines follow from the area sums in the floorplan documents:
+(`eco/confidence_threshold/rtl.patch`), reviewed before it was applied (rows 23 to 26), and
+release 1.3 changes none. The outlines follow from the area sums in the floorplan documents:
 
 | Level | Outline (um) | Derivation |
 |---|---|---|
@@ -116,68 +141,66 @@ outlines follow from the area sums in the floorplan documents:
 ## Closed and open
 
 Closed: the specification and interface documents, the reference model, the whole RTL with
-`LAG_LANES` = 4 (frozen, see above), the testbench with full coverage, the interface's port
-properties and mutants in CI, the ring protocol models (`make model`), the constraints of both
-levels and modes, scan at both levels, the clock trees, routing with no global-route overflow,
-antenna diodes at the partitions' pins and the stricter antenna check, fill and GDS of both
-levels with the top's GDS assembled from the partitions' and the SRAMs', the hand-off views of
-both levels with the check of the top's, the top's repair stages, the partition's port budgets
-by group and direction with the budget views and the budget check, the integration notes, and
-every check of the project's own with its fault run. Release 1.2's `CONF_MIN` is closed as an
-ECO on release 1.1's routed top, with its patches, its layout script, its own sign-off
-configuration with the frozen checks and goals, the equivalence of its netlist with the
-patched synthesis, its views and every check of the project's own on the ECO'd top. Both
-levels and the ECO are signed off: SIGNOFF PASS in the whole sign-off and at the release
-bars.
+`LAG_LANES` = 4 (frozen, see above), the testbench with full coverage, now in the lock, the
+interface's port properties and mutants in CI, the ring protocol models (`make model`), the
+constraints of both levels and modes, scan at both levels, the designed clock trunk of the top
+and the clock targets on the sign-off's extraction, the flow timed at the sign-off's corners
+with its correlation records, spare cells at both levels with their table, routing with no
+global-route overflow, antenna diodes at the partitions' pins and the stricter antenna check,
+fill and GDS of both levels with the top's GDS assembled from the partitions' and the SRAMs',
+the hand-off views of both levels with the check of the top's, the top's repair stages, the
+partition's port budgets with the budget views and the budget check, the integration notes,
+every check of the project's own with its fault run, and release 1.2's `CONF_MIN` as an ECO,
+carried onto release 1.3's base with its own sign-off, equivalence, views and checks.
 
 Open items stand in `signoff/pending` with their figures, and the review table (Design
 review, Findings) gives the state of each review finding:
 
-- The eleven bench runs take 73 to 86 s together against 40 s (77 s in run
-  swe_mapper-signoff-4), and release 1.2's twelve take 74 s. Two runs must each send a whole
-  map at 4 lag lanes, and the design's own evaluation is 96% of their work, so those two need
-  about 58 s without any bench work (verification plan, Results).
-- Seven mutants of the top's draw (six in control logic) and eight of the partition's
-  survive. Each changes nothing at the ports or only the cycle in which a pixel leaves, which
-  the interface leaves free; the partition's `reset_sync` mutant would need a property bound
-  inside the design, which the sign-off's design check refuses (verification plan,
-  Mutants).
+- Release 1.3 keeps every figure of release 1.2 but three. The least margin of the
+  partition's port budgets fell from 0.453 to 0.317 ns at `u_corr0/rd_req_bank[2]`, with
+  every budgeted port passing; the cause was not traced. The top's static IR drop rose from
+  0.119% to 0.261% (target 1.5%): the worst point is the hub of the clock trunk at the centre
+  of channel B, where the hub, the express repeater, the centre column's five taps, the three
+  gate feeds and their pads, about 20 drive-16 cells and 40 pads, stand within 30 um. A trial
+  that moved the taps and gate feeds up to 80 um toward their regions lowered the drop only to
+  0.175% and cost setup, so the hub needs a layout of its own. The starting utilization rose
+  from 59.2% to 59.7% in the partition and from 51.7% to 53.2% at the top, with the spare cells
+  and the trunk's pads (targets 58% and 52% within 3 points).
+- The eleven bench runs take 73 to 86 s together against 40 s (79 s in this run's sign-offs).
+  Two runs must each send a whole map at 4 lag lanes, and the design's own evaluation is 96% of
+  their work, so those two need about 58 s without any bench work (verification plan,
+  Results).
+- Seven mutants of the top's draw (six in control logic) and eight of the partition's survive, as in release 1.2. Each changes nothing at the ports or only the cycle in which a pixel leaves, which the interface leaves free; the partition's `reset_sync` mutant would need a property bound inside the design, which the sign-off's design check refuses (verification plan, Mutants).
 - The partition holds 4,446 flops against the plan's 2,850, so the strip is 5644 x 1191 um
   (4.74 to 1), and the outer partitions' pins lie about 0.75 mm from their port columns. The
   read requests and results take 5.0 ns of the period outside the partition, not the plan's
-  4.0 ns: their skid buffers and FIFOs stay in the centre, because in the port columns they
-  lengthen the top's binding path (partition floorplan document, Timing budgets).
-- The latest top register (`u_store.u_bank15.dout[10]`) arrives at 2.815 ns on the sign-off's
-  slow-corner extraction, 0.015 ns past the floorplan document's 2.8 ns (2.694 ns in release
-  1.0). `make check-skew`, which holds the layout to that target, reads the flow's own
-  extraction, where the same register arrives at 2.551 ns, so it passes; on the sign-off's
-  extraction the target is missed. The late registers are bank 15's read-data registers,
-  behind its read clock gate (0.38 ns) and four inverter levels after it. No attempt to
-  shorten that branch was made in this release.
-  The top's registers also spread over 0.344 ns on that extraction (0.298 ns on the flow's),
-  where the floorplan document gives the tree builder 200 ps; no check of the project's own
-  measures that spread, and release 1.0 had 0.239 ns.
-- Release 1.2: the ECO's goals on the frozen figures were set after its first two
-  development layouts, once the frozen figures of the first (147 cells added, 595 nets
-  rerouted) had been seen, not before the first ECO run as they should have been. The sign-off's
-  draw of mutants held no mutant in the changed lines; 22 mutants of those lines were run by
-  hand and all caught, which is the bench's own figure. A write of `CONF_MIN` in the window
-  that the interface document leaves open is not exercised (verification plan, Release 1.2).
-  The patch finder takes a register input as unchanged where its cone has the same shape or
-  gives the same values on random inputs, and proves only the nets that it reads from the
-  database; the equivalence of the whole ECO'd netlist with the patched synthesis is the proof
-  that it missed nothing. One gate of the patch (`eco_conf_67`) was legalized 507 um from
-  its place, next to the fenced port data registers, and its far inputs are buffered.
-- Estimates, not measurements: power at the typical corner without glitches, the drop along
-  the TopMetal2 straps (the sign-off treats them as ideal supplies), and the partition's own
-  clock tree read with the flow's extraction.
+  4.0 ns (partition floorplan document, Timing budgets).
+- The top's estimates before routing stay 0.3 to 0.7 ns apart from the extraction on its worst
+  functional paths, drive-1 cells into long wires, and no single wire value fits both them and
+  the shift paths (record swe_mapper-correlation-1). The router's own timer reads such paths up
+  to 0.21 ns better than the sign-off's on the same SPEF, so the last repair stage takes its
+  paths from the sign-off's timing.
+- The top has 703 hold buffers against release 1.2's 639; the paths that took the extra ones
+  were not traced.
+- The ECO needed a setup repair of its patch on the new base (record
+  swe_mapper_confidence_threshold-eco-2); the script alone missed by 2.27 ns, because its rule
+  for placing the new registers assumed release 1.1's placement of the confidence registers.
+  The ECO's sign-off then misses its goal of 800 nets routed again by 2 (802); a single round
+  of the repair gave the same count.
+  Release 1.2's weaknesses stand: the goals were set after its first two layouts, the
+  sign-off's mutant draw held no mutant in the changed lines, and a write of `CONF_MIN` in the
+  window that the interface document leaves open is not exercised (verification plan,
+  Release 1.2).
+- Estimates, not measurements: power at the typical corner without glitches, and the drop
+  along the TopMetal2 straps (the sign-off treats them as ideal supplies).
 - Not run: layer density and a second placement seed.
 
 No locked limit was found to misstate the requirements.
 
 ## Using the repository
 
-You need the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, the
+You need the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD
+(`openroad`, for the extraction of the routed stages), the
 sign-off command `signoff` on the path (it is the project's sign-off, and only its SIGNOFF
 PASS signs a level off), and the tools that `tools/README.rst` lists with their versions and
 the step that each runs. The ECO also needs `patch` and the SAT solver `z3` (Debian packages
@@ -186,15 +209,16 @@ of those names).
 | Command | What it does |
 |---|---|
 | `make test` | The test command, run by CI: lock check, the model's self-check, lock, design, bench, mutants and coverage of the top, the four-state, read-latency and port-property checks, the partition's bench, the partition's flow through placement with its checks, equivalence and early sign-off, the top through placement with early sign-off and the floorplan check of both levels, and the patched bench of release 1.2 |
-| `make signoff` | Both levels from a clean checkout to GDS, the top's repair stages included, the whole sign-off of each level, the top's hand-off views, and every check of the project's own with its fault run, then release 1.2's ECO with the same (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
-| `make eco-layout` | Release 1.2's ECO on the final top of `make top-fix`, into `build/eco/confidence_threshold/final/`; `make eco-signoff`, `eco-equivalence`, `eco-views` and the `eco-` checks follow it (`tools/README.rst`) |
+| `make signoff` | Both levels from a clean checkout to GDS, the top's repair stages included, the whole sign-off of each level, the top's hand-off views, every check of the project's own with its fault run, the correlation and the spare table, then release 1.2's ECO with the same (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make eco-layout` | Release 1.2's ECO and its setup repair on the final top of `make top-fix`, into `build/eco/confidence_threshold/final/`; `make eco-signoff`, `eco-equivalence`, `eco-views` and the `eco-` checks follow it (`tools/README.rst`) |
+| `make correlation` | The flow's timing against the sign-off's on each level's routed database, and the estimates against the extraction (`correlation-fault` is its fault run) |
 | `make sim TEST=edges` | One testbench run in the simulator; `make sim-all` runs all eleven |
 | `make model` | The ring protocol models (needs the Debian package `rumur`) |
 | `make partition-final`, `make partition-views` | The partition to GDS, and its LEF, Liberty and budget views for the top |
 | `make top-fix` | The top to GDS through both repair stages, into `build/swe_mapper/final/` |
 | `make views`, `make check-views` | The top's hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/swe_mapper/views/`, and their check against the routed top |
 | `make check-antenna` | The kit's antenna deck made strict over the merged top GDS (about 17 minutes); a ratio up to 220 against 200 stands and is listed, anything higher fails |
-| `make check-floorplan`, `check-skew`, `check-tm2`, `check-clock-slew`, `flat-timing`, `check-budgets`, `scan-flush`, `four-state`, `read-latency`, `check-properties` | The project's own checks (each but the last has a `-fault` run; `check-properties` breaks each property itself); `tools/README.rst` lists what each measures |
+| `make check-floorplan`, `check-skew`, `clock-insertion`, `check-tm2`, `check-clock-slew`, `flat-timing`, `check-budgets`, `scan-flush`, `four-state`, `read-latency`, `check-properties` | The project's own checks (each but the last has a `-fault` run; `check-properties` breaks each property itself); `tools/README.rst` lists what each measures |
 | `make pin-table`, `make budget-table`, `make spare-table` | Regenerate the pin coordinates and the budgets against flat slack of the integration notes, and the table of spare cells |
 
 Make `build/` a link to a folder that survives between checkouts if you want stages to be
