@@ -87,7 +87,7 @@ Results
 ``make check-floorplan`` passed both levels, the new ``spare_flops`` item among them.
 ``make scan-flush`` passed every chain at both levels with unchanged lengths (2,223 in each
 partition chain, 1,938, 1,938 and 72 at the top), and traced the 24 and 51 spare flops apart.
-``make partition-eqcheck-place`` passed. The whole sign-off of the partition is given below.
+The equivalence of the placed partition with the RTL (CI's check) passed. The whole sign-off of the partition is given below.
 
 ``make check-skew`` passed at all three corners, with the latest register of either level at
 2.697 ns against 2.80 ns (2.551 ns in release 1.2).
