@@ -140,8 +140,10 @@ The stitch replaces the RTL's tie on ``scan_out``. The reset synchronizer's firs
 always followed in its chain by its second stage, so no chain ends on it. The scan enable
 drives 4,589 flops and 25 clock gates, and gets a tree of its own that groups loads by place.
 The spare flip-flops (see Spare cells) are added after the stitch, so they lie on no chain and
-their scan data and scan enable pins stay tied low. The floorplan check and the scan flush count
-them apart from the scan flops and fail if one of them is found on a chain.
+their scan data and scan enable pins stay tied low. The floorplan check, CI's scan check of the
+placed database and the scan flush count them apart from the scan flops and fail if one of them
+is found on a chain; ``make partition-spare-chain-fault`` puts a spare flop at the end of chain 0
+of a copy of the placed database and sees CI's scan check fail by its name.
 
 Spare cells
 -----------

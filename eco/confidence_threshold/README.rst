@@ -24,6 +24,10 @@ still rebuilds release 1.1's database, and this folder holds everything that the
        ``build/eco/confidence_threshold/src``
    * - ``eco.tcl``
      - The layout script that applies the patch to the routed top
+   * - ``eco_repair.tcl``
+     - The setup repair of the patch's own cells, with every base cell held
+   * - ``held_route.tcl``
+     - The route of the changed nets with every other net's wire held
 
 The partition is not changed, and every unit that the patch does not touch keeps its cells.
 
@@ -54,7 +58,18 @@ dependency and takes the final database in ``build/`` as it is):
    the nearest branch of the clock, reset and scan enable trees that drives the same pin of a
    register of the register file, and the eight are stitched into the nearest ``core_clk``
    chain. The touched nets are routed again incrementally, and fill is placed in the gaps.
-4. The flow writes the final report, DEF, netlist and GDS of the ``confidence_threshold``
+   The route holds every other net's wire as it is (``held_route.tcl``): for the route, each
+   such net is a special net whose shapes are special wires that the router keeps to and keeps
+   clear of, and afterwards its own wire goes back onto it unchanged. Only nets with wire on
+   Metal1 or Metal2 over a new cell are left free, since that wire could shut the cell's pins
+   in. Without the hold, the router moved about 270 neighbours of the patch's long nets on
+   release 1.3's base (record swe_mapper_confidence_threshold-eco-3).
+4. ``eco_repair.tcl`` repairs the patch's setup on release 1.3's base, where the confidence
+   registers stand 1.3 mm from the register file: every base cell is held, the router's
+   repair works in few-cell steps, the patch's cells on paths under 0.05 ns are sized up and
+   their long wires buffered, and the changed nets are routed again with every other net's
+   wire held as in step 3 (record swe_mapper_confidence_threshold-eco-2).
+5. The flow writes the final report, DEF, netlist and GDS of the ``confidence_threshold``
    variant, which ``build/eco/confidence_threshold/final`` holds.
 
 Its sign-off

@@ -571,8 +571,16 @@ foreach net [dict values $touched] {
     incr rerouted
 }
 puts "eco: $rerouted nets to route again"
+# Every other net keeps its wire through the route (held_route.tcl)
+source [file join [file dirname [info script]] held_route.tcl]
+set new_cells $registers
+foreach inst [$block getInsts] {
+    if {[string match ${prefix}* [$inst getName]]} { lappend new_cells $inst }
+}
+held_route::hold {apply {{net} { return 0 }}} $new_cells $::env(ECO_HOLD_MARGIN_UM) $::env(ECO_HOLD_FREE_LAYERS)
 global_route -end_incremental
 detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt
+held_route::release
 
 # Fill and write
 filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)

@@ -36,8 +36,9 @@ proc size_up_paths {margin} {
     foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max $margin] {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
+            if {[get_property $pin is_port]} continue
             set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            if {![string match $::env(ECO_PREFIX)* [$inst getName]] || [$inst isDoNotTouch]} continue
+            if {$inst eq "NULL" || ![string match $::env(ECO_PREFIX)* [$inst getName]] || [$inst isDoNotTouch]} continue
             if {[[sta::sta_to_db_pin $pin] isInputSignal]} continue
             set master [next_drive [[$inst getMaster] getName]]
             if {$master ne ""} {
@@ -82,6 +83,20 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
+# Only the nets of the patch's cells and of the cells that the repair adds or sizes are routed
+# again; every other net keeps its wire (held_route.tcl)
+source [file join [file dirname [info script]] held_route.tcl]
+set base_insts [dict create]
+foreach entry $held {
+    dict set base_insts [[lindex $entry 0] getName] 1
+}
+proc patch_net {net} {
+    foreach iterm [$net getITerms] {
+        if {![dict exists $::base_insts [[$iterm getInst] getName]]} { return 1 }
+    }
+    return 0
+}
+
 # Repair setup with a margin, legalize the new and resized cells alone, route, extract again
 for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
     global_route -start_incremental
@@ -94,8 +109,14 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
     foreach entry $held {
         [lindex $entry 0] setPlacementStatus [lindex $entry 1]
     }
+    set new_cells {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $base_insts [$inst getName]] && ![[$inst getMaster] isFiller]} { lappend new_cells $inst }
+    }
+    held_route::hold patch_net $new_cells $::env(ECO_HOLD_MARGIN_UM) $::env(ECO_HOLD_FREE_LAYERS)
     global_route -end_incremental
     detailed_route -output_drc $::env(ECO_REPORTS)/eco_repair_drc.rpt
+    held_route::release
     report_slack "round $round"
 }
 foreach entry $held {

@@ -191,8 +191,32 @@ foreach anchor $anchors {
     }
 }
 
-# Join the spares' supply pins to the grid's nets
-global_connect
+# Join the spares' supply pins, and theirs alone, to the grid's nets, where the level asks for it
+# (SPARE_JOIN_SUPPLIES). The partition's placed database is checked for supply pins on no net. At
+# the top the flow's later global_connect joins them with the other cells, as in run
+# swe_mapper-signoff-6: joined here, the top's router came to another routed result from the same
+# placement (setup before the routed repair -0.320 against -0.748 ns), so the layout that run
+# verified would not be rebuilt.
+set supply [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} && ![dict exists $supply [$net getSigType]]} {
+        dict set supply [$net getSigType] $net
+    }
+}
+set joined 0
+set join_supplies [expr {[info exists ::env(SPARE_JOIN_SUPPLIES)] && $::env(SPARE_JOIN_SUPPLIES)}]
+foreach inst [$block getInsts] {
+    if {!$join_supplies || ![string match spare_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND} || [$iterm getNet] ne "NULL"} continue
+        if {![dict exists $supply $type]} { error "spare cells: no $type net for [$inst getName]" }
+        $iterm connect [dict get $supply $type]
+        $iterm setSpecial
+        incr joined
+    }
+}
+puts "spare cells: $joined supply pins joined to the grid's nets[expr {$join_supplies ? {} : {, the flow's later global_connect joins them}}]"
 
 # Keep the spare gates and ties as built
 # The flops stay free, because the tree builder cannot connect a clock pin of a dont_touch

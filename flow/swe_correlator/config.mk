@@ -70,6 +70,7 @@ export SPARE_TIE_LOW = sg13g2_tielo L_LO
 export SPARE_TIE_HIGH = sg13g2_tiehi L_HI
 export SPARE_HIGH_PINS = RESET_B
 export SPARE_TIE_FANOUT = 8
+export SPARE_JOIN_SUPPLIES = 1
 
 # Clock tree
 # Sinks per leaf stay at the Liberty fanout limit of 8. CTS_ARGS replaces the cluster
