@@ -240,9 +240,28 @@ ci-partition:
 	    STAGE_ODB=$(CORR_RESULTS)/3_place.odb STAGE_SDC=$(CORR_SDC_FUNC) STAGE_LIB=$(KIT_LIB_slow) \
 	    REPORT_PREFIX=$(CORR_REPORTS)/place CHECK_SCAN="2 scan_in scan_out SCD Q *sync*.stage1*") && \
 	sh $(TOOLS)/check_flow.sh $(CORR_BUILD)/synth $(CORR_FLOW)/logs/ihp-sg13g2/swe_correlator/base $(CORR_REPORTS)/place && \
+	$(MAKE) --no-print-directory partition-spare-chain-fault && \
 	$(MAKE) --no-print-directory partition-eqcheck-place CORR_PLACED= && \
 	$(MAKE) --no-print-directory partition-early CORR_PLACED= && \
 	echo "partition: CI passed in $$(( $$(date +%s) - start )) s"
+
+# The flow's scan check must fail on a placed database with a spare flip-flop on a chain
+CORR_SPARE_FAULT := $(CORR_BUILD)/spare_fault
+
+partition-spare-chain-fault:
+	@mkdir -p $(CORR_SPARE_FAULT)
+	@$(call laypnr_run,$(PROJECT_ROOT)/tests/faults/spare_chain_damage.tcl,$(CORR_SPARE_FAULT)/damage.log, \
+	    FAULT_IN=$(CORR_RESULTS)/3_place.odb FAULT_OUT=$(CORR_SPARE_FAULT)/damaged.odb)
+	@grep -h "^fault:" $(CORR_SPARE_FAULT)/damage.log
+	@rm -f $(CORR_SPARE_FAULT)/place_checks.rpt
+	@$(call laypnr_run,$(PROJECT_ROOT)/flow/common/stage_checks.tcl,$(CORR_SPARE_FAULT)/check.log, \
+	    STAGE_ODB=$(CORR_SPARE_FAULT)/damaged.odb STAGE_SDC=$(CORR_SDC_FUNC) STAGE_LIB=$(KIT_LIB_slow) \
+	    REPORT_PREFIX=$(CORR_SPARE_FAULT)/place CHECK_SCAN="2 scan_in scan_out SCD Q *sync*.stage1*")
+	@if grep -q "^check scan_chains fail .*holds the spare flop" $(CORR_SPARE_FAULT)/place_checks.rpt; then \
+	    echo "spare chain fault: PASS, the scan check fails as it should: $$(grep -o 'chain [0-9]* holds the spare flop [^ ,]*' $(CORR_SPARE_FAULT)/place_checks.rpt)"; \
+	else \
+	    echo "spare chain fault: FAIL, the scan check did not name the spare flop on the chain, see $(CORR_SPARE_FAULT)/place_checks.rpt"; exit 1; \
+	fi
 
 partition-clean:
 	rm -rf $(CORR_BUILD)
