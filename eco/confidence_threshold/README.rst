@@ -62,7 +62,9 @@ dependency and takes the final database in ``build/`` as it is):
    such net is a special net whose shapes are special wires that the router keeps to and keeps
    clear of, and afterwards its own wire goes back onto it unchanged. Only nets with wire on
    Metal1 or Metal2 over a new cell are left free, since that wire could shut the cell's pins
-   in. Without the hold, the router moved about 270 neighbours of the patch's long nets on
+   in. A clock net's held wires on Metal4 and Metal5 are widened by 0.48 um on each side for
+   the route, so that no new wire runs on the track beside them: without that, the patch's long
+   wires ran beside the trunk and the bank read registers' leaves came 90 ps later. Without the hold, the router moved about 270 neighbours of the patch's long nets on
    release 1.3's base (record swe_mapper_confidence_threshold-eco-3).
 4. ``eco_repair.tcl`` repairs the patch's setup on release 1.3's base, where the confidence
    registers stand 1.3 mm from the register file: every base cell is held, the router's

@@ -11,12 +11,19 @@ namespace eval held_route {
 }
 
 # Special-wire copy of each shape of a wire: segments on their layer, vias as placed vias
-proc held_route::copy_shapes {wire swire} {
+# A clock net's segments on the layers in PAD_LAYERS are widened by PAD on each side, so that the
+# route keeps a track between them and any new wire, whose coupling would delay the clock.
+proc held_route::copy_shapes {wire swire {pad 0} {pad_layers {}}} {
     set itr [odb::dbWireShapeItr]
     set shape [odb::dbShape]
     set count 0
     $itr begin $wire
     while {[$itr next $shape]} {
+        if {!$pad || [$shape isVia] || [[$shape getTechLayer] getName] ni $pad_layers} {
+            set grow 0
+        } else {
+            set grow $pad
+        }
         if {[$shape isVia]} {
             lassign [$shape getViaXY] x y
             set via [$shape getTechVia]
@@ -26,7 +33,8 @@ proc held_route::copy_shapes {wire swire} {
                 odb::dbSBox_create $swire [$shape getVia] $x $y NONE
             }
         } else {
-            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            odb::dbSBox_create $swire [$shape getTechLayer] [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
+                [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}] NONE
         }
         incr count
     }
@@ -100,7 +108,12 @@ proc held_route::hold {routed insts margin layers} {
             continue
         }
         set swire [odb::dbSWire_create $net ROUTED]
-        incr shapes [copy_shapes $wire $swire]
+        if {[$net getSigType] eq "CLOCK"} {
+            incr shapes [copy_shapes $wire $swire [expr {round($::env(ECO_HOLD_CLOCK_PAD_UM) * $dbu)}] \
+                $::env(ECO_HOLD_CLOCK_PAD_LAYERS)]
+        } else {
+            incr shapes [copy_shapes $wire $swire]
+        }
         $wire detach
         $net setSpecial
         lappend held [list $net $wire $swire]
