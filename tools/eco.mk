@@ -78,10 +78,14 @@ eco-patch: $(ECO_PATCH).tcl
 ECO_VARIANT := $(ECO_NAME)
 ECO_RESULTS := $(TOP_FLOW)/results/ihp-sg13g2/swe_mapper/$(ECO_VARIANT)
 
-# The route of the patch holds every other net's wire, except those on Metal2 over a new
-# cell, which could shut its pins in (eco/confidence_threshold/held_route.tcl)
+# The route of the patch holds every other net's wire, except those on Metal1 or Metal2 over a
+# new cell, which could shut its pins in, and keeps a track clear beside the clock's Metal4 and
+# Metal5 wires, whose coupling to the patch's long wires delayed the bank read registers' leaves
+# by 90 ps (eco/confidence_threshold/held_route.tcl)
 ECO_HOLD_MARGIN_UM := 0
 ECO_HOLD_FREE_LAYERS := Metal1 Metal2
+ECO_HOLD_CLOCK_PAD_UM := 0.48
+ECO_HOLD_CLOCK_PAD_LAYERS := Metal4 Metal5
 
 eco-layout: $(ECO_FROM) $(ECO_PATCH).tcl
 	@mkdir -p $(ECO_RESULTS) $(ECO_BUILD)/reports $(ECO_BUILD)/final
@@ -94,14 +98,14 @@ eco-layout: $(ECO_FROM) $(ECO_PATCH).tcl
 	    ECO_PREFIX=eco_conf_ ECO_FILL_WINDOW_UM=40 ECO_FILL_WINDOW_ROWS=4 ECO_MAX_FANOUT=8 \
 	    ECO_ISOLATE_SLACK=1.0 ECO_ISOLATE_REACH_UM=150 ECO_ISOLATE_BUFFER=sg13g2_buf_2 ECO_ISOLATE_FAR_BUFFER=sg13g2_buf_4 \
 	    ECO_REGISTER_NEAR='u_regs.conf_min* u_regress.confidence*' ECO_RECORD=$(ECO_BUILD)/eco_cells.txt \
-	    ECO_HOLD_MARGIN_UM=$(ECO_HOLD_MARGIN_UM) ECO_HOLD_FREE_LAYERS='$(ECO_HOLD_FREE_LAYERS)' \
+	    ECO_HOLD_MARGIN_UM=$(ECO_HOLD_MARGIN_UM) ECO_HOLD_FREE_LAYERS='$(ECO_HOLD_FREE_LAYERS)' ECO_HOLD_CLOCK_PAD_UM=$(ECO_HOLD_CLOCK_PAD_UM) ECO_HOLD_CLOCK_PAD_LAYERS='$(ECO_HOLD_CLOCK_PAD_LAYERS)' \
 	    FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' ECO_REPORTS=$(ECO_BUILD)/reports ECO_OUT=$(ECO_RESULTS)/6_1_patch)
 	@grep -h "^eco: \|Number of violations" $(ECO_BUILD)/eco.log | tail -12
 	@echo "eco: setup repair of the patch, every base cell held"
 	@$(call laypnr_run,$(ECO_DIR)/eco_repair.tcl,$(ECO_BUILD)/eco_repair.log, \
 	    ECO_REPAIR_IN=$(ECO_RESULTS)/6_1_patch.odb ECO_SDC=$(TOP_SDC_FUNC) ECO_PREFIX=eco_conf_ \
 	    ECO_LIBS_slow='$(ECO_LIBS_slow)' ECO_LIBS_fast='$(ECO_LIBS_fast)' ECO_THREADS=$(NUM_CORES) \
-	    ECO_RULES=$(TOP_ECO_RULES) ECO_HOLD_MARGIN_UM=$(ECO_HOLD_MARGIN_UM) ECO_HOLD_FREE_LAYERS='$(ECO_HOLD_FREE_LAYERS)' ECO_REPAIR_MARGIN=0.05 ECO_REPAIR_ROUNDS=2 ECO_REPAIR_REACH_UM=300 ECO_REPAIR_BUFFER=sg13g2_buf_4 FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' \
+	    ECO_RULES=$(TOP_ECO_RULES) ECO_HOLD_MARGIN_UM=$(ECO_HOLD_MARGIN_UM) ECO_HOLD_FREE_LAYERS='$(ECO_HOLD_FREE_LAYERS)' ECO_HOLD_CLOCK_PAD_UM=$(ECO_HOLD_CLOCK_PAD_UM) ECO_HOLD_CLOCK_PAD_LAYERS='$(ECO_HOLD_CLOCK_PAD_LAYERS)' ECO_REPAIR_MARGIN=0.05 ECO_REPAIR_ROUNDS=2 ECO_REPAIR_REACH_UM=300 ECO_REPAIR_BUFFER=sg13g2_buf_4 FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' \
 	    ECO_REPORTS=$(ECO_BUILD)/reports ECO_REPAIR_OUT=$(ECO_RESULTS)/6_1_fill)
 	@grep -h "^eco repair: \|Number of violations" $(ECO_BUILD)/eco_repair.log | tail -3
 	@echo "eco: final report and GDS"
