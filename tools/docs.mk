@@ -108,3 +108,19 @@ synth-units: $(TOP_PARTITION_LIB_slow)
 	    > $(TOP_BUILD)/synth_units/synth.log 2>&1 \
 	    || { tail -30 $(TOP_BUILD)/synth_units/synth.log; echo "synthesis of swe_mapper failed"; exit 1; }
 	@$(PYTHON) $(PROJECT_ROOT)/scripts/unit_cells.py $(TOP_BUILD)/synth_units/cells_by_module.rpt --top swe_mapper
+
+# Margins at the released top's ports and the window for the neighbours' interface registers,
+# for the integration notes: the ECO'd top's netlist, the sign-off's extraction of each corner
+# written for its views, the partitions' views, functional constraints with scan held off
+PORT_MARGINS_OUT ?= $(DOCS_BUILD)/port_margins
+PORT_MARGINS_NETLIST ?= $(ECO_FLAT)/inputs/top.v
+PORT_MARGINS_SPEF = $(ECO_BUILD)/views/extraction/parasitics/$(VIEWS_PVT_$(1)).spef
+
+.PHONY: port-margins
+port-margins:
+	@mkdir -p $(PORT_MARGINS_OUT)
+	@$(foreach corner,$(LAYOUT_CORNERS),$(call laypnr_run,$(PROJECT_ROOT)/scripts/port_margins.tcl,$(PORT_MARGINS_OUT)/$(corner).log, \
+	    PM_LIBS='$(call TOP_CORNER_LIBS,$(corner))' PM_NETLIST=$(PORT_MARGINS_NETLIST) PM_TOP=swe_mapper \
+	    PM_SPEF=$(call PORT_MARGINS_SPEF,$(corner)) PM_SDC=$(PROJECT_ROOT)/constraints/swe_mapper_func.sdc \
+	    PM_CORNER=$(corner) PM_OUT=$(PORT_MARGINS_OUT)/$(corner).csv) && \
+	    grep -h "^port margins" $(PORT_MARGINS_OUT)/$(corner).log && column -s, -t $(PORT_MARGINS_OUT)/$(corner).csv &&) true
