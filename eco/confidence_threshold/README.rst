@@ -67,10 +67,12 @@ dependency and takes the final database in ``build/`` as it is):
    wires ran beside the trunk and the bank read registers' leaves came 90 ps later. Without the hold, the router moved about 270 neighbours of the patch's long nets on
    release 1.3's base (record swe_mapper_confidence_threshold-eco-3).
 4. ``eco_repair.tcl`` repairs the patch's setup on release 1.3's base, where the confidence
-   registers stand 1.3 mm from the register file: every base cell is held, the router's
+   registers stand 1.3 mm from the register file: every base cell is held, the loads of a
+   new register that lie over 300 um away get a buffer of their own midway (the read-back of
+   the register file, which the held route otherwise took over the 300 fF limit), the router's
    repair works in few-cell steps, the patch's cells on paths under 0.05 ns are sized up and
    their long wires buffered, and the changed nets are routed again with every other net's
-   wire held as in step 3 (record swe_mapper_confidence_threshold-eco-2).
+   wire held as in step 3 (records swe_mapper_confidence_threshold-eco-2 and -eco-3).
 5. The flow writes the final report, DEF, netlist and GDS of the ``confidence_threshold``
    variant, which ``build/eco/confidence_threshold/final`` holds.
 

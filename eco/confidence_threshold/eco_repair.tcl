@@ -97,14 +97,65 @@ proc patch_net {net} {
     return 0
 }
 
-# Repair setup with a margin, legalize the new and resized cells alone, route, extract again
+# The patch's registers, which keep the patched netlist's names, from the layout script's record
+set added [dict create]
+set record [open $::env(ECO_RECORD)]
+foreach line [split [read $record] "\n"] {
+    # names as the database holds them, escaped brackets and all
+    if {[regexp {^added (\S+)} $line -> name]} { dict set added $name 1 }
+}
+close $record
+if {![dict size $added]} { error "eco repair: $::env(ECO_RECORD) names no added cell" }
+
+# The patch's registers drive the read-back of the register file 1.3 mm away, and the held route
+# takes those nets round the base's wires, so that they came over the sign-off's 300 fF limit
+# (run swe_mapper-signoff-7). The loads of a register's output that lie over
+# ECO_REPAIR_REACH_UM away get a buffer of their own midway, once.
+proc buffer_far_loads {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {$::env(ECO_REPAIR_REACH_UM) * $dbu}]
+    set count 0
+    foreach name [dict keys $::added] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
+        lassign [$inst getLocation] x y
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set far {}
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isOutputSignal]} continue
+                lassign [[$load getInst] getLocation] load_x load_y
+                if {abs($load_x - $x) + abs($load_y - $y) < $reach} continue
+                lappend far [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+                set sum_x [expr {$sum_x + $load_x}]
+                set sum_y [expr {$sum_y + $load_y}]
+            }
+            if {![llength $far]} continue
+            incr count
+            set mid_x [expr {($x + $sum_x / [llength $far]) / 2.0 / $dbu}]
+            set mid_y [expr {($y + $sum_y / [llength $far]) / 2.0 / $dbu}]
+            insert_buffer -buffer_cell $::env(ECO_REPAIR_BUFFER) -load_pins $far -location [list $mid_x $mid_y] \
+                -buffer_name $::env(ECO_PREFIX)far_$count -net_name $::env(ECO_PREFIX)far_$count
+        }
+    }
+    puts "eco repair: $count outputs of the patch's registers buffered toward loads over $::env(ECO_REPAIR_REACH_UM) um away"
+}
+
+# Repair setup with a margin, buffer the registers' far loads once, legalize the new and resized
+# cells alone, route, extract again
+# The base cells stay locked from the first edit of a round, since a buffer put in by location
+# is legalized at once and can push its neighbours
 for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
-    global_route -start_incremental
-    repair_timing -setup -setup_margin $::env(ECO_REPAIR_MARGIN) -skip_pin_swap -skip_cell_moves -few_cells
-    size_up_paths $::env(ECO_REPAIR_MARGIN)
     foreach entry $held {
         [lindex $entry 0] setPlacementStatus LOCKED
     }
+    global_route -start_incremental
+    if {$round == 1} { buffer_far_loads }
+    repair_timing -setup -setup_margin $::env(ECO_REPAIR_MARGIN) -skip_pin_swap -skip_cell_moves -few_cells
+    size_up_paths $::env(ECO_REPAIR_MARGIN)
     detailed_placement
     foreach entry $held {
         [lindex $entry 0] setPlacementStatus [lindex $entry 1]
