@@ -103,7 +103,7 @@ eco-layout: $(ECO_FROM) $(ECO_PATCH).tcl
 	@grep -h "^eco: \|Number of violations" $(ECO_BUILD)/eco.log | tail -12
 	@echo "eco: setup repair of the patch, every base cell held"
 	@$(call laypnr_run,$(ECO_DIR)/eco_repair.tcl,$(ECO_BUILD)/eco_repair.log, \
-	    ECO_REPAIR_IN=$(ECO_RESULTS)/6_1_patch.odb ECO_SDC=$(TOP_SDC_FUNC) ECO_PREFIX=eco_conf_ \
+	    ECO_REPAIR_IN=$(ECO_RESULTS)/6_1_patch.odb ECO_SDC=$(TOP_SDC_FUNC) ECO_PREFIX=eco_conf_ ECO_RECORD=$(ECO_BUILD)/eco_cells.txt \
 	    ECO_LIBS_slow='$(ECO_LIBS_slow)' ECO_LIBS_fast='$(ECO_LIBS_fast)' ECO_THREADS=$(NUM_CORES) \
 	    ECO_RULES=$(TOP_ECO_RULES) ECO_HOLD_MARGIN_UM=$(ECO_HOLD_MARGIN_UM) ECO_HOLD_FREE_LAYERS='$(ECO_HOLD_FREE_LAYERS)' ECO_HOLD_CLOCK_PAD_UM=$(ECO_HOLD_CLOCK_PAD_UM) ECO_HOLD_CLOCK_PAD_LAYERS='$(ECO_HOLD_CLOCK_PAD_LAYERS)' ECO_REPAIR_MARGIN=0.05 ECO_REPAIR_ROUNDS=2 ECO_REPAIR_REACH_UM=300 ECO_REPAIR_BUFFER=sg13g2_buf_4 FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' \
 	    ECO_REPORTS=$(ECO_BUILD)/reports ECO_REPAIR_OUT=$(ECO_RESULTS)/6_1_fill)
