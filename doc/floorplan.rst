@@ -529,6 +529,16 @@ TopMetal2 straps with vias wherever the two cross. The core grid keeps its TopMe
 partitions through blockages that stand only while ``pdngen`` runs (``pdn.tcl`` and
 ``pdn_post.tcl``).
 
+The grid sets the static drop only where current gathers on one Metal1 rail between two
+TopMetal1 straps. In release 1.3 that happens at the clock trunk's nodes: the channel's middle
+band is a placement keep-out, so the legalizer put seven of the hub's ten drive-16 drivers in
+the two rows at the band's upper edge, which share one VDD rail, and the top drops 0.261% there against
+release 1.2's 0.119% (target 1.5%). Stacking each node's drivers one to a row pair, in a window
+opened in the band, took the trunk off the worst points (0.137% with one column at the hub,
+0.122% with two, where the worst point became a logic cell), but none of those layouts closed
+its timing, so release 1.3 keeps the trunk of run swe_mapper-signoff-6 (record
+swe_mapper-ir-1).
+
 TopMetal2 spacing
 ~~~~~~~~~~~~~~~~~
 
@@ -670,7 +680,8 @@ pads and the tap.
 ``make check-skew`` measures every target on the sign-off's extraction of the routed top and
 the routed partition at each corner, adding the partition's own insertion at the slew that its
 pin sees to the top's arrival at that pin, and ``make clock-insertion`` gives each kind of sink
-its range. The clock figures of run swe_mapper-signoff-6, slow corner, sign-off's extraction:
+its range. The clock figures of the base top of runs swe_mapper-signoff-6 and -8, which built the same
+layout, slow corner, sign-off's extraction:
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow. Timing is at the slow corner with 5% derate and 250 ps setup
 uncertainty; hold is read with ideal clocks before the tree, so it means little there.
 Overflow is the global router's total in tracks, with the layer adjustments of the run's
-record. A dash means the stage was not reached. The record of each run that decided
+record. A dash means the stage was not reached, and "not kept" a figure whose log a later build
+of the same folder overwrote. The record of each run that decided
 something is beside this file, named in the last column.
 
 .. list-table::
@@ -415,3 +416,57 @@ something is beside this file, named in the last column.
      - 0, 0 and 0
      - 457,791, 543,226, 545,870
      - swe_mapper-signoff-6
+   * - swe_mapper, budgets-3 layout A (budget views with 0.5 ns kept, in synthesis and layout; driver stacks)
+     - routed and fixed, sign-off's slack FAIL
+     - -0.523
+     - -7.033
+     - +0.272
+     - not kept
+     - 0
+     - --
+     - swe_mapper-budgets-3
+   * - swe_mapper, budgets-3 layout B and ir-1 layout 2 (kept budget views in the layout stages alone; driver stacks)
+     - routed and fixed, sign-off's slack and electrical FAIL, budget check FAIL, IR drop 0.137%
+     - -0.556
+     - -1.167
+     - +0.212
+     - not kept
+     - 0
+     - --
+     - swe_mapper-budgets-3, swe_mapper-ir-1
+   * - swe_mapper, ir-1 layout 3 (driver stacks of five in two columns, plain budget views)
+     - routed and fixed, sign-off's slack FAIL, IR drop 0.122%
+     - -0.417
+     - -0.457
+     - +0.336
+     - not kept
+     - 0
+     - --
+     - swe_mapper-ir-1
+   * - swe_mapper_confidence_threshold, eco-3 layout 2 (route with the base's wires held, on run signoff-6's base)
+     - ECO laid out, frozen check: nets_rerouted 683, cells_added 274
+     - +0.168
+     - 0
+     - +0.087
+     - --
+     - 0
+     - --
+     - swe_mapper_confidence_threshold-eco-3
+   * - swe_mapper_confidence_threshold, eco-3 layout 4 (as 2, a track clear beside the clock's Metal4 and Metal5 wires)
+     - ECO laid out, 347 nets wired anew, 275 new
+     - +0.106
+     - 0
+     - +0.100
+     - --
+     - 0
+     - --
+     - swe_mapper_confidence_threshold-eco-3
+   * - both levels and the ECO, signoff-7 (make signoff from a clean checkout of 1be3bb9: the ECO's held route)
+     - sign-off: PASS at both levels, FAIL at the ECO on electrical (the new registers' read-back over 300 fF) and on a pending row left after its goals were met; release bars PASS at both levels
+     - +1.290, +0.210, +0.126
+     - 0
+     - +0.083, +0.099, +0.095
+     - 0 and 0
+     - 0, 0 and 0
+     - 457,791, 543,226, 546,200
+     - swe_mapper-signoff-7
