@@ -15,9 +15,10 @@ below names the run that measured it. The run records are in ``runs/``. The figu
 swe_mapper-signoff-4 (``make signoff`` from a clean checkout of commit 6232aaf, release 1.1)
 describe release 1.1's layout; run swe_mapper-signoff-5 (commit 0e8d0ad, release 1.2) rebuilt
 that layout with the same figures and applied release 1.2's ECO to its top. Run
-swe_mapper-signoff-6 built release 1.3's new layout of both levels and applied the same ECO; its
-figures describe the block where a figure names it, and the sections below give what each
-release changed.
+swe_mapper-signoff-6 built release 1.3's new layout of both levels, and run swe_mapper-signoff-8
+(commit 4bb755e, release 1.3) built the same layout again and applied the same ECO with the
+route of release 1.3; their figures describe the block where a figure names them, and the
+sections below give what each release changed.
 
 Release 1.3
 -----------
@@ -37,15 +38,15 @@ as the same ECO on the new top. What changes for you:
   for a later fix in the metal layers alone. The spare cells document lists every one by name,
   cell and place; a metal-only change picks from that set.
 
-In run swe_mapper-signoff-6 the ECO'd top has setup +0.096 ns and hold +0.091 ns
+In run swe_mapper-signoff-8 the ECO'd top has setup +0.126 ns and hold +0.095 ns
 (release 1.2: +0.050 and +0.035 ns), the partition +1.290 and +0.083 ns (+0.905 and +0.083 ns),
-and the top's registers take the clock within 0.139 ns of each other, the latest register of
-either level at 2.568 ns. The top's static IR drop is 0.261% against release 1.2's 0.119%
+and the top's registers take the clock within 0.136 ns of each other, the latest register of
+either level at 2.557 ns. The top's static IR drop is 0.260% against release 1.2's 0.119%
 (ideal supplies at the top straps, as before); its worst point is the hub of the clock trunk at
-the centre of channel B. Power in the workload is 122.4 mW against 118.6 mW. Release 1.3 is a
-candidate, not yet released: that drop, the least margin of the partition's port budgets
-(0.317 ns against 0.453 ns) and one goal of the ECO's sign-off are still open (README, Closed
-and open). Until it is released, release 1.2 is the block to integrate.
+the centre of channel B. Power in the workload is 122.4 mW against 118.6 mW. The least margin
+of the partition's port budgets is 0.278 ns (0.453 ns in release 1.2), with every port
+inside its budget. The margins at the block's own ports changed with the new layout: take the
+windows for your tree from `Balance of the chip's tree`_, derived again for release 1.3.
 
 Release 1.2
 -----------
@@ -259,9 +260,11 @@ and ``out_valid`` from registers and takes ``out_ready`` straight to its output 
 ``out_ready`` is the one input that reaches logic ahead of a register. No combinational path
 runs from an input to an output.
 
-The sign-off of run swe_mapper-signoff-4 leaves these margins at the ports. They are what
-remains of each budget once the block's own paths and the clock uncertainty (0.25 ns setup,
-0.05 ns hold) are counted.
+The released top of run swe_mapper-signoff-8 leaves these margins at the ports (``make
+port-margins``: the ECO'd top timed as the sign-off times it, on the sign-off's extraction of
+each corner). They are what remains of each budget once the block's own paths and the clock
+uncertainty (0.25 ns setup, 0.05 ns hold) are counted. The sixteen ``reg_wdata`` bits above 15
+reach no register and are not timed.
 
 .. list-table:: Worst slack at the ports (ns)
    :header-rows: 1
@@ -272,35 +275,35 @@ remains of each budget once the block's own paths and the clock uncertainty (0.2
      - Setup, fast
      - Hold, fast
    * - ``in_*`` inputs
-     - +0.713
-     - +0.975
-     - +3.021
-     - +0.334
+     - +1.097
+     - +0.425
+     - +3.154
+     - +0.128
    * - ``in_ready``
-     - +3.771
-     - +0.624
-     - +4.222
-     - +0.235
+     - +3.485
+     - +0.583
+     - +4.138
+     - +0.196
    * - ``out_ready``
-     - +1.014
-     - +0.542
-     - +2.930
-     - +0.213
+     - +0.228
+     - +0.583
+     - +2.749
+     - +0.188
    * - ``out_valid``, ``out_data``
-     - +1.531
-     - +0.733
-     - +3.326
-     - +0.265
+     - +2.906
+     - +0.547
+     - +3.722
+     - +0.180
    * - ``reg_*`` inputs
-     - +7.387
-     - +0.910
-     - +8.925
-     - +0.309
+     - +7.821
+     - +0.641
+     - +9.059
+     - +0.217
    * - ``reg_ack``, ``reg_rdata``
-     - +7.320
-     - +0.716
-     - +8.852
-     - +0.249
+     - +7.612
+     - +0.701
+     - +8.995
+     - +0.245
 
 Clocks
 ------
@@ -332,7 +335,7 @@ builder's leaves below each tap (floorplan document, Clock tree). Each partition
 tree from its ``clk`` pin. ``ctrl_clk`` has a small tree in the west port column. The insertion
 delay below is the rising-edge arrival from the clock pin, midway between the early and late
 derated values, on the sign-off's extracted parasitics of release 1.3's ECO'd top in run
-swe_mapper-signoff-6 (``make clock-insertion``, which adds the partition's own tree at the slew
+swe_mapper-signoff-8 (``make clock-insertion``, which adds the partition's own tree at the slew
 that its pin sees and holds the latest register of either level to 2.8 ns).
 
 .. list-table:: Insertion delay from the clock pin (ns)
@@ -343,37 +346,38 @@ that its pin sees and holds the latest register of either level to 2.8 ns).
      - Typical
      - Fast
    * - ``core_clk``, 3,936 top registers (52 of them spare flip-flops), min to max
-     - 2.373 to 2.512
-     - 1.506 to 1.640
-     - 1.019 to 1.155
+     - 2.351 to 2.487
+     - 1.498 to 1.631
+     - 1.014 to 1.151
    * - ``core_clk``, top registers, mean
-     - 2.445
-     - 1.579
-     - 1.091
+     - 2.430
+     - 1.569
+     - 1.084
    * - ``core_clk``, 16 SRAM clock pins
-     - 2.339 to 2.509
-     - 1.479 to 1.627
-     - 1.005 to 1.135
+     - 2.316 to 2.482
+     - 1.471 to 1.607
+     - 1.000 to 1.121
    * - ``core_clk``, 4 partition clock pins
-     - 1.357 to 1.445
-     - 0.848 to 0.963
-     - 0.571 to 0.687
+     - 1.348 to 1.434
+     - 0.842 to 0.956
+     - 0.567 to 0.682
    * - ``core_clk``, the partitions' 17,880 registers, pin and own tree
-     - 2.377 to 2.568
-     - 1.490 to 1.686
-     - 1.001 to 1.186
+     - 2.367 to 2.557
+     - 1.483 to 1.679
+     - 0.997 to 1.181
    * - ``ctrl_clk``, 72 registers, min to max
-     - 0.834 to 0.846
-     - 0.519 to 0.532
-     - 0.341 to 0.354
+     - 0.829 to 0.839
+     - 0.516 to 0.528
+     - 0.339 to 0.351
    * - ``ctrl_clk``, mean
-     - 0.838
-     - 0.523
-     - 0.345
+     - 0.833
+     - 0.520
+     - 0.343
 
 Release 1.2's top registers took the clock between 2.471 and 2.815 ns at the slow corner, and
 its partitions' pins at 1.483 to 1.560 ns. ``make check-skew`` holds the skew between the
-levels to the floorplan document's targets; in run swe_mapper-signoff-6, at the slow corner:
+levels to the floorplan document's targets; on the ECO'd top of run swe_mapper-signoff-8, at the
+slow corner:
 
 .. list-table:: Skew between the levels, slow corner (ns)
    :header-rows: 1
@@ -382,17 +386,17 @@ levels to the floorplan document's targets; in run swe_mapper-signoff-6, at the 
      - At its data ports (target 0.30)
      - Against every top register (target 0.50)
    * - ``u_corr0``
-     - 0.088
-     - 0.128
-   * - ``u_corr1``
-     - 0.097
-     - 0.135
-   * - ``u_corr2``
-     - 0.067
-     - 0.131
-   * - ``u_corr3``
      - 0.082
-     - 0.195
+     - 0.122
+   * - ``u_corr1``
+     - 0.091
+     - 0.120
+   * - ``u_corr2``
+     - 0.064
+     - 0.142
+   * - ``u_corr3``
+     - 0.086
+     - 0.206
 
 Balance of the chip's tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -400,12 +404,11 @@ Balance of the chip's tree
 The port budgets count from the block's mean register arrival, so your tree must bring
 ``core_clk`` to the displacement estimator's and the scan converter's interface registers at
 the same moment as it reaches the block's registers. That is the arrival at the ``core_clk``
-pin plus the mean insertion delay (2.445, 1.579, 1.091 ns at the slow, typical and fast corners in run
-swe_mapper-signoff-6; 2.598, 1.678 and 1.157 ns in release 1.2). A neighbour clock that arrives later than that eats into the block's input setup and
+pin plus the mean insertion delay (2.430, 1.569, 1.084 ns at the slow, typical and fast corners in run
+swe_mapper-signoff-8; 2.598, 1.678 and 1.157 ns in release 1.2). A neighbour clock that arrives later than that eats into the block's input setup and
 output hold margins, and one that arrives earlier eats into input hold and output setup. From
-the port margins above (run swe_mapper-signoff-4; they were not derived again for release 1.3),
-the neighbours' interface registers must be clocked within these windows around the block's
-mean arrival:
+the port margins above (run swe_mapper-signoff-8, ``make port-margins``), the neighbours'
+interface registers must be clocked within these windows around the block's mean arrival:
 
 .. list-table::
    :header-rows: 1
@@ -415,22 +418,25 @@ mean arrival:
      - Latest (ns)
      - Bound set by
    * - Slow
-     - -0.542
-     - +0.624
-     - ``out_ready`` hold, ``in_ready`` hold
+     - -0.425
+     - +0.228
+     - ``in_data`` hold, ``out_ready`` setup
    * - Typical
-     - -0.344
-     - +0.374
-     - ``out_ready`` hold, ``in_ready`` hold
+     - -0.239
+     - +0.321
+     - ``in_data`` hold, ``out_data`` hold
    * - Fast
-     - -0.213
-     - +0.235
-     - ``out_ready`` hold, ``in_ready`` hold
+     - -0.128
+     - +0.180
+     - ``in_data`` hold, ``out_data`` hold
 
-Note that the block's insertion delay falls by more than half between the slow and the fast
+Release 1.1's windows were -0.542 to +0.624 ns at the slow corner and -0.213 to +0.235 ns at
+the fast corner: release 1.3's layout brings ``out_ready`` within 0.228 ns of its setup budget
+at the slow corner and the data ports closer to their hold budgets, so the windows are
+narrower. Note that the block's insertion delay falls by more than half between the slow and the fast
 corner. If your tree's delay to the neighbours tracks the corners differently, build the
 difference into the window at each corner. ``ctrl_clk`` has the same rule against the system
-controller's registers, with a window of -0.309 to +0.249 ns at the fast corner, but the
+controller's registers, with a window of -0.217 to +0.245 ns at the fast corner, but the
 controller's 10 ns budgets leave far more room for wire.
 
 Resets

@@ -470,3 +470,12 @@ something is beside this file, named in the last column.
      - 0, 0 and 0
      - 457,791, 543,226, 546,200
      - swe_mapper-signoff-7
+   * - both levels and the ECO, signoff-8 (make signoff from a clean checkout of 4bb755e, release 1.3)
+     - sign-off: PASS at both levels and the ECO; release bars PASS at all three
+     - +1.290, +0.210, +0.126
+     - 0
+     - +0.083, +0.099, +0.095
+     - 0 and 0
+     - 0, 0 and 0
+     - 457,791, 543,226, 545,886
+     - swe_mapper-signoff-8

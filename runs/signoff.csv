@@ -35,17 +35,17 @@ swe_mapper,wire_length_um,5.65775e+06
 swe_mapper_confidence_threshold,bench_cycles,291131
 swe_mapper_confidence_threshold,bench_cycles_per_pixel,403.8
 swe_mapper_confidence_threshold,bench_lag_lanes,4
-swe_mapper_confidence_threshold,cell_area_um2,545875
+swe_mapper_confidence_threshold,cell_area_um2,545886
 swe_mapper_confidence_threshold,core_area_um2,6.56913e+06
 swe_mapper_confidence_threshold,cycles_per_pixel_at_8_lanes,201.9
 swe_mapper_confidence_threshold,die_area_um2,6.72069e+06
 swe_mapper_confidence_threshold,excepted_endpoints,2422
 swe_mapper_confidence_threshold,exceptions,16
-swe_mapper_confidence_threshold,hold_slack_ns,0.090907
+swe_mapper_confidence_threshold,hold_slack_ns,0.094517
 swe_mapper_confidence_threshold,max_delays_ns,7.5
 swe_mapper_confidence_threshold,period_ns,7.5
-swe_mapper_confidence_threshold,power_mw,122.447
-swe_mapper_confidence_threshold,setup_slack_ns,0.096381
+swe_mapper_confidence_threshold,power_mw,122.436
+swe_mapper_confidence_threshold,setup_slack_ns,0.126088
 swe_mapper_confidence_threshold,synth_cells,21118
 swe_mapper_confidence_threshold,timed_endpoints,21070
-swe_mapper_confidence_threshold,wire_length_um,5.73144e+06
+swe_mapper_confidence_threshold,wire_length_um,5.7325e+06

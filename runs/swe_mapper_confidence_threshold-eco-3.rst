@@ -103,8 +103,12 @@ setup repair. In its first form that buffer, legalized as it was put in, pushed 
 0.96 um (``cells_moved`` 1), so the base cells are now locked from the first edit of each round.
 On run swe_mapper-signoff-7's base, through ``make eco-layout`` and ``signoff run ... --only
 electrical,frozen,goals``: electrical and frozen pass, ``cells_moved`` 0, ``cells_added`` 261,
-``nets_rerouted`` 699, setup +0.106 ns after the repair. Run swe_mapper-signoff-8 gives the
-figures from a clean checkout.
+``nets_rerouted`` 699, setup +0.106 ns after the repair. Run swe_mapper-signoff-8 repeated them
+from a clean checkout: SIGNOFF PASS with ``nets_rerouted`` 699, ``cells_added`` 261,
+``cells_moved`` 0, setup +0.126 ns and hold +0.095 ns at sign-off, the top's registers within
+0.136 ns of each other. The held route leaves the patch's wires closer beside the base's: the
+least budget margin of the ECO'd top is 0.278 ns against the base's 0.334 ns (0.317 ns in run
+swe_mapper-signoff-6's ECO).
 
 Development figures on another base
 -----------------------------------

@@ -9,34 +9,35 @@ position word per pixel to the scan converter.
 
 ![Routed top level: partitions P0 and P1 west, P2 and P3 east, the bank array of sixteen SRAMs in the middle, Metal2 to Metal5](doc/images/swe_mapper_routed.png)
 
-The picture is the routed top of release 1.3 from run swe_mapper-signoff-6 (`make eco-picture`),
+The picture is the routed top of release 1.3 from run swe_mapper-signoff-8 (`make eco-picture`),
 drawn from the merged GDS with the partitions' own routing.
 
 ## Targets and results
 
-Every figure below comes from run swe_mapper-signoff-6, `make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record` from a clean checkout of commit 44f2718 (release 1.3 candidate),
-unless the last column names another run. That run laid out both levels anew, with the
-designed clock trunk, the flow timed at the sign-off's corners and the spare cells, and then
-applied release 1.2's ECO to the new top; the top's figures are the ECO'd top's. The run
-records are in `runs/`.
+Every figure below comes from run swe_mapper-signoff-8, `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` from a clean checkout of commit 4bb755e (release 1.3), unless the last
+column names another run. That run laid out both levels anew, with the designed clock trunk,
+the flow timed at the sign-off's corners and the spare cells, and then applied release 1.2's
+ECO to the new top; the top's figures are the ECO'd top's. Its partition and base top equal
+those of run swe_mapper-signoff-6 byte for byte in their final DEF, so the base's figures are
+that run's too. The run records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 7.5 ns, slack >= 0 at sign-off | partition +1.290 ns, top +0.096 ns (release 1.2: +0.905, +0.050) | sign-off of each level |
-| Hold, fast corner | >= 0 at sign-off | partition +0.083 ns, top +0.091 ns (release 1.2: +0.083, +0.035) | as above |
-| Flat timing across both levels, all four placements | no partition port that passes alone fails flat | 0 such ports; flat setup +0.096 ns, hold +0.091 ns | `eco-flat-timing` |
-| Partition port budgets, all four placements, both modes and corners | the top keeps inside its share at every budgeted port (partition floorplan document, Timing budgets) | 150 ports within budget, 0.317 ns to spare at the least (0.453 ns in release 1.2) | `eco-flat-timing` |
-| Latest register of either level, sign-off's extraction, slow corner | <= 2.8 ns (floorplan document, Clock tree) | 2.568 ns (release 1.2: 2.815 ns) | `eco-check-skew` |
-| Spread of the top's registers, same | <= 200 ps | 0.139 ns (release 1.2: 0.344 ns) | `eco-check-skew` |
-| Skew across a partition's boundary, and top against partition | 0.30 ns and 0.50 ns | 0.093 ns at the ports and 0.195 ns overall at worst (release 1.2: 0.164 and 0.372 ns on this extraction) | `eco-check-skew` |
-| SRAM against the registers that feed or read it | 0.50 ns | 0.139 ns at worst | `eco-check-skew` |
+| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 7.5 ns, slack >= 0 at sign-off | partition +1.290 ns, top +0.126 ns (release 1.2: +0.905, +0.050) | sign-off of each level |
+| Hold, fast corner | >= 0 at sign-off | partition +0.083 ns, top +0.095 ns (release 1.2: +0.083, +0.035) | as above |
+| Flat timing across both levels, all four placements | no partition port that passes alone fails flat | 0 such ports; flat setup +0.127 ns, hold +0.095 ns | `eco-flat-timing` |
+| Partition port budgets, all four placements, both modes and corners | the top keeps inside its share at every budgeted port (partition floorplan document, Timing budgets) | 150 ports within budget, 0.278 ns to spare at the least (0.334 ns on the base top; 0.453 ns in release 1.2) | `eco-flat-timing` |
+| Latest register of either level, sign-off's extraction, slow corner | <= 2.8 ns (floorplan document, Clock tree) | 2.557 ns (release 1.2: 2.815 ns) | `eco-check-skew` |
+| Spread of the top's registers, same | <= 200 ps | 0.136 ns (release 1.2: 0.344 ns) | `eco-check-skew` |
+| Skew across a partition's boundary, and top against partition | 0.30 ns and 0.50 ns | 0.091 ns at the ports and 0.206 ns overall at worst (release 1.2: 0.164 and 0.372 ns on this extraction) | `eco-check-skew` |
+| SRAM against the registers that feed or read it | 0.50 ns | 0.146 ns at worst | `eco-check-skew` |
 | The flow's final timing against the sign-off's, same database | slack within 50 ps, clock arrivals within 20 ps | within 1 ps at both levels, both modes, slow and fast corners (release 1.2: 79 ps in the partition, 333 ps at the top) | `correlation`, records swe_correlator-correlation-1 and swe_mapper-correlation-1 |
 | Placement estimate against the extraction, 100 worst setup paths, slow corner | given in the correlation records | partition mean -0.004 ns (+0.115 with the kit's values); top mean -0.715 ns (-1.175) | as above |
 | Throughput, scaled to 8 lag lanes | <= 300 cycles per pixel | 201.9 (403.8 at 4 lanes) | bench `+test=workload` |
 | Lag lanes | 4 to 8, nearest the 17,000-cell estimate | 4 (18,878 cells; 22,103 at 8) | record swe_correlator-place-1 |
 | Partition cells | estimate 17,000, limit 34,000 | 18,960 after synthesis, 23,331 as placed with 360 spare and tie cells | sign-off size check |
-| Top cells | estimate 14,000, limit 28,000 | 21,118 after synthesis of the patched RTL, 36,415 as placed with 780 spare and tie cells | sign-off size check |
+| Top cells | estimate 14,000, limit 28,000 | 21,118 after synthesis of the patched RTL, 36,413 as placed with 780 spare and tie cells | sign-off size check |
 | Spare cells | about 1 to 2% of each level's cells | partition 264 spares and 96 tie cells in 24 groups, top 572 spares and 208 tie cells in 52 groups | `spare-table` |
 | Outline | partition <= 745,000 um², top <= 6,721,000 um² (goals from RTL freeze) | 744,775 um² and 6,720,690 um² | sign-off goals |
 | Starting utilization | partition 58%, top free area 52%, within 3 points | 59.7%, 53.2% (release 1.2: 59.2%, 51.7%) | `check-floorplan` |
@@ -48,46 +49,40 @@ records are in `runs/`.
 | Scan | every chain flushes at both levels | 13 chains of 72 to 2,223 flops, the top's spare flops off every chain | `eco-scan-flush` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `eco-check-tm2` |
 | Clock-path slew | measured where the SDC limits it | no limit in the SDC (not applicable) | `eco-check-clock-slew` |
-| Static IR drop | 1.5% per level | top 0.261%, partition 0.070% (release 1.2: 0.119%, 0.088%; supplies ideal at the top straps) | sign-off ir check |
+| Static IR drop | 1.5% per level | top 0.260%, partition 0.070% (release 1.2: 0.119%, 0.088%; supplies ideal at the top straps) | sign-off ir check |
 | Power in the workload | reported | top 122.4 mW, each partition 23.6 mW | sign-off power check |
-| Bench, all runs | BENCH PASS, under 40 s together | 12 of 12 pass in 87 s on the ECO'd top, 11 of 11 in 83 s in the partition's sign-off | sign-off bench check |
+| Bench, all runs | BENCH PASS, under 40 s together | 12 of 12 pass in 89 s on the ECO'd top, 11 of 11 in 78 s in the partition's sign-off | sign-off bench check |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage check |
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 14 of 20; partition 27 of 30, 15 of 20 (release 1.2's survivors) | sign-off mutants check |
 | DRC and LVS | clean | clean at both levels | sign-off drc and lvs checks |
-| Hand-off views | Liberty against the routed top within the stated tolerance | every port of the slow, typical and fast views within 8.8 ps of the routed top (tolerance 11.6 to 16.4 ps) | `eco-check-views` |
+| Hand-off views | Liberty against the routed top within the stated tolerance | every port of the slow, typical and fast views within 9.2 ps of the routed top (tolerance 11.6 to 16.4 ps) | `eco-check-views` |
 
 The ECO's own targets, on the sign-off's frozen figures (Confidence threshold ECO notes, Its sign-off):
 
 | Figure | Goal | Measured |
 |---|---|---|
 | Cells of the base layout moved | 0 | 0 |
-| Cells added | at most 294, twice release 1.2's patch of 147 | 263: the patch's 150, 91 buffers that keep its pins off the base's nets, and 22 cells of the patch's setup repair |
-| Nets routed again | at most 800 | 802, missed by 2 (`signoff/pending`) |
+| Cells added | at most 294, twice release 1.2's patch of 147 | 261: the patch's 150, 91 buffers that keep its pins off the base's nets, and 20 cells of the patch's repair (8 buffers on the new registers' far loads, 12 on long wires) |
+| Nets routed again | at most 800 | 699 (802 in run swe_mapper-signoff-6, before the route held the base's wires) |
 | Ports, pins, pin order, outline, placement, clock tree, TopMetal1 and TopMetal2 | unchanged but for the listed exceptions | unchanged |
 | Spare cells | left where they stand | all 780 in place, none used |
 
-## Status: release 1.3 candidate
+## Status: release 1.3
 
 Release 1.3 is a new layout of both levels from release 1.2's RTL, model, bench and
-constraints, with release 1.2's ECO carried onto it. Its `make signoff` from a clean checkout of
-commit 44f2718 (run and record swe_mapper-signoff-6) gave SIGNOFF PASS at `swe_correlator` and
-at `swe_mapper`, whose release bars (`signoff run --release`) passed too, and SIGNOFF FAIL at the
-ECO's configuration `swe_mapper_confidence_threshold` on one goal alone: 802 nets routed again
-against at most 800. Every check of the project's own passed with its fault run on the base top
-and on the ECO'd top. It is not yet released, for that goal and because three of release 1.2's
-figures were not kept, each within its own target: the top's static IR drop rose from 0.119% to
-0.261%, because the trunk's hub stands with its taps, gate feeds and pads in one spot at the
-centre of channel B; the least margin of the partition's port budgets fell from 0.453 to
-0.317 ns; and the starting utilization rose from 59.2% to 59.7% in the partition and from 51.7%
-to 53.2% at the top, by the spare cells' area and the trunk's pads.
+constraints, with release 1.2's ECO carried onto it. Its `make signoff` from a clean checkout
+of commit 4bb755e (run and record swe_mapper-signoff-8) gave SIGNOFF PASS at `swe_correlator`,
+at `swe_mapper` and at the ECO's configuration `swe_mapper_confidence_threshold`, and every
+check of the project's own passed with its fault run on the base top and on the ECO'd top.
+`signoff run --release` passed on all three. The released top is the ECO'd one, and the `ID`
+version stays 0x02. The commits after 4bb755e carry records and documents only; a clean-clone
+run of CI on 4bb755e passed its 8 steps.
 
-Commit 49b50b1, after the run, joins the spare cells' supply pins when they are made, because
-CI's check of the placed database found them on no net (the later stages joined them, and the
-sign-offs' LVS passed). The partition's final DEF is byte for byte the run's, but the top's
-layout changed: a development build of the top from that commit met every clock target
-(spread 0.157 ns, latest register 2.615 ns) and the sign-off's timing (setup +0.195 ns, hold
-+0.103 ns), and its whole sign-off has not been run. The later commits carry records,
-documents and comments only.
+Three figures of release 1.2 were not kept, each within its own target, and each is listed in
+`signoff/pending` with the layouts that tried to keep it: the top's static IR drop (0.260%
+against 0.119%), the least margin of the partition's port budgets (0.278 ns on the ECO'd top
+against 0.453 ns) and the starting utilization (59.7% and 53.2% against 59.2% and 51.7%, by the
+spare cells' area). See Closed and open.
 
 What release 1.3 changes:
 
@@ -102,15 +97,20 @@ What release 1.3 changes:
   sign-off's extraction, and `make check-skew` and `make clock-insertion` now read that
   extraction and hold the targets, with fault runs.
 - Both levels carry spare cells for changes in the metal layers alone (floorplan documents,
-  Spare cells; the spare cells document lists them).
-- The ECO script and patches are release 1.2's; on the new base the confidence registers stand
+  Spare cells; the spare cells document lists them). The partition joins its spares to the
+  grid as they are made, and CI's scan check has a fault run with a spare flop on a chain.
+- The ECO script and patches are release 1.2's. On the new base the confidence registers stand
   1.3 mm from the register file, so a setup repair of the patch's own cells follows the script,
-  with every base cell held (record swe_mapper_confidence_threshold-eco-2).
+  with every base cell held (record swe_mapper_confidence_threshold-eco-2), and both routes of
+  the ECO hold every other net's wire, with a track kept clear beside the clock, which took the
+  nets routed again from 802 to 699 (record swe_mapper_confidence_threshold-eco-3).
 - The bench is in the lock (`signoff lock`).
+- `make port-margins` measures the released top's port margins and the neighbours' clock
+  window for the integration notes.
 
 Release 1.2 is commit 0e8d0ad (run swe_mapper-signoff-5), release 1.1 commit 6232aaf (run
 swe_mapper-signoff-4) and release 1.0 commit 220660b (run swe_mapper-signoff-3); their records
-stay in `runs/`. `make` now builds release 1.3's layout.
+stay in `runs/`. `make` builds release 1.3's layout.
 
 ## Planned size
 
@@ -118,7 +118,8 @@ The plan estimated 17,000 cells for the partition and 14,000 for the top level, 
 for the block. Synthesis in run swe_mapper-signoff-6 gives 18,960 cells for the partition
 (4,446 of them registers) and 21,139 for the top level (3,948 registers), so the block is
 planned at about 96,980 cells. The routed layouts hold 23,331 cells in each partition, 360 of
-them spare and tie cells, and 36,415 at the ECO'd top, 780 of them spare and tie cells.
+them spare and tie cells, and 36,413 at the ECO'd top of run swe_mapper-signoff-8, 780 of them
+spare and tie cells.
 The partition's excess lies in its registers (4,446 against about 2,850); most of the top's
 lies in the regression (9,692 cells, 3,120 of them in its eight-beat result buffers) and in the
 crossbar's channel selects (3,859). The specification (Planned size) gives the split by unit.
@@ -151,25 +152,29 @@ fill and GDS of both levels with the top's GDS assembled from the partitions' an
 the hand-off views of both levels with the check of the top's, the top's repair stages, the
 partition's port budgets with the budget views and the budget check, the integration notes,
 every check of the project's own with its fault run, and release 1.2's `CONF_MIN` as an ECO,
-carried onto release 1.3's base with its own sign-off, equivalence, views and checks.
+carried onto release 1.3's base with its own sign-off, equivalence, views and checks, within
+all its goals.
 
 Open items stand in `signoff/pending` with their figures, and the review table (Design
 review, Findings) gives the state of each review finding:
 
-- Release 1.3 keeps every figure of release 1.2 but three. The least margin of the
-  partition's port budgets fell from 0.453 to 0.317 ns at `u_corr0/rd_req_bank[2]`, with
-  every budgeted port passing; the cause was not traced. The top's static IR drop rose from
-  0.119% to 0.261% (target 1.5%): the worst point is the hub of the clock trunk at the centre
-  of channel B, where the hub, the express repeater, the centre column's five taps, the three
-  gate feeds and their pads, about 20 drive-16 cells and 40 pads, stand within 30 um. A trial
-  that moved the taps and gate feeds up to 80 um toward their regions lowered the drop only to
-  0.175% and cost setup, so the hub needs a layout of its own. The starting utilization rose
-  from 59.2% to 59.7% in the partition and from 51.7% to 53.2% at the top, with the spare cells
-  and the trunk's pads (targets 58% and 52% within 3 points).
-- The eleven bench runs take 73 to 86 s together against 40 s (79 s in this run's sign-offs).
-  Two runs must each send a whole map at 4 lag lanes, and the design's own evaluation is 96% of
-  their work, so those two need about 58 s without any bench work (verification plan,
-  Results).
+- Release 1.3 keeps every figure of release 1.2 but three, each within its own target. The
+  top's static IR drop is 0.260% against 0.119% (target 1.5%): the worst point is the clock
+  trunk's hub at the centre of channel B, where seven drive-16 taps and gate feeds landed on
+  one VDD rail at the edge of the channel's middle keep-out. Three layouts spread them (record
+  swe_mapper-ir-1): 0.175%, 0.137% and 0.122%, the last with a logic cell as the worst point,
+  but none closed its timing, so the release keeps the trunk of run swe_mapper-signoff-6. The
+  least margin of the partition's port budgets is 0.334 ns on the base top and 0.278 ns on
+  the ECO'd top against 0.453 ns, at `u_corr0/rd_req_bank[2]`, with every budgeted port
+  passing: two drive-1 gates sit on that 3.3 mm request path, no repair stage of the top keeps
+  a setup margin, and the ECO's held route adds coupling beside it; two layouts that kept
+  0.5 ns of each budget in the top's views failed their timing (record swe_mapper-budgets-3).
+  The starting utilization rose from 59.2% to 59.7% in the partition and from 51.7% to 53.2%
+  at the top, with the spare cells and the trunk's pads (targets 58% and 52% within 3 points).
+- The eleven bench runs take 73 to 86 s together against 40 s (78 to 89 s in this run's
+  sign-offs). Two runs must each send a whole map at 4 lag lanes, and the design's own
+  evaluation is 96% of their work, so those two need about 58 s without any bench work
+  (verification plan, Results).
 - Seven mutants of the top's draw (six in control logic) and eight of the partition's survive, as in release 1.2. Each changes nothing at the ports or only the cycle in which a pixel leaves, which the interface leaves free; the partition's `reset_sync` mutant would need a property bound inside the design, which the sign-off's design check refuses (verification plan, Mutants).
 - The partition holds 4,446 flops against the plan's 2,850, so the strip is 5644 x 1191 um
   (4.74 to 1), and the outer partitions' pins lie about 0.75 mm from their port columns. The
@@ -179,14 +184,17 @@ review, Findings) gives the state of each review finding:
   functional paths, drive-1 cells into long wires, and no single wire value fits both them and
   the shift paths (record swe_mapper-correlation-1). The router's own timer reads such paths up
   to 0.21 ns better than the sign-off's on the same SPEF, so the last repair stage takes its
-  paths from the sign-off's timing.
+  paths from the sign-off's timing. The fix stage made the top's setup worse in two trial
+  layouts of this release (records swe_mapper-budgets-3 and swe_mapper-ir-1); it was not
+  traced.
 - The top has 703 hold buffers against release 1.2's 639; the paths that took the extra ones
   were not traced.
 - The ECO needed a setup repair of its patch on the new base (record
-  swe_mapper_confidence_threshold-eco-2); the script alone missed by 2.27 ns, because its rule
-  for placing the new registers assumed release 1.1's placement of the confidence registers.
-  The ECO's sign-off then misses its goal of 800 nets routed again by 2 (802); a single round
-  of the repair gave the same count.
+  swe_mapper_confidence_threshold-eco-2), because its rule for placing the new registers
+  assumed release 1.1's placement of the confidence registers, and a held route with a buffer
+  midway on the new registers' far loads (record swe_mapper_confidence_threshold-eco-3). The
+  held route moves fewer neighbours, but the patch's wires run closer beside the base's: the
+  least budget margin of the ECO'd top fell by 0.056 ns against the base's.
   Release 1.2's weaknesses stand: the goals were set after its first two layouts, the
   sign-off's mutant draw held no mutant in the changed lines, and a write of `CONF_MIN` in the
   window that the interface document leaves open is not exercised (verification plan,
@@ -220,6 +228,7 @@ of those names).
 | `make check-antenna` | The kit's antenna deck made strict over the merged top GDS (about 17 minutes); a ratio up to 220 against 200 stands and is listed, anything higher fails |
 | `make check-floorplan`, `check-skew`, `clock-insertion`, `check-tm2`, `check-clock-slew`, `flat-timing`, `check-budgets`, `scan-flush`, `four-state`, `read-latency`, `check-properties` | The project's own checks (each but the last has a `-fault` run; `check-properties` breaks each property itself); `tools/README.rst` lists what each measures |
 | `make pin-table`, `make budget-table`, `make spare-table` | Regenerate the pin coordinates and the budgets against flat slack of the integration notes, and the table of spare cells |
+| `make port-margins` | The released top's worst setup and hold slack by port group and the neighbours' clock window at each corner, for the integration notes |
 
 Make `build/` a link to a folder that survives between checkouts if you want stages to be
 reused; the flow redoes a stage when its inputs change.
