@@ -1,18 +1,43 @@
-# Release 1.2: the confidence threshold as a functional ECO on release 1.1's routed top
+# ECOs on the released top
 
-ECO_NAME := confidence_threshold
+# The ECO that every eco-* target works on: release 1.2's confidence threshold on release 1.1's
+# routed top, or release 1.4's halt on error on release 1.3's, the confidence ECO's result
+ECO_NAME ?= confidence_threshold
 ECO_DIR := $(PROJECT_ROOT)/eco/$(ECO_NAME)
 ECO_BUILD := $(PROJECT_ROOT)/build/eco/$(ECO_NAME)
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(addprefix $(ECO_DIR)/,rtl.patch model.patch bench.patch)
 
-# Release 1.1's final database; set ECO_FROM= to start from the one in build/ as it is
+# ECOs made on an earlier ECO's result, oldest first
+ECO_BEFORE_error_halt := confidence_threshold
+ECO_BEFORE := $(ECO_BEFORE_$(ECO_NAME))
+ECO_FORERUNNER := $(lastword $(ECO_BEFORE))
+
+# ECOs made from the spare cells alone
+ECO_METAL_ONLY := $(filter error_halt,$(ECO_NAME))
+
+# Every earlier ECO's patches, then the ECO's own
+ECO_PATCHES := $(foreach eco,$(ECO_BEFORE) $(ECO_NAME),$(addprefix $(PROJECT_ROOT)/eco/$(eco)/,rtl.patch model.patch bench.patch))
+
+# The start: release 1.1's final database, or the forerunner's; set ECO_FROM= to start from the
+# one in build/ as it is
+ifeq ($(ECO_FORERUNNER),)
 ECO_FROM ?= top-fix
 ECO_START_ODB := $(TOP_FIX_RESULTS)/6_final.odb
+ECO_START_DEF := $(TOP_FIX_RESULTS)/6_final.def
+ECO_FROZEN_NETLIST := $(TOP_FIX_RESULTS)/6_final.v
+ECO_STITCH_BASE := $(SCAN_TOP_STITCH_LOG)
+else
+ECO_FROM ?= eco-forerunner
+ECO_START_ODB := $(TOP_FLOW)/results/ihp-sg13g2/swe_mapper/$(ECO_FORERUNNER)/6_final.odb
+ECO_START_DEF := $(PROJECT_ROOT)/build/eco/$(ECO_FORERUNNER)/final/swe_mapper.def
+ECO_FROZEN_NETLIST := $(TOP_FLOW)/results/ihp-sg13g2/swe_mapper/$(ECO_FORERUNNER)/6_final.v
+ECO_STITCH_BASE := $(PROJECT_ROOT)/build/eco/$(ECO_FORERUNNER)/stitch.log
+endif
 
 .PHONY: eco-sources eco-synth eco-patch eco-layout eco-except eco-signoff eco-views eco-check-views eco-scan-flush \
         eco-four-state eco-read-latency eco-check-properties eco-check-tm2 eco-check-antenna eco-check-clock-slew \
-        eco-check-skew eco-flat-timing eco-equivalence eco-equivalence-fault eco-picture eco-clean
+        eco-check-skew eco-flat-timing eco-equivalence eco-equivalence-fault eco-picture eco-clean \
+        eco-layout-confidence_threshold eco-forerunner eco-start
 
 # Patched copy of the frozen RTL, model, bench and cases
 ECO_FROZEN_FILES := $(shell cd $(PROJECT_ROOT) && git ls-files rtl tb model tests/cases 2>/dev/null)
@@ -39,7 +64,7 @@ ECO_NETLIST := $(ECO_BUILD)/synth/swe_mapper.v
 # A change to the bench or model alone does not synthesize again
 ECO_FROZEN_RTL := $(filter rtl/%,$(ECO_FROZEN_FILES))
 
-$(ECO_NETLIST): $(ECO_DIR)/rtl.patch $(addprefix $(PROJECT_ROOT)/,$(ECO_FROZEN_RTL)) $(TOP_SDC_FUNC) $(TOP_SDC_SYNTH) \
+$(ECO_NETLIST): $(filter %/rtl.patch,$(ECO_PATCHES)) $(addprefix $(PROJECT_ROOT)/,$(ECO_FROZEN_RTL)) $(TOP_SDC_FUNC) $(TOP_SDC_SYNTH) \
         $(TOP_PARTITION_LIB_slow) $(TOOLS)/synth.tcl | $(ECO_SRC)/.patched
 	@echo "eco: synthesis of the patched swe_mapper"
 	@mkdir -p $(ECO_BUILD)/synth
@@ -59,7 +84,6 @@ eco-clean:
 
 # The patch: the patched netlist's cones of every register input that differs from the
 # database's, read from the database's own nets wherever one is proved equal
-ECO_FROZEN_NETLIST := $(TOP_FIX_RESULTS)/6_final.v
 ECO_PATCH := $(ECO_BUILD)/patch
 ECO_LIBS_slow = $(KIT_LIB_slow) $(TOP_SRAM_LIB_slow) $(TOP_PARTITION_LIB_slow)
 ECO_LIBS_fast = $(KIT_LIB_fast) $(TOP_SRAM_LIB_fast) $(TOP_PARTITION_LIB_fast)
@@ -74,7 +98,7 @@ $(ECO_PATCH).tcl: $(ECO_NETLIST) $(ECO_FROZEN_NETLIST) $(PROJECT_ROOT)/scripts/e
 
 eco-patch: $(ECO_PATCH).tcl
 
-# The ECO on release 1.1's final database, as the flow's confidence_threshold variant
+# The ECO on its start, as the flow's variant of the ECO's name
 ECO_VARIANT := $(ECO_NAME)
 ECO_RESULTS := $(TOP_FLOW)/results/ihp-sg13g2/swe_mapper/$(ECO_VARIANT)
 
@@ -87,10 +111,25 @@ ECO_HOLD_FREE_LAYERS := Metal1 Metal2
 ECO_HOLD_CLOCK_PAD_UM := 0.48
 ECO_HOLD_CLOCK_PAD_LAYERS := Metal4 Metal5
 
-eco-layout: $(ECO_FROM) $(ECO_PATCH).tcl
+# Each ECO's layout has a target of its own. A later ECO's first takes its start and the
+# patched synthesis, which its sign-off reads whatever its layout needs.
+eco-layout: $(if $(ECO_FORERUNNER),eco-start $(ECO_NETLIST)) eco-layout-$(ECO_NAME)
+
+# Lay out the forerunner in its own folder, whatever folder the command line gave
+eco-forerunner:
+	@$(MAKE) --no-print-directory eco-layout ECO_NAME=$(ECO_FORERUNNER) ECO_BUILD=$(PROJECT_ROOT)/build/eco/$(ECO_FORERUNNER)
+
+# Copy the forerunner's final database and DEF, the [frozen] table's start
+eco-start: $(ECO_FROM)
+	@mkdir -p $(ECO_BUILD)
+	@cp $(ECO_START_ODB) $(ECO_BUILD)/start.odb
+	@cp $(ECO_START_DEF) $(ECO_BUILD)/start.def
+	@echo "eco: $(ECO_NAME) starts from $(ECO_START_ODB)"
+
+eco-layout-confidence_threshold: $(ECO_FROM) $(ECO_PATCH).tcl
 	@mkdir -p $(ECO_RESULTS) $(ECO_BUILD)/reports $(ECO_BUILD)/final
 	@cp $(ECO_START_ODB) $(ECO_BUILD)/start.odb
-	@cp $(TOP_FIX_RESULTS)/6_final.def $(ECO_BUILD)/start.def
+	@cp $(ECO_START_DEF) $(ECO_BUILD)/start.def
 	@echo "eco: patch placed and routed on the base layout's final database"
 	@$(call laypnr_run,$(ECO_DIR)/eco.tcl,$(ECO_BUILD)/eco.log, \
 	    ECO_START=$(ECO_BUILD)/start.odb ECO_SDC=$(TOP_SDC_FUNC) ECO_PATCH=$(ECO_PATCH).tcl \
@@ -160,17 +199,23 @@ ECO_VIEWS_ARGS = VIEWS_DIR=$(ECO_BUILD)/views VIEWS_FINAL=$(ECO_BUILD)/final
 eco-check-views:
 	@$(MAKE) --no-print-directory check-views check-views-fault $(ECO_VIEWS_ARGS)
 
-# Scan flush of the ECO'd top: the stitcher's record of release 1.1 with the ECO's chain longer
+# Scan flush of the ECO'd top: the forerunner's chains, release 1.1's stitcher record for the
+# first ECO, with the chain that the ECO's record names longer
 ECO_STITCH_LOG := $(ECO_BUILD)/stitch.log
 
-$(ECO_STITCH_LOG): $(ECO_BUILD)/eco_cells.txt $(SCAN_TOP_STITCH_LOG)
-	@awk 'NR == FNR && $$1 == "scan" && $$2 == "chain" { chain = $$3; added = $$5; next } \
+# A spare flop that a metal-only ECO takes may stay out of the chains: its record then names no
+# chain, and the forerunner's chains are copied as they are
+eco_stitch_keep = grep -q "^scan chain " $(ECO_BUILD)/eco_cells.txt \
+    || { echo "eco: the record names no chain, so the chains stay as in $(ECO_STITCH_BASE)"; cp $(ECO_STITCH_BASE) $@; exit 0; };
+
+$(ECO_STITCH_LOG): $(ECO_BUILD)/eco_cells.txt $(ECO_STITCH_BASE)
+	@$(if $(ECO_METAL_ONLY),$(eco_stitch_keep) )awk 'NR == FNR && $$1 == "scan" && $$2 == "chain" { chain = $$3; added = $$5; next } \
 	    NR > FNR && /scan stitch: chain [0-9]+ on [a-z_]+ has [0-9]+ flops/ { \
 	        for (i = 1; i <= NF; i++) if ($$i == "chain") index_field = i + 1; \
 	        if ($$index_field == chain) { for (i = 1; i <= NF; i++) if ($$i == "has") $$(i + 1) += added; found = 1 } \
 	        print; next } \
 	    END { if (!found) { print "eco: no stitch line of chain " chain > "/dev/stderr"; exit 1 } }' \
-	    $(ECO_BUILD)/eco_cells.txt $(SCAN_TOP_STITCH_LOG) > $@
+	    $(ECO_BUILD)/eco_cells.txt $(ECO_STITCH_BASE) > $@
 	@grep -h "chain" $@
 
 eco-scan-flush: $(ECO_STITCH_LOG)
@@ -251,7 +296,8 @@ eco-flat-timing:
 	    BUDGET_FAULT=$(ECO_BUILD)/budget_fault
 
 # eqcheck on the sign-off's pair: the ECO'd netlist against the patched synthesis, and a copy
-# of the ECO'd netlist with one of the patch's NAND gates made a NOR, which must fail
+# of the ECO'd netlist with one of the patch's NAND gates made a NOR, which must fail (for a
+# metal-only ECO, the first spare NAND that its record uses, else its first spare NOR made a NAND)
 ECO_EQ_LIBS = $(KIT_LIB_slow) $(TOP_SRAM_LIB_slow) $(CORR_VIEWS)/swe_correlator_slow.lib
 eco_eqcheck = EQCHECK=$(EQCHECK) PYTHON=$(PYTHON) EQ_THREADS=$(NUM_CORES) LIBS='$(ECO_EQ_LIBS)' \
     sh $(TOOLS)/eco_eqcheck.sh $(1) swe_mapper $(ECO_NETLIST) $(2)
@@ -261,9 +307,24 @@ eco-equivalence:
 
 eco-equivalence-fault:
 	@mkdir -p $(ECO_BUILD)/eqcheck_fault
+ifeq ($(ECO_METAL_ONLY),)
 	@awk '!done && /^ *sg13g2_nand2_1 +eco_conf_[0-9]+ *\(/ { sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); print "eqcheck fault: " $$0 > "/dev/stderr"; done = 1 } \
 	    { print } END { if (!done) exit 1 }' $(ECO_BUILD)/final/swe_mapper.v > $(ECO_BUILD)/eqcheck_fault/swe_mapper.v \
 	    || { echo "eqcheck fault: no NAND gate of the patch found"; exit 1; }
+else
+	@test -s $(ECO_BUILD)/eco_cells.txt || { echo "eqcheck fault: $(ECO_BUILD)/eco_cells.txt is missing or empty"; exit 1; }
+	@from=sg13g2_nand2_1; to=sg13g2_nor2_1; \
+	gate=$$(awk -v master=$$from '$$1 == "used" && $$3 == master { print $$2; exit }' $(ECO_BUILD)/eco_cells.txt); \
+	if [ -z "$$gate" ]; then \
+	    from=sg13g2_nor2_1; to=sg13g2_nand2_1; \
+	    gate=$$(awk -v master=$$from '$$1 == "used" && $$3 == master { print $$2; exit }' $(ECO_BUILD)/eco_cells.txt); \
+	fi; \
+	if [ -z "$$gate" ]; then echo "eqcheck fault: the record uses no spare NAND or NOR gate"; exit 1; fi; \
+	awk -v gate="$$gate" -v from=$$from -v to=$$to \
+	    '!done && $$1 == from && ($$2 == gate || $$2 == "\\" gate) { sub(from, to); print "eqcheck fault: " $$0 > "/dev/stderr"; done = 1 } \
+	    { print } END { if (!done) exit 1 }' $(ECO_BUILD)/final/swe_mapper.v > $(ECO_BUILD)/eqcheck_fault/swe_mapper.v \
+	    || { echo "eqcheck fault: the spare gate $$gate ($$from) is not in the netlist"; exit 1; }
+endif
 	@$(call eco_eqcheck,$(ECO_BUILD)/eqcheck_fault/work,$(ECO_BUILD)/eqcheck_fault/swe_mapper.v) \
 	    > $(ECO_BUILD)/eqcheck_fault/run.log 2>&1; status=$$?; tail -2 $(ECO_BUILD)/eqcheck_fault/run.log; \
 	    if [ $$status -ne 0 ] && grep -q "is not equivalent" $(ECO_BUILD)/eqcheck_fault/run.log; then \
