@@ -2,7 +2,8 @@
 
 SIGNOFF ?= signoff
 CI_OUT := build/ci
-ECO_CONFIG := signoff/swe_mapper_confidence_threshold.toml
+ECO_NAME ?= confidence_threshold
+ECO_CONFIG := signoff/swe_mapper_$(ECO_NAME).toml
 
 .PHONY: all
 all: help
@@ -22,7 +23,8 @@ test:
 	    "correlator-function=$(SIGNOFF) run signoff/swe_correlator.toml --only lock,design,bench --out $(CI_OUT)/swe_correlator" \
 	    "partition-flow=$(MAKE) --no-print-directory ci-partition partition-views CORR_PLACED=" \
 	    "top-flow=$(MAKE) --no-print-directory ci-top" \
-	    "eco-function=$(MAKE) --no-print-directory eco-sources && $(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(CI_OUT)/swe_mapper_confidence_threshold"
+	    "eco-function=$(MAKE) --no-print-directory eco-sources && $(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(CI_OUT)/swe_mapper_confidence_threshold" \
+	    "halt-function=$(MAKE) --no-print-directory eco-sources ECO_NAME=error_halt && $(SIGNOFF) run signoff/swe_mapper_error_halt.toml --only lock,design,bench --out $(CI_OUT)/swe_mapper_error_halt"
 
 # The top through placement, its early sign-off and the floorplan check of both levels
 .PHONY: ci-top
@@ -33,7 +35,7 @@ ci-top:
 	@$(MAKE) --no-print-directory check-floorplan-fault
 
 # Every level from a clean checkout to GDS, its whole sign-off, and the project's own checks,
-# then release 1.2's ECO on the top and the same of it
+# then release 1.2's ECO on the top, release 1.4's on that, and the same of each
 # (SIGNOFF_ARGS=--record renews runs/signoff.csv from this run)
 .PHONY: signoff
 signoff:
@@ -67,7 +69,22 @@ signoff:
 	    "eco-antenna=$(MAKE) --no-print-directory eco-check-antenna" \
 	    "eco-clock-slew=$(MAKE) --no-print-directory eco-check-clock-slew" \
 	    "eco-level-skew=$(MAKE) --no-print-directory eco-check-skew" \
-	    "eco-flat-timing=$(MAKE) --no-print-directory eco-flat-timing"
+	    "eco-flat-timing=$(MAKE) --no-print-directory eco-flat-timing" \
+	    "halt-layout=$(MAKE) --no-print-directory eco-layout ECO_NAME=error_halt ECO_FROM=" \
+	    "halt-signoff=$(MAKE) --no-print-directory eco-signoff ECO_NAME=error_halt" \
+	    "halt-equivalence=$(MAKE) --no-print-directory eco-equivalence eco-equivalence-fault ECO_NAME=error_halt" \
+	    "halt-views=$(MAKE) --no-print-directory eco-views eco-check-views ECO_NAME=error_halt" \
+	    "halt-scan-flush=$(MAKE) --no-print-directory eco-scan-flush ECO_NAME=error_halt" \
+	    "halt-four-state=$(MAKE) --no-print-directory eco-four-state ECO_NAME=error_halt" \
+	    "halt-read-latency=$(MAKE) --no-print-directory eco-read-latency ECO_NAME=error_halt" \
+	    "halt-port-properties=$(MAKE) --no-print-directory eco-check-properties ECO_NAME=error_halt" \
+	    "halt-topmetal2=$(MAKE) --no-print-directory eco-check-tm2 ECO_NAME=error_halt" \
+	    "halt-antenna=$(MAKE) --no-print-directory eco-check-antenna ECO_NAME=error_halt" \
+	    "halt-clock-slew=$(MAKE) --no-print-directory eco-check-clock-slew ECO_NAME=error_halt" \
+	    "halt-level-skew=$(MAKE) --no-print-directory eco-check-skew ECO_NAME=error_halt" \
+	    "halt-flat-timing=$(MAKE) --no-print-directory eco-flat-timing ECO_NAME=error_halt" \
+	    "halt-masks=$(MAKE) --no-print-directory mask-diff mask-diff-fault MASK_DIFF_OLD=build/eco/confidence_threshold/final/swe_mapper.gds MASK_DIFF_NEW=build/eco/error_halt/final/swe_mapper.gds MASK_DIFF_OUT=build/eco/error_halt/masks" \
+	    "release13-same=$(MAKE) --no-print-directory release13-same release13-same-fault"
 
 # Tool-specific rules
 -include tools/flow.mk
@@ -82,6 +99,7 @@ signoff:
 -include tools/antenna.mk
 -include tools/docs.mk
 -include tools/eco.mk
+-include tools/eco_error_halt.mk
 -include tools/correlation.mk
 
 # Each port property of the bench must fail on the traffic that breaks it, and pass legal traffic
@@ -105,6 +123,44 @@ check-budgets:
 .PHONY: check-budgets-fault
 check-budgets-fault:
 	@python3 tests/faults/budget_fault.py --flat $(BUDGET_FLAT) --out $(BUDGET_FAULT) $(BUDGET_ARGS)
+
+# Release 1.3's ECO'd DEF, release 1.4's start, must come out of every rebuild unchanged
+RELEASE13_DEF ?= build/eco/confidence_threshold/final/swe_mapper.def
+RELEASE13_SUM := eco/error_halt/release13_def.sha256
+RELEASE13_OUT ?= build/eco/error_halt/release13
+
+# $(call release13_compare,DEF,FOLDER)
+release13_compare = mkdir -p $(2) \
+    && grep -E '^[0-9a-f]{64}$$' $(RELEASE13_SUM) > $(2)/expected.sha256 \
+    && test -f $(1) && sha256sum $(1) | cut -d ' ' -f 1 > $(2)/actual.sha256 \
+    && cmp $(2)/expected.sha256 $(2)/actual.sha256
+
+.PHONY: release13-same
+release13-same:
+	@echo "release13-same: $(RELEASE13_DEF) against $(RELEASE13_SUM)"
+	@test -f $(RELEASE13_DEF) || { echo "release13-same: FAIL, $(RELEASE13_DEF) is missing"; exit 1; }
+	@$(call release13_compare,$(RELEASE13_DEF),$(RELEASE13_OUT)) \
+	    && echo "release13-same: PASS, sha256 $$(cat $(RELEASE13_OUT)/actual.sha256)" \
+	    || { echo "release13-same: FAIL, the DEF's sum is not release 1.3's"; exit 1; }
+
+# A copy of the DEF with its first placed cell moved one site east must fail on its sum
+.PHONY: release13-same-fault
+release13-same-fault:
+	@echo "release13-same-fault: a copy of $(RELEASE13_DEF) with one cell moved"
+	@mkdir -p $(RELEASE13_OUT)/fault
+	@awk '!done && match($$0, / \+ PLACED \( [0-9]+ /) { \
+	        x = substr($$0, RSTART + 12, RLENGTH - 13); \
+	        print "release13-same-fault: " $$2 " moved from x " x " to " (x + 480) > "/dev/stderr"; \
+	        $$0 = substr($$0, 1, RSTART + 11) (x + 480) substr($$0, RSTART + RLENGTH - 1); done = 1 } \
+	    { print } END { if (!done) exit 1 }' $(RELEASE13_DEF) > $(RELEASE13_OUT)/fault/swe_mapper.def \
+	    || { echo "release13-same-fault: FAIL, no placed cell was found to move"; exit 1; }
+	@$(call release13_compare,$(RELEASE13_OUT)/fault/swe_mapper.def,$(RELEASE13_OUT)/fault) \
+	    > $(RELEASE13_OUT)/fault/run.log 2>&1; status=$$?; cat $(RELEASE13_OUT)/fault/run.log; \
+	    if [ $$status -ne 0 ] && grep -q "differ" $(RELEASE13_OUT)/fault/run.log; then \
+	        echo "release13-same-fault: PASS, the moved cell changed the sum"; \
+	    else \
+	        echo "release13-same-fault: FAIL, the damaged copy was not caught by its sum"; exit 1; \
+	    fi
 
 # Ring protocol models (outside CI)
 .PHONY: model
