@@ -1,0 +1,399 @@
+# Halt on error from the spare cells of the released top
+
+# Load the released top and the patch
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib $::env(ECO_LIBS_$corner) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $::env(ECO_START)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set ::env(RC_VIAS) lef
+source $::env(PROJECT_ROOT)/flow/common/corner_rc.tcl
+set_thread_count $::env(ECO_THREADS)
+source $::env(ECO_PATCH)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set prefix $::env(ECO_PREFIX)
+set report [open $::env(ECO_RECORD) w]
+
+proc db_find {kind name} {
+    set block [ord::get_db_block]
+    set object [$block find$kind $name]
+    if {$object eq "NULL"} {
+        set object [$block find$kind [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$object eq "NULL"} {
+        error "eco: no [string tolower $kind] $name in the database"
+    }
+    return $object
+}
+
+# Connect or disconnect a pin; the scan enable and clock trees' nets are held against the
+# repairs, so they are opened for the edit alone
+proc attach {iterm net} {
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $held
+}
+
+proc detach {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} return
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $net setDoNotTouch $held
+    touch $net
+}
+
+set touched {}
+proc touch {net} {
+    dict set ::touched [$net getName] $net
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+puts "eco: [llength $eco_gates] gates, [llength $eco_registers] registers, [llength $eco_endpoints] pins to move"
+
+# Free spare cells by type: a spare drives nothing
+set free {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_tie} $master]} continue
+    set used 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} { set used 1 }
+    }
+    if {!$used} { dict lappend free $master $inst }
+}
+foreach {master insts} $free {
+    puts "eco: [llength $insts] free spare $master"
+}
+
+# The patch's gates and registers by the signal that each drives
+set items {}
+foreach gate $eco_gates {
+    lassign $gate name master pins
+    dict set items $name [list gate $master $pins]
+}
+foreach register $eco_registers {
+    lassign $register rtl name pins
+    set master [[[lindex [dict get $free sg13g2_sdfrbpq_1] 0] getMaster] getName]
+    dict set items $name [list register $master $pins]
+}
+# Give each gate a free spare of its type, visiting the patch from its inputs forward: each
+# takes the spare nearest the mean of the drivers of its inputs, so that the patch stands by
+# the registers that it reads and its last gate drives the wire to the loads. The register and
+# its write gate form a loop, so the gate goes first, by the drivers that the database holds.
+proc driver_center {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [center [$iterm getInst]] }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return {}
+}
+
+set places {}
+set spare_of {}
+set left [dict keys $items]
+while {[llength $left]} {
+    set ready ""
+    set best_count -1
+    foreach name $left {
+        set known 0
+        set waiting 0
+        foreach {pin ref} [lindex [dict get $items $name] 2] {
+            lassign $ref kind signal
+            if {$kind eq "new"} {
+                if {[dict exists $places $signal]} { incr known } else { incr waiting }
+            } else {
+                incr known
+            }
+        }
+        if {!$waiting} {
+            set ready $name
+            break
+        }
+        if {$known > $best_count} {
+            set best_count $known
+            set ready $name
+        }
+    }
+    set xs {}
+    set ys {}
+    foreach {pin ref} [lindex [dict get $items $ready] 2] {
+        lassign $ref kind signal
+        if {$kind eq "new"} {
+            if {![dict exists $places $signal]} continue
+            lassign [dict get $places $signal] x y
+        } else {
+            set location [driver_center [db_find Net $signal]]
+            if {![llength $location]} continue
+            lassign $location x y
+        }
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} { error "eco: $ready has no placed driver" }
+    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set master [lindex [dict get $items $ready] 1]
+    set best ""
+    foreach inst [dict get $free $master] {
+        lassign [center $inst] x y
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "eco: no free spare $master for $ready" }
+    dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
+    dict set spare_of $ready $best
+    dict set places $ready [center $best]
+    set left [lsearch -all -inline -not -exact $left $ready]
+    puts [format "eco: %s takes %s (%s), %.1f um from the mean of %d drivers" $ready [$best getName] $master \
+        [expr {$best_distance / double($dbu)}] [llength $xs]]
+    puts $report [format "used %s %s %s %.1f" [$best getName] $master $ready [expr {$best_distance / double($dbu)}]]
+}
+
+global_route -start_incremental
+
+# A net for every signal of the patch, named by its role
+set new_nets {}
+foreach name [dict keys $items] {
+    dict set new_nets $name [odb::dbNet_create $block ${prefix}$name]
+}
+
+proc ref_net {ref} {
+    lassign $ref kind name
+    switch $kind {
+        new { return [dict get $::new_nets $name] }
+        net { return [db_find Net $name] }
+    }
+    error "eco: unknown reference $ref"
+}
+
+# Wire the spares: the inputs leave their tie cells, and the output drives the patch's net
+# The spare gates are held against the flow's repairs, and opened for the edit alone.
+foreach {name item} $items {
+    lassign $item kind master pins
+    set inst [dict get $spare_of $name]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    foreach {pin ref} $pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} { error "eco: [$inst getName] has no pin $pin" }
+        detach $iterm
+        set net [ref_net $ref]
+        attach $iterm $net
+        touch $net
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            detach $iterm
+            attach $iterm [dict get $new_nets $name]
+            touch [dict get $new_nets $name]
+        }
+    }
+    $inst setDoNotTouch $held
+}
+
+# Move the changed register inputs and the loads of the replaced signal
+set released {}
+foreach point $eco_endpoints {
+    lassign $point inst pin ref
+    set iterm [[db_find Inst $inst] findITerm $pin]
+    lappend released [$iterm getNet]
+    detach $iterm
+    set net [ref_net $ref]
+    attach $iterm $net
+    touch $net
+}
+
+# Cut a gate that now drives nothing from the nets that it reads, and tie its inputs to the
+# nearest spare tie-low cell, so that it loads no path
+foreach net [lsort -unique $released] {
+    if {[llength [$net getITerms]] != 1} continue
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {[[$driver getMaster] isSequential]} continue
+    lassign [center $driver] x y
+    foreach iterm [$driver getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set best ""
+        foreach tie [$block getInsts] {
+            if {![string match spare_*_tielo_* [$tie getName]]} continue
+            set tie_net [[$tie findITerm L_LO] getNet]
+            if {[llength [$tie_net getITerms]] > 8} continue
+            lassign [center $tie] tx ty
+            set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $tie_net
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} { error "eco: no spare tie cell for [$driver getName]" }
+        detach $iterm
+        attach $iterm $best
+        touch $best
+        puts $report [format "tied %s/%s %s %.1f" [$driver getName] [[$iterm getMTerm] getName] [$best getName] \
+            [expr {$best_distance / double($dbu)}]]
+    }
+}
+
+# The driver behind a net through buffers and inverters
+proc tree_root {net} {
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} {
+            set bterms [$net getBTerms]
+            if {[llength $bterms]} { return port:[[lindex $bterms 0] getName] }
+            return none
+        }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+            return [$inst getName]/[[$driver getMTerm] getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [center [$iterm getInst]] }
+    }
+    return {}
+}
+
+# Join each register's reset and scan enable to the nearest branch of the trees that drive the
+# register beside it in the RTL; its clock pin is already on a leaf of the tree
+foreach register $eco_registers {
+    lassign $register rtl name pins
+    set inst [dict get $spare_of $name]
+    set beside [db_find Inst $::env(ECO_REGISTER_BESIDE)]
+    set clock_root [tree_root [[$inst findITerm CLK] getNet]]
+    if {$clock_root ne [tree_root [[$beside findITerm CLK] getNet]]} {
+        error "eco: [$inst getName] is clocked from $clock_root, not as [$beside getName]"
+    }
+    lassign [center $inst] x y
+    foreach pin {RESET_B SCE} {
+        set root [tree_root [[$beside findITerm $pin] getNet]]
+        set best ""
+        set seen {}
+        foreach other [$block getInsts] {
+            if {![[$other getMaster] isSequential] || [string match spare_* [$other getName]]} continue
+            set iterm [$other findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            if {[tree_root $net] ne $root} continue
+            set location [driver_location $net]
+            if {![llength $location]} continue
+            lassign $location dx dy
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} { error "eco: no branch for [$inst getName]/$pin" }
+        detach [$inst findITerm $pin]
+        attach [$inst findITerm $pin] $best
+        touch $best
+        puts $report [format "%s %s %s, %d sinks, driver %.1f um away" [string tolower $pin] [$inst getName] \
+            [$best getName] [expr {[llength [$best getITerms]] - 1}] [expr {$best_distance / double($dbu)}]]
+    }
+
+    # Join the scan chain just ahead of the nearest flop on the same clock tree
+    set follower ""
+    foreach other [$block getInsts] {
+        if {$other eq $inst || [string match spare_* [$other getName]]} continue
+        set data [$other findITerm SCD]
+        if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+        set clock [[$other findITerm CLK] getNet]
+        if {$clock eq "NULL" || [tree_root $clock] ne $clock_root} continue
+        lassign [center $other] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$follower eq "" || $distance < $follower_distance} {
+            set follower $other
+            set follower_distance $distance
+        }
+    }
+    set data [$follower findITerm SCD]
+    set net [$data getNet]
+    detach [$inst findITerm SCD]
+    attach [$inst findITerm SCD] $net
+    touch $net
+    detach $data
+    attach $data [[$inst findITerm Q] getNet]
+    set chain ""
+    for {set step 0} {$step < 100000 && $chain eq ""} {incr step} {
+        foreach bterm [$net getBTerms] {
+            if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} { set chain $index }
+        }
+        if {$chain ne ""} break
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { error "eco: the chain ahead of [$inst getName] ends without a scan input" }
+        if {[$driver findITerm SCD] ne "NULL"} {
+            set net [[$driver findITerm SCD] getNet]
+        } else {
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    if {$chain eq ""} { error "eco: no scan input found ahead of [$inst getName]" }
+    puts [format "eco: %s joins scan chain %s ahead of %s, %.1f um away" [$inst getName] $chain [$follower getName] \
+        [expr {$follower_distance / double($dbu)}]]
+    puts $report "scan chain $chain gains 1 ahead of [$follower getName]"
+}
+
+# Route the touched nets again on Metal1 to Metal4, every other net's wire held
+set rerouted 0
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+source $::env(ECO_HELD_ROUTE)
+set used_cells [dict values $spare_of]
+held_route::hold {apply {{net} { return 0 }}} $used_cells $::env(ECO_HOLD_MARGIN_UM) $::env(ECO_HOLD_FREE_LAYERS)
+set_routing_layers -signal $::env(ECO_MIN_LAYER)-$::env(ECO_MAX_LAYER)
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt \
+    -top_routing_layer $::env(ECO_MAX_LAYER)
+held_route::release
+
+# Timing on the router's extraction
+extract_parasitics -for_timing -ext_model_file $::env(ECO_RULES)
+puts [format "eco: setup %.3f ns (%.3f ns total), hold %.3f ns" [worst_slack -max] [total_negative_slack -max] \
+    [worst_slack -min]]
+foreach net [dict values $new_nets] {
+    set pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"]
+    puts [format "eco: %s, slack %.3f ns" [$net getName] [get_property $pin slack_max]]
+}
+
+global_connect
+check_placement
+close $report
+write_db $::env(ECO_OUT).odb
+write_sdc -no_timestamp $::env(ECO_OUT).sdc
