@@ -101,6 +101,7 @@ signoff:
 -include tools/eco.mk
 -include tools/eco_error_halt.mk
 -include tools/correlation.mk
+-include tools/ndr_case.mk
 
 # Each port property of the bench must fail on the traffic that breaks it, and pass legal traffic
 .PHONY: check-properties
@@ -161,6 +162,29 @@ release13-same-fault:
 	    else \
 	        echo "release13-same-fault: FAIL, the damaged copy was not caught by its sum"; exit 1; \
 	    fi
+
+# Mask layers of two merged GDS files of the top, where a metal-only ECO may change only
+# the layers of MASK_DIFF_ALLOWED
+MASK_DIFF_OLD ?= build/eco/confidence_threshold/final/swe_mapper.gds
+MASK_DIFF_NEW ?= build/eco/error_halt/final/swe_mapper.gds
+MASK_DIFF_ALLOWED ?= Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3
+MASK_DIFF_OUT ?= build/masks
+MASK_DIFF_THREADS ?= 4
+MASK_DIFF_PYTHON = $(or $(PYTHON_EXE),python3)
+
+.PHONY: mask-diff
+mask-diff:
+	@echo "mask-diff: $(MASK_DIFF_OLD) against $(MASK_DIFF_NEW)"
+	@$(MASK_DIFF_PYTHON) scripts/gds_layer_diff.py --old $(MASK_DIFF_OLD) --new $(MASK_DIFF_NEW) \
+	    --allowed $(MASK_DIFF_ALLOWED) --threads $(MASK_DIFF_THREADS) --report $(MASK_DIFF_OUT)/mask_diff.rpt
+
+# A copy with one GatPoly shape added must fail by name, one with a Metal2 shape must pass,
+# and unreadable inputs must be refused
+.PHONY: mask-diff-fault
+mask-diff-fault:
+	@echo "mask-diff-fault: copies of $(MASK_DIFF_OLD) with one shape added"
+	@$(MASK_DIFF_PYTHON) tests/faults/gds_base_layer_fault.py --gds $(MASK_DIFF_OLD) --out $(MASK_DIFF_OUT)/fault \
+	    --check scripts/gds_layer_diff.py
 
 # Ring protocol models (outside CI)
 .PHONY: model

@@ -624,9 +624,18 @@ channel B, where the partitions' clock pins also lie (y = 597 um):
 Every trunk and tap cell is ``sg13g2_buf_16``. The taps of P0 and P3 stand in the port columns,
 because their pins face plain channels where no cell stands, and drive about 0.75 mm across the
 inner partitions. The trunk and the upper levels of every tree are routed on Metal4 and Metal5
-(``set_routing_layers -clock`` in ``fastroute.tcl``) with the default wire rule. A rule of
-double width and spacing was tried on the trunk and on the tree builder's upper levels; the
-sign-off's extraction then left those 26 nets without parasitics, so neither carries one.
+(``set_routing_layers -clock`` in ``fastroute.tcl``) with the default wire rule. In the trial
+layouts of record swe_mapper-tree-1 the sign-off's timing left the 26 trunk, tap and gate-feed
+nets without parasitics, with and without a rule of double width and spacing. Each net then
+carried exactly the name of the buffer that drives it, which a Verilog netlist can't hold, and
+the timer took the net's nodes for that buffer's pins. The trunk's nets therefore end in
+``_net``. A rule of double width and spacing loses no parasitics (record swe_mapper-ndr-1, with
+its small case in ``tests/ndr_extraction``), but the kit's extraction rules hold one width for
+each layer, so the sign-off reads a wider wire at the default width's resistance and
+capacitance. The trunk carries no rule in this release, because the base layout is frozen. The
+next base layout is to give each trunk net a rule of double spacing at the default width
+(``create_ndr`` and ``assign_ndr -net``), which the extraction reads as drawn, and to keep the
+net names apart from the instance names.
 
 The slew target is the sign-off's, 150 ps at every register's clock pin at the typical corner.
 The drive-16 trunk cells keep the spans of 1.3 mm well under it, and the leaves, at most 8 sinks
