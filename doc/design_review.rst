@@ -6,8 +6,9 @@ cases through it: area and pin counts against the floorplan, timing budgets acro
 boundaries and corners, the clock and power plans, and the design's own hazards. Only faults
 that could be shown with a failing case were kept. The specification carries every fix
 below. A second check was made after the abandon rules, the regression and the partition's
-ports had changed. Release 1.2's confidence threshold was checked the same way, from the
-specification, the interface document and the change alone (rows 23 to 26).
+ports had changed. Release 1.2's confidence threshold (rows 23 to 26) and release 1.4's halt
+on error (rows 27 to 38) were checked the same way, from the specification, the interface
+document and the change alone.
 
 Each row names the test or run that covers it. Bench runs are selected with ``+test=NAME``.
 The ring protocol models run with ``make model`` and are described in the ring model notes.
@@ -291,6 +292,170 @@ Findings
      - the scan flush of the ECO'd top
      - passes: chain 8 flushes with its 1,946 flops, 8 more than release 1.1's (run
        swe_mapper-signoff-5)
+   * - 27
+     - Review of release 1.4's ``halt_on_error`` change. A wrong row number in a stream without
+       gaps halts the block with the rest of the broken map behind it. After each clear of
+       ``ERRORS`` the two held beats are discarded and set ``outside_map``, and the block halts
+       again two beats later, so the rest of a map (up to 65,535 beats) takes about 32,000
+       read and clear rounds. Only an early map start with row 0, behind which beats are held
+       rather than discarded, goes on after one clear.
+     - moderate
+     - The design keeps the requested rule, a halt while any bit of ``ERRORS`` is set. The
+       interface document states that each clear lets the block take at most two more beats
+       while it discards, and gives the procedure of row 28, which turns the halt off until
+       the broken map has been discarded.
+     - ``+test=error_halt``: the beats behind each error are taken over repeated clears, and a
+       clear of ``row_error`` that meets the next beat's ``outside_map`` leaves the block
+       halted. [A check that each clear lets exactly two beats in while the block discards]
+     - open
+   * - 28
+     - The first recovery text turned ``halt_on_error`` off, waited for ``STATUS.discarding``
+       to fall, then cleared ``ERRORS`` and set the bit again. In those three accesses (about
+       360 ns) a wrong row in the next map sets bits that are already set, so no read shows
+       it, and a clear with 0xF or with the value read erases it. That map is abandoned
+       without a halt. Nor did the text say how to clear: a read performed at ``n+3`` returns
+       0x1 while the next beat's ``outside_map`` lands at the same edge, so a write of 0x1
+       leaves 0x4 and the block halted, and no bit shows the halt. The example in "Where
+       requests meet" cleared at ``n+3``, which software that reads first can't do.
+     - moderate
+     - The interface document gives the procedure. Without a discard, the value read is
+       written back until ``ERRORS`` reads 0. With one, the halt is turned off until
+       ``discarding`` and ``draining`` are both 0, ``CTRL`` is written with 0x3, which halts
+       on the old bits at once, ``STATUS`` is read for a new discard or drain, and only then
+       is ``ERRORS`` read and written back, while it can't change. The document says that an
+       error in the window does not halt, and when the check misses one, and that the block
+       is halted while ``CTRL`` reads 0x3 and ``ERRORS`` is not 0. No halted bit is added.
+       The example is now a write of 0x1 made without a read.
+     - ``+test=error_halt``: ``ERRORS`` is cleared after each error until it reads 0, one halt
+       ends by turning ``halt_on_error`` off, and a write of 0x1 is swept across the next
+       beat's ``outside_map``. [A run that follows the procedure with the broken map behind
+       the error, puts a wrong row into the next map before step 3, and checks that step 4
+       sees it]
+     - open
+   * - 29
+     - An early map start arrives while a fully received map still has about 500 pixels to
+       dispatch. The halt stops the dispatcher, so those pixels wait, the drain can't end, and
+       the new map's first beat is taken only about 500 pixel times after software clears
+       ``ERRORS``. The documents said that the drain goes on during a halt and that a complete
+       map is never affected.
+     - moderate
+     - Both documents say that during a halt, as with ``enable`` at 0, only dispatched pixels
+       finish and abandoned results leave the correlators, that the undispatched pixels of a
+       complete map wait, and that the drain then ends only after the block goes on. The
+       older sentences on complete maps and on every pixel being sent hold while the block
+       runs.
+     - [A run that halts on an early map start while an earlier complete map still has
+       pixels to dispatch, checks that none is dispatched while halted, and that the rest of
+       that map and then the new map follow the clear]
+     - open
+   * - 30
+     - The halt table said that a control reset leaves the block halted and that a core reset
+       leaves ``halt_on_error`` at 0. A clear of ``ERRORS`` that ``ctrl_rst_n`` cuts after the
+       core domain saw it is performed once, so the block goes on, and a write of 0x3 to
+       ``CTRL`` that waits through a core reset sets ``halt_on_error`` after the release.
+     - minor
+     - The ``ctrl_rst_n`` row excepts a cut write of ``ERRORS`` or ``CTRL`` that the core
+       domain had seen, which is performed once. The ``core_rst_n`` row says that a waiting
+       access is performed after the release.
+     - ``+test=error_halt``: a core reset while halted, with ``CTRL`` written in the first
+       cycle after it. [``ctrl_rst_n`` in each cycle of a clear of ``ERRORS`` while halted,
+       and a core reset under a pending write of ``CTRL``, the block going on exactly when the
+       write is performed]
+     - open
+   * - 31
+     - The cycle table holds only if the writer's error pulse reaches ``ERRORS`` one edge after
+       the check, the job issue and ``in_ready``'s register take ``enable`` in the cycle that
+       they end, the writer checks no beat with ``enable`` at 0, and a set wins over a clear.
+       The documents gave none of these, and allowed a register between the writer and
+       ``ERRORS``. No job was defined as ``job_valid`` rising at no edge, yet a job placed at
+       ``n+2`` for a partition whose skid buffer is full moves hundreds of cycles into the
+       halt, so a check for no job handshake while halted fails on a correct design.
+     - moderate
+     - The specification states these rules as the design's, which release 1.4 does not
+       change, and its row of error pulses has no register before ``ERRORS``. The interface
+       document defines a job issue as ``job_valid`` rising, which is exact because the
+       dispatcher loads only an empty job register, and says that a job placed before the
+       halt can be taken during it. The counts of the table follow from the RTL and stay.
+     - ``+test=error_halt``: the beats taken after each of the four errors and the edge at
+       which ``in_ready`` falls, and a write of ``CTRL`` swept across the error's edge. [The
+       ``job_valid`` edges ``n+2`` and ``n+3``, ``ERRORS`` read at ``n+2`` and ``n+3``, and
+       writes of ``enable`` measured the same way]
+     - open
+   * - 32
+     - With ``halt_on_error`` at 0 the block was said to do exactly what release 1.3 does,
+       but ``ID`` reads version 0x03 and ``CTRL`` bit 1 is stored. A driver of release 1.3
+       that writes 0x1 to ``CTRL`` clears a ``halt_on_error`` that another writer set, and a
+       register test that writes all ones reads back 0x3 and turns the halt on. Nor did the
+       documents say what release 1.3 changed, so "as in release 1.3" could not be checked.
+     - minor
+     - The interface document excepts the ``ID`` version and ``CTRL`` bit 1, asks for a read,
+       modify and write of ``CTRL``, and says in the ``ID`` row that release 1.3 laid the
+       block out again from release 1.2's RTL.
+     - ``+test=registers``: ``CTRL`` bits 0 and 1 written apart and read back, bits 31:2 read
+       0, ``ID`` version 0x03. ``+test=error_halt``: ``CTRL`` written with all ones reads 0x3
+     - open
+   * - 33
+     - After running with ``halt_on_error`` at 0 and ``ERRORS`` at 0x4 from an old map, a
+       write of 0x3 to ``CTRL`` halts the block from its own edge with no current error. The
+       documents implied it but never said it.
+     - minor
+     - The interface document says so, and tells you to clear ``ERRORS`` before you set
+       ``halt_on_error``.
+     - ``+test=error_halt``: ``halt_on_error`` written with an error recorded, ``in_ready`` low
+       when ``reg_ack`` rises, and a halt from a write of ``CTRL`` with pixels in flight
+     - open
+   * - 34
+     - The change adds a flip-flop, and neither document said which chain it joins.
+       Stitched, a top chain grows by one and its test patterns change. Left off every chain,
+       it contradicts "every flip-flop is on a scan chain". After scan, ``enable``,
+       ``halt_on_error`` and ``ERRORS`` hold pattern values, so the block can come up halted.
+     - moderate
+     - The register is a spare flip-flop of the released top, and the ECO joins it to chain 9
+       ahead of one of the register file's ``acc_rdata`` flip-flops, so chain 9 grows by one
+       and its test patterns change. The integration notes (Scan) carry the chain and the
+       reason. The specification says that spare flip-flops are on no chain until a change
+       uses one, and both documents that the resets must be asserted after scan.
+     - The scan flush of the ECO'd top (``make eco-scan-flush ECO_NAME=error_halt``). [Chain 9
+       flushes with one flip-flop more than in release 1.3]
+     - open
+   * - 35
+     - ``run`` is the OR of the four ``ERRORS`` flip-flops gated with ``enable`` and
+       ``halt_on_error`` in ``reg_file``, and it runs to ``in_ready``'s next state in the
+       writer and to the job issue in the dispatcher, two or three gate levels more than the
+       paths from the ``enable`` flip-flop. A register on it would cost the cycle that the
+       table rules out. The top's ``enable`` net from ``reg_file`` is left without a load.
+     - minor
+     - The ECO's sign-off times the new paths. The specification's row for ``run`` says that
+       it is combinational from the ``CTRL`` and ``ERRORS`` registers. The unread ``enable``
+       net stays, because its flip-flop still drives ``run`` and the read-back of ``CTRL``.
+     - The sign-off of the ECO'd top (``make eco-signoff ECO_NAME=error_halt``) and its flat
+       timing (``make eco-flat-timing ECO_NAME=error_halt``)
+     - open
+   * - 36
+     - The specification's planned size tables (``reg_file`` 685 cells and 168 registers,
+       3,948 registers at the top) are said to be the synthesized count, but release 1.4 adds
+       a register and its gates.
+     - minor
+     - The specification says that the tables are release 1.1's synthesis, that releases 1.2
+       and 1.4 changed the top by ECO, and that each ECO's notes count its cells.
+     - documents only
+     - open
+   * - 37
+     - The interface document said that with the halt no later pixel is dispatched before
+       software has seen the error. Jobs can still be issued at ``n+1`` and ``n+2``, and a
+       read performed at ``n+2`` still returns the old ``ERRORS``.
+     - minor
+     - It says that no pixel is dispatched after edge ``n+2`` of its table, and no beat after
+       the one in error is written, until the block goes on.
+     - As row 31 (the ``job_valid`` edges)
+     - open
+   * - 38
+     - The interface document sends the reader to the specification's section "Arithmetic",
+       which does not exist.
+     - minor
+     - It cites "Correlator arithmetic" and "Regression arithmetic".
+     - documents only
+     - open
 
 The review found no fault in the compare ahead of the output register: the mask takes the
 same ``confidence`` register that is sent, in the cycle that chooses between quotient and
@@ -300,6 +465,15 @@ offsets or more) it is masked exactly when the confidence that it is sent with i
 decode on all 16 address bits, the read-back with bits 31:8 at 0, unmapped neighbours
 (0x0025, 0x1024), the ``ID`` value at 4 and 8 lanes, and a write that waits through a core
 reset all follow the existing rules.
+
+In release 1.4's change the review found no fault in ``run`` itself: it equals ``enable`` at
+every edge while ``halt_on_error`` is 0, and it follows a write of ``CTRL`` that meets a new
+error from that edge. Nor in the register file's wire: ``CTRL`` reads back both bits with
+``enable`` as written while halted and bits 31:2 at 0, ``ID`` reads 0x5357_0304 and
+0x5357_0308 at 4 and 8 lanes, the core reset alone clears ``halt_on_error``, and a write of
+``CTRL`` never meets a clear of ``ERRORS``. The two-entry input buffer holds every beat that
+the halt leaves behind, and the loop from the writer's check through ``ERRORS`` and ``run``
+back to the writer passes through registers.
 
 Checked without a fault
 -----------------------

@@ -5,8 +5,8 @@ swe_mapper takes displacement traces from the displacement estimator, keeps eigh
 rows of them in its trace store, correlates every pixel against its lateral neighbours and
 sends one speed, confidence and position word per pixel to the scan converter. This document
 gives everything that is seen at its ports and registers, and at the ports of the correlator
-partition ``swe_correlator``. A testbench can be written from it and from the arithmetic in
-the specification's section "Arithmetic".
+partition ``swe_correlator``. A testbench can be written from it and from the specification's
+sections "Correlator arithmetic" and "Regression arithmetic".
 
 Clocks and resets
 -----------------
@@ -63,7 +63,8 @@ Input from the displacement estimator
    * - ``in_ready``
      - out
      - The block can take a beat. Registered. Low during core reset, while the control
-       register bit ``enable`` is 0, and while the ring has no free slot for the row.
+       register bit ``enable`` is 0, while the block is halted on an error (see `Halt on
+       error`_), and while the ring has no free slot for the row.
    * - ``in_data[63:0]``
      - in
      - Four consecutive time samples of one trace, each 16-bit two's complement. Sample
@@ -92,9 +93,10 @@ next beat must carry. A beat breaks the order when
 * bit 7 is 1 while the previous map is still incomplete (an early map start).
 
 Each case sets its own bit in ``ERRORS`` (see below). The map being received is then
-abandoned. A fully received map that is still being processed is never affected, and all
-of its pixels are sent. Pixels of the abandoned map that were not yet dispatched are never
-dispatched, and results of its pixels that are already in the correlators are discarded.
+abandoned. A fully received map that is still being processed is not abandoned, and all of
+its pixels are sent, those not yet dispatched once the block runs (see `Halt on error`_).
+Pixels of the abandoned map that were not yet dispatched are never dispatched, and results of
+its pixels that are already in the correlators are discarded.
 No pixel of the abandoned map appears on ``out_data`` whose last result was taken more than 8
 cycles after the bad beat was taken. Every pixel that is sent is correct.
 
@@ -129,7 +131,8 @@ Output to the scan converter
 
 Pixels leave in raster order, row 0 line 0 first. Every pixel of every row that is
 complete at the block, and whose row below (row ``r+1``, or row 127 for row 127) is complete
-too, is eventually sent, provided ``out_ready`` is eventually high.
+too, is eventually sent, provided ``out_ready`` is eventually high and the block runs
+(``enable`` at 1 and the block not halted).
 
 Control port
 ------------
@@ -191,14 +194,17 @@ register read 0 and ignore writes.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5357_0208 at 8 lanes
-     - 31:16 0x5357, 15:8 version (0x02 from release 1.2, 0x01 before), 3:0 ``LAG_LANES`` of
-       the correlators (4 or 8)
+     - 0x5357_0308 at 8 lanes
+     - 31:16 0x5357, 15:8 version (0x03 from release 1.4, 0x02 in releases 1.2 and 1.3, 0x01
+       before), 3:0 ``LAG_LANES`` of the correlators (4 or 8). Release 1.3 laid the block out
+       again from release 1.2's RTL, so it behaves as release 1.2 at every port and register.
    * - 0x0004
      - ``CTRL``
      - RW
      - 0
-     - 0 ``enable``: 1 lets the block take beats and dispatch pixels
+     - 0 ``enable``: 1 lets the block take beats and dispatch pixels. 1 ``halt_on_error``: 1
+       halts the block while any ``ERRORS`` bit is set (see `Halt on error`_). Bit 1 was added
+       in release 1.4.
    * - 0x0008
      - ``PITCH_RATE``
      - RW
@@ -247,19 +253,161 @@ register read 0 and ignore writes.
        is sent with speed 65535. Added in release 1.2.
 
 ``enable`` stops the intake and the dispatcher only. Pixels already dispatched still finish
-and are sent. ``PITCH_RATE`` is read when a pixel's speed is computed, ``CONF_MIN`` at the
-pixel's result step, and ``ENERGY_MIN`` when a pixel is dispatched, so a write takes effect
+and are sent, and pixels not yet dispatched wait, those of a fully received map included.
+``PITCH_RATE`` is read when a pixel's speed is computed, ``CONF_MIN`` at the pixel's result
+step, and ``ENERGY_MIN`` when a pixel is dispatched, so a write takes effect
 from the next pixel that reaches that step. A pixel's result step is the core cycle that ends
 at the edge where its word appears on ``out_data``. No result step comes while an earlier word
 waits on ``out_ready``, because the block forms a word only once the one before it has been
 taken. At its reset value ``CONF_MIN`` masks no
 pixel, so the block sends what release 1.1 sent until software writes it.
 
+Halt on error
+~~~~~~~~~~~~~
+
+From release 1.4, you can have the block stop on a marker error until software has dealt with
+it. While ``halt_on_error`` is 1 and any bit of ``ERRORS`` is set, the block is halted and
+behaves exactly as with ``enable`` at 0: ``in_ready`` is low, the dispatcher issues no pixel,
+pixels already dispatched finish and are sent, and pixels not yet dispatched wait. No beat
+after the one in error is written, and no pixel is dispatched after edge ``n+2`` of the table
+below, until the block goes on. ``CTRL.enable`` still reads as written. No bit shows the halt
+itself. The block is halted while ``CTRL`` reads 0x3 and ``ERRORS`` is not 0.
+
+``halt_on_error`` is 0 after reset. At 0 the block does what release 1.3 does, apart from the
+``ID`` version and the read-back of ``CTRL`` bit 1. Every write of ``CTRL`` writes both bits,
+so to change one, read ``CTRL`` and write it back with that bit changed. Note that release 1.3
+ignored writes to bit 1, so a driver written for it clears ``halt_on_error`` when it writes
+0x1 to start the block, and turns the halt on when it writes all ones.
+
+The block runs in a core cycle when, after the ``core_clk`` edge that starts the cycle,
+``enable`` is 1 and either ``halt_on_error`` or ``ERRORS`` is 0. The dispatcher places a job
+only in an empty job register, so every job that it issues raises ``job_valid`` of its
+partition. It raises no ``job_valid`` at the edge that ends a cycle in which the block does not
+run, and ``in_ready`` is low at the edge after that one. A job placed before the halt stays
+offered, and its partition can take it while the block is halted. A write of ``enable`` takes
+effect with the same timing, counted from the edge at which the write is performed. A write
+that sets ``halt_on_error`` while an ``ERRORS`` bit is set halts the block in the same way from
+its own edge, so clear ``ERRORS`` before you set ``halt_on_error`` unless you want the halt.
+
+The cycles below are counted in ``core_clk`` edges at the ports, and a port is high or low at
+an edge as that edge samples it. A beat is taken at edge ``n``. The block checks a beat's
+marker at edge ``n+1`` when no earlier beat waits in its two-entry input buffer, which is the
+case while beats flow. With ``halt_on_error`` at 1, a beat that breaks the order (see `Marker
+errors`_) has these effects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Effect
+   * - ``n``
+     - The beat is taken.
+   * - ``n+1``
+     - The beat is checked. The block can take a beat.
+   * - ``n+2``
+     - ``ERRORS`` holds the new bit (a read performed at this edge still returns the value
+       before it), and the block is halted from this edge. The dispatcher can issue a job at
+       this edge, the last one. The next beat is checked if it was taken at ``n+1``. The block
+       can take a beat.
+   * - ``n+3``
+     - The dispatcher issues no job from this edge on. The block can take a beat, the last
+       one.
+   * - ``n+4``
+     - ``in_ready`` is low from this edge until the block goes on.
+
+So the block takes at most three beats after the one that set the bit. A beat taken at
+``n+1`` is checked before the halt, and is written or discarded like any other. If it breaks
+the order too, its bit is set at ``n+3``, so after a wrong row number in a stream without gaps
+``ERRORS`` reads 0x5 (``row_error``, and ``outside_map`` of the next beat, which is
+discarded). The beats taken at ``n+2`` and ``n+3`` are held in the input buffer and are
+checked first, in order, once the block goes on. No beat is lost, except by a core reset.
+
+A map start with row 0 that ends a map early, or that follows a marker error, waits at the
+head of the input buffer until the drain has ended (see `Marker errors`_), as in release 1.3,
+and takes one of its two entries meanwhile. If the beat that set the bit is an early map start
+with row 0, ``in_ready`` is low from ``n+2`` and the block takes one more beat, at ``n+1``,
+which it holds. If the beat taken at ``n+1`` is a map start with row 0, ``in_ready`` is low
+from ``n+3`` and the block holds the one beat taken at ``n+2``. While the block is halted the
+results of abandoned pixels still leave the correlators, but the pixels of a fully received
+map that are not yet dispatched wait, so the drain ends only after the block goes on if any
+remain. The new map's first beat is written once the block runs and the drain has ended. A
+beat that waited in the input buffer is checked later, at an edge ``k``, and the table then
+counts from ``k-1`` in place of ``n``.
+
+The block goes on at the core edge ``w`` at which the write that clears the last set bit is
+performed. The dispatcher can issue a job from ``w+1``, the held beats are checked at ``w+1``
+and ``w+2``, and ``in_ready`` is high from ``w+2``, unless the first held beat must wait for a
+free slot or for the drain. The control port passes a write to the core at the second
+``ctrl_clk`` edge at which ``reg_req`` is high, once the previous access has ended. The
+core's two-flop synchronizer and its access cycle put ``w`` at the third ``core_clk`` edge
+after that ``ctrl_clk`` edge, or the fourth when the synchronizer's first stage resolves late.
+``reg_ack`` rises at the third ``ctrl_clk`` edge after ``w``, or the fourth. With both clocks
+at their rated frequency, edge ``w+2`` therefore comes at least 25 ns before ``reg_ack``
+rises.
+
+After any marker error but an early map start with row 0, the block discards beats until a
+map start with row 0, and ``STATUS.discarding`` is 1. Every beat that it discards sets
+``outside_map``, so with ``halt_on_error`` at 1 it halts again on the first held beat of the
+broken map, which is checked at ``w+1`` and takes the place of edge ``n+1`` in the table. Each
+clear then lets the block take at most two more beats, and the rest of a map can take tens of
+thousands of clears. To go on after a halt, read ``STATUS`` and ``ERRORS``, then follow the
+case that applies.
+
+* ``STATUS.discarding`` is 0. Write the value that you read back to ``ERRORS``, and read
+  ``ERRORS`` again. Repeat until it reads 0. A second bit can come one edge after the first
+  (see the table), so the first write can leave the block halted.
+* ``STATUS.discarding`` is 1. Follow these steps.
+
+  #. Write 0x1 to ``CTRL``. The block goes on and discards the rest of the broken map without
+     halting.
+  #. Read ``STATUS`` until ``discarding`` and ``draining`` are both 0. The next map has then
+     started.
+  #. Write 0x3 to ``CTRL``. ``ERRORS`` still holds its bits, so the block halts from this
+     write, and ``ERRORS`` keeps its value from then on.
+  #. Read ``STATUS``. If ``discarding`` or ``draining`` is 1, the next map had a marker error
+     before step 3 and was abandoned without a halt. Start again from the top.
+  #. Read ``ERRORS``, and write the value that you read back to it. The block goes on.
+
+  Between steps 1 and 3 a marker error does not halt the block, and its bit may already be
+  set. Step 4 misses such an error only when its discard or drain has ended before ``STATUS``
+  is read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - While the block is halted
+     - Outcome
+   * - ``CTRL`` is written with ``enable`` 1 and ``halt_on_error`` 0
+     - The block goes on from the write's edge ``w`` as above. ``ERRORS`` keeps its bits.
+   * - ``CTRL`` is written with ``enable`` 0
+     - The block stays stopped. Clearing ``ERRORS`` does not start it, and the held beats
+       wait until ``enable`` is written to 1 with ``halt_on_error`` or ``ERRORS`` at 0.
+   * - ``core_rst_n`` is asserted
+     - Every core register takes its reset value, so ``enable``, ``halt_on_error`` and
+       ``ERRORS`` are 0. The held beats are lost with the map in progress, and the block
+       starts as after any core reset. A control access that waited through the reset is
+       performed after the release (see `Resets`_), so a write of ``CTRL`` that waited sets
+       both bits from its own edge.
+   * - ``ctrl_rst_n`` is asserted
+     - The core registers keep their values, so the block stays halted, unless the access
+       that the reset cuts is a write of ``ERRORS`` or ``CTRL`` that the core domain had
+       already seen. That write is performed once (see `Resets`_) and takes effect as above.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
 * A hardware event that sets an ``ERRORS`` bit in the same cycle as a write of 1 to that bit
-  leaves the bit set.
+  leaves the bit set. With ``halt_on_error`` at 1 the block halts at that edge, or stays
+  halted.
+* A write of 1 to one ``ERRORS`` bit in the cycle in which an event sets another bit clears the
+  first and sets the second. ``ERRORS`` is not 0 after that edge, so a halted block stays
+  halted without a cycle of running. This happens, for example, when software writes 0x1 to
+  ``ERRORS`` without reading it first and the write is performed at edge ``n+3`` of `Halt on
+  error`_, the edge at which the next beat sets ``outside_map``. ``ERRORS`` then reads 0x4.
+* A write of ``CTRL`` in the cycle in which an event sets an ``ERRORS`` bit takes effect
+  together with it, and the block runs or halts from that edge by the new values. A write that
+  sets ``halt_on_error`` at edge ``n+2`` halts the block exactly as if the bit had been 1
+  before, and one that clears it at ``n+2`` leaves the block running.
 * A read of a counter in the cycle in which it counts returns the value before the count.
 * A write to ``CONF_MIN`` in the same core cycle as a pixel's result step leaves that pixel
   judged against the old value. Every pixel whose result step comes in a later cycle is
@@ -268,7 +416,8 @@ Where requests meet
   its ``reg_req`` rose against the old value, and one in between against either. A word that
   waits on ``out_ready`` keeps what it was given at its result step.
 * Between core and control domains there is one access at a time, so two accesses never
-  meet. A new access can't start before the previous one's ``reg_ack`` has fallen.
+  meet, and a write of ``CTRL`` never falls in the same cycle as a clear of ``ERRORS``. A new
+  access can't start before the previous one's ``reg_ack`` has fallen.
 
 Scan
 ----
@@ -295,7 +444,9 @@ Scan
      - out
      - Chain outputs, in the same order.
 
-In functional mode ``scan_en`` and ``test_mode`` must be 0.
+In functional mode ``scan_en`` and ``test_mode`` must be 0. After scan every flip-flop holds
+shifted values, ``enable``, ``halt_on_error`` and ``ERRORS`` among them, so assert both resets
+before functional use.
 
 Resets
 ------
@@ -311,7 +462,8 @@ A reset of one domain alone has these effects.
    * - ``core_rst_n``
      - 4 cycles of ``core_clk`` (30 ns)
      - Every core register returns to its reset value: the ring is emptied, maps in
-       progress are lost, the registers take their reset values and ``enable`` is 0.
+       progress are lost, the registers take their reset values, and ``enable`` and
+       ``halt_on_error`` are 0.
        ``in_ready`` and ``out_valid`` are low from the assertion until one cycle after the
        synchronized release at the earliest. The trace store's contents are kept but are
        never read before they are written again. A control access that has not been

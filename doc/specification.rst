@@ -92,7 +92,8 @@ only that map. If that map is also the one being dispatched, the dispatcher disp
 more of its pixels and marks every pixel of it in the in-flight list for discard. A job that
 is already offered to a correlator stays offered, because valid is never withdrawn, and is
 discarded like the others. A fully received map that is still being dispatched goes on, and
-all of its pixels are sent.
+all of its pixels are sent, though those not yet dispatched wait while the block does not run
+(``enable`` at 0, or a halt on error).
 
 The abandon reaches the dispatcher a fixed number of cycles after the bad beat is taken at
 ``in_*``, so it can't act on the exact cycle of the error. A pixel of the abandoned map whose
@@ -107,6 +108,35 @@ that beat, it waits until every pixel of earlier, fully received maps has been s
 results of every abandoned pixel have been taken. The ring then holds nothing that any
 pixel needs, so every slot is set ``FREE`` with a count of zero, and the new map starts as
 after reset.
+
+Halt on error
+~~~~~~~~~~~~~
+
+Release 1.4 adds ``CTRL.halt_on_error`` (interface document, "Halt on error"). The register
+file gates ``enable`` with it and with the ``ERRORS`` bits into ``run``, which is 1 when
+``enable`` is 1 and either ``halt_on_error`` or every ``ERRORS`` bit is 0. The writer and the
+dispatcher take ``run`` where they took ``enable`` before, so a halt is an ``enable`` of 0 in
+every respect. ``run`` is combinational from those registers, so it adds no register and no
+cycle between an error and the halt.
+
+The interface document's cycle table follows from these rules of the writer, the dispatcher
+and the register file, which release 1.4 does not change.
+
+* The writer checks the beat at the head of its input buffer only in a cycle in which ``run``
+  is 1, and registers the check's error pulse at the end of that cycle. The pulse reaches
+  ``reg_file`` without another register, and ``ERRORS`` takes it at the next edge. An error
+  that sets a bit wins over a clear of the same bit in the same cycle.
+* The dispatcher loads a job register only in a cycle in which ``run`` is 1, and only when
+  that register is empty.
+* The register that drives ``in_ready`` is loaded with 1 only in a cycle in which ``run`` is 1
+  and the head of the input buffer is empty or taken.
+
+During a halt, pixels already dispatched finish and are sent, the slot counts and the
+in-flight list follow them, and the results of abandoned pixels leave the correlators. Pixels
+not yet dispatched wait, those of a fully received map included, so a drain that needs them
+ends only after the block goes on. A beat that the writer may not check stays in the writer's
+two-entry input buffer, and the registered ``in_ready`` lets beats in for two more edges while
+it falls, so the buffer holds at most two beats during a halt and loses none.
 
 Correlator arithmetic
 ---------------------
@@ -399,15 +429,19 @@ Signals are named from the point of view of the unit that drives them.
      - ``pixel_done``
      - One-cycle pulse: the oldest pixel's last beat is taken, and the pixel is sent or
        discarded
-   * - ``job_dispatcher`` to ``reg_file``
+   * - ``job_dispatcher`` and ``trace_writer`` to ``reg_file``
      - ``status_row[6:0]``, ``status_busy``, ``status_discarding``, ``status_draining``,
        ``err_row``, ``err_early_start``, ``err_outside_map``, ``err_start_row``
-     - Error signals are one-cycle pulses, from the writer through the dispatcher's module
-       boundary or directly
+     - Error signals are one-cycle pulses from the writer's registers, with no other register
+       before ``ERRORS``
    * - ``reg_file`` to units
-     - ``enable``, ``pitch_rate[15:0]``, ``energy_min[15:0]``, and ``conf_min[7:0]`` to
-       ``speed_regression`` from release 1.2
+     - ``enable`` up to release 1.3, ``pitch_rate[15:0]``, ``energy_min[15:0]``, and
+       ``conf_min[7:0]`` to ``speed_regression`` from release 1.2
      - Registered
+   * - ``reg_file`` to ``trace_writer`` and ``job_dispatcher``
+     - ``run``, in place of ``enable`` from release 1.4
+     - Combinational from the ``CTRL`` and ``ERRORS`` registers, with no register on the way
+       to either unit (see `Halt on error`_)
    * - ``speed_regression`` to ``reg_file``
      - ``pixel_sent``, ``end_lag``
      - One-cycle pulses
@@ -429,7 +463,10 @@ of each level is now its synthesized count at the slow corner, with registers ke
 and ``LAG_LANES`` = 4. No function was added or removed to move these counts. The cell
 counts of the locked limits (34,000 for the partition and 28,000 for the top, which the
 sign-off's size check lets grow to 51,000 and 42,000 logic cells) are not changed. The figures
-come from run swe_mapper-signoff-4, ``make signoff`` from a clean checkout of commit 6232aaf.
+come from run swe_mapper-signoff-4, ``make signoff`` from a clean checkout of commit 6232aaf,
+and are release 1.1's synthesis. Releases 1.2 and 1.4 changed the routed top by ECO, and each
+ECO's notes count the cells that it adds. Release 1.4's register and gates are all taken from
+the spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -570,6 +607,10 @@ synchronizes ``core_rst_n`` and ``ctrl_rst_n`` once each. Each partition synchro
 
 Clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``, test enable from ``scan_en``) cover each
 bank's read-data register, the lane accumulators, the sample buffers and the regression's
-divider. Every flip-flop is on a scan chain. Each partition has two chains, and the top has
-two ``core_clk`` chains and one ``ctrl_clk`` chain, so no chain crosses a clock domain and no
-lock-up latch is needed. No chain ends on a synchronizer's first stage.
+divider. Every flip-flop that the function uses is on a scan chain. Each partition has two
+chains, and the top has two ``core_clk`` chains and one ``ctrl_clk`` chain, so no chain crosses
+a clock domain and no lock-up latch is needed. No chain ends on a synchronizer's first stage.
+The spare flip-flops (floorplan document, Spare cells) are on no chain until a change uses
+one. Release 1.4's ``halt_on_error`` register is such a spare, which its ECO joins to the
+top's ``core_clk`` chain 9 (integration notes, Scan). After scan every flip-flop holds
+shifted values, so both resets must be asserted before functional use.
