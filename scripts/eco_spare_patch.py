@@ -53,24 +53,35 @@ def fanout(netlist):
 
 
 def read_patch(path):
-    patch = {"find": [], "registers": [], "gates": [], "endpoints": [], "cuts": []}
+    patch = {"find": [], "registers": [], "gates": [], "endpoints": [], "pins": [], "order": []}
     for number, line in enumerate(open(path), 1):
         line = line.split("#", 1)[0].strip()
         if not line:
             continue
         words = line.split()
+        if words[0] in ("register", "gate"):
+            patch["order"].append(words[2])
         if words[0] == "find":
             name, expression = line[4:].split("=", 1)
             patch["find"].append((name.strip(), expression.strip()))
         elif words[0] == "register":
-            patch["registers"].append((words[1], words[2], dict(w.split("=", 1) for w in words[3:])))
+            pins = dict(w.split("=", 1) for w in words[3:])
+            near = pins.pop("near", "loads")
+            if near not in ("loads", "inputs", "middle"):
+                raise SystemExit(f"eco spares: {path}:{number}: near={near}")
+            patch["registers"].append((words[1], words[2], pins, near))
         elif words[0] == "gate":
-            patch["gates"].append((words[2], words[1], dict(w.split("=", 1) for w in words[3:])))
+            pins = dict(w.split("=", 1) for w in words[3:])
+            near = pins.pop("near", "loads")
+            if near not in ("loads", "inputs", "middle"):
+                raise SystemExit(f"eco spares: {path}:{number}: near={near}")
+            patch["gates"].append((words[2], words[1], pins, near))
         elif words[0] == "endpoint":
             pin, net = words[2].split("=", 1)
             patch["endpoints"].append((words[1], pin, net))
-        elif words[0] == "cut" and words[2] == "replaces":
-            patch["cuts"].append((words[1], words[3]))
+        elif words[0] == "pin":
+            pin, net = words[1].split("=", 1)
+            patch["pins"].append((*pin.rsplit("/", 1), net))
         else:
             raise SystemExit(f"eco spares: {path}:{number}: unparsed line: {line}")
     return patch
@@ -85,6 +96,7 @@ def main():
     parser.add_argument("--spare-types", nargs="+", required=True, help="masters of the spare cells")
     parser.add_argument("--inserted-ports", nargs="*", default=[])
     parser.add_argument("--solver", default="z3")
+    parser.add_argument("--max-fanout", type=int, default=8)
     parser.add_argument("--out", required=True, help="resolved patch (JSON)")
     parser.add_argument("--tcl", required=True, help="the same as Tcl lists, for the layout session")
     args = parser.parse_args()
@@ -96,7 +108,7 @@ def main():
     patch = read_patch(args.patch)
     print(f"eco spares: frozen {len(frozen.instances)} cells, patched {len(patched.instances)} cells")
     print(f"eco spares: {len(patch['gates'])} gates and {len(patch['registers'])} registers in the patch")
-    for name, master, _ in patch["gates"]:
+    for name, master, _, _ in patch["gates"]:
         if master not in args.spare_types:
             raise SystemExit(f"eco spares: gate {name} is a {master}, of no spare type")
 
@@ -105,19 +117,20 @@ def main():
     patched_found = registers(patched)
     values = {}
     refs = {}
-    for rtl_name, name, pins in patch["registers"]:
+    for rtl_name, name, pins, _ in patch["registers"]:
         if rtl_name in frozen_found or rtl_name not in patched_found:
             raise SystemExit(f"eco spares: {rtl_name} is not a new register of the patched netlist")
         values[name] = stop_value(patched_found[rtl_name][2])
         refs[name] = {"kind": "new", "name": name}
     scope = dict(frozen_found)
-    scope.update({rtl_name: patched_found[rtl_name] for rtl_name, _, _ in patch["registers"]})
+    scope.update({rtl_name: patched_found[rtl_name] for rtl_name, _, _, _ in patch["registers"]})
 
     # Each function is read from a net of the database, proved equal by a SAT solver
     by_value = {}
     for net in sorted(frozen.driver):
         if frozen.driver[net][0] == "pin":
             by_value.setdefault(frozen.value(net), []).append(net)
+    loads = fanout(frozen)
     miter = Miter(args.solver)
     with tempfile.TemporaryDirectory() as folder:
         for name, expression in patch["find"]:
@@ -162,7 +175,8 @@ def main():
             proved = [net for net in by_value[target] if miter.equal(frozen, net, reference, top, f"{folder}/miter.cnf")]
             if not proved:
                 raise SystemExit(f"eco spares: {by_value[target]} match {name} in random values only")
-            net = proved[0]
+            # the least loaded of the equal nets, which has the most room under the fanout limit
+            net = min(proved, key=lambda candidate: (len(loads.get(candidate, [])), candidate))
             values[name] = target
             refs[name] = {"kind": "net", "name": net}
             print(f"eco spares: {name} is the database's net {net}, proved")
@@ -184,116 +198,154 @@ def main():
                     raise SystemExit(f"eco spares: {text}: {net} is not driven by an inverter")
                 net = frozen.instances[source[1]][1]["A"]
             return frozen.value(net), {"kind": "net", "name": net}
+        match = re.fullmatch(r"pin\((.+)/(\w+)\)", text)
+        if match:
+            net = frozen.instances[match.group(1)][1][match.group(2)]
+            return frozen.value(net), {"kind": "net", "name": net}
         if text in frozen_found:
             inst, net, _ = frozen_found[text]
             return frozen.value(net), {"kind": "net", "name": net}
         raise SystemExit(f"eco spares: unknown signal {text}")
 
+    # Every gate's net is known by name first, since a gate may read one defined below it
+    for name, _, _, _ in patch["gates"]:
+        values[name] = 0
+        refs[name] = {"kind": "new", "name": name}
     gates = []
-    for name, master, pins in patch["gates"]:
+    for name, master, pins, near in patch["gates"]:
         cell = cells[master]
-        inputs = {}
         pin_refs = {}
         for pin, text in pins.items():
-            inputs[pin], pin_refs[pin] = operand(text)
+            pin_refs[pin] = operand(text)[1]
         output = [p for p, d in cell["pins"].items() if d == "output"][0]
-        values[name] = eval(eco_cones.compiled(cell["functions"][output]), {"MASK": MASK, "v": inputs}) & MASK
-        refs[name] = {"kind": "new", "name": name}
         pin_refs[output] = refs[name]
-        gates.append({"name": name, "master": master, "pins": pin_refs})
+        gates.append({"name": name, "master": master, "pins": pin_refs, "near": near})
 
-    # Every endpoint and new register input takes the patched netlist's value
+    # Apply the patch to the released netlist: moved gate inputs and register inputs read the
+    # patch's nets. A moved input can change a net that the patch reads, so the values are
+    # worked out again until they settle.
     patched_points = eco_cones.endpoints(patched)
-    failed = 0
-    checks = [(f"{patched_found[rtl][0]}/{pin}", net) for rtl, _, pins in patch["registers"] for pin, net in pins.items()]
-    checks += [(f"{frozen_found[inst][0]}/{pin}", net) for inst, pin, net in patch["endpoints"]]
-    for point, net in checks:
-        expected = patched.value(patched_points[point])
-        got = values[net] if net in values else operand(net)[0]
-        state = "takes" if got == expected else "MISSES"
-        failed += got != expected
-        print(f"eco spares: {point} {state} the patched netlist's value")
-
-    # Loads of each replaced signal, through buffers and inverters, that move to the cut: every
-    # endpoint behind them must then take the patched netlist's value
     frozen_points = eco_cones.endpoints(frozen)
-    loads = fanout(frozen)
+    loads_before = fanout(frozen)
     by_net = {}
     for point, net in frozen_points.items():
         by_net.setdefault(net, []).append(point)
     moves = []
-    for cut, replaced in patch["cuts"]:
-        inverted = replaced.startswith("~")
-        inst, start_net, _ = frozen_found[replaced.lstrip("~")]
-        leaves = []
-        stack = [(start_net, 0)]
-        while stack:
-            net, parity = stack.pop()
-            for load, pin in loads.get(net, []):
-                master, pins = frozen.instances[load]
-                if eco_cones.BUFFERS.match(master):
-                    stack.append((pins["X"], parity))
-                elif INVERTERS.match(master):
-                    stack.append((pins["Y"], 1 - parity))
-                else:
-                    leaves.append((load, pin, net, parity))
-        leaves = sorted(leaf for leaf in leaves if leaf[3] == int(inverted))
-        reach = {}
-        for load, pin, net, parity in leaves:
-            reached = set()
-            work = [load]
-            seen = set()
-            if frozen.is_stop(load):
-                reached.add(f"{load}/{pin}")
-                work = []
-            while work:
-                current = work.pop()
-                if current in seen:
+    for inst, pin, signal in patch["pins"]:
+        if inst not in frozen.instances or pin not in frozen.instances[inst][1]:
+            raise SystemExit(f"eco spares: no pin {inst}/{pin} in the database")
+        ref = refs[signal] if signal in refs else operand(signal)[1]
+        moves.append({"inst": inst, "pin": pin, "net": ref, "signal": signal, "from": frozen.instances[inst][1][pin]})
+    for inst, pin, net in patch["endpoints"]:
+        register = frozen_found[inst][0]
+        moves.append({"inst": register, "pin": pin, "net": refs[net], "signal": net,
+                      "from": frozen.instances[register][1][pin], "endpoint": True})
+
+    # Endpoints behind each moved input
+    behind = set()
+    for move in moves:
+        if frozen.is_stop(move["inst"]):
+            behind.add(f"{move['inst']}/{move['pin']}")
+            continue
+        work = [move["inst"]]
+        seen = set()
+        while work:
+            current = work.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            master, pins = frozen.instances[current]
+            for out_pin, out_net in pins.items():
+                if direction(cells[master], out_pin) != "output":
                     continue
-                seen.add(current)
-                master, pins = frozen.instances[current]
-                for out_pin, out_net in pins.items():
-                    if direction(cells[master], out_pin) != "output":
-                        continue
-                    reached.update(by_net.get(out_net, []))
-                    for next_load, next_pin in loads.get(out_net, []):
-                        if frozen.is_stop(next_load):
-                            reached.add(f"{next_load}/{next_pin}")
-                        else:
-                            work.append(next_load)
-            reach[(load, pin)] = sorted(p for p in reached if p in patched_points)
-        if len(leaves) > 14:
-            raise SystemExit(f"eco spares: {len(leaves)} loads of {replaced} are too many to choose among")
-        behind = sorted(set().union(*reach.values())) if reach else []
-        original = {(load, pin): net for load, pin, net, _ in leaves}
-        best = None
-        for choice in range(1 << len(leaves)):
-            for index, (load, pin, net, _) in enumerate(leaves):
-                frozen.instances[load][1][pin] = "eco_cut" if choice >> index & 1 else net
-            frozen.values = {"eco_cut": values[cut]}
-            misses = sum(frozen.value(frozen_points[p]) != patched.value(patched_points[p]) for p in behind)
-            if best is None or misses < best[0]:
-                best = (misses, choice)
-        for load, pin, net, _ in leaves:
-            frozen.instances[load][1][pin] = net
-        frozen.values = {}
-        misses, choice = best
-        for index, (load, pin, net, _) in enumerate(leaves):
-            moved = choice >> index & 1
-            if moved:
-                moves.append({"inst": load, "pin": pin, "net": refs[cut], "from": net})
-            print(f"eco spares: load {load}/{pin} on {net}, {len(reach[(load, pin)])} endpoints, "
-                  + ("moves to " + cut if moved else "stays"))
-        print(f"eco spares: {misses} of the {len(behind)} endpoints behind {replaced} miss the patched netlist's value")
-        failed += misses
+                behind.update(by_net.get(out_net, []))
+                for load, load_pin in loads_before.get(out_net, []):
+                    if frozen.is_stop(load):
+                        behind.add(f"{load}/{load_pin}")
+                    else:
+                        work.append(load)
+
+    def signal_value(move):
+        if move["signal"] in values:
+            return values[move["signal"]]
+        return frozen.value(move["net"]["name"])
+
+    for index, move in enumerate(moves):
+        frozen.instances[move["inst"]][1][move["pin"]] = f"eco_moved_{index}"
+    for _ in range(len(gates) + 2):
+        settled = [values[name] for name, _, _, _ in patch["gates"]]
+        seeds = {f"eco_moved_{index}": 0 for index in range(len(moves))}
+        frozen.values = dict(seeds)
+        for index, move in enumerate(moves):
+            seeds[f"eco_moved_{index}"] = signal_value(move)
+        frozen.values = dict(seeds)
+        for gate in gates:
+            cell = cells[gate["master"]]
+            inputs = {}
+            for pin, ref in gate["pins"].items():
+                if direction(cell, pin) != "input":
+                    continue
+                inputs[pin] = values[ref["name"]] if ref["kind"] == "new" else frozen.value(ref["name"])
+            output = [p for p, d in cell["pins"].items() if d == "output"][0]
+            values[gate["name"]] = eval(eco_cones.compiled(cell["functions"][output]), {"MASK": MASK, "v": inputs}) & MASK
+        if settled == [values[name] for name, _, _, _ in patch["gates"]]:
+            break
+    else:
+        raise SystemExit("eco spares: the patch's values do not settle")
+    frozen.values = {}
+    for index, move in enumerate(moves):
+        frozen.values[f"eco_moved_{index}"] = signal_value(move)
+
+    # Every endpoint behind a moved input, and each new register's inputs, take the patched
+    # netlist's value
+    failed = 0
+    for rtl, _, pins, _ in patch["registers"]:
+        for pin, net in pins.items():
+            point = f"{patched_found[rtl][0]}/{pin}"
+            same = values[net] == patched.value(patched_points[point])
+            failed += not same
+            print(f"eco spares: {point} {'takes' if same else 'MISSES'} the patched netlist's value")
+    def net_now(point):
+        if point.startswith("port:"):
+            return point[5:]
+        inst, pin = point.rsplit("/", 1)
+        return frozen.instances[inst][1][pin]
+
+    checked = sorted(point for point in behind if point in patched_points)
+    misses = [point for point in checked if frozen.value(net_now(point)) != patched.value(patched_points[point])]
+    print(f"eco spares: {len(moves)} inputs moved, {len(misses)} of the {len(checked)} endpoints behind them "
+          "miss the patched netlist's value")
+    for point in misses[:10]:
+        print(f"eco spares: {point} MISSES the patched netlist's value")
+    failed += len(misses)
+    for move in moves:
+        frozen.instances[move["inst"]][1][move["pin"]] = move["from"]
+    frozen.values = {}
+
+    # No net of the database may go over the fanout limit with the patch's inputs
+    added = {}
+    for gate in gates:
+        for pin, ref in gate["pins"].items():
+            if ref["kind"] == "net" and direction(cells[gate["master"]], pin) == "input":
+                added.setdefault(ref["name"], set()).add(gate["name"])
+    for move in moves:
+        if move["net"]["kind"] == "net":
+            added.setdefault(move["net"]["name"], set()).add(move["inst"])
+    for net, readers in sorted(added.items()):
+        total = len(loads.get(net, [])) + len(readers)
+        if total > args.max_fanout:
+            print(f"eco spares: {net} would drive {total} pins, over the limit of {args.max_fanout}")
+            failed += 1
 
     if failed:
         raise SystemExit(f"eco spares: {failed} endpoints miss the patched netlist's value")
 
-    description = {"gates": gates, "moves": moves,
-                   "registers": [{"rtl": rtl, "name": name, "pins": {pin: refs[net] if net in refs else operand(net)[1]
-                                                                       for pin, net in pins.items()}}
-                                 for rtl, name, pins in patch["registers"]],
+    description = {"gates": gates,
+                   "moves": [{key: move[key] for key in ("inst", "pin", "net", "from")} for move in moves
+                             if "endpoint" not in move],
+                   "registers": [{"rtl": rtl, "name": name, "near": near,
+                                  "pins": {pin: refs[net] if net in refs else operand(net)[1] for pin, net in pins.items()}}
+                                 for rtl, name, pins, near in patch["registers"]],
                    "endpoints": [{"inst": frozen_found[inst][0], "pin": pin, "net": refs[net]}
                                  for inst, pin, net in patch["endpoints"]]}
     with open(args.out, "w") as handle:
@@ -307,13 +359,13 @@ def main():
         handle.write("set eco_gates {\n")
         for gate in gates:
             pins = " ".join(f"{pin} {ref_text(ref)}" for pin, ref in sorted(gate["pins"].items()))
-            handle.write("    {%s %s {%s}}\n" % (gate["name"], gate["master"], pins))
+            handle.write("    {%s %s {%s} %s}\n" % (gate["name"], gate["master"], pins, gate["near"]))
         handle.write("}\nset eco_registers {\n")
         for register in description["registers"]:
             pins = " ".join(f"{pin} {ref_text(ref)}" for pin, ref in sorted(register["pins"].items()))
-            handle.write("    {{%s} %s {%s}}\n" % (register["rtl"], register["name"], pins))
-        handle.write("}\nset eco_endpoints {\n")
-        for point in description["endpoints"] + moves:
+            handle.write("    {{%s} %s {%s} %s}\n" % (register["rtl"], register["name"], pins, register["near"]))
+        handle.write("}\nset eco_order {%s}\nset eco_endpoints {\n" % " ".join(patch["order"]))
+        for point in description["endpoints"] + description["moves"]:
             handle.write("    {{%s} %s %s}\n" % (point["inst"], point["pin"], ref_text(point["net"])))
         handle.write("}\n")
     print(f"eco spares: patch written to {args.out} and {args.tcl}")

@@ -56,6 +56,30 @@ proc touch {net} {
     dict set ::touched [$net getName] $net
 }
 
+# Whether a wire has a shape on the layers that the change keeps
+proc on_kept_layers {wire} {
+    set itr [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $itr begin $wire
+    while {[$itr next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            set layers [list [[$via getTopLayer] getName]]
+        } else {
+            set layers [list [[$shape getTechLayer] getName]]
+        }
+        foreach layer $layers {
+            if {$layer in $::env(ECO_KEEP_LAYERS)} { return 1 }
+        }
+    }
+    return 0
+}
+
+proc net_kept {net} {
+    return [expr {[$net getWire] ne "NULL" && [on_kept_layers [$net getWire]]}]
+}
+
 proc center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -63,7 +87,8 @@ proc center {inst} {
 
 puts "eco: [llength $eco_gates] gates, [llength $eco_registers] registers, [llength $eco_endpoints] pins to move"
 
-# Free spare cells by type: a spare drives nothing
+# Free spare cells by type: a spare drives nothing, and one whose tie cell's wire reaches the
+# kept layers is left alone
 set free {}
 foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]]} continue
@@ -72,28 +97,84 @@ foreach inst [$block getInsts] {
     set used 0
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} { set used 1 }
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [net_kept [$iterm getNet]]} { set used 1 }
     }
     if {!$used} { dict lappend free $master $inst }
 }
+
+# A spare with a signal pin under the lower-layer wire of a net that reaches the kept layers is
+# left alone too: that wire stays, and would shut the pin in
+set bin [expr {20 * $dbu}]
+set spare_bins {}
 foreach {master insts} $free {
-    puts "eco: [llength $insts] free spare $master"
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+            set box [$iterm getBBox]
+            for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
+                for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
+                    dict lappend spare_bins $i,$j $iterm
+                }
+            }
+        }
+    }
+}
+set blocked {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || ![net_kept $net]} continue
+    set itr [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $itr begin [$net getWire]
+    while {[$itr next $shape]} {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ni $::env(ECO_HOLD_FREE_LAYERS)} continue
+        for {set i [expr {[$shape xMin] / $bin}]} {$i <= [$shape xMax] / $bin} {incr i} {
+            for {set j [expr {[$shape yMin] / $bin}]} {$j <= [$shape yMax] / $bin} {incr j} {
+                if {![dict exists $spare_bins $i,$j]} continue
+                foreach iterm [dict get $spare_bins $i,$j] {
+                    set box [$iterm getBBox]
+                    if {[$shape xMin] <= [$box xMax] && [$shape xMax] >= [$box xMin] && \
+                            [$shape yMin] <= [$box yMax] && [$shape yMax] >= [$box yMin]} {
+                        dict set blocked [[$iterm getInst] getName] 1
+                    }
+                }
+            }
+        }
+    }
+}
+foreach {master insts} $free {
+    set open {}
+    foreach inst $insts {
+        if {![dict exists $blocked [$inst getName]]} { lappend open $inst }
+    }
+    dict set free $master $open
+    puts "eco: [llength $open] free spare $master, [expr {[llength $insts] - [llength $open]}] under kept wire"
 }
 
-# The patch's gates and registers by the signal that each drives
+# The patch's gates and registers by the signal that each drives, with the rule that places each
 set items {}
 foreach gate $eco_gates {
-    lassign $gate name master pins
-    dict set items $name [list gate $master $pins]
+    lassign $gate name master pins near
+    dict set items $name [list gate $master $pins $near]
 }
 foreach register $eco_registers {
-    lassign $register rtl name pins
+    lassign $register rtl name pins near
     set master [[[lindex [dict get $free sg13g2_sdfrbpq_1] 0] getMaster] getName]
-    dict set items $name [list register $master $pins]
+    dict set items $name [list register $master $pins $near]
 }
-# Give each gate a free spare of its type, visiting the patch from its inputs forward: each
-# takes the spare nearest the mean of the drivers of its inputs, so that the patch stands by
-# the registers that it reads and its last gate drives the wire to the loads. The register and
-# its write gate form a loop, so the gate goes first, by the drivers that the database holds.
+
+# Loads of each signal: pins of the database, and the patch's own gates
+set loads {}
+foreach {name item} $items {
+    foreach {pin ref} [lindex $item 2] {
+        lassign $ref kind signal
+        if {$kind eq "new"} { dict lappend loads $signal $name }
+    }
+}
+foreach point $eco_endpoints {
+    lassign $point inst pin ref
+    dict lappend loads [lindex $ref 1] [db_find Inst $inst]
+}
+
 proc driver_center {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [center [$iterm getInst]] }
@@ -105,51 +186,79 @@ proc driver_center {net} {
     return {}
 }
 
+# Places that an item's rule reads: the drivers of its inputs, its loads, or for a repeater the
+# mean of each, whose midpoint it takes
+proc input_points {name} {
+    set points {}
+    set waiting 0
+    foreach {pin ref} [lindex [dict get $::items $name] 2] {
+        lassign $ref kind signal
+        if {$kind eq "new"} {
+            if {[dict exists $::places $signal]} { lappend points [dict get $::places $signal] } else { incr waiting }
+        } else {
+            set location [driver_center [db_find Net $signal]]
+            if {[llength $location]} { lappend points $location }
+        }
+    }
+    return [list $points $waiting]
+}
+
+proc load_points {name} {
+    set points {}
+    set waiting 0
+    foreach load [expr {[dict exists $::loads $name] ? [dict get $::loads $name] : {}}] {
+        if {[dict exists $::items $load]} {
+            if {[dict exists $::places $load]} { lappend points [dict get $::places $load] } else { incr waiting }
+        } else {
+            lappend points [center $load]
+        }
+    }
+    return [list $points $waiting]
+}
+
+proc mean {points} {
+    set x 0
+    set y 0
+    foreach point $points {
+        incr x [lindex $point 0]
+        incr y [lindex $point 1]
+    }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+proc rule_points {name} {
+    set near [lindex [dict get $::items $name] 3]
+    if {$near eq "inputs"} { return [input_points $name] }
+    if {$near eq "loads"} { return [load_points $name] }
+    lassign [input_points $name] inputs waiting_inputs
+    lassign [load_points $name] outputs waiting_loads
+    if {![llength $inputs] || ![llength $outputs]} {
+        return [list {} [expr {$waiting_inputs + $waiting_loads + 1}]]
+    }
+    return [list [list [mean $inputs] [mean $outputs]] [expr {$waiting_inputs + $waiting_loads}]]
+}
+
+# Give each gate the free spare of its type nearest its loads, with near=inputs nearest the
+# drivers of its inputs, and with near=middle halfway between, so that the gates that read the
+# register file stand by it and one gate drives each long wire, repeated halfway. The gates
+# take their spares in the patch's order, the most critical first, each by the places of its
+# loads or drivers that are already known; a gate with none known yet waits for them.
 set places {}
 set spare_of {}
-set left [dict keys $items]
+set left $eco_order
 while {[llength $left]} {
     set ready ""
-    set best_count -1
     foreach name $left {
-        set known 0
-        set waiting 0
-        foreach {pin ref} [lindex [dict get $items $name] 2] {
-            lassign $ref kind signal
-            if {$kind eq "new"} {
-                if {[dict exists $places $signal]} { incr known } else { incr waiting }
-            } else {
-                incr known
-            }
-        }
-        if {!$waiting} {
+        if {[llength [lindex [rule_points $name] 0]]} {
             set ready $name
             break
         }
-        if {$known > $best_count} {
-            set best_count $known
-            set ready $name
-        }
     }
-    set xs {}
-    set ys {}
-    foreach {pin ref} [lindex [dict get $items $ready] 2] {
-        lassign $ref kind signal
-        if {$kind eq "new"} {
-            if {![dict exists $places $signal]} continue
-            lassign [dict get $places $signal] x y
-        } else {
-            set location [driver_center [db_find Net $signal]]
-            if {![llength $location]} continue
-            lassign $location x y
-        }
-        lappend xs $x
-        lappend ys $y
-    }
-    if {![llength $xs]} { error "eco: $ready has no placed driver" }
-    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    set master [lindex [dict get $items $ready] 1]
+    if {$ready eq ""} { error "eco: no place known for any of $left" }
+    lassign [rule_points $ready] points waiting
+    if {![llength $points]} { error "eco: $ready has no place to go by" }
+    lassign [mean $points] cx cy
+    lassign [dict get $items $ready] kind master pins near
     set best ""
     foreach inst [dict get $free $master] {
         lassign [center $inst] x y
@@ -164,8 +273,9 @@ while {[llength $left]} {
     dict set spare_of $ready $best
     dict set places $ready [center $best]
     set left [lsearch -all -inline -not -exact $left $ready]
-    puts [format "eco: %s takes %s (%s), %.1f um from the mean of %d drivers" $ready [$best getName] $master \
-        [expr {$best_distance / double($dbu)}] [llength $xs]]
+    puts [format "eco: %s takes %s (%s), %.1f um from the mean of its %s (%d)" $ready [$best getName] $master \
+        [expr {$best_distance / double($dbu)}] [dict get {inputs drivers loads loads middle "drivers and loads"} $near] \
+        [llength $points]]
     puts $report [format "used %s %s %s %.1f" [$best getName] $master $ready [expr {$best_distance / double($dbu)}]]
 }
 
@@ -189,7 +299,7 @@ proc ref_net {ref} {
 # Wire the spares: the inputs leave their tie cells, and the output drives the patch's net
 # The spare gates are held against the flow's repairs, and opened for the edit alone.
 foreach {name item} $items {
-    lassign $item kind master pins
+    lassign $item kind master pins near
     set inst [dict get $spare_of $name]
     set held [$inst isDoNotTouch]
     $inst setDoNotTouch 0
@@ -224,14 +334,15 @@ foreach point $eco_endpoints {
 }
 
 # Cut a gate that now drives nothing from the nets that it reads, and tie its inputs to the
-# nearest spare tie-low cell, so that it loads no path
+# nearest spare tie-low cell, so that it loads no path; an input on a net with wire on the kept
+# layers stays, since that net may not change
 foreach net [lsort -unique $released] {
     if {[llength [$net getITerms]] != 1} continue
     set driver [[lindex [$net getITerms] 0] getInst]
     if {[[$driver getMaster] isSequential]} continue
     lassign [center $driver] x y
     foreach iterm [$driver getITerms] {
-        if {![$iterm isInputSignal]} continue
+        if {![$iterm isInputSignal] || [net_kept [$iterm getNet]]} continue
         set best ""
         foreach tie [$block getInsts] {
             if {![string match spare_*_tielo_* [$tie getName]]} continue
@@ -302,7 +413,7 @@ foreach register $eco_registers {
             set net [$iterm getNet]
             if {[dict exists $seen [$net getName]]} continue
             dict set seen [$net getName] 1
-            if {[tree_root $net] ne $root} continue
+            if {[tree_root $net] ne $root || [net_kept $net]} continue
             set location [driver_location $net]
             if {![llength $location]} continue
             lassign $location dx dy
@@ -320,12 +431,13 @@ foreach register $eco_registers {
             [$best getName] [expr {[llength [$best getITerms]] - 1}] [expr {$best_distance / double($dbu)}]]
     }
 
-    # Join the scan chain just ahead of the nearest flop on the same clock tree
+    # Join the scan chain just ahead of the nearest flop on the same clock tree whose scan input
+    # has no wire on the kept layers
     set follower ""
     foreach other [$block getInsts] {
         if {$other eq $inst || [string match spare_* [$other getName]]} continue
         set data [$other findITerm SCD]
-        if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+        if {$data eq "NULL" || [$data getNet] eq "NULL" || [net_kept [$data getNet]]} continue
         set clock [[$other findITerm CLK] getNet]
         if {$clock eq "NULL" || [tree_root $clock] ne $clock_root} continue
         lassign [center $other] ox oy
@@ -365,7 +477,13 @@ foreach register $eco_registers {
     puts $report "scan chain $chain gains 1 ahead of [$follower getName]"
 }
 
-# Route the touched nets again on Metal1 to Metal4, every other net's wire held
+# Route the touched nets again on Metal2 to Metal4, every other net's wire held. A touched net
+# with wire on the kept layers would lose it, so the patch must not touch one.
+set kept {}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL" && [on_kept_layers [$net getWire]]} { lappend kept [$net getName] }
+}
+if {[llength $kept]} { error "eco: the patch touches nets with wire on $::env(ECO_KEEP_LAYERS): $kept" }
 set rerouted 0
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
@@ -377,6 +495,21 @@ puts "eco: $rerouted nets to route again"
 source $::env(ECO_HELD_ROUTE)
 set used_cells [dict values $spare_of]
 held_route::hold {apply {{net} { return 0 }}} $used_cells $::env(ECO_HOLD_MARGIN_UM) $::env(ECO_HOLD_FREE_LAYERS)
+
+# A net left free beside a spare keeps its wire too where it reaches the kept layers
+set also_held 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL" || ![on_kept_layers $wire]} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    held_route::copy_shapes $wire $swire
+    $wire detach
+    $net setSpecial
+    lappend held_route::held [list $net $wire $swire]
+    incr also_held
+}
+puts "eco: $also_held nets beside the spares held for their wire on $::env(ECO_KEEP_LAYERS)"
 set_routing_layers -signal $::env(ECO_MIN_LAYER)-$::env(ECO_MAX_LAYER)
 global_route -end_incremental
 detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt \
