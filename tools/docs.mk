@@ -17,9 +17,13 @@ budget-table:
 	@$(PYTHON) $(PROJECT_ROOT)/scripts/budget_table.py --flat $(FLAT_BUILD) \
 	    --config $(PROJECT_ROOT)/signoff/swe_correlator.toml --run '$(LAYOUT_RUN)' --out $(BUDGET_TABLE_OUT)
 
+# The spares that release 1.4's halt on error takes are marked from its record
+SPARE_TABLE_USED ?= $(PROJECT_ROOT)/build/eco/error_halt/eco_cells.txt
+
 spare-table:
 	@$(PYTHON) $(PROJECT_ROOT)/scripts/spare_table.py --def $(TOP_BUILD)/final/swe_mapper.def \
-	    --def $(CORR_BUILD)/final/swe_correlator.def --run '$(LAYOUT_RUN)' --out $(SPARE_TABLE_OUT)
+	    --def $(CORR_BUILD)/final/swe_correlator.def --run '$(LAYOUT_RUN)' \
+	    --used $(SPARE_TABLE_USED) 'release 1.4 halt on error' --out $(SPARE_TABLE_OUT)
 
 # Insertion delay at each corner on the sign-off's parasitics: the routed top, then each
 # partition's own tree added at the slew that its pin sees, as check-skew adds it. The latest
