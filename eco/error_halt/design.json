@@ -73,7 +73,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=registers +cases=build/eco/error_halt/src/tests/cases/",
+      "+test=registers,error_halt +cases=build/eco/error_halt/src/tests/cases/",
       "+test=corner_cases +cases=build/eco/error_halt/src/tests/cases/",
       "+test=abandon +cases=build/eco/error_halt/src/tests/cases/",
       "+test=resets_min +cases=build/eco/error_halt/src/tests/cases/",
