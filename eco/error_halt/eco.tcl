@@ -392,7 +392,9 @@ proc driver_location {net} {
 }
 
 # Join each register's reset and scan enable to the nearest branch of the trees that drive the
-# register beside it in the RTL; its clock pin is already on a leaf of the tree
+# register beside it in the RTL, a reset branch with room under the fanout limit; its clock pin
+# is already on a leaf of the tree. The scan enable is constant in both modes, and its tree's
+# leaves already drive up to a dozen flops.
 foreach register $eco_registers {
     lassign $register rtl name pins
     set inst [dict get $spare_of $name]
@@ -414,6 +416,7 @@ foreach register $eco_registers {
             if {[dict exists $seen [$net getName]]} continue
             dict set seen [$net getName] 1
             if {[tree_root $net] ne $root || [net_kept $net]} continue
+            if {$pin eq "RESET_B" && [llength [$net getITerms]] - 1 >= $::env(ECO_MAX_FANOUT)} continue
             set location [driver_location $net]
             if {![llength $location]} continue
             lassign $location dx dy
