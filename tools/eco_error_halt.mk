@@ -29,7 +29,7 @@ eco-layout-error_halt: $(HALT_BUILD)/spare_patch.tcl
 	@$(call laypnr_run,$(PROJECT_ROOT)/eco/error_halt/eco.tcl,$(HALT_BUILD)/eco.log, \
 	    ECO_START=$(HALT_BUILD)/start.odb ECO_SDC=$(TOP_SDC_FUNC) ECO_PATCH=$(HALT_BUILD)/spare_patch.tcl \
 	    ECO_LIBS_slow='$(ECO_LIBS_slow)' ECO_LIBS_fast='$(ECO_LIBS_fast)' ECO_THREADS=$(NUM_CORES) \
-	    ECO_PREFIX=eco_halt_ ECO_RECORD=$(HALT_BUILD)/eco_cells.txt ECO_REGISTER_BESIDE='u_regs.enable$$_DFFE_PP0P_' \
+	    ECO_PREFIX=eco_halt_ ECO_RECORD=$(HALT_BUILD)/eco_cells.txt ECO_MAX_FANOUT=8 ECO_REGISTER_BESIDE='u_regs.enable$$_DFFE_PP0P_' \
 	    ECO_HELD_ROUTE=$(PROJECT_ROOT)/eco/confidence_threshold/held_route.tcl \
 	    ECO_HOLD_MARGIN_UM=$(ECO_HOLD_MARGIN_UM) ECO_HOLD_FREE_LAYERS='$(ECO_HOLD_FREE_LAYERS)' \
 	    ECO_HOLD_CLOCK_PAD_UM=$(ECO_HOLD_CLOCK_PAD_UM) ECO_HOLD_CLOCK_PAD_LAYERS='$(ECO_HOLD_CLOCK_PAD_LAYERS)' \
