@@ -56,7 +56,6 @@ signoff:
 	    "level-skew=$(MAKE) -k --no-print-directory check-skew check-skew-fault check-skew-spread-fault clock-insertion clock-insertion-fault" \
 	    "flat-timing=$(MAKE) --no-print-directory flat-timing FLAT_TOP=final && $(MAKE) --no-print-directory flat-timing-fault && $(MAKE) -k --no-print-directory check-budgets check-budgets-fault" \
 	    "correlation=$(MAKE) --no-print-directory correlation correlation-fault" \
-	    "spare-table=$(MAKE) --no-print-directory spare-table LAYOUT_RUN=swe_mapper-signoff-6" \
 	    "eco-layout=$(MAKE) --no-print-directory eco-layout ECO_FROM=" \
 	    "eco-signoff=$(SIGNOFF) run $(ECO_CONFIG) --out build/eco/confidence_threshold/signoff $(SIGNOFF_ARGS)" \
 	    "eco-equivalence=$(MAKE) --no-print-directory eco-equivalence eco-equivalence-fault" \
@@ -71,6 +70,8 @@ signoff:
 	    "eco-level-skew=$(MAKE) --no-print-directory eco-check-skew" \
 	    "eco-flat-timing=$(MAKE) --no-print-directory eco-flat-timing" \
 	    "halt-layout=$(MAKE) --no-print-directory eco-layout ECO_NAME=error_halt ECO_FROM=" \
+	    "halt-patch-fault=$(MAKE) --no-print-directory eco-spare-patch-fault ECO_NAME=error_halt" \
+	    "spare-table=$(MAKE) --no-print-directory spare-table LAYOUT_RUN=swe_mapper-signoff-6" \
 	    "halt-signoff=$(MAKE) --no-print-directory eco-signoff ECO_NAME=error_halt" \
 	    "halt-equivalence=$(MAKE) --no-print-directory eco-equivalence eco-equivalence-fault ECO_NAME=error_halt" \
 	    "halt-views=$(MAKE) --no-print-directory eco-views eco-check-views ECO_NAME=error_halt" \
