@@ -127,6 +127,7 @@ def main():
     parser.add_argument("--partition", action="append", default=[], metavar="MODULE=PLUSARGS",
                         help="chains of a hard partition, as this script wrote them")
     parser.add_argument("--stitch-log", help="log with the stitcher's 'scan stitch: chain' lines")
+    parser.add_argument("--used-spares", help="a change's record whose 'used' lines name spare flops that it made registers")
     parser.add_argument("--out", required=True, help="plusargs file to write")
     args = parser.parse_args()
 
@@ -149,8 +150,15 @@ def main():
         if not stitched:
             sys.exit(f"scan chains: no stitch lines in {args.stitch_log}")
 
-    # Spare flops stay off the chains
+    # Spare flops stay off the chains, but for those that a change made registers
     spares = {flop for flop in flops if flop.startswith("spare_")}
+    if args.used_spares:
+        used = {line.split()[1] for line in open(args.used_spares) if line.startswith("used ")}
+        taken = spares & used
+        if not taken:
+            sys.exit(f"scan chains: {args.used_spares} names none of the spare flops")
+        spares -= taken
+        print(f"scan chains: {len(taken)} spare flops used as registers, on the chains")
     flops -= spares
     print(f"scan chains: {len(spares)} spare flops, kept off the chains")
 
