@@ -218,9 +218,11 @@ $(ECO_STITCH_LOG): $(ECO_BUILD)/eco_cells.txt $(ECO_STITCH_BASE)
 	    $(ECO_BUILD)/eco_cells.txt $(ECO_STITCH_BASE) > $@
 	@grep -h "chain" $@
 
+# A metal-only ECO makes spare flops registers, which join the chains
 eco-scan-flush: $(ECO_STITCH_LOG)
 	@$(MAKE) --no-print-directory scan-flush scan-flush-fault SCAN_BUILD=$(ECO_BUILD)/scan \
-	    SCAN_TOP_NETLIST=$(ECO_BUILD)/final/swe_mapper.v SCAN_TOP_STITCH_LOG=$(ECO_STITCH_LOG)
+	    SCAN_TOP_NETLIST=$(ECO_BUILD)/final/swe_mapper.v SCAN_TOP_STITCH_LOG=$(ECO_STITCH_LOG) \
+	    $(if $(ECO_METAL_ONLY),SCAN_TOP_TRACE_EXTRA='--used-spares $(ECO_BUILD)/eco_cells.txt')
 
 # Four-state and read latency on the patched RTL, with their faults on patched copies
 ECO_CHECKS := $(ECO_BUILD)/checks
@@ -327,7 +329,8 @@ else
 endif
 	@$(call eco_eqcheck,$(ECO_BUILD)/eqcheck_fault/work,$(ECO_BUILD)/eqcheck_fault/swe_mapper.v) \
 	    > $(ECO_BUILD)/eqcheck_fault/run.log 2>&1; status=$$?; tail -2 $(ECO_BUILD)/eqcheck_fault/run.log; \
-	    if [ $$status -ne 0 ] && grep -q "is not equivalent" $(ECO_BUILD)/eqcheck_fault/run.log; then \
+	    if [ $$status -ne 0 ] && grep -q "is not equivalent\|Found difference" $(ECO_BUILD)/eqcheck_fault/run.log \
+	            $(ECO_BUILD)/eqcheck_fault/work/eqcheck.log; then \
 	        echo "eqcheck fault: PASS, the damaged netlist was found not equivalent"; \
 	    else \
 	        echo "eqcheck fault: FAIL, the damaged netlist was not found not equivalent"; exit 1; \

@@ -47,6 +47,6 @@ tail -5 "$work/run.log"
 case $status in
     0) echo "eqcheck: PASS, $top is equivalent" ;;
     1) echo "eqcheck: FAIL, $top is not equivalent (see $work/eqcheck.log)"; exit 1 ;;
-    2) echo "eqcheck: FAIL, no answer within the budget (see $work/eqcheck.log)"; exit 1 ;;
+    2) echo "eqcheck: FAIL, no verdict: a point left undecided or the budget spent (see $work/eqcheck.log)"; exit 1 ;;
     *) echo "eqcheck: FAIL, exit $status (see $work/run.log)"; exit 1 ;;
 esac

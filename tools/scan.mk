@@ -50,7 +50,7 @@ scan-flush-top: scan-flush-partition
 	@mkdir -p $(SCAN_BUILD)/swe_mapper
 	@echo "scan flush: tracing the chains of $(SCAN_TOP_NETLIST)"
 	@$(call scan_trace,swe_mapper,$(SCAN_TOP_NETLIST),11,$(SCAN_TOP_STITCH_LOG),$(SCAN_BUILD)/swe_mapper/chains.f, \
-	    --partition swe_correlator=$(SCAN_BUILD)/swe_correlator/chains.f)
+	    --partition swe_correlator=$(SCAN_BUILD)/swe_correlator/chains.f $(SCAN_TOP_TRACE_EXTRA))
 	@echo "scan flush: shifting swe_mapper"
 	@$(call scan_sim,$(SCAN_BUILD)/swe_mapper,scan_flush_top_tb,$(SCAN_CELL_MODELS) $(SCAN_SRAM_MODELS) \
 	    $(SCAN_CORR_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_BENCH) $(PROJECT_ROOT)/tb/scan/scan_flush_top_tb.sv,chains.f,flush.log); \
@@ -83,7 +83,7 @@ scan-flush-fault: scan-flush-top
 	@$(PYTHON) $(PROJECT_ROOT)/scripts/scan_damage.py --netlist $(SCAN_TOP_NETLIST) --top swe_mapper \
 	    --chain $(SCAN_FAULT_TOP_CHAIN) --out $(SCAN_BUILD)/fault/swe_mapper.v
 	@($(call scan_trace,swe_mapper,$(SCAN_BUILD)/fault/swe_mapper.v,11,$(SCAN_TOP_STITCH_LOG), \
-	    $(SCAN_BUILD)/fault/swe_mapper.f,--partition swe_correlator=$(SCAN_BUILD)/swe_correlator/chains.f)) \
+	    $(SCAN_BUILD)/fault/swe_mapper.f,--partition swe_correlator=$(SCAN_BUILD)/swe_correlator/chains.f $(SCAN_TOP_TRACE_EXTRA))) \
 	    > $(SCAN_BUILD)/fault/top_trace.log 2>&1; \
 	    status=$$?; grep -h "MISMATCH\|no chain$$" $(SCAN_BUILD)/fault/top_trace.log; \
 	    test $$status -eq 1 && grep -q "chain $(SCAN_FAULT_TOP_CHAIN), .*MISMATCH" $(SCAN_BUILD)/fault/top_trace.log \
