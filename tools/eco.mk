@@ -241,6 +241,15 @@ eco-four-state:
 	    || { echo "four-state-fault: FAIL, the reset line of out_valid was not found"; exit 1; }
 	@$(call checks_files,$(ECO_CHECKS)/fourstate_fault/files.f,$(ECO_CHECKS)/fourstate_fault/rtl,$(ECO_SRC)/$(FOURSTATE_BENCH))
 	@$(call checks_fault,$(ECO_CHECKS)/fourstate_fault/files.f,fourstate_tb,$(ECO_CHECKS)/fourstate_fault/run.log,four-state,^four-state: FAIL out_valid ,1,four-state-fault)
+ifeq ($(ECO_NAME),error_halt)
+	@echo "four-state-fault: patched reg_file.sv without the reset of halt_on_error"
+	@$(call eco_rtl_dir,$(ECO_CHECKS)/fourstate_halt_fault/rtl)
+	@sed '/^ *halt_on_error <= 1.b0;$$/d' $(ECO_SRC)/rtl/top/reg_file.sv > $(ECO_CHECKS)/fourstate_halt_fault/rtl/reg_file.sv
+	@test "$$(diff $(ECO_SRC)/rtl/top/reg_file.sv $(ECO_CHECKS)/fourstate_halt_fault/rtl/reg_file.sv | grep -c '^<')" -eq 1 \
+	    || { echo "four-state-fault: FAIL, the reset line of halt_on_error was not found"; exit 1; }
+	@$(call checks_files,$(ECO_CHECKS)/fourstate_halt_fault/files.f,$(ECO_CHECKS)/fourstate_halt_fault/rtl,$(ECO_SRC)/$(FOURSTATE_BENCH))
+	@$(call checks_fault,$(ECO_CHECKS)/fourstate_halt_fault/files.f,fourstate_tb,$(ECO_CHECKS)/fourstate_halt_fault/run.log,four-state,^four-state: FAIL u_regs.halt_on_error ,1,four-state-fault)
+endif
 
 eco-read-latency:
 	@echo "read-latency: patched RTL top, log in $(ECO_CHECKS)/latency/run.log"
