@@ -304,10 +304,10 @@ Findings
        interface document states that each clear lets the block take at most two more beats
        while it discards, and gives the procedure of row 28, which turns the halt off until
        the broken map has been discarded.
-     - ``+test=error_halt``: the beats behind each error are taken over repeated clears, and a
-       clear of ``row_error`` that meets the next beat's ``outside_map`` leaves the block
-       halted. [A check that each clear lets exactly two beats in while the block discards]
-     - open
+     - ``+test=error_halt``: the beats behind each error are taken over repeated clears, each
+       clear that the held beats undo letting in at most two beats, and a clear of
+       ``row_error`` that meets the next beat's ``outside_map`` leaves the block halted
+     - passes
    * - 28
      - The first recovery text turned ``halt_on_error`` off, waited for ``STATUS.discarding``
        to fall, then cleared ``ERRORS`` and set the bit again. In those three accesses (about
@@ -328,9 +328,9 @@ Findings
        The example is now a write of 0x1 made without a read.
      - ``+test=error_halt``: ``ERRORS`` is cleared after each error until it reads 0, one halt
        ends by turning ``halt_on_error`` off, and a write of 0x1 is swept across the next
-       beat's ``outside_map``. [A run that follows the procedure with the broken map behind
-       the error, puts a wrong row into the next map before step 3, and checks that step 4
-       sees it]
+       beat's ``outside_map``, and an ``outside_map`` on a discarded beat is ended by the
+       procedure for a discard. Not run: a wrong row put into the next map in the window
+       before step 3, and step 4 seeing it
      - open
    * - 29
      - An early map start arrives while a fully received map still has about 500 pixels to
@@ -344,9 +344,9 @@ Findings
        complete map wait, and that the drain then ends only after the block goes on. The
        older sentences on complete maps and on every pixel being sent hold while the block
        runs.
-     - [A run that halts on an early map start while an earlier complete map still has
-       pixels to dispatch, checks that none is dispatched while halted, and that the rest of
-       that map and then the new map follow the clear]
+     - ``+test=error_halt``: a halt with pixels in flight sends at most 17 more, then none,
+       and the dispatched row stays for a further 1,000 cycles. Not run: a halt on an early
+       map start while an earlier complete map still has pixels to dispatch
      - open
    * - 30
      - The halt table said that a control reset leaves the block halted and that a core reset
@@ -358,9 +358,8 @@ Findings
        domain had seen, which is performed once. The ``core_rst_n`` row says that a waiting
        access is performed after the release.
      - ``+test=error_halt``: a core reset while halted, with ``CTRL`` written in the first
-       cycle after it. [``ctrl_rst_n`` in each cycle of a clear of ``ERRORS`` while halted,
-       and a core reset under a pending write of ``CTRL``, the block going on exactly when the
-       write is performed]
+       cycle after it. Not run: ``ctrl_rst_n`` in each cycle of a clear of ``ERRORS`` while
+       halted, and a core reset under a pending write of ``CTRL``
      - open
    * - 31
      - The cycle table holds only if the writer's error pulse reaches ``ERRORS`` one edge after
@@ -377,9 +376,10 @@ Findings
        dispatcher loads only an empty job register, and says that a job placed before the
        halt can be taken during it. The counts of the table follow from the RTL and stay.
      - ``+test=error_halt``: the beats taken after each of the four errors and the edge at
-       which ``in_ready`` falls, and a write of ``CTRL`` swept across the error's edge. [The
-       ``job_valid`` edges ``n+2`` and ``n+3``, ``ERRORS`` read at ``n+2`` and ``n+3``, and
-       writes of ``enable`` measured the same way]
+       which ``in_ready`` falls, and a write of ``CTRL`` swept across the error's edge. Not
+       run: the ``job_valid`` edges ``n+2`` and ``n+3``, which lie inside the block where the
+       bench does not reach (a dispatcher that halts one cycle late passes the bench), and
+       ``ERRORS`` read at ``n+2`` and ``n+3``, whose core edge can't be placed from the ports
      - open
    * - 32
      - With ``halt_on_error`` at 0 the block was said to do exactly what release 1.3 does,
@@ -393,7 +393,7 @@ Findings
        block out again from release 1.2's RTL.
      - ``+test=registers``: ``CTRL`` bits 0 and 1 written apart and read back, bits 31:2 read
        0, ``ID`` version 0x03. ``+test=error_halt``: ``CTRL`` written with all ones reads 0x3
-     - open
+     - passes
    * - 33
      - After running with ``halt_on_error`` at 0 and ``ERRORS`` at 0x4 from an old map, a
        write of 0x3 to ``CTRL`` halts the block from its own edge with no current error. The
@@ -403,7 +403,7 @@ Findings
        ``halt_on_error``.
      - ``+test=error_halt``: ``halt_on_error`` written with an error recorded, ``in_ready`` low
        when ``reg_ack`` rises, and a halt from a write of ``CTRL`` with pixels in flight
-     - open
+     - passes
    * - 34
      - The change adds a flip-flop, and neither document said which chain it joins.
        Stitched, a top chain grows by one and its test patterns change. Left off every chain,
@@ -415,9 +415,9 @@ Findings
        and its test patterns change. The integration notes (Scan) carry the chain and the
        reason. The specification says that spare flip-flops are on no chain until a change
        uses one, and both documents that the resets must be asserted after scan.
-     - The scan flush of the ECO'd top (``make eco-scan-flush ECO_NAME=error_halt``). [Chain 9
-       flushes with one flip-flop more than in release 1.3]
-     - open
+     - The scan flush of the ECO'd top (``make eco-scan-flush ECO_NAME=error_halt``): chain 9
+       flushes with 1,939 flip-flops, one more than in release 1.3
+     - passes
    * - 35
      - ``run`` is the OR of the four ``ERRORS`` flip-flops gated with ``enable`` and
        ``halt_on_error`` in ``reg_file``, and it runs to ``in_ready``'s next state in the
@@ -430,7 +430,7 @@ Findings
        net stays, because its flip-flop still drives ``run`` and the read-back of ``CTRL``.
      - The sign-off of the ECO'd top (``make eco-signoff ECO_NAME=error_halt``) and its flat
        timing (``make eco-flat-timing ECO_NAME=error_halt``)
-     - open
+     - passes
    * - 36
      - The specification's planned size tables (``reg_file`` 685 cells and 168 registers,
        3,948 registers at the top) are said to be the synthesized count, but release 1.4 adds
@@ -439,7 +439,7 @@ Findings
      - The specification says that the tables are release 1.1's synthesis, that releases 1.2
        and 1.4 changed the top by ECO, and that each ECO's notes count its cells.
      - documents only
-     - open
+     - done
    * - 37
      - The interface document said that with the halt no later pixel is dispatched before
        software has seen the error. Jobs can still be issued at ``n+1`` and ``n+2``, and a
@@ -447,7 +447,7 @@ Findings
      - minor
      - It says that no pixel is dispatched after edge ``n+2`` of its table, and no beat after
        the one in error is written, until the block goes on.
-     - As row 31 (the ``job_valid`` edges)
+     - As row 31 (the ``job_valid`` edges, not run)
      - open
    * - 38
      - The interface document sends the reader to the specification's section "Arithmetic",
@@ -455,7 +455,7 @@ Findings
      - minor
      - It cites "Correlator arithmetic" and "Regression arithmetic".
      - documents only
-     - open
+     - done
 
 The review found no fault in the compare ahead of the output register: the mask takes the
 same ``confidence`` register that is sent, in the cycle that chooses between quotient and

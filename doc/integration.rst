@@ -20,6 +20,30 @@ swe_mapper-signoff-6 built release 1.3's new layout of both levels, and run swe_
 route of release 1.3; their figures describe the block where a figure names them, and the
 sections below give what each release changed.
 
+Release 1.4
+-----------
+
+Release 1.4 adds ``CTRL`` bit 1, ``halt_on_error``, and sets the ``ID`` version to 0x03
+(``ID`` reads 0x5357_0304 with 4 lag lanes). While ``halt_on_error`` is 1 and a bit of
+``ERRORS`` is set, the block stops taking beats and issuing pixels as with ``enable`` at 0
+(interface document, Halt on error, which also gives how to go on after a halt). At its reset
+value the block does what release 1.3 does, apart from the ``ID`` version and the read-back of
+``CTRL`` bit 1. Write ``CTRL`` as a whole, since a write sets both bits.
+
+The change was made in the metal layers alone, from the spare cells of release 1.3's released
+top (``eco/error_halt/``): 18 spare cells are used, and no cell is added, removed, moved or
+resized. What did not change for you: the ports, the pins and their order, the LEF, the
+outline, the clock tree, the port budgets, the partition and its views, and the function at
+the registers' reset values. What changed:
+
+- The netlist, the SPEF and the GDS of the top. Take the views of release 1.4 from
+  ``build/eco/error_halt/views/`` (``make eco-views ECO_NAME=error_halt``).
+- The masks. The GDS of release 1.4 differs from release 1.3's on Metal1, Metal2, Metal3,
+  Metal4, Via1, Via2 and Via3 alone, so the change needs those seven masks
+  (``make mask-diff``, step ``halt-masks`` of ``make signoff``). Every base layer, Via4, Metal5,
+  TopVia1, TopMetal1, TopVia2 and TopMetal2 are release 1.3's.
+- Scan chain 9, which is one flip-flop longer (`Scan`_).
+
 Release 1.3
 -----------
 
@@ -508,6 +532,15 @@ sign-off of the same run passes shift setup with 1.746 ns and hold with 0.035 ns
 The spare flip-flops at both levels (``spare_*``, see the floorplan documents, Spare cells) are
 on no chain. Their scan enable and scan data pins are tied low and their reset is tied off, so
 they take no part in shift or capture, and the chain lengths above do not count them.
+
+Release 1.4 holds ``halt_on_error`` in one of the top's spare flip-flops, which its change
+joins to chain 9, so chain 9 has 1,939 flip-flops, and release 1.2's ``CONF_MIN`` registers
+made chain 8 1,946 long. The new register joins a chain so that the test program reaches it
+and the gates that it drives as it reaches every other register, at the cost of one more shift
+cycle on a chain shorter than the longest. Your scan patterns for chain 9 change with it.
+Assert both resets after scan and before functional use, since ``halt_on_error`` and
+``ERRORS`` keep the values that the patterns shifted in. The lengths are those that
+``make eco-scan-flush ECO_NAME=error_halt`` traced and flushed.
 
 Power
 -----

@@ -513,6 +513,33 @@ the design.
      - Can't be seen at the ports. The three ``rho`` values don't change between ``CURVE``
        and the beat, and the denominator is read only there.
 
+Halt on error
+~~~~~~~~~~~~~
+
+Release 1.4's bench patch (``eco/error_halt/bench.patch``) adds the run ``error_halt``. It
+runs after ``registers`` in one bench entry, ``+test=registers,error_halt``, with both resets
+asserted between them, since the sign-off takes at most twelve runs and the eleven above and
+``confidence_threshold`` fill them. Its first part sends only markers and checks, at each of
+the four errors, the beats taken after the bad one and the edge at which ``in_ready`` falls
+(interface document, Halt on error), the re-halt after each clear while a map is discarded,
+a clear and a new error over 40 one-cycle offsets, a write of ``CTRL`` against a recorded error
+over the same offsets in both directions, ``enable`` and ``halt_on_error`` cleared while halted,
+and a core reset while halted with a read in the first cycle after it. Its second part sends
+maps from the model's stimulus (command 0x14 of the case files halts and clears) and checks
+every pixel and beat against the model: halts in mid-map and at a map's first beat, the map
+after the clear to its last pixel, a halt with pixels in flight (at most 17 may still be sent,
+the in-flight list and the output register, then none), and a core reset while halted. The
+run takes about 157,000 core cycles.
+
+On the patched design the mutant check passes with 29 of 30 mutants caught and 15 of 20 in
+control logic, and coverage stays at 100% of lines and branches. The mutant draw reaches none
+of the lines that the patch changes, so nine faults of them were made by hand on a copy: the
+halt ignored, a cycle late, the dispatcher or the writer not halted, a clear winning over a new
+error, ``halt_on_error`` without its reset, ``CTRL`` bit 1 not read back, and a halt on one
+``ERRORS`` bit alone all fail the bench. A dispatcher that halts one cycle late passes: its
+edges lie inside the block, and the bench checks only what follows at the ports. That miss is
+listed in the README.
+
 Port properties
 ~~~~~~~~~~~~~~~
 
