@@ -479,3 +479,57 @@ something is beside this file, named in the last column.
      - 0, 0 and 0
      - 457,791, 543,226, 545,886
      - swe_mapper-signoff-8
+   * - swe_mapper, ndr-1 (a small case of two drive-16 buffers and eight flip-flops, four variants: wire rule and net named as its driver)
+     - sign-off parasitics only: nets named as their drivers lose parasitics in the timer, with or without the rule
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - swe_mapper-ndr-1
+   * - swe_mapper_error_halt, eco-1 layout 1 (spares nearest each gate's loads)
+     - ECO laid out
+     - -0.297
+     - --
+     - --
+     - --
+     - --
+     - --
+     - swe_mapper_error_halt-eco-1
+   * - swe_mapper_error_halt, eco-1 layout 2 (spares nearest the inputs' drivers; signed off)
+     - sign-off FAIL on frozen (Metal5 and Via4 changed on 6 nets) and fanout (10 at one buffer)
+     - +0.127
+     - 0
+     - --
+     - --
+     - 0
+     - --
+     - swe_mapper_error_halt-eco-1
+   * - swe_mapper_error_halt, eco-1 layouts 3 to 6 (the halt joined to the other input of the enable net's four gates)
+     - ECO laid out
+     - -0.447, -0.313, -0.514, -0.279
+     - --
+     - --
+     - --
+     - --
+     - --
+     - swe_mapper_error_halt-eco-1
+   * - swe_mapper_error_halt, eco-1 layouts 7 to 9 (the enable net's inverter reads run; three forms of the run term)
+     - ECO laid out
+     - -0.652, +0.013, -0.065
+     - --
+     - --
+     - --
+     - --
+     - --
+     - swe_mapper_error_halt-eco-1
+   * - swe_mapper_error_halt, eco-1 layout 10 (the run term through nand2 gates and a spare inverter beside the enable net's inverter; signed off)
+     - sign-off: every check but the run record passed, after the reset branch was held under the fanout limit
+     - +0.070
+     - 0
+     - +0.094
+     - --
+     - 0
+     - 545,886
+     - swe_mapper_error_halt-eco-1
