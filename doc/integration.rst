@@ -17,8 +17,10 @@ describe release 1.1's layout; run swe_mapper-signoff-5 (commit 0e8d0ad, release
 that layout with the same figures and applied release 1.2's ECO to its top. Run
 swe_mapper-signoff-6 built release 1.3's new layout of both levels, and run swe_mapper-signoff-8
 (commit 4bb755e, release 1.3) built the same layout again and applied the same ECO with the
-route of release 1.3; their figures describe the block where a figure names them, and the
-sections below give what each release changed.
+route of release 1.3. Run swe_mapper-signoff-9 (commit 0f9c36f, release 1.4) rebuilt release
+1.3 byte for byte and made release 1.4's change in the metal layers on it. Their figures
+describe the block where a figure names them, and the sections below give what each release
+changed.
 
 Release 1.4
 -----------
@@ -38,10 +40,10 @@ the registers' reset values. What changed:
 
 - The netlist, the SPEF and the GDS of the top. Take the views of release 1.4 from
   ``build/eco/error_halt/views/`` (``make eco-views ECO_NAME=error_halt``).
-- The masks. The GDS of release 1.4 differs from release 1.3's on Metal1, Metal2, Metal3,
-  Metal4, Via1, Via2 and Via3 alone, so the change needs those seven masks
-  (``make mask-diff``, step ``halt-masks`` of ``make signoff``). Every base layer, Via4, Metal5,
-  TopVia1, TopMetal1, TopVia2 and TopMetal2 are release 1.3's.
+- The masks. The GDS of release 1.4 differs from release 1.3's on Metal2, Metal3, Metal4,
+  Via1, Via2 and Via3 alone, so the change needs those six masks (``make mask-diff``, step
+  ``halt-masks`` of ``make signoff`` in run swe_mapper-signoff-9). Every base layer, Metal1,
+  Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are release 1.3's.
 - Scan chain 9, which is one flip-flop longer (`Scan`_).
 
 Release 1.3

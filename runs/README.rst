@@ -533,3 +533,12 @@ something is beside this file, named in the last column.
      - 0
      - 545,886
      - swe_mapper_error_halt-eco-1
+   * - both levels and both ECOs, signoff-9 (make signoff from a clean checkout of 0f9c36f, release 1.4)
+     - sign-off: PASS at both levels and both ECOs; release bars PASS at all four
+     - +1.290, +0.210, +0.126, +0.070
+     - 0
+     - +0.083, +0.099, +0.095, +0.094
+     - 0 and 0
+     - 0, 0, 0 and 0
+     - 457,791, 543,226, 545,886, 545,886
+     - swe_mapper-signoff-9

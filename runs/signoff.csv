@@ -49,3 +49,20 @@ swe_mapper_confidence_threshold,setup_slack_ns,0.126088
 swe_mapper_confidence_threshold,synth_cells,21118
 swe_mapper_confidence_threshold,timed_endpoints,21070
 swe_mapper_confidence_threshold,wire_length_um,5.7325e+06
+swe_mapper_error_halt,bench_cycles,291131
+swe_mapper_error_halt,bench_cycles_per_pixel,403.8
+swe_mapper_error_halt,bench_lag_lanes,4
+swe_mapper_error_halt,cell_area_um2,545886
+swe_mapper_error_halt,core_area_um2,6.56913e+06
+swe_mapper_error_halt,cycles_per_pixel_at_8_lanes,201.9
+swe_mapper_error_halt,die_area_um2,6.72069e+06
+swe_mapper_error_halt,excepted_endpoints,2428
+swe_mapper_error_halt,exceptions,16
+swe_mapper_error_halt,hold_slack_ns,0.094497
+swe_mapper_error_halt,max_delays_ns,7.5
+swe_mapper_error_halt,period_ns,7.5
+swe_mapper_error_halt,power_mw,122.437
+swe_mapper_error_halt,setup_slack_ns,0.07001
+swe_mapper_error_halt,synth_cells,21242
+swe_mapper_error_halt,timed_endpoints,21076
+swe_mapper_error_halt,wire_length_um,5.73575e+06

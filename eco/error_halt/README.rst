@@ -233,3 +233,12 @@ layout:
      - 0
    * - ``nets_rerouted``
      - at most 100
+
+In run swe_mapper-signoff-9 the ECO's sign-off passed whole: setup +0.070 ns and hold
++0.094 ns (release 1.3: +0.126 and +0.095 ns), the electrical limits in both modes and at every
+corner, ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` 0,
+``nets_rerouted`` 53, frozen 12 of 12, DRC and LVS clean, and IR drop 0.260% as in release 1.3.
+The worst setup path is release 1.2's read-back from the control port's address into
+``acc_rdata[1]``, on which the new term is the last gate; the ``run`` term's worst path, from
+``ERRORS`` to the dispatcher, has 0.160 ns. The masks that differ from release 1.3's are Metal2,
+Metal3, Metal4, Via1, Via2 and Via3.
