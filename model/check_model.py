@@ -132,6 +132,150 @@ def random_row(rng, kind):
     return traces
 
 
+# Halt on error: the same maps and error bits as without the halt, with beats held meanwhile
+
+def fault_stream(rng):
+    """Beats of a few rows, with marker faults of every kind put in at random."""
+    beats = []
+    row = 0
+    for _ in range(rng.randint(2, 5)):
+        fault = rng.random()
+        for index in range(model.BEATS_PER_ROW):
+            mark = row | (0x80 if row == 0 and index == 0 else 0)
+            beats.append((mark, len(beats)))
+            if index == 100 and fault < 0.6:
+                kind = rng.choice(['row', 'outside', 'start_row', 'early_start', 'early_bad_start',
+                                   'row_then_start'])
+                extra = {'row': [(row + 1) & 0x7F], 'outside': [row + 1, row, row],
+                         'start_row': [0x80 | 5], 'early_start': [0x80],
+                         'early_bad_start': [0x80 | 3], 'row_then_start': [(row + 1) & 0x7F, 0x80]}[kind]
+                beats.extend((mark, len(beats) + i) for i, mark in enumerate(extra))
+                if kind in ('early_start', 'row_then_start'):
+                    row = 0
+                    break
+        row = (row + 1) & 0x7F
+    return beats
+
+
+def map_shape(block):
+    return ([(segment.result.row_beats, segment.length, segment.minimum, segment.final)
+             for segment in block.segments], block.abandoned)
+
+
+def run_halted(beats):
+    """Feed beats with the halt on, clearing ERRORS whenever the block takes no more."""
+    block = model.Block()
+    block.write(0x04, model.CTRL_ENABLE | model.CTRL_HALT_ON_ERROR)
+    seen = 0
+    faults = []
+    halting = None
+    halts = {None: 0, True: 0, False: 0, 'start': 0}
+    for index, (mark, data) in enumerate(beats):
+        while True:
+            running = block.running()
+            early = (mark & 0xFF) == 0x80 and block.receiving is not None
+            try:
+                block.beat(mark, data)
+            except ValueError:
+                # the block took all it can: after a fresh beat halted it, one beat checked and
+                # two held, or one held behind a map start that waits for the drain
+                expected = {None: (1, 2), True: (1,), False: (2,), 'start': (1,)}[halting]
+                if len(block.input_buffer) not in expected:
+                    faults.append('%d beats held after a halt, early start %s' % (len(block.input_buffer), halting))
+                halts[halting] += 1
+                seen |= block.errors
+                block.write(0x14, 0xF)
+                halting = None
+                continue
+            if running and not block.running():
+                halting = early
+                if not early and index + 1 < len(beats) and beats[index + 1][0] == 0x80:
+                    halting = 'start'
+            break
+    while block.errors:
+        seen |= block.errors
+        block.write(0x14, 0xF)
+    if block.input_buffer:
+        faults.append('beats left in the input buffer')
+    return block, seen, faults, halts
+
+
+def check_halt(rng):
+    """Compare the halt with a plain run of the same beats, and check its register effects."""
+    failures = []
+
+    # registers: version, CTRL read-back and reset
+    block = model.Block()
+    if block.read(0x04, 8) != 0 or block.read(0x00, 8) != 0x53570308 or block.read(0x00, 4) != 0x53570304:
+        failures.append('ID or CTRL at reset')
+    block.write(0x04, 0xFFFFFFFF)
+    if block.read(0x04, 8) != 3:
+        failures.append('CTRL reads %x after writing all ones' % block.read(0x04, 8))
+
+    # a wrong row in a stream without gaps: the next beat is discarded before the halt, two are held
+    def halted_on_row():
+        block = model.Block()
+        block.write(0x04, 3)
+        try:
+            for index, mark in enumerate([0x80, 0x00, 0x05, 0x00, 0x00, 0x00]):
+                block.beat(mark, index)
+        except ValueError as error:
+            failures.append('row error: %s' % error)
+        return block
+
+    block = halted_on_row()
+    if block.errors != model.ERR_ROW | model.ERR_OUTSIDE_MAP or len(block.input_buffer) != 2:
+        failures.append('row error: ERRORS %x, %d held' % (block.errors, len(block.input_buffer)))
+    try:
+        block.beat(0x00, 6)
+        failures.append('a fourth beat taken after the halt')
+    except ValueError:
+        pass
+
+    # halt_on_error cleared while halted: goes on, ERRORS kept
+    block = halted_on_row()
+    block.write(0x04, 1)
+    if block.input_buffer or not block.running() or block.errors != 5:
+        failures.append('halt_on_error cleared while halted')
+
+    # enable cleared while halted: clearing ERRORS does not start it, enable does
+    block = halted_on_row()
+    block.write(0x04, 2)
+    block.write(0x14, 0xF)
+    held_while_disabled = len(block.input_buffer)
+    block.write(0x04, 3)
+    if held_while_disabled != 2 or block.input_buffer or block.errors != model.ERR_OUTSIDE_MAP:
+        failures.append('enable cleared while halted')
+
+    # core reset while halted: the held beats are lost and every register is at reset
+    block = halted_on_row()
+    block.core_reset()
+    if block.input_buffer or block.read(0x04, 8) != 0 or block.errors or block.running():
+        failures.append('core reset while halted')
+
+    # random streams with faults, halted against plain
+    streams = 60
+    halts = {None: 0, True: 0, False: 0, 'start': 0}
+    for trial in range(streams):
+        beats = fault_stream(rng)
+        plain = model.Block()
+        plain.enable = 1
+        for mark, data in beats:
+            plain.beat(mark, data)
+        halted, seen, faults, counts = run_halted(beats)
+        for key in halts:
+            halts[key] += counts[key]
+        if map_shape(halted) != map_shape(plain) or seen != plain.errors or faults:
+            failures.append('stream %d: ERRORS %x against %x, %s' % (trial, seen, plain.errors, faults[:2]))
+    for failure in failures[:5]:
+        print('halt mismatch: %s' % failure)
+    print('halt: %d streams with %d halts on a fresh beat (%d on an early map start, %d before a map start) '
+          'and %d on a held one, 6 register cases, %d failures'
+          % (streams, halts[False] + halts[True] + halts['start'], halts[True], halts['start'], halts[None],
+             len(failures)))
+    return streams + 6, len(failures)
+
+
 def main():
     rng = random.Random(int(sys.argv[1]) if len(sys.argv) > 1 else 1)
     pixels = 0
@@ -150,11 +294,21 @@ def main():
             words = [model.beat_word(*beat) for beat in beats]
             speed, confidence, _ = model.regression(words, pitch_rate)
             plain_speed, plain_confidence, plain_beats, fit = plain_pixel(rows12, line, energy_min, pitch_rate)
-            if beats != plain_beats or (speed, confidence) != (plain_speed, plain_confidence):
+            # mask the speed of a confidence below CONF_MIN, at and around the pixel's confidence
+            masking = []
+            for conf_min in sorted({0, max(0, plain_confidence - 1), plain_confidence,
+                                    min(255, plain_confidence + 1), 255}):
+                sent = model.pixel_word(speed, confidence, 0, line, conf_min) >> 16
+                plain_sent = 65535 if plain_confidence < conf_min else plain_speed
+                if sent != plain_sent:
+                    masking.append((conf_min, sent, plain_sent))
+
+            if beats != plain_beats or (speed, confidence) != (plain_speed, plain_confidence) or masking:
                 mismatches += 1
                 if mismatches <= 5:
-                    print('mismatch in trial %d line %d: %s %s against %s %s' % (
-                        trial, line, beats, (speed, confidence), plain_beats, (plain_speed, plain_confidence)))
+                    print('mismatch in trial %d line %d: %s %s against %s %s, CONF_MIN %s' % (
+                        trial, line, beats, (speed, confidence), plain_beats, (plain_speed, plain_confidence),
+                        masking))
 
             # record the widest values seen, against the widths that the specification states
             for d in model.OFFSETS:
@@ -172,8 +326,11 @@ def main():
         print('trial %2d (%s): %d pixels, %d mismatches' % (trial, kind, pixels, mismatches))
 
     print('widest values seen (bits): %s' % widest)
-    print('%d passed, %d failed' % (pixels - mismatches, mismatches))
-    return 1 if mismatches else 0
+    halt_checks, halt_failures = check_halt(rng)
+    checks = pixels + halt_checks
+    failed = mismatches + halt_failures
+    print('%d passed, %d failed' % (checks - failed, failed))
+    return 1 if failed else 0
 
 
 if __name__ == '__main__':

@@ -18,6 +18,8 @@ ADDR_CTRL = 0x04
 ADDR_PITCH_RATE = 0x08
 ADDR_ENERGY_MIN = 0x0C
 ADDR_STATUS = 0x10
+ADDR_ID = 0x00
+ADDR_CONF_MIN = 0x24
 
 GRACE = 300
 
@@ -338,8 +340,103 @@ def resets_mid_traffic():
     return bench_case.Case('resets_mid_traffic', maps, commands)
 
 
+def confidence_map():
+    # Noisy rows give a spread of confidences and fits of two offsets at a finite speed, and
+    # rows 3 to 5 without noise, one sample per line, give fits without residual (confidence 255).
+    description = MapDescription(0x0C0F0001, noise_mask=0x1FFF)
+    description.table_a = pulse_pair_table()
+    description.table_b = sine_table()
+    plan = [
+        (0, 3, 128, slope_code(0.9), FLAG_NOISE),
+        (3, 6, 128, slope_code(1.0), 0),
+        (6, 11, 128, slope_code(2.2), FLAG_NOISE),
+    ]
+    for first, last, gain, slope, flags in plan:
+        for row in range(first, last):
+            description.set_row(row, gain, slope, flags, bench_case.hash32(row) % 256)
+    return description
+
+
+def unmasked_fits(description, rows):
+    """Speed and confidence of every pixel of the first rows, with CONF_MIN at 0."""
+    probe = bench_case.Case('probe', [description], [Command('rows', map=0, first=0, count=rows, start=1),
+                                                     Command('drain', segments=0)])
+    bench_case.replay(probe)
+    return [(word >> 16, (word >> 8) & 0xFF) for word in probe.words]
+
+
+def threshold_with_neighbours(fits):
+    """The confidence that most pixels at a finite speed meet exactly, and miss by one."""
+    counts = [0] * 256
+    for speed, confidence in fits:
+        if speed != 65535:
+            counts[confidence] += 1
+    return max(range(1, 201), key=lambda value: (min(counts[value], counts[value - 1]), -value))
+
+
+# pixel rows of each step of confidence_threshold
+CONFIDENCE_STEPS = {'reset': (0, 2), 'equal': (2, 4), 'full': (4, 6), 'two_offsets': (6, 7), 'mid_map': (7, 10)}
+
+# CONF_MIN written while out_* is held in the middle of the map
+MID_MAP_CONF_MIN = 200
+
+
+def confidence_threshold():
+    maps = [confidence_map()]
+    fits = unmasked_fits(maps[0], 11)
+    lines = model.LINES
+    first, last = CONFIDENCE_STEPS['equal']
+    equal = threshold_with_neighbours(fits[first * lines:last * lines])
+
+    # hold where the offered pixel and the one behind it would both change with the new value
+    first, last = CONFIDENCE_STEPS['mid_map']
+    held = next(index for index in range(first * lines + lines // 2, last * lines - 1)
+                if all(fits[i][0] != 65535 and fits[i][1] < MID_MAP_CONF_MIN for i in (index, index + 1)))
+
+    commands = [
+        Command('note', value=1),
+        Command('read', address=ADDR_CONF_MIN, data=0),
+        Command('read_masked', address=ADDR_ID, mask=0xFFF0, data=model.ID_VERSION << 8),
+        Command('rows', map=0, first=0, count=3, start=1),
+        Command('drain', segments=0),
+
+        Command('note', value=2),
+        Command('write', address=ADDR_CONF_MIN, data=0x5A5A5A00 | equal),
+        Command('read', address=ADDR_CONF_MIN, data=equal),
+        Command('rows', map=0, first=3, count=2),
+        Command('drain', segments=0),
+
+        Command('note', value=3),
+        Command('write', address=ADDR_CONF_MIN, data=0xFFFFFFFF),
+        Command('read', address=ADDR_CONF_MIN, data=0xFF),
+        Command('rows', map=0, first=5, count=2),
+        Command('drain', segments=0),
+
+        Command('note', value=4),
+        Command('write', address=ADDR_CONF_MIN, data=1),
+        Command('rows', map=0, first=7, count=1),
+        Command('drain', segments=0),
+
+        # CONF_MIN written while the held pixel waits on out_ready with its word formed
+        Command('note', value=5),
+        Command('write', address=ADDR_CONF_MIN, data=0),
+        Command('rows', map=0, first=8, count=3),
+        Command('hold', value=held),
+        Command('write', address=ADDR_CONF_MIN, data=MID_MAP_CONF_MIN),
+        Command('read', address=ADDR_CONF_MIN, data=MID_MAP_CONF_MIN),
+        Command('release'),
+        Command('drain', segments=0),
+        Command('pixels'),
+        Command('end_lag', low=0, high=0),
+        Command('errors', bits=0),
+        Command('read', address=ADDR_CONF_MIN, data=MID_MAP_CONF_MIN),
+        Command('read_masked', address=ADDR_ID, mask=0xFFF0, data=model.ID_VERSION << 8),
+    ]
+    return bench_case.Case('confidence_threshold', maps, commands)
+
+
 RUNS = [workload, ready_random, two_maps, abandon, error_after_complete, edges, input_pause,
-        resets_mid_traffic, corner_cases]
+        resets_mid_traffic, corner_cases, confidence_threshold]
 
 
 # Checks that each case really holds what it is written for
@@ -454,6 +551,49 @@ def check_corner_cases(case):
         raise SystemExit('corner_cases case does not hold')
 
 
+def check_confidence_threshold(case):
+    # count, for each step, the pixels that CONF_MIN masks, those one below it and exactly at it,
+    # and the fits of two offsets (confidence 0) at a finite speed
+    segment = case.segments[0]
+    lines = model.LINES
+    found = {}
+    for step, (first, last) in CONFIDENCE_STEPS.items():
+        counts = {'masked': 0, 'below_by_one': 0, 'equal': 0, 'above': 0, 'two_offsets': 0}
+        for index in range(first * lines, last * lines):
+            conf_min = segment.conf_min_at(index)
+            fit = pixel_details(segment, index)[1]
+            if fit['speed'] == 65535:
+                continue
+            if fit['confidence'] < conf_min:
+                counts['masked'] += 1
+                counts['below_by_one'] += fit['confidence'] == conf_min - 1
+            elif fit['confidence'] == conf_min:
+                counts['equal'] += 1
+            else:
+                counts['above'] += 1
+            if fit['n'] == 2:
+                counts['two_offsets'] += 1
+        found[step] = counts
+        print('  confidence_threshold: %s at CONF_MIN %d: %s' % (step, segment.conf_min_at(last * lines - 1),
+                                                                   counts))
+
+    # the held pixel keeps the old value and the next one has the new
+    held = next(command.fields['value'] for command in case.commands if command.op == 'hold')
+    split = [segment.conf_min_at(held), segment.conf_min_at(held + 1)]
+    print('  confidence_threshold: pixel %d held, CONF_MIN %d for it and %d for the next' % (held, *split))
+    holds = [
+        found['reset']['masked'] == 0 and found['reset']['two_offsets'] > 0,
+        min(found['equal'][name] for name in ('below_by_one', 'equal', 'above')) > 0,
+        found['full']['masked'] > 0 and found['full']['equal'] > 0,
+        found['two_offsets']['two_offsets'] > 0 and found['two_offsets']['masked'] >= found['two_offsets']['two_offsets'],
+        found['mid_map']['masked'] > 0,
+        split == [0, MID_MAP_CONF_MIN],
+        case.words[held] >> 16 != 65535 and case.words[held + 1] >> 16 == 65535,
+    ]
+    if not all(holds):
+        raise SystemExit('confidence_threshold case does not hold')
+
+
 def summary(case):
     counts = {'pixels': len(case.words)}
     speeds = [word >> 16 for word in case.words]
@@ -479,6 +619,8 @@ def main():
             check_two_maps(case)
         if case.name == 'corner_cases':
             check_corner_cases(case)
+        if case.name == 'confidence_threshold':
+            check_confidence_threshold(case)
         bench_case.write(CASES, case)
         print('%s: %s, %d segments, %.1f s' % (case.name, summary(case), len(case.segments),
                                                time.time() - started))

@@ -16,6 +16,16 @@ LAGS = range(-8, 8)
 
 PITCH_RATE_RESET = 3000
 ENERGY_MIN_RESET = 16
+CONF_MIN_RESET = 0
+
+ID_NAME = 0x5357
+ID_VERSION = 0x03
+
+CTRL_ENABLE = 1
+CTRL_HALT_ON_ERROR = 2
+
+# beats that the input buffer holds during a halt
+INPUT_BUFFER = 2
 
 ERR_ROW = 1
 ERR_EARLY_START = 2
@@ -211,9 +221,17 @@ def regression(beats, pitch_rate, detail=None):
     return speed, confidence, n
 
 
-def pixel_word(speed, confidence, row, line):
+def id_word(lag_lanes):
+    return (ID_NAME << 16) | (ID_VERSION << 8) | lag_lanes
+
+
+def pixel_word(speed, confidence, row, line, conf_min=CONF_MIN_RESET):
     first_of_map = 1 if row == 0 and line == 0 else 0
     first_of_row = 1 if line == 0 else 0
+
+    # mask the speed below the least confidence
+    if confidence < conf_min:
+        speed = 65535
     return (speed << 16) | (confidence << 8) | (first_of_map << 7) | (first_of_row << 6) | line
 
 
@@ -241,7 +259,7 @@ class MapResult:
             return PIXELS_PER_MAP
         return LINES * max(0, complete - 1)
 
-    def pixel(self, index, energy_min, pitch_rate):
+    def pixel(self, index, energy_min, pitch_rate, conf_min=CONF_MIN_RESET):
         """(output word, end-lag beats, result beats) of pixel index in raster order."""
         row, line = divmod(index, LINES)
         rows = [self.row_sums(clamp(q, 0, ROWS - 1)) for q in (row - 1, row, row + 1)]
@@ -249,9 +267,9 @@ class MapResult:
         beats = [beat_word(*offset_beat(rows, line, d, threshold)) for d in OFFSETS]
         speed, confidence, _ = regression(beats, pitch_rate)
         end_lags = sum(word >> 31 for word in beats)
-        return pixel_word(speed, confidence, row, line), end_lags, beats
+        return pixel_word(speed, confidence, row, line, conf_min), end_lags, beats
 
-    def explain(self, index, energy_min, pitch_rate):
+    def explain(self, index, energy_min, pitch_rate, conf_min=CONF_MIN_RESET):
         row, line = divmod(index, LINES)
         rows = [self.row_sums(clamp(q, 0, ROWS - 1)) for q in (row - 1, row, row + 1)]
         lines = ['pixel row %d line %d' % (row, line)]
@@ -266,6 +284,8 @@ class MapResult:
         detail = {}
         regression(beats, pitch_rate, detail)
         lines.append('  fit %s' % detail)
+        lines.append('  CONF_MIN %d, word %08x' % (conf_min, pixel_word(detail['speed'], detail['confidence'], row,
+                                                                         line, conf_min)))
         return '\n'.join(lines)
 
 
@@ -274,9 +294,10 @@ class MapResult:
 class Segment:
     """Output words of one map: the first `minimum` are certain, up to `length` may be sent."""
 
-    def __init__(self, energy_min, pitch_rate):
+    def __init__(self, energy_min, pitch_rate, conf_min=CONF_MIN_RESET):
         self.result = MapResult()
         self.settings = [(0, energy_min, pitch_rate)]
+        self.conf_settings = [(0, conf_min)]
         self.minimum = 0
         self.length = 0
         self.final = False
@@ -290,10 +311,18 @@ class Segment:
                 chosen = entry
         return chosen[1], chosen[2]
 
+    def conf_min_at(self, index):
+        chosen = self.conf_settings[0]
+        for entry in self.conf_settings:
+            if entry[0] <= index:
+                chosen = entry
+        return chosen[1]
+
     def fill(self, count):
         while len(self.words) < count:
             energy_min, pitch_rate = self.settings_at(len(self.words))
-            word, end_lags, _ = self.result.pixel(len(self.words), energy_min, pitch_rate)
+            conf_min = self.conf_min_at(len(self.words))
+            word, end_lags, _ = self.result.pixel(len(self.words), energy_min, pitch_rate, conf_min)
             self.words.append(word)
             self.end_lags.append(end_lags)
 
@@ -304,14 +333,20 @@ class Block:
     def __init__(self):
         self.segments = []
         self.waited = 0
+        self.held = None
         self.abandoned = []
         self.reset_core()
 
     def reset_core(self):
         self.pitch_rate = PITCH_RATE_RESET
         self.energy_min = ENERGY_MIN_RESET
+        self.conf_min = CONF_MIN_RESET
         self.enable = 0
+        self.halt_on_error = 0
         self.errors = 0
+        self.input_buffer = []
+        self.buffer_room = 0
+        self.checked_before_halt = 0
         self.receiving = None
         self.expected_row = 0
         self.beat_in_row = 0
@@ -320,7 +355,49 @@ class Block:
 
     # input beats
 
+    def running(self):
+        return bool(self.enable) and not (self.halt_on_error and self.errors)
+
     def beat(self, mark, data):
+        """A beat taken at in_*, in order. During a halt it waits in the input buffer.
+
+        Beats are taken back to back around a halt, so the beat after the one that halts the
+        block is checked before the halt takes effect, unless the halting beat is an early map
+        start, which holds the buffer's head until the drain.
+        """
+        if self.checked_before_halt:
+            self.checked_before_halt = 0
+            self.check_after_halt(mark, data)
+        elif self.running() and not self.input_buffer:
+            self.check_and_halt(mark, data)
+        elif len(self.input_buffer) < self.buffer_room:
+            self.input_buffer.append((mark, data))
+        else:
+            raise ValueError('beat taken while the block is stopped and its input buffer is full')
+
+    def check_and_halt(self, mark, data):
+        early_start = (mark & 0xFF) == 0x80 and self.receiving is not None
+        self.check(mark, data)
+        if not self.running():
+            self.checked_before_halt = 0 if early_start else 1
+            self.buffer_room = 1 if early_start else INPUT_BUFFER
+
+    def check_after_halt(self, mark, data):
+        # a map start waits at the buffer's head for the drain, so one beat fits behind it
+        self.check(mark, data)
+        if (mark & 0xFF) == 0x80:
+            self.buffer_room = 1
+
+    def go_on(self):
+        """Check the held beats once the block runs again, up to the next halt."""
+        self.checked_before_halt = 0
+        while self.input_buffer and self.running():
+            self.check_and_halt(*self.input_buffer.pop(0))
+            if self.checked_before_halt and self.input_buffer:
+                self.check_after_halt(*self.input_buffer.pop(0))
+            self.checked_before_halt = 0
+
+    def check(self, mark, data):
         start = (mark >> 7) & 1
         row = mark & 0x7F
         if start and row != 0:
@@ -358,7 +435,7 @@ class Block:
             self.receiving = None
 
     def start_map(self):
-        segment = Segment(self.energy_min, self.pitch_rate)
+        segment = Segment(self.energy_min, self.pitch_rate, self.conf_min)
         self.segments.append(segment)
         self.receiving = segment
         self.expected_row = 0
@@ -384,14 +461,57 @@ class Block:
     # bench events
 
     def wait_out(self, total):
+        if self.held is not None and total > self.held:
+            raise ValueError('waiting for pixel %d while out_* is held at %d' % (total, self.held))
         self.waited = max(self.waited, total)
 
     def drain(self):
+        if self.held is not None:
+            raise ValueError('drain while out_* is held')
         self.waited = max(self.waited, self.certain_total())
         return self.certain_total()
 
     def certain_total(self):
         return sum(segment.minimum for segment in self.segments)
+
+    def hold_out(self, total):
+        """out_ready is held low once `total` pixels are out, with the next one offered."""
+        if total >= self.certain_total():
+            raise ValueError('out_* held at pixel %d, but only %d are certain' % (total, self.certain_total()))
+        self.waited = max(self.waited, total)
+        self.held = total
+
+    def release_out(self):
+        self.held = None
+
+    def locate(self, total):
+        """Segment and index of the pixel that follows the first `total` of the run."""
+        before = 0
+        for segment in self.segments:
+            if total < before + segment.length:
+                return segment, total - before
+            if segment.minimum != segment.length:
+                raise ValueError('pixel %d lies behind a map whose length depends on timing' % total)
+            before += segment.length
+        return None, 0
+
+    def write_conf_min(self, value):
+        # A pixel offered on a held out_* has its word, so the value applies from the one after
+        # it; with nothing in flight it applies from the next pixel of the map being received.
+        self.conf_min = value
+        segment = None
+        if self.held is not None:
+            segment, index = self.locate(self.held + 1)
+        elif self.waited < self.certain_total():
+            raise ValueError('CONF_MIN written while pixels may be in flight and out_* is not held')
+        if segment is None:
+            segment = self.receiving
+            if segment is None:
+                return
+            index = segment.length
+        segment.conf_settings.append((index, value))
+        for later in self.segments[self.segments.index(segment) + 1:]:
+            later.conf_settings.append((0, value))
 
     def core_reset(self):
         for segment in self.segments:
@@ -400,8 +520,19 @@ class Block:
         self.reset_core()
 
     def write(self, address, data):
+        was_running = self.running()
+        self.apply_write(address, data)
+        if was_running and not self.running():
+            # a write that stops the block holds the beats that follow it
+            self.checked_before_halt = 0
+            self.buffer_room = INPUT_BUFFER
+        elif self.running():
+            self.go_on()
+
+    def apply_write(self, address, data):
         if address == 0x04:
-            self.enable = data & 1
+            self.enable = data & CTRL_ENABLE
+            self.halt_on_error = (data & CTRL_HALT_ON_ERROR) >> 1
         elif address in (0x08, 0x0C):
             if self.waited < self.certain_total():
                 raise ValueError('PITCH_RATE or ENERGY_MIN written while pixels may be in flight')
@@ -413,6 +544,24 @@ class Block:
                 self.receiving.settings.append((self.receiving.length, self.energy_min, self.pitch_rate))
         elif address == 0x14:
             self.errors &= ~data & 0xF
+        elif address == 0x24:
+            self.write_conf_min(data & 0xFF)
+
+    def read(self, address, lag_lanes):
+        """Value of a register that the model holds; None for the status and counters."""
+        values = {
+            0x00: id_word(lag_lanes),
+            0x04: self.halt_on_error << 1 | self.enable,
+            0x08: self.pitch_rate,
+            0x0C: self.energy_min,
+            0x14: self.errors,
+            0x24: self.conf_min,
+        }
+        if address in values:
+            return values[address]
+        if address in (0x10, 0x18, 0x1C, 0x20):
+            return None
+        return 0
 
     def end_lag_range(self):
         low = 0
@@ -429,7 +578,7 @@ class Block:
         return self.segments
 
 
-def expected_words(beats, pitch_rate=PITCH_RATE_RESET, energy_min=ENERGY_MIN_RESET):
+def expected_words(beats, pitch_rate=PITCH_RATE_RESET, energy_min=ENERGY_MIN_RESET, conf_min=CONF_MIN_RESET):
     """Output segments for a beat stream with fixed register settings, and the ERRORS bits.
 
     Each segment is (certain words, words that may follow them), one segment a map.
@@ -437,6 +586,7 @@ def expected_words(beats, pitch_rate=PITCH_RATE_RESET, energy_min=ENERGY_MIN_RES
     block = Block()
     block.pitch_rate = pitch_rate
     block.energy_min = energy_min
+    block.conf_min = conf_min
     block.enable = 1
     for mark, data in beats:
         block.beat(mark, data)
@@ -465,6 +615,7 @@ def main(argv=None):
     stream.add_argument('file')
     stream.add_argument('--pitch-rate', type=int, default=PITCH_RATE_RESET)
     stream.add_argument('--energy-min', type=int, default=ENERGY_MIN_RESET)
+    stream.add_argument('--conf-min', type=int, default=CONF_MIN_RESET)
 
     bench = commands.add_parser('case', help='expected outputs of a bench case in tests/cases')
     bench.add_argument('name')
@@ -474,7 +625,7 @@ def main(argv=None):
 
     args = parser.parse_args(argv)
     if args.command == 'beats':
-        segments, errors = expected_words(read_beats(args.file), args.pitch_rate, args.energy_min)
+        segments, errors = expected_words(read_beats(args.file), args.pitch_rate, args.energy_min, args.conf_min)
         for certain, possible in segments:
             for word in certain:
                 print('%08x' % word)
@@ -492,7 +643,8 @@ def main(argv=None):
         block = bench_case.replay(case)
         segment = block.segments[args.segment]
         energy_min, pitch_rate = segment.settings_at(args.explain)
-        print(segment.result.explain(args.explain, energy_min, pitch_rate))
+        conf_min = segment.conf_min_at(args.explain)
+        print(segment.result.explain(args.explain, energy_min, pitch_rate, conf_min))
         return 0
     return 0 if bench_case.check_written(case, args.dir) else 1
 

@@ -20,8 +20,10 @@ module reg_file (
     input  logic        end_lag,
     input  logic [1:0]  stall_count_inc,
     output logic        enable,
+    output logic        run,
     output logic [15:0] pitch_rate,
-    output logic [15:0] energy_min
+    output logic [15:0] energy_min,
+    output logic [7:0]  conf_min
 );
 
     localparam logic [15:0] ADDR_ID = 16'h0000;
@@ -33,14 +35,16 @@ module reg_file (
     localparam logic [15:0] ADDR_PIXEL_COUNT = 16'h0018;
     localparam logic [15:0] ADDR_STALL_COUNT = 16'h001C;
     localparam logic [15:0] ADDR_END_LAG_COUNT = 16'h0020;
+    localparam logic [15:0] ADDR_CONF_MIN = 16'h0024;
 
-    localparam logic [31:0] ID_VALUE = {16'h5357, 8'h01, 4'h0, 4'(swe_pkg::LAG_LANES)};
+    localparam logic [31:0] ID_VALUE = {16'h5357, 8'h03, 4'h0, 4'(swe_pkg::LAG_LANES)};
 
     logic        request_synced;
     logic        perform;
     logic        write_access;
     logic [3:0]  errors;
     logic [3:0]  errors_clear;
+    logic        halt_on_error;
     logic [31:0] pixel_count;
     logic [31:0] stall_count;
     logic [31:0] end_lag_count;
@@ -70,17 +74,23 @@ module reg_file (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             enable <= 1'b0;
+            halt_on_error <= 1'b0;
             pitch_rate <= 16'd3000;
             energy_min <= 16'd16;
+            conf_min <= 8'd0;
         end else if (write_access) begin
             if (acc_addr == ADDR_CTRL) begin
                 enable <= acc_wdata[0];
+                halt_on_error <= acc_wdata[1];
             end
             if (acc_addr == ADDR_PITCH_RATE) begin
                 pitch_rate <= acc_wdata[15:0];
             end
             if (acc_addr == ADDR_ENERGY_MIN) begin
                 energy_min <= acc_wdata[15:0];
+            end
+            if (acc_addr == ADDR_CONF_MIN) begin
+                conf_min <= acc_wdata[7:0];
             end
         end
     end
@@ -95,6 +105,9 @@ module reg_file (
             errors <= (errors & ~errors_clear) | {err_start_row, err_outside_map, err_early_start, err_row};
         end
     end
+
+    // The block runs while enable is 1, unless halt_on_error is 1 and an error is recorded
+    assign run = enable & ~(halt_on_error & (|errors));
 
     // Counters
     always_ff @(posedge clk or negedge rst_n) begin
@@ -113,7 +126,7 @@ module reg_file (
     always_comb begin
         case (acc_addr)
             ADDR_ID: read_value = ID_VALUE;
-            ADDR_CTRL: read_value = {31'd0, enable};
+            ADDR_CTRL: read_value = {30'd0, halt_on_error, enable};
             ADDR_PITCH_RATE: read_value = {16'd0, pitch_rate};
             ADDR_ENERGY_MIN: read_value = {16'd0, energy_min};
             ADDR_STATUS: read_value = {21'd0, status_draining, status_discarding, status_busy, 1'b0, status_row};
@@ -121,6 +134,7 @@ module reg_file (
             ADDR_PIXEL_COUNT: read_value = pixel_count;
             ADDR_STALL_COUNT: read_value = stall_count;
             ADDR_END_LAG_COUNT: read_value = end_lag_count;
+            ADDR_CONF_MIN: read_value = {24'd0, conf_min};
             default: read_value = 32'd0;
         endcase
     end

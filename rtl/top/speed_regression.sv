@@ -16,6 +16,7 @@ module speed_regression (
     output logic             pixel_sent,
     output logic             end_lag,
     input  logic [15:0]      pitch_rate,
+    input  logic [7:0]       conf_min,
     output logic             out_valid,
     input  logic             out_ready,
     output logic [31:0]      out_data
@@ -91,6 +92,7 @@ module speed_regression (
     logic [20:0]       slope;
     logic [7:0]        confidence;
     logic              speed_saturated;
+    logic              speed_masked;
 
     logic              divider_load;
     logic [63:0]       divider_load_value;
@@ -483,6 +485,9 @@ module speed_regression (
         .accumulator(accumulator)
     );
 
+    // Send no speed below the least confidence
+    assign speed_masked = speed_saturated || (confidence < conf_min);
+
     // Hold the word until the scan converter takes it
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -490,7 +495,7 @@ module speed_regression (
             out_data <= 32'd0;
         end else if ((state == RESULT) && !tag_discard) begin
             out_valid <= 1'b1;
-            out_data[31:16] <= speed_saturated ? 16'hFFFF : accumulator[15:0];
+            out_data[31:16] <= speed_masked ? 16'hFFFF : accumulator[15:0];
             out_data[15:8] <= confidence;
             out_data[7] <= tag_map_first;
             out_data[6] <= tag_row_first;

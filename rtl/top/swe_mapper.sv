@@ -31,8 +31,10 @@ module swe_mapper (
     logic              ctrl_rst_sync_n;
 
     logic              enable;
+    logic              run;
     logic [15:0]       pitch_rate;
     logic [15:0]       energy_min;
+    logic [7:0]        conf_min;
 
     logic              wr_en;
     logic [3:0]        wr_bank;
@@ -116,7 +118,7 @@ module swe_mapper (
     trace_writer u_writer (
         .clk(core_clk),
         .rst_n(core_rst_sync_n),
-        .enable(enable),
+        .enable(run),
         .in_valid(in_valid),
         .in_ready(in_ready),
         .in_data(in_data),
@@ -143,7 +145,7 @@ module swe_mapper (
     job_dispatcher u_dispatch (
         .clk(core_clk),
         .rst_n(core_rst_sync_n),
-        .enable(enable),
+        .enable(run),
         .energy_min(energy_min),
         .wr_en(wr_en),
         .wr_slot(wr_bank[3:1]),
@@ -320,6 +322,7 @@ module swe_mapper (
         .pixel_sent(pixel_sent),
         .end_lag(end_lag),
         .pitch_rate(pitch_rate),
+        .conf_min(conf_min),
         .out_valid(out_valid),
         .out_ready(out_ready),
         .out_data(out_data)
@@ -347,8 +350,10 @@ module swe_mapper (
         .end_lag(end_lag),
         .stall_count_inc(stall_count_inc),
         .enable(enable),
+        .run(run),
         .pitch_rate(pitch_rate),
-        .energy_min(energy_min)
+        .energy_min(energy_min),
+        .conf_min(conf_min)
     );
 
     ctrl_port u_ctrl (
