@@ -97,6 +97,12 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses u_reset_sync in scan shift, and the tester changes the reset only while the clock is stopped"
 
+# Release 1.5's goal, from release 1.4's cell area of 457,791 um2 (run swe_mapper-signoff-9) and
+# the breakdown of record swe_mapper-breakdown-1
+[[goal]]
+figure = "cell_area_um2"
+max = 435000.0
+
 # Layout
 [files]
 synth = "build/swe_correlator/synth/swe_correlator.v"

@@ -98,6 +98,17 @@ from = ["core_rst_n", "ctrl_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses every reset synchronizer in scan shift, and the tester changes the resets only while the clocks are stopped"
 
+# Release 1.5's goals, from release 1.4's figures (run swe_mapper-signoff-9, power 122.437 mW,
+# cell area 545,886 um2) and the breakdown of record swe_mapper-breakdown-1; the workload, its
+# window and its activity are release 1.4's, so the figures compare
+[[goal]]
+figure = "power_mw"
+max = 110.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 491000.0
+
 # Layout
 [files]
 synth = "build/swe_mapper/synth/swe_mapper.v"
