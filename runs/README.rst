@@ -542,3 +542,12 @@ something is beside this file, named in the last column.
      - 0, 0, 0 and 0
      - 457,791, 543,226, 545,886, 545,886
      - swe_mapper-signoff-9
+   * - both levels, breakdown-1 (power, area and repair buffers of release 1.4's partition and released top, on run signoff-9's build)
+     - sign-off's databases read: groups add up to 23.553 and 122.437 mW and to the cell areas
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 457,791 and 545,886
+     - swe_mapper-breakdown-1
