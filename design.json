@@ -60,30 +60,31 @@
   "bench": {
     "top": "swe_mapper_tb",
     "files": [
-      "tb/beat_source.sv",
-      "tb/ctrl_master.sv",
-      "tb/pixel_sink.sv",
-      "tb/swe_mapper_properties.sv",
-      "tb/swe_mapper_tb.sv"
+      "build/bench/src/tb/beat_source.sv",
+      "build/bench/src/tb/ctrl_master.sv",
+      "build/bench/src/tb/pixel_sink.sv",
+      "build/bench/src/tb/swe_mapper_properties.sv",
+      "build/bench/src/tb/swe_mapper_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/bench/src/tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=registers",
-      "+test=corner_cases",
-      "+test=abandon",
-      "+test=resets_min",
-      "+test=workload",
-      "+test=input_pause",
-      "+test=resets_mid_traffic",
-      "+test=ready_random +seed=1",
-      "+test=edges",
-      "+test=error_after_complete",
-      "+test=two_maps"
+      "+test=registers,error_halt +cases=build/bench/src/tests/cases/",
+      "+test=corner_cases +cases=build/bench/src/tests/cases/",
+      "+test=abandon +cases=build/bench/src/tests/cases/",
+      "+test=resets_min +cases=build/bench/src/tests/cases/",
+      "+test=workload +cases=build/bench/src/tests/cases/",
+      "+test=input_pause +cases=build/bench/src/tests/cases/",
+      "+test=resets_mid_traffic +cases=build/bench/src/tests/cases/",
+      "+test=ready_random +seed=1 +cases=build/bench/src/tests/cases/",
+      "+test=edges +cases=build/bench/src/tests/cases/",
+      "+test=error_after_complete +cases=build/bench/src/tests/cases/",
+      "+test=two_maps +cases=build/bench/src/tests/cases/",
+      "+test=confidence_threshold +cases=build/bench/src/tests/cases/"
     ]
   },
   "spec": "doc/specification.rst",

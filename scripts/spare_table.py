@@ -160,6 +160,8 @@ def main():
     used = {}
     for record, label in args.used:
         used.update(read_used(record, label))
+    if not args.used:
+        print("spare table: no change uses a spare cell")
     names = {name for name, _, _, _ in levels[0][2]}
     unknown = sorted(set(used) - names)
     if unknown:
@@ -184,8 +186,10 @@ def main():
         "give the mix, count and spacing of the groups. A spare that a change has taken names the",
         "change and the signal that it drives, from the change's record"
         + (f" ({', '.join(os.path.relpath(record) for record, _ in args.used)})." if args.used else "."),
-        "",
     ]
+    if not args.used:
+        lines.append("No change uses a spare cell of these layouts.")
+    lines.append("")
     for index, (_, design, spares) in enumerate(levels):
         lines += table(design, spares, used if index == 0 else {})
     with open(args.out, "w") as out:

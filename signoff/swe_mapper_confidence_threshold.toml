@@ -1,240 +1,0 @@
-# swe_mapper release 1.2 sign-off: the confidence threshold as an ECO on release 1.1's routed top
-include = "signoff/swe_mapper.limits.toml"
-design = "eco/confidence_threshold/design.json"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/swe_mapper_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/swe_mapper_shift.sdc"]
-
-# Port budgets of the project's own, beside the locked ones
-# In functional mode the scan ports carry nothing, and the far partition's chain end lies
-# 4.3 mm from the west edge, so they keep only 1.0 ns outside the block.
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 1.0]
-output_ns = [0.0, 1.0]
-
-# In shift the tester takes a quarter of the 40 ns period each way for its pins and probes.
-[[timing.port]]
-name = ["scan_in*", "scan_out*", "in_*", "out_*", "reg_*"]
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-# Macros
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "swe_correlator"
-lef = "build/swe_correlator/views/swe_correlator.lef"
-gds = "build/swe_correlator/views/swe_correlator.gds"
-lib = { slow = "build/swe_correlator/views/swe_correlator_slow.lib", typical = "build/swe_correlator/views/swe_correlator_typ.lib", fast = "build/swe_correlator/views/swe_correlator_fast.lib" }
-report = "build/swe_correlator/signoff/report.json"
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the top's flip-flops are swapped for scan flip-flops after the floorplan and stitched into chains 8 to 10 after global placement, and the partitions' chains are joined to the scan ports there"
-
-# Structure
-[[allow]]
-what = "unread_input"
-names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]",
-         "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]",
-         "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]",
-         "reg_wdata[31]"]
-reason = "no register has a writable bit above 15, and bits not named in a register ignore writes (interface document, Registers)"
-
-# Crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ctrl.acc_req"]
-reason = "request level of the control port, from ctrl_clk into the core domain through u_regs.u_request_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.acc_done"]
-reason = "done level of a control access, from the core domain back to ctrl_clk through u_ctrl.u_done_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ctrl.acc_write", "u_ctrl.acc_addr", "u_ctrl.acc_wdata"]
-reason = "held from the start of an access until done is seen, and read in the core domain only once the synchronized request has risen"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.acc_rdata"]
-reason = "held while the request is high, and taken into reg_rdata only once the synchronized done has risen"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-to = ["u_corr0.rst_n", "u_corr1.rst_n", "u_corr2.rst_n", "u_corr3.rst_n"]
-reason = "each partition takes the raw core reset and releases it through its own two-flop reset synchronizer (u_reset_sync), which the partition's own sign-off checks as a reset crossing"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core_rst_sync.stage2"]
-reason = "the synchronized core reset clears the control port's done synchronizer (u_ctrl.u_done_sync) in the ctrl_clk domain, so that reg_ack can't rise while the core is in reset; its data input, acc_done, is held at 0 by the same reset, so the release changes no stage"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "ctrl_rst_n"]
-modes = ["func"]
-reason = "outside pins, asserted asynchronously and released through the two-flop reset synchronizers at the top and in each partition"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ctrl_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses every reset synchronizer in scan shift, and the tester changes the resets only while the clocks are stopped"
-
-# Layout
-[files]
-synth = "build/eco/confidence_threshold/synth/swe_mapper.v"
-def = "build/eco/confidence_threshold/final/swe_mapper.def"
-gds = "build/eco/confidence_threshold/final/swe_mapper.gds"
-
-# What the ECO leaves as release 1.1 built it
-[frozen]
-start = "build/eco/confidence_threshold/start.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["TopMetal1", "TopMetal2"]
-reason = "the base layout's final database (release 1.3's, as release 1.1's was for release 1.2) is the hand-off. The eight CONF_MIN flip-flops are new clock sinks on existing leaves of the core_clk tree. The listed gates are removed because the patch moved the register inputs that they fed, so they drive nothing; the list is written by make eco-except from the ECO's record of removed cells. Fill cells, which the check does not count, are taken out where the new cells are placed and placed again."
-except = [
-    "u_regs.conf_min*",
-    "_26699_",
-    "_26701_",
-    "_26703_",
-    "_26706_",
-    "_26709_",
-    "_26711_",
-    "_26714_",
-    "_26717_",
-    "_26719_",
-    "_26721_",
-    "_26723_",
-    "_26726_",
-    "_26729_",
-    "_26732_",
-    "_26734_",
-    "_26737_",
-    "_26212_",
-    "_26229_",
-    "_26239_",
-    "_26250_",
-    "_26259_",
-    "_26268_",
-    "_26277_",
-    "_26286_",
-    "_26295_",
-    "_26302_",
-    "fanout26747",
-    "_26700_",
-    "_26707_",
-    "_26708_",
-    "_26710_",
-    "rebuffer12654",
-    "rebuffer12656",
-    "rebuffer18441",
-    "rebuffer12583",
-    "_26728_",
-    "rebuffer18442",
-    "_26733_",
-    "_26211_",
-    "_26228_",
-    "_26238_",
-    "_26249_",
-    "_26258_",
-    "_26256_",
-    "_26267_",
-    "_26276_",
-    "_26285_",
-    "_26294_",
-    "_26301_",
-    "_26675_",
-    "_26208_",
-    "_26227_",
-    "_26237_",
-    "_26248_",
-    "_26251_",
-    "_26254_",
-    "_26255_",
-    "_26266_",
-    "_26275_",
-    "_26281_",
-    "_26284_",
-    "_26293_",
-    "_26300_",
-    "_26196_",
-    "_26199_",
-    "_26207_",
-    "_26213_",
-    "_26217_",
-    "_26218_",
-    "_26226_",
-    "_26230_",
-    "_26236_",
-    "_26244_",
-    "_26240_",
-    "_26247_",
-    "_26243_",
-    "_26261_",
-    "_26265_",
-    "_26264_",
-    "_26273_",
-    "_26274_",
-    "_26271_",
-    "_26280_",
-    "_26289_",
-    "_26288_",
-    "rebuffer18026",
-    "_26290_",
-    "_26297_",
-    "_26299_",
-    "_26298_",
-    "fanout26816",
-    "rebuffer9161",
-    "rebuffer9171",
-    "_26292_",
-    "_26291_"
-]
-
-# The ECO's own targets on the frozen figures: no cell of release 1.1 moves; at most twice the
-# patch's 147 cells (139 gates and 8 registers, as the cone script finds them) are added, which
-# leaves room for a buffer on each net that the patch reads; and the nets routed again are the
-# about 400 that the ECO touches (its own, the release 1.1 nets that it reads or leaves, the
-# clock, reset and scan enable branches of its registers) and at most as many neighbours that
-# the router moves around them
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 294
-
-[[goal]]
-figure = "nets_rerouted"
-max = 800
-
-# Coverage
-[[coverage.exclude]]
-module = "speed_regression"
-text = ["default: state_next = TAKE;"]
-reason = "the state resets to TAKE and every arm names one of the 22 states, so none of the 10 unused codes of the 5-bit state is ever reached"
-
-[[coverage.exclude]]
-module = "corr_accumulate_control"
-text = ["if (!energy_stall) begin"]
-reason = "the squarer never waits for a row of x words: a read request loses its bank at most three times in a row (fair_grant in window_crossbar), so each row's last x word lands at most 16 cycles after the previous row's, by the time the squarer has finished that row"
-
