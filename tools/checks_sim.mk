@@ -2,13 +2,16 @@
 
 FOURSTATE_BUILD := $(PROJECT_ROOT)/build/fourstate
 FOURSTATE_POPPY := $(POPPY) sim -nospecify --threads 2 --build-threads 2
-FOURSTATE_BENCH := tb/fourstate/fourstate_tb.sv
+# The four-state bench is release 1.4's, from the patched bench copy
+FOURSTATE_BENCH := $(BENCH_SRC)/tb/fourstate/fourstate_tb.sv
 LATENCY_BENCH := tb/fourstate/read_latency_record.sv tb/fourstate/read_latency_probe.sv \
                  tb/fourstate/read_latency_tb.sv
 NETLIST_TOP := $(PROJECT_ROOT)/build/swe_mapper/synth/swe_mapper.v
 NETLIST_PARTITION := $(PROJECT_ROOT)/build/swe_correlator/synth/swe_correlator.v
 
 .PHONY: four-state four-state-fault four-state-gates read-latency read-latency-fault
+
+four-state four-state-fault four-state-gates: bench-sources
 
 # File list: the RTL of design.json, each file found in FAULT_DIR taken from there instead,
 # then the kit's models and the bench
@@ -55,8 +58,10 @@ four-state-gates:
 	    > $(FOURSTATE_BUILD)/gates/files.f
 	@$(call checks_run,$(FOURSTATE_BUILD)/gates/files.f,fourstate_tb,$(FOURSTATE_BUILD)/gates/run.log,four-state)
 
-# Remove the reset of out_valid in a copy; the check must name out_valid
+# Remove the reset of out_valid in one copy and that of halt_on_error in another; the check must
+# name the signal each time
 FAULT_RESET_DIR := $(FOURSTATE_BUILD)/fault_reset
+FAULT_HALT_DIR := $(FOURSTATE_BUILD)/fault_halt
 four-state-fault:
 	@echo "four-state-fault: copy of speed_regression.sv without the reset of out_valid"
 	@mkdir -p $(FAULT_RESET_DIR)/rtl
@@ -66,6 +71,13 @@ four-state-fault:
 	    || { echo "four-state-fault: FAIL, the reset line of out_valid was not found"; exit 1; }
 	@$(call checks_files,$(FAULT_RESET_DIR)/files.f,$(FAULT_RESET_DIR)/rtl,$(FOURSTATE_BENCH))
 	@$(call checks_fault,$(FAULT_RESET_DIR)/files.f,fourstate_tb,$(FAULT_RESET_DIR)/run.log,four-state,^four-state: FAIL out_valid ,1,four-state-fault)
+	@echo "four-state-fault: copy of reg_file.sv without the reset of halt_on_error"
+	@mkdir -p $(FAULT_HALT_DIR)/rtl
+	@sed '/^ *halt_on_error <= 1.b0;$$/d' $(PROJECT_ROOT)/rtl/top/reg_file.sv > $(FAULT_HALT_DIR)/rtl/reg_file.sv
+	@test "$$(diff $(PROJECT_ROOT)/rtl/top/reg_file.sv $(FAULT_HALT_DIR)/rtl/reg_file.sv | grep -c '^<')" -eq 1 \
+	    || { echo "four-state-fault: FAIL, the reset line of halt_on_error was not found"; exit 1; }
+	@$(call checks_files,$(FAULT_HALT_DIR)/files.f,$(FAULT_HALT_DIR)/rtl,$(FOURSTATE_BENCH))
+	@$(call checks_fault,$(FAULT_HALT_DIR)/files.f,fourstate_tb,$(FAULT_HALT_DIR)/run.log,four-state,^four-state: FAIL u_regs.halt_on_error ,1,four-state-fault)
 
 # Read request to lane sample registers without contention, every partition
 read-latency:

@@ -17,13 +17,10 @@ budget-table:
 	@$(PYTHON) $(PROJECT_ROOT)/scripts/budget_table.py --flat $(FLAT_BUILD) \
 	    --config $(PROJECT_ROOT)/signoff/swe_correlator.toml --run '$(LAYOUT_RUN)' --out $(BUDGET_TABLE_OUT)
 
-# The spares that release 1.4's halt on error takes are marked from its record
-SPARE_TABLE_USED ?= $(PROJECT_ROOT)/build/eco/error_halt/eco_cells.txt
-
+# No change uses a spare cell of the base layout, so no record is given
 spare-table:
 	@$(PYTHON) $(PROJECT_ROOT)/scripts/spare_table.py --def $(TOP_BUILD)/final/swe_mapper.def \
-	    --def $(CORR_BUILD)/final/swe_correlator.def --run '$(LAYOUT_RUN)' \
-	    --used $(SPARE_TABLE_USED) 'release 1.4 halt on error' --out $(SPARE_TABLE_OUT)
+	    --def $(CORR_BUILD)/final/swe_correlator.def --run '$(LAYOUT_RUN)' --out $(SPARE_TABLE_OUT)
 
 # Insertion delay at each corner on the sign-off's parasitics: the routed top, then each
 # partition's own tree added at the slew that its pin sees, as check-skew adds it. The latest
@@ -114,11 +111,12 @@ synth-units: $(TOP_PARTITION_LIB_slow)
 	@$(PYTHON) $(PROJECT_ROOT)/scripts/unit_cells.py $(TOP_BUILD)/synth_units/cells_by_module.rpt --top swe_mapper
 
 # Margins at the released top's ports and the window for the neighbours' interface registers,
-# for the integration notes: the ECO'd top's netlist, the sign-off's extraction of each corner
-# written for its views, the partitions' views, functional constraints with scan held off
+# for the integration notes: the flat run's copy of the top's netlist, the sign-off's extraction
+# of each corner written for its views, the partitions' views, functional constraints with scan
+# held off
 PORT_MARGINS_OUT ?= $(DOCS_BUILD)/port_margins
-PORT_MARGINS_NETLIST ?= $(ECO_FLAT)/inputs/top.v
-PORT_MARGINS_SPEF = $(ECO_BUILD)/views/extraction/parasitics/$(VIEWS_PVT_$(1)).spef
+PORT_MARGINS_NETLIST ?= $(FLAT_BUILD)/inputs/top.v
+PORT_MARGINS_SPEF = $(VIEWS_EXTRACTION)/parasitics/$(VIEWS_PVT_$(1)).spef
 
 .PHONY: port-margins
 port-margins:

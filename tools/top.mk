@@ -224,7 +224,7 @@ top-fix: top-eco
 	@echo "top: fixed DEF and GDS in $(TOP_BUILD)/final"
 
 # Whole sign-off of the routed top
-top-signoff:
+top-signoff: bench-sources
 	@$(SIGNOFF) run signoff/swe_mapper.toml --out $(TOP_BUILD)/signoff $(SIGNOFF_ARGS)
 
 # Timing after placement at the slow corner, with the partition's port paths
