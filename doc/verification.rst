@@ -540,6 +540,86 @@ error, ``halt_on_error`` without its reset, ``CTRL`` bit 1 not read back, and a 
 edges lie inside the block, and the bench checks only what follows at the ports. That miss is
 listed in the README.
 
+Halt cases
+~~~~~~~~~~
+
+The cases that ``error_halt`` leaves out have a bench of their own, ``tb/halt_cases_tb.sv``,
+which takes ``beat_source``, ``pixel_sink``, ``ctrl_master`` and the port properties from a
+copy of the bench with both bench patches applied, so the locked bench is not changed. It
+binds ``tb/dispatcher_halt_check.sv`` to ``job_dispatcher``, which notes the edge of every
+rise of ``job_valid`` and asserts in every case that none comes at an edge that ends a cycle
+in which ``run`` is 0. It also reads the register file's performed writes and ``ERRORS``
+through hierarchical names, so that it can count edges from the write's edge ``w`` and the bad
+beat's edge ``n`` of the interface document's cycle table. Run it with ``make halt-cases``,
+which builds the patched copy in ``build/halt_cases/src`` and runs the four cases below in
+one simulation, with both resets asserted before each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it checks
+     - Review row
+   * - ``recovery_window``
+     - The procedure for a discard, with a wrong row number on the next map's row 1 placed 0
+       to 39 core cycles after the start of step 3. Each error taken before step 3's edge
+       must show as ``discarding`` at step 4, and each later one must halt the block after
+       step 5's clear with ``row_error`` set. The outcome must change once, from the first to
+       the second.
+     - 28
+   * - ``complete_map``
+     - Map 0 is sent whole and map 1's first three rows behind it, ``enable`` is held at 0
+       for 6,000 cycles so that every job register empties, and map 2's start, an early map
+       start, is taken at ``w + 2`` of the write that sets ``enable`` again. The block must
+       take one more beat, ``ERRORS`` must take ``early_start`` at ``n + 2``, ``job_valid``
+       must rise at ``n + 2`` and at no edge from ``n + 3`` until the clear. During 23,000
+       halted cycles at most 17 pixels are sent, the dispatched row stays, and ``STATUS``
+       shows ``busy`` and ``draining``. After the clear ``draining`` is still 1, map 2 moves
+       on only after map 0's last pixel, and all 8,192 pixels of map 0 and the 128 of map 2
+       match the model (the ``error_after_complete`` case files).
+     - 29, 31, 37
+   * - ``ctrl_reset_clear``
+     - A clear of ``ERRORS`` while halted, cut by ``ctrl_rst_n`` after 0 to 13 control
+       edges, at three core phases. The clear is performed once or not at all, ``ERRORS``
+       and ``in_ready`` follow it, a clear cut before the second control edge is never
+       performed, one acknowledged always is, and a later cut never drops what an earlier one
+       performed.
+     - 30
+   * - ``core_reset_ctrl``
+     - A write of 0x3 to ``CTRL`` while halted, with ``core_rst_n`` asserted 0 to 15 core
+       cycles after ``reg_req`` rises. A write that was not acknowledged must be performed
+       exactly once after the synchronized release, so ``CTRL`` reads 0x3 and the block runs.
+       One acknowledged before the reset is not performed again, and ``CTRL`` reads 0.
+     - 30
+   * - (all)
+     - ``job_valid`` never rises after a cycle without ``run``, through the bound check
+     - 31, 37
+
+``make halt-cases-fault`` runs ``complete_map`` on a copy of ``job_dispatcher.sv`` in which the
+row start and the job issue take ``run`` through one more register, and passes only when the
+case fails on the edge ``n + 3`` or on the bound check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Core cycles
+     - Time
+   * - ``make halt-cases``, RTL (the simulator, 2 threads)
+     - PASS, 4 of 4 cases
+     - 3,457,499
+     - 117 s
+   * - ``make halt-cases-fault``
+     - PASS, ``complete_map`` fails at ``n + 3`` and on the bound check
+     - 3,391,803
+     - 105 s
+
+Note that ``complete_map`` takes most of the time, because map 0 must be sent whole before the
+early start can meet a complete map. A read of ``ERRORS`` performed at ``n + 2`` is not placed,
+so the old value that such a read returns is not checked, and errors in the recovery window
+are placed only in the last cycles before step 3, not between steps 1 and 2.
+
 Port properties
 ~~~~~~~~~~~~~~~
 
