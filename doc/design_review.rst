@@ -8,7 +8,7 @@ that could be shown with a failing case were kept. The specification carries eve
 below. A second check was made after the abandon rules, the regression and the partition's
 ports had changed. Release 1.2's confidence threshold (rows 23 to 26) and release 1.4's halt
 on error (rows 27 to 38) were checked the same way, from the specification, the interface
-document and the change alone.
+document and the change alone, and so were release 1.5's clock gates (rows 39 to 48).
 
 Each row names the test or run that covers it. Bench runs are selected with ``+test=NAME``.
 The ring protocol models run with ``make model`` and are described in the ring model notes.
@@ -329,9 +329,10 @@ Findings
      - ``+test=error_halt``: ``ERRORS`` is cleared after each error until it reads 0, one halt
        ends by turning ``halt_on_error`` off, and a write of 0x1 is swept across the next
        beat's ``outside_map``, and an ``outside_map`` on a discarded beat is ended by the
-       procedure for a discard. Not run: a wrong row put into the next map in the window
-       before step 3, and step 4 seeing it
-     - open
+       procedure for a discard. ``make halt-cases``, ``recovery_window``: a wrong row on the
+       next map's row 1 over 40 one-cycle offsets from about ten cycles before step 3's edge,
+       seen at step 4 when taken before that edge and by the halt after step 5 otherwise
+     - passes
    * - 29
      - An early map start arrives while a fully received map still has about 500 pixels to
        dispatch. The halt stops the dispatcher, so those pixels wait, the drain can't end, and
@@ -345,9 +346,11 @@ Findings
        older sentences on complete maps and on every pixel being sent hold while the block
        runs.
      - ``+test=error_halt``: a halt with pixels in flight sends at most 17 more, then none,
-       and the dispatched row stays for a further 1,000 cycles. Not run: a halt on an early
-       map start while an earlier complete map still has pixels to dispatch
-     - open
+       and the dispatched row stays for a further 1,000 cycles. ``make halt-cases``,
+       ``complete_map``: an early map start halts the block with 240 pixels of a complete map
+       not yet dispatched, which wait with ``draining`` at 1 until the clear, the new map's
+       beats move on only after the last of them is sent, and every pixel matches the model
+     - passes
    * - 30
      - The halt table said that a control reset leaves the block halted and that a core reset
        leaves ``halt_on_error`` at 0. A clear of ``ERRORS`` that ``ctrl_rst_n`` cuts after the
@@ -358,9 +361,11 @@ Findings
        domain had seen, which is performed once. The ``core_rst_n`` row says that a waiting
        access is performed after the release.
      - ``+test=error_halt``: a core reset while halted, with ``CTRL`` written in the first
-       cycle after it. Not run: ``ctrl_rst_n`` in each cycle of a clear of ``ERRORS`` while
-       halted, and a core reset under a pending write of ``CTRL``
-     - open
+       cycle after it. ``make halt-cases``: ``ctrl_rst_n`` after each of 0 to 13 control
+       edges of a clear of ``ERRORS`` while halted, at three phases (``ctrl_reset_clear``),
+       and ``core_rst_n`` 0 to 15 cycles into a pending write of 0x3 to ``CTRL``
+       (``core_reset_ctrl``)
+     - passes
    * - 31
      - The cycle table holds only if the writer's error pulse reaches ``ERRORS`` one edge after
        the check, the job issue and ``in_ready``'s register take ``enable`` in the cycle that
@@ -376,10 +381,12 @@ Findings
        dispatcher loads only an empty job register, and says that a job placed before the
        halt can be taken during it. The counts of the table follow from the RTL and stay.
      - ``+test=error_halt``: the beats taken after each of the four errors and the edge at
-       which ``in_ready`` falls, and a write of ``CTRL`` swept across the error's edge. Not
-       run: the ``job_valid`` edges ``n+2`` and ``n+3``, which lie inside the block where the
-       bench does not reach (a dispatcher that halts one cycle late passes the bench), and
-       ``ERRORS`` read at ``n+2`` and ``n+3``, whose core edge can't be placed from the ports
+       which ``in_ready`` falls, and a write of ``CTRL`` swept across the error's edge.
+       ``make halt-cases``, ``complete_map``: ``job_valid`` rises at ``n+2`` and at no edge from
+       ``n+3`` until the clear, and ``ERRORS`` takes the bit at ``n+2``, both read inside the
+       block, and a bound check of every case that no ``job_valid`` rises after a cycle without
+       ``run`` (a dispatcher that halts one cycle late fails, ``make halt-cases-fault``). Not
+       run: a read of ``ERRORS`` performed at ``n+2`` or ``n+3``, and the second bit at ``n+3``
      - open
    * - 32
      - With ``halt_on_error`` at 0 the block was said to do exactly what release 1.3 does,
@@ -447,13 +454,104 @@ Findings
      - minor
      - It says that no pixel is dispatched after edge ``n+2`` of its table, and no beat after
        the one in error is written, until the block goes on.
-     - As row 31 (the ``job_valid`` edges, not run)
-     - open
+     - As row 31: ``make halt-cases``, ``complete_map`` and the bound check of every case
+     - passes
    * - 38
      - The interface document sends the reader to the specification's section "Arithmetic",
        which does not exist.
      - minor
      - It cites "Correlator arithmetic" and "Regression arithmetic".
+     - documents only
+     - done
+   * - 39
+     - Review of release 1.5's clock gates. Partition pins reached gate enables: ``res_ready``
+       through ``beat_accept`` to the result word's gate, and ``job_valid`` through the job
+       buffer's tail load to its gate. The gate takes its enable before its own clock edge, which
+       leads its leaves by the gated subtree's insertion delay, so a pin delay that meets a leaf
+       flop's setup can miss the gate's.
+     - moderate
+     - The result word's gate opens on ``beat_valid``, a register decode, with ``beat_accept``
+       kept as the load behind the gate. The job buffer's tail is not gated.
+     - ``tb/clock_gate_checks.sv``: the result gate's enable equals ``beat_valid`` and every load
+       finds it open, in all twelve bench entries. The gate's timing check is the partition's
+       sign-off
+     - passes
+   * - 40
+     - Each partition's ``res_valid`` output reached the 32 entry gates of the regression's
+       result buffers through ``push``, so a gate's enable crossed a partition boundary.
+     - moderate
+     - An entry's gate opens on ``in_ready`` and the write pointer, both registers of the buffer,
+       with ``in_valid`` behind the gate. One entry in eight is open on most cycles.
+     - All twelve bench entries; the gate's timing check is the top's sign-off
+     - passes
+   * - 41
+     - The writer's input tail gate took the ``in_valid`` pin and the intake decode, the deepest
+       logic of the top, in one enable.
+     - moderate
+     - The writer's input tail is not gated.
+     - All twelve bench entries
+     - passes
+   * - 42
+     - Four top gates took deep enables: the writer's data on ``accept``, the dispatcher's slot
+       counts on ``row_start``, its in-flight list on ``issue`` and its job words on
+       ``issue_to``, each through ``run`` and the slot decode.
+     - minor
+     - Each gate opens on a register decode and the exact update stays behind it. In the workload
+       the data gate opens on 6,144 cycles for 6,144 accepts and the list and job gates on 704
+       for 704 issues; the count gate opens on 12,325 cycles for 715 updates.
+     - ``tb/clock_gate_checks.sv``: every load finds its gate open, in all twelve bench entries
+     - passes
+   * - 43
+     - The peak search's stage registers and the crossbar's read-data registers ran free before
+       the change. Their gates open on a new busy history and on a new ``settled`` flag, so from
+       a state that scan can load they hold where the old design loaded, and an equivalence check
+       that pairs registers reports 507 bits of the two as different.
+     - moderate
+     - The gates stay, since from reset the registers take exactly the free-running values. Bound
+       assertions state it: a closed stage gate holds what a free-running stage would take, no
+       snapshot loads in reset, and a closed crossbar gate holds zero.
+     - ``tb/clock_gate_checks.sv`` in all twelve bench entries, and ``make clock-gate-checks-
+       fault``. Not run: an equivalence of the old and new RTL from reset
+     - open
+   * - 44
+     - A wrong busy history (two cycles, or reset to zero) changes no port, so its mutants
+       survive every run that reads only ports.
+     - minor
+     - The bound hold assertion of row 43 sees it.
+     - ``make clock-gate-checks-fault``: both history faults and a crossbar gate without
+       ``rd_data_valid`` fail the bench, and the unchanged RTL passes
+     - passes
+   * - 45
+     - Gates wider than their load (best lag, slot counts, in-flight list, the stage gate through
+       the window steps, the crossbar for a cycle after each read) lose power that no functional
+       test sees, so a mutant that widens one survives.
+     - minor
+     - Kept by intent: per-entry gates for the in-flight list would clock more gate cells than
+       they save (0.47 flop clocks per cycle against 15 gates).
+     - Loads find their gates open (row 42). Only a power report sees a wider gate
+     - open
+   * - 46
+     - The new ``scan_en`` port of the shared skid buffer and result buffer has no default, and
+       an open one makes the gate latch an unknown, so its registers load on every edge in
+       simulation.
+     - minor
+     - Every instance connects ``scan_en``, and the result buffer takes a parameter that turns
+       its gates off. The synthesis lint refuses an open clock gate input.
+     - A search of every instance, and the synthesis lint of both levels
+     - passes
+   * - 47
+     - Element-wise writes of arrays in generate blocks give multiple-driver warnings in a
+       simulator's lint.
+     - minor
+     - None. Synthesis reads both levels without a multiple-driver message.
+     - The synthesis lint of both levels
+     - passes
+   * - 48
+     - The specification's list of gated groups no longer held, and the rule for enables was not
+       written.
+     - minor
+     - The specification lists the gated groups of each level and states that an enable comes
+       from registers of its own level, never from a pin.
      - documents only
      - done
 

@@ -198,6 +198,8 @@ register read 0 and ignore writes.
      - 31:16 0x5357, 15:8 version (0x03 from release 1.4, 0x02 in releases 1.2 and 1.3, 0x01
        before), 3:0 ``LAG_LANES`` of the correlators (4 or 8). Release 1.3 laid the block out
        again from release 1.2's RTL, so it behaves as release 1.2 at every port and register.
+       Release 1.5 is a new layout of release 1.4's function, built from RTL that holds it, so
+       it keeps version 0x03 and behaves as release 1.4 at every port and register.
    * - 0x0004
      - ``CTRL``
      - RW

@@ -605,9 +605,23 @@ Each reset is asserted asynchronously and released through a two-flop synchroniz
 synchronizes ``core_rst_n`` and ``ctrl_rst_n`` once each. Each partition synchronizes the raw
 ``core_rst_n`` itself. In scan shift, ``test_mode`` bypasses every reset synchronizer.
 
-Clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``, test enable from ``scan_en``) cover each
-bank's read-data register, the lane accumulators, the sample buffers and the regression's
-divider. Every flip-flop that the function uses is on a scan chain. Each partition has two
+Clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``, test enable from ``scan_en``) are placed
+in front of register groups that hold their value on most cycles. In each partition they cover
+the lane accumulators, the sample buffers, the window energies, the peak search's pipeline
+stages, best lag and window, the normalizer's quotients and the result word. At the top they
+cover each bank's read-data register, the crossbar's port data registers, the writer's write
+data, the dispatcher's counts, in-flight list and job words, and the regression's stored beats,
+result buffers and divider.
+
+A gate's enable is decoded from registers of its own level and never from a pin, because the
+gate must see its enable earlier than its flip-flops would by the delay of the gated clock
+tree. Where the exact load needs a pin or a deep decode, the gate opens on a wider register
+decode and the load stays behind it as a data enable. The peak search's stages and the
+crossbar's port data registers have no load condition of their own. The stage gate stays open
+for three cycles after each search, and each port gate for one cycle after each read and after
+reset, so these registers take the same values as free-running ones.
+
+Every flip-flop that the function uses is on a scan chain. Each partition has two
 chains, and the top has two ``core_clk`` chains and one ``ctrl_clk`` chain, so no chain crosses
 a clock domain and no lock-up latch is needed. No chain ends on a synchronizer's first stage.
 The spare flip-flops (floorplan document, Spare cells) are on no chain until a change uses

@@ -1,10 +1,12 @@
 // Synchronous FIFO with registered ready
 module sync_fifo #(
     parameter int WIDTH = 8,
-    parameter int DEPTH = 8
+    parameter int DEPTH = 8,
+    parameter bit GATE_ENTRIES = 1'b1
 ) (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
     input  logic             in_valid,
     output logic             in_ready,
     input  logic [WIDTH-1:0] in_data,
@@ -50,10 +52,34 @@ module sync_fifo #(
         end
     end
 
-    // Store data
-    always_ff @(posedge clk) begin
-        if (push) begin
-            entries[write_pointer] <= in_data;
+    // Store data. A gated entry opens while it is the next to write and ready is high, and
+    // in_valid stays behind the gate, because it comes from the writer's logic.
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+        logic selected;
+
+        assign selected = (write_pointer == POINTER_BITS'(entry));
+
+        if (GATE_ENTRIES) begin : g_gated
+            logic gated_clk;
+
+            clock_gate u_gate (
+                .clk(clk),
+                .enable(in_ready && selected),
+                .test_enable(scan_en),
+                .gated_clk(gated_clk)
+            );
+
+            always_ff @(posedge gated_clk) begin
+                if (in_valid) begin
+                    entries[entry] <= in_data;
+                end
+            end
+        end else begin : g_plain
+            always_ff @(posedge clk) begin
+                if (push && selected) begin
+                    entries[entry] <= in_data;
+                end
+            end
         end
     end
 

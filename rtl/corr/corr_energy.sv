@@ -72,17 +72,30 @@ module corr_energy (
     end
 
     // Sum the pixel's window energy
-    always_ff @(posedge clk) begin
-        if (valid[1] && from_x[1]) begin
-            energy_x <= (first[1] ? 28'd0 : energy_x) + 28'(square);
-        end
+    logic x_clk;
+    logic total_clk;
+
+    clock_gate u_x_gate (
+        .clk(clk),
+        .enable(valid[1] && from_x[1]),
+        .test_enable(scan_en),
+        .gated_clk(x_clk)
+    );
+
+    always_ff @(posedge x_clk) begin
+        energy_x <= (first[1] ? 28'd0 : energy_x) + 28'(square);
     end
 
     // Running sum over the offset's three rows; it ends as the total energy
-    always_ff @(posedge clk) begin
-        if (valid[1] && !from_x[1]) begin
-            energy_total <= (first[1] ? 29'd0 : energy_total) + 29'(square);
-        end
+    clock_gate u_total_gate (
+        .clk(clk),
+        .enable(valid[1] && !from_x[1]),
+        .test_enable(scan_en),
+        .gated_clk(total_clk)
+    );
+
+    always_ff @(posedge total_clk) begin
+        energy_total <= (first[1] ? 29'd0 : energy_total) + 29'(square);
     end
 
     // Ey(k) is S(23+k) - S(7+k), so each cycle one lag takes the running sum off or adds it

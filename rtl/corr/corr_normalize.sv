@@ -2,6 +2,7 @@
 module corr_normalize (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  scan_en,
 
     input  logic                  start,
     input  logic signed [3:0]     peak_lag,
@@ -204,12 +205,25 @@ module corr_normalize (
         if (state == PRODUCT) begin
             root_product <= root_x * root_y;
         end
-        if ((state == DIVIDE) && !divide_busy) begin
-            rho[step] <= rho_next;
-        end
         if (state == CURVE) begin
             numerator <= 17'($signed(rho[0])) - 17'($signed(rho[2]));
             denominator <= 18'($signed(rho[0])) + 18'($signed(rho[2])) - 18'($signed({rho[1], 1'b0}));
+        end
+    end
+
+    // Keep each quotient behind its own gate
+    for (genvar index = 0; index < 3; index++) begin : g_rho
+        logic gated_clk;
+
+        clock_gate u_gate (
+            .clk(clk),
+            .enable((state == DIVIDE) && !divide_busy && (step == 2'(index))),
+            .test_enable(scan_en),
+            .gated_clk(gated_clk)
+        );
+
+        always_ff @(posedge gated_clk) begin
+            rho[index] <= rho_next;
         end
     end
 

@@ -93,6 +93,11 @@ module corr_peak_search (
     logic signed [7:0]  neighbour_sum;
     logic signed [3:0]  offset;
 
+    logic               search_busy;
+    logic [2:0]         busy_history;
+    logic               stage_clk;
+    logic               best_clk;
+
     // Take the offset's sums once its last product is in
     clock_gate u_snap_gate (
         .clk(clk),
@@ -210,8 +215,31 @@ module corr_peak_search (
         end
     end
 
+    // Run the pipeline while a search is pending or under way, and for three cycles after, so
+    // that the last change of its sources reaches stage 4. Every source (the snapshot, the
+    // shifts, the read index and the best lag) changes only at an edge after which the
+    // snapshot is full or the search is under way, so a closed gate only holds values that
+    // the free-running stages would take again. The history starts full, which runs the
+    // stages through reset and three cycles beyond it.
+    assign search_busy = (state != IDLE) || snap_full;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            busy_history <= 3'b111;
+        end else begin
+            busy_history <= {busy_history[1:0], search_busy};
+        end
+    end
+
+    clock_gate u_stage_gate (
+        .clk(clk),
+        .enable(search_busy || (busy_history != 3'b000)),
+        .test_enable(scan_en),
+        .gated_clk(stage_clk)
+    );
+
     // Stage 1: coarse correlation and energy
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
         stage1_magnitude <= coarse_magnitude;
         stage1_negative <= coarse[11];
         stage1_energy <= shifted_energy[19:8];
@@ -220,14 +248,14 @@ module corr_peak_search (
     // Stage 2: P = Cm * |Cm|, kept as sign and magnitude
     assign power = stage1_magnitude * stage1_magnitude;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
         stage2_power <= power;
         stage2_negative <= stage1_negative;
         stage2_energy <= stage1_energy;
     end
 
     // Stage 3: cross products against the best lag, split to keep each multiply short
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
         stage3_left_high <= stage2_power * best_energy[11:6];
         stage3_left_low <= stage2_power * best_energy[5:0];
         stage3_right_high <= best_power * stage2_energy[11:6];
@@ -237,7 +265,7 @@ module corr_peak_search (
     end
 
     // Stage 4: join the halves
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
         stage4_left <= {stage3_left_high, 6'd0} + 35'(stage3_left_low);
         stage4_right <= {stage3_right_high, 6'd0} + 35'(stage3_right_low);
         stage4_left_negative <= stage3_left_negative;
@@ -254,9 +282,17 @@ module corr_peak_search (
         endcase
     end
 
-    // A tie keeps the lower lag
-    always_ff @(posedge clk) begin
-        if (update && ((update_index == 4'd0) || greater)) begin
+    // A tie keeps the lower lag. The gate opens on every update and the compare stays in the
+    // register's load, because the compare is too deep for the gate's enable.
+    clock_gate u_best_gate (
+        .clk(clk),
+        .enable(update),
+        .test_enable(scan_en),
+        .gated_clk(best_clk)
+    );
+
+    always_ff @(posedge best_clk) begin
+        if ((update_index == 4'd0) || greater) begin
             best_index <= update_index;
             best_power <= stage2_power;
             best_negative <= stage2_negative;
@@ -264,11 +300,20 @@ module corr_peak_search (
         end
     end
 
-    // Hand the peak and its neighbours to the normalizer
-    always_ff @(posedge clk) begin
-        if (state == WINDOW) begin
-            window_correlation[window_step] <= shifted_sum[21:0];
-            window_energy[window_step] <= shifted_energy[19:0];
+    // Hand the peak and its neighbours to the normalizer, one gate a step
+    for (genvar step = 0; step < 3; step++) begin : g_window
+        logic gated_clk;
+
+        clock_gate u_gate (
+            .clk(clk),
+            .enable((state == WINDOW) && (window_step == 2'(step))),
+            .test_enable(scan_en),
+            .gated_clk(gated_clk)
+        );
+
+        always_ff @(posedge gated_clk) begin
+            window_correlation[step] <= shifted_sum[21:0];
+            window_energy[step] <= shifted_energy[19:0];
         end
     end
 

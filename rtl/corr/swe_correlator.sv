@@ -104,6 +104,7 @@ module swe_correlator #(
     ) u_job_buffer (
         .clk(clk),
         .rst_n(reset_n),
+        .scan_en(scan_en),
         .in_valid(job_valid),
         .in_ready(job_ready),
         .in_data({job_line, job_slot_above, job_slot_centre, job_slot_below, job_energy_min}),
@@ -237,6 +238,7 @@ module swe_correlator #(
     corr_normalize u_normalize (
         .clk(clk),
         .rst_n(reset_n),
+        .scan_en(scan_en),
         .start(normalize_start),
         .peak_lag(peak_lag),
         .window_correlation(window_correlation),
@@ -258,12 +260,29 @@ module swe_correlator #(
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             res_valid <= 1'b0;
-            res_data <= 32'd0;
         end else if (beat_accept) begin
             res_valid <= 1'b1;
-            res_data <= beat_data;
         end else if (res_ready) begin
             res_valid <= 1'b0;
+        end
+    end
+
+    // Open the result word's gate for the whole beat and keep the accept behind it. The
+    // accept takes res_ready from the pin, which must not reach a gate's enable.
+    logic result_clk;
+
+    clock_gate u_result_gate (
+        .clk(clk),
+        .enable(beat_valid),
+        .test_enable(scan_en),
+        .gated_clk(result_clk)
+    );
+
+    always_ff @(posedge result_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            res_data <= 32'd0;
+        end else if (beat_accept) begin
+            res_data <= beat_data;
         end
     end
 

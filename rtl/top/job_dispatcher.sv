@@ -2,6 +2,7 @@
 module job_dispatcher (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
     input  logic             enable,
     input  logic [15:0]      energy_min,
 
@@ -109,6 +110,7 @@ module job_dispatcher (
     logic [1:0]       target;
     logic             issue;
     logic [3:0]       issue_to;
+    logic             issue_open;
     logic             finish;
     logic             take_queued;
     logic             new_map;
@@ -138,6 +140,9 @@ module job_dispatcher (
     assign finish = issue & (dispatch_row == 7'd127) & (dispatch_line == 6'd63);
     assign take_queued = map_queued & ~map_abandon;
     assign new_map = ((dispatch_state == IDLE) & map_begin) | (finish & (take_queued | map_begin));
+
+    // Open the issue gates from registers alone: issue without run and stop
+    assign issue_open = (dispatch_state == ISSUE) & ~job_valid[target] & ~entry_valid[DEPTH-1];
 
     // Advance the dispatcher
     always_ff @(posedge clk or negedge rst_n) begin
@@ -196,13 +201,11 @@ module job_dispatcher (
         if (!rst_n) begin
             for (int s = 0; s < 8; s++) begin
                 slot_state[s] <= FREE;
-                slot_count[s] <= 8'd0;
             end
             slot_passed <= 8'd0;
         end else if (ring_clear) begin
             for (int s = 0; s < 8; s++) begin
                 slot_state[s] <= FREE;
-                slot_count[s] <= 8'd0;
             end
             slot_passed <= 8'd0;
         end else begin
@@ -221,13 +224,38 @@ module job_dispatcher (
                     slot_state[s] <= FREE;
                 end
 
-                slot_count[s] <= slot_count[s] + (slot_up[s] ? 8'd64 : 8'd0) - {7'd0, slot_down[s]};
-
                 if (slot_release[s]) begin
                     slot_passed[s] <= 1'b0;
                 end else if (slot_pass[s]) begin
                     slot_passed[s] <= 1'b1;
                 end
+            end
+        end
+    end
+
+    // Count the pixels in flight that read each slot. The gate stays open while a row waits,
+    // because row_start itself is too deep for an enable.
+    logic count_clk;
+
+    clock_gate u_count_gate (
+        .clk(clk),
+        .enable((dispatch_state == WAIT_ROW) || pixel_done || ring_clear),
+        .test_enable(scan_en),
+        .gated_clk(count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int s = 0; s < 8; s++) begin
+                slot_count[s] <= 8'd0;
+            end
+        end else if (ring_clear) begin
+            for (int s = 0; s < 8; s++) begin
+                slot_count[s] <= 8'd0;
+            end
+        end else begin
+            for (int s = 0; s < 8; s++) begin
+                slot_count[s] <= slot_count[s] + (slot_up[s] ? 8'd64 : 8'd0) - {7'd0, slot_down[s]};
             end
         end
     end
@@ -269,22 +297,38 @@ module job_dispatcher (
             entry_valid <= '0;
             entry_map <= '0;
             entry_discard <= '0;
-            for (int k = 0; k < DEPTH; k++) begin
-                entry_line[k] <= 6'd0;
-                entry_row[k] <= 7'd0;
-            end
             tag_row_first <= 1'b0;
             tag_map_first <= 1'b0;
         end else begin
             entry_valid <= next_valid;
             entry_map <= next_map;
             entry_discard <= next_discard;
+            tag_row_first <= (next_line[0] == 6'd0);
+            tag_map_first <= (next_line[0] == 6'd0) & (next_row[0] == 7'd0);
+        end
+    end
+
+    // Move the list's lines and rows only on a pop or a push
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+        .clk(clk),
+        .enable(pixel_done || issue_open),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int k = 0; k < DEPTH; k++) begin
+                entry_line[k] <= 6'd0;
+                entry_row[k] <= 7'd0;
+            end
+        end else begin
             for (int k = 0; k < DEPTH; k++) begin
                 entry_line[k] <= next_line[k];
                 entry_row[k] <= next_row[k];
             end
-            tag_row_first <= (next_line[0] == 6'd0);
-            tag_map_first <= (next_line[0] == 6'd0) & (next_row[0] == 7'd0);
         end
     end
 
@@ -297,23 +341,40 @@ module job_dispatcher (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             job_valid <= 4'd0;
-            job_line <= '0;
-            job_slot_above <= '0;
-            job_slot_centre <= '0;
-            job_slot_below <= '0;
-            job_energy_min <= '0;
         end else begin
             for (int c = 0; c < 4; c++) begin
                 if (issue_to[c]) begin
                     job_valid[c] <= 1'b1;
-                    job_line[c] <= dispatch_line;
-                    job_slot_above[c] <= row_above;
-                    job_slot_centre[c] <= row_centre;
-                    job_slot_below[c] <= row_below;
-                    job_energy_min[c] <= energy_min;
                 end else if (job_ready[c]) begin
                     job_valid[c] <= 1'b0;
                 end
+            end
+        end
+    end
+
+    for (genvar c = 0; c < 4; c++) begin : g_job
+        logic gated_clk;
+
+        clock_gate u_gate (
+            .clk(clk),
+            .enable(issue_open && (target == 2'(c))),
+            .test_enable(scan_en),
+            .gated_clk(gated_clk)
+        );
+
+        always_ff @(posedge gated_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                job_line[c] <= '0;
+                job_slot_above[c] <= '0;
+                job_slot_centre[c] <= '0;
+                job_slot_below[c] <= '0;
+                job_energy_min[c] <= '0;
+            end else if (issue_to[c]) begin
+                job_line[c] <= dispatch_line;
+                job_slot_above[c] <= row_above;
+                job_slot_centre[c] <= row_centre;
+                job_slot_below[c] <= row_below;
+                job_energy_min[c] <= energy_min;
             end
         end
     end

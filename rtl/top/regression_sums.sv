@@ -2,6 +2,7 @@
 module regression_sums (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               scan_en,
     input  logic               store_write,
     input  logic [2:0]         store_position,
     input  logic [7:0]         beat_weight,
@@ -47,11 +48,20 @@ module regression_sums (
     logic               square_valid;
     logic [29:0]        stage_square;
 
-    // Store the eight beats of the pixel
-    always_ff @(posedge clk) begin
-        if (store_write) begin
-            store_weight[store_position] <= beat_weight;
-            store_delay[store_position] <= beat_delay;
+    // Store the eight beats of the pixel, each behind its own gate
+    for (genvar position = 0; position < 8; position++) begin : g_store
+        logic gated_clk;
+
+        clock_gate u_gate (
+            .clk(clk),
+            .enable(store_write && (store_position == 3'(position))),
+            .test_enable(scan_en),
+            .gated_clk(gated_clk)
+        );
+
+        always_ff @(posedge gated_clk) begin
+            store_weight[position] <= beat_weight;
+            store_delay[position] <= beat_delay;
         end
     end
 

@@ -126,6 +126,7 @@ module speed_regression (
         ) u_results (
             .clk(clk),
             .rst_n(rst_n),
+            .scan_en(scan_en),
             .in_valid(res_valid[i]),
             .in_ready(res_ready[i]),
             .in_data({res_data[i][31:23], res_data[i][11:0]}),
@@ -181,6 +182,7 @@ module speed_regression (
     regression_sums u_sums (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .store_write(take),
         .store_position(taken[2:0]),
         .beat_weight(beat[19:12]),

@@ -118,6 +118,7 @@ module swe_mapper (
     trace_writer u_writer (
         .clk(core_clk),
         .rst_n(core_rst_sync_n),
+        .scan_en(scan_en),
         .enable(run),
         .in_valid(in_valid),
         .in_ready(in_ready),
@@ -145,6 +146,7 @@ module swe_mapper (
     job_dispatcher u_dispatch (
         .clk(core_clk),
         .rst_n(core_rst_sync_n),
+        .scan_en(scan_en),
         .enable(run),
         .energy_min(energy_min),
         .wr_en(wr_en),
@@ -191,6 +193,7 @@ module swe_mapper (
     window_crossbar u_xbar (
         .clk(core_clk),
         .rst_n(core_rst_sync_n),
+        .scan_en(scan_en),
         .rd_req_valid(rd_req_valid),
         .rd_req_ready(rd_req_ready),
         .rd_req_bank(rd_req_bank),

@@ -2,6 +2,7 @@
 module trace_writer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        enable,
 
     input  logic        in_valid,
@@ -69,6 +70,7 @@ module trace_writer (
     ) u_skid (
         .clk      (clk),
         .rst_n    (rst_n),
+        .scan_en  (scan_en),
         .in_valid (in_valid & in_ready),
         .in_ready (skid_ready),
         .in_data  ({in_mark, in_data}),
@@ -222,8 +224,22 @@ module trace_writer (
         end
     end
 
-    // Hold the write data
-    always_ff @(posedge clk) begin
+    // Hold the write data. The gate opens on the accept without run and the head's row
+    // compare, which keeps the deepest terms out of the enable.
+    logic data_clk;
+    logic data_open;
+
+    assign data_open = head_valid && (((intake_state == IDLE) && slot_free[0])
+                                      || ((intake_state == RECEIVING) && ((beat != 9'd0) || next_free)));
+
+    clock_gate u_data_gate (
+        .clk(clk),
+        .enable(data_open),
+        .test_enable(scan_en),
+        .gated_clk(data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
         if (accept) begin
             wr_data <= head_data;
         end

@@ -5,6 +5,7 @@ module window_crossbar #(
 ) (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              scan_en,
     input  logic [3:0]        rd_req_valid,
     output logic [3:0]        rd_req_ready,
     input  logic [3:0][3:0]   rd_req_bank,
@@ -38,6 +39,7 @@ module window_crossbar #(
         skid_buffer #(.WIDTH(12)) u_request (
             .clk(clk),
             .rst_n(rst_n),
+            .scan_en(scan_en),
             .in_valid(rd_req_valid[port]),
             .in_ready(rd_req_ready[port]),
             .in_data({rd_req_bank[port], rd_req_addr[port]}),
@@ -138,8 +140,30 @@ module window_crossbar #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int port = 0; port < 4; port++) begin
+    // An idle port's select is clear, so its register takes zero and then holds it. Open each
+    // port's gate while it selects, in the cycle after, and from reset until the first edge,
+    // so that the register takes exactly the values of a free-running one.
+    logic settled;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            settled <= 1'b0;
+        end else begin
+            settled <= 1'b1;
+        end
+    end
+
+    for (genvar port = 0; port < 4; port++) begin : g_data
+        logic gated_clk;
+
+        clock_gate u_gate (
+            .clk(clk),
+            .enable(selecting[port] || rd_data_valid[port] || !settled),
+            .test_enable(scan_en),
+            .gated_clk(gated_clk)
+        );
+
+        always_ff @(posedge gated_clk) begin
             rd_data[port] <= channel_data[0][port] | channel_data[1][port] | channel_data[2][port];
         end
     end
