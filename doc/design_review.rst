@@ -8,7 +8,7 @@ that could be shown with a failing case were kept. The specification carries eve
 below. A second check was made after the abandon rules, the regression and the partition's
 ports had changed. Release 1.2's confidence threshold (rows 23 to 26) and release 1.4's halt
 on error (rows 27 to 38) were checked the same way, from the specification, the interface
-document and the change alone, and so were release 1.5's clock gates (rows 39 to 48).
+document and the change alone, and so were release 1.5's clock gates (rows 39 to 49).
 
 Each row names the test or run that covers it. Bench runs are selected with ``+test=NAME``.
 The ring protocol models run with ``make model`` and are described in the ring model notes.
@@ -554,6 +554,15 @@ Findings
        from registers of its own level, never from a pin.
      - documents only
      - done
+   * - 49
+     - Found by the sign-off's mutant check after the review: the result buffers' entries and the
+       regression's store were arrays written one word per gated clock, which a reader of the RTL
+       keeps as a memory with eight write clocks. The mutant check's prover can't model it, so no
+       survivor was tried for equivalence.
+     - minor
+     - Both are packed words now, written and read as before.
+     - The sign-off's mutants check proves survivors again; all twelve bench entries
+     - passes
 
 The review found no fault in the compare ahead of the output register: the mask takes the
 same ``confidence`` register that is sent, in the cycle that chooses between quotient and

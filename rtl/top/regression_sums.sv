@@ -23,8 +23,10 @@ module regression_sums (
     output logic [3:0]         weighted_count
 );
 
-    logic [7:0]         store_weight [0:7];
-    logic signed [11:0] store_delay [0:7];
+    // Store as packed words, since each position is written under its own gated clock
+    typedef logic signed [11:0] delay_word;
+    logic [7:0][7:0]    store_weight;
+    delay_word [7:0]    store_delay;
     logic [7:0]         offset_mask;
 
     logic               prediction_valid;
