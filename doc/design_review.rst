@@ -8,7 +8,7 @@ that could be shown with a failing case were kept. The specification carries eve
 below. A second check was made after the abandon rules, the regression and the partition's
 ports had changed. Release 1.2's confidence threshold (rows 23 to 26) and release 1.4's halt
 on error (rows 27 to 38) were checked the same way, from the specification, the interface
-document and the change alone, and so were release 1.5's clock gates (rows 39 to 49).
+document and the change alone, and so were release 1.5's clock gates (rows 39 to 48; row 49 came from the sign-off's mutant check).
 
 Each row names the test or run that covers it. Bench runs are selected with ``+test=NAME``.
 The ring protocol models run with ``make model`` and are described in the ring model notes.
