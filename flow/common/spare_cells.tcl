@@ -95,13 +95,18 @@ set margin_y [[lindex $mix 0] getHeight]
 set anchors {}
 for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
-        if {![info exists window($column,$row)]} continue
-        if {[llength $window($column,$row)] < $::env(SPARE_MIN_CELLS)} continue
+        set cells {}
+        if {[info exists window($column,$row)]} { set cells $window($column,$row) }
+        if {[info exists ::env(SPARE_WINDOWS)]} {
+            if {"x${column}y${row}" ni $::env(SPARE_WINDOWS)} continue
+        } elseif {[llength $cells] < $::env(SPARE_MIN_CELLS)} {
+            continue
+        }
         set centre_x [expr {[$core xMin] + ($column + 0.5) * $spacing}]
         set centre_y [expr {[$core yMin] + ($row + 0.5) * $spacing}]
         set best {}
         set best_distance 1e30
-        foreach point $window($column,$row) {
+        foreach point $cells {
             lassign $point x y
             set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
             if {$distance >= $best_distance} continue
@@ -109,17 +114,44 @@ for {set row 0} {$row < $rows} {incr row} {
             set best $point
             set best_distance $distance
         }
+        # A window of SPARE_WINDOWS with no clear cell of its own takes the nearest clear cell
+        # outside it
+        if {$best eq "" && [info exists ::env(SPARE_WINDOWS)]} {
+            foreach point $logic {
+                lassign $point x y
+                set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+                if {$distance >= $best_distance} continue
+                if {[spare_kept_out $keepout $x $y $margin_x $margin_y]} continue
+                set best $point
+                set best_distance $distance
+            }
+        }
         if {$best ne ""} {
             lappend anchors [list x${column}y${row} {*}$best]
         }
     }
 }
+# A fixed set of windows must all get their group
+if {[info exists ::env(SPARE_WINDOWS)]} {
+    set made_windows [lmap anchor $anchors { lindex $anchor 0 }]
+    foreach name $::env(SPARE_WINDOWS) {
+        if {$name ni $made_windows} {
+            error "spare cells: window $name of SPARE_WINDOWS holds no placed cell clear of the keep-out areas"
+        }
+    }
+}
+
 # Hold the count to its share of the placed cells
+# A fixed set of windows fixes the count, and the share counts against the routed layout's
+# cells, which the spare cells document reports; the placed cells here lack the repair's.
 set spares 0
 foreach {master count} $mix { incr spares [expr {$count * [llength $anchors]}] }
 lassign $::env(SPARE_SHARE) low high
 set share [expr {100.0 * $spares / [llength $logic]}]
-if {$share < $low || $share > $high} {
+if {[info exists ::env(SPARE_WINDOWS)]} {
+    puts [format "spare cells: %d groups of SPARE_WINDOWS give %d spares, %.2f%% of %d placed cells" \
+        [llength $anchors] $spares $share [llength $logic]]
+} elseif {$share < $low || $share > $high} {
     error [format "spare cells: %d groups give %d spares, %.2f%% of %d placed cells, outside %s%% to %s%%" \
         [llength $anchors] $spares $share [llength $logic] $low $high]
 }

@@ -48,7 +48,8 @@ export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
 export SCAN_SYNC_FIRST = *sync*.stage1*
 export SCAN_BAND = 15.12
-export SCAN_ENABLE_BUFFERS = sg13g2_buf_2 sg13g2_buf_4
+# The enable only switches for scan shift, at 40 ns, so the smallest buffers drive the leaves
+export SCAN_ENABLE_BUFFERS = sg13g2_buf_1 sg13g2_buf_2
 export SCAN_ENABLE_FANOUT = 8
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PARTITION_FLOW)/first_place.tcl
 
@@ -65,6 +66,10 @@ export SPARE_CELLS = sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a22oi_1 1 sg13g2_o2
 export SPARE_SPACING = 200
 export SPARE_SHARE = 1.0 2.0
 export SPARE_MIN_CELLS = 40
+# Release 1.3's groups, one in each window of the grid, kept as they are so that every later
+# base carries the same set
+export SPARE_WINDOWS = x0y0 x1y0 x2y0 x3y0 x0y1 x1y1 x2y1 x3y1 x0y2 x1y2 x2y2 x3y2 \
+    x0y3 x1y3 x2y3 x3y3 x0y4 x1y4 x2y4 x3y4 x0y5 x1y5 x2y5 x3y5
 export SPARE_CLOCK = clk
 export SPARE_TIE_LOW = sg13g2_tielo L_LO
 export SPARE_TIE_HIGH = sg13g2_tiehi L_HI
@@ -73,23 +78,23 @@ export SPARE_TIE_FANOUT = 8
 export SPARE_JOIN_SUPPLIES = 1
 
 # Clock tree
-# Sinks per leaf stay at the Liberty fanout limit of 8. CTS_ARGS replaces the cluster
-# variables, so their flags are repeated in it. The tree builder is given inverters as well as
-# buffers: left to pick its own cells, it built a tree of buffers alone after the port budgets
-# changed, and the insertion delay rose from 1.12 to 1.56 ns.
+# Sinks per leaf stay at the Liberty fanout limit of 8. A leaf may span 150 um, because the
+# registers behind each clock gate lie far apart, and leaves of 60 um held about 4 sinks each.
+# CTS_ARGS replaces the cluster variables, so their flags are repeated in it. The tree builder
+# is given inverters as well as buffers: left to pick its own cells, it built a tree of buffers
+# alone after the port budgets changed, and the insertion delay rose from 1.12 to 1.56 ns.
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
+export CTS_CLUSTER_DIAMETER = 150
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 60 -max_skew 0.15 \
+    -sink_clustering_max_diameter 150 -max_skew 0.15 \
     -buf_list "sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16"
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
 export POST_CTS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.08
-# The estimates now match the routed extraction, so repair stops where the extraction does. A
-# margin of 0.95 ns keeps release 1.2's setup slack of 0.905 ns at the sign-off, which came from
-# the nominal estimates' pessimism; without it the same flow ended at 0.847 ns.
-export SETUP_SLACK_MARGIN = 0.95
+# The estimates match the routed extraction to within 0.03 ns, so repair keeps only 0.1 ns of
+# setup slack. A larger margin buys slack that no budget asks for with buffers and larger cells.
+export SETUP_SLACK_MARGIN = 0.1
 
 # Routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

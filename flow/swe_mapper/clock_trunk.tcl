@@ -11,9 +11,19 @@ set tap_cell [$db findMaster $::env(SWE_CLOCK_TAP_CELL)]
 # New buffer at a place in microns, from an input net to a new output net
 # The net's name differs from the buffer's: the sign-off's extraction left nets that share a
 # name with an instance without parasitics.
+# Buffers given one place stand in two columns, one to a row pair, so that no rail segment
+# feeds two drive-16 cells: the hub's ten buffers on one rail gave the top its worst IR drop.
+set ::clock_stack [dict create]
 proc clock_buffer {name master x y input} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set key [format "%.2f,%.2f" $x $y]
+    set count [expr {[dict exists $::clock_stack $key] ? [dict get $::clock_stack $key] : 0}]
+    dict set ::clock_stack $key [expr {$count + 1}]
+    set level [expr {$count / 2}]
+    set step [expr {($level + 1) / 2 * ($level % 2 ? 1 : -1)}]
+    set x [expr {$x + ($count % 2) * $::env(SWE_CLOCK_STACK_COLUMN)}]
+    set y [expr {$y + $step * 2 * $swe::row_height}]
     set inst [odb::dbInst_create $block $master $name]
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
@@ -76,6 +86,17 @@ foreach {node from} {root {} express root express_east express hub express W hub
     set input [expr {$from eq "" ? $clock_net : [dict get $node_net $from]}]
     dict set node_net $node [clock_buffer clk_trunk_$node $trunk_cell [dict get $node_x $node] $trunk_y $input]
 }
+
+# Keep a free track on each side of the trunk's wires
+create_ndr -name TRUNK_2S -spacing *2
+set trunk_nets [list [$clock_net getName]]
+foreach node [dict keys $node_net] {
+    lappend trunk_nets [[dict get $node_net $node] getName]
+}
+foreach net $trunk_nets {
+    assign_ndr -ndr TRUNK_2S -net $net
+}
+puts "clock trunk: double spacing on [join $trunk_nets {, }]"
 
 # Region of a sink: its port column, or its SRAM column and channel, or a logic slot of column C
 proc sink_region {x y} {

@@ -47,6 +47,10 @@ export CORE_AREA = $(shell tclsh $(SWE_FLOW_DIR)/geometry.tcl core)
 export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl
 export FASTROUTE_TCL = $(SWE_FLOW_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(SWE_FLOW_DIR)/post_floorplan.tcl
+# SRAM pins tied to one level share a tie cell within this span along the pin edge, up to the
+# Liberty fanout limit
+export SWE_TIE_SHARE_SPAN = 40.0
+export SWE_TIE_SHARE_FANOUT = 8
 export MACRO_PLACEMENT_TCL = $(SWE_FLOW_DIR)/floorplan.tcl
 export MACRO_PLACE_HALO = 0 0
 export PDN_TCL = $(SWE_FLOW_DIR)/pdn.tcl
@@ -88,6 +92,11 @@ export SPARE_CELLS = sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a22oi_1 1 sg13g2_o2
 export SPARE_SPACING = 250
 export SPARE_SHARE = 1.0 2.0
 export SPARE_MIN_CELLS = 40
+# Release 1.3's groups, kept as they are so that every later base carries the same set
+export SPARE_WINDOWS = x5y0 x6y0 x7y0 x8y0 x9y0 x10y0 x11y0 x12y0 x13y0 x14y0 x15y0 x16y0 x5y1 x6y1 x11y1 x16y1 \
+    x5y2 x6y2 x7y2 x8y2 x9y2 x10y2 x11y2 x12y2 x13y2 x14y2 x15y2 x16y2 x5y3 x6y3 x7y3 x8y3 \
+    x9y3 x10y3 x11y3 x12y3 x13y3 x14y3 x15y3 x16y3 x5y4 x6y4 x7y4 x8y4 x9y4 x10y4 x11y4 x12y4 \
+    x13y4 x14y4 x15y4 x16y4
 export SPARE_CLOCK = core_clk
 export SPARE_TIE_LOW = sg13g2_tielo L_LO
 export SPARE_TIE_HIGH = sg13g2_tiehi L_HI
@@ -113,6 +122,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export PRE_CTS_TCL = $(SWE_FLOW_DIR)/clock_trunk.tcl
 export SWE_CLOCK_TRUNK_CELL = sg13g2_buf_16
 export SWE_CLOCK_TAP_CELL = sg13g2_buf_16
+export SWE_CLOCK_STACK_COLUMN = 12.0
 export SWE_CLOCK_PAD_CELL = sg13g2_buf_2
 export SWE_CLOCK_GATE_CELL = sg13g2_slgcp_1
 export SWE_CLOCK_GATE_OUTPUT = GCLK
