@@ -60,9 +60,10 @@ signoff: bench-sources
 	    "level-skew=$(MAKE) -k --no-print-directory check-skew check-skew-fault check-skew-spread-fault clock-insertion clock-insertion-fault" \
 	    "flat-timing=$(MAKE) --no-print-directory flat-timing FLAT_TOP=final && $(MAKE) --no-print-directory flat-timing-fault && $(MAKE) -k --no-print-directory check-budgets check-budgets-fault" \
 	    "correlation=$(MAKE) --no-print-directory correlation correlation-fault" \
-	    "spare-table=$(MAKE) --no-print-directory spare-table" \
+	    "spare-table=$(MAKE) --no-print-directory spare-table LAYOUT_RUN=swe_mapper-signoff-10" \
 	    "halt-cases=$(MAKE) --no-print-directory halt-cases halt-cases-fault" \
 	    "clock-gates=$(MAKE) --no-print-directory clock-gate-checks clock-gate-checks-fault" \
+	    "design-checks=$(MAKE) --no-print-directory design-checks design-checks-fault" \
 	    "rtl-release=$(MAKE) --no-print-directory rtl-release-check rtl-release-check-fault"
 
 # Tool-specific rules
@@ -81,6 +82,7 @@ signoff: bench-sources
 -include tools/ndr_case.mk
 -include tools/halt_cases.mk
 -include tools/clock_gate_checks.mk
+-include tools/design_checks.mk
 
 # Each port property of the bench must fail on the traffic that breaks it, and pass legal traffic
 .PHONY: check-properties

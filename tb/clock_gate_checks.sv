@@ -146,19 +146,12 @@ bind corr_normalize clock_gate_exact_check #(.WIDTH(3)) u_rho_exact_check (
     .enable({g_rho[2].u_gate.enable, g_rho[1].u_gate.enable, g_rho[0].u_gate.enable})
 );
 
-// Partition result word, opened by the beat alone
-bind swe_correlator clock_gate_load_check #(.WIDTH(1)) u_result_load_check (
+// Partition result word, whose gate the beat opens, so every accept falls in a beat
+bind corr_normalize clock_gate_load_check #(.WIDTH(1)) u_result_load_check (
     .clk(clk),
-    .rst_n(reset_n),
+    .rst_n(rst_n),
     .load(beat_accept),
-    .enable(u_result_gate.enable)
-);
-
-bind swe_correlator clock_gate_exact_check #(.WIDTH(1)) u_result_exact_check (
-    .clk(clk),
-    .rst_n(reset_n),
-    .load(beat_valid),
-    .enable(u_result_gate.enable)
+    .enable(beat_valid)
 );
 
 // Dispatcher counts, in-flight list and job words
