@@ -536,7 +536,9 @@ Findings
        simulation.
      - minor
      - Every instance connects ``scan_en``, and the result buffer takes a parameter that turns
-       its gates off. The synthesis lint refuses an open clock gate input.
+       its gates off. The synthesis lint refuses an open clock gate input. Once rows 39 and 41
+       had ungated both tails, no instance gated the skid buffer, so it went back to release
+       1.4's form, without the port.
      - A search of every instance, and the synthesis lint of both levels
      - passes
    * - 47

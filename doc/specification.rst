@@ -464,9 +464,9 @@ and ``LAG_LANES`` = 4. No function was added or removed to move these counts. Th
 counts of the locked limits (34,000 for the partition and 28,000 for the top, which the
 sign-off's size check lets grow to 51,000 and 42,000 logic cells) are not changed. The figures
 come from run swe_mapper-signoff-4, ``make signoff`` from a clean checkout of commit 6232aaf,
-and are release 1.1's synthesis. Releases 1.2 and 1.4 changed the routed top by ECO, and each
-ECO's notes count the cells that it adds. Release 1.4's register and gates are all taken from
-the spare cells.
+and are release 1.1's synthesis. Releases 1.2 and 1.4 changed the routed top by ECO, and
+release 1.5 builds both changes and its clock gates from the RTL (README, Planned size, gives
+its counts).
 
 .. list-table::
    :header-rows: 1
@@ -625,6 +625,6 @@ Every flip-flop that the function uses is on a scan chain. Each partition has tw
 chains, and the top has two ``core_clk`` chains and one ``ctrl_clk`` chain, so no chain crosses
 a clock domain and no lock-up latch is needed. No chain ends on a synchronizer's first stage.
 The spare flip-flops (floorplan document, Spare cells) are on no chain until a change uses
-one. Release 1.4's ``halt_on_error`` register is such a spare, which its ECO joins to the
-top's ``core_clk`` chain 9 (integration notes, Scan). After scan every flip-flop holds
+one. From release 1.5 ``halt_on_error`` and ``CONF_MIN`` are registers of the RTL on the
+chains like the rest, and no spare is used (integration notes, Scan). After scan every flip-flop holds
 shifted values, so both resets must be asserted before functional use.

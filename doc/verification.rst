@@ -788,9 +788,11 @@ Release 1.2: the confidence threshold
 
 Release 1.2 adds ``CONF_MIN`` as an ECO on release 1.1's layout, so the bench and model of
 release 1.1 stay as they are and the changes to them are patches in
-``eco/confidence_threshold/`` (``model.patch``, ``bench.patch``). ``make eco-sources`` applies
-them, with the RTL patch, to a copy in ``build/eco/confidence_threshold/src``, and the ECO's
-sign-off configuration runs the patched bench on the patched RTL. Both were written from the
+``eco/confidence_threshold/`` (``model.patch``, ``bench.patch``). Release 1.2 applied them,
+with the RTL patch, to a copy, and the ECO's sign-off configuration ran the patched bench on the
+patched RTL. From release 1.5 the RTL and the model hold the change, and ``make bench-sources``
+applies both releases' bench patches to a copy of the locked bench in ``build/bench/src``,
+which both sign-offs run. Both were written from the
 specification and the interface document, apart from the RTL.
 
 The model masks the speed of a pixel whose confidence is below ``CONF_MIN``, and a run's

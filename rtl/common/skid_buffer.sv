@@ -1,11 +1,9 @@
 // Two-entry skid buffer
 module skid_buffer #(
-    parameter int WIDTH = 8,
-    parameter bit GATE_TAIL = 1'b0
+    parameter int WIDTH = 8
 ) (
     input  logic             clk,
     input  logic             rst_n,
-    input  logic             scan_en,
     input  logic             in_valid,
     output logic             in_ready,
     input  logic [WIDTH-1:0] in_data,
@@ -20,7 +18,6 @@ module skid_buffer #(
     logic [WIDTH-1:0] tail_data;
     logic             push;
     logic             pop;
-    logic             tail_load;
 
     assign push = in_valid & in_ready;
     assign pop = out_ready & (count != 2'd0);
@@ -49,32 +46,8 @@ module skid_buffer #(
         end else if ((count == 2'd0) || pop) begin
             head_data <= in_data;
         end
-    end
-
-    assign tail_load = (count == 2'd1) && push && !pop;
-
-    // Gate the tail where the parent asks. The enable is the count alone and the load stays
-    // behind the gate, because push and pop come from the pins.
-    if (GATE_TAIL) begin : g_tail_gated
-        logic gated_clk;
-
-        clock_gate u_gate (
-            .clk(clk),
-            .enable(count == 2'd1),
-            .test_enable(scan_en),
-            .gated_clk(gated_clk)
-        );
-
-        always_ff @(posedge gated_clk) begin
-            if (tail_load) begin
-                tail_data <= in_data;
-            end
-        end
-    end else begin : g_tail
-        always_ff @(posedge clk) begin
-            if (tail_load) begin
-                tail_data <= in_data;
-            end
+        if ((count == 2'd1) && push && !pop) begin
+            tail_data <= in_data;
         end
     end
 

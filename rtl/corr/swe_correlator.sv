@@ -104,7 +104,6 @@ module swe_correlator #(
     ) u_job_buffer (
         .clk(clk),
         .rst_n(reset_n),
-        .scan_en(scan_en),
         .in_valid(job_valid),
         .in_ready(job_ready),
         .in_data({job_line, job_slot_above, job_slot_centre, job_slot_below, job_energy_min}),

@@ -70,7 +70,6 @@ module trace_writer (
     ) u_skid (
         .clk      (clk),
         .rst_n    (rst_n),
-        .scan_en  (scan_en),
         .in_valid (in_valid & in_ready),
         .in_ready (skid_ready),
         .in_data  ({in_mark, in_data}),

@@ -39,7 +39,6 @@ module window_crossbar #(
         skid_buffer #(.WIDTH(12)) u_request (
             .clk(clk),
             .rst_n(rst_n),
-            .scan_en(scan_en),
             .in_valid(rd_req_valid[port]),
             .in_ready(rd_req_ready[port]),
             .in_data({rd_req_bank[port], rd_req_addr[port]}),
