@@ -289,11 +289,15 @@ The channels' own selects are not held: bands for them cost both timing and rout
 Tie cells
 ~~~~~~~~~
 
-Every SRAM has 206 tied inputs (byte masks, the BIST port and ``A_DLY``).
-``flow/swe_mapper/share_ties.tcl`` lets one tie cell drive the pins of one level within 12 um of
-each other along the pin edge, 1,264 cells for the sixteen SRAMs in place of 3,296, so that
-they leave room at the pin edge for the read-data registers. The flow's own repair then merges
-and splits tie cells by distance, and about 2,100 tie cells remain at placement.
+Every SRAM has 206 tied inputs (byte masks, the BIST port and ``A_DLY``). Given a tie cell
+each, the sixteen SRAMs take 3,296 cells, about 4% of the top's cell area, and they crowd the
+pin edge that the read-data registers need. ``flow/swe_mapper/share_ties.tcl`` lets one tie
+cell drive up to 8 pins of one level, the Liberty fanout limit, within 40 um of each other along
+the pin edge (``SWE_TIE_SHARE_FANOUT``, ``SWE_TIE_SHARE_SPAN``), which leaves 560 tie cells.
+The shared cells and their nets are then held from the repair (dont_touch), because the repair
+would give each pin its own cell again. Up to release 1.4 the sharing used a span of 12 um
+without the hold. It removed 2,032 cells and the repair added 2,032 back (record
+swe_mapper-area-1, layout A).
 
 Channels and track counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -487,6 +491,12 @@ with its wire. The spare flops are on no scan chain (integration notes, Scan), a
 floorplan check fails if one of them is found on a chain. They are sinks of the tap of their
 region like any register.
 
+From release 1.5 the windows are fixed. ``SPARE_WINDOWS`` names the 52 windows that held a group
+in release 1.3, and each of them gets its group whatever the placement, so every later base
+layout carries the same set. A named window with no clear placed cell of its own takes the
+nearest one outside it, the script stops if a named window gets no group, and the share of
+placed cells is reported rather than held to 1 to 2%. No spare is used in release 1.5.
+
 The first trial of the spares, on release 1.2's flow, left the top with setup and recovery
 misses of up to 1.2 ns (run swe_mapper-spares-1): the tree builder balanced the 51 spare flops
 with the registers and the top's mean arrival moved 0.2 to 0.26 ns later. With the designed
@@ -536,8 +546,9 @@ the two rows at the band's upper edge, which share one VDD rail, and the top dro
 release 1.2's 0.119% (target 1.5%). Stacking each node's drivers one to a row pair, in a window
 opened in the band, took the trunk off the worst points (0.137% with one column at the hub,
 0.122% with two, where the worst point became a logic cell), but none of those layouts closed
-its timing, so release 1.3 keeps the trunk of run swe_mapper-signoff-6 (record
-swe_mapper-ir-1).
+its timing, so releases 1.3 and 1.4 keep the trunk of run swe_mapper-signoff-6 (record
+swe_mapper-ir-1). Release 1.5 stacks the drivers of each trunk node in two columns 12 um apart,
+one to a row pair in each (`Trunk`_), and its top drops X.XXX% at worst (swe_mapper-signoff-10).
 
 TopMetal2 spacing
 ~~~~~~~~~~~~~~~~~
@@ -624,18 +635,26 @@ channel B, where the partitions' clock pins also lie (y = 597 um):
 Every trunk and tap cell is ``sg13g2_buf_16``. The taps of P0 and P3 stand in the port columns,
 because their pins face plain channels where no cell stands, and drive about 0.75 mm across the
 inner partitions. The trunk and the upper levels of every tree are routed on Metal4 and Metal5
-(``set_routing_layers -clock`` in ``fastroute.tcl``) with the default wire rule. In the trial
+(``set_routing_layers -clock`` in ``fastroute.tcl``).
+
+The trunk's nets, which are the ``core_clk`` port net and the output nets of the six trunk
+nodes (root, express, express_east, hub, W and E), carry a rule of double spacing at the default width
+(``TRUNK_2S``, ``create_ndr -spacing *2`` and ``assign_ndr -net``), which keeps a free track on
+each side of them. The taps, the gate feeds and the leaves keep the default rule. In the trial
 layouts of record swe_mapper-tree-1 the sign-off's timing left the 26 trunk, tap and gate-feed
-nets without parasitics, with and without a rule of double width and spacing. Each net then
-carried exactly the name of the buffer that drives it, which a Verilog netlist can't hold, and
-the timer took the net's nodes for that buffer's pins. The trunk's nets therefore end in
-``_net``. A rule of double width and spacing loses no parasitics (record swe_mapper-ndr-1, with
-its small case in ``tests/ndr_extraction``), but the kit's extraction rules hold one width for
-each layer, so the sign-off reads a wider wire at the default width's resistance and
-capacitance. The trunk carries no rule in this release, because the base layout is frozen. The
-next base layout is to give each trunk net a rule of double spacing at the default width
-(``create_ndr`` and ``assign_ndr -net``), which the extraction reads as drawn, and to keep the
-net names apart from the instance names.
+nets without parasitics, with and without a rule of double width and spacing. The record of
+the wire rule case, swe_mapper-ndr-1, showed that the net names lost them and the rule did not.
+Each net carried exactly the name of the buffer that drives it, which a Verilog netlist can't
+hold, and the timer took the net's nodes for that buffer's pins. The trunk's nets end in
+``_net``, which keeps them apart from its instance names. The rule keeps the default width
+because the kit's extraction rules hold one width for each layer, so the sign-off would read a
+wider wire at the default width's resistance and capacitance, while it reads the doubled
+spacing as drawn.
+
+Drivers that the trunk script gives one place, the hub's drive-16 cells above all, stand in
+two columns 12 um apart (``SWE_CLOCK_STACK_COLUMN``), one to a row pair in each column, so that
+they do not gather on one supply rail (see `Power grid`_). They are placed, not fixed, and the
+detailed placer legalizes them with the logic.
 
 The slew target is the sign-off's, 150 ps at every register's clock pin at the typical corner.
 The drive-16 trunk cells keep the spans of 1.3 mm well under it, and the leaves, at most 8 sinks

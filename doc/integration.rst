@@ -18,9 +18,54 @@ that layout with the same figures and applied release 1.2's ECO to its top. Run
 swe_mapper-signoff-6 built release 1.3's new layout of both levels, and run swe_mapper-signoff-8
 (commit 4bb755e, release 1.3) built the same layout again and applied the same ECO with the
 route of release 1.3. Run swe_mapper-signoff-9 (commit 0f9c36f, release 1.4) rebuilt release
-1.3 byte for byte and made release 1.4's change in the metal layers on it. Their figures
-describe the block where a figure names them, and the sections below give what each release
-changed.
+1.3 byte for byte and made release 1.4's change in the metal layers on it. Run
+swe_mapper-signoff-10 ((commit of swe_mapper-signoff-10), release 1.5) built release 1.5's new
+layout of both levels. Their figures describe the block where a figure names them, and the
+sections below give what each release changed.
+
+Release 1.5
+-----------
+
+Release 1.5 lays out both levels again from RTL that holds release 1.4's function, so the block
+behaves as release 1.4 at every port and register (``ID`` reads 0x5357_0304 with 4 lag lanes).
+The RTL now gates the clocks of register groups that hold their value on most cycles
+(specification, Clocks, resets and scan), and the placement and routing of both levels are new.
+What did not change for you: the ports, the pins and their order, the outline in the LEF, the
+partition budgets, the registers, the function, the modes and the clocks. What changed:
+
+- Power and cell area. The workload takes XX.X mW (swe_mapper-signoff-10) against release
+  1.4's 122.4 mW. The top holds XXX,XXX um² of its own cells (swe_mapper-signoff-10) against
+  545,886 um², and each partition XXX,XXX um² (swe_mapper-signoff-10) against 457,791 um².
+- The timing views. The Liberty views of every corner are written from the new layout, and so
+  are the antenna areas of the LEF's pins.
+- The netlist, the SPEF and the GDS, all new. Take them with the other views from
+  ``build/swe_mapper/views/`` (``make views``), since release 1.5 has no ECO'd top.
+- The masks. Every cell is placed again, so every layer changes, the base layers included, and
+  the release needs a full mask set.
+- The clock. The partition's tree and the top's leaves are built again for the new registers
+  and gates, so the insertion delay and the port margins are new. The mean arrival at the top's
+  registers is X.XXX ns at the slow corner (swe_mapper-signoff-10) against 2.430 ns in releases
+  1.3 and 1.4. Derive the windows of `Balance of the chip's tree`_ again from the port margins of run
+  swe_mapper-signoff-10 before you balance your tree against this release.
+- The scan chains, which hold new flip-flops and no spare (`Scan`_). Your scan patterns for every
+  chain change.
+
+Both levels keep release 1.3's spare groups in the same windows, 24 in each partition and 52 at
+the top, and no spare is used. Their places are new, and the Spare cells document lists them.
+The changes inside the layout (shared tie cells at the SRAMs, the clock trunk's spacing rule and
+driver stacks, and the partition's repair margin and clock leaves) are described in the
+Top-level floorplan and Correlator partition floorplan documents.
+
+In run swe_mapper-signoff-10 the top has setup X.XXX ns and hold X.XXX ns, the partition
+X.XXX ns and X.XXX ns (swe_mapper-signoff-10), the least margin of the partition's port budgets
+is X.XXX ns and the top's static IR drop X.XXX% (swe_mapper-signoff-10), against release 1.4's
+0.278 ns and 0.260%.
+
+The ECO views of releases 1.2 and 1.4 no longer build on main, because ``rtl/`` now holds both
+changes and the ECO rules (``eco-views`` and the other ``eco-*`` rules, ``mask-diff`` and
+``release13-same``) and their sign-off configurations were removed. To build those views again,
+run ``make signoff`` from a clean checkout of the release's commit: 0e8d0ad for release 1.2,
+4bb755e for release 1.3 and 0f9c36f for release 1.4.
 
 Release 1.4
 -----------
@@ -39,11 +84,13 @@ outline, the clock tree, the port budgets, the partition and its views, and the 
 the registers' reset values. What changed:
 
 - The netlist, the SPEF and the GDS of the top. Take the views of release 1.4 from
-  ``build/eco/error_halt/views/`` (``make eco-views ECO_NAME=error_halt``).
+  ``build/eco/error_halt/views/`` of a checkout of commit 0f9c36f, whose
+  ``make eco-views ECO_NAME=error_halt`` writes them.
 - The masks. The GDS of release 1.4 differs from release 1.3's on Metal2, Metal3, Metal4,
-  Via1, Via2 and Via3 alone, so the change needs those six masks (``make mask-diff``, step
-  ``halt-masks`` of ``make signoff`` in run swe_mapper-signoff-9). Every base layer, Metal1,
-  Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are release 1.3's.
+  Via1, Via2 and Via3 alone, so the change needs those six masks (``make mask-diff`` of commit
+  0f9c36f, step ``halt-masks`` of its ``make signoff`` in run swe_mapper-signoff-9). Every
+  base layer, Metal1, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are release
+  1.3's.
 - Scan chain 9, which is one flip-flop longer (`Scan`_).
 
 Release 1.3
@@ -54,9 +101,9 @@ the pins and their order, the outline, the port budgets, the registers and the `
 (0x5357_0204, version 0x02) are release 1.2's, and release 1.2's ``CONF_MIN`` is applied again
 as the same ECO on the new top. What changes for you:
 
-- The views. Take them from ``build/eco/confidence_threshold/views/`` (``make eco-views``) as
-  for release 1.2; the partition's and the top's timing views now come from the sign-off's own
-  extraction.
+- The views. Take them from ``build/eco/confidence_threshold/views/`` of a checkout of commit
+  4bb755e (``make eco-views``) as for release 1.2; the partition's and the top's timing views
+  now come from the sign-off's own extraction.
 - The clock. ``core_clk`` reaches the block's registers through a trunk designed from the
   floorplan (floorplan document, Clock tree), and the insertion delay at the clock pin is
   lower and tighter than in release 1.2 (`Clocks`_).
@@ -86,7 +133,8 @@ partition, the ports, the pins and their order, the outline, the placement of ev
 which the ECO's sign-off holds with its ``[frozen]`` check, and the port budgets are met as
 before. What changes for you is the register, the ``ID`` value and the views: take the GDS,
 LEF, Liberty, netlist, SPEF and SDC of release 1.2 from ``build/eco/confidence_threshold/views/``
-(``make eco-views``), not from ``build/swe_mapper/views/``, which stays release 1.1's.
+of a checkout of commit 0e8d0ad (``make eco-views``), not from ``build/swe_mapper/views/``,
+which stays release 1.1's.
 
 In run swe_mapper-signoff-5 the ECO'd top keeps release 1.1's setup (+0.050 ns) and hold
 (+0.035 ns), its IR drop (0.119%) and its skew between levels (0.159 ns at the ports, 0.304 ns
@@ -508,41 +556,50 @@ clock domain, so no lock-up latch is needed.
      - Ports
      - Clock
      - Flip-flops each
+     - Release 1.4
      - Runs through
    * - 0 to 7
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``core_clk``
+     - X,XXX (swe_mapper-signoff-10)
      - 2,223
      - The partitions, two chains each (``u_corr0`` on chains 0 and 1, ``u_corr1`` on 2 and
        3, and so on)
    * - 8, 9
      - ``scan_in[9:8]``, ``scan_out[9:8]``
      - ``core_clk``
-     - 1,938
+     - X,XXX and X,XXX (swe_mapper-signoff-10)
+     - 1,946 and 1,939
      - The top level
    * - 10
      - ``scan_in[10]``, ``scan_out[10]``
      - ``ctrl_clk``
+     - XX (swe_mapper-signoff-10)
      - 72
      - The control side of the control port
 
 The lengths are those that ``make scan-flush`` traced and flushed on the routed netlists of
-run swe_mapper-signoff-4. The longest chain needs 2,223 shift cycles, 88.9 us at 25 MHz. The
-shift constraints give the tester 10 ns of the 40 ns period at each scan port, and the
-sign-off of the same run passes shift setup with 1.746 ns and hold with 0.035 ns to spare.
+run swe_mapper-signoff-10, and release 1.4's those of run swe_mapper-signoff-9. The longest
+chain needs X,XXX shift cycles, XX.X us at 25 MHz (swe_mapper-signoff-10). The shift constraints
+give the tester 10 ns of the 40 ns period at each scan port, and the sign-off of run
+swe_mapper-signoff-10 passes shift setup with X.XXX ns and hold with X.XXX ns to spare
+(swe_mapper-signoff-10).
+
+Release 1.5 changes the chains. Each partition has three new flip-flops (``busy_history`` of
+the peak search, which keeps its stage gate open for three cycles after a search) and the top
+one (``settled`` of the crossbar, which keeps the port gates open after reset), and they are on
+the chains like every other register. ``CONF_MIN`` and ``halt_on_error`` are now plain
+registers of the RTL, which the stitch orders by place with the rest. Since both levels are
+placed again, the order of every chain is new, and your scan patterns for every chain change.
 
 The spare flip-flops at both levels (``spare_*``, see the floorplan documents, Spare cells) are
-on no chain. Their scan enable and scan data pins are tied low and their reset is tied off, so
-they take no part in shift or capture, and the chain lengths above do not count them.
+on no chain again. Their scan enable and scan data pins are tied low and their reset is tied
+off, so they take no part in shift or capture, and the chain lengths above do not count them.
+Release 1.4 held ``halt_on_error`` in one of the top's spare flip-flops and joined it to chain 9
+(``make eco-scan-flush ECO_NAME=error_halt`` in commit 0f9c36f). Release 1.5 uses no spare.
 
-Release 1.4 holds ``halt_on_error`` in one of the top's spare flip-flops, which its change
-joins to chain 9, so chain 9 has 1,939 flip-flops, and release 1.2's ``CONF_MIN`` registers
-made chain 8 1,946 long. The new register joins a chain so that the test program reaches it
-and the gates that it drives as it reaches every other register, at the cost of one more shift
-cycle on a chain shorter than the longest. Your scan patterns for chain 9 change with it.
-Assert both resets after scan and before functional use, since ``halt_on_error`` and
-``ERRORS`` keep the values that the patterns shifted in. The lengths are those that
-``make eco-scan-flush ECO_NAME=error_halt`` traced and flushed.
+Assert both resets after scan and before functional use, since every flip-flop, ``CTRL`` and
+``ERRORS`` among them, keeps the values that the patterns shifted in.
 
 Power
 -----
@@ -725,11 +782,12 @@ Hand-off views
 --------------
 
 ``make views`` writes the block's views for chip integration into ``build/swe_mapper/views/``
-from the routed and repaired layout, and ``make check-views`` checks them against it. For
-release 1.2, ``make eco-views`` and ``make eco-check-views`` do the same from the ECO'd top into
-``build/eco/confidence_threshold/views/``, with the same files below. All four run in ``make
-signoff``; in run swe_mapper-signoff-5 every port of release 1.2's slow, typical and fast
-views lies within 7.9 ps of the ECO'd top.
+from the routed and repaired layout, and ``make check-views`` checks them against it. Both run
+in ``make signoff``, and from release 1.5 these are the release's views. Releases 1.2 to 1.4
+took theirs from the ECO'd top, through ``make eco-views`` and ``make eco-check-views`` into
+``build/eco/NAME/views/`` with the same files below. Those rules are held by the releases'
+commits (0e8d0ad, 4bb755e and 0f9c36f) and no longer by main. In run swe_mapper-signoff-5
+every port of release 1.2's slow, typical and fast views lies within 7.9 ps of the ECO'd top.
 
 .. list-table::
    :header-rows: 1

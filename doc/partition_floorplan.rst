@@ -138,7 +138,12 @@ half of the flops and chain 1 the northern half, each starting at the band next 
 middle of the partition, where its scan pins are, and winding outwards in bands of 15.12 um.
 The stitch replaces the RTL's tie on ``scan_out``. The reset synchronizer's first stage is
 always followed in its chain by its second stage, so no chain ends on it. The scan enable
-drives 4,589 flops and 25 clock gates, and gets a tree of its own that groups loads by place.
+drives every scan flop and the test enable of every clock gate, and gets a tree of its own that
+groups loads by place, at most 8 to a buffer. It changes only when scan shift starts and ends,
+and shift runs at 40 ns, so the tree is built of ``sg13g2_buf_1`` and ``sg13g2_buf_2``
+(``SCAN_ENABLE_BUFFERS``). They take 1,455 um² less than release 1.4's ``sg13g2_buf_2`` and
+``sg13g2_buf_4``, and the shift setup slack falls from 4.754 to 4.041 ns (record
+swe_correlator-area-1).
 The spare flip-flops (see Spare cells) are added after the stitch, so they lie on no chain and
 their scan data and scan enable pins stay tied low. The floorplan check, CI's scan check of the
 placed database and the scan flush count them apart from the scan flops and fail if one of them
@@ -151,8 +156,8 @@ Spare cells
 The partition carries spare cells, so that a later fix can be made in the metal layers alone.
 ``flow/common/spare_cells.tcl`` adds them in groups after global placement, through the flow's
 ``POST_GLOBAL_PLACE_TCL`` hook, and detailed placement legalizes them with the rest of the
-logic. The mix and spacing are flow settings (``SPARE_CELLS``, ``SPARE_SPACING``), and the
-script stops if the grid gives a count outside 1 to 2% of the placed cells (``SPARE_SHARE``).
+logic. The mix, the spacing and the windows are flow settings (``SPARE_CELLS``,
+``SPARE_SPACING``, ``SPARE_WINDOWS``).
 
 Each group holds the gates that synthesis uses most in this design, an AND-OR and an OR-AND
 gate among them, with a multiplexer and the design's own scan flop:
@@ -199,7 +204,15 @@ The count is 1 to 2% of the partition's 20,821 placed cells, 208 to 416 spare ce
 groups. A grid of 200 um windows over the core (4 by 6) gets a group in every window that holds
 at least 40 placed cells, at the placed cell nearest the window's centre that is clear of
 macros, hard blockages and placement regions. That gives 24 groups, 264 spare cells (1.3%) with
-96 tie cells, and 4,399 um² (runs swe_mapper-spares-1 and swe_mapper-signoff-6). After global
+96 tie cells, and 4,399 um² (runs swe_mapper-spares-1 and swe_mapper-signoff-6).
+
+From release 1.5 the windows are fixed. ``SPARE_WINDOWS`` names release 1.3's 24 windows, every
+window of the grid, and each of them gets its group whatever the placement, so every later base
+layout carries the same set. In the layouts of record swe_correlator-area-1 the rule of at
+least 40 placed cells lost the group of the north-east window twice, with a denser placement
+and with clock gating in synthesis. A named window with no clear placed cell of its own takes the
+nearest one outside it, and the script stops if a named window gets no group. With fixed
+windows the script reports the share of placed cells and no longer stops on it. After global
 placement every cell lies within 200 um (Manhattan) of a group, so a change that uses a spare adds at most about 400 um of
 wire, there and back. At the flow's wire capacitance of 0.173 fF/um that is 69 fF, under a
 quarter of the 0.3 pF limit of a drive-1 cell, so any spare can drive it without a repeater.
@@ -315,7 +328,10 @@ at the slow corner:
        tree costs the top less hold repair.
 
 Leaves take at most 8 sinks each, because the Liberty fanout limit of 8 binds the tree as
-well, and a leaf cluster spans at most 60 um. The skew target is given to the tree builder as
+well, and a leaf cluster spans at most 150 um. The registers behind each clock gate lie far
+apart, and leaves of 60 um, as up to release 1.4, held about 4 sinks each, so the tree of run
+swe_mapper-signoff-6 had 1,414 buffers and inverters. With leaves of 150 um the layouts of
+record swe_correlator-area-1 built about 800. The skew target is given to the tree builder as
 its bound (``-max_skew 0.15``), with buffers and inverters to choose from: given no list, it
 built a tree of buffers alone once the budgets changed, and the mean arrival rose to 1.56 ns.
 Timing is repaired only after the tree, once the constraints
@@ -347,9 +363,10 @@ registers take the clock between 1.092 and 1.190 ns at the slow corner (``make c
 inside both of its targets. Release 1.2's tree read 1.101 ns and 0.107 ns on the flow's
 extraction. The 24 spare flip-flops are sinks of this tree like any register.
 
-The tree has 1,414 buffers and inverters in run swe_mapper-signoff-6. Note that the clock
-gates of the sample store are reached well before the last register, so the tree's own report
-of skew reads about 1 ns there, while the arrivals at the registers spread by 99 ps.
+In run swe_mapper-signoff-10 the tree has X,XXX buffers and inverters (swe_mapper-signoff-10).
+Note that the clock gates are reached well before the last register, so the tree's own report
+of skew reads about 1 ns there, while the arrivals at the registers spread by 99 ps in run
+swe_mapper-signoff-6.
 
 Routing
 -------
@@ -408,9 +425,12 @@ timing therefore reads an extraction made in OpenROAD from the routed DEF with t
 and the LEF's cuts, which equals the sign-off's net for net, and the views read the sign-off's
 own extraction. Record swe_correlator-correlation-1 gives the comparison in full.
 
-With estimates that match the extraction, repair stops where the extraction does, and the
-nominal estimates' pessimism no longer adds setup slack: a flow without a margin ended at
-0.847 ns, against release 1.2's 0.905 ns. Setup is therefore repaired to a margin of 0.95 ns.
+The estimates match the routed extraction within 0.03 ns at the end of the flow (record
+swe_correlator-area-1), so repair stops where the extraction does, and setup is repaired to a
+margin of 0.1 ns. Releases 1.3 and 1.4 repaired to 0.95 ns to keep release 1.2's setup slack
+of 0.905 ns, which had come from the nominal estimates' pessimism. No budget asks for that
+slack, and the repair bought it with buffers and larger cells (525 rebuffers and 524 remapped cells in
+release 1.4's partition, record swe_correlator-area-1).
 
 Views for the top
 -----------------
