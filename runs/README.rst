@@ -551,3 +551,93 @@ something is beside this file, named in the last column.
      - --
      - 457,791 and 545,886
      - swe_mapper-breakdown-1
+   * - swe_correlator, area-1 final (release 1.4's RTL, margin 0.1 ns, 150 um clock leaves, buf_1 scan enable leaves; trial signoff_final)
+     - sign-off FAIL on bench, coverage, mutants and gate simulation (ID register test) and on record; layout, timing, clock, equivalence, DRC and LVS PASS
+     - +1.012
+     - 0
+     - +0.081
+     - --
+     - 0
+     - 447,014 (61.3%)
+     - swe_correlator-area-1
+   * - swe_correlator, area-1 b0 (clock-gated RTL of a7c08e7, release 1.5 settings; trials trial_b0 and trial_b0_power)
+     - slack, electrical, clocks and power PASS (power run apart)
+     - +0.729
+     - 0
+     - +0.078
+     - --
+     - --
+     - 441,877
+     - swe_correlator-area-1
+   * - swe_correlator, area-1 f1 (b0 with scan enable inverters and a clock path slew limit, not adopted; trial trial_f1)
+     - slack, electrical, clocks and power PASS
+     - +1.011
+     - 0
+     - +0.069
+     - --
+     - --
+     - 440,928
+     - swe_correlator-area-1
+   * - swe_mapper, area-1 layout A (release 1.4's function, no new clock gates)
+     - global route (hold propagated)
+     - +0.104
+     - 0
+     - +0.244
+     - --
+     - --
+     - 538,012
+     - swe_mapper-area-1
+   * - swe_mapper, area-1 layout B (flip-flop reset ties shared)
+     - global route (hold propagated)
+     - +0.193
+     - 0
+     - +0.313
+     - --
+     - --
+     - 535,591
+     - swe_mapper-area-1
+   * - swe_mapper, area-1 layout C (clock gates, SRAM ties shared, placement keeping none of its repair)
+     - global route (hold propagated)
+     - -0.734
+     - -4.113
+     - +0.162
+     - --
+     - --
+     - 544,607
+     - swe_mapper-area-1
+   * - swe_mapper, area-1 layout D (C with trunk double spacing and hub stacking)
+     - global route (hold propagated)
+     - -1.341
+     - -4.407
+     - +0.166
+     - --
+     - --
+     - 532,354
+     - swe_mapper-area-1
+   * - swe_mapper, area-1 layout E (clock gates, SRAM ties shared, hub stacking)
+     - global route (hold propagated)
+     - +0.075
+     - 0
+     - +0.244
+     - --
+     - --
+     - 533,044
+     - swe_mapper-area-1
+   * - swe_mapper, area-1 layout F (clock gates, SRAM ties shared, trunk double spacing)
+     - global route (hold propagated)
+     - -0.030
+     - -0.065
+     - +0.212
+     - --
+     - --
+     - 533,136
+     - swe_mapper-area-1
+   * - both levels, signoff-10 (make signoff from a clean checkout of 1647086, release 1.5)
+     - sign-off: FAIL at both levels on the cell area goals and at the top on the levels check, every other check PASS, release bars not run
+     - +0.729, +0.121
+     - 0
+     - +0.078, +0.085
+     - 0 and 0
+     - 0 and 0
+     - 441,877 and 539,886
+     - swe_mapper-signoff-10
