@@ -422,7 +422,7 @@ Findings
        and its test patterns change. The integration notes (Scan) carry the chain and the
        reason. The specification says that spare flip-flops are on no chain until a change
        uses one, and both documents that the resets must be asserted after scan.
-     - The scan flush of the ECO'd top (``make eco-scan-flush ECO_NAME=error_halt``): chain 9
+     - The scan flush of the ECO'd top (``make eco-scan-flush ECO_NAME=error_halt`` of commit 0f9c36f): chain 9
        flushes with 1,939 flip-flops, one more than in release 1.3
      - passes
    * - 35
@@ -436,7 +436,7 @@ Findings
        it is combinational from the ``CTRL`` and ``ERRORS`` registers. The unread ``enable``
        net stays, because its flip-flop still drives ``run`` and the read-back of ``CTRL``.
      - The sign-off of the ECO'd top (``make eco-signoff ECO_NAME=error_halt``) and its flat
-       timing (``make eco-flat-timing ECO_NAME=error_halt``)
+       timing (``make eco-flat-timing ECO_NAME=error_halt``), both of commit 0f9c36f
      - passes
    * - 36
      - The specification's planned size tables (``reg_file`` 685 cells and 168 registers,

@@ -547,8 +547,11 @@ release 1.2's 0.119% (target 1.5%). Stacking each node's drivers one to a row pa
 opened in the band, took the trunk off the worst points (0.137% with one column at the hub,
 0.122% with two, where the worst point became a logic cell), but none of those layouts closed
 its timing, so releases 1.3 and 1.4 keep the trunk of run swe_mapper-signoff-6 (record
-swe_mapper-ir-1). Release 1.5 stacks the drivers of each trunk node in two columns 12 um apart,
-one to a row pair in each (`Trunk`_), and its top drops X.XXX% at worst (swe_mapper-signoff-10).
+swe_mapper-ir-1). Release 1.5 places the drivers of each trunk node in two columns 12 um apart,
+one to a row pair in each (`Trunk`_), but the stacking did not hold at the hub. The legalizer
+put ``clk_gates_hub``, ``clk_gates_W`` and ``clk_tap_C_regression`` back on one row (y 563.22 um)
+at the edge of channel B's middle keep-out, and the top drops 0.177% at worst, on VSS beside the
+hub, and 0.149% on VDD (swe_mapper-signoff-10), against the target of 0.13%.
 
 TopMetal2 spacing
 ~~~~~~~~~~~~~~~~~
@@ -651,10 +654,13 @@ because the kit's extraction rules hold one width for each layer, so the sign-of
 wider wire at the default width's resistance and capacitance, while it reads the doubled
 spacing as drawn.
 
-Drivers that the trunk script gives one place, the hub's drive-16 cells above all, stand in
-two columns 12 um apart (``SWE_CLOCK_STACK_COLUMN``), one to a row pair in each column, so that
-they do not gather on one supply rail (see `Power grid`_). They are placed, not fixed, and the
-detailed placer legalizes them with the logic.
+Where the trunk script puts several drivers at one place, the hub's drive-16 cells above all,
+it stacks them in two columns 12 um apart (``SWE_CLOCK_STACK_COLUMN``), one to a row pair in
+each column, to keep them off a single supply rail (see `Power grid`_). They are placed, not fixed, and the
+detailed placer legalizes them with the logic, so they can move again. In run
+swe_mapper-signoff-10 it put ``clk_gates_hub``, ``clk_gates_W`` and ``clk_tap_C_regression``
+back on one row (y 563.22 um) at the edge of channel B's middle keep-out, and the worst IR point
+lies beside them.
 
 The slew target is the sign-off's, 150 ps at every register's clock pin at the typical corner.
 The drive-16 trunk cells keep the spans of 1.3 mm well under it, and the leaves, at most 8 sinks

@@ -19,7 +19,7 @@ swe_mapper-signoff-6 built release 1.3's new layout of both levels, and run swe_
 (commit 4bb755e, release 1.3) built the same layout again and applied the same ECO with the
 route of release 1.3. Run swe_mapper-signoff-9 (commit 0f9c36f, release 1.4) rebuilt release
 1.3 byte for byte and made release 1.4's change in the metal layers on it. Run
-swe_mapper-signoff-10 ((commit of swe_mapper-signoff-10), release 1.5) built release 1.5's new
+swe_mapper-signoff-10 (commit 1647086, release 1.5) built release 1.5's new
 layout of both levels. Their figures describe the block where a figure names them, and the
 sections below give what each release changed.
 
@@ -33,9 +33,9 @@ The RTL now gates the clocks of register groups that hold their value on most cy
 What did not change for you: the ports, the pins and their order, the outline in the LEF, the
 partition budgets, the registers, the function, the modes and the clocks. What changed:
 
-- Power and cell area. The workload takes XX.X mW (swe_mapper-signoff-10) against release
-  1.4's 122.4 mW. The top holds XXX,XXX um² of its own cells (swe_mapper-signoff-10) against
-  545,886 um², and each partition XXX,XXX um² (swe_mapper-signoff-10) against 457,791 um².
+- Power and cell area. The workload takes 100.6 mW (swe_mapper-signoff-10) against release
+  1.4's 122.4 mW. The top holds 539,886 um² of its own cells (swe_mapper-signoff-10) against
+  545,886 um², and each partition 441,877 um² (swe_mapper-signoff-10) against 457,791 um².
 - The timing views. The Liberty views of every corner are written from the new layout, and so
   are the antenna areas of the LEF's pins.
 - The netlist, the SPEF and the GDS, all new. Take them with the other views from
@@ -44,7 +44,7 @@ partition budgets, the registers, the function, the modes and the clocks. What c
   the release needs a full mask set.
 - The clock. The partition's tree and the top's leaves are built again for the new registers
   and gates, so the insertion delay and the port margins are new. The mean arrival at the top's
-  registers is X.XXX ns at the slow corner (swe_mapper-signoff-10) against 2.430 ns in releases
+  registers is 2.528 ns at the slow corner (swe_mapper-signoff-10) against 2.430 ns in releases
   1.3 and 1.4. Derive the windows of `Balance of the chip's tree`_ again from the port margins of run
   swe_mapper-signoff-10 before you balance your tree against this release.
 - The scan chains, which hold new flip-flops and no spare (`Scan`_). Your scan patterns for every
@@ -54,11 +54,15 @@ Both levels keep release 1.3's spare groups in the same windows, 24 in each part
 the top, and no spare is used. Their places are new, and the Spare cells document lists them.
 The changes inside the layout (shared tie cells at the SRAMs, the clock trunk's spacing rule and
 driver stacks, and the partition's repair margin and clock leaves) are described in the
-Top-level floorplan and Correlator partition floorplan documents.
+Top-level floorplan and Correlator partition floorplan documents. Note that the driver stacks
+did not hold at the trunk's hub. The legalizer put ``clk_gates_hub``, ``clk_gates_W`` and
+``clk_tap_C_regression`` back on one row (y 563.22 um) at the edge of channel B's middle
+keep-out, and the top's worst IR drop is still beside the hub.
 
-In run swe_mapper-signoff-10 the top has setup X.XXX ns and hold X.XXX ns, the partition
-X.XXX ns and X.XXX ns (swe_mapper-signoff-10), the least margin of the partition's port budgets
-is X.XXX ns and the top's static IR drop X.XXX% (swe_mapper-signoff-10), against release 1.4's
+In run swe_mapper-signoff-10 the top has setup +0.121 ns and hold +0.085 ns, and the
+partition +0.729 ns and +0.078 ns (swe_mapper-signoff-10). The least margin of the partition's
+port budgets is 0.343 ns and the top's static IR drop 0.177% (swe_mapper-signoff-10), against
+release 1.4's
 0.278 ns and 0.260%.
 
 The ECO views of releases 1.2 and 1.4 no longer build on main, because ``rtl/`` now holds both
@@ -561,28 +565,28 @@ clock domain, so no lock-up latch is needed.
    * - 0 to 7
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``core_clk``
-     - X,XXX (swe_mapper-signoff-10)
+     - 2,225 on the even chains, 2,224 on the odd ones (swe_mapper-signoff-10)
      - 2,223
      - The partitions, two chains each (``u_corr0`` on chains 0 and 1, ``u_corr1`` on 2 and
        3, and so on)
    * - 8, 9
      - ``scan_in[9:8]``, ``scan_out[9:8]``
      - ``core_clk``
-     - X,XXX and X,XXX (swe_mapper-signoff-10)
+     - 1,943 and 1,943 (swe_mapper-signoff-10)
      - 1,946 and 1,939
      - The top level
    * - 10
      - ``scan_in[10]``, ``scan_out[10]``
      - ``ctrl_clk``
-     - XX (swe_mapper-signoff-10)
+     - 72 (swe_mapper-signoff-10)
      - 72
      - The control side of the control port
 
 The lengths are those that ``make scan-flush`` traced and flushed on the routed netlists of
 run swe_mapper-signoff-10, and release 1.4's those of run swe_mapper-signoff-9. The longest
-chain needs X,XXX shift cycles, XX.X us at 25 MHz (swe_mapper-signoff-10). The shift constraints
+chain needs 2,225 shift cycles, 89.0 us at 25 MHz (swe_mapper-signoff-10). The shift constraints
 give the tester 10 ns of the 40 ns period at each scan port, and the sign-off of run
-swe_mapper-signoff-10 passes shift setup with X.XXX ns and hold with X.XXX ns to spare
+swe_mapper-signoff-10 passes shift setup with 0.943 ns and hold with 0.085 ns to spare
 (swe_mapper-signoff-10).
 
 Release 1.5 changes the chains. Each partition has three new flip-flops (``busy_history`` of
@@ -724,6 +728,17 @@ Sign-off state
    * - Level or check
      - Run
      - Result
+   * - ``swe_correlator``, release 1.5
+     - swe_mapper-signoff-10, and ``signoff run --release`` on its build
+     - SIGNOFF OPEN with the pending list (28 passed, cell area goal open); release bars fail
+       on that goal alone. Not signed off
+   * - ``swe_mapper``, release 1.5
+     - swe_mapper-signoff-10, and ``signoff run --release`` on its build
+     - 29 passed; fails on its cell area goal and on the levels check, which reads the
+       partition's open verdict. Not signed off
+   * - The project's own checks, release 1.5
+     - swe_mapper-signoff-10
+     - Pass, and each fails its fault run
    * - ``swe_correlator``
      - swe_mapper-signoff-4, and ``signoff run --release``
      - SIGNOFF PASS (28 passed), release bars passed (29 passed)

@@ -363,7 +363,7 @@ registers take the clock between 1.092 and 1.190 ns at the slow corner (``make c
 inside both of its targets. Release 1.2's tree read 1.101 ns and 0.107 ns on the flow's
 extraction. The 24 spare flip-flops are sinks of this tree like any register.
 
-In run swe_mapper-signoff-10 the tree has X,XXX buffers and inverters (swe_mapper-signoff-10).
+In run swe_mapper-signoff-10 the tree has 921 buffers and inverters and 36 clock gates.
 Note that the clock gates are reached well before the last register, so the tree's own report
 of skew reads about 1 ns there, while the arrivals at the registers spread by 99 ps in run
 swe_mapper-signoff-6.
