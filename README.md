@@ -240,6 +240,13 @@ review, Findings) gives the state of each review finding:
   functional paths, drive-1 cells into long wires (record swe_mapper-correlation-1). The
   router's own timer reads such paths up to 0.21 ns better than the sign-off's on the same SPEF,
   so the last repair stage takes its paths from the sign-off's timing.
+- The fix stage of the top changed nothing in run swe_mapper-signoff-10 (no cell upsized, no
+  buffer inserted), so the setup loss that it caused in two trial layouts of release 1.3 was not
+  seen again, and it stays untraced.
+- In one development layout of the partition the sign-off's extraction wrote no parasitics for
+  one spare tie net (`spare_x0y3_tielo_1_net`), though its nodes appear as coupling of other
+  nets, and the views step stopped on it. The layout was not kept and the next placement did
+  not show it; the cause was not found, and nothing guards against it before the views step.
 - Estimates, not measurements: power at the typical corner without glitches, and the drop
   along the TopMetal2 straps (the sign-off treats them as ideal supplies).
 - Not run: layer density and a second placement seed.
