@@ -148,8 +148,9 @@ gap until the next pixel's x words arrive:
      - 1,600
 
 Loading overlaps compute. The 8 words of a row are requested as soon as the load buffer is
-copied, and they arrive 14 cycles later without contention, so a row's words may wait up to
-18 cycles at 8 lanes (50 at 4 lanes) in arbitration before the lanes stall. The back end runs
+copied, and they arrive 14 cycles later without contention. The next row starts at the row's
+last cycle only if all 8 words have arrived, so a row's words may wait up to 17 cycles at 8
+lanes (49 at 4 lanes) in arbitration without stalling the lanes. The back end runs
 under the budget of one offset (96 cycles at 8 lanes). The peak search takes up to 59 cycles
 from the snapshot to the hand-off, and the normalizer up to 94 cycles on the first offset of a
 pixel and about 83 on the others. The last row of an offset starts only once the previous

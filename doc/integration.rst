@@ -403,8 +403,9 @@ Clocks
      - 25 MHz
      - The system controller's clock, asynchronous to ``core_clk``
 
-The two clocks may have any phase and frequency relation. Only synchronized levels and held
-words cross between them inside the block. There is no separate scan clock. In scan shift
+The two clocks may have any phase and frequency relation. ``ctrl_clk`` may stop or change its
+frequency while no access is in progress. Only synchronized levels and held words cross
+between them inside the block. There is no separate scan clock. In scan shift
 both clock ports are driven at 25 MHz.
 
 ``core_clk`` enters at the west edge and reaches the four partitions' clock pins, the sixteen

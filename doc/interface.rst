@@ -98,7 +98,10 @@ its pixels are sent, those not yet dispatched once the block runs (see `Halt on 
 Pixels of the abandoned map that were not yet dispatched are never dispatched, and results of
 its pixels that are already in the correlators are discarded.
 No pixel of the abandoned map appears on ``out_data`` whose last result was taken more than 8
-cycles after the bad beat was taken. Every pixel that is sent is correct.
+cycles after the block checked the bad beat, and at most one of its pixels appears after that
+edge. A beat that waits in the input buffer behind a beat that is not yet written, such as a
+row's first beat that waits for a free slot, is checked once that beat is written. Every pixel
+that is sent is correct.
 
 After an error the block takes and discards beats until a beat with ``in_mark[7] = 1`` and
 row 0 is offered. That beat starts a new map. An early map start that is itself well formed
@@ -221,7 +224,9 @@ register read 0 and ignore writes.
      - ``STATUS``
      - RO
      - 0
-     - 6:0 row being dispatched, 8 ``busy`` (a pixel is in flight or waiting), 9
+     - 6:0 row being dispatched, the next row from the dispatch of a row's last pixel on, kept
+       while no map is dispatched, 8 ``busy`` (a pixel is in flight, or a started row has
+       pixels left), 9
        ``discarding`` (beats are being discarded after an error), 10 ``draining`` (a map start
        waits for earlier pixels)
    * - 0x0014
@@ -339,17 +344,20 @@ counts from ``k-1`` in place of ``n``.
 The block goes on at the core edge ``w`` at which the write that clears the last set bit is
 performed. The dispatcher can issue a job from ``w+1``, the held beats are checked at ``w+1``
 and ``w+2``, and ``in_ready`` is high from ``w+2``, unless the first held beat must wait for a
-free slot or for the drain. The control port passes a write to the core at the second
-``ctrl_clk`` edge at which ``reg_req`` is high, once the previous access has ended. The
-core's two-flop synchronizer and its access cycle put ``w`` at the third ``core_clk`` edge
-after that ``ctrl_clk`` edge, or the fourth when the synchronizer's first stage resolves late.
+free slot or for the drain. The control port passes an access, read or write, to the core
+at the second ``ctrl_clk`` edge at which ``reg_req`` is high, once the previous access has
+ended. The previous access has ended at the second ``ctrl_clk`` edge after the third
+``core_clk`` edge after its ``reg_ack`` rose. The core's two-flop synchronizer and its access
+cycle put ``w`` at the third ``core_clk`` edge after the edge at which the port passes the
+access, or the fourth when the synchronizer's first stage resolves late.
 ``reg_ack`` rises at the third ``ctrl_clk`` edge after ``w``, or the fourth. With both clocks
 at their rated frequency, edge ``w+2`` therefore comes at least 25 ns before ``reg_ack``
 rises.
 
 After any marker error but an early map start with row 0, the block discards beats until a
-map start with row 0, and ``STATUS.discarding`` is 1. Every beat that it discards sets
-``outside_map``, so with ``halt_on_error`` at 1 it halts again on the first held beat of the
+map start with row 0, and ``STATUS.discarding`` is 1. Every beat with ``in_mark[7]`` at 0
+that it discards sets ``outside_map``, and a map start with a row other than 0 sets
+``start_row``, so with ``halt_on_error`` at 1 it halts again on the first held beat of the
 broken map, which is checked at ``w+1`` and takes the place of edge ``n+1`` in the table. Each
 clear then lets the block take at most two more beats, and the rest of a map can take tens of
 thousands of clears. To go on after a halt, read ``STATUS`` and ``ERRORS``, then follow the
@@ -517,7 +525,7 @@ inside the partition next to its pin, ready inputs aside, and follows the handsh
      - Value of ``ENERGY_MIN`` when the pixel was dispatched
    * - ``rd_req_valid``, ``rd_req_ready``
      - out, in
-     - Read request to the crossbar
+     - Read request to the crossbar. ``rd_req_valid`` is low in reset.
    * - ``rd_req_bank[3:0]``
      - out
      - Bank index ``{slot, line[5]}``
@@ -532,7 +540,7 @@ inside the partition next to its pin, ready inputs aside, and follows the handsh
      - Read data, in request order, sample ``4w`` in bits 15:0
    * - ``res_valid``, ``res_ready``
      - out, in
-     - One result beat
+     - One result beat. ``res_valid`` is low in reset.
    * - ``res_data[31:0]``
      - out
      - Bit 31 end-lag flag, bits 30:16 weight (correlation in Q0.15, 0 to 32767), bits

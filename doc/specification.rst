@@ -95,13 +95,13 @@ discarded like the others. A fully received map that is still being dispatched g
 all of its pixels are sent, though those not yet dispatched wait while the block does not run
 (``enable`` at 0, or a halt on error).
 
-The abandon reaches the dispatcher a fixed number of cycles after the bad beat is taken at
-``in_*``, so it can't act on the exact cycle of the error. A pixel of the abandoned map whose
-last result beat the regression takes before the abandon reaches the in-flight list may still
-be sent, and so may a pixel already in the output register. Every later pixel of the map is
-discarded. The window is at most 8 cycles after the bad beat is taken. Since the writer runs
-at least one row ahead of the dispatcher, such a pixel belongs to a row that was complete
-before the error.
+The abandon reaches the dispatcher a fixed number of cycles after the writer checks the bad
+beat, so it can't act on the exact cycle of the error. A pixel of the abandoned map whose last
+result beat the regression takes before the abandon reaches the in-flight list may still be
+sent, and so may a pixel already in the output register. Every later pixel of the map is
+discarded. The window is at most 8 cycles after the writer checks the bad beat. Since the
+writer runs at least one row ahead of the dispatcher, such a pixel belongs to a row that was
+complete before the error.
 
 The writer then discards beats until a map start with row 0 is offered. Before it accepts
 that beat, it waits until every pixel of earlier, fully received maps has been sent and the
