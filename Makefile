@@ -128,7 +128,7 @@ $(BENCH_SRC)/.patched: $(BENCH_FILES) $(BENCH_PATCHES)
 # 1.2's RTL patch taken out
 RTL_RELEASE_OUT := build/rtl_release
 RTL_RELEASE_SUMS := eco/release13_rtl.sha256
-RTL_RELEASE_PATCHES := changes/clock_gates.patch eco/error_halt/rtl.patch eco/confidence_threshold/rtl.patch
+RTL_RELEASE_PATCHES := changes/core_reset_crossing.patch changes/clock_gates.patch eco/error_halt/rtl.patch eco/confidence_threshold/rtl.patch
 rtl_release_check = bash scripts/rtl_release_check.sh $(1) $(2) $(RTL_RELEASE_SUMS) $(RTL_RELEASE_PATCHES)
 
 .PHONY: rtl-release-check rtl-release-check-fault

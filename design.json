@@ -6,6 +6,7 @@
     "rtl/common/sync_fifo.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/bit_sync.sv",
+    "rtl/common/bit_sync_clear_first.sv",
     "rtl/common/reset_sync.sv",
     "rtl/corr/corr_accumulate_control.sv",
     "rtl/corr/corr_divider.sv",

@@ -35,6 +35,7 @@
     "top": "swe_mapper_tb",
     "files": [
       "rtl/common/sync_fifo.sv",
+      "rtl/common/bit_sync_clear_first.sv",
       "rtl/top/trace_bank.sv",
       "rtl/top/trace_store.sv",
       "rtl/top/bank_arbiter.sv",

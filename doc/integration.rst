@@ -533,12 +533,15 @@ partitions raw. The interface document (Resets) gives the exact rules.
      - Minimum length
      - Effect of this reset alone
    * - ``core_rst_n``
-     - 4 ``core_clk`` cycles (30 ns), with the clock running
+     - 4 ``core_clk`` cycles (30 ns), with the clock running, and 3 ``ctrl_clk`` cycles
+       (60 ns) while a control access is in progress
      - Every core register returns to its reset value: the ring is emptied, maps in progress
        are lost and ``enable`` returns to 0. ``in_ready`` and ``out_valid`` are low from the
-       assertion until at least one cycle after the synchronized release. A control access
-       that is not yet acknowledged waits and is performed once after the release, because
-       ``reg_ack`` can't rise while the core domain is in reset.
+       assertion until at least one cycle after the synchronized release. ``reg_ack`` can
+       still rise at the first two ``ctrl_clk`` edges after the assertion for an access that
+       the core domain had performed, and the reset then clears what a write of that kind
+       has set. Any other access that is not yet acknowledged waits and is performed once
+       after the release.
    * - ``ctrl_rst_n``
      - 4 ``ctrl_clk`` cycles (80 ns), with the clock running
      - The control port returns to idle and ``reg_ack`` falls. The core domain runs on and

@@ -175,7 +175,7 @@ All control port signals are synchronous to ``ctrl_clk``. An access runs in four
 4. The block lowers ``reg_ack``. The controller may raise ``reg_req`` again from the next
    cycle after it sees ``reg_ack`` low.
 
-An access takes about four ``ctrl_clk`` cycles and five ``core_clk`` cycles from ``reg_req``
+An access takes about four ``ctrl_clk`` cycles and six ``core_clk`` cycles from ``reg_req``
 to ``reg_ack`` with both clocks running. Every access is acknowledged, an unmapped one
 included.
 
@@ -349,10 +349,10 @@ at the second ``ctrl_clk`` edge at which ``reg_req`` is high, once the previous 
 ended. The previous access has ended at the second ``ctrl_clk`` edge after the third
 ``core_clk`` edge after its ``reg_ack`` rose. The core's two-flop synchronizer and its access
 cycle put ``w`` at the third ``core_clk`` edge after the edge at which the port passes the
-access, or the fourth when the synchronizer's first stage resolves late.
-``reg_ack`` rises at the third ``ctrl_clk`` edge after ``w``, or the fourth. With both clocks
-at their rated frequency, edge ``w+2`` therefore comes at least 25 ns before ``reg_ack``
-rises.
+access, or the fourth when the synchronizer's first stage resolves late. The core domain reports the access as done at
+``w+1``, and ``reg_ack`` rises at the third ``ctrl_clk`` edge after ``w+1``, or the fourth.
+With both clocks at their rated frequency, edge ``w+2`` therefore comes at least 32.5 ns
+before ``reg_ack`` rises.
 
 After any marker error but an early map start with row 0, the block discards beats until a
 map start with row 0, and ``STATUS.discarding`` is 1. Every beat with ``in_mark[7]`` at 0
@@ -470,15 +470,23 @@ A reset of one domain alone has these effects.
      - Minimum length
      - Effect
    * - ``core_rst_n``
-     - 4 cycles of ``core_clk`` (30 ns)
+     - 4 cycles of ``core_clk`` (30 ns), and 3 cycles of ``ctrl_clk`` (60 ns) while a
+       control access is in progress
      - Every core register returns to its reset value: the ring is emptied, maps in
        progress are lost, the registers take their reset values, and ``enable`` and
        ``halt_on_error`` are 0.
        ``in_ready`` and ``out_valid`` are low from the assertion until one cycle after the
        synchronized release at the earliest. The trace store's contents are kept but are
-       never read before they are written again. A control access that has not been
-       acknowledged when the reset is asserted waits, and is performed once after the core
-       domain leaves reset. ``reg_ack`` can't rise while the core domain is in reset.
+       never read before they are written again. The core domain performs no control
+       access while it is in reset. ``reg_ack`` can still rise at the first or second
+       ``ctrl_clk`` edge after the assertion, for an access that the core domain performed
+       before it, and a read then returns its whole word. If ``core_rst_n`` falls within
+       the last ``ctrl_clk`` cycle before the edge at which ``reg_ack`` would have risen,
+       ``reg_ack`` rises at that edge. The reset clears what a write acknowledged in this
+       way has set. ``reg_ack`` rises at no later edge while the core domain is in reset.
+       Any other access that has not been acknowledged waits, and is performed once after
+       the core domain leaves reset, even if the core domain had performed it before the
+       reset, which clears what it did.
    * - ``ctrl_rst_n``
      - 4 cycles of ``ctrl_clk`` (80 ns)
      - The control port returns to idle and ``reg_ack`` falls. The core domain runs on. An
@@ -489,8 +497,10 @@ A reset of one domain alone has these effects.
 
 Both resets may be asserted together, and in any order, with the same effects. The
 held address, write flag, write data and read data registers of the control port have no
-reset. They change only under the handshake, so a reset of one domain never changes a value
-that the other domain is sampling.
+reset and change only under the handshake, and no reset's assertion starts an access or a
+read in either domain. A reset of one domain reaches the other domain's logic only through a
+synchronizer stage in that domain, so a value that the other domain samples under the
+handshake never changes with the reset.
 
 The partition swe_correlator
 ----------------------------

@@ -84,7 +84,8 @@ reason = "each partition takes the raw core reset and releases it through its ow
 [[crossing]]
 scheme = "reset"
 from = ["u_core_rst_sync.stage2"]
-reason = "the synchronized core reset clears the control port's done synchronizer (u_ctrl.u_done_sync) in the ctrl_clk domain, so that reg_ack can't rise while the core is in reset; its data input, acc_done, is held at 0 by the same reset, so the release changes no stage"
+to = ["u_ctrl.u_done_sync.stage1"]
+reason = "the synchronized core reset clears the first stage of the control port's done synchronizer in the ctrl_clk domain, and the second stage has no reset, so the assertion reaches the port's logic only through that stage; acc_done, the first stage's data input, is held at 0 by the same reset, so the release changes no stage"
 
 [[crossing]]
 scheme = "reset"

@@ -20,6 +20,9 @@ module ctrl_port (
     logic request_seen;
     logic done_synced;
     logic start;
+    logic busy;
+    logic acc_req_next;
+    logic reg_ack_next;
 
     // Capture the request at the pin
     always_ff @(posedge clk or negedge rst_n) begin
@@ -30,17 +33,18 @@ module ctrl_port (
         end
     end
 
-    // Synchronize done; only the core reset clears it, so that after a control reset the port
-    // still sees the core end a cut access, and so that reg_ack can't rise while the core is in reset
-    bit_sync u_done_sync (
+    // Synchronize done. The control reset leaves it alone, so that after a control reset the port
+    // still sees the core end a cut access. The core reset clears the first stage only, because
+    // its assertion is asynchronous to clk and must pass a second stage before the port's logic.
+    bit_sync_clear_first u_done_sync (
         .clk(clk),
-        .rst_n(core_rst_n),
+        .clear_n(core_rst_n),
         .data_in(acc_done),
         .data_out(done_synced)
     );
 
     // Start only when idle and the core has ended the previous access
-    assign start = request_seen & ~acc_req & ~reg_ack & ~done_synced;
+    assign start = request_seen & ~busy & ~done_synced;
 
     // Hold the access for the core; no reset, so a control reset never changes it under the core
     always_ff @(posedge clk) begin
@@ -52,18 +56,27 @@ module ctrl_port (
     end
 
     // Request, acknowledge and read data
+    assign acc_req_next = start | (acc_req & ~done_synced & ~reg_ack);
+    assign reg_ack_next = (acc_req & done_synced) | (reg_ack & request_seen);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             acc_req <= 1'b0;
             reg_ack <= 1'b0;
             reg_rdata <= 32'd0;
         end else begin
-            acc_req <= start | (acc_req & ~done_synced & ~reg_ack);
-            reg_ack <= (acc_req & done_synced) | (reg_ack & request_seen);
+            acc_req <= acc_req_next;
+            reg_ack <= reg_ack_next;
             if (acc_req && done_synced) begin
                 reg_rdata <= acc_rdata;
             end
         end
+    end
+
+    // Keep acc_req | reg_ack in a register without reset. The control reset clears request_seen,
+    // acc_req and reg_ack together, and start must not open while request_seen is still falling.
+    always_ff @(posedge clk) begin
+        busy <= acc_req_next | reg_ack_next;
     end
 
     // Phase 1: a request is taken only from idle, with the crossing clear
@@ -118,10 +131,17 @@ module ctrl_port (
     endproperty
     assert property (read_data_held);
 
-    // No acknowledge rises while the core domain is in reset
+    // The register without reset follows the port's phase
+    property busy_follows;
+        @(posedge clk) disable iff (!rst_n)
+        busy == (acc_req || reg_ack);
+    endproperty
+    assert property (busy_follows);
+
+    // An acknowledge rises at most one edge after the core reset is sampled
     property ack_needs_core;
         @(posedge clk) disable iff (!rst_n)
-        $rose(reg_ack) |-> $past(core_rst_n);
+        $rose(reg_ack) |-> $past(core_rst_n, 2);
     endproperty
     assert property (ack_needs_core);
 

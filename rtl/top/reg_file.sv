@@ -40,6 +40,7 @@ module reg_file (
     localparam logic [31:0] ID_VALUE = {16'h5357, 8'h03, 4'h0, 4'(swe_pkg::LAG_LANES)};
 
     logic        request_synced;
+    logic        taken;
     logic        perform;
     logic        write_access;
     logic [3:0]  errors;
@@ -58,15 +59,21 @@ module reg_file (
         .data_out(request_synced)
     );
 
-    // Perform once on the rising request, then follow it with done
-    assign perform = request_synced & ~acc_done;
+    // Perform once on the rising request. taken has no reset, so that the reset's clear of
+    // request_synced can only end perform, never start it, and acc_rdata keeps its word.
+    always_ff @(posedge clk) begin
+        taken <= request_synced;
+    end
+
+    assign perform = request_synced & ~taken;
     assign write_access = perform & acc_write;
 
+    // Raise done one edge after the access, so that a reset that cuts the access holds it low
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             acc_done <= 1'b0;
         end else begin
-            acc_done <= request_synced;
+            acc_done <= taken & (request_synced | ~acc_done);
         end
     end
 
