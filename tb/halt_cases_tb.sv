@@ -111,10 +111,30 @@ module halt_cases_tb;
         .out_data   (out_data)
     );
 
+    // Give ctrl_master a view of core_rst_n that falls just after the second ctrl_clk edge of
+    // the reset and rises with it. "Interface of swe_mapper", section "Resets", now lets reg_ack
+    // rise at the first two ctrl_clk edges after the assertion, so ctrl_master's check fails
+    // only on an acknowledge at a later edge.
+    logic [1:0] core_reset_edges_n = 2'b11;
+    logic       core_rst_late_n = 1'b1;
+
+    always @(posedge ctrl_clk or posedge core_rst_n)
+        if (core_rst_n)
+            core_reset_edges_n <= 2'b11;
+        else
+            core_reset_edges_n <= {core_reset_edges_n[0], 1'b0};
+
+    // Fall at the falling edge after, so that the view never changes at an edge that ctrl_master judges
+    always @(negedge ctrl_clk or posedge core_rst_n)
+        if (core_rst_n)
+            core_rst_late_n <= 1'b1;
+        else
+            core_rst_late_n <= core_reset_edges_n[1];
+
     ctrl_master u_ctrl (
         .ctrl_clk   (ctrl_clk),
         .ctrl_rst_n (ctrl_rst_n),
-        .core_rst_n (core_rst_n),
+        .core_rst_n (core_rst_late_n),
         .reg_req    (reg_req),
         .reg_ack    (reg_ack),
         .reg_write  (reg_write),
@@ -122,6 +142,12 @@ module halt_cases_tb;
         .reg_wdata  (reg_wdata),
         .reg_rdata  (reg_rdata)
     );
+
+    // Turn off ack_needs_core alone, because it still forbids any acknowledge while core_rst_n
+    // is low. "Interface of swe_mapper", section "Resets", now allows one at the first two
+    // ctrl_clk edges after the assertion.
+    initial
+        $assertoff(0, u_port_properties.ack_needs_core);
 
     // Watch the dispatcher's job issue inside the block
     bind job_dispatcher dispatcher_halt_check u_halt_check (
@@ -243,6 +269,32 @@ module halt_cases_tb;
         if (dut.core_rst_sync_n === 1'b1 && core_sync_before !== 1'b1)
             core_release_edge = rise_count - 1;
         core_sync_before = dut.core_rst_sync_n;
+    end
+
+    // Number the ctrl_clk rising edges and note the edge at which reg_ack rises. reg_ack is read
+    // 1 ns after the edge, once the port's registers have changed.
+    longint unsigned ctrl_rise_count = 0;
+    longint unsigned core_fall_ctrl_edge = 0;
+    longint unsigned ack_rise_edge = 0;
+    bit              ack_rise_in_reset = 1'b0;
+    bit              core_low_at_edge = 1'b0;
+    logic            ack_seen = 1'b0;
+
+    always @(negedge core_rst_n)
+        core_fall_ctrl_edge = ctrl_rise_count;
+
+    always @(posedge ctrl_clk) begin
+        ctrl_rise_count++;
+        core_low_at_edge = core_rst_n !== 1'b1;
+        #1;
+        if (reg_ack === 1'b1 && ack_seen !== 1'b1) begin
+            ack_rise_edge = ctrl_rise_count;
+            ack_rise_in_reset = core_low_at_edge;
+            if (core_low_at_edge && ctrl_rst_n === 1'b1 && ctrl_rise_count - core_fall_ctrl_edge > 2)
+                fail($sformatf("reg_ack rose at ctrl_clk edge %0d after core_rst_n fell, with core_rst_n still low",
+                               ctrl_rise_count - core_fall_ctrl_edge));
+        end
+        ack_seen = reg_ack;
     end
 
     // Register helpers
@@ -544,21 +596,43 @@ module halt_cases_tb;
     endtask
 
 
-    // A write of CTRL (0x3) pending while core_rst_n is asserted at each core cycle of the access
+    // A write of CTRL (0x3) while halted, with core_rst_n asserted at each core cycle after reg_req rises
     localparam int CORE_OFFSETS = 16;
 
+    // Hold core_rst_n for 3 ctrl_clk cycles (60 ns), its minimum while a control access is in
+    // progress. That also covers its minimum of 4 core_clk cycles.
+    localparam int CORE_RESET_CYCLES = 8;
+
+    localparam int CORE_BEFORE = 0;
+    localparam int CORE_FIRST_EDGE = 1;
+    localparam int CORE_SECOND_EDGE = 2;
+    localparam int CORE_LATER_EDGE = 3;
+    localparam int CORE_AFTER_RELEASE = 4;
+    localparam string CORE_OUTCOMES [5] = '{"acknowledged before the reset", "acknowledged at the first ctrl_clk edge after it",
+                                            "acknowledged at the second ctrl_clk edge after it",
+                                            "acknowledged at a later edge with core_rst_n low", "performed after the release"};
+
     task automatic core_reset_ctrl();
-        logic [31:0] data;
         logic [31:0] rdata;
         bit cut;
-        bit acked;
-        int unsigned writes_before;
-        int unsigned accesses_before;
-        int unsigned writes_after_release;
+        bit acknowledged;
+        longint unsigned request_edge;
+        longint unsigned reference_edges;
+        longint unsigned ack_edge;
+        longint unsigned fall_edge;
+        bit ack_in_reset;
+        longint unsigned expected_ack_edge;
         longint unsigned release_edge;
-        int pending;
+        int unsigned writes_at_request;
+        int unsigned writes_at_fall;
+        int unsigned writes_at_release;
+        int unsigned writes_after_release;
+        int outcome;
+        int counts [5];
+        int last_cycle_cuts;
 
-        pending = 0;
+        counts = '{0, 0, 0, 0, 0};
+        last_cycle_cuts = 0;
         for (int offset = 0; offset < CORE_OFFSETS; offset++) begin
             string what;
             what = $sformatf("offset %0d", offset);
@@ -569,35 +643,76 @@ module halt_cases_tb;
             expect_halt(beat_rise, 3, {what, ": outside_map"});
             wait_core(8);
 
-            // the write, with core_rst_n from `offset` core cycles after reg_req rises
+            // time the same write without a reset, from the same phase of both clocks
             align_clocks();
-            acked = 1'b0;
-            writes_before = 0;
-            accesses_before = u_ctrl.accesses;
             fork
                 u_ctrl.access(1'b1, ADDR_CTRL, 32'h3, rdata, cut);
                 begin
                     wait (reg_req === 1'b1);
-                    #0.1;
-                    wait_core(offset);
-                    acked = reg_ack === 1'b1 || u_ctrl.accesses != accesses_before;
-                    core_reset_now_for(4);
-                    writes_before = ctrl_writes;
+                    request_edge = ctrl_rise_count;
                 end
             join
             u_ctrl.aligned = 1'b0;
-            wait_core(20);
-            writes_after_release = ctrl_writes - writes_before;
-            release_edge = core_release_edge;
+            if (cut || ack_rise_edge <= request_edge) begin
+                fail($sformatf("%s: the write without a reset was not acknowledged", what));
+                continue;
+            end
+            reference_edges = ack_rise_edge - request_edge;
 
-            if (cut)
+            // the write, with core_rst_n from `offset` core cycles after reg_req rises
+            align_clocks();
+            fork
+                u_ctrl.access(1'b1, ADDR_CTRL, 32'h3, rdata, cut);
+                begin
+                    wait (reg_req === 1'b1);
+                    request_edge = ctrl_rise_count;
+                    writes_at_request = ctrl_writes;
+                    #0.1;
+                    wait_core(offset);
+                    writes_at_fall = ctrl_writes;
+                    core_reset_now_for(CORE_RESET_CYCLES);
+                    writes_at_release = ctrl_writes;
+                end
+            join
+            u_ctrl.aligned = 1'b0;
+            ack_edge = ack_rise_edge;
+            ack_in_reset = ack_rise_in_reset;
+            fall_edge = core_fall_ctrl_edge;
+            wait_core(20);
+            writes_after_release = ctrl_writes - writes_at_release;
+            release_edge = core_release_edge;
+            expected_ack_edge = request_edge + reference_edges;
+
+            // sort by the edge at which reg_ack rose against the assertion
+            if (cut || ack_edge <= request_edge) begin
                 fail($sformatf("%s: the write of CTRL was not completed after core_rst_n", what));
-            if (acked) begin
+                continue;
+            end
+            if (ack_edge <= fall_edge)
+                outcome = CORE_BEFORE;
+            else if (!ack_in_reset)
+                outcome = CORE_AFTER_RELEASE;
+            else if (ack_edge - fall_edge == 1)
+                outcome = CORE_FIRST_EDGE;
+            else if (ack_edge - fall_edge == 2)
+                outcome = CORE_SECOND_EDGE;
+            else
+                outcome = CORE_LATER_EDGE;
+            acknowledged = outcome != CORE_AFTER_RELEASE;
+            counts[outcome]++;
+
+            // check each outcome against the core's writes and CTRL
+            if (writes_at_release != writes_at_fall)
+                fail($sformatf("%s: %0d writes performed while core_rst_n was low", what,
+                               writes_at_release - writes_at_fall));
+            if (acknowledged) begin
+                if (writes_at_fall - writes_at_request != 1)
+                    fail($sformatf("%s: reg_ack rose, but the core performed the write %0d times before the reset",
+                                   what, writes_at_fall - writes_at_request));
                 if (writes_after_release != 0)
                     fail($sformatf("%s: an acknowledged write was performed again after the release", what));
                 check_reg(ADDR_CTRL, 32'hffff_ffff, 32'h0, {what, ": CTRL after a reset behind the write"});
             end else begin
-                pending++;
                 if (writes_after_release != 1)
                     fail($sformatf("%s: the waiting write was performed %0d times after the release", what,
                                    writes_after_release));
@@ -606,16 +721,28 @@ module halt_cases_tb;
                                    ctrl_write_edge, release_edge));
                 check_reg(ADDR_CTRL, 32'hffff_ffff, 32'h3, {what, ": CTRL after the waiting write"});
             end
+
+            // check that a reset in the last ctrl_clk cycle before the acknowledge leaves it at its edge
+            if (fall_edge + 1 == expected_ack_edge) begin
+                last_cycle_cuts++;
+                if (ack_edge != expected_ack_edge)
+                    fail($sformatf("%s: core_rst_n fell in the last ctrl_clk cycle before edge %0d, reg_ack rose at edge %0d",
+                                   what, reference_edges, ack_edge - request_edge));
+            end
+
             check_reg(ADDR_ERRORS, 32'hffff_ffff, 32'h0, {what, ": ERRORS after core_rst_n"});
-            if (in_ready !== !acked)
+            if (in_ready !== !acknowledged)
                 fail($sformatf("%s: in_ready %b after the reset", what, in_ready));
-            if (offset % 4 == 0)
-                $display("%0t ns core_reset_ctrl: offset %0d, %s", $time, offset,
-                         acked ? "acknowledged before the reset" : "performed after the release");
+            $display("%0t ns core_reset_ctrl: offset %0d, reset after ctrl_clk edge %0d, reg_ack at edge %0d (%0d without the reset), core writes before the reset %0d, %s",
+                     $time, offset, fall_edge - request_edge, ack_edge - request_edge, reference_edges,
+                     writes_at_fall - writes_at_request, CORE_OUTCOMES[outcome]);
         end
-        $display("core_reset_ctrl: %0d of %0d writes waited through the reset", pending, CORE_OFFSETS);
-        if (pending == 0 || pending == CORE_OFFSETS)
+        for (int i = 0; i < 5; i++)
+            $display("core_reset_ctrl: %0d of %0d writes %s", counts[i], CORE_OFFSETS, CORE_OUTCOMES[i]);
+        if (counts[CORE_AFTER_RELEASE] == 0 || counts[CORE_AFTER_RELEASE] == CORE_OFFSETS)
             fail("the sweep does not reach both a waiting and an acknowledged write");
+        if (last_cycle_cuts == 0)
+            fail("no offset asserts core_rst_n in the last ctrl_clk cycle before reg_ack");
     endtask
 
 
