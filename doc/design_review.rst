@@ -8,7 +8,8 @@ that could be shown with a failing case were kept. The specification carries eve
 below. A second check was made after the abandon rules, the regression and the partition's
 ports had changed. Release 1.2's confidence threshold (rows 23 to 26) and release 1.4's halt
 on error (rows 27 to 38) were checked the same way, from the specification, the interface
-document and the change alone, and so were release 1.5's clock gates (rows 39 to 48; row 49 came from the sign-off's mutant check).
+document and the change alone, and so were release 1.5's clock gates (rows 39 to 48; row 49 came from the sign-off's mutant check)
+and release 1.6's change of the control crossing around the resets (rows 50 to 57).
 
 Each row names the test or run that covers it. Bench runs are selected with ``+test=NAME``.
 The ring protocol models run with ``make model`` and are described in the ring model notes.
@@ -565,6 +566,86 @@ Findings
      - Both are packed words now, written and read as before.
      - The sign-off's mutants check proves survivors again; all twelve bench entries
      - passes
+   * - 50
+     - The synchronized core reset cleared both stages of the control port's done
+       synchronizer asynchronously to ``ctrl_clk``, and ``done_synced`` fed the load enables
+       of the held words and of ``reg_rdata`` and the inputs of ``acc_req`` and ``reg_ack``. A
+       core reset near a ``ctrl_clk`` edge at the end of a read gives an acknowledged word that
+       mixes two reads, or ``reg_ack`` and ``acc_req`` high together; with a faster
+       ``ctrl_clk`` the next access's held words load in part.
+     - serious
+     - The core reset clears the first stage alone, and the second has no reset. ``reg_ack`` can
+       still rise at the first two ``ctrl_clk`` edges after the assertion for an access that
+       the core domain had performed, and the minimum length of ``core_rst_n`` includes three
+       ``ctrl_clk`` cycles while an access is in progress (interface document, Resets).
+     - The sign-off's crossings check, whose reset entry names the first stage alone and
+       leaves the old RTL's crossing unlisted; ``make core-reset-ack``, sweeps A to C, which
+       fail on the old RTL
+     - passes
+   * - 51
+     - The same reset cleared ``request_synced`` and ``acc_done`` in the core domain in a race,
+       so ``perform`` could pulse and reload ``acc_rdata`` while the control side copied it.
+     - serious
+     - ``taken`` follows the request without reset, so the clear can only end ``perform``, and
+       ``acc_done`` rises one edge after the access, so a reset that cuts the access holds it
+       low.
+     - ``make core-reset-ack``; the race itself needs unequal clear delays, which no
+       simulation of the RTL shows
+     - fixed, race not simulated
+   * - 52
+     - Found while mending row 50: the control reset clears ``request_seen``, ``acc_req`` and
+       ``reg_ack`` together, so ``start`` could open while ``request_seen`` was still falling
+       and load the bus into the held words under the core.
+     - moderate
+     - ``start`` reads ``busy``, a register without reset that holds the port's phase.
+     - The RTL assertion ``busy_follows`` in every bench run; the race itself is not simulated
+     - fixed, race not simulated
+   * - 53
+     - A control reset asserted in the setup window of the edge at which ``start`` is 1 loads
+       the held words in part, and with skew on the reset net ``acc_req`` can be 1 long enough
+       for the core to take the torn access (a delay model with 400 ps of skew wrote
+       0x0008FFF8 to ``PITCH_RATE``).
+     - moderate
+     - ``acc_req`` rises one ``ctrl_clk`` edge after the held words load, from ``launch``,
+       which the control reset clears before the request can rise. An access takes one
+       ``ctrl_clk`` cycle more.
+     - The delay model of the review (not kept); ``make core-reset-ack``, sweep D, for the
+       function
+     - fixed, race not simulated
+   * - 54
+     - A control reset of 4 cycles of a fast ``ctrl_clk`` (4.4 ns and below) ends before the
+       cut access's done pulse reaches the port, so the port takes the next request at once
+       and every following access is acknowledged early with the previous word.
+     - moderate
+     - The minimum length of ``ctrl_rst_n`` is 4 cycles and at least 40 ns.
+     - ``make core-reset-ack``, sweep D at 3.6 ns, and its fault run with a reset of 14.4 ns
+     - passes
+   * - 55
+     - A controller that keeps ``reg_req`` high through ``ctrl_rst_n`` gets the cut write
+       performed twice.
+     - minor
+     - The interface document asks the controller to lower ``reg_req`` during the reset, and
+       a request that is high after the release is a new access.
+     - documents only
+     - done
+   * - 56
+     - The Resets paragraph said the control port's read data register has no reset, but
+       ``reg_rdata`` is cleared by the control reset; the register meant is the register
+       file's ``acc_rdata``.
+     - minor
+     - The paragraph names the register file's read data.
+     - documents only
+     - done
+   * - 57
+     - The locked bench and its port properties keep the rule that ``reg_ack`` never rises
+       while ``core_rst_n`` is low. After row 50 only a register that the port's logic reads
+       asynchronously could meet it, so ``resets_min`` fails at the core reset offsets 13 to
+       15, and the sign-off's coverage, mutants and gate simulation, which need every run to
+       pass, can't judge the design.
+     - serious
+     - None in the design. The rule is listed as open at both levels.
+     - ``resets_min`` in the sign-off's bench
+     - open
 
 The review found no fault in the compare ahead of the output register: the mask takes the
 same ``confidence`` register that is sent, in the cycle that chooses between quotient and

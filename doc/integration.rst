@@ -543,9 +543,11 @@ partitions raw. The interface document (Resets) gives the exact rules.
        has set. Any other access that is not yet acknowledged waits and is performed once
        after the release.
    * - ``ctrl_rst_n``
-     - 4 ``ctrl_clk`` cycles (80 ns), with the clock running
+     - 4 ``ctrl_clk`` cycles (80 ns) and at least 40 ns, with the clock running
      - The control port returns to idle and ``reg_ack`` falls. The core domain runs on and
-       keeps its register values. A cut access takes effect in full or not at all.
+       keeps its register values. A cut access takes effect in full or not at all. Lower
+       ``reg_req`` during the reset, since a request that is high after the release is a new
+       access.
 
 You may assert the resets in any order and together. In scan shift ``test_mode`` bypasses
 every reset synchronizer, so the reset ports reach the flip-flops directly.

@@ -175,8 +175,8 @@ All control port signals are synchronous to ``ctrl_clk``. An access runs in four
 4. The block lowers ``reg_ack``. The controller may raise ``reg_req`` again from the next
    cycle after it sees ``reg_ack`` low.
 
-An access takes about four ``ctrl_clk`` cycles and six ``core_clk`` cycles from ``reg_req``
-to ``reg_ack`` with both clocks running. Every access is acknowledged, an unmapped one
+An access takes about five ``ctrl_clk`` cycles and six ``core_clk`` cycles from ``reg_req``
+to ``reg_ack`` with both clocks running (140 ns at the rated clocks). Every access is acknowledged, an unmapped one
 included.
 
 Registers
@@ -344,9 +344,9 @@ counts from ``k-1`` in place of ``n``.
 The block goes on at the core edge ``w`` at which the write that clears the last set bit is
 performed. The dispatcher can issue a job from ``w+1``, the held beats are checked at ``w+1``
 and ``w+2``, and ``in_ready`` is high from ``w+2``, unless the first held beat must wait for a
-free slot or for the drain. The control port passes an access, read or write, to the core
-at the second ``ctrl_clk`` edge at which ``reg_req`` is high, once the previous access has
-ended. The previous access has ended at the second ``ctrl_clk`` edge after the third
+free slot or for the drain. The control port takes an access, read or write, at the second
+``ctrl_clk`` edge at which ``reg_req`` is high, once the previous access has ended, and passes
+it to the core at the next ``ctrl_clk`` edge. The previous access has ended at the second ``ctrl_clk`` edge after the third
 ``core_clk`` edge after its ``reg_ack`` rose. The core's two-flop synchronizer and its access
 cycle put ``w`` at the third ``core_clk`` edge after the edge at which the port passes the
 access, or the fourth when the synchronizer's first stage resolves late. The core domain reports the access as done at
@@ -488,17 +488,19 @@ A reset of one domain alone has these effects.
        the core domain leaves reset, even if the core domain had performed it before the
        reset, which clears what it did.
    * - ``ctrl_rst_n``
-     - 4 cycles of ``ctrl_clk`` (80 ns)
+     - 4 cycles of ``ctrl_clk`` (80 ns), and at least 40 ns
      - The control port returns to idle and ``reg_ack`` falls. The core domain runs on. An
        access cut by the reset takes effect in full or not at all: a write that the core
        domain had already seen is written once, and any other is dropped. After the release
        the port waits until the core domain has ended the cut access before it takes
-       ``reg_req`` again. The registers in the core domain keep their values.
+       ``reg_req`` again. The controller must lower ``reg_req`` while ``ctrl_rst_n`` is low,
+       because a request that is high after the release is a new access. The registers in
+       the core domain keep their values.
 
-Both resets may be asserted together, and in any order, with the same effects. The
-held address, write flag, write data and read data registers of the control port have no
-reset and change only under the handshake, and no reset's assertion starts an access or a
-read in either domain. A reset of one domain reaches the other domain's logic only through a
+Both resets may be asserted together, and in any order, with the same effects. The control
+port's held address, write flag and write data and the register file's read data have no reset
+and change only under the handshake, and no reset's assertion starts an access or a read in
+either domain. A reset of one domain reaches the other domain's logic only through a
 synchronizer stage in that domain, so a value that the other domain samples under the
 handshake never changes with the reset.
 

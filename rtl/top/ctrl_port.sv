@@ -21,6 +21,7 @@ module ctrl_port (
     logic done_synced;
     logic start;
     logic busy;
+    logic launch;
     logic acc_req_next;
     logic reg_ack_next;
 
@@ -55,16 +56,19 @@ module ctrl_port (
         end
     end
 
-    // Request, acknowledge and read data
-    assign acc_req_next = start | (acc_req & ~done_synced & ~reg_ack);
+    // Request the access one edge after the held words load. A control reset that meets the
+    // load's edge can leave the words torn, and it clears launch before the request rises.
+    assign acc_req_next = launch | (acc_req & ~done_synced & ~reg_ack);
     assign reg_ack_next = (acc_req & done_synced) | (reg_ack & request_seen);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            launch <= 1'b0;
             acc_req <= 1'b0;
             reg_ack <= 1'b0;
             reg_rdata <= 32'd0;
         end else begin
+            launch <= start;
             acc_req <= acc_req_next;
             reg_ack <= reg_ack_next;
             if (acc_req && done_synced) begin
@@ -73,18 +77,25 @@ module ctrl_port (
         end
     end
 
-    // Keep acc_req | reg_ack in a register without reset. The control reset clears request_seen,
-    // acc_req and reg_ack together, and start must not open while request_seen is still falling.
+    // Keep the port's phase in a register without reset. The control reset clears request_seen,
+    // launch, acc_req and reg_ack together, and start must not open while request_seen is still
+    // falling.
     always_ff @(posedge clk) begin
-        busy <= acc_req_next | reg_ack_next;
+        busy <= start | acc_req_next | reg_ack_next;
     end
 
-    // Phase 1: a request is taken only from idle, with the crossing clear
+    // Phase 1: a request is taken only from idle, with the crossing clear, and passed on next
     property request_from_idle;
         @(posedge clk) disable iff (!rst_n)
-        $rose(acc_req) |-> $past(request_seen && !reg_ack && !done_synced);
+        $rose(launch) |-> $past(request_seen && !reg_ack && !acc_req && !done_synced);
     endproperty
     assert property (request_from_idle);
+
+    property request_after_load;
+        @(posedge clk) disable iff (!rst_n)
+        $rose(acc_req) |-> $past(launch);
+    endproperty
+    assert property (request_after_load);
 
     // Phase 2: the request stays until the core is done, then the acknowledge rises
     property request_until_done;
@@ -121,7 +132,7 @@ module ctrl_port (
     // Held words change only when idle, and read data holds while acknowledged
     property access_held;
         @(posedge clk) disable iff (!rst_n)
-        acc_req || done_synced |=> $stable(acc_write) && $stable(acc_addr) && $stable(acc_wdata);
+        launch || acc_req || done_synced |=> $stable(acc_write) && $stable(acc_addr) && $stable(acc_wdata);
     endproperty
     assert property (access_held);
 
@@ -134,7 +145,7 @@ module ctrl_port (
     // The register without reset follows the port's phase
     property busy_follows;
         @(posedge clk) disable iff (!rst_n)
-        busy == (acc_req || reg_ack);
+        busy == (launch || acc_req || reg_ack);
     endproperty
     assert property (busy_follows);
 
