@@ -4,8 +4,10 @@
 
 module core_reset_ack_tb;
 
-    // Register and the words it holds
+    // Registers and the words they hold
     localparam logic [15:0] ADDR_PITCH_RATE = 16'h0008;
+    localparam logic [15:0] ADDR_ENERGY_MIN = 16'h000C;
+    localparam logic [15:0] ADDR_CONF_MIN = 16'h0024;
     localparam logic [31:0] PITCH_RESET = 32'd3000;
     localparam logic [31:0] PITCH_BEFORE = 32'd6699;
     localparam logic [31:0] PITCH_WRITE = 32'd11325;
@@ -22,8 +24,18 @@ module core_reset_ack_tb;
     localparam longint SWEEP_OFFSET = 125;
     localparam longint RELEASE_OFFSET = 1025;
 
+    // The controller drives its outputs 100 ps after a ctrl_clk edge, not with a non-blocking
+    // assignment, because Verilator runs those in a task as blocking ones and the port would
+    // then see them at the same edge.
+    localparam longint DRIVE_DELAY = 100;
+
+    // Control reset, at least 4 ctrl_clk cycles and 40 ns (interface document, Resets)
+    localparam int CTRL_RESET_CYCLES = 4;
+    localparam longint CTRL_RESET_MIN = 40000;
+
     localparam int ACCESS_EDGES = 400;
-    localparam longint CTRL_PERIODS [3] = '{20000, 6000, 13300};
+    localparam longint CORE_SWEEP_PERIODS [3] = '{20000, 6000, 13300};
+    localparam longint CONTROL_SWEEP_PERIODS [3] = '{20000, 6000, 3600};
 
     // Clocks and resets
     bit core_clk = 1'b0;
@@ -154,6 +166,31 @@ module core_reset_ack_tb;
     longint assert_time = 0;
     longint assert_edge = 0;
 
+    // Control reset of the current sweep point. control_cut stays set until the first ctrl_clk
+    // edge after the assertion, at which reg_ack may be seen to have fallen with reg_req high.
+    bit     control_cut = 1'b0;
+    longint cut_rises = 0;
+
+    always @(negedge ctrl_rst_n)
+        control_cut = 1'b1;
+
+    // Earliest acknowledge of an access that the port takes at the ctrl_clk edge take_time. The
+    // port passes it on at the next edge, the core performs it at the third core_clk edge after
+    // that (w) and reports it done at w+1, and reg_ack rises at the third ctrl_clk edge after w+1
+    // at the earliest (interface document, Halt on error).
+    localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+    longint ctrl_period = 20000;
+    int     request_edges = 0;
+    longint earliest_ack = NEVER;
+
+    function automatic longint earliest_acknowledge(longint take_time);
+        longint pass_time;
+        longint done_time;
+        pass_time = take_time + ctrl_period;
+        done_time = CORE_PERIOD / 2 + ((pass_time - CORE_PERIOD / 2) / CORE_PERIOD + 4) * CORE_PERIOD;
+        return take_time + ((done_time - take_time) / ctrl_period + 3) * ctrl_period;
+    endfunction
+
     // Count ctrl_clk edges and check the four phases on each. Values are read before the
     // design's registers change at the edge, so an edge's effect shows at the next one.
     longint ctrl_edges = 0;
@@ -171,8 +208,10 @@ module core_reset_ack_tb;
                 fail("unknown", $sformatf("reg_ack %b, reg_rdata %h at ctrl_clk edge %0d", reg_ack, reg_rdata, ctrl_edges));
             if (ack_before === 1'b0 && reg_ack === 1'b1 && !req_before)
                 fail("four-phase", $sformatf("reg_ack rose at edge %0d with reg_req low", ctrl_edges - 1));
-            if (ack_before === 1'b1 && reg_ack === 1'b0 && req_before)
+            if (ack_before === 1'b1 && reg_ack === 1'b0 && req_before && !control_cut)
                 fail("four-phase", $sformatf("reg_ack fell at edge %0d with reg_req high", ctrl_edges - 1));
+            if (!ctrl_rst_n && reg_ack !== 1'b0)
+                fail("reset-ack", $sformatf("reg_ack high at ctrl_clk edge %0d with ctrl_rst_n low", ctrl_edges));
             if (ack_before === 1'b1 && reg_ack === 1'b1 && !write_before && reg_rdata !== rdata_before)
                 fail("read-data-held", $sformatf("reg_rdata changed from %h to %h at edge %0d while reg_ack was high",
                                                  rdata_before, reg_rdata, ctrl_edges - 1));
@@ -181,6 +220,17 @@ module core_reset_ack_tb;
         write_before = reg_write;
         ack_before = reg_ack;
         rdata_before = reg_rdata;
+        control_cut = 1'b0;
+
+        // Find the edge at which the port can take the access at the earliest
+        if (ctrl_rst_n && reg_req) begin
+            request_edges++;
+            if (request_edges == 2)
+                earliest_ack = earliest_acknowledge($time);
+        end else begin
+            request_edges = 0;
+            earliest_ack = NEVER;
+        end
     end
 
     // Catch an unknown between edges too
@@ -201,6 +251,10 @@ module core_reset_ack_tb;
             rise_edge = ctrl_edges;
             if ($time != ctrl_edge_time)
                 fail("off-edge", "reg_ack rose between ctrl_clk edges");
+            if ($time < earliest_ack)
+                fail("early-ack", earliest_ack == NEVER
+                     ? "reg_ack rose before the port could take an access"
+                     : $sformatf("reg_ack rose %s before the earliest edge for the access", ns(earliest_ack - $time)));
             if (point_reset && $time > assert_time && rise_edge - assert_edge > 2 && !core_left_reset)
                 fail("ack-in-reset", $sformatf("reg_ack rose at ctrl_clk edge %0d after the assertion, before the core domain left reset",
                                                rise_edge - assert_edge));
@@ -217,15 +271,17 @@ module core_reset_ack_tb;
 
     // Run one access from this ctrl_clk edge to the edge at which reg_ack is seen low. reg_req
     // falls at the first edge that sees reg_ack high.
-    task automatic run_access(input bit write, input logic [31:0] data, output access_result result);
+    task automatic run_access_at(input logic [15:0] address, input bit write, input logic [31:0] data,
+                                 output access_result result);
         longint rises_before;
         int waited;
 
         rises_before = ack_rises;
-        reg_write <= write;
-        reg_addr <= ADDR_PITCH_RATE;
-        reg_wdata <= data;
-        reg_req <= 1'b1;
+        #(DRIVE_DELAY);
+        reg_write = write;
+        reg_addr = address;
+        reg_wdata = data;
+        reg_req = 1'b1;
 
         waited = 0;
         do begin
@@ -239,7 +295,8 @@ module core_reset_ack_tb;
         result.word = reg_rdata;
         result.rise_time = rise_time;
         result.rise_edge = rise_edge;
-        reg_req <= 1'b0;
+        #(DRIVE_DELAY);
+        reg_req = 1'b0;
 
         waited = 0;
         do begin
@@ -251,6 +308,10 @@ module core_reset_ack_tb;
             finish_run();
         end
         result.rises = ack_rises - rises_before;
+    endtask
+
+    task automatic run_access(input bit write, input logic [31:0] data, output access_result result);
+        run_access_at(ADDR_PITCH_RATE, write, data, result);
     endtask
 
     // Assert core_rst_n at a given time and hold it
@@ -295,7 +356,6 @@ module core_reset_ack_tb;
     endtask
 
     // Reference times of the current clock, from the start edge
-    longint ctrl_period;
     longint reset_length;
     longint read_ack;
     longint write_ack;
@@ -531,8 +591,197 @@ module core_reset_ack_tb;
                  context_text, points, cleared, written, errors - errors_before);
     endtask
 
-    // Both resets, then every sweep at one ctrl_clk period
-    task automatic run_clock(input longint period);
+    // Words that the core registers hold, as last written or found
+    logic [31:0] energy_value = 32'd16;
+    logic [31:0] pitch_value = PITCH_RESET;
+    logic [31:0] conf_value = 32'd0;
+    int unsigned fresh_count = 0;
+    longint      control_reset_length = CTRL_RESET_MIN;
+    bit          short_control_reset = 1'b0;
+
+    function automatic logic [31:0] fresh_energy();
+        fresh_count++;
+        return 32'h1000 + fresh_count % 32'h1000;
+    endfunction
+
+    // Assert ctrl_rst_n at a given time and hold it
+    task automatic pulse_control_reset(input longint at_time, input longint length);
+        #(at_time - $time);
+        cut_rises = ack_rises;
+        ctrl_rst_n = 1'b0;
+        #(length);
+        ctrl_rst_n = 1'b1;
+    endtask
+
+    // Start the cut access on ENERGY_MIN at this ctrl_clk edge and follow the four phases until
+    // ctrl_rst_n falls. Lower reg_req at the first edge of the reset, and return at the first
+    // edge after the release.
+    task automatic run_cut_access(input bit write, input logic [31:0] data, output bit seen, output logic [31:0] word);
+        seen = 1'b0;
+        word = '0;
+        #(DRIVE_DELAY);
+        reg_write = write;
+        reg_addr = ADDR_ENERGY_MIN;
+        reg_wdata = data;
+        reg_req = 1'b1;
+
+        forever begin
+            @(posedge ctrl_clk);
+            if (!ctrl_rst_n)
+                break;
+            if (reg_req && reg_ack === 1'b1) begin
+                seen = 1'b1;
+                word = reg_rdata;
+                #(DRIVE_DELAY);
+                reg_req = 1'b0;
+            end
+        end
+
+        #(DRIVE_DELAY);
+        reg_req = 1'b0;
+        wait (ctrl_rst_n);
+        @(posedge ctrl_clk);
+    endtask
+
+    function automatic void check_read(string name, access_result result, logic [31:0] expected);
+        if (result.rises != 1)
+            fail("ack-count", $sformatf("read of %s acknowledged %0d times", name, result.rises));
+        if (result.word !== expected)
+            fail("read-word", $sformatf("read of %s returned %h, not %h", name, result.word, expected));
+    endfunction
+
+    // Write fresh words to PITCH_RATE and CONF_MIN and read all three registers back, each
+    // access as soon as the four phases allow. Return the word read from ENERGY_MIN.
+    task automatic run_follow_up(output logic [31:0] energy_word);
+        access_result result;
+
+        fresh_count++;
+        pitch_value = 32'h5000 + fresh_count % 32'h1000;
+        conf_value = 32'd1 + fresh_count % 32'd254;
+
+        run_access_at(ADDR_PITCH_RATE, 1'b1, pitch_value, result);
+        if (result.rises != 1)
+            fail("ack-count", $sformatf("write of PITCH_RATE acknowledged %0d times", result.rises));
+        run_access_at(ADDR_CONF_MIN, 1'b1, conf_value, result);
+        if (result.rises != 1)
+            fail("ack-count", $sformatf("write of CONF_MIN acknowledged %0d times", result.rises));
+
+        run_access_at(ADDR_PITCH_RATE, 1'b0, '0, result);
+        check_read("PITCH_RATE", result, pitch_value);
+        run_access_at(ADDR_ENERGY_MIN, 1'b0, '0, result);
+        if (result.rises != 1)
+            fail("ack-count", $sformatf("read of ENERGY_MIN acknowledged %0d times", result.rises));
+        energy_word = result.word;
+        run_access_at(ADDR_CONF_MIN, 1'b0, '0, result);
+        check_read("CONF_MIN", result, conf_value);
+    endtask
+
+    // Wait for the start phase without the known write of prepare
+    task automatic align();
+        settle();
+        while ($time % CORE_PERIOD != start_phase)
+            @(posedge ctrl_clk);
+    endtask
+
+    // Sweep D: a write and a read of ENERGY_MIN in turn, with ctrl_rst_n asserted at each phase
+    // from reg_req's rise until reg_ack falls, then five accesses at once after the release
+    task automatic sweep_control_reset();
+        access_result result;
+        logic [31:0] energy_new;
+        logic [31:0] energy_word;
+        logic [31:0] cut_word;
+        longint start;
+        longint span;
+        longint access_ack;
+        longint rises_before;
+        bit write;
+        bit seen;
+        int performed = 0;
+        int dropped = 0;
+        int read_acknowledged = 0;
+        int read_cut = 0;
+        int errors_before = errors;
+        int points = 0;
+
+        context_text = $sformatf("ctrl_clk %s sweep D", ns(ctrl_period));
+
+        // Time the access with no reset, as a write and as a read
+        align();
+        start = $time;
+        energy_new = fresh_energy();
+        run_access_at(ADDR_ENERGY_MIN, 1'b1, energy_new, result);
+        access_ack = result.rise_time - start;
+        energy_value = energy_new;
+        run_follow_up(energy_word);
+        if (energy_word !== energy_value)
+            fail("reference", $sformatf("ENERGY_MIN read %h after a write of %h", energy_word, energy_value));
+
+        align();
+        start = $time;
+        run_access_at(ADDR_ENERGY_MIN, 1'b0, '0, result);
+        check_read("ENERGY_MIN", result, energy_value);
+        if (result.rise_time - start != access_ack)
+            fail("reference", $sformatf("read acknowledged %s after reg_req, write %s", ns(result.rise_time - start), ns(access_ack)));
+
+        span = access_ack + 3 * ctrl_period;
+        $display("core-reset-ack: %s (control reset) up to %s after reg_req, reg_ack rises at %s, ctrl_rst_n held %s",
+                 context_text, ns(span), ns(access_ack), ns(control_reset_length));
+
+        for (longint lead = SWEEP_OFFSET; lead < span; lead += SWEEP_STEP) begin
+            write = points % 2 == 0;
+            energy_new = fresh_energy();
+            context_text = $sformatf("ctrl_clk %s sweep D, ctrl_rst_n %s after reg_req", ns(ctrl_period), ns(lead));
+            align();
+            start = $time;
+            rises_before = ack_rises;
+            fork
+                pulse_control_reset(start + lead, control_reset_length);
+                run_cut_access(write, energy_new, seen, cut_word);
+            join
+            run_follow_up(energy_word);
+            points++;
+
+            if (cut_rises - rises_before > 1)
+                fail("ack-count", $sformatf("cut access acknowledged %0d times before the reset", cut_rises - rises_before));
+            if (ack_rises - cut_rises != 5)
+                fail("ack-count", $sformatf("reg_ack rose %0d times for the five accesses after the reset", ack_rises - cut_rises));
+
+            // Check that a cut write is whole or absent, and present once acknowledged
+            if (write && energy_word === energy_new) begin
+                performed++;
+                energy_value = energy_new;
+            end else if (write && energy_word === energy_value) begin
+                dropped++;
+                if (cut_rises != rises_before)
+                    fail("cut-write", "write acknowledged before the reset was not performed");
+            end else if (write) begin
+                fail("read-word", $sformatf("ENERGY_MIN read %h, neither %h before the write nor %h", energy_word, energy_value, energy_new));
+                energy_value = energy_word;
+            end
+
+            // Check that a cut read leaves ENERGY_MIN alone and returns its word if acknowledged
+            if (!write && cut_rises != rises_before)
+                read_acknowledged++;
+            else if (!write)
+                read_cut++;
+            if (!write && seen && cut_word !== energy_value)
+                fail("read-word", $sformatf("read of ENERGY_MIN before the reset returned %h, not %h", cut_word, energy_value));
+            if (!write && energy_word !== energy_value) begin
+                fail("read-word", $sformatf("ENERGY_MIN read %h after a cut read, not %h", energy_word, energy_value));
+                energy_value = energy_word;
+            end
+        end
+
+        context_text = $sformatf("ctrl_clk %s sweep D", ns(ctrl_period));
+        if (performed == 0 || dropped == 0 || read_acknowledged == 0 || read_cut == 0)
+            fail("outcome-missing", $sformatf("writes %0d performed and %0d dropped, reads %0d acknowledged and %0d cut",
+                                              performed, dropped, read_acknowledged, read_cut));
+        $display("core-reset-ack: %s (control reset): %0d phases, writes %0d performed and %0d dropped, reads %0d acknowledged and %0d cut, %0d errors",
+                 context_text, points, performed, dropped, read_acknowledged, read_cut, errors - errors_before);
+    endtask
+
+    // Both resets, then the sweeps of one ctrl_clk period
+    task automatic run_clock(input longint period, input bit core_sweeps, input bit control_sweep);
         access_result result;
 
         context_text = $sformatf("ctrl_clk %s reset", ns(period));
@@ -542,6 +791,9 @@ module core_reset_ack_tb;
         ctrl_half = period / 2;
         ctrl_period = period;
         reset_length = 3 * period > 4 * CORE_PERIOD ? 3 * period : 4 * CORE_PERIOD;
+        control_reset_length = CTRL_RESET_CYCLES * period > CTRL_RESET_MIN ? CTRL_RESET_CYCLES * period : CTRL_RESET_MIN;
+        if (short_control_reset)
+            control_reset_length = CTRL_RESET_CYCLES * period;
         repeat (8)
             @(posedge ctrl_clk);
         #(RELEASE_OFFSET);
@@ -549,7 +801,8 @@ module core_reset_ack_tb;
         core_rst_n = 1'b1;
         settle();
         checking = 1'b1;
-        $display("core-reset-ack: ctrl_clk %s, core_rst_n held %s at each assertion", ns(period), ns(reset_length));
+        if (core_sweeps)
+            $display("core-reset-ack: ctrl_clk %s, core_rst_n held %s at each assertion", ns(period), ns(reset_length));
 
         // Check the reset value first
         @(posedge ctrl_clk);
@@ -560,16 +813,32 @@ module core_reset_ack_tb;
         @(posedge ctrl_clk);
         start_phase = $time % CORE_PERIOD;
         context_text = $sformatf("ctrl_clk %s reference", ns(period));
-        find_references();
-        sweep_read();
-        sweep_write();
-        sweep_pair();
+        if (core_sweeps) begin
+            find_references();
+            sweep_read();
+            sweep_write();
+            sweep_pair();
+        end
+        if (control_sweep)
+            sweep_control_reset();
     endtask
 
+    // With +short_ctrl_reset, run sweep D at 3.6 ns alone with ctrl_rst_n held 4 cycles, under
+    // its 40 ns minimum, which must fail
     initial begin
-        $display("core-reset-ack: core_clk 7.500 ns, ctrl_clk 20.000, 6.000 and 13.300 ns, steps of %s", ns(SWEEP_STEP));
-        foreach (CTRL_PERIODS[i])
-            run_clock(CTRL_PERIODS[i]);
+        short_control_reset = $test$plusargs("short_ctrl_reset");
+        if (short_control_reset) begin
+            $display("core-reset-ack: core_clk 7.500 ns, ctrl_clk 3.600 ns, ctrl_rst_n held %0d cycles only, steps of %s",
+                     CTRL_RESET_CYCLES, ns(SWEEP_STEP));
+            run_clock(3600, 1'b0, 1'b1);
+        end else begin
+            $display("core-reset-ack: core_clk 7.500 ns, ctrl_clk 20.000, 6.000 and 13.300 ns for the core reset, 20.000, 6.000 and 3.600 ns for the control reset, steps of %s",
+                     ns(SWEEP_STEP));
+            foreach (CORE_SWEEP_PERIODS[i])
+                run_clock(CORE_SWEEP_PERIODS[i], 1'b1, 1'b0);
+            foreach (CONTROL_SWEEP_PERIODS[i])
+                run_clock(CONTROL_SWEEP_PERIODS[i], 1'b0, 1'b1);
+        end
         context_text = "end";
         finish_run();
     end
