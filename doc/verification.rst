@@ -105,6 +105,14 @@ Besides the words, the bench checks on every cycle:
   only after ``reg_req`` falls (or with ``ctrl_rst_n``), and is low during ``ctrl_rst_n``,
 * ``reg_rdata`` holds while ``reg_ack`` is high, and no output is unknown after reset.
 
+The rule that ``reg_ack`` never rises while ``core_rst_n`` is low is the interface document's
+rule up to release 1.5. From release 1.6 the core reset reaches the control port only through
+a synchronizer stage, so ``reg_ack`` can still rise at the first two ``ctrl_clk`` edges after
+the assertion for an access that the core domain had performed (interface document, Resets).
+No design can meet the old rule without clearing a register that the port's logic reads
+asynchronously to ``ctrl_clk``. The locked bench keeps the rule, and ``resets_min`` fails at the
+core reset offsets 13 to 15 (see Results).
+
 A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` giving the number of errors and the
 first one, with its time, expected and actual word. A watchdog ends a run that makes no
 progress (no beat, pixel or register access) for 400,000 core cycles, or that passes
@@ -246,7 +254,10 @@ Where the interface document leaves a choice, the bench and the model take these
   knows which pixels take the new value.
 * After a core reset that meets an access that ``reg_ack`` had not yet acknowledged, the
   access is performed after the reset, so a write leaves the written value and a read returns
-  the reset value. An access acknowledged before the reset leaves the reset value.
+  the reset value. An access acknowledged before the reset leaves the reset value. This is
+  the reading up to release 1.5; release 1.6 also acknowledges, at the first two
+  ``ctrl_clk`` edges after the assertion, an access that the core domain had performed, whose
+  write the reset then clears.
 * ``test_mode`` may be 1 with ``scan_en`` at 0 while the resets are pulsed, and the design
   then resets as in functional mode. The bench makes no access and sends no beat in test
   mode, and sets ``test_mode`` back to 0 only after both synchronizers have seen two edges
@@ -587,13 +598,24 @@ one simulation, with both resets asserted before each.
      - 30
    * - ``core_reset_ctrl``
      - A write of 0x3 to ``CTRL`` while halted, with ``core_rst_n`` asserted 0 to 15 core
-       cycles after ``reg_req`` rises. A write that was not acknowledged must be performed
-       exactly once after the synchronized release, so ``CTRL`` reads 0x3 and the block runs.
-       One acknowledged before the reset is not performed again, and ``CTRL`` reads 0.
+       cycles after ``reg_req`` rises and held for 60 ns. Each offset is first timed without
+       the reset to find the edge at which ``reg_ack`` would rise. A write acknowledged before
+       the assertion or at the first two ``ctrl_clk`` edges after it is not performed again,
+       and ``CTRL`` reads 0. Any other must be performed exactly once after the synchronized
+       release, so ``CTRL`` reads 0x3 and the block runs. A reset in the last ``ctrl_clk``
+       cycle before the timed edge must leave ``reg_ack`` rising at that edge (offsets 13 and
+       14), and no write is performed while ``core_rst_n`` is low.
      - 30
    * - (all)
      - ``job_valid`` never rises after a cycle without ``run``, through the bound check
      - 31, 37
+
+``ctrl_master`` and the port properties still hold the earlier rule that ``reg_ack`` never
+rises while ``core_rst_n`` is low, which the interface document (Resets) no longer has. In this
+bench alone, ``ack_needs_core`` is turned off by name with ``$assertoff``, and ``ctrl_master``
+gets a copy of ``core_rst_n`` that falls after the second ``ctrl_clk`` edge of the reset, so
+that its check fails an acknowledge later than the specification allows. A monitor of the
+bench checks the same bound on its own.
 
 ``make halt-cases-fault`` runs ``complete_map`` on a copy of ``job_dispatcher.sv`` in which the
 row start and the job issue take ``run`` through one more register, and passes only when the
@@ -606,19 +628,102 @@ case fails on the edge ``n + 3`` or on the bound check.
      - Result
      - Core cycles
      - Time
-   * - ``make halt-cases``, RTL (the simulator, 2 threads)
+   * - ``make halt-cases``, RTL (the simulator, 4 threads)
      - PASS, 4 of 4 cases
-     - 3,457,499
-     - 117 s
+     - 3,458,755
+     - 165 s
    * - ``make halt-cases-fault``
      - PASS, ``complete_map`` fails at ``n + 3`` and on the bound check
-     - 3,391,803
-     - 105 s
+     - 3,391,811
+     - 187 s
 
 Note that ``complete_map`` takes most of the time, because map 0 must be sent whole before the
 early start can meet a complete map. A read of ``ERRORS`` performed at ``n + 2`` is not placed,
 so the old value that such a read returns is not checked, and errors in the recovery window
 are placed only in the last cycles before step 3, not between steps 1 and 2.
+
+Control port around a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/core_reset_ack_tb.sv`` drives the control port itself and checks the ``core_rst_n`` row
+of the interface document's Resets table. It runs three sweeps at ``ctrl_clk`` periods of 20,
+6 and 13.3 ns against the 7.5 ns ``core_clk``, with ``core_rst_n`` asserted in 0.25 ns steps
+and held for its minimum length (4 ``core_clk`` and 3 ``ctrl_clk`` cycles). A reference run
+without the reset finds the edge ``E`` at which ``reg_ack`` rises.
+
+* A read of ``PITCH_RATE``, with the assertion from well before ``E`` up to ``E``. A reset in
+  the last ``ctrl_clk`` cycle before ``E`` must leave ``reg_ack`` rising at ``E`` with the
+  word from before the reset. Otherwise the acknowledge may come at the first two edges after
+  the assertion with that word, or after the release with the reset value 3000. ``reg_rdata``
+  is always one of the two whole words.
+* The same with a write. A write acknowledged within two edges of the assertion is cleared by
+  the reset, and any other is found after the release.
+* A read followed at once by a write, with the assertion anywhere from the read's ``E`` to a
+  few cycles after the write's ``reg_req``. The write is acknowledged once, and
+  ``PITCH_RATE`` reads back either 3000 or the written value.
+* Sweep D, the control reset, at ``ctrl_clk`` periods of 20, 6 and 3.6 ns. An access to
+  ``ENERGY_MIN``, a write or a read in turn, is cut by ``ctrl_rst_n`` at every phase from its
+  ``reg_req`` to its ``reg_ack``, held for its minimum length (4 cycles and at least 40 ns),
+  with ``reg_req`` lowered during the reset. Five accesses follow back to back, writes of
+  ``PITCH_RATE`` and ``CONF_MIN`` and reads of all three. The cut write is found whole or not
+  at all, and every later access is acknowledged once with its own register's value.
+
+Every ``ctrl_clk`` edge is checked against the four phases, no acknowledge may come earlier
+than the access timing of the interface document (Halt on error) allows, and no bit of
+``reg_ack`` or ``reg_rdata`` may be unknown after the first reset. The bench drives its
+outputs 100 ps after the clock edge, so it runs the same in the simulator and in Verilator.
+``make core-reset-ack`` runs it, and ``make core-reset-ack-fault`` runs it twice on bad inputs.
+On a copy of the RTL from before the change of the control crossing (the change's patch taken
+out) it must fail on the acknowledge at ``E``, and sweep D alone at 3.6 ns with a control reset
+of 14.4 ns, under the minimum, must fail on an early acknowledge or a wrong read word. Note
+that the simulator shows no metastability, so an acknowledge at the second edge after the
+assertion, which the specification allows, is never seen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ctrl_clk``
+     - Read: within two edges / after the release
+     - Write: cleared / written
+     - Read then write: cleared / written
+   * - 20 ns
+     - 80 / 400
+     - 80 / 400
+     - 80 / 720
+   * - 6 ns
+     - 24 / 192
+     - 24 / 192
+     - 24 / 288
+   * - 13.3 ns
+     - 53 / 319
+     - 53 / 319
+     - 53 / 479
+
+.. list-table:: Sweep D
+   :header-rows: 1
+
+   * - ``ctrl_clk``
+     - Phases
+     - Cut writes performed / dropped
+     - Cut reads acknowledged / cut
+   * - 20 ns (reset 80 ns)
+     - 800
+     - 273 / 127
+     - 120 / 280
+   * - 6 ns (reset 40 ns)
+     - 312
+     - 107 / 49
+     - 36 / 120
+   * - 3.6 ns (reset 40 ns)
+     - 216
+     - 84 / 24
+     - 22 / 86
+
+The run passes with no error in 26 s, and in Verilator with its assertions on. The copy from
+before the change fails with 471 errors on the acknowledge at ``E`` in every sweep and at every
+clock, and with 13,269 acknowledges one ``ctrl_clk`` edge earlier than the interface document
+now gives. The short control reset fails with 20 early acknowledges and 10 wrong read words
+(a read of ``PITCH_RATE`` returned 0x89 for 0x508a).
 
 Port properties
 ~~~~~~~~~~~~~~~
@@ -657,6 +762,7 @@ the reset.
      - H8 to H15
    * - ``ack_needs_core``
      - ``reg_ack`` does not rise at an edge of ``ctrl_clk`` at which ``core_rst_n`` is low
+       (release 1.5's Resets; from release 1.6 it fails in ``resets_min``)
      - Interface document, Resets
 
 Every run passes with them on the unchanged RTL (``signoff run signoff/swe_mapper.toml
