@@ -25,7 +25,8 @@ test:
 	    "bench-sources=$(MAKE) --no-print-directory bench-sources" \
 	    "halt-cases=$(MAKE) --no-print-directory halt-cases" \
 	    "core-reset-ack=$(MAKE) --no-print-directory core-reset-ack" \
-	    "mapper-function=$(SIGNOFF) run signoff/swe_mapper.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/swe_mapper" \
+	    "mapper-function=$(SIGNOFF) run signoff/swe_mapper.toml --only lock,design,bench --out $(CI_OUT)/swe_mapper" \
+	    "mapper-function-standin=$(MAKE) --no-print-directory standin-designs && $(SIGNOFF) run signoff/swe_mapper_standin.toml --only design,bench,mutants,coverage --out $(CI_OUT)/swe_mapper_standin" \
 	    "control-checks=$(MAKE) --no-print-directory four-state four-state-fault read-latency read-latency-fault check-properties" \
 	    "correlator-function=$(SIGNOFF) run signoff/swe_correlator.toml --only lock,design,bench --out $(CI_OUT)/swe_correlator" \
 	    "partition-flow=$(MAKE) --no-print-directory ci-partition partition-views CORR_PLACED=" \
@@ -49,6 +50,7 @@ signoff: bench-sources
 	    "partition-signoff=$(SIGNOFF) run signoff/swe_correlator.toml --out build/swe_correlator/signoff $(SIGNOFF_ARGS)" \
 	    "top-layout=$(MAKE) --no-print-directory top-fix" \
 	    "top-signoff=$(SIGNOFF) run signoff/swe_mapper.toml --out build/swe_mapper/signoff $(SIGNOFF_ARGS)" \
+	    "function-standin=$(MAKE) --no-print-directory function-standin" \
 	    "views=$(MAKE) --no-print-directory views check-views check-views-fault" \
 	    "floorplan=$(MAKE) --no-print-directory check-floorplan check-floorplan-fault" \
 	    "scan-flush=$(MAKE) --no-print-directory scan-flush scan-flush-fault" \
@@ -108,6 +110,25 @@ check-budgets:
 .PHONY: check-budgets-fault
 check-budgets-fault:
 	@python3 tests/faults/budget_fault.py --flat $(BUDGET_FLAT) --out $(BUDGET_FAULT) $(BUDGET_ARGS)
+
+# Design files whose bench leaves out the locked run resets_min, for the stand-in configurations
+STANDIN_DIR := build/standin
+STANDIN_DROP := resets_min
+
+.PHONY: standin-designs function-standin
+standin-designs:
+	@mkdir -p $(STANDIN_DIR)
+	@python3 scripts/standin_design.py design.json $(STANDIN_DIR)/design.json --drop $(STANDIN_DROP)
+	@python3 scripts/standin_design.py designs/swe_correlator.json $(STANDIN_DIR)/swe_correlator.json --drop $(STANDIN_DROP)
+	@if python3 scripts/standin_design.py design.json $(STANDIN_DIR)/fault.json --drop no_such_run > /dev/null; then \
+	    echo "standin-designs: FAIL, a run that design.json does not hold was left out without an error"; exit 1; fi
+
+# Coverage, mutants and gate simulation of both levels on the eleven other runs
+function-standin: standin-designs bench-sources
+	@$(SIGNOFF) run signoff/swe_correlator_standin.toml --only design,bench,coverage,mutants,gatesim \
+	    --out $(STANDIN_DIR)/swe_correlator
+	@$(SIGNOFF) run signoff/swe_mapper_standin.toml --only design,bench,coverage,mutants,gatesim \
+	    --out $(STANDIN_DIR)/swe_mapper
 
 # Copy the committed bench, cases and model, then patch the copy
 .PHONY: bench-sources
