@@ -189,37 +189,78 @@ top-eco: top-final
 	@echo "top: repaired DEF and GDS in $(TOP_BUILD)/final"
 
 # Repair of what the sign-off's timing still finds on the repaired top: the cells of each path
-# that misses setup are upsized, and a wire into a pin over its slew limit gets a buffer halfway.
-# The result is the fix variant, from which the flow writes the final report, DEF, netlist and GDS.
+# that misses setup are upsized where their output is slow, and a wire into a pin over its slew
+# limit gets a buffer halfway. The result is the fix variant, from which the flow writes the final
+# report, DEF, netlist and GDS. The sign-off's report shows only the worst paths, so the repair
+# runs again on the fixed database, up to TOP_FIX_PASSES times, until the sign-off's slack check
+# passes. A pass that leaves the worst setup slack lower is undone, and the passes stop there.
 TOP_FIX_RESULTS := $(TOP_FLOW)/results/ihp-sg13g2/swe_mapper/fix
+TOP_FIX_BEST := $(TOP_BUILD)/fix_best
 TOP_FIX_CHECK := $(TOP_BUILD)/fix_check
 # Margins over release 1.2's setup and hold slack (0.050 and 0.035 ns), which the release keeps
 TOP_FIX_SETUP_MARGIN := 0.1
 TOP_FIX_HOLD_MARGIN := 0.04
+# A stage whose output slew is under 0.3 ns is not short of drive at the slow corner; upsizing it
+# only loads its driver (a fourth pass that upsized every cell of its paths turned -0.008 ns into
+# -1.083 ns through a nor3 that its larger loads slowed to a 1.67 ns slew)
+TOP_FIX_MIN_SLEW := 0.3
+TOP_FIX_PASSES := 4
 
-.PHONY: top-fix
-top-fix: top-eco
-	@echo "top: sign-off timing of the repaired database"
-	@rm -rf $(TOP_FIX_CHECK)
-	@$(SIGNOFF) run signoff/swe_mapper.toml --only slack,electrical --out $(TOP_FIX_CHECK) > $(TOP_BUILD)/fix_check.log 2>&1; \
+# Sign-off timing of build/swe_mapper/final into TOP_FIX_CHECK, with the log of pass $$pass
+define top_fix_check
+	    rm -rf $(TOP_FIX_CHECK); \
+	    $(SIGNOFF) run signoff/swe_mapper.toml --only slack,electrical --out $(TOP_FIX_CHECK) > $(TOP_BUILD)/fix_check.log 2>&1; \
 	    status=$$?; grep -h "^PASS\|^FAIL\|^        fail" $(TOP_BUILD)/fix_check.log; \
+	    cp $(TOP_BUILD)/fix_check.log $(TOP_BUILD)/fix_check_$$pass.log; \
 	    [ $$status -le 1 ] && [ -f $(TOP_FIX_CHECK)/report.json ] \
-	    || { echo "top: the sign-off's timing did not run (exit $$status), see $(TOP_BUILD)/fix_check.log"; exit 1; }
-	@$(PYTHON) $(PROJECT_ROOT)/scripts/eco_fix_list.py --timing $(TOP_FIX_CHECK)/timing --setup-margin $(TOP_FIX_SETUP_MARGIN) \
-	    --hold-margin $(TOP_FIX_HOLD_MARGIN) \
-	    --out $(TOP_BUILD)/fix_list.txt
-	@mkdir -p $(TOP_FIX_RESULTS)
-	@$(call laypnr_run,$(PROJECT_ROOT)/flow/swe_mapper/signoff_fix.tcl,$(TOP_BUILD)/fix.log, \
-	    FIX_ODB=$(TOP_ECO_RESULTS)/6_final.odb FIX_SDC=$(TOP_SDC_FUNC) FIX_LIBS='$(TOP_ECO_LIBS_slow)' \
-	    FIX_LIST=$(TOP_BUILD)/fix_list.txt FIX_BUFFER=sg13g2_buf_8 FIX_HOLD_BUFFER=sg13g2_buf_1 FIX_THREADS=$(NUM_CORES) \
-	    FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' FIX_REPORTS=$(TOP_REPORTS) FIX_OUT=$(TOP_FIX_RESULTS)/6_1_fill)
-	@grep -h "^signoff fix: \|Number of violations" $(TOP_BUILD)/fix.log | tail -2
-	@echo "top: final report and GDS of the fixed database"
-	@$(call orfs,$(TOP_CONFIG),$(TOP_FLOW),do-6_report do-gds FLOW_VARIANT=fix $(TOP_ORFS_EXTRA)) \
-	    > $(TOP_BUILD)/fix_final.log 2>&1 || { tail -30 $(TOP_BUILD)/fix_final.log; exit 1; }
-	@cp $(TOP_FIX_RESULTS)/6_final.def $(TOP_BUILD)/final/swe_mapper.def
-	@cp $(TOP_FIX_RESULTS)/6_final.v $(TOP_BUILD)/final/swe_mapper.v
-	@cp $(TOP_FIX_RESULTS)/6_final.gds $(TOP_BUILD)/final/swe_mapper.gds
+	        || { echo "top: the sign-off's timing did not run (exit $$status), see $(TOP_BUILD)/fix_check.log"; exit 1; }; \
+	    wns=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["setup_slack_ns"])' \
+	        $(TOP_FIX_CHECK)/report.json) || { echo "top: no setup slack in $(TOP_FIX_CHECK)/report.json"; exit 1; }
+endef
+
+# Copy the fix variant's final files to build/swe_mapper/final
+define top_fix_final
+	    cp $(TOP_FIX_RESULTS)/6_final.def $(TOP_BUILD)/final/swe_mapper.def; \
+	    cp $(TOP_FIX_RESULTS)/6_final.v $(TOP_BUILD)/final/swe_mapper.v; \
+	    cp $(TOP_FIX_RESULTS)/6_final.gds $(TOP_BUILD)/final/swe_mapper.gds
+endef
+
+.PHONY: top-fix top-fix-passes
+top-fix: top-eco
+	@$(MAKE) --no-print-directory top-fix-passes
+
+top-fix-passes:
+	@pass=1; best=""; best_pass=0; rm -rf $(TOP_FIX_BEST); \
+	while :; do \
+	    echo "top: sign-off timing before fix pass $$pass"; \
+	    $(top_fix_check); \
+	    if [ $$pass -gt 1 ]; then \
+	        if [ -n "$$best" ] && ! awk -v new=$$wns -v old=$$best 'BEGIN { exit !(new > old) }'; then \
+	            echo "top: fix pass $$((pass - 1)) left setup at $$wns ns, worse than $$best ns, so pass $$best_pass is kept"; \
+	            rm -rf $(TOP_FIX_RESULTS) && cp -R $(TOP_FIX_BEST) $(TOP_FIX_RESULTS) && $(top_fix_final); break; \
+	        fi; \
+	        best=$$wns; best_pass=$$((pass - 1)); rm -rf $(TOP_FIX_BEST) && cp -R $(TOP_FIX_RESULTS) $(TOP_FIX_BEST); \
+	        if grep -q "^PASS  slack" $(TOP_BUILD)/fix_check.log; then \
+	            echo "top: the sign-off's slack check passes after $$best_pass fix passes"; break; fi; \
+	    fi; \
+	    if [ $$pass -gt $(TOP_FIX_PASSES) ]; then \
+	        echo "top: the sign-off's slack check still fails after $(TOP_FIX_PASSES) fix passes"; break; fi; \
+	    source=$(TOP_ECO_RESULTS)/6_final.odb; \
+	    if [ $$pass -gt 1 ]; then source=$(TOP_BUILD)/fix_source.odb; cp $(TOP_FIX_RESULTS)/6_final.odb $$source; fi; \
+	    $(PYTHON) $(PROJECT_ROOT)/scripts/eco_fix_list.py --timing $(TOP_FIX_CHECK)/timing --setup-margin $(TOP_FIX_SETUP_MARGIN) \
+	        --hold-margin $(TOP_FIX_HOLD_MARGIN) --min-slew $(TOP_FIX_MIN_SLEW) --out $(TOP_BUILD)/fix_list_$$pass.txt || exit 1; \
+	    mkdir -p $(TOP_FIX_RESULTS); \
+	    $(call laypnr_run,$(PROJECT_ROOT)/flow/swe_mapper/signoff_fix.tcl,$(TOP_BUILD)/fix_$$pass.log, \
+	        FIX_ODB=$$source FIX_SDC=$(TOP_SDC_FUNC) FIX_LIBS='$(TOP_ECO_LIBS_slow)' \
+	        FIX_LIST=$(TOP_BUILD)/fix_list_$$pass.txt FIX_BUFFER=sg13g2_buf_8 FIX_HOLD_BUFFER=sg13g2_buf_1 FIX_THREADS=$(NUM_CORES) \
+	        FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' FIX_REPORTS=$(TOP_REPORTS) FIX_OUT=$(TOP_FIX_RESULTS)/6_1_fill); \
+	    grep -h "^signoff fix: \|Number of violations" $(TOP_BUILD)/fix_$$pass.log | tail -2; \
+	    echo "top: final report and GDS of fix pass $$pass"; \
+	    $(call orfs,$(TOP_CONFIG),$(TOP_FLOW),do-6_report do-gds FLOW_VARIANT=fix $(TOP_ORFS_EXTRA)) \
+	        > $(TOP_BUILD)/fix_final.log 2>&1 || { tail -30 $(TOP_BUILD)/fix_final.log; exit 1; }; \
+	    $(top_fix_final); \
+	    pass=$$((pass + 1)); \
+	done
 	$(call top_tree_timing,$(TOP_FIX_RESULTS)/6_final.odb,fix,1,$(TOP_FIX_RESULTS)/6_final_rcx.spef)
 	@echo "top: fixed DEF and GDS in $(TOP_BUILD)/final"
 
