@@ -123,11 +123,12 @@ standin-designs:
 	@if python3 scripts/standin_design.py design.json $(STANDIN_DIR)/fault.json --drop no_such_run > /dev/null; then \
 	    echo "standin-designs: FAIL, a run that design.json does not hold was left out without an error"; exit 1; fi
 
-# Coverage, mutants and gate simulation of both levels on the eleven other runs
+# Coverage and mutants of both levels on the eleven other runs; the main sign-offs' gate
+# simulation judges each run on its own, so it needs no stand-in
 function-standin: standin-designs bench-sources
-	@$(SIGNOFF) run signoff/swe_correlator_standin.toml --only design,bench,coverage,mutants,gatesim \
+	@$(SIGNOFF) run signoff/swe_correlator_standin.toml --only design,bench,coverage,mutants \
 	    --out $(STANDIN_DIR)/swe_correlator
-	@$(SIGNOFF) run signoff/swe_mapper_standin.toml --only design,bench,coverage,mutants,gatesim \
+	@$(SIGNOFF) run signoff/swe_mapper_standin.toml --only design,bench,coverage,mutants \
 	    --out $(STANDIN_DIR)/swe_mapper
 
 # Copy the committed bench, cases and model, then patch the copy

@@ -523,6 +523,20 @@ the design.
    * - ``corr_normalize``: ``denominator`` loaded in every cycle
      - Can't be seen at the ports. The three ``rho`` values don't change between ``CURVE``
        and the beat, and the denominator is read only there.
+   * - ``corr_divider``: the check cycle also steps the remainder and quotient (release 1.6's
+       stand-in draw)
+     - Can't be seen at the ports. A quotient that fits in the check cycle saturates and is
+       replaced, and one that does not shifts a 0 into a quotient of 0 and leaves the
+       remainder as it was.
+
+From release 1.6 the locked run ``resets_min`` fails (see Testbench), and the sign-off's
+mutant check, which needs every run to pass with no mutant on, judges nothing. The stand-in
+configurations (``make function-standin``) run the same check on the eleven other entries.
+The partition's draw passes with 26 of 30 and 15 of 20. The top's catches 28 of 30 and 13 of
+20 against the bar of 14. Its seven control survivors are the six above and the divider's
+check cycle, which came into the draw in place of a caught mutant when the control port's
+RTL changed. No run of the bench can catch any of them, and the draw was not changed, so the
+miss is listed as open.
 
 Halt on error
 ~~~~~~~~~~~~~

@@ -17,11 +17,13 @@ parser.add_argument("--corner", default="slow_1p08V_125C")
 parser.add_argument("--fast-corner", default="fast_1p32V_m40C")
 parser.add_argument("--hold-margin", type=float, default=0.0)
 parser.add_argument("--setup-margin", type=float, default=0.0)
+parser.add_argument("--min-slew", type=float, default=0.0,
+                    help="list a path's cell only where its output's slew on the path is at least this (ns)")
 parser.add_argument("--modes", nargs="+", default=["func", "shift"])
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
 
-path_line = re.compile(r"^\s*(?:\d+\s+)?[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+[\^v]\s+(\S+)/(\S+)\s+\((\S+)\)")
+path_line = re.compile(r"^\s*(?:\d+\s+)?[-\d.]+\s+([-\d.]+)\s+[-\d.]+\s+[-\d.]+\s+[\^v]\s+(\S+)/(\S+)\s+\((\S+)\)")
 limit_line = re.compile(r"^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+\(VIOLATED\)")
 
 
@@ -54,10 +56,12 @@ for mode in arguments.modes:
             match = path_line.match(line)
             if not match:
                 continue
-            instance, pin, cell = match.groups()
+            slew, instance, pin, cell = match.groups()
             if instance == start:
                 launched = True
-            if launched:
+
+            # Skip a stage whose output is already sharp, since a larger cell there only loads its driver
+            if launched and float(slew) >= arguments.min_slew:
                 path_cells[instance] = cell
 
     # Pins over their slew or capacitance limit
@@ -83,7 +87,11 @@ for mode in arguments.modes:
             continue
         endpoint = None
         for line in block.split("data arrival time")[0].splitlines():
-            match = path_line.match(line) or re.match(r"^\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+[\^v]\s+(\S+)/(\S+)\s+\((\S+)\)", line)
+            match = path_line.match(line)
+            if match:
+                endpoint = f"{match.group(2)}/{match.group(3)}"
+                continue
+            match = re.match(r"^\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+[\^v]\s+(\S+)/(\S+)\s+\((\S+)\)", line)
             if match:
                 endpoint = f"{match.group(1)}/{match.group(2)}"
         if endpoint is None:

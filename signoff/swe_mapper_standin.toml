@@ -1,9 +1,10 @@
 # swe_mapper function checks without the locked run resets_min
 # The locked bench's resets_min holds the rule that reg_ack never rises while core_rst_n is low,
 # which the interface document (Resets) no longer has, so that run fails and the main
-# configuration's coverage, mutants and gate simulation judge nothing. This configuration runs
-# the other eleven entries (build/standin/design.json, written by make standin-designs from
-# design.json) so that those checks still judge the design. It signs nothing off.
+# configuration's coverage and mutants, which need every run to pass, judge nothing. This
+# configuration runs the other eleven entries (build/standin/design.json, written by make
+# standin-designs from design.json) so that those checks still judge the design. It signs
+# nothing off.
 include = "signoff/swe_mapper.limits.toml"
 name = "swe_mapper-standin"
 design = "build/standin/design.json"
