@@ -40,8 +40,9 @@ ci-top:
 	@$(MAKE) --no-print-directory check-floorplan
 	@$(MAKE) --no-print-directory check-floorplan-fault
 
-# Both levels from a clean checkout to GDS, their whole sign-off, the project's own checks, and
-# the RTL against release 1.3's with both ECO patches and release 1.5's clock gates (SIGNOFF_ARGS=--record renews
+# Both levels from a clean checkout to GDS, their whole sign-off, the stand-in function checks,
+# the project's own checks, and the RTL against release 1.3's with both ECO patches, release
+# 1.5's clock gates and release 1.6's control crossing (SIGNOFF_ARGS=--record renews
 # runs/signoff.csv from this run)
 .PHONY: signoff
 signoff: bench-sources
@@ -63,7 +64,7 @@ signoff: bench-sources
 	    "level-skew=$(MAKE) -k --no-print-directory check-skew check-skew-fault check-skew-spread-fault clock-insertion clock-insertion-fault" \
 	    "flat-timing=$(MAKE) --no-print-directory flat-timing FLAT_TOP=final && $(MAKE) --no-print-directory flat-timing-fault && $(MAKE) -k --no-print-directory check-budgets check-budgets-fault" \
 	    "correlation=$(MAKE) --no-print-directory correlation correlation-fault" \
-	    "spare-table=$(MAKE) --no-print-directory spare-table LAYOUT_RUN=swe_mapper-signoff-10" \
+	    "spare-table=$(MAKE) --no-print-directory spare-table LAYOUT_RUN=swe_mapper-signoff-11" \
 	    "halt-cases=$(MAKE) --no-print-directory halt-cases halt-cases-fault" \
 	    "core-reset-ack=$(MAKE) --no-print-directory core-reset-ack core-reset-ack-fault" \
 	    "clock-gates=$(MAKE) --no-print-directory clock-gate-checks clock-gate-checks-fault" \
