@@ -41,6 +41,10 @@ def main():
     second_span = scd_span(text, second)
     first_net = text[first_span[0]:first_span[1]]
     second_net = text[second_span[0]:second_span[1]]
+
+    # Keep the space that ends an escaped name, which the pin pattern leaves out
+    first_net = first_net + " " if first_net.startswith("\\") else first_net
+    second_net = second_net + " " if second_net.startswith("\\") else second_net
     for (start, end), net in sorted([(first_span, second_net), (second_span, first_net)], reverse=True):
         text = text[:start] + net + text[end:]
     open(args.out, "w").write(text)
