@@ -641,3 +641,48 @@ something is beside this file, named in the last column.
      - 0 and 0
      - 441,877 and 539,886
      - swe_mapper-signoff-10
+   * - swe_mapper, crossing layout 1 (release 1.6's first control crossing change, one pass of the last repair)
+     - sign-off: setup and hold pass, the locked resets_min fails
+     - +0.227
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 541,790
+     - swe_mapper-crossing-1
+   * - swe_mapper, crossing layout 2 (with the launch register, one pass of the last repair)
+     - the sign-off's slack check after the repair stages
+     - -0.235
+     - -1.688
+     - --
+     - 0
+     - 0
+     - --
+     - swe_mapper-signoff-11
+   * - swe_mapper, crossing layout 2, four passes upsizing every stage of the listed paths
+     - the sign-off's slack check after each pass
+     - -0.235, -0.184, -0.008, -1.083
+     - -1.688, -0.482, -0.008, -5.015
+     - --
+     - 0
+     - 0
+     - --
+     - swe_mapper-signoff-11
+   * - swe_mapper, crossing layout 2, four passes upsizing stages with a slew of 0.3 ns or more
+     - the sign-off's slack check after each pass
+     - -0.237, -0.186, -0.030, +0.111
+     - -1.695, -0.532, -0.030, 0
+     - +0.069
+     - 0
+     - 0
+     - 543,084
+     - swe_mapper-signoff-11
+   * - both levels, signoff-11 (make signoff from a clean checkout of 475b9d6, release 1.6)
+     - sign-off: OPEN at both levels (the locked resets_min with coverage, mutants and its gate simulation, the cell area goals, the top's levels check); flat timing fails in shift mode
+     - +0.729, +0.111
+     - 0
+     - +0.078, +0.069
+     - 0 and 0
+     - 0 and 0
+     - 441,877 and 543,084
+     - swe_mapper-signoff-11

@@ -1,5 +1,5 @@
 name,figure,value
-swe_correlator,bench_cycles,291131
+swe_correlator,bench_cycles,291152
 swe_correlator,bench_cycles_per_pixel,403.8
 swe_correlator,bench_lag_lanes,4
 swe_correlator,cell_area_um2,441877
@@ -10,28 +10,28 @@ swe_correlator,exceptions,8
 swe_correlator,hold_slack_ns,0.077881
 swe_correlator,max_delays_ns,7.5
 swe_correlator,period_ns,7.5
-swe_correlator,power_mw,19.9751
+swe_correlator,power_mw,19.974
 swe_correlator,setup_slack_ns,0.728504
 swe_correlator,synth_cells,18148
 swe_correlator,timed_endpoints,18239
 swe_correlator,wire_length_um,932723
-swe_mapper,bench_cycles,291131
+swe_mapper,bench_cycles,291152
 swe_mapper,bench_cycles_per_pixel,403.8
 swe_mapper,bench_lag_lanes,4
-swe_mapper,cell_area_um2,539886
+swe_mapper,cell_area_um2,543084
 swe_mapper,core_area_um2,6.56913e+06
 swe_mapper,cycles_per_pixel_at_8_lanes,201.9
 swe_mapper,die_area_um2,6.72069e+06
-swe_mapper,excepted_endpoints,2430
+swe_mapper,excepted_endpoints,2428
 swe_mapper,exceptions,16
-swe_mapper,hold_slack_ns,0.084769
+swe_mapper,hold_slack_ns,0.068968
 swe_mapper,max_delays_ns,7.5
 swe_mapper,period_ns,7.5
-swe_mapper,power_mw,100.607
-swe_mapper,setup_slack_ns,0.120689
-swe_mapper,synth_cells,21016
-swe_mapper,timed_endpoints,21182
-swe_mapper,wire_length_um,5.45347e+06
+swe_mapper,power_mw,100.778
+swe_mapper,setup_slack_ns,0.110884
+swe_mapper,synth_cells,20726
+swe_mapper,timed_endpoints,21194
+swe_mapper,wire_length_um,5.45198e+06
 swe_mapper_confidence_threshold,bench_cycles,291131
 swe_mapper_confidence_threshold,bench_cycles_per_pixel,403.8
 swe_mapper_confidence_threshold,bench_lag_lanes,4
