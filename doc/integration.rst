@@ -20,8 +20,42 @@ swe_mapper-signoff-6 built release 1.3's new layout of both levels, and run swe_
 route of release 1.3. Run swe_mapper-signoff-9 (commit 0f9c36f, release 1.4) rebuilt release
 1.3 byte for byte and made release 1.4's change in the metal layers on it. Run
 swe_mapper-signoff-10 (commit 1647086, release 1.5) built release 1.5's new
-layout of both levels. Their figures describe the block where a figure names them, and the
+layout of both levels, and run swe_mapper-signoff-11 (commit 475b9d6, release 1.6) built the
+partition again and release 1.6's new top. Their figures describe the block where a figure names them, and the
 sections below give what each release changed.
+
+Release 1.6
+-----------
+
+Release 1.6 mends the control port's crossing around the resets and lays the top out again
+from the changed RTL. The partition's RTL and flow are release 1.5's, and its layout gives the
+same figures (swe_mapper-signoff-11). What changed for you:
+
+- The control port's timing. An access takes about five ``ctrl_clk`` and six ``core_clk``
+  cycles, 140 ns at the rated clocks, one ``ctrl_clk`` cycle and one ``core_clk`` cycle more
+  than before (interface document, Halt on error, gives the edges). A controller that waits
+  for ``reg_ack`` needs no change.
+- The resets. ``reg_ack`` can still rise at the first two ``ctrl_clk`` edges after
+  ``core_rst_n`` falls, for an access that the core domain had performed, and the reset then
+  clears what such a write set. ``core_rst_n`` must span 3 ``ctrl_clk`` cycles while an access is
+  in progress, ``ctrl_rst_n`` at least 40 ns, and the controller must lower ``reg_req`` during
+  ``ctrl_rst_n`` (`Resets`_). ``ID`` still reads 0x5357_0304 with 4 lag lanes.
+- The top's netlist, SPEF, GDS and views, all new (``make views``), and the top's masks: every
+  layer of the top changes, base layers included. The partition's GDS is release 1.5's layout.
+- The top's clock and scan chains: the ``ctrl_clk`` chain holds 74 flip-flops in place of 72
+  (``busy`` and ``launch`` of the control port), and the top's tree is built again, so derive
+  the windows of `Balance of the chip's tree`_ again from the port margins of run
+  swe_mapper-signoff-11.
+
+In run swe_mapper-signoff-11 the top has setup +0.111 ns and hold +0.069 ns, and the partition
++0.729 ns and +0.078 ns. The workload takes 100.8 mW, the top holds 543,084 um² of its own
+cells, the least margin of the partition's port budgets is 0.619 ns and the top's static IR
+drop 0.221% (swe_mapper-signoff-11). The mean arrival at the top's registers is 2.574 ns at the
+slow corner. Note that in scan shift at the slow corner the recovery of ``core_rst_n`` into
+``u_corr2`` and ``u_corr3`` through the partitions' test-mode bypass takes 8.3 ns against the
+constraints' bound of 7.5 ns (swe_mapper-signoff-11). Shift runs at 40 ns and the tester changes
+the resets only while the clocks are stopped, so this limits no test pattern, but the bound is
+not met.
 
 Release 1.5
 -----------
@@ -601,6 +635,9 @@ one (``settled`` of the crossbar, which keeps the port gates open after reset), 
 the chains like every other register. ``CONF_MIN`` and ``halt_on_error`` are now plain
 registers of the RTL, which the stitch orders by place with the rest. Since both levels are
 placed again, the order of every chain is new, and your scan patterns for every chain change.
+Release 1.6 adds ``busy`` and ``launch`` of the control port to chain 10, which holds 74
+flip-flops, and places the top again, so the order of chains 8 to 10 is new once more
+(swe_mapper-signoff-11). The partitions' chains are release 1.5's.
 
 The spare flip-flops at both levels (``spare_*``, see the floorplan documents, Spare cells) are
 on no chain again. Their scan enable and scan data pins are tied low and their reset is tied

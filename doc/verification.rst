@@ -267,9 +267,11 @@ Where the interface document leaves a choice, the bench and the model take these
 Results
 -------
 
-All eleven runs pass on the RTL (with 4 lag lanes) in Verilator 5.046 and in the team's
-four-state simulator, and so do ``ready_random``, ``resets_min``, ``registers`` and
-``abandon`` with other seeds. The sign-off command's ``design`` and ``bench`` checks pass. The times below are the sign-off command's own, from Verilator's report of each run,
+Up to release 1.5 all eleven runs passed on the RTL (with 4 lag lanes) in Verilator 5.046 and
+in the team's four-state simulator, and so did ``ready_random``, ``resets_min``, ``registers``
+and ``abandon`` with other seeds. From release 1.6 ``resets_min`` fails on the locked bench's
+old rule for the control port's acknowledge (see Testbench), and the other entries pass (run
+swe_mapper-signoff-11). The sign-off command's ``design`` and ``bench`` checks pass. The times below are the sign-off command's own, from Verilator's report of each run,
 on a shared machine, so they vary by about a fifth. The earlier column was taken before
 ``corner_cases`` and the test-mode resets of ``registers`` were added, the later one in the
 top's sign-off of run swe_mapper-signoff-4. The simulated cycles are those of release 1.0's
@@ -299,7 +301,7 @@ runs; only the workload's (291,131) was read again in run swe_mapper-signoff-4.
      - 1.6
      - 149,307
    * - ``resets_min``
-     - pass
+     - pass up to release 1.5, fails from release 1.6
      - 2.8
      - 1.3
      - 132,963
@@ -642,14 +644,14 @@ case fails on the edge ``n + 3`` or on the bound check.
      - Result
      - Core cycles
      - Time
-   * - ``make halt-cases``, RTL (the simulator, 4 threads)
+   * - ``make halt-cases``, RTL (the simulator, 4 threads, run swe_mapper-signoff-11)
      - PASS, 4 of 4 cases
-     - 3,458,755
-     - 165 s
+     - 3,460,344
+     - 227 s
    * - ``make halt-cases-fault``
      - PASS, ``complete_map`` fails at ``n + 3`` and on the bound check
-     - 3,391,811
-     - 187 s
+     - 3,391,845
+     - 201 s
 
 Note that ``complete_map`` takes most of the time, because map 0 must be sent whole before the
 early start can meet a complete map. A read of ``ERRORS`` performed at ``n + 2`` is not placed,
@@ -701,17 +703,17 @@ assertion, which the specification allows, is never seen.
      - Write: cleared / written
      - Read then write: cleared / written
    * - 20 ns
-     - 80 / 400
-     - 80 / 400
-     - 80 / 720
+     - 80 / 480
+     - 80 / 480
+     - 80 / 800
    * - 6 ns
-     - 24 / 192
-     - 24 / 192
+     - 24 / 216
+     - 24 / 216
      - 24 / 288
    * - 13.3 ns
      - 53 / 319
      - 53 / 319
-     - 53 / 479
+     - 53 / 585
 
 .. list-table:: Sweep D
    :header-rows: 1
@@ -733,7 +735,8 @@ assertion, which the specification allows, is never seen.
      - 84 / 24
      - 22 / 86
 
-The run passes with no error in 26 s, and in Verilator with its assertions on. The copy from
+The counts are those of run swe_mapper-signoff-11. The run passes with no error in 28 s, and in
+Verilator with its assertions on. The copy from
 before the change fails with 471 errors on the acknowledge at ``E`` in every sweep and at every
 clock, and with 13,269 acknowledges one ``ctrl_clk`` edge earlier than the interface document
 now gives. The short control reset fails with 20 early acknowledges and 10 wrong read words
