@@ -107,6 +107,11 @@ What release 1.6 changes:
   the eleven other entries.
 - The top's last repair stage runs up to four passes on the sign-off's timing and upsizes only
   the slow stages of a failing path. The new top needed all four.
+- The documents, which now state the abandon's window from the check of the bad beat, what
+  `STATUS` bits 6:0 and `busy` show, the correlator's arbitration slack (17 cycles at 8 lanes,
+  49 at 4), `outside_map` and `start_row` for discarded beats, the access timing for reads and
+  the end of the previous access, a `ctrl_clk` that stops between accesses, and the partition's
+  valid outputs low in reset.
 
 The power goal is met, with 100.778 mW at the top. Both cell area goals are missed, 441,877 um²
 against 435,000 um² in the partition and 543,084 um² against 491,000 um² at the top. The least
