@@ -71,6 +71,14 @@ export SCAN_ENABLE_BUFFERS = sg13g2_buf_2 sg13g2_buf_4
 export SCAN_ENABLE_FANOUT = 8
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SWE_FLOW_DIR)/first_place.tcl
 
+# Core reset line to the partitions' rst_n pins, west to east, with spans of about 0.7 mm
+export SWE_RESET_PORT = core_rst_n
+export SWE_RESET_PARTITIONS = u_corr0 u_corr1 u_corr2 u_corr3
+export SWE_RESET_LINE_CELL = sg13g2_buf_8
+export SWE_RESET_CENTRE_STAGES = 3
+export SWE_RESET_REACH = 150.0
+export SWE_RESET_DIODE_CELL = sg13g2_antennanp
+
 # Placement
 export PLACE_DENSITY = 0.60
 # Every port gets a buffer, as sign-off wants. The west ports' buffers land in the west port

@@ -13,3 +13,6 @@ source $::env(FLOW_COMMON)/scan_enable_tree.tcl
 # The tree holds its buffers and their nets, but the port net runs to the level-2 buffers all
 # along the strip, and held it reached a slew of 3.1 ns at the slow corner.
 [[[ord::get_db_block] findBTerm $::env(SCAN_ENABLE_PORT)] getNet] setDoNotTouch 0
+
+# Build the core reset's line to the partitions
+source $::env(SWE_FLOW_DIR)/reset_line.tcl
