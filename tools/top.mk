@@ -24,7 +24,7 @@ TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) $(TOP_SDC_FUNC) $(TOP_PARTITION_LEF) \
     $(addprefix $(PROJECT_ROOT)/flow/swe_mapper/,geometry.tcl post_floorplan.tcl pins.tcl share_ties.tcl fastroute.tcl fences.tcl \
         pins_north.txt pins_south.txt pins_west.txt floorplan.tcl pdn.tcl pdn_post.tcl) \
     $(addprefix $(PROJECT_ROOT)/flow/common/,tracks.tcl scan_swap.tcl corner_rc.tcl)
-TOP_PLACE_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/swe_mapper/,first_place.tcl scan_stitch.tcl place_repair.tcl) \
+TOP_PLACE_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/swe_mapper/,first_place.tcl reset_line.tcl scan_stitch.tcl place_repair.tcl) \
     $(addprefix $(PROJECT_ROOT)/flow/common/,scan_enable_tree.tcl spare_cells.tcl)
 
 .PHONY: top-synth top-floorplan top-place top-timing top-cts top-route top-final top-eco top-signoff top-route-probe top-picture \
