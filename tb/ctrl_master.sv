@@ -35,6 +35,18 @@ module ctrl_master (
     always @(posedge core_rst_n)
         core_reset_rise = $realtime;
 
+    // rising edges of ctrl_clk since the last fall of core_rst_n, and an acknowledge that rose
+    // after that fall while core_rst_n was low
+    int unsigned edges_since_core_fall = 0;
+    bit          ack_in_core_reset = 1'b0;
+    always @(posedge ctrl_clk)
+        if (edges_since_core_fall < 1000)
+            edges_since_core_fall++;
+    always @(negedge core_rst_n) begin
+        edges_since_core_fall = 0;
+        ack_in_core_reset = 1'b0;
+    end
+
     function automatic bit core_in_reset_at(input realtime moment);
         if (core_reset_fall < 0.0 || core_reset_fall > moment)
             return 1'b0;
@@ -73,8 +85,14 @@ module ctrl_master (
         if (reg_ack === 1'b1 && ack_before === 1'b0) begin
             if (req_at_edge !== 1'b1)
                 fail("reg_ack rose without reg_req");
-            if (core_in_reset_at($realtime - 10.0))
-                fail("reg_ack rose while core_rst_n was low");
+            // an access that the core performed before the reset may still be acknowledged at the
+            // first or second ctrl_clk edge after core_rst_n falls, never later in the reset
+            if (core_in_reset_at($realtime - 10.0)) begin
+                if (edges_since_core_fall > 2)
+                    fail("reg_ack rose while core_rst_n was low, later than the second ctrl_clk edge after its fall");
+                else
+                    ack_in_core_reset = 1'b1;
+            end
         end
         if (reg_ack === 1'b0 && ack_before === 1'b1 && req_at_edge === 1'b1 && ctrl_rst_n)
             fail("reg_ack fell while reg_req was high");

@@ -73,9 +73,9 @@ module mapper_port_properties (
     h15_no_ack_in_reset: assert property (@(posedge ctrl_clk)
         !ctrl_rst_n |=> !reg_ack);
 
-    // Check the acknowledge against the core reset
+    // Check the acknowledge against the core reset: at most the second ctrl_clk edge after its fall
     ack_needs_core: assert property (@(posedge ctrl_clk) disable iff (!ctrl_rst_n)
-        $rose(reg_ack) |-> $past(core_rst_n));
+        $rose(reg_ack) |-> $past(core_rst_n, 3));
 
     // Bound phase 4
     // H13 is bounded at four ctrl_clk cycles after the fall of reg_req, the length of a whole

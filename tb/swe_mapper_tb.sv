@@ -795,7 +795,7 @@ module swe_mapper_tb;
                 join
             end
         join
-        acked = acked_at_reset;
+        acked = acked_at_reset || (kind != 0 && u_ctrl.ack_in_core_reset);
         wait_core(40);
 
         // check what the access did
@@ -819,6 +819,9 @@ module swe_mapper_tb;
                     fail($sformatf("%s: PITCH_RATE 0x%08h after a read", what, data));
                 if (!write && !acked && rdata !== 32'd3000)
                     fail($sformatf("%s: the read performed after the reset returned 0x%08h", what, rdata));
+                if (!write && acked && rdata !== old_value)
+                    fail($sformatf("%s: the read acknowledged before or in the reset returned 0x%08h, expected 0x%08h",
+                                   what, rdata, old_value));
                 if (energy_after !== 32'd16)
                     fail($sformatf("%s: ENERGY_MIN 0x%08h after core_rst_n", what, energy_after));
             end
