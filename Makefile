@@ -25,8 +25,7 @@ test:
 	    "bench-sources=$(MAKE) --no-print-directory bench-sources" \
 	    "halt-cases=$(MAKE) --no-print-directory halt-cases" \
 	    "core-reset-ack=$(MAKE) --no-print-directory core-reset-ack" \
-	    "mapper-function=$(SIGNOFF) run signoff/swe_mapper.toml --only lock,design,bench --out $(CI_OUT)/swe_mapper" \
-	    "mapper-function-standin=$(MAKE) --no-print-directory standin-designs && $(SIGNOFF) run signoff/swe_mapper_standin.toml --only design,bench,mutants,coverage --out $(CI_OUT)/swe_mapper_standin" \
+	    "mapper-function=$(SIGNOFF) run signoff/swe_mapper.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/swe_mapper" \
 	    "control-checks=$(MAKE) --no-print-directory four-state four-state-fault read-latency read-latency-fault check-properties" \
 	    "correlator-function=$(SIGNOFF) run signoff/swe_correlator.toml --only lock,design,bench --out $(CI_OUT)/swe_correlator" \
 	    "partition-flow=$(MAKE) --no-print-directory ci-partition partition-views CORR_PLACED=" \
@@ -40,10 +39,9 @@ ci-top:
 	@$(MAKE) --no-print-directory check-floorplan
 	@$(MAKE) --no-print-directory check-floorplan-fault
 
-# Both levels from a clean checkout to GDS, their whole sign-off, the stand-in function checks,
-# the project's own checks, and the RTL against release 1.3's with both ECO patches, release
-# 1.5's clock gates and release 1.6's control crossing (SIGNOFF_ARGS=--record renews
-# runs/signoff.csv from this run)
+# Both levels from a clean checkout to GDS, their whole sign-off, the project's own checks, and
+# the RTL against release 1.3's with both ECO patches, release 1.5's clock gates and release
+# 1.6's control crossing (SIGNOFF_ARGS=--record renews runs/signoff.csv from this run)
 .PHONY: signoff
 signoff: bench-sources
 	@bash scripts/run_steps.sh \
@@ -51,7 +49,6 @@ signoff: bench-sources
 	    "partition-signoff=$(SIGNOFF) run signoff/swe_correlator.toml --out build/swe_correlator/signoff $(SIGNOFF_ARGS)" \
 	    "top-layout=$(MAKE) --no-print-directory top-fix" \
 	    "top-signoff=$(SIGNOFF) run signoff/swe_mapper.toml --out build/swe_mapper/signoff $(SIGNOFF_ARGS)" \
-	    "function-standin=$(MAKE) --no-print-directory function-standin" \
 	    "views=$(MAKE) --no-print-directory views check-views check-views-fault" \
 	    "floorplan=$(MAKE) --no-print-directory check-floorplan check-floorplan-fault" \
 	    "scan-flush=$(MAKE) --no-print-directory scan-flush scan-flush-fault" \
@@ -64,7 +61,7 @@ signoff: bench-sources
 	    "level-skew=$(MAKE) -k --no-print-directory check-skew check-skew-fault check-skew-spread-fault clock-insertion clock-insertion-fault" \
 	    "flat-timing=$(MAKE) --no-print-directory flat-timing FLAT_TOP=final && $(MAKE) --no-print-directory flat-timing-fault && $(MAKE) -k --no-print-directory check-budgets check-budgets-fault" \
 	    "correlation=$(MAKE) --no-print-directory correlation correlation-fault" \
-	    "spare-table=$(MAKE) --no-print-directory spare-table LAYOUT_RUN=swe_mapper-signoff-11" \
+	    "spare-table=$(MAKE) --no-print-directory spare-table LAYOUT_RUN=swe_mapper-signoff-12" \
 	    "halt-cases=$(MAKE) --no-print-directory halt-cases halt-cases-fault" \
 	    "core-reset-ack=$(MAKE) --no-print-directory core-reset-ack core-reset-ack-fault" \
 	    "clock-gates=$(MAKE) --no-print-directory clock-gate-checks clock-gate-checks-fault" \
@@ -111,26 +108,6 @@ check-budgets:
 .PHONY: check-budgets-fault
 check-budgets-fault:
 	@python3 tests/faults/budget_fault.py --flat $(BUDGET_FLAT) --out $(BUDGET_FAULT) $(BUDGET_ARGS)
-
-# Design files whose bench leaves out the locked run resets_min, for the stand-in configurations
-STANDIN_DIR := build/standin
-STANDIN_DROP := resets_min
-
-.PHONY: standin-designs function-standin
-standin-designs:
-	@mkdir -p $(STANDIN_DIR)
-	@python3 scripts/standin_design.py design.json $(STANDIN_DIR)/design.json --drop $(STANDIN_DROP)
-	@python3 scripts/standin_design.py designs/swe_correlator.json $(STANDIN_DIR)/swe_correlator.json --drop $(STANDIN_DROP)
-	@if python3 scripts/standin_design.py design.json $(STANDIN_DIR)/fault.json --drop no_such_run > /dev/null; then \
-	    echo "standin-designs: FAIL, a run that design.json does not hold was left out without an error"; exit 1; fi
-
-# Coverage and mutants of both levels on the eleven other runs; the main sign-offs' gate
-# simulation judges each run on its own, so it needs no stand-in
-function-standin: standin-designs bench-sources
-	@$(SIGNOFF) run signoff/swe_correlator_standin.toml --only design,bench,coverage,mutants \
-	    --out $(STANDIN_DIR)/swe_correlator
-	@$(SIGNOFF) run signoff/swe_mapper_standin.toml --only design,bench,coverage,mutants \
-	    --out $(STANDIN_DIR)/swe_mapper
 
 # Copy the committed bench, cases and model, then patch the copy
 .PHONY: bench-sources

@@ -111,30 +111,10 @@ module halt_cases_tb;
         .out_data   (out_data)
     );
 
-    // Give ctrl_master a view of core_rst_n that falls just after the second ctrl_clk edge of
-    // the reset and rises with it. "Interface of swe_mapper", section "Resets", now lets reg_ack
-    // rise at the first two ctrl_clk edges after the assertion, so ctrl_master's check fails
-    // only on an acknowledge at a later edge.
-    logic [1:0] core_reset_edges_n = 2'b11;
-    logic       core_rst_late_n = 1'b1;
-
-    always @(posedge ctrl_clk or posedge core_rst_n)
-        if (core_rst_n)
-            core_reset_edges_n <= 2'b11;
-        else
-            core_reset_edges_n <= {core_reset_edges_n[0], 1'b0};
-
-    // Fall at the falling edge after, so that the view never changes at an edge that ctrl_master judges
-    always @(negedge ctrl_clk or posedge core_rst_n)
-        if (core_rst_n)
-            core_rst_late_n <= 1'b1;
-        else
-            core_rst_late_n <= core_reset_edges_n[1];
-
     ctrl_master u_ctrl (
         .ctrl_clk   (ctrl_clk),
         .ctrl_rst_n (ctrl_rst_n),
-        .core_rst_n (core_rst_late_n),
+        .core_rst_n (core_rst_n),
         .reg_req    (reg_req),
         .reg_ack    (reg_ack),
         .reg_write  (reg_write),
@@ -142,12 +122,6 @@ module halt_cases_tb;
         .reg_wdata  (reg_wdata),
         .reg_rdata  (reg_rdata)
     );
-
-    // Turn off ack_needs_core alone, because it still forbids any acknowledge while core_rst_n
-    // is low. "Interface of swe_mapper", section "Resets", now allows one at the first two
-    // ctrl_clk edges after the assertion.
-    initial
-        $assertoff(0, u_port_properties.ack_needs_core);
 
     // Watch the dispatcher's job issue inside the block
     bind job_dispatcher dispatcher_halt_check u_halt_check (
