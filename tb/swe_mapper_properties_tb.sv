@@ -213,9 +213,9 @@ module swe_mapper_properties_tb;
                 reg_ack = 1'b1;
                 ctrl_cycles(2);
             end
-            // Acknowledge at the fourth ctrl_clk edge after the core reset falls. The property
-            // looks back three samples, so it still passes an acknowledge at the third edge,
-            // which the interface document's Resets already forbids.
+            // Acknowledge at the third ctrl_clk edge after the core reset falls, one later than
+            // the interface document's Resets allows. The value changes after a falling edge,
+            // so the property first samples it at the next rising edge, as a register's output.
             "ack_needs_core": begin
                 reg_req = 1'b1;
                 ctrl_cycles(1);
