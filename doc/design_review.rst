@@ -637,15 +637,19 @@ Findings
      - documents only
      - done
    * - 57
-     - The locked bench and its port properties keep the rule that ``reg_ack`` never rises
+     - The locked bench and its port properties held the rule that ``reg_ack`` never rises
        while ``core_rst_n`` is low. After row 50 only a register that the port's logic reads
-       asynchronously could meet it, so ``resets_min`` fails at the core reset offsets 13 to
+       asynchronously could meet it, so ``resets_min`` failed at the core reset offsets 13 to
        15, and the sign-off's coverage, mutants and gate simulation, which need every run to
-       pass, can't judge the design.
+       pass, could not judge the design.
      - serious
-     - None in the design. The rule is listed as open at both levels.
-     - ``resets_min`` in the sign-off's bench
-     - open
+     - None in the design. The locked bench follows the interface document's Resets:
+       ``ctrl_master`` and ``ack_needs_core`` allow ``reg_ack`` to rise at the first or second
+       ``ctrl_clk`` edge after the assertion, and ``resets_min`` counts such an access as
+       performed before the reset, so a read acknowledged then must return the old value.
+     - ``resets_min`` in the sign-off's bench at both levels; ``make halt-cases``
+       (``core_reset_ctrl``, with ``ack_needs_core`` on)
+     - passes
 
 The review found no fault in the compare ahead of the output register: the mask takes the
 same ``confidence`` register that is sent, in the cycle that chooses between quotient and
