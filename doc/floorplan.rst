@@ -406,6 +406,44 @@ port columns, they put arbitration 2.6 mm from the SRAMs' address pins, which th
 setup by 1.07 ns (run swe_mapper-budgets-2). The west column also holds the register file, the control port and the reset
 synchronizers, next to the ``reg_*`` pins.
 
+Core reset line
+---------------
+
+In scan shift, ``test_mode`` bypasses every reset synchronizer, so ``core_rst_n`` reaches each
+flip-flop of both levels directly, and the shift-mode constraints bound it at 7.5 ns from the
+port. The partition's own reset tree takes 3.2 ns of that from its ``rst_n`` pin at the slow
+corner, recovery included (the partition alone keeps 4.296 ns of slack on ``rst_n``). The
+partitions' timing views end ``rst_n`` at their synchronizers, so the top's repairs never see
+this path, and the placement builds the top's part itself
+(``flow/swe_mapper/reset_line.tcl``).
+
+The line is seven ``sg13g2_buf_8`` on sites fixed before the first full placement: one at each
+end of the centre beside the near partition's pin, one more at each end for the wire over P1
+to P0's pin and over P2 to P3's pin, and three between them, about 0.7 mm apart. The buffers
+and their nets are held, so no repair changes them. The top's reset synchronizer and the
+test-mode bypass ahead of the top's own reset tree join the line at its middle buffer, so that
+the tree spreads from the middle of the centre. The port's wire runs 1.5 mm on Metal5 over P0
+and P1 to the first buffer, since the plain channels and the core above and below the
+partitions take no cells. A diode (``sg13g2_antennanp``) beside that buffer takes the wire's
+antenna charge, because the antenna repair leaves a held net alone.
+
+The flat timing of run swe_mapper-signoff-12 gives this slack on ``core_rst_n`` through each
+partition's ``rst_n`` in scan shift at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Flat slack (ns)
+   * - P0 (``u_corr0``)
+     - +3.500
+   * - P1 (``u_corr1``)
+     - +3.687
+   * - P2 (``u_corr2``)
+     - +2.552
+   * - P3 (``u_corr3``)
+     - +2.372
+
 Pins
 ----
 

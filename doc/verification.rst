@@ -266,7 +266,8 @@ Results
 -------
 
 All twelve entries pass on the RTL (with 4 lag lanes) in Verilator 5.046, in the sign-off
-command's ``bench`` check at the top and in the partition's, and its ``design`` check passes.
+command's ``bench`` check at the top and in the partition's, and its ``design`` check passes
+(run swe_mapper-signoff-12, which also passes every entry on both levels' netlists).
 The runs in the team's four-state simulator, and those of ``ready_random``, ``resets_min``,
 ``registers`` and ``abandon`` with other seeds, were made with the bench's earlier rule for an
 acknowledge in the core reset and were not repeated. The times below are the sign-off
@@ -640,14 +641,14 @@ case fails on the edge ``n + 3`` or on the bound check.
      - Result
      - Core cycles
      - Time
-   * - ``make halt-cases``, RTL (the simulator, 2 threads)
+   * - ``make halt-cases``, RTL (the simulator, 4 threads, run swe_mapper-signoff-12)
      - PASS, 4 of 4 cases
      - 3,460,344
-     - 191 s
-   * - ``make halt-cases-fault`` (2 threads)
+     - 197 s
+   * - ``make halt-cases-fault`` (run swe_mapper-signoff-12)
      - PASS, ``complete_map`` fails at ``n + 3`` and on the bound check
      - 3,391,845
-     - 169 s
+     - 200 s
 
 Note that ``complete_map`` takes most of the time, because map 0 must be sent whole before the
 early start can meet a complete map. A read of ``ERRORS`` performed at ``n + 2`` is not placed,

@@ -686,3 +686,57 @@ something is beside this file, named in the last column.
      - 0 and 0
      - 441,877 and 543,084
      - swe_mapper-signoff-11
+   * - swe_mapper, reset layout 1 (line placed by the placer, release 1.6's partition)
+     - detailed route (flat timing on the placement: shift +0.610 ns)
+     - -0.027
+     - -0.027
+     - +0.217
+     - not kept
+     - not kept
+     - --
+     - swe_mapper-reset-1
+   * - swe_mapper, reset layout 2 (line on fixed sites, the top's loads behind a free buffer)
+     - global route (flat timing on the placement: shift -0.578 ns)
+     - -0.102
+     - -0.160
+     - +0.298
+     - not kept
+     - --
+     - --
+     - swe_mapper-reset-1
+   * - swe_mapper, reset layout 3 (the top's loads on the nearest line buffer)
+     - global route (flat timing on the placement: shift +0.577 ns)
+     - +0.144
+     - 0
+     - +0.260
+     - not kept
+     - --
+     - --
+     - swe_mapper-reset-1
+   * - swe_mapper, reset layout 4 (the top's loads on the middle buffer)
+     - sign-off; antenna failed on the port's net (395 against 200)
+     - +0.290
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 538,400
+     - swe_mapper-reset-1
+   * - swe_mapper, reset layout 5 (a diode beside the first buffer)
+     - the sign-off's slack, electrical and antenna checks
+     - +0.211
+     - 0
+     - +0.275
+     - 0
+     - 0
+     - --
+     - swe_mapper-reset-1
+   * - both levels, signoff-12 (make signoff from a clean checkout of 2d70454, release 1.7)
+     - sign-off: OPEN at both levels (the cell area goals, the top's control mutants and levels check); the port properties' fault run failed until commit ea5c249
+     - +0.729, +0.209
+     - 0
+     - +0.078, +0.095
+     - 0 and 0
+     - 0 and 0
+     - 441,877 and 537,766
+     - swe_mapper-signoff-12

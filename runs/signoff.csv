@@ -18,20 +18,20 @@ swe_correlator,wire_length_um,932723
 swe_mapper,bench_cycles,291152
 swe_mapper,bench_cycles_per_pixel,403.8
 swe_mapper,bench_lag_lanes,4
-swe_mapper,cell_area_um2,543084
+swe_mapper,cell_area_um2,537766
 swe_mapper,core_area_um2,6.56913e+06
 swe_mapper,cycles_per_pixel_at_8_lanes,201.9
 swe_mapper,die_area_um2,6.72069e+06
-swe_mapper,excepted_endpoints,2428
+swe_mapper,excepted_endpoints,2432
 swe_mapper,exceptions,16
-swe_mapper,hold_slack_ns,0.068968
+swe_mapper,hold_slack_ns,0.095329
 swe_mapper,max_delays_ns,7.5
 swe_mapper,period_ns,7.5
-swe_mapper,power_mw,100.778
-swe_mapper,setup_slack_ns,0.110884
+swe_mapper,power_mw,101.098
+swe_mapper,setup_slack_ns,0.208596
 swe_mapper,synth_cells,20726
-swe_mapper,timed_endpoints,21194
-swe_mapper,wire_length_um,5.45198e+06
+swe_mapper,timed_endpoints,21196
+swe_mapper,wire_length_um,5.48975e+06
 swe_mapper_confidence_threshold,bench_cycles,291131
 swe_mapper_confidence_threshold,bench_cycles_per_pixel,403.8
 swe_mapper_confidence_threshold,bench_lag_lanes,4

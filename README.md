@@ -9,128 +9,112 @@ position word per pixel to the scan converter.
 
 ![Routed top level: partitions P0 and P1 west, P2 and P3 east, the bank array of sixteen SRAMs in the middle, Metal2 to Metal5](doc/images/swe_mapper_routed.png)
 
-The picture is the routed top of release 1.6 from run swe_mapper-signoff-11
+The picture is the routed top of release 1.7 from run swe_mapper-signoff-12
 (`make top-picture`), drawn from the top's final GDS with the partitions' own routing.
 
 ## Targets and results
 
-The release 1.6 column comes from run swe_mapper-signoff-11, `make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record` from a clean checkout of commit 475b9d6. Its 23 steps ran in 153
-minutes and 21 of them passed: the flat timing failed in shift mode, and the scan flush's
-fault run failed on a fault of its own script, which commit dd1ea50 mends (record
-swe_mapper-signoff-11). The release 1.5 column comes from run swe_mapper-signoff-10 (commit
-1647086). A figure taken from another run or record names it. The run records are in `runs/`.
+The release 1.7 column comes from run swe_mapper-signoff-12, `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` from a clean checkout of commit 2d70454. Its 22 steps ran in 148
+minutes and 21 of them passed: the port properties' fault run failed, because its fault for
+`ack_needs_core` had become legal under the locked bench's new rule; commit ea5c249 mends the
+fault, and on the same build the check then passed (record swe_mapper-signoff-12). The release
+1.6 column comes from run swe_mapper-signoff-11 (commit 475b9d6). A figure taken from another
+run or record names it. The run records are in `runs/`.
 
-| Target | Specification or goal | Release 1.6 (run swe_mapper-signoff-11) | Release 1.5 (run swe_mapper-signoff-10) | How measured |
+| Target | Specification or goal | Release 1.7 (run swe_mapper-signoff-12) | Release 1.6 (run swe_mapper-signoff-11) | How measured |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 7.5 ns, slack >= 0 at sign-off | partition +0.729 ns, top +0.111 ns (after four passes of the last repair stage) | partition +0.729 ns, top +0.121 ns | sign-off of each level |
-| Hold, fast corner | >= 0 at sign-off | partition +0.078 ns, top +0.069 ns | partition +0.078 ns, top +0.085 ns | as above |
-| Flat timing across both levels, all four placements | no partition port that passes alone fails flat | functional mode: 0 such ports, flat setup +0.111 ns, hold +0.069 ns; shift mode, slow corner: `u_corr2/rst_n` and `u_corr3/rst_n` pass alone and fail flat, -1.142 ns on the recovery of `core_rst_n` through the test-mode bypass (missed) | 0 such ports, flat setup +0.122 ns, hold +0.085 ns (shift mode +0.028 ns, the recovery of `core_rst_n` in `u_corr3`) | `flat-timing` |
-| Partition port budgets, all four placements, both modes and corners | the top keeps inside its share at every budgeted port (partition floorplan document, Timing budgets), with at least 0.453 ns to spare at the least | 150 ports within budget, 0.619 ns to spare at the least (`u_corr2/scan_out[0]`) | 150 ports within budget, 0.343 ns to spare at the least | `flat-timing`, `check-budgets` |
-| Latest register of either level, sign-off's extraction, slow corner | <= 2.8 ns (floorplan document, Clock tree) | 2.681 ns | 2.634 ns | `check-skew`, `clock-insertion` |
-| Spread of the top's registers, same | <= 200 ps | 0.132 ns | 0.147 ns | `check-skew` |
-| Skew across a partition's boundary, and top against partition | 0.30 ns and 0.50 ns | 0.175 ns at the ports and 0.186 ns overall at worst | 0.162 ns and 0.205 ns | `check-skew` |
-| SRAM against the registers that feed or read it | 0.50 ns | 0.111 ns at worst | 0.153 ns | `check-skew` |
-| The flow's final timing against the sign-off's, same database | slack within 50 ps, clock arrivals within 20 ps | no difference at the 0.1 ps printed, at both levels, both modes, slow and fast corners | the same | `correlation` (method in records swe_correlator-correlation-1 and swe_mapper-correlation-1) |
-| Placement estimate against the extraction, 100 worst setup paths, slow corner | given in the correlation records | partition mean -0.019 ns, top mean -0.428 ns | partition mean -0.019 ns, top mean -0.438 ns | as above |
+| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 7.5 ns, slack >= 0 at sign-off | partition +0.729 ns, top +0.209 ns (the last repair stage found nothing to change) | partition +0.729 ns, top +0.111 ns (after four passes of the last repair stage) | sign-off of each level |
+| Hold, fast corner | >= 0 at sign-off | partition +0.078 ns, top +0.095 ns | partition +0.078 ns, top +0.069 ns | as above |
+| Flat timing across both levels, all four placements | no partition port that passes alone fails flat | 0 such ports in either mode; flat setup +0.211 ns in functional mode and +0.747 ns in scan shift, hold +0.095 ns; `core_rst_n` through the partitions' test-mode bypass +2.372 ns at worst (`u_corr3`) | functional mode: 0 such ports, flat setup +0.111 ns, hold +0.069 ns; shift mode, slow corner: `u_corr2/rst_n` and `u_corr3/rst_n` pass alone and fail flat, -1.142 ns on the recovery of `core_rst_n` through the test-mode bypass (missed) | `flat-timing` |
+| Partition port budgets, all four placements, both modes and corners | the top keeps inside its share at every budgeted port (partition floorplan document, Timing budgets), with at least 0.453 ns to spare at the least | 150 ports within budget, 0.769 ns to spare at the least (`u_corr1/res_valid`) | 150 ports within budget, 0.619 ns to spare at the least (`u_corr2/scan_out[0]`) | `flat-timing`, `check-budgets` |
+| Latest register of either level, sign-off's extraction, slow corner | <= 2.8 ns (floorplan document, Clock tree) | 2.614 ns | 2.681 ns | `check-skew`, `clock-insertion` |
+| Spread of the top's registers, same | <= 200 ps | 0.146 ns | 0.132 ns | `check-skew` |
+| Skew across a partition's boundary, and top against partition | 0.30 ns and 0.50 ns | 0.162 ns at the ports and 0.213 ns overall at worst | 0.175 ns at the ports and 0.186 ns overall at worst | `check-skew` |
+| SRAM against the registers that feed or read it | 0.50 ns | 0.147 ns at worst | 0.111 ns at worst | `check-skew` |
+| The flow's final timing against the sign-off's, same database | slack within 50 ps, clock arrivals within 20 ps | no difference at the 0.1 ps printed, at both levels, both modes, slow and fast corners | no difference at the 0.1 ps printed, at both levels, both modes, slow and fast corners | `correlation` (method in records swe_correlator-correlation-1 and swe_mapper-correlation-1) |
+| Placement estimate against the extraction, 100 worst setup paths, slow corner | given in the correlation records | partition mean -0.019 ns, top mean -0.552 ns | partition mean -0.019 ns, top mean -0.428 ns | as above |
 | Throughput, scaled to 8 lag lanes | <= 300 cycles per pixel | 201.9 (403.8 at 4 lanes) | 201.9 (403.8 at 4 lanes) | bench `+test=workload` |
 | Lag lanes | 4 to 8, nearest the 17,000-cell estimate | 4 | 4 | `LAG_LANES` |
 | Partition cells | estimate 17,000, limit 34,000 | 18,148 after synthesis, 21,491 as placed with 360 spare and tie cells | the same | sign-off size check |
-| Top cells | estimate 14,000, limit 28,000 | 20,726 after synthesis, 35,233 as placed with 780 spare and tie cells | 21,016 after synthesis, 34,765 as placed | sign-off size check |
+| Top cells | estimate 14,000, limit 28,000 | 20,726 after synthesis, 34,349 as placed with 780 spare and tie cells | 20,726 after synthesis, 35,233 as placed | sign-off size check |
 | Partition cell area | goal <= 435,000 um² | 441,877 um² (goal missed) | 441,877 um² | sign-off goals |
-| Top cell area, partitions and SRAMs left out | goal <= 491,000 um² | 543,084 um² (goal missed) | 539,886 um² | sign-off goals |
-| Spare cells | about 1 to 2% of each level's cells, a group in each of release 1.3's windows | partition 264 spares and 96 tie cells in 24 groups, top 572 spares and 208 tie cells in 52 groups, none used | the same, none used | `spare-table` |
+| Top cell area, partitions and SRAMs left out | goal <= 491,000 um² | 537,766 um² (goal missed) | 543,084 um² | sign-off goals |
+| Spare cells | about 1 to 2% of each level's cells, a group in each of release 1.3's windows | partition 264 spares and 96 tie cells in 24 groups, top 572 spares and 208 tie cells in 52 groups, none used | partition 264 spares and 96 tie cells in 24 groups, top 572 spares and 208 tie cells in 52 groups, none used | `spare-table` |
 | Clock gates | in front of register groups that hold their value on most cycles, enables from registers of the own level (specification, Clocks, resets and scan) | 36 in each partition, 68 at the top | 36 and 68 | `sg13g2_slgcp_1` cells in each level's final DEF |
 | Outline | partition <= 745,000 um², top <= 6,721,000 um² (goals from RTL freeze) | 744,775 um² and 6,720,692 um² | the same | sign-off goals |
 | Starting utilization | partition 58%, top free area 52%, within 3 points | 58.8%, 50.6% | 58.8%, 50.6% | `check-floorplan` |
 | Plain channels between partitions | <= 25 um | 20.2 um | 20.2 um | `check-floorplan` |
 | Global route overflow | none | 0 at both levels | 0 at both levels | flow logs |
-| Antennas across the partitions' edges | the kit's ratio, up to 220 against 200 | no marker in the merged GDS | no marker | `check-antenna` |
+| Antennas across the partitions' edges | the kit's ratio, up to 220 against 200 | no marker in the merged GDS | no marker in the merged GDS | `check-antenna` |
 | Read request to lanes, no contention | <= 6 cycles | 6 in every partition | 6 in every partition | `read-latency` |
 | Control outputs after reset | never unknown | 33 known (3 top outputs, 28 partition pins, 2 register bits) | 33 known | `four-state` |
-| Scan | every chain flushes at both levels | 11 chains: eight partition chains of 2,224 and 2,225 flops, top chains of 1,944 and 1,943 and the `ctrl_clk` chain of 74, all flushed (the fault run after commit dd1ea50, see record swe_mapper-signoff-11) | 11 chains, the `ctrl_clk` chain of 72, all flushed | `scan-flush` |
+| Scan | every chain flushes at both levels | 11 chains: eight partition chains of 2,224 and 2,225 flops, top chains of 1,944 and 1,943 and the `ctrl_clk` chain of 74, all flushed | the same, all flushed after commit dd1ea50 | `scan-flush` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | no line over 5 um wide | `check-tm2` |
 | Clock-path slew | measured where the SDC limits it | no limit in the SDC (not applicable) | not applicable | `check-clock-slew` |
-| Static IR drop | 1.5% per level, top at most 0.13% | top 0.221% on VDD (0.213% on VSS), partition 0.070% on VSS | top 0.177% on VSS (0.149% on VDD), partition 0.070% | sign-off ir check |
-| Power in the workload | goal: top <= 110.0 mW | top 100.778 mW (goal met), each partition 19.974 mW | top 100.607 mW, each partition 19.975 mW | sign-off power check |
-| Hold buffers at the top | <= 639, or each traced to its cause | 1,947: 328 at the tree, 318 at global route and 1,358 from the repair on the routed database for 38 endpoints already at +0.041 ns (not traced buffer by buffer) | 1,270 | `hold*` cells in the top's final DEF, counted as in record swe_mapper-breakdown-1 |
-| Bench, all runs | BENCH PASS, under 40 s together | 11 of 12 entries at both levels, in 168 s at the top and 170 s in the partition's sign-off; `resets_min` fails on the locked bench's old rule (listed) | 12 of 12 in 104 s at the top, 12 of 12 in 121 s in the partition's sign-off | sign-off bench check |
-| Halt cases | every case of review rows 28 to 31 and 37 passes, and a dispatcher that halts one cycle late fails (Design review) | 4 of 4 cases pass, and the late dispatcher fails `complete_map` | the same | `halt-cases`, `halt-cases-fault` |
-| Control port around the resets | the interface document's Resets at every phase, and release 1.5's RTL and a control reset under its minimum fail (Design review, rows 50 to 57) | 12 sweeps at 3.6 to 20 ns pass with no error; release 1.5's RTL fails with 471 missed acknowledges, the short reset with 20 early acknowledges and 10 wrong words | not run | `core-reset-ack`, `core-reset-ack-fault` |
-| Bound checks of the clock gates and the design's intent | no assertion fails on the RTL, and each fault fails on its own assertion | clock gates 2 entries pass and 3 faults fail, design 4 entries pass and 8 faults fail, each on its own assertion | the same | `clock-gate-checks`, `design-checks` and their fault runs |
-| Coverage | 90% of lines and branches | the sign-off's check can't judge (needs `resets_min`); the stand-in on the other eleven entries: partition 100% and 99.7%, top 99.8% and 99.7% | 100% and 100% at both levels | sign-off coverage check, `function-standin` |
-| Mutants | 85% of 30, 70% of 20 in control | the sign-off's check can't judge (needs `resets_min`); the stand-in: partition 26 of 30 and 15 of 20, top 28 of 30 and 13 of 20 (control bar missed by one equivalent survivor) | top 28 of 30 and 14 of 20, partition 26 of 30 and 15 of 20 | sign-off mutants check, `function-standin` |
+| Static IR drop | 1.5% per level, top at most 0.13% | top 0.226% on VDD (0.178% on VSS), partition 0.070% on VSS | top 0.221% on VDD (0.213% on VSS), partition 0.070% on VSS | sign-off ir check |
+| Power in the workload | goal: top <= 110.0 mW | top 101.098 mW (goal met), each partition 19.974 mW | top 100.778 mW, each partition 19.974 mW | sign-off power check |
+| Hold buffers at the top | <= 639, or each traced to its cause | 1,638: 297 at the tree, 204 at global route, 1 at placement, and 1,136 from the repair on the routed database, 1,135 of them for 39 endpoints, scan data inputs among them, whose worst hold slack was +0.024 ns against its margin of 0.08 ns (not traced buffer by buffer) | 1,947 | `hold*` cells in the top's final DEF, counted as in record swe_mapper-breakdown-1 |
+| Bench, all runs | BENCH PASS, under 40 s together | 12 of 12 entries at both levels, in 216 s at the top and 169 s in the partition's sign-off | 11 of 12 at both levels, in 168 s and 170 s; `resets_min` failed on the locked bench's earlier rule | sign-off bench check |
+| Halt cases | every case of review rows 28 to 31 and 37 passes, and a dispatcher that halts one cycle late fails (Design review) | 4 of 4 cases pass, and the late dispatcher fails `complete_map` | 4 of 4 cases pass, and the late dispatcher fails `complete_map` | `halt-cases`, `halt-cases-fault` |
+| Control port around the resets | the interface document's Resets at every phase, and release 1.5's RTL and a control reset under its minimum fail (Design review, rows 50 to 57) | every sweep at 3.6 to 20 ns passes with no error; release 1.5's RTL fails with 471 missed acknowledges, the short reset with 20 early acknowledges and 10 wrong words | 12 sweeps at 3.6 to 20 ns pass with no error; release 1.5's RTL fails with 471 missed acknowledges, the short reset with 20 early acknowledges and 10 wrong words | `core-reset-ack`, `core-reset-ack-fault` |
+| Bound checks of the clock gates and the design's intent | no assertion fails on the RTL, and each fault fails on its own assertion | clock gates 2 entries pass and 3 faults fail, design 4 entries pass and 8 faults fail, each on its own assertion | clock gates 2 entries pass and 3 faults fail, design 4 entries pass and 8 faults fail, each on its own assertion | `clock-gate-checks`, `design-checks` and their fault runs |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels (partition 514 lines and 295 branches, top 1,305 and 660) | the sign-off's check could not judge; a stand-in on the other eleven entries | sign-off coverage check |
+| Mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 and 15 of 20, top 28 of 30 and 13 of 20 (control bar missed by one, listed) | the sign-off's check could not judge; a stand-in gave the same figures | sign-off mutants check |
+| Gate simulation | every bench entry on each level's netlists | 24 of 24 items at both levels | 22 of 24 (`resets_min` failed) | sign-off gatesim check |
 | DRC and LVS | clean | clean at both levels (layer density not checked) | clean at both levels | sign-off drc and lvs checks |
-| Hand-off views | Liberty against the routed top within the stated tolerance | every port of the slow, typical and fast views within 7.9 ps of the routed top (tolerance 11.5 to 16.3 ps) | within 7.9 ps (tolerance 11.6 to 14.0 ps) | `check-views` |
+| Hand-off views | Liberty against the routed top within the stated tolerance | every port of the slow, typical and fast views within 7.9 ps of the routed top (tolerance 11.5 to 13.5 ps) | within 7.9 ps (tolerance 11.5 to 16.3 ps) | `check-views` |
 
 The goals on power and cell area are release 1.5's, in the sign-off configurations. The top's
-IR drop of at most 0.13%, the hold buffers and the flat timing of the shift mode are the
-project's targets that stand in `signoff/pending`. The least budget margin is met in this
-release. The goal tables of release 1.2's and release 1.4's ECOs belong to those releases and
-are kept in the README of commit 0ce0948.
+IR drop of at most 0.13% and the hold buffers are the project's targets that stand in
+`signoff/pending`. The goal tables of release 1.2's and release 1.4's ECOs belong to those
+releases and are kept in the README of commit 0ce0948.
 
-## Status: release 1.6
+## Status: release 1.7
 
-Release 1.6 mends the control port's crossing around the resets and lays the top out again
-from the changed RTL. The partition's RTL and flow are release 1.5's. The block behaves as
-release 1.5 at every port and register but the control port (`ID` still reads 0x5357_0304
-with 4 lag lanes): an access takes 140 ns at the rated clocks, one `ctrl_clk` and one
-`core_clk` cycle more than before, `reg_ack` can still rise at the first two `ctrl_clk` edges
-after `core_rst_n` falls for an access that the core domain had performed, and the minimum
-lengths of both resets grew (interface document, Resets).
+Release 1.7 lays the top out again with a held line of buffers that carries `core_rst_n` to the
+four partitions (floorplan document, Core reset line), so the flat timing of scan shift passes.
+The RTL, the function and the partition's layout are release 1.6's (`ID` reads 0x5357_0304
+with 4 lag lanes). The locked bench now follows the interface document's Resets, and the
+sign-off's own bench, coverage, mutant and gate simulation checks judge every entry at both
+levels.
 
-Run swe_mapper-signoff-11 gave SIGNOFF OPEN at `swe_correlator` (23 checks passed) and at
-`swe_mapper` (24 passed): everything that fails is on the pending list. At both levels the
-locked bench's `resets_min` fails, because it keeps release 1.5's rule that `reg_ack` never
-rises while `core_rst_n` is low, and the coverage and mutant checks, which need every run to
-pass, judge nothing, nor does the gate simulation of that run. Both cell area goals are missed,
-and the top's levels check reads the partition's verdict. Release 1.6 is therefore not signed
-off (record swe_mapper-signoff-11).
+Run swe_mapper-signoff-12 gave SIGNOFF OPEN at `swe_correlator` (27 checks passed, its cell
+area goal open) and at `swe_mapper` (27 passed; the control mutants, the cell area goal and the
+levels check, which reads the partition's verdict, open). Everything that fails is on the
+pending list, and release 1.7 is therefore not signed off (record swe_mapper-signoff-12).
 
-What release 1.6 changes:
+What release 1.7 changes:
 
-- The RTL of the control crossing (`changes/core_reset_crossing.patch`, Design review, rows 50
-  to 57). The core reset clears the first stage of the port's done synchronizer alone, so its
-  assertion reaches the port's logic through one `ctrl_clk` stage. In the core domain the
-  access's `taken` register has no reset, so a reset can only end `perform`, and the done level
-  rises one edge after the access. In the control domain `busy` holds the port's phase without
-  reset, and `acc_req` rises one edge after the held words load, from `launch`, which the
-  control reset clears first. `make rtl-release-check` takes this patch out first.
-- The sign-off's reset entry for the core reset names the first stage alone, and on release
-  1.5's RTL it leaves the crossing into the second stage unlisted (record swe_mapper-crossing-1).
-- The benches. `make core-reset-ack` sweeps both resets over every phase of accesses at three
-  `ctrl_clk` periods each and fails on release 1.5's RTL and on a control reset under its
-  minimum. The halt cases' core reset case follows the new rule. The locked bench keeps the old
-  rule that `reg_ack` never rises while `core_rst_n` is low, so `resets_min` fails, and with
-  it the sign-off's coverage and mutant checks, which need every run to pass. Stand-in
-  configurations (`signoff/*_standin.toml`, `make function-standin`) run those two checks on
-  the eleven other entries.
-- The top's last repair stage runs up to four passes on the sign-off's timing and upsizes only
-  the slow stages of a failing path. The new top needed all four.
-- The documents, which now state the abandon's window from the check of the bad beat, what
-  `STATUS` bits 6:0 and `busy` show, the correlator's arbitration slack (17 cycles at 8 lanes,
-  49 at 4), `outside_map` and `start_row` for discarded beats, the access timing for reads and
-  the end of the previous access, a `ctrl_clk` that stops between accesses, and the partition's
-  valid outputs low in reset.
+- The top's layout. The first placement puts seven `sg13g2_buf_8` on fixed sites from the
+  port along the centre to the four `rst_n` pins and holds them, with a diode at the first
+  buffer against the port's 1.5 mm wire. The top's reset synchronizer and the test-mode bypass
+  of its own reset tree join the line at its middle buffer. In scan shift `core_rst_n` now
+  reaches every partition flip-flop with 2.372 ns to spare at the slow corner (record
+  swe_mapper-reset-1). The top's setup slack is +0.209 ns with no change from the last repair
+  stage, and its cell area fell to 537,766 um².
+- The benches. The locked control master, port properties and top bench allow `reg_ack` to
+  rise in a core reset only at the first two `ctrl_clk` edges after its fall, as the interface
+  document does, and `resets_min` passes at both levels. The stand-in configurations are gone.
+  The halt cases' bench gives `ctrl_master` the core reset itself with `ack_needs_core` on, and
+  the port properties' fault run acknowledges at the third edge.
 
-The power goal is met, with 100.778 mW at the top. Both cell area goals are missed, 441,877 um²
-against 435,000 um² in the partition and 543,084 um² against 491,000 um² at the top. The least
-budget margin now meets its target (0.619 ns against 0.453 ns). The top's IR drop (0.221%
-against 0.13%) and its hold buffers (1,947 against 639) are missed, and the flat timing fails in
-shift mode at the slow corner, where the recovery of `core_rst_n` into the two east partitions
-through the test-mode bypass misses its 7.5 ns bound by 1.142 ns. The next section lists each
-open item.
+The power goal is met, with 101.098 mW at the top. Both cell area goals are missed, 441,877 um²
+against 435,000 um² in the partition and 537,766 um² against 491,000 um² at the top. The top's
+draw of control mutants catches 13 of 20 against 14. The top's IR drop (0.226% against 0.13%)
+and its hold buffers (1,638 against 639) are missed. The next section lists each open item.
 
 ## Releases
 
 Each release is rebuilt with `git checkout <commit> && make signoff NUM_CORES=8` from a clean
 checkout with `build/` linked to an empty folder. For releases 1.2 to 1.4 that command also
-builds their ECOs and ECO'd tops. Release 1.5 is commit 1647086 and release 1.6 commit
-475b9d6, each with its records and documents in the commits that follow. Every record stays in
+builds their ECOs and ECO'd tops. Release 1.5 is commit 1647086, release 1.6 commit 475b9d6
+and release 1.7 commit 2d70454, each with its records and documents in the commits that follow. Every record stays in
 `runs/`.
 
 | Release | Commit | Run | What it is |
 |---|---|---|---|
+| 1.7 | 2d70454 (records and documents in the commits that follow) | swe_mapper-signoff-12 | New top layout with a held core reset line, the locked bench's Resets rule |
 | 1.6 | 475b9d6 (records and documents in the commits that follow) | swe_mapper-signoff-11 | Control crossing mended around the resets, new top layout |
 | 1.5 | 1647086 (records and documents in the commits that follow) | swe_mapper-signoff-10 | New base layout of release 1.4's function, with clock gates |
 | 1.4 | 0f9c36f (records at 0ce0948) | swe_mapper-signoff-9 | `halt_on_error`, changed in the metal layers alone from the spare cells of release 1.3's ECO'd top |
@@ -142,10 +126,10 @@ builds their ECOs and ECO'd tops. Release 1.5 is commit 1647086 and release 1.6 
 ## Planned size
 
 The plan estimated 17,000 cells for the partition and 14,000 for the top level, about 82,000
-for the block. Synthesis in run swe_mapper-signoff-11 gives 18,148 cells for the partition
+for the block. Synthesis in run swe_mapper-signoff-12 gives 18,148 cells for the partition
 (4,449 of them registers) and 20,726 for the top level (3,961 registers), so the block is planned
 at about 93,300 cells. The routed layouts hold 21,491 cells in each partition, 360 of them spare
-and tie cells, and 35,233 at the top, 780 of them spare and tie cells. The partition's excess lies in its registers (4,449 against the plan's
+and tie cells, and 34,349 at the top, 780 of them spare and tie cells. The partition's excess lies in its registers (4,449 against the plan's
 2,850). In release 1.1's synthesis most of the top's lies in the regression (9,692 cells, 3,120
 of them in its eight-beat result buffers) and in the crossbar's channel selects (3,859), and the
 specification (Planned size) gives that split by unit. Neither level was padded or cut to meet
@@ -169,7 +153,8 @@ holds the gates against the patched RTL.
 
 Release 1.6 changes the control crossing around the resets (commits eaa9dae and 96fdca7),
 after a review of the change from the documents and the patch (rows 50 to 57).
-`changes/core_reset_crossing.patch` holds it against release 1.5's RTL.
+`changes/core_reset_crossing.patch` holds it against release 1.5's RTL. Release 1.7 changes
+no RTL.
 
 The outlines follow from the area sums in the floorplan documents:
 
@@ -183,59 +168,48 @@ The outlines follow from the area sums in the floorplan documents:
 Closed: the specification and interface documents, the reference model, the whole RTL with
 `LAG_LANES` = 4 (frozen, see above) with the changes of releases 1.2 and 1.4, the reviewed
 clock gates and the reviewed change of the control crossing around the resets, the testbench
-with full coverage in the lock and its patched copy, the halt cases bench, the core reset bench,
-the bound checks of the gates and of the design's intent, the check of the released RTL, the
-interface's port properties, the ring protocol models (`make model`), the constraints of both
-levels and modes, the crossings of both levels with the reset entry narrowed to the first stage
-of the done synchronizer, scan at both levels, the designed clock trunk of the top and the clock
-targets on the sign-off's extraction, the flow timed at the sign-off's corners with its
-correlation records, the trunk's rule of double spacing at the default width (record
-swe_mapper-ndr-1), spare cells at both levels in fixed windows with their table, antenna diodes
-at the partitions' pins and the stricter antenna check, fill and GDS of both levels with the
-top's GDS assembled from the partitions' and the SRAMs', the hand-off views of both levels with
-the check of the top's, the top's repair stages with the passes of the last one, the partition's
-port budgets with the budget views and the budget check (least margin met in this release), the
-integration notes, and every other check of the project's own with its fault run. Release 1.2's
-`CONF_MIN` and release 1.4's `halt_on_error` were each signed off as an ECO within all its goals
-(README of commit 0ce0948).
+with full coverage in the lock and its patched copy, every bench entry passing at both levels
+on the RTL and on the netlists, the halt cases bench, the core reset bench, the bound checks of
+the gates and of the design's intent, the check of the released RTL, the interface's port
+properties, the ring protocol models (`make model`), the constraints of both levels and modes,
+the crossings of both levels with the reset entry narrowed to the first stage of the done
+synchronizer, scan at both levels, the designed clock trunk of the top and the clock targets on
+the sign-off's extraction, the top's held core reset line and the flat timing of both modes,
+the flow timed at the sign-off's corners with its correlation records, the trunk's rule of
+double spacing at the default width (record swe_mapper-ndr-1), spare cells at both levels in
+fixed windows with their table, antenna diodes at the partitions' pins and the stricter antenna
+check, fill and GDS of both levels with the top's GDS assembled from the partitions' and the
+SRAMs', the hand-off views of both levels with the check of the top's, the top's repair stages
+with the passes of the last one, the partition's port budgets with the budget views and the
+budget check, the integration notes, and every other check of the project's own with its fault
+run. Release 1.2's `CONF_MIN` and release 1.4's `halt_on_error` were each signed off as an ECO
+within all its goals (README of commit 0ce0948).
 
-One locked limit misstates the requirements. The locked bench (its control master and the port
-property `ack_needs_core`) holds that `reg_ack` never rises while `core_rst_n` is low. The
-requirement is that no port accepts a transfer while the logic behind it is in reset, and in
-release 1.6 the core domain performs no access in reset. An acknowledge at a `ctrl_clk` edge is
-decided from values held before that edge, so a reset that falls in the last cycle before it can
-reach them only asynchronously, which is the hazard that release 1.6 removes. The bench's
-`resets_min` therefore fails at both levels, and with it the sign-off's coverage and mutant
-checks and the gate simulation of that run (record swe_mapper-crossing-1).
+Locked limits: none is known to misstate the requirements. The locked bench follows the
+interface document's Resets (Design review, row 57).
 
 Open items stand in `signoff/pending` with their figures, and the review table (Design
 review, Findings) gives the state of each review finding:
 
-- The locked `resets_min` fails at both levels (above). The stand-in configurations run
-  coverage and mutants on the other eleven entries. Coverage passes at both levels (the
-  partition 100% of lines and 99.7% of branches, the top 99.8% and 99.7%; `resets_min` had
-  reached the rest). The partition's mutants pass (26 of 30, 15 of 20). The top's catch 28 of 30
-  and 13 of 20 against the bar of 14: of the seven control survivors six are those of release
-  1.5, and the seventh, new to the draw, changes no output (verification plan, Mutants).
+- The top's draw of 20 control mutants catches 13 against the bar of 14 (2 more were proved
+  equivalent). Of the seven survivors five change no output and two only move the cycle in
+  which a pixel leaves a correlator, which the interface document does not fix, so no run of
+  the bench can catch them; the draw was not changed (verification plan, Mutants). The top's
+  draw over all modules (28 of 30) and the partition's (26 of 30, 15 of 20) pass.
 - The partition's cell area is 441,877 um² against its goal of 435,000 um², as in release 1.5.
   Three attempts were made (record swe_correlator-area-1), and the scan flip-flops take 64% of
   the area.
-- The top's cell area is 543,084 um² against its goal of 491,000 um². Three attempts were made
+- The top's cell area is 537,766 um² against its goal of 491,000 um². Three attempts were made
   in release 1.5 (record swe_mapper-area-1). The placement's repair buffers are the largest part,
-  and in this release the repair on the routed database added 1,358 hold buffers.
-- The top has 1,947 hold buffers against 639 (release 1.5: 1,270). The tree's repair placed 328
-  and the repair at global route 318. The repair on the routed database placed 1,358 for 38
-  endpoints, scan data inputs among them, whose worst hold slack was already +0.041 ns, to reach
-  its margin of 0.08 ns. No layout with another margin was run.
-- The top's static IR drop is 0.221% on VDD and 0.213% on VSS against 0.13%, with the worst
-  points still beside the clock trunk's hub (release 1.5: 0.177%). The hub stacking of release
-  1.5 did not hold, and this release made no attempt of its own.
-- Flat timing fails in shift mode at the slow corner: the recovery of `core_rst_n` into
-  `u_corr2` and `u_corr3` through the partitions' test-mode bypass takes 8.3 ns against the
-  constraints' bound of 7.5 ns (release 1.5 passed by 0.028 ns). The top's part is 5.2 ns of
-  repeaters along the strip. The partition's views time `rst_n` through its synchronizer, not
-  the bypass, so the top's own sign-off passes the path at +1.492 ns.
-- The twelve bench entries take 168 s together at the top and 170 s in the partition's
+  and in this release the repair on the routed database added 1,135 hold buffers.
+- The top has 1,638 hold buffers against 639 (release 1.6: 1,947). The tree's repair placed
+  297 and the repair at global route 204. The repair on the routed database placed 1,135 for
+  39 endpoints, scan data inputs among them, whose worst hold slack was already +0.024 ns, to
+  reach its margin of 0.08 ns. No layout with another margin was run.
+- The top's static IR drop is 0.226% on VDD and 0.178% on VSS against 0.13%, with the worst
+  point again beside the clock trunk's hub (release 1.6: 0.221%). No attempt was made in this
+  release.
+- The twelve bench entries take 216 s together at the top and 169 s in the partition's
   sign-off, against 40 s. Two runs must each send a whole map at 4 lag lanes, so those two need
   about 58 s without any bench work (verification plan, Results).
 - Review rows 51 to 53 are fixed by design, but their races need unequal delays on a reset net,
@@ -254,13 +228,17 @@ review, Findings) gives the state of each review finding:
 - The top's estimates before routing stay 0.3 to 0.7 ns apart from the extraction on its worst
   functional paths, drive-1 cells into long wires (record swe_mapper-correlation-1). The last
   repair stage takes its paths from the sign-off's timing, whose report names only the five
-  worst, so it runs up to four passes; release 1.6's top needed all four.
+  worst, so it runs up to four passes; release 1.7's top passed before the first changed
+  anything.
 - In one development layout of the partition in release 1.5 the sign-off's extraction wrote no
   parasitics for one spare tie net (`spare_x0y3_tielo_1_net`); the cause was not found.
 - Estimates, not measurements: power at the typical corner without glitches, and the drop
   along the TopMetal2 straps (the sign-off treats them as ideal supplies).
+- The top's own reset tree behind the test-mode bypass is still built by repairs that time
+  only the functional mode. In scan shift it keeps its 7.5 ns bound with more than 2 ns to
+  spare in run swe_mapper-signoff-12, but no stage of the flow holds it to that bound.
 - Not run: layer density, a second placement seed, and `signoff run --release` on release
-  1.6's build.
+  1.7's build.
 
 ## Using the repository
 
@@ -272,13 +250,12 @@ each runs.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, run by CI: lock check, the model's self-check, the patched bench copy, the halt cases, the core reset bench, lock, design and bench of the top, the stand-in's bench, mutants and coverage of the top, the four-state and read-latency checks with their fault runs and the port properties, the partition's lock, design and bench, the partition's flow through placement with its checks, equivalence, early sign-off and views, and the top through placement with early sign-off and the floorplan check of both levels |
-| `make signoff` | The patched bench copy, then both levels from a clean checkout to GDS (the top through both repair stages), the whole sign-off of each level, the stand-in function checks of both levels, the top's hand-off views, the floorplan, scan, four-state, read-latency, port-property, TopMetal2, antenna, clock-slew, skew, insertion, flat-timing and budget checks, the correlation, the spare table, the halt cases, the core reset bench, the clock gate and design checks and the released RTL check, each check with its fault run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make test` | The test command, run by CI: lock check, the model's self-check, the patched bench copy, the halt cases, the core reset bench, lock, design, bench, mutants and coverage of the top, the four-state and read-latency checks with their fault runs and the port properties, the partition's lock, design and bench, the partition's flow through placement with its checks, equivalence, early sign-off and views, and the top through placement with early sign-off and the floorplan check of both levels |
+| `make signoff` | The patched bench copy, then both levels from a clean checkout to GDS (the top through both repair stages), the whole sign-off of each level, the top's hand-off views, the floorplan, scan, four-state, read-latency, port-property, TopMetal2, antenna, clock-slew, skew, insertion, flat-timing and budget checks, the correlation, the spare table, the halt cases, the core reset bench, the clock gate and design checks and the released RTL check, each check with its fault run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make bench-sources` | Copies the locked testbench, cases and model into `build/bench/src` and applies release 1.2's and then release 1.4's bench patch, and stops if a patch does not apply |
 | `make rtl-release-check`, `make rtl-release-check-fault` | Takes the control crossing patch, the clock gate patch and both RTL patches out of a copy of `rtl/` and compares it with release 1.3's sums, and its fault run |
 | `make halt-cases`, `make halt-cases-fault` | The halt cases bench in the simulator, and a dispatcher that halts one cycle late, which must fail |
 | `make core-reset-ack`, `make core-reset-ack-fault` | The control port around both resets, swept over every phase at three `ctrl_clk` periods each, and its two fault runs (release 1.5's RTL, and a control reset under its minimum), which must fail |
-| `make function-standin` | The sign-off's bench, coverage and mutant checks of both levels on the eleven locked entries other than `resets_min` (`make standin-designs` writes their design files) |
 | `make clock-gate-checks`, `make clock-gate-checks-fault` | Two bench entries with the gates' enable checks bound to the RTL, and three gate faults, each of which must fail its own assertion |
 | `make design-checks`, `make design-checks-fault` | Four bench entries with the design-intent checks bound to the RTL, and eight faults, each of which must fail its own assertion |
 | `make correlation` | The flow's timing against the sign-off's on each level's routed database, and the estimates against the extraction (`correlation-fault` is its fault run) |
@@ -306,11 +283,11 @@ reused; the flow redoes a stage when its inputs change.
 | `tb/`, `model/`, `tests/cases/` | Testbench and port properties, the halt cases bench and the bound clock gate, dispatcher and design checks, reference model and generated cases; `tb/scan/` the scan flush, `tb/fourstate/` the four-state and read-latency checks |
 | `tests/faults/`, `tests/ndr_extraction/` | The project's fault runs that need a script of their own, and the small case of the wire rule |
 | `constraints/` | SDC by level and mode |
-| `flow/` | Flow settings and Tcl hooks by level, `common/` shared hooks |
-| `signoff/` | Sign-off configurations, the stand-in configurations of the function checks, locked limits and the pending list |
+| `flow/` | Flow settings and Tcl hooks by level (the top's reset line among them), `common/` shared hooks |
+| `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `eco/` | The RTL, model and bench patches of release 1.2 (`confidence_threshold/`) and release 1.4 (`error_halt/`), whose bench patches `make bench-sources` applies to the locked bench, and release 1.3's RTL sums |
 | `changes/` | Release 1.5's clock gate patch against the RTL with both releases' patches, and release 1.6's change of the control crossing against release 1.5's RTL |
 | `designs/` | The partition's design description (the top's is `design.json`) |
 | `runs/` | The run table, the sign-off figures and a record of each run that decided something |
 | `tools/` | Everything that names the synthesis, place-and-route, simulation and equivalence tools, with the top's first repair stage |
-| `scripts/` | The project's own layout, antenna, view, skew, flat-timing, budget and scan checks, the released RTL check and the writer of its sums, the top's fix list, the writer of the stand-in design files, the generators of the integration notes' tables and of record swe_mapper-breakdown-1, and the test step runner |
+| `scripts/` | The project's own layout, antenna, view, skew, flat-timing, budget and scan checks, the released RTL check and the writer of its sums, the top's fix list, the generators of the integration notes' tables and of record swe_mapper-breakdown-1, and the test step runner |
