@@ -90,8 +90,8 @@ What release 1.7 changes:
   port along the centre to the four `rst_n` pins and holds them, with a diode at the first
   buffer against the port's 1.5 mm wire. The top's reset synchronizer and the test-mode bypass
   of its own reset tree join the line at its middle buffer. In scan shift `core_rst_n` now
-  reaches every partition flip-flop with 2.372 ns to spare at the slow corner (record
-  swe_mapper-reset-1). The top's setup slack is +0.209 ns with no change from the last repair
+  reaches every partition flip-flop with 2.372 ns to spare at the slow corner (the layouts
+  that led there are in record swe_mapper-reset-1). The top's setup slack is +0.209 ns with no change from the last repair
   stage, and its cell area fell to 537,766 um².
 - The benches. The locked control master, port properties and top bench allow `reg_ack` to
   rise in a core reset only at the first two `ctrl_clk` edges after its fall, as the interface
