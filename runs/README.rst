@@ -740,3 +740,12 @@ something is beside this file, named in the last column.
      - 0 and 0
      - 441,877 and 537,766
      - swe_mapper-signoff-12
+   * - swe_mapper, mutants-1 (the top's lock, design, bench, mutants and coverage alone, commit 36a54c8)
+     - function checks only: control mutants 14 of 20 with the divider's check cycle set aside; the pending row failed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - swe_mapper-mutants-1
