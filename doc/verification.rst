@@ -477,16 +477,17 @@ Mutants
 The sign-off command's mutant check (``signoff run signoff/swe_mapper.toml --only
 mutants``, on all twelve entries) catches 28 of 30 mutants over all modules, against a bar of
 26, and 14 of 20 in control logic (2 more were proved equivalent), against a bar of 14, in
-run swe_mapper-mutants-1, where the mutants ran with no other load on the machine. There the
-command's analysis of what a survivor changes finished on the divider's check cycle (below)
-and set it aside, without proof, by its rule for changes of a RAM's idle pins, unused reads,
-the order of words or scan mode, and the mutant drawn in its place was caught.
-In run swe_mapper-signoff-12, where the whole sign-off ran its checks side by side and a CI dry
-run shared the machine, that analysis did not finish, the mutant stayed a survivor and the draw caught 13 of 20, one under the bar. The bar
-therefore rests on that analysis by one mutant. In run swe_mapper-mutants-1 the mutants file
-names ``corner_cases`` and ``registers,error_halt`` as the run that caught 17 mutants each, of
-the 42 caught. The table gives each mutant that a run did not catch at first, and what became
-of it.
+runs 1, 3 and 4 of record swe_mapper-mutants-1. In those runs the command's analysis of what a
+survivor changes finished on the divider's check cycle (below) and set it aside, without
+proof, by its rule for changes of a RAM's idle pins, unused reads, the order of words or scan
+mode, and the mutant drawn in its place was caught. Where the analysis did not finish (run 2
+of that record, and run swe_mapper-signoff-12, where the whole sign-off ran its checks side by
+side), the mutant stayed a survivor and the draw caught 13 of 20, one under the bar. The top's
+configuration therefore gives the command three times its time-outs (``patience = 3``), under
+which the analysis finished in both runs made with it, two runs sharing the machine. The bar
+still rests on that analysis by one mutant. In run 1 the mutants file names ``corner_cases``
+and ``registers,error_halt`` as the run that caught 17 mutants each, of the 42 caught. The
+table gives each mutant that a run did not catch at first, and what became of it.
 
 Of the nine survivors of run swe_mapper-signoff-12, six change no output, for the reasons in
 the table, and the sign-off command's proof did not finish on them. The other three change
@@ -545,9 +546,9 @@ removed by a change to the design or to the draw.
        otherwise about 120 cycles apart.
 
 The control survivors are the rows from row 1 of the x energy to the divider's check cycle,
-the crossbar's bit 17 aside: seven in run swe_mapper-signoff-12, and six in run
-swe_mapper-mutants-1, where the divider's check cycle was set aside. No run of the bench can
-catch any of them.
+the crossbar's bit 17 aside: seven in run swe_mapper-signoff-12, and six where the divider's
+check cycle was set aside (record swe_mapper-mutants-1). No run of the bench can catch any of
+them.
 
 Halt on error
 ~~~~~~~~~~~~~
@@ -815,7 +816,9 @@ The partition's check (``signoff run signoff/swe_correlator.toml --only mutants`
 own 30 and 20 mutants inside ``swe_correlator`` and runs them through the top's bench, with
 the twelve entries that ``designs/swe_correlator.json`` lists. It passes both bars with nine
 survivors, 26 of 30 over all modules (2 more were proved equivalent, and 1 that shows only when
-a clock gate's test pin rises was set aside) and 15 of 20 in control logic. The caught mutant
+a clock gate's test pin rises was set aside) and 15 of 20 in control logic. The bar over all
+modules rests on that set-aside by one mutant, so the partition's configuration also gives the
+command three times its time-outs (record swe_mapper-mutants-1). The caught mutant
 of the table and the three that change timing were
 also applied by hand to a copy of their RTL file and run in Verilator, where the unchanged
 RTL passes the same runs. The other six rest on the reasons in the table.

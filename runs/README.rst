@@ -740,8 +740,8 @@ something is beside this file, named in the last column.
      - 0 and 0
      - 441,877 and 537,766
      - swe_mapper-signoff-12
-   * - swe_mapper, mutants-1 (the top's lock, design, bench, mutants and coverage alone, commit 36a54c8)
-     - function checks only: control mutants 14 of 20 with the divider's check cycle set aside; the pending row failed
+   * - swe_mapper, mutants-1 (the top's lock, design, bench, mutants and coverage, four runs at commits 36a54c8 and 4627022)
+     - function checks only: control mutants 14 of 20 where the divider's check cycle was set aside (runs 1, 3 and 4; 3 and 4 with patience = 3), 13 of 20 in run 2
      - --
      - --
      - --

@@ -1,6 +1,9 @@
 # swe_correlator sign-off
 include = "signoff/swe_correlator.limits.toml"
 design = "designs/swe_correlator.json"
+# As at the top: three times the command's time-outs, so that the mutant check's analysis of
+# a survivor can finish beside other work (record swe_mapper-mutants-1)
+patience = 3
 
 # Modes
 [[mode]]

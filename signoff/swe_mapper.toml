@@ -1,6 +1,9 @@
 # swe_mapper sign-off
 include = "signoff/swe_mapper.limits.toml"
 design = "design.json"
+# The top is large: three times the command's time-outs let the mutant check's analysis of a
+# survivor finish beside other work (record swe_mapper-mutants-1)
+patience = 3
 
 # Modes
 [[mode]]

@@ -60,7 +60,7 @@ run or record names it. The run records are in `runs/`.
 | Control port around the resets | the interface document's Resets at every phase, and release 1.5's RTL and a control reset under its minimum fail (Design review, rows 50 to 57) | every sweep at 3.6 to 20 ns passes with no error; release 1.5's RTL fails with 471 missed acknowledges, the short reset with 20 early acknowledges and 10 wrong words | 12 sweeps at 3.6 to 20 ns pass with no error; release 1.5's RTL fails with 471 missed acknowledges, the short reset with 20 early acknowledges and 10 wrong words | `core-reset-ack`, `core-reset-ack-fault` |
 | Bound checks of the clock gates and the design's intent | no assertion fails on the RTL, and each fault fails on its own assertion | clock gates 2 entries pass and 3 faults fail, design 4 entries pass and 8 faults fail, each on its own assertion | clock gates 2 entries pass and 3 faults fail, design 4 entries pass and 8 faults fail, each on its own assertion | `clock-gate-checks`, `design-checks` and their fault runs |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels (partition 514 lines and 295 branches, top 1,305 and 660) | the sign-off's check could not judge; a stand-in on the other eleven entries | sign-off coverage check |
-| Mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 and 15 of 20, top 28 of 30 and 13 of 20 (control bar missed by one); top 28 of 30 and 14 of 20 in run swe_mapper-mutants-1 at commit 36a54c8, mutants alone, where the sign-off set a survivor aside | the sign-off's check could not judge; a stand-in gave the same figures | sign-off mutants check |
+| Mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 and 15 of 20, top 28 of 30 and 13 of 20 (control bar missed by one); top 28 of 30 and 14 of 20 in three of the four runs of record swe_mapper-mutants-1 (commits 36a54c8 and 4627022), where the sign-off set a survivor aside, two of them with `patience = 3` | the sign-off's check could not judge; a stand-in gave the same figures | sign-off mutants check |
 | Gate simulation | every bench entry on each level's netlists | 24 of 24 items at both levels | 22 of 24 (`resets_min` failed) | sign-off gatesim check |
 | DRC and LVS | clean | clean at both levels (layer density not checked) | clean at both levels | sign-off drc and lvs checks |
 | Hand-off views | Liberty against the routed top within the stated tolerance | every port of the slow, typical and fast views within 7.9 ps of the routed top (tolerance 11.5 to 13.5 ps) | within 7.9 ps (tolerance 11.5 to 16.3 ps) | `check-views` |
@@ -81,9 +81,10 @@ levels.
 
 Run swe_mapper-signoff-12 gave SIGNOFF OPEN at `swe_correlator` (27 checks passed, its cell
 area goal open) and at `swe_mapper` (27 passed; the control mutants, the cell area goal and the
-levels check, which reads the partition's verdict, open). The control mutants then missed their
-bar by one; run alone (record swe_mapper-mutants-1) they meet it, and their pending row is gone. Everything that fails is on the
-pending list, and release 1.7 is therefore not signed off (record swe_mapper-signoff-12).
+levels check, which reads the partition's verdict, open). Everything that fails was on the
+pending list, and release 1.7 is therefore not signed off (record swe_mapper-signoff-12). The
+control mutants missed their bar by one there; when the sign-off's analysis finishes on one
+survivor they meet it, and their pending row is gone (record swe_mapper-mutants-1).
 
 What release 1.7 changes:
 
@@ -102,8 +103,8 @@ What release 1.7 changes:
 
 The power goal is met, with 101.098 mW at the top. Both cell area goals are missed, 441,877 um²
 against 435,000 um² in the partition and 537,766 um² against 491,000 um² at the top. The top's
-draw of control mutants catches 14 of 20 against 14 when the mutants run alone, and 13 in the
-whole sign-off. The top's IR drop (0.226% against 0.13%)
+draw of control mutants catches 14 of 20 against 14 when the sign-off's analysis of one
+survivor finishes, and 13 when it does not. The top's IR drop (0.226% against 0.13%)
 and its hold buffers (1,638 against 639) are missed. The next section lists each open item.
 
 ## Releases
@@ -195,14 +196,17 @@ review, Findings) gives the state of each review finding:
 
 - The top's draw of 20 control mutants meets its bar of 14 by one mutant, and only when the
   sign-off command's analysis of the divider's check cycle finishes and sets it aside: 14 of
-  20 with the mutants run alone (record swe_mapper-mutants-1, and the CI run of commit
-  36a54c8), 13 in run swe_mapper-signoff-12, where the whole sign-off ran side by side and the
-  analysis did not finish (2 more proved equivalent in both). A whole sign-off in which it does
-  not finish fails the mutants check, since the row is off the pending list. Of the six other
+  20 in three of the four runs of record swe_mapper-mutants-1 (and in the CI run of commit
+  36a54c8), 13 in its run 2 and in run swe_mapper-signoff-12, where the analysis did not finish
+  (2 more proved equivalent in each). The top's configuration now gives the command three
+  times its time-outs (`patience = 3`), and both runs with it set the mutant aside. A run in
+  which the analysis does not finish fails the mutants check, since the row is off the pending
+  list. Of the six other
   survivors four change no output and two only move the cycle in which a pixel leaves a
   correlator, which the interface document does not fix, so no run of the bench can catch
   them; the draw was not changed (verification plan, Mutants). The top's draw over all modules
-  (28 of 30) and the partition's (26 of 30, 15 of 20) pass.
+  (28 of 30) and the partition's (26 of 30, 15 of 20) pass; the partition's 26 of 30 also rests
+  on one survivor set aside, and its configuration takes the same setting.
 - The partition's cell area is 441,877 um² against its goal of 435,000 um², as in release 1.5.
   Three attempts were made (record swe_correlator-area-1), and the scan flip-flops take 64% of
   the area.
