@@ -25,6 +25,7 @@ test:
 	    "bench-sources=$(MAKE) --no-print-directory bench-sources" \
 	    "halt-cases=$(MAKE) --no-print-directory halt-cases" \
 	    "core-reset-ack=$(MAKE) --no-print-directory core-reset-ack" \
+	    "port-cycles=$(MAKE) --no-print-directory port-cycles port-cycles-fault" \
 	    "mapper-function=$(SIGNOFF) run signoff/swe_mapper.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/swe_mapper" \
 	    "control-checks=$(MAKE) --no-print-directory four-state four-state-fault read-latency read-latency-fault check-properties" \
 	    "correlator-function=$(SIGNOFF) run signoff/swe_correlator.toml --only lock,design,bench --out $(CI_OUT)/swe_correlator" \
@@ -64,6 +65,7 @@ signoff: bench-sources
 	    "spare-table=$(MAKE) --no-print-directory spare-table LAYOUT_RUN=swe_mapper-signoff-12" \
 	    "halt-cases=$(MAKE) --no-print-directory halt-cases halt-cases-fault" \
 	    "core-reset-ack=$(MAKE) --no-print-directory core-reset-ack core-reset-ack-fault" \
+	    "port-cycles=$(MAKE) --no-print-directory port-cycles port-cycles-fault" \
 	    "clock-gates=$(MAKE) --no-print-directory clock-gate-checks clock-gate-checks-fault" \
 	    "design-checks=$(MAKE) --no-print-directory design-checks design-checks-fault" \
 	    "rtl-release=$(MAKE) --no-print-directory rtl-release-check rtl-release-check-fault"
@@ -83,6 +85,7 @@ signoff: bench-sources
 -include tools/correlation.mk
 -include tools/ndr_case.mk
 -include tools/halt_cases.mk
+-include tools/port_cycles.mk
 -include tools/core_reset_ack.mk
 -include tools/clock_gate_checks.mk
 -include tools/design_checks.mk

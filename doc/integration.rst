@@ -797,10 +797,9 @@ Sign-off state
      - swe_mapper-signoff-12
      - SIGNOFF OPEN with the pending list (27 passed; the control mutants, the cell area goal
        and the levels check, which reads the partition's open verdict, open). Not signed off.
-       The control mutants meet their bar with 14 of 20 when the command's analysis of the
-       divider's check cycle finishes (record swe_mapper-mutants-1), so their pending row is
-       removed and the top's configuration gives the command three times its time-outs; a run
-       in which that analysis does not finish fails the mutants check
+       The control mutants meet their bar with the port cycle regression (16 or 15 of 20,
+       record swe_mapper-mutants-2), and their pending row is removed; without it they rest on
+       the command's analysis of one survivor (record swe_mapper-mutants-1)
    * - The project's own checks, release 1.7
      - swe_mapper-signoff-12
      - Pass, and each fails its fault run (the port properties' from commit ea5c249, run on

@@ -475,25 +475,32 @@ Mutants
 -------
 
 The sign-off command's mutant check (``signoff run signoff/swe_mapper.toml --only
-mutants``, on all twelve entries) catches 28 of 30 mutants over all modules, against a bar of
-26, and 14 of 20 in control logic (2 more were proved equivalent), against a bar of 14, in
-runs 1, 3 and 4 of record swe_mapper-mutants-1. In those runs the command's analysis of what a
-survivor changes finished on the divider's check cycle (below) and set it aside, without
-proof, by its rule for changes of a RAM's idle pins, unused reads, the order of words or scan
-mode, and the mutant drawn in its place was caught. Where the analysis did not finish (run 2
-of that record, and run swe_mapper-signoff-12, where the whole sign-off ran its checks side by
-side), the mutant stayed a survivor and the draw caught 13 of 20, one under the bar. The top's
-configuration therefore gives the command three times its time-outs (``patience = 3``), under
-which the analysis finished in both runs made with it, two runs sharing the machine. The bar
-still rests on that analysis by one mutant. In run 1 the mutants file names ``corner_cases``
-and ``registers,error_halt`` as the run that caught 17 mutants each, of the 42 caught. The
-table gives each mutant that a run did not catch at first, and what became of it.
+mutants``) runs every mutant through the twelve entries of ``design.json`` and the two runs of
+the port cycle regression (below), which the top's configuration lists as an extra bench. In
+record swe_mapper-mutants-2 it catches 29 of 30 mutants over all modules, against a bar of 26,
+and 16 of 20 in control logic (2 more were proved equivalent), against a bar of 14. The
+regression catches three mutants that the twelve entries pass, the two control mutants that
+only move a pixel's cycle and the result register's accept; the twelve entries alone catch 28
+of 30 and 14 of 20, which is what a release run counts, since it leaves extra benches out.
+
+The control figure also rests on the command's analysis of what a survivor changes. Where it
+finished on the divider's check cycle (below), it set that mutant aside, without proof, by
+its rule for changes of a RAM's idle pins, unused reads, the order of words or scan mode, and
+the mutant drawn in its place was caught. Where it did not finish (run 2 of record
+swe_mapper-mutants-1, and run swe_mapper-signoff-12, where the whole sign-off ran its checks
+side by side), the mutant stayed a survivor, so the draw catches 15 of 20 with the regression
+and 13 of 20 with the twelve entries alone, one under the bar. The top's configuration gives
+the command three times its time-outs (``patience = 3``), under which that analysis finished in
+four of the five runs made with it (records swe_mapper-mutants-1 and swe_mapper-mutants-2). In record swe_mapper-mutants-1's run 1 the mutants file names
+``corner_cases`` and ``registers,error_halt`` as the run that caught 17 mutants each, of the 42
+caught. The table gives each mutant that a run did not catch at first, and what became of it.
 
 Of the nine survivors of run swe_mapper-signoff-12, six change no output, for the reasons in
 the table, and the sign-off command's proof did not finish on them. The other three change
 only the cycle in which a pixel leaves a correlator. The interface document fixes no such
-cycle, so a check that follows it can't catch them, and none was written. No survivor was
-removed by a change to the design or to the draw.
+cycle, so no check that follows it can catch them; the port cycle regression, which follows
+the released RTL's own cycles, catches all three. No survivor was removed by a change to the
+design or to the draw.
 
 .. list-table::
    :header-rows: 1
@@ -516,10 +523,12 @@ removed by a change to the design or to the draw.
    * - ``corr_accumulate_control``: row 1 of the x energy waits for row 2's words
      - Only changes timing. When the x words meet contention, row 1's squares start up to
        15 cycles later, with the same results. No timing at the ports is fixed that closely,
-       and the correlator's budget of 2,400 cycles a pixel at 4 lanes is not at risk.
+       and the correlator's budget of 2,400 cycles a pixel at 4 lanes is not at risk. Caught
+       by the port cycle regression in ``corner_cases``.
    * - ``corr_peak_search``: ``state[2]`` stuck at 1 while waiting for the normalizer
      - Only changes timing. The search restarts from the same snapshot and ends with the
-       same peak. It waits in that state only when results are held back.
+       same peak. It waits in that state only when results are held back. Caught by the port
+       cycle regression in ``ready_random``.
    * - ``corr_accumulate_control``: ``cycle`` never reset
      - Can't be seen at the ports. ``cycle`` is used only in state ``ROW``, which is always
        entered with ``cycle`` set to 0. The lane and squarer controls that it drives in
@@ -543,12 +552,56 @@ removed by a change to the design or to the draw.
        empty (``res_ready`` stuck at 0 in the accept)
      - Only changes timing. A beat that waits behind a full result register is taken one
        cycle after the register empties, with the same word, and the normalizer's beats are
-       otherwise about 120 cycles apart.
+       otherwise about 120 cycles apart. Caught by the port cycle regression in
+       ``ready_random``.
 
-The control survivors are the rows from row 1 of the x energy to the divider's check cycle,
-the crossbar's bit 17 aside: seven in run swe_mapper-signoff-12, and six where the divider's
-check cycle was set aside (record swe_mapper-mutants-1). No run of the bench can catch any of
-them.
+The control survivors of run swe_mapper-signoff-12 are the rows from row 1 of the x energy to
+the divider's check cycle, the crossbar's bit 17 aside. With the port cycle regression the
+four that change no output stay (99, 100, 104 and 108 of the draw), and the divider's check
+cycle where it is not set aside; no run can catch them.
+
+Port cycle regression
+~~~~~~~~~~~~~~~~~~~~~
+
+``tb/port_cycles_monitor.sv`` is bound into the bench (``swe_mapper_tb``), not into the design,
+and watches ``in_*`` and ``out_*`` at every rising edge of ``core_clk``. It folds the cycle of
+each accepted input beat, and the cycle and word of each taken output word, into a 64-bit
+digest, and at the end of the run compares the digest, both counts and the cycle of the last
+transfer with ``tb/port_cycles_golden.svh``. That file is generated: ``make
+port-cycles-record`` runs the two runs with ``+port_cycles_record`` and
+``scripts/port_cycles_golden.py`` writes their figures. A run with no recording for its test,
+seed and core period fails, and the monitor prints nothing when the figures agree, so the
+bench's own verdict stays its last line.
+
+The recording is of this RTL's cycles, not of the documents: the interface document fixes
+neither the cycle of a pixel nor that of an input beat, and a change of the RTL that moves one
+fails the regression until its recording is made again. It runs in ``corner_cases``, where
+four correlators contend for the banks, and in ``ready_random,seed=1``, where ``out_ready``
+is held back at random and for long stalls, so that results wait in the correlators.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Beats
+     - Words
+     - Last transfer (core cycle)
+   * - ``corner_cases``
+     - 1,538
+     - 128
+     - 56,406
+   * - ``ready_random,seed=1``
+     - 5,120
+     - 576
+     - 298,342
+
+``make port-cycles`` runs both in the four-state simulator (about 18 s), and the sign-off's
+coverage and mutant checks run them in Verilator, where starts from zeros, from ones and from
+random values also agreed with the recording (record swe_mapper-mutants-2). ``make port-cycles-fault`` changes a copy of the
+RTL in two ways that only move cycles, each in every correlator: row 1 of the x energy
+waits for row 2's words (``corner_cases`` then ends its last transfer at cycle 56,502), and
+the peak search scans again while the normalizer is busy (``ready_random`` at 299,596). Both
+copies pass the bench's own checks and fail on the port cycles alone.
 
 Halt on error
 ~~~~~~~~~~~~~
@@ -884,8 +937,9 @@ the sign-off command's proof could not settle these mutants.
        306,483, with the same words, and ``workload`` is unchanged.
 
 The three that change timing move the cycle in which a pixel appears on ``out_*``, and the
-interface document fixes no such cycle. A check that caught them would have to follow this
-design's schedule instead of the documents, so none was written and they stay survivors.
+interface document fixes no such cycle. The port cycle regression, which follows this
+design's recorded cycles instead of the documents, is an extra bench of the top's
+configuration only, so the partition's draw does not run it and they stay survivors there.
 
 What is not covered
 -------------------
@@ -910,10 +964,11 @@ What is not covered
 * A map abandoned while it is dispatched right behind a complete map whose last pixels are
   still in flight, where all of the complete map's pixels must still be sent. In ``two_maps``
   A has been sent in full before B's error, and a third whole map would be needed.
-* Timing is checked only as the throughput, the hold rules and the reset rules on
-  ``in_ready``. A change that delays a pixel by a few cycles passes every run (three survivors
-  of the top's draw and three of the partition's). The interface document
-  fixes no pixel's cycle, so no check that follows it can catch such a change.
+* Timing is checked against the documents only as the throughput, the hold rules and the
+  reset rules on ``in_ready``. A change that delays a pixel by a few cycles passes all twelve
+  entries; the port cycle regression catches it in its two runs, against the released RTL's
+  own cycles and not against any document. The partition's draw does not run the regression,
+  and its three timing survivors stay.
 * A negative ``rho`` at the peak is reached only with negated lines, which the synthetic
   maps give by a mask. It is seen at the ports only through the weight of 0 that it must
   give.

@@ -740,8 +740,8 @@ something is beside this file, named in the last column.
      - 0 and 0
      - 441,877 and 537,766
      - swe_mapper-signoff-12
-   * - swe_mapper, mutants-1 (the top's lock, design, bench, mutants and coverage, four runs at commits 36a54c8 and 4627022)
-     - function checks only: control mutants 14 of 20 where the divider's check cycle was set aside (runs 1, 3 and 4; 3 and 4 with patience = 3), 13 of 20 in run 2
+   * - swe_mapper, mutants-1 (the top's lock, design, bench, mutants and coverage, six runs at commits 36a54c8, 4627022 and fac2d03)
+     - function checks only: control mutants 14 of 20 where the divider's check cycle was set aside (runs 1, 3, 4 and 5; 3 to 5 with patience = 3), 13 of 20 in runs 2 and 6
      - --
      - --
      - --
@@ -749,3 +749,12 @@ something is beside this file, named in the last column.
      - --
      - --
      - swe_mapper-mutants-1
+   * - swe_mapper, mutants-2 (the top's function checks with the port cycle regression as an extra bench)
+     - function checks only: 29 of 30 and 16 of 20 with the divider's check cycle set aside; the design's own bench alone 28 of 30 and 14 of 20
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - swe_mapper-mutants-2

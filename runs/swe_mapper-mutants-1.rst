@@ -40,18 +40,31 @@ with its own output folder, on release 1.7's RTL and bench.
      - 4627022 with ``patience = 3``; side by side with run 3
      - set aside (proved in 24.9 s)
      - 14 of 20, mutants check passed
+   * - 5
+     - fac2d03 (``patience = 3`` at both levels); clean clone, CI's entry point with an empty
+       home, side by side with run 6
+     - set aside (proved in 15.4 s)
+     - 14 of 20, mutants check passed, and all ten steps of the test command
+   * - 6
+     - fac2d03's configurations; side by side with run 5
+     - survivor (its analysis stopped after 6.6 s with no verdict, on the same problem as in
+       run 2)
+     - 13 of 20, mutants check failed
 
-The project's CI run of commit 36a54c8 gave run 1's verdicts. In every run the draw over all
+The project's CI run of commit 36a54c8 gave run 1's verdicts. Runs 5 and 6 were made after the
+decision below and changed it. In every run the draw over all
 modules caught 28 of 30 (survivors 11 and 25), and the control draw held the same six other
 survivors (90, 97, 99, 100, 104, 108) and two mutants proved equivalent (103, 107). Where 93
 was set aside, the mutant drawn in its place, 112 (``job_dispatcher``, ``pixel_done`` stuck at
 0 as the condition that moves ``kept_line`` in the in-flight list), was caught by
 ``corner_cases``.
 Each run took about 22 minutes, of which the mutants 656 s (run 1), 638 s (run 2), 856 s and
-864 s (runs 3 and 4).
+864 s (runs 3 and 4), 751 s and 732 s (runs 5 and 6).
 
-The analyses' logs (``mutants/proofs/spread93.log``) show a different problem in each run for
-the same mutant, so their length is not the same from run to run. In run
+The analyses' logs (``mutants/proofs/spread93.log``) show a different problem for the same
+mutant from run to run: runs 2 and 6 printed the same steps up to their end, the others
+another problem that each proved in 15 to 25 s. ``patience`` did not change the command's
+processor limit of 22 s on each analysis. In run
 swe_mapper-signoff-12 the whole sign-off ran its checks side by side (18,235 s of checks in a
 step of 2,235 s) and a CI dry run shared the machine.
 
@@ -64,9 +77,12 @@ no other run) gave the verdicts of run swe_mapper-signoff-12: mutant 12 set asid
 Decision
 --------
 
-The pending row ``swe_mapper:mutants:control`` is removed, since the sign-off's check meets the
-bar once its analysis finishes, and the top's configuration takes ``patience = 3``, under which
-the analysis finished in both runs, with two runs sharing the machine. The partition's
-configuration takes the same setting. The bar still rests on
-that analysis by one mutant: a run in which it does not finish on mutant 93 counts 13 of 20
-and fails the mutants check. No test, design or draw was changed.
+After runs 1 to 4 the pending row ``swe_mapper:mutants:control`` was removed, since the
+sign-off's check meets the bar once its analysis finishes, and both configurations took
+``patience = 3``, under which runs 3 and 4 set the mutant aside. Run 6 then showed that
+``patience`` does not make the analysis finish: the verdict on mutant 93 still depends on the
+run, and without it the control bar is missed by one. The bar is therefore met instead with a
+better test of the survivors that move cycles at the ports, the port cycle regression (record
+swe_mapper-mutants-2), which catches two control survivors, so that the draw passes with or
+without mutant 93 set aside. ``patience = 3`` stays, since it gave the analysis time to finish
+in four of the five runs made with it. No design or draw was changed.

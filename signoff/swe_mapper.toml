@@ -130,3 +130,16 @@ module = "corr_accumulate_control"
 text = ["if (!energy_stall) begin"]
 reason = "the squarer never waits for a row of x words: a read request loses its bank at most three times in a row (fair_grant in window_crossbar), so each row's last x word lands at most 16 cycles after the previous row's, by the time the squarer has finished that row"
 
+# Port cycle regression (verification plan, Port cycle regression): the locked bench with a
+# monitor bound into it that holds the cycle of every transfer at the pixel ports to the
+# recording made from the released RTL, in a run with contention at the banks and one with
+# the output held back
+[[extra_bench]]
+top = "swe_mapper_tb"
+files = ["build/bench/src/tb/beat_source.sv", "build/bench/src/tb/ctrl_master.sv",
+         "build/bench/src/tb/pixel_sink.sv", "build/bench/src/tb/swe_mapper_properties.sv",
+         "build/bench/src/tb/swe_mapper_tb.sv", "tb/port_cycles_monitor.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=corner_cases +cases=build/bench/src/tests/cases/",
+            "+test=ready_random +seed=1 +cases=build/bench/src/tests/cases/"]
