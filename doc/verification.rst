@@ -487,13 +487,15 @@ The control figure also rests on the command's analysis of what a survivor chang
 finished on the divider's check cycle (below), it set that mutant aside, without proof, by
 its rule for changes of a RAM's idle pins, unused reads, the order of words or scan mode, and
 the mutant drawn in its place was caught. Where it did not finish (run 2 of record
-swe_mapper-mutants-1, and run swe_mapper-signoff-12, where the whole sign-off ran its checks
-side by side), the mutant stayed a survivor, so the draw catches 15 of 20 with the regression
-and 13 of 20 with the twelve entries alone, one under the bar. The top's configuration gives
-the command three times its time-outs (``patience = 3``), under which that analysis finished in
-four of the five runs made with it (records swe_mapper-mutants-1 and swe_mapper-mutants-2). In record swe_mapper-mutants-1's run 1 the mutants file names
-``corner_cases`` and ``registers,error_halt`` as the run that caught 17 mutants each, of the 42
-caught. The table gives each mutant that a run did not catch at first, and what became of it.
+swe_mapper-mutants-1, its run 6, and run swe_mapper-signoff-12, where the whole sign-off ran
+its checks side by side), the mutant stayed a survivor and the twelve entries alone caught 13
+of 20, one under the bar. With the regression that draw would keep five survivors (93, 99,
+100, 104 and 108) and give 15 of 20, a figure derived from those runs' verdicts: no run with
+the regression has yet kept mutant 93 a survivor. The top's configuration gives the command three times its
+time-outs (``patience = 3``), under which that analysis finished in four of the five runs made
+with it (records swe_mapper-mutants-1 and swe_mapper-mutants-2). In record
+swe_mapper-mutants-1's run 1 the mutants file names ``corner_cases`` and
+``registers,error_halt`` as the run that caught 17 mutants each, of the 42 caught. The table gives each mutant that a run did not catch at first, and what became of it.
 
 Of the nine survivors of run swe_mapper-signoff-12, six change no output, for the reasons in
 the table, and the sign-off command's proof did not finish on them. The other three change

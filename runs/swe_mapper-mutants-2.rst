@@ -79,5 +79,13 @@ The draw over all modules catches 29 of 30 (25 caught by ``ready_random,seed=1``
 regression; 11 survives), and the control draw 16 of 20 with 2 proved equivalent and 93 set
 aside (90 caught by the regression's ``corner_cases``, 97 by its ``ready_random,seed=1``; 99,
 100, 104 and 108 survive). Coverage stays at 100% of lines and branches. Where the analysis of
-93 does not finish, the control draw counts 15 of 20. The release bars count the design's own
+93 does not finish, the control draw would count 15 of 20: run 2 of record
+swe_mapper-mutants-1 drew 90 to 111 with 103 and 107 proved equivalent, and of those only 93,
+99, 100, 104 and 108 survive the regression. No run with the regression has yet kept 93 a
+survivor, so that figure is derived and not seen. The release bars count the design's own
 bench alone, 28 of 30 and 14 of 20 here, 13 of 20 without the set-aside.
+
+Two more runs of commit a7af32c, side by side: the same command in a clean clone, and the CI
+entry point in another clean clone with an empty home, which passed all eleven steps of the
+test command (port-cycles 27 s, mapper-function 824 s). Both gave the verdicts above: 29 of
+30, 16 of 20 with 93 set aside, coverage passing.

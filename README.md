@@ -60,7 +60,7 @@ run or record names it. The run records are in `runs/`.
 | Control port around the resets | the interface document's Resets at every phase, and release 1.5's RTL and a control reset under its minimum fail (Design review, rows 50 to 57) | every sweep at 3.6 to 20 ns passes with no error; release 1.5's RTL fails with 471 missed acknowledges, the short reset with 20 early acknowledges and 10 wrong words | 12 sweeps at 3.6 to 20 ns pass with no error; release 1.5's RTL fails with 471 missed acknowledges, the short reset with 20 early acknowledges and 10 wrong words | `core-reset-ack`, `core-reset-ack-fault` |
 | Bound checks of the clock gates and the design's intent | no assertion fails on the RTL, and each fault fails on its own assertion | clock gates 2 entries pass and 3 faults fail, design 4 entries pass and 8 faults fail, each on its own assertion | clock gates 2 entries pass and 3 faults fail, design 4 entries pass and 8 faults fail, each on its own assertion | `clock-gate-checks`, `design-checks` and their fault runs |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels (partition 514 lines and 295 branches, top 1,305 and 660) | the sign-off's check could not judge; a stand-in on the other eleven entries | sign-off coverage check |
-| Mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 and 15 of 20, top 28 of 30 and 13 of 20 (control bar missed by one); with the port cycle regression the top catches 29 of 30 and 16 of 20 (record swe_mapper-mutants-2, commit fac2d03 with the regression), 15 of 20 where the sign-off does not set mutant 93 aside | the sign-off's check could not judge; a stand-in gave the same figures | sign-off mutants check |
+| Mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 and 15 of 20, top 28 of 30 and 13 of 20 (control bar missed by one); with the port cycle regression the top catches 29 of 30 and 16 of 20 (record swe_mapper-mutants-2, commit fac2d03 with the regression), and 15 of 20 derived for a run where the sign-off does not set mutant 93 aside | the sign-off's check could not judge; a stand-in gave the same figures | sign-off mutants check |
 | Gate simulation | every bench entry on each level's netlists | 24 of 24 items at both levels | 22 of 24 (`resets_min` failed) | sign-off gatesim check |
 | DRC and LVS | clean | clean at both levels (layer density not checked) | clean at both levels | sign-off drc and lvs checks |
 | Hand-off views | Liberty against the routed top within the stated tolerance | every port of the slow, typical and fast views within 7.9 ps of the routed top (tolerance 11.5 to 13.5 ps) | within 7.9 ps (tolerance 11.5 to 16.3 ps) | `check-views` |
@@ -202,8 +202,9 @@ review, Findings) gives the state of each review finding:
 - The top's control mutants pass with the port cycle regression (verification plan, Port
   cycle regression), an extra bench that holds the cycle of every transfer at the pixel ports
   in two runs to a recording from this RTL: 16 of 20 where the sign-off sets the divider's
-  check cycle (mutant 93) aside and 15 where its analysis does not finish, which happened in
-  two of the six runs of record swe_mapper-mutants-1 and in run swe_mapper-signoff-12. Weakness:
+  check cycle (mutant 93) aside (three runs) and, derived from the verdicts, 15 where its
+  analysis does not finish, which happened in two of the six runs of record
+  swe_mapper-mutants-1 and in run swe_mapper-signoff-12. Weakness:
   the regression follows the RTL's cycles and not any document, so a change of the RTL that
   moves a transfer must make its recording again; and a release run, which counts the
   design's own bench alone, would give 14 or 13 of 20, the latter one under the bar. Both
