@@ -89,3 +89,7 @@ Two more runs of commit a7af32c, side by side: the same command in a clean clone
 entry point in another clean clone with an empty home, which passed all eleven steps of the
 test command (port-cycles 27 s, mapper-function 824 s). Both gave the verdicts above: 29 of
 30, 16 of 20 with 93 set aside, coverage passing.
+
+The sign-off's gate simulation does not run extra benches: with this configuration (commit
+1d5223e) on run swe_mapper-signoff-12's build, ``signoff run signoff/swe_mapper.toml --only
+gatesim`` gave 24 of 24 items, the twelve entries on both netlists, in 358 s.
